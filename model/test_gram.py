@@ -1,0 +1,291 @@
+import cmath
+import math
+import random
+import unittest
+
+import gram
+import predictor
+
+FIELD_MAX = (1 << 23) - 1
+FIELD_MIN = -(1 << 23)
+THETA = 0.3
+
+# Off-diagonal order of gram_matrix, written out here rather than taken from the model
+MATRIX_PAIRS = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
+
+
+def quantise(z, frac=11, bits=12):
+    hi = (1 << (bits - 1)) - 1
+    lo = -(1 << (bits - 1))
+    i = max(lo, min(hi, round(z.real * (1 << frac))))
+    q = max(lo, min(hi, round(z.imag * (1 << frac))))
+    return (i, q)
+
+
+def random_samples(rng, amplitude):
+    return [quantise(complex(rng.uniform(-amplitude, amplitude),
+                             rng.uniform(-amplitude, amplitude)))
+            for _ in range(256)]
+
+
+def float_gram(samples, noise_var, errpow):
+    """Direct float G / sigma2 in units of 2^-8, group by group."""
+    h = [complex(i, q) / 2048.0 for (i, q) in samples]
+    s2 = max(noise_var + errpow, 1) / float(1 << 20)
+    groups = []
+    for g in range(4):
+        fields = [0.0] * 16
+        for subband in range(4 * g, 4 * g + 4):
+            for rx in range(4):
+                row = h[16 * subband + 4 * rx:16 * subband + 4 * rx + 4]
+                for p in range(4):
+                    fields[p] += abs(row[p]) ** 2
+                for k, (p, q) in enumerate(MATRIX_PAIRS):
+                    z = row[p].conjugate() * row[q]
+                    fields[4 + 2 * k] += z.real
+                    fields[5 + 2 * k] += z.imag
+        groups.append([f / s2 * 256.0 for f in fields])
+    return groups
+
+
+def doppler_beats(rng, theta):
+    """Pure Doppler per element, h_n = a e^{j n theta}, and the true h3."""
+    beats = []
+    truth = []
+    for _ in range(256):
+        a = cmath.rect(rng.uniform(0.2, 0.9), rng.uniform(-math.pi, math.pi))
+        beats.append(tuple(quantise(a * cmath.exp(1j * n * theta)) for n in range(3)))
+        truth.append(a * cmath.exp(3j * theta))
+    return beats, truth
+
+
+def rms_error(predicted, truth):
+    total = 0.0
+    for (i, q), z in zip(predicted, truth):
+        total += abs(complex(i, q) / 2048.0 - z) ** 2
+    return math.sqrt(total / len(truth))
+
+
+def rms(values):
+    return math.sqrt(sum(abs(z) ** 2 for z in values) / len(values))
+
+
+class GramAgainstFloat(unittest.TestCase):
+    # Tolerance: one LSB of Q16.8 on every entry that is not saturated
+
+    def check(self, samples, noise_var, errpow):
+        fixed = gram.scaled_gram(samples, noise_var, errpow)
+        reference = float_gram(samples, noise_var, errpow)
+        for g in range(4):
+            for f in range(16):
+                got = fixed[g][f]
+                want = reference[g][f]
+                if want >= FIELD_MAX + 1:
+                    self.assertEqual(got, FIELD_MAX)
+                elif want <= FIELD_MIN - 1:
+                    self.assertEqual(got, FIELD_MIN)
+                else:
+                    self.assertLessEqual(abs(got - want), 1.0, (g, f, got, want))
+
+    def test_random_channels(self):
+        rng = random.Random(11)
+        for amplitude, noise_var, errpow in [(0.1, 1 << 10, 0), (0.5, 300, 2000),
+                                             (1.0, 0xFFFF, 0xFFFFF), (0.02, 0, 37),
+                                             (0.9, 5, 0), (0.3, 0, 0)]:
+            self.check(random_samples(rng, amplitude), noise_var, errpow)
+
+    def test_sums_are_exact(self):
+        rng = random.Random(12)
+        samples = random_samples(rng, 1.0)
+        reference = float_gram(samples, 1 << 20, 0)
+        for g in range(4):
+            sums = gram.group_sums(samples, g)
+            for f in range(16):
+                # sigma2 = 1.0 here, so the float reference is G * 2^8
+                self.assertEqual(sums[f] * (1 << 8), reference[g][f] * (1 << 22))
+
+    def test_accumulator_width(self):
+        extremes = [(-2048, -2048), (2047, -2048), (-2048, 2047), (2047, 2047)]
+        for a in extremes:
+            for b in extremes:
+                samples = [a, b, a, b] * 64
+                for g in range(4):
+                    for v in gram.group_sums(samples, g):
+                        self.assertLess(v, 1 << (gram.ACC_BITS - 1))
+                        self.assertGreaterEqual(v, -(1 << (gram.ACC_BITS - 1)))
+
+
+class Reciprocal(unittest.TestCase):
+
+    def test_mantissa_range(self):
+        # Every mantissa: 25-bit result with a relative error below 2^-24
+        for m in range(1 << 20, 1 << 21):
+            recip, shift = gram.reciprocal(m)
+            self.assertEqual(shift, 20)
+            self.assertTrue((1 << 24) <= recip < (1 << 25))
+            error = (1 << 45) - recip * m
+            self.assertTrue(0 < error <= m + 1, m)
+
+    def test_normalisation(self):
+        for s2 in [1, 2, 3, 5, 1000, (1 << 20) - 1, 1 << 20, (1 << 21) - 1]:
+            recip, shift = gram.reciprocal(s2)
+            self.assertEqual(shift, s2.bit_length() - 1)
+            # recip / 2^(25 + shift) against 1 / s2
+            error = (1 << (25 + shift)) - recip * s2
+            self.assertGreater(error, 0)
+            self.assertLess(error / float(1 << (25 + shift)), 2.0 ** -24)
+
+    def test_scaled_error_over_sigma2(self):
+        # Largest unsaturated entry for each sigma2, error within one LSB
+        values = list(range(1, 1 << 12)) + list(range(1 << 12, 1 << 21, 97)) + [(1 << 21) - 1]
+        for s2 in values:
+            recip, shift = gram.reciprocal(s2)
+            for g in [(FIELD_MAX * s2) >> 6, -((FIELD_MAX * s2) >> 6), 1, -1, 12345]:
+                if abs(g) >= 1 << 28:
+                    continue
+                got = gram.scale(g, recip, shift)
+                # |got - g 2^6 / s2| <= 1, in integers
+                self.assertLessEqual(abs(got * s2 - (g << 6)), s2, (s2, g, got))
+
+    def test_sigma2_floor(self):
+        self.assertEqual(gram.sigma2(0, 0), 1)
+        self.assertEqual(gram.sigma2(0xFFFF, 0xFFFFF), 0x10FFFE)
+        self.assertLess(gram.sigma2(0xFFFF, 0xFFFFF), 1 << gram.SIGMA2_BITS)
+
+
+class Saturation(unittest.TestCase):
+
+    def test_full_scale_saturates_high(self):
+        samples = [(-2048, -2048)] * 256
+        for fields in gram.scaled_gram(samples, 0, 0):
+            for f in range(16):
+                expected = 0 if f >= 4 and f % 2 == 1 else FIELD_MAX
+                self.assertEqual(fields[f], expected)
+
+    def test_negative_saturation(self):
+        samples = [(2047, 2047), (-2048, -2048), (2047, 2047), (-2048, -2048)] * 64
+        fields = gram.scaled_gram(samples, 1, 0)[0]
+        self.assertEqual(fields[4], FIELD_MIN)    # Re G01
+        self.assertEqual(fields[6], FIELD_MAX)    # Re G02
+        self.assertEqual(fields[8], FIELD_MIN)    # Re G03
+
+    def test_rounding_at_limit(self):
+        # recip = 2^25 - 1 at sigma2 = 1, so values near the limit round and clip
+        recip, shift = gram.reciprocal(1)
+        self.assertEqual((recip, shift), ((1 << 25) - 1, 0))
+        self.assertEqual(gram.scale(1 << 17, recip, shift), FIELD_MAX)
+        self.assertEqual(gram.scale(-(1 << 17), recip, shift), FIELD_MIN)
+        self.assertEqual(gram.scale((1 << 17) - 1, recip, shift), FIELD_MAX - 63)
+
+    def test_round_half_to_even(self):
+        # A reciprocal of 2^18 at shift 0 halves the value exactly
+        self.assertEqual(gram.scale(3, 1 << 18, 0), 2)
+        self.assertEqual(gram.scale(5, 1 << 18, 0), 2)
+        self.assertEqual(gram.scale(1, 1 << 18, 0), 0)
+        self.assertEqual(gram.scale(-3, 1 << 18, 0), -2)
+        self.assertEqual(gram.scale(-5, 1 << 18, 0), -2)
+        # sigma2 = 31 gives recip = 17318416, so G = 2^18 scales to 541200.5
+        samples = [(512, 0), (512, 0), (1536, 0), (-512, 0)] + [(0, 0)] * 252
+        fields = gram.scaled_gram(samples, 20, 11)[0]
+        self.assertEqual(gram.reciprocal(31), (17318416, 4))
+        self.assertEqual(fields[0], 541200)      # G00, 541200.5
+        self.assertEqual(fields[2], 4870804)     # G22, 4870804.5
+        self.assertEqual(fields[4], 541200)      # Re G01
+        self.assertEqual(fields[6], 1623602)     # Re G02, 1623601.5
+        self.assertEqual(fields[8], -541200)     # Re G03
+        self.assertEqual(fields[14], -1623602)   # Re G23
+        # sigma2 = 9: Re G01 = 898773 lands on a half at bit 19 of the shifted
+        # product, with nonzero bits below it lost by the shift of 3
+        samples = [(439, 140), (2047, 1)] + [(0, 0)] * 254
+        self.assertEqual(gram.group_sums(samples, 0)[4], 898773)
+        self.assertEqual(gram.scaled_gram(samples, 9, 0)[0][4], 6391275)
+        # At sigma2 = 1.0 the reciprocal is 2^25 - 1, just below exact
+        recip, shift = gram.reciprocal(1 << 20)
+        self.assertEqual((recip, shift), ((1 << 25) - 1, 20))
+        self.assertEqual(gram.scale(3 << 13, recip, shift), 1)
+
+
+class Predictor(unittest.TestCase):
+
+    def test_conjugate(self):
+        # w1 = j, h2 = 0.5: conj(j) 0.5 = -0.5j
+        self.assertEqual(predictor.predict_element((0, 16384), (0, 0), (0, 0), (1024, 0)),
+                         (0, -1024))
+        # w2 = j pairs with h1
+        self.assertEqual(predictor.predict_element((0, 0), (0, 16384), (0, 1024), (0, 0)),
+                         (1024, 0))
+
+    def test_rounding(self):
+        half = (1 << 13, 0)
+        self.assertEqual(predictor.predict_element(half, (0, 0), (0, 0), (1, 0)), (0, 0))
+        self.assertEqual(predictor.predict_element(half, (0, 0), (0, 0), (3, 0)), (2, 0))
+        self.assertEqual(predictor.predict_element(half, (0, 0), (0, 0), (-3, 0)), (-2, 0))
+
+    def test_saturation(self):
+        w = (-32768, -32768)
+        self.assertEqual(predictor.predict_element(w, w, (-2048, -2048), (-2048, -2048)),
+                         (2047, 0))
+        self.assertEqual(predictor.predict_element(w, w, (2047, 2047), (-2048, 2047)),
+                         (-2048, -2048))
+        self.assertEqual(predictor.predict_element((32767, 0), (0, 0), (0, 0), (2047, -2048)),
+                         (2047, -2048))
+
+    def test_state_api(self):
+        beats = [((0, 0), (100, -7), (-5, 300))] * 256
+        state = {"w1": (16384, 0), "w2": (0, 0)}
+        self.assertEqual(predictor.predict(state, beats), [(-5, 300)] * 256)
+
+
+def predict_without_conjugate(state, beats):
+    """w1 h2 + w2 h1 in float, the form that drops the conjugate."""
+    w1 = complex(*state["w1"]) / 16384.0
+    w2 = complex(*state["w2"]) / 16384.0
+    result = []
+    for _h0, h1, h2 in beats:
+        z = w1 * complex(*h2) + w2 * complex(*h1)
+        result.append((round(z.real), round(z.imag)))
+    return result
+
+
+class DopplerPrediction(unittest.TestCase):
+    # Pure Doppler at 0.3 rad per occasion. Bound: RMS prediction error at
+    # most 1% of the RMS amplitude, where holding h2 gives about 30%.
+
+    BOUND = 0.01
+
+    def test_ideal_coefficients(self):
+        rng = random.Random(21)
+        beats, truth = doppler_beats(rng, THETA)
+        w1 = quantise(cmath.exp(-1j * THETA), frac=14, bits=16)
+        good = predictor.predict({"w1": w1, "w2": (0, 0)}, beats)
+        hold = [h2 for (_h0, _h1, h2) in beats]
+        self.assertLess(rms_error(good, truth), self.BOUND * rms(truth))
+        self.assertGreater(rms_error(hold, truth), 0.25 * rms(truth))
+
+        # Without the conjugate the same coefficients miss by more than holding
+        w1_plain = (w1[0], -w1[1])
+        bad = predictor.predict({"w1": w1_plain, "w2": (0, 0)}, beats)
+        self.assertGreater(rms_error(bad, truth), rms_error(hold, truth))
+
+    def test_rls_converged(self):
+        import rls
+        rng = random.Random(22)
+        for k in (3, 5, 7):
+            state = rls.initial_state()
+            for _visit in range(6):
+                beats, _truth = doppler_beats(rng, THETA)
+                state = rls.run_ue(state, beats, k)
+            beats, truth = doppler_beats(rng, THETA)
+            predicted = predictor.predict(state, beats)
+            hold = [h2 for (_h0, _h1, h2) in beats]
+            error = rms_error(predicted, truth)
+            self.assertLess(error, self.BOUND * rms(truth), k)
+            self.assertLess(error, rms_error(hold, truth), k)
+
+            # The same coefficients without the conjugate do worse than holding h2
+            plain = predict_without_conjugate(state, beats)
+            self.assertGreater(rms_error(plain, truth), rms_error(hold, truth), k)
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,125 @@
+// Scales a group's sixteen Gram sums by the reciprocal into Q16.8, one field a cycle.
+module gram_scale (
+  input  wire         clk,
+  input  wire         rst,
+
+  input  wire         load,
+  input  wire         load_final,
+  input  wire [463:0] sums,
+  input  wire [24:0]  recip,
+  input  wire [4:0]   recip_shift,
+
+  output wire         write,
+  output wire         write_last,
+  output wire [23:0]  write_field
+);
+
+  // SNAPSHOT
+  // Loaded one cycle after a group ends, then shifted out field 0 first.
+  reg [463:0] snapshot;
+  reg [4:0]   remaining;
+  reg [24:0]  scale_recip;
+  reg [4:0]   scale_shift;
+  reg         scale_final;
+
+  always @(posedge clk) begin
+    if (load)
+      snapshot <= sums;
+    else
+      snapshot <= {29'd0, snapshot[463:29]};
+  end
+
+  always @(posedge clk) begin
+    if (load) begin
+      scale_recip <= recip;
+      scale_shift <= recip_shift;
+      scale_final <= load_final;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      remaining <= 5'd0;
+    else if (load)
+      remaining <= 5'd16;
+    else if (remaining != 5'd0)
+      remaining <= remaining - 5'd1;
+  end
+
+  // PARTIAL PRODUCTS
+  // The reciprocal is cut into pieces of 7, 6, 6 and 6 bits, so that each
+  // multiply is short and the four are summed in the next stage.
+  wire signed [28:0] value = snapshot[28:0];
+  wire signed [7:0]  recip_3 = {1'b0, scale_recip[24:18]};
+  wire signed [6:0]  recip_2 = {1'b0, scale_recip[17:12]};
+  wire signed [6:0]  recip_1 = {1'b0, scale_recip[11:6]};
+  wire signed [6:0]  recip_0 = {1'b0, scale_recip[5:0]};
+
+  reg signed [36:0] part_3;
+  reg signed [35:0] part_2;
+  reg signed [35:0] part_1;
+  reg signed [35:0] part_0;
+  reg               part_valid;
+  reg               part_last;
+
+  always @(posedge clk) begin
+    part_3 <= value * recip_3;
+    part_2 <= value * recip_2;
+    part_1 <= value * recip_1;
+    part_0 <= value * recip_0;
+    part_last <= scale_final & (remaining == 5'd1);
+  end
+
+  // PRODUCT
+  wire signed [54:0] wide_3 = {{18{part_3[36]}}, part_3};
+  wire signed [54:0] wide_2 = {{19{part_2[35]}}, part_2};
+  wire signed [54:0] wide_1 = {{19{part_1[35]}}, part_1};
+  wire signed [54:0] wide_0 = {{19{part_0[35]}}, part_0};
+
+  reg signed [54:0] product;
+  reg               product_valid;
+  reg               product_last;
+
+  always @(posedge clk) begin
+    product <= (wide_3 <<< 18) + (wide_2 <<< 12) + (wide_1 <<< 6) + wide_0;
+    product_last <= part_last;
+  end
+
+  // NORMALISATION SHIFT
+  // The bits shifted out by L only matter as a sticky bit for the rounding.
+  wire [54:0] lost_mask = ~({55{1'b1}} << scale_shift);
+
+  reg signed [54:0] shifted;
+  reg               sticky;
+  reg               shifted_valid;
+  reg               shifted_last;
+
+  always @(posedge clk) begin
+    shifted <= product >>> scale_shift;
+    sticky <= |(product & lost_mask);
+    shifted_last <= product_last;
+  end
+
+  // ROUNDING BY 19 BITS AND SATURATION
+  wire        round_up = shifted[18] & ((|shifted[17:0]) | sticky | shifted[19]);
+  wire [35:0] rounded = shifted[54:19] + {35'd0, round_up};
+  wire        fits = (rounded[35:23] == 13'd0) | (rounded[35:23] == {13{1'b1}});
+
+  assign write_field = fits ? rounded[23:0] : rounded[35] ? 24'h800000 : 24'h7fffff;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      part_valid <= 1'b0;
+      product_valid <= 1'b0;
+      shifted_valid <= 1'b0;
+    end else begin
+      part_valid <= remaining != 5'd0;
+      product_valid <= part_valid;
+      shifted_valid <= product_valid;
+    end
+  end
+
+  assign write = shifted_valid;
+  assign write_last = shifted_valid & shifted_last;
+
+endmodule
