@@ -1,0 +1,429 @@
+.. _evaluator:
+
+Evaluator
+~~~~~~~~~
+
+The evaluator scores every allowed precoder of the four-port uplink codebook on the scaled Gram
+matrices of one UE and picks the best. It has three parts. The codebook unit holds the 62 precoders
+and schedules (candidate, group) jobs onto the lanes. Each of ``LANES`` lanes (1 to 3, default 2)
+computes log2 det(I + W^H Gs W) for one job every 8 cycles and sums the four groups of a candidate.
+The selector keeps the best capacity per rank and overall and builds the result beat. The reference
+model is ``model/codebook.py``, ``model/lane.py`` and ``model/selector.py``, and the RTL matches it bit
+for bit.
+
+Each UE is handled whole before the next one starts. The codebook unit takes a UE when ``gram_valid``
+is high, issues its jobs in rounds, pulses ``gram_release`` once the lanes have loaded the last group,
+waits for the last lane result and then hands an end-of-UE marker to the selector. The selector turns
+the marker into one result beat.
+
+Codebook
+^^^^^^^^
+
+The candidates are the precoders of TS 38.211, section 6.3.1.5, for four antenna ports with transform
+precoding disabled (tables 6.3.1.5-3, 6.3.1.5-5, 6.3.1.5-6 and 6.3.1.5-7). Candidate index c runs over
+rank 1 TPMI 0 to 27 (c = 0 to 27), rank 2 TPMI 0 to 21 (c = 28 to 49), rank 3 TPMI 0 to 6 (c = 50 to
+56) and rank 4 TPMI 0 to 4 (c = 57 to 61). Every precoder is written W = V / sqrt(s), with V holding
+only 0, 1, j, -1 and -j and s one of 4, 8, 12 and 16. The tables below give V row by row (row p is
+antenna port p, column l is layer l) and s.
+
+Note that V^H V is a multiple of the identity for every candidate except rank 3 TPMI 1 and 2, whose
+first layer spans two ports (V^H V = diag(2, 1, 1)). This is how the standard defines them, and the
+model test checks it.
+
+Rank 1:
+
+==  ====  =  ========================
+c   TPMI  s  V, rows are ports 0 to 3
+==  ====  =  ========================
+0   0     4  [1] [0] [0] [0]
+1   1     4  [0] [1] [0] [0]
+2   2     4  [0] [0] [1] [0]
+3   3     4  [0] [0] [0] [1]
+4   4     4  [1] [0] [1] [0]
+5   5     4  [1] [0] [-1] [0]
+6   6     4  [1] [0] [j] [0]
+7   7     4  [1] [0] [-j] [0]
+8   8     4  [0] [1] [0] [1]
+9   9     4  [0] [1] [0] [-1]
+10  10    4  [0] [1] [0] [j]
+11  11    4  [0] [1] [0] [-j]
+12  12    4  [1] [1] [1] [1]
+13  13    4  [1] [1] [j] [j]
+14  14    4  [1] [1] [-1] [-1]
+15  15    4  [1] [1] [-j] [-j]
+16  16    4  [1] [j] [1] [j]
+17  17    4  [1] [j] [j] [-1]
+18  18    4  [1] [j] [-1] [-j]
+19  19    4  [1] [j] [-j] [1]
+20  20    4  [1] [-1] [1] [-1]
+21  21    4  [1] [-1] [j] [-j]
+22  22    4  [1] [-1] [-1] [1]
+23  23    4  [1] [-1] [-j] [j]
+24  24    4  [1] [-j] [1] [-j]
+25  25    4  [1] [-j] [j] [1]
+26  26    4  [1] [-j] [-1] [j]
+27  27    4  [1] [-j] [-j] [-1]
+==  ====  =  ========================
+
+Rank 2:
+
+==  ====  =  ===========================
+c   TPMI  s  V, rows are ports 0 to 3
+==  ====  =  ===========================
+28  0     4  [1 0] [0 1] [0 0] [0 0]
+29  1     4  [1 0] [0 0] [0 1] [0 0]
+30  2     4  [1 0] [0 0] [0 0] [0 1]
+31  3     4  [0 0] [1 0] [0 1] [0 0]
+32  4     4  [0 0] [1 0] [0 0] [0 1]
+33  5     4  [0 0] [0 0] [1 0] [0 1]
+34  6     4  [1 0] [0 1] [1 0] [0 -j]
+35  7     4  [1 0] [0 1] [1 0] [0 j]
+36  8     4  [1 0] [0 1] [-j 0] [0 1]
+37  9     4  [1 0] [0 1] [-j 0] [0 -1]
+38  10    4  [1 0] [0 1] [-1 0] [0 -j]
+39  11    4  [1 0] [0 1] [-1 0] [0 j]
+40  12    4  [1 0] [0 1] [j 0] [0 1]
+41  13    4  [1 0] [0 1] [j 0] [0 -1]
+42  14    8  [1 1] [1 1] [1 -1] [1 -1]
+43  15    8  [1 1] [1 1] [j -j] [j -j]
+44  16    8  [1 1] [j j] [1 -1] [j -j]
+45  17    8  [1 1] [j j] [j -j] [-1 1]
+46  18    8  [1 1] [-1 -1] [1 -1] [-1 1]
+47  19    8  [1 1] [-1 -1] [j -j] [-j j]
+48  20    8  [1 1] [-j -j] [1 -1] [-j j]
+49  21    8  [1 1] [-j -j] [j -j] [1 -1]
+==  ====  =  ===========================
+
+Rank 3:
+
+==  ====  ==  ===================================
+c   TPMI  s   V, rows are ports 0 to 3
+==  ====  ==  ===================================
+50  0     4   [1 0 0] [0 1 0] [0 0 1] [0 0 0]
+51  1     4   [1 0 0] [0 1 0] [1 0 0] [0 0 1]
+52  2     4   [1 0 0] [0 1 0] [-1 0 0] [0 0 1]
+53  3     12  [1 1 1] [1 -1 1] [1 1 -1] [1 -1 -1]
+54  4     12  [1 1 1] [1 -1 1] [j j -j] [j -j -j]
+55  5     12  [1 1 1] [-1 1 -1] [1 1 -1] [-1 1 1]
+56  6     12  [1 1 1] [-1 1 -1] [j j -j] [-j j j]
+==  ====  ==  ===================================
+
+Rank 4:
+
+==  ====  ==  =============================================
+c   TPMI  s   V, rows are ports 0 to 3
+==  ====  ==  =============================================
+57  0     4   [1 0 0 0] [0 1 0 0] [0 0 1 0] [0 0 0 1]
+58  1     8   [1 1 0 0] [0 0 1 1] [1 -1 0 0] [0 0 1 -1]
+59  2     8   [1 1 0 0] [0 0 1 1] [j -j 0 0] [0 0 j -j]
+60  3     16  [1 1 1 1] [1 -1 1 -1] [1 1 -1 -1] [1 -1 -1 1]
+61  4     16  [1 1 1 1] [1 -1 1 -1] [j j -j -j] [j -j -j j]
+==  ====  ==  =============================================
+
+The coherence masks follow TS 38.214, section 6.1.1.1. The effective mask in ``ctx[89:28]`` already
+contains them (register mask AND coherence mask), so the evaluator only reads it.
+
+========================  ==============  ==============  ==============  ==============  ==========
+Coherence code            rank 1 TPMI     rank 2 TPMI     rank 3 TPMI     rank 4 TPMI     candidates
+========================  ==============  ==============  ==============  ==============  ==========
+0 (nonCoherent), 3        0 to 3          0 to 5          0               0               12
+1 (partialAndNon...)      0 to 11         0 to 13         0 to 2          0 to 2          32
+2 (fullyAndPartial...)    0 to 27         0 to 21         0 to 6          0 to 4          62
+========================  ==============  ==============  ==============  ==============  ==========
+
+The ROM in ``codebook.v`` holds, for each c, a 2-bit scale code (s = 4 (code + 1)) and a 48-bit V word.
+Entry (port p, layer l) of V sits in bits 3 (4 l + p) + 2 down to 3 (4 l + p) as {nonzero, quadrant},
+with the value j^quadrant when nonzero. Layers beyond the rank are zero.
+
+Metric
+^^^^^^
+
+For one group with scaled Gram Gs (fields in Q16.8) and candidate c, a lane computes
+
+    C = log2 det(I + W^H Gs W) = log2 det(M) - rank log2(s),   M = V^H Gs V + s I
+
+as a sum of pivot terms in units of 2^-12. Working on M avoids the constant 1/12 entirely. Every
+candidate is treated as a 4x4 problem, because the zero columns of V beyond the rank give M the
+diagonal s and no coupling there. All arithmetic below is integer and exact unless a rounding is
+named, and every rounding is half to even.
+
+**Form.** Each entry of A = V^H Gs V is a signed sum of the 16 fields with coefficients from -2 to 2
+(diagonal field p takes Re(conj(x_p) y_p), and the pair p < q with Gs_pq = a + jb takes Re(u) + Re(w)
+on a and Im(w) - Im(u) on b, where u = conj(x_p) y_q, w = conj(x_q) y_p and x, y are the two columns).
+The sum is exact in 29 bits (LSB 2^-8). The diagonal adds 256 s before the rounding. The entry is
+rounded by 4 bits and saturated to 24 bits, so M is Q20.4 (LSB 2^-4) and its diagonals lie between
+16 s and 2^23 - 1 for a positive semi-definite Gram.
+
+**Elimination.** We reduce M by scaled fraction-free elimination. Step k (k = 0, 1, 2) uses the pivot
+P_k of the current matrix S (S = M at step 0) and its exponent e_k, the position of the leading one of
+P_k. For every remaining pair k < j, i <= j (lower triangle) it forms the exact numerator
+
+    N_ji = P_k S_ji - S_jk conj(S_ik)
+
+(for a diagonal, P_k S_jj - S_jk conj(S_jk)) and keeps round(N_ji / 2^e_k), saturated to 25, 26 and
+27 bits after steps 0, 1 and 2. The result equals the Schur complement times P_k / 2^e_k, a factor in [1, 2),
+so no reciprocal is needed, and the only rounding is one at the LSB of the result. Cancellation, which
+is what makes a near-singular M hard, happens inside the exact numerator.
+
+**Thresholds and clamp.** The threshold chain follows the accumulated factor of the pivots:
+
+    T_0 = 16 s,   T_(k+1) = round(T_k P_k / 2^e_k)
+
+with the same rounding as the numerators. Pivot k is P_k = max(S_kk, T_k), taken as signed numbers.
+This is the clamp of the pivots of I + W^H Gs W at 1, so a Gram that saturation made indefinite still
+gives positive pivots and terms of at least 0. For a padded layer the diagonal and the threshold are
+formed by the same products and roundings, so P_k = T_k exactly and the term is exactly 0 (the model
+test checks this for all 62 candidates). T_k stays below 2^(9+k).
+
+**Logarithm.** L(x) for an integer x from 64 to 2^27 - 1 is
+
+    e = floor(log2 x),   f = x 2^(26-e) - 2^26,   i = f[25:20],   r = f[19:10]
+
+    L(x) = 4096 e + B[i] + round((B[i+1] - B[i]) r / 2^10)
+
+with the table B[i] = round(4096 log2(1 + i / 64)) for i = 0 to 64 (B[0] = 0, B[64] = 4096). The model
+builds B with integer arithmetic, and the RTL holds B[i] and the slope B[i+1] - B[i] (7 bits) as
+constants. L is monotonic and within 1.3 LSB of 4096 log2 x.
+
+**Group term.** The term of one group is
+
+    C_g = sum over k of L(P_k) - L(T_k)
+
+in units of 2^-12, between 0 and 74 x 4096. The capacity of a candidate is the exact sum of its four
+group terms, 21 bits unsigned. This is what the selector compares.
+
+**Accuracy.** On 166 random Gram buffers (full-rank, rank-1 and rank-2 channels from 0.03 to 200 in
+amplitude, saturated cases left out) and all 62 candidates, the model test measures a largest error
+of 0.061 and a mean of 0.0039 against log2 det(I + W^H Gs W) in floating point on the same fields. The
+test holds them to 0.08 and 0.008. Most of the error is the rounding of M to 2^-4. Keeping 6
+fraction bits would cut the largest error to 0.014, at two more bits through every multiplier.
+
+Lane
+^^^^
+
+A lane takes a job, one candidate and one group, every 8 cycles and is fully pipelined, so the phase of
+a cycle decides which operation every resource does. The cycle after the issue strobe is t = 0 of the
+job (phase 0), and the lane's phase counter restarts at each issue, so every job in a lane runs on the
+same phases. The codebook unit decides the issues of lane i only at its own phase i, so each lane sees
+an issue every 8 cycles while it is loaded and lane results never meet in one cycle.
+
+The lane has two form units (x and y), two product units and one log unit.
+
+- A form unit registers the 48 coefficients of Re(x^H Gs y) for two columns x, y of V at phase p and
+  the 29-bit sum at p + 1. Unit y can use j x in place of x, which gives the imaginary part of the
+  same entry.
+- A product unit computes x0 y0 - x1 y1 -+ x2 y2 from operands chosen at phase p. Its stages are the
+  operand registers (p), six half products (p + 1), the sum shifted right by e - 1 with its sticky bit
+  (p + 2), and the rounding and saturation, which the lane writes into the destination at p + 3.
+  Unit a is 24 bits wide, unit b 26 bits.
+- The log unit normalises at p, looks up the table and multiplies the slope at p + 1, and the lane
+  adds or subtracts L at p + 2.
+
+The job schedule is below. Here t counts from the job's phase 0, and a value written at the end of
+cycle t can be read from t + 1 for 8 cycles. A unit row gives the cycle in which the unit's operands
+are chosen, and its result is written at the end of the third cycle after it.
+
+=========  ================================================================================
+t          Operation
+=========  ================================================================================
+-1         issue strobe: V, s, candidate and group registered
+0          group fields loaded from ``gram_matrix``
+0 to 7     form pairs: (A00, A11), A10, A20, A30, (A22, A33), A21, A31, A32, one per phase
+2 to 9     M entries written in the same order
+7          column 0 copied (m10, m20, m30), P0 = max(m00, T0) and e0
+8, 9       T1 = round(T0 P0 / 2^e0)
+8 to 15    unit a, step 0: S11, S22, S21 (re, im), S31 (re, im), S32 (re, im)
+12         unit b: S33 of step 0
+12         P1 = max(S11, T1) and e1
+14         unit b: T2
+15, 17     unit b: step 1 diagonals S22, S33
+18, 19     unit b: step 1 S32 (re, im)
+19         P2 = max(S22, T2) and e2
+21         unit b: T3
+24         unit b: step 2 S33
+28         P3 = max(S33, T3)
+8 to 30    logs of P0, T1, P1, T0, T2, P2, T3, P3 at t = 8, 11, 13, 15, 18, 20, 25, 30
+10 to 32   L added into the job's partial sum (three registers that pass it on at phase 2)
+33         group term added to the candidate sum, result at group 3
+34         ``result_valid`` with the candidate and its capacity
+=========  ================================================================================
+
+Units a and b each do one operation in every phase and the log unit does eight logs a job, so every
+phase of every unit is used once per job. From issue strobe to result the latency is 35 cycles.
+
+The pipeline clock of a lane passes a ``clock_gate`` whose enable is the issue strobe OR any valid job
+tag OR ``result_valid``, with ``scan_en`` as its test enable. The job tags (valid, candidate, group)
+move on at phase 7, and the phase counter, the tag valid bits and ``result_valid`` are reset. Every
+datapath register is written in its own phase whether or not a job is there, and only the tags qualify
+it.
+
+Scheduler
+^^^^^^^^^
+
+The codebook unit runs one UE at a time.
+
+- **Idle.** When ``gram_valid`` is high it captures ``ue_index`` and the candidate mask and, with a
+  non-empty mask, starts the first round in the next cycle with its phase at 0.
+- **Rounds.** A round is four groups of 8 cycles. At phase i of group 0, lane i (i < LANES) takes the
+  lowest remaining candidate, which is cleared from the mask. At phase i of group g the unit issues lane
+  i's candidate with group g (strobe, c, g, V and s registered, seen by the lane in the next cycle). A
+  lane without a candidate in a round gets no strobe. Candidates are issued in increasing c, spread over
+  the lanes, and each lane takes all four groups of its candidate.
+- **Release.** At the end of the round in which the mask became empty, ``gram_release`` pulses in the
+  next cycle. The last group load was at least three cycles earlier.
+- **Drain.** 34 cycles after the end of the last round the unit raises ``sel_ue_valid`` with
+  ``sel_ue_index``. The last lane result reaches the selector's best registers 30 + LANES cycles after
+  that point.
+- **Empty set.** With an empty mask the unit pulses ``gram_release`` and raises ``sel_ue_valid`` in the
+  cycle after the capture, with no job issued.
+
+The marker is held until ``sel_ue_ready``, after which the unit is idle again. A UE with n allowed
+candidates takes 32 ceil(n / LANES) + 36 cycles from capture to the next capture when the result
+register is free, and an empty UE takes 2.
+
+==========  =================  ====================================
+LANES       rounds (n = 62)    cycles per full-coherence UE
+==========  =================  ====================================
+1           62                 2,020 (1,984 in the lanes)
+2           31                 1,028 (992 in the lanes)
+3           21                 708 (672 in the lanes)
+==========  =================  ====================================
+
+Selector
+^^^^^^^^
+
+Lane results come on different cycles, so the selector ORs them into one input register. In the next
+cycle it updates its best registers. The overall best is replaced when the new capacity is larger, or
+equal with a lower candidate index. Candidate order is rank first and TPMI second, so this gives the
+tie rule (lower rank, then lower TPMI) whatever order the results arrive in. The best capacity of each
+rank is a plain maximum, and a rank with no result keeps 0.
+
+On the transfer of the end-of-UE marker the selector loads the result register and clears its best
+registers. ``sel_ue_ready`` is high while the result register is empty, so no result is overwritten
+and the codebook unit waits with its next UE behind a stalled ``res_ready``. ``res_valid`` rises in the
+cycle after the marker and falls after the cycle in which ``res_ready`` is high.
+
+The beat is assembled from the internal sums (four groups, units of 2^-12).
+
+==========  ==========================================================================================
+Bits        Field
+==========  ==========================================================================================
+7:0         ``ue_index`` of the marker
+10:8        rank of the best candidate, 0 if no candidate was allowed
+15:11       TPMI of the best candidate within its rank, 0 if none
+27:16       round(sum / 2^9), saturated to 12 bits (mean over groups, LSB 2^-5), 0 if none
+36:28       round(best sum of rank 1 / 2^12), saturated to 9 bits (LSB 2^-2)
+45:37       the same for rank 2
+54:46       the same for rank 3
+63:55       the same for rank 4
+==========  ==========================================================================================
+
+Ports
+^^^^^
+
+The three modules connect as below. Every port is in the ``clk`` domain, and ``rst`` is the synchronous
+core reset.
+
+``codebook`` (parameter ``LANES``):
+
+=======================  =========  =====  ===================================================
+Port                     Width      Dir    Meaning
+=======================  =========  =====  ===================================================
+``gram_valid``           1          in     a scaled Gram buffer is ready
+``gram_ctx``             90         in     its context word (``ue_index`` and mask are read)
+``gram_release``         1          out    one-cycle pulse, the buffer is no longer needed
+``lane_issue_valid``     LANES      out    issue strobe, one bit per lane
+``lane_issue_cand``      6          out    candidate index c, shared by the lanes
+``lane_issue_group``     2          out    group, shared
+``lane_issue_matrix``    48         out    V word, shared
+``lane_issue_scale``     2          out    scale code, shared
+``sel_ue_valid``         1          out    end-of-UE marker
+``sel_ue_ready``         1          in     selector takes the marker
+``sel_ue_index``         8          out    ``ue_index`` of the marker
+=======================  =========  =====  ===================================================
+
+``eval_lane`` (one per lane):
+
+=======================  =========  =====  ===================================================
+Port                     Width      Dir    Meaning
+=======================  =========  =====  ===================================================
+``scan_en``              1          in     test enable of the lane's clock gate
+``issue_valid``          1          in     this lane's issue strobe
+``issue_cand``           6          in     candidate index
+``issue_group``          2          in     group
+``issue_matrix``         48         in     V word
+``issue_scale``          2          in     scale code
+``gram_matrix``          1536       in     the scaled Gram buffer
+``result_valid``         1          out    one-cycle pulse after group 3 of a candidate
+``result_cand``          6          out    candidate index of the result
+``result_value``         21         out    capacity, sum over the four groups, LSB 2^-12
+=======================  =========  =====  ===================================================
+
+``selector`` (parameter ``LANES``):
+
+=======================  =========  =====  ===================================================
+Port                     Width      Dir    Meaning
+=======================  =========  =====  ===================================================
+``lane_result_valid``    LANES      in     lane results
+``lane_result_cand``     6 LANES    in     lane i in bits 6 i + 5 : 6 i
+``lane_result_value``    21 LANES   in     lane i in bits 21 i + 20 : 21 i
+``sel_ue_valid``         1          in     end-of-UE marker
+``sel_ue_ready``         1          out    result register empty
+``sel_ue_index``         8          in     ``ue_index`` for the beat
+``res_valid``            1          out    result beat valid
+``res_ready``            1          in     ``result_out`` takes the beat
+``res_data``             64         out    result beat
+=======================  =========  =====  ===================================================
+
+Bit-slice registers
+^^^^^^^^^^^^^^^^^^^
+
+The pipeline registers of each lane, below ``g_lane[i].u_eval_lane``. Bit 0 of every register is its
+LSB and the bits go up in order. Fields of a packed register are listed from bit 0.
+
+========================================================  ==========  ==============================================
+Register                                                  Width       Content
+========================================================  ==========  ==============================================
+``group_q``                                               384         group fields, field i in bits 24 i + 23 : 24 i
+``matrix_q``                                              48          V word
+``u_form_x.coefficients_q``, ``u_form_y.coefficients_q``  48          coefficient of field i in bits 3 i + 2 : 3 i
+``u_form_x.sum_q``, ``u_form_y.sum_q``                    29          form sums, LSB 2^-8
+``m00_q``, ``m11_q``, ``m22_q``, ``m33_q``                24          diagonals of M, Q20.4
+``m10_re_q`` to ``m32_im_q`` (12 registers)               24          lower triangle of M, Q20.4
+``col_pivot_q``                                           24          P0
+``col_m10_re_q`` to ``col_m30_im_q`` (6)                  24          column 0 copy
+``t1_product_q``                                          27          P0 s / 4
+``u_step_a.x0_q`` to ``u_step_a.y2_q`` (6)                24          unit a operands
+``u_step_a.high0_q`` to ``u_step_a.high2_q`` (3)          36          x times the signed high half of y
+``u_step_a.low0_q`` to ``u_step_a.low2_q`` (3)            37          x times the unsigned low half of y
+``u_step_a.guarded_q``                                    50          shifted sum with its guard bit
+``u_step_b.x0_q`` to ``u_step_b.y2_q`` (6)                26          unit b operands
+``u_step_b.high0_q`` to ``u_step_b.high2_q`` (3)          39          as in unit a
+``u_step_b.low0_q`` to ``u_step_b.low2_q`` (3)            40          as in unit a
+``u_step_b.guarded_q``                                    54          as in unit a
+``s1_11_q`` to ``s1_33_q`` (9)                            25          step 0 results
+``s2_22_q``, ``s2_33_q``, ``s2_32_re_q``, ``s2_32_im_q``  26          step 1 results
+``s3_33_q``                                               27          step 2 result
+``p1_q``, ``p2_q``, ``p3_q``                              25, 26, 27  pivots
+``t1_q``, ``t2_q``, ``t3_q``                              10, 11, 12  thresholds
+``u_log.index_q``, ``u_log.fraction_q``                   6, 10       normalised log input
+``u_log.base_q``, ``u_log.step_q``                        12, 17      table value and slope product
+``sum_a_q``, ``sum_b_q``, ``sum_c_q``                     20          partial sums of L, signed
+``capacity_q``                                            21          candidate sum
+========================================================  ==========  ==============================================
+
+Control registers (phase, tags, exponents, scale codes, ``result_*``) are not in slices.
+
+Verification
+^^^^^^^^^^^^
+
+- ``python3 -m unittest discover -s model -p 'test_*.py'`` runs ``model/test_evaluator.py``: codebook
+  size, structure and masks, the log table and L, the metric against floating point, zero padded terms,
+  saturated and indefinite Grams, the tie rule, the empty set and the beat fields.
+- ``tests/unit/evaluator_vectors.py`` writes ``tests/unit/evaluator_vectors.hex`` from the model (13
+  UEs: full, partial, non-coherent, empty, zero, saturated, single-candidate and random masks).
+- ``tests/unit/evaluator_tb.sv`` runs codebook, ``LANES`` lanes and selector on those vectors twice,
+  the second time with random and long stalls of ``res_ready``, and checks every beat bit for bit. It
+  also checks that lanes never deliver in one cycle, that every lane result of a UE arrives before its
+  marker and that no control output is unknown after reset. It runs in the simulator with
+  ``-G LANES=1``, 2 and 3, and builds in Verilator.
