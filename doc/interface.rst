@@ -331,9 +331,10 @@ Minimum lengths
 =============  =============================  ===================================================
 Reset          Minimum low time at the pin    Reason
 =============  =============================  ===================================================
-``rst_n``      3 ``clk`` periods (2,823 ps)   the core reset must last a whole ``cfg_clk`` period
-``cfg_rst_n``  2 ``cfg_clk`` periods          one clean sample clears every configuration flop
-               (3,764 ps)
+``rst_n``      4 ``clk`` periods (3,764 ps)   the pin is then sampled low at three edges or
+                                              more, so release comes after the ports close
+``cfg_rst_n``  4 ``cfg_clk`` periods          the same rule in the configuration domain
+               (7,528 ps)
 =============  =============================  ===================================================
 
 The derivation is in the control section of the specification. The same minimum lengths hold at

@@ -151,13 +151,12 @@ The figures are in the reset table of :doc:`interface`. They follow from these r
 * One cycle of the domain reset clears every flop of the domain. Port flops, FIFOs, pipeline valids,
   the bank states and the RLS valid map are all plain synchronous resets, and clock gates are open
   during reset. No unit needs more than one reset edge.
-* The core reset must be seen by the configuration domain. Its level is high for n+1 cycles (early
-  reset and reset together), and ``cfg_clk`` samples it at every second ``clk`` edge. We still ask for
-  the core reset itself to cover a whole ``cfg_clk`` period, n = 2, so that ``STATUS.CORE_RESET`` reads
-  1 in at least one ``cfg_clk`` cycle in which the core logic is being reset. This gives three ``clk``
-  periods at the pin.
-* The configuration reset needs n = 1 for its own flops. Its level is then high for two ``cfg_clk``
-  cycles, four ``clk`` cycles, and the core samples it at every edge. This gives two ``cfg_clk``
-  periods at the pin.
+* The ports close at E0+2, two edges after the first low sample, because the port flops see the
+  synchronised level. A release sampled at F0 = E0+2 or earlier would let a transfer through at F0 that
+  the reset then clears. So the pin must be sampled low at three edges or more, n >= 3, and F0 >= E0+3.
+  An asynchronous pulse of four periods gives at least three samples, so each pin needs four periods
+  of its own clock: 4 ``clk`` periods for ``rst_n`` and 4 ``cfg_clk`` periods for ``cfg_rst_n``.
+* With n >= 3 the core reset also covers a whole ``cfg_clk`` period, so ``STATUS.CORE_RESET`` reads 1
+  in at least one ``cfg_clk`` cycle in which the core logic is being reset.
 * Nothing else must be cleared across the domains. Only levels cross, and each receiver takes the
   level's value at its next edge, so a reset of either domain alone creates no event in the other.
