@@ -1,0 +1,33 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF_CONFIG = signoff/boldo_rsel.toml
+SIGNOFF_OUT = build/signoff
+
+# MODEL AND CASES
+.PHONY: model cases
+model:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+cases:
+	python3 tests/cases/generate.py
+
+# SIGN-OFF GROUPS RUN IN CI
+.PHONY: bench early check
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# The test command of the README: model, bench and mutants, the flow through global placement with its
+# checks, equivalence of the placed netlist, and the early sign-off run on the placed layout.
+check: model bench place floorplan-check slice-check eqcheck-place early
+
+# FULL SIGN-OFF
+.PHONY: signoff
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full

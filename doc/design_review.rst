@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and
+again later by a reading of the plan alone. Each finding is a concrete failing case. The plan was then
+fixed as shown, and every row of high or medium severity names the test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A registered ready on the block's own master channels. With ``m_axis_tready`` held high the output
+       register reloads from a ready sampled a cycle late and each result is sent twice. ``s_axil_bready``
+       and ``s_axil_rready`` fail alike.
+     - high
+     - These three ready inputs load the output register and pop the FIFO in the same cycle through one
+       mux level. Every other input stays registered.
+     - Bench run ``test=backpressure``: ready held high, random and low for long stretches on all three
+       channels, with an assertion that each beat transfers once and VALID never falls before its
+       handshake.
+   * - R2
+     - Framing by beat count. ``rst_n`` alone after 100 beats of a UE, with the source not reset: every
+       later UE is shifted by 100 beats and corrupt state is written back.
+     - high
+     - The intake frames on TLAST. A UE whose TLAST is not on beat 255 is dropped, with no state
+       write-back, and counted. See also S1.
+     - Bench run ``test=framing``: ``rst_n`` alone at beats 0, 100 and 255, TLAST early, late and missing,
+       later UEs against the model.
+   * - R3
+     - Unbounded P. In a direction that x never excites P grows by lambda^-64 a UE, field-wise saturation
+       makes P indefinite, kappa goes negative and w saturates for good.
+     - high
+     - P is bounded as a matrix and kappa is floored at lambda. The method and the reciprocal's input range
+       are in the RLS section, and the model does the same.
+     - Model tests in ``model/test_rls.py`` (static and constant-Doppler UEs over 20 visits at k = 3 and
+       7); bench against the model.
+   * - R4
+     - No single UE boundary. Per-bank TUSER is overwritten when the bank refills while the lanes still
+       score the older UE, and a register write changes k or the mask in the middle of a UE.
+     - high
+     - A context word is captured at each UE's first beat and travels with it to the result FIFO. A write
+       applies to UEs whose first beat is accepted after its B response.
+     - Bench run ``test=context``: alternating full and non-coherent UEs back to back, register writes at
+       random points in mid-traffic, each UE against the model.
+   * - R5
+     - Phantom events when one domain is reset alone, from a toggle pair whose two halves are in different
+       domains.
+     - medium
+     - No toggle or pulse crosses between the domains. Configuration, counters and the reset status cross
+       as levels, and the drop counter stays in the ``clk`` domain.
+     - Bench run ``test=resets``: each reset alone at its minimum length, asserted in each cycle of a
+       transfer between the clocks, counters checked after release.
+   * - R6
+     - A synchronous reset behind a closed clock gate never reaches its registers.
+     - medium
+     - The domain's reset is ORed into every ``clock_gate`` enable.
+     - Four-state reset simulation (no control output unknown after reset); bench from a random start
+       state.
+   * - R7
+     - Valid bit against forwarding. The same index twice right after reset: the second UE loads while the
+       first drains and its valid bit is still 0.
+     - medium
+     - Priority: ``restart`` gives the initial state, else the same index forwards (and counts as valid),
+       else the valid bit chooses the SRAM word or the initial state.
+     - Bench run ``test=priority``; model tests in ``model/test_rls.py``.
+   * - R8
+     - Conjugate dropped in the predictor. For pure Doppler at 0.3 rad per occasion a1 h(n) + a2 h(n-1)
+       predicts worse than holding h(n).
+     - medium
+     - The predictor uses w^H [h(n), h(n-1)].
+     - Model test in ``model/test_gram.py`` (pure Doppler after convergence); bench against the model.
+   * - R9
+     - SRAM pin edge and clock pin. With the row in R0 the SRAM clock leaf runs about 44 um up a cell-free
+       channel and the hold buffers have nowhere to stand.
+     - medium
+     - The row is flipped so that clock, control and address pins face the logic. Channels are sized from
+       the wire count and carry soft blockages, and the hold buffers are in the area plan.
+     - Floorplan check in CI (orientation, channels); clock-pin slew and hold at FF in the first full
+       sign-off run.
+   * - R10
+     - ``LANES`` chosen by cell count. Three lanes finish in 672 cycles and idle 40% of each window.
+     - low
+     - None. The requirements accept one to three lanes and size the block by its planned cell count.
+     - First synthesis cell counts per unit in ``runs/``.
+   * - R11
+     - Throughput measured from the first beat stays above 1,120 for about 50 UEs.
+     - low
+     - The figure is the mean interval between consecutive results in steady state.
+     - Bench run ``test=workload``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The plan discarded beats up to the next TLAST after every reset. With block and source reset
+       together, the first correct UE is consumed and never answered.
+     - high
+     - The discard rule is removed. The beat count starts at 0 after reset, and a frame cut by a reset ends
+       with a TLAST before beat 255 and is dropped by the normal check.
+     - Bench runs ``test=framing`` and ``test=resets``: a correct UE in the first cycle after each reset is
+       answered.
+   * - S2
+     - An empty candidate set (mask of fully coherent precoders and a nonCoherent UE). A selector that
+       completes on its last candidate never finishes and stops the pipeline.
+     - high
+     - The codebook always sends an end-of-UE marker, and the UE gets one result in order with rank 0 and
+       zero capacities.
+     - Bench run ``test=context`` (empty set); model tests in ``model/test_evaluator.py``.
+   * - S3
+     - Dropped frames on consecutive ``clk`` cycles toggle a crossing twice between two ``cfg_clk``
+       samples, and the count misses both.
+     - medium
+     - The drop counter stays in the ``clk`` domain and ``cfg_clk`` samples its value as a level.
+     - Bench run ``test=framing``: one-beat frames on consecutive cycles, each counted.

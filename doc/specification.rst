@@ -1,0 +1,194 @@
+boldo-rsel specification
+========================
+
+boldo-rsel picks, for each uplink UE, the transmission rank and the precoder (TPMI) that maximise
+the predicted capacity. For every UE it receives the channel of 16 subbands, 4 receive antennas and
+4 UE ports at the last three SRS occasions. It fits a second-order complex autoregressive predictor to
+the UE by recursive least squares (RLS), predicts the channel one SRS period ahead (the grant
+horizon), forms a 4x4 Gram matrix for each group of four subbands and scores every allowed precoder of
+the NR four-port uplink codebook. One result beat per UE leaves on the result port.
+
+The block is hardened flat on ASAP7 as one level, ``boldo_rsel``, at 1.0625 GHz (941 ps) with nine SRAM
+macros and about 52,000 placed cells. The SoC carries four instances, one per sector group.
+
+This document is the plan of record. The ports and registers are in :doc:`interface`, the floorplan
+and power grid in :doc:`floorplan`, and each unit's arithmetic in the unit sections included below.
+
+Targets
+-------
+
+=============================  ============================================================
+Item                           Target
+=============================  ============================================================
+Core clock ``clk``             941 ps (1.0625 GHz)
+Configuration clock            ``cfg_clk``, 1,882 ps, rising edges on every second ``clk`` edge
+Corners                        setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF
+Uncertainty                    setup 28 ps, hold 8 ps
+Modes                          ``func``; ``shift`` (scan shift, both clocks at 5.0 ns)
+Scan                           16 chains, lengths within 10% of each other
+Port budgets (outside)         intake 470 ps, result 380 ps, AXI4-Lite 850 ps of 1,882 ps
+Outline                        1.5:1 (width over height) at 53% starting utilisation
+Layers                         signals M1 to M7, M8 and M9 supply only, three M7 bands kept free
+SLVT share                     at most 35% of cells
+Static IR drop                 at most 2% per rail (1.5 mW per 256x32 and 2.5 mW per 256x64 macro)
+Throughput                     one decision per 1,120 ``clk`` cycles, sustained
+=============================  ============================================================
+
+Data flow
+---------
+
+A UE passes through the units in this order:
+
+#. ``intake`` takes 256 beats on the AXI4-Stream slave port, one channel element a beat, and writes them
+   into one of two banks of the history buffer. It frames on TLAST and captures the UE's context word at
+   the first beat.
+#. ``rls_engine`` loads the UE's state from ``state_store``, runs 64 RLS iterations over the regression
+   samples of the bank and writes the final state back.
+#. ``predictor`` applies the final coefficients to all 256 elements of the bank and then releases the
+   bank to the intake.
+#. ``gram`` accumulates one Hermitian Gram matrix per group of four subbands and scales it by the
+   reciprocal of the noise plus prediction-error variance into one of two buffers.
+#. ``codebook`` issues the allowed candidates to ``LANES`` evaluator lanes (``eval_lane``), and
+   ``selector`` keeps the best candidate per rank and overall.
+#. ``result_out`` holds the result beats in a FIFO and sends them on the AXI4-Stream master port.
+
+``cfg_regs`` runs in the ``cfg_clk`` domain and gives the forgetting exponent and the candidate mask as
+levels. Three UEs are in flight in steady state: one in the intake, one in the RLS engine and one in the
+predictor, Gram and evaluator.
+
+Number formats
+--------------
+
+=========================  ===========================  ===========================================
+Quantity                   Format                       Note
+=========================  ===========================  ===========================================
+channel samples            Q1.11, 12 bits               sign-extended to 16 bits on the port
+predicted samples          Q1.11, 12 bits               saturated
+RLS coefficients ``w``     Q2.14, 16 bits               each of I and Q
+RLS state                  20 bits a field              P and error power, see :ref:`rls-engine`
+noise variance             unsigned 16 bits, LSB 2^-20  from TUSER
+scaled Gram entries        Q16.8, 24 bits               see :ref:`predictor-gram`
+capacity (result beat)     unsigned, LSB 2^-5 and 2^-2  mean over the four groups
+=========================  ===========================  ===========================================
+
+Wherever a result is narrowed it is rounded half to even and saturated. The reference model in
+``model/`` uses integer arithmetic only, and the RTL matches it bit for bit.
+
+Context word
+------------
+
+Three UEs are in flight and no single boundary serves every stage, so each UE carries a context word
+from its first accepted beat to the result FIFO. A register write applies to UEs whose first beat is
+accepted after the write's B response.
+
+=======  ============  ===============================================================
+Bits     Field         Meaning
+=======  ============  ===============================================================
+7:0      ue_index      from TUSER
+8        restart       from TUSER, start from the initial RLS state
+24:9     noise_var     from TUSER, value = noise_var x 2^-20
+27:25    forget_k      FORGET register at the first beat, 3 to 7, lambda = 1 - 2^-k
+89:28    cand_mask     MASK registers AND the coherence mask, bit c is candidate c
+=======  ============  ===============================================================
+
+Candidate c counts through the codebook rank by rank: c = 0 to 27 is rank 1 TPMI 0 to 27, 28 to 49 is
+rank 2 TPMI 0 to 21, 50 to 56 is rank 3 TPMI 0 to 6 and 57 to 61 is rank 4 TPMI 0 to 4.
+
+Bank ownership
+--------------
+
+A bank is filled by the intake, read by the RLS engine for its 64 regression samples, read by the
+predictor for all 256 elements, and only then released. The RLS engine works on UE n+1 in the other bank
+while the predictor reads UE n. The intake writes UE n+2 into a bank only after its release, and drops
+``s_axis_tready`` only when both banks are owned by later stages. In steady state a bank is busy for
+about 1,600 of every 2,240 cycles (256 to fill, 1,088 in the RLS loop and 256 in the predictor).
+
+Throughput and latency
+----------------------
+
+The RLS recurrence sets the plan's bound. One UE's 64 iterations are strictly sequential because the
+predictor needs the final coefficients, and the loop from the P register read to its write-back may take
+at most 17 cycles, so at most 64 x 17 = 1,088 cycles a UE. The state of the next UE is loaded while the
+current one drains, which leaves 32 cycles of the 1,120-cycle budget for hand-over. The engine as built
+closes the loop in 15 cycles, so a UE takes 963 cycles from one bank take to the next.
+
+The evaluator takes 32 ceil(n / LANES) + 36 cycles for a UE with n allowed candidates, because each lane
+scores one candidate over the four groups in 32 cycles and the selector waits out the lane latency
+before it closes the UE.
+
+=========================  =============================================  ===============
+Stage                      Cycles a UE (full coherence)                   Share of 1,120
+=========================  =============================================  ===============
+intake                     256                                            23%
+RLS engine                 64 x 15 + 3 = 963 (plan bound 1,088 + 32)      86%
+predictor                  264                                            24%
+Gram                       283 from the first element to the buffer       25%
+evaluator, LANES = 1       32 x 62 + 36 = 2,020                           180%, misses
+evaluator, LANES = 2       32 x 31 + 36 = 1,028                           92%
+evaluator, LANES = 3       32 x 21 + 36 = 708                             63%
+=========================  =============================================  ===============
+
+``LANES`` = 1 misses the throughput target. Between 2 and 3 we take whichever brings the synthesised
+design nearest 52,000 cells, since the requirements size the block by its planned cell count and
+accept one to three lanes. The choice and the counts are recorded in ``runs/``. With two lanes the
+evaluator is the slowest stage, at 1,028 cycles a UE.
+
+The latency from the first beat to the result is about 2,700 cycles. The throughput figure is therefore
+the mean interval between consecutive results in steady state, after the pipeline has filled, with
+back-to-back full-coherence UEs and a consumer that never stalls. The top-level bench prints it as
+``FIGURE cycles_per_decision N``.
+
+Back-pressure runs upstream. A full result FIFO holds the selector, the lanes, the Gram buffer, the
+predictor and the RLS engine in turn, and the intake drops ``s_axis_tready`` only when both banks are
+owned. No result is dropped.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``cfg_clk`` come from separate south pins and are timed as related clocks. A path between
+them has one ``clk`` period, so no exception is needed. Everything that crosses between the domains is a
+level that is held for at least one ``cfg_clk`` period: the forgetting exponent and the candidate mask
+go from ``cfg_regs`` to the intake, which captures them into each UE's context word, and the counters and
+the reset status go the other way. There is no toggle or pulse crossing, so a reset of one domain alone
+can make no phantom command or count.
+
+Each reset pin is asynchronous at the pin, passes a two-stage ``sync_cell`` in its own domain, and then
+acts as a synchronous reset on every flop of that domain, so that every flop can be a scan flop (ASAP7
+has no scan flop with an asynchronous reset). The reset table, with each reset's minimum length, is in
+:doc:`interface`.
+
+Clock gates are ``ICGx1`` cells behind ``clock_gate``, with their test enable on ``scan_en`` and the
+domain's reset ORed into the enable, so that a synchronous reset reaches the flops behind a closed gate.
+
+Scan uses 16 chains within 10% of each other in length, stitched by location after global placement.
+``SDFH`` has only QN, so the chains invert. A chain that passes from one clock tree to the other passes
+a lockup latch, and no chain ends on a synchroniser's first stage. In ``shift`` both clock pins carry the
+5.0 ns shift clock and ``scan_en`` is 1. In ``func`` ``scan_en`` is 0.
+
+Port timing budget
+------------------
+
+Every data and handshake port is registered at the boundary. The exception is the ready input of each
+channel that the block drives (``m_axis_tready``, ``s_axil_bready``, ``s_axil_rready``), which loads the
+output register and pops the FIFO in the same cycle through one mux level. Otherwise each beat would be
+sent twice with ready held high.
+
+=================  ==========  ===============  ================================================
+Interface          Period      Outside budget   Left inside (before 5% derates)
+=================  ==========  ===============  ================================================
+intake             941 ps      470 ps           941 - 470 - 28 = 443 ps
+result             941 ps      380 ps           941 - 380 - 28 = 533 ps
+AXI4-Lite          1,882 ps    850 ps           1,882 - 850 - 28 = 1,004 ps
+scan in ``func``   941 ps      470 ps           443 ps
+=================  ==========  ===============  ================================================
+
+Units
+-----
+
+.. include:: units/control.rst
+
+.. include:: units/rls_engine.rst
+
+.. include:: units/predictor_gram.rst
+
+.. include:: units/evaluator.rst
