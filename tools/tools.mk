@@ -1,0 +1,94 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+EQ_THREADS ?= 8
+
+SYNTH = $(GATESYN) tools/synth.tcl
+SYNTH_REF = $(GATESYN) ref
+PNR = $(LAYPNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
+SIM = $(POPPY) sim
+VERILATE = $(POPPY) verilate
+EQ = $(EQCHECK) --config
+
+# DESIGN
+LANES ?= 2
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+endif
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(filter-out tb/%,$(wildcard rtl/*.v))
+endif
+
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+asap7_ss_libs = $(foreach vt,$(1),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeram7_256x32.lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# $(call content_stamp,FILES,WORDS): the target holds the sums of FILES and WORDS, and is rewritten only when they change
+define content_stamp
+@mkdir -p $(@D)
+@{ echo '$(2)'; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+SYNTH_DIR ?= build/boldo_rsel/synth
+SYNTH_SDC = constraints/boldo_rsel_func.sdc
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/boldo_rsel_func*.sdc)
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/boldo_rsel.v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),LANES=$(LANES))
+
+$(SYNTH_DIR)/boldo_rsel.v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH) $(LANES) $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h '\[FLOW-040\]' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/boldo_rsel.units.txt
+	cat $(SYNTH_DIR)/boldo_rsel.units.txt
+
+# EQUIVALENCE
+# The checker refuses paths through the build link and inputs in its working folder, so each job runs in the
+# link's real folder with its inputs one level below. A netlist with scan is compared in functional mode, with
+# scan_en held at 0 and scan_out taken off both sides.
+EQ_LIBS = $(call asap7_ss_libs,LVT RVT SLVT) $(MACRO_LIBS)
+EQ_BUDGET_S ?= 3600
+EQ_ROOT = $(realpath build)/boldo_rsel/eqcheck
+EQ_IGNORED = ignored_cells: [$(subst $(space),$(comma)$(space),$(foreach vt,L R SL,TAPCELL_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt)))]
+
+# $(call eqcheck_job,NAME,NETLIST,SCAN): proves NETLIST equal to the RTL in $(EQ_ROOT)/NAME
+define eqcheck_job
+rm -rf $(EQ_ROOT)/$(1)
+mkdir -p $(EQ_ROOT)/$(1)/in
+$(SYNTH_REF) --top boldo_rsel $(addprefix --lib ,$(EQ_LIBS)) -G LANES=$(LANES) $(if $(3),--remove-port scan_out) \
+	-o $(EQ_ROOT)/$(1)/in/ref.v --findings $(EQ_ROOT)/$(1)/in/ref.findings $(RTL_FILES) > $(EQ_ROOT)/$(1)/ref.log 2>&1
+$(if $(3),python3 tools/netlist_drop_port.py boldo_rsel scan_out < $(2),cat $(2)) > $(EQ_ROOT)/$(1)/in/net.v
+sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))|" \
+	-e "s|@CONSTANTS@|$(if $(3),constants: {scan_en: 0})|" \
+	-e "s|@IGNORED@|$(if $(3),$(EQ_IGNORED))|" \
+	-e "s|@HINTS@|$(realpath $(SYNTH_DIR))/stages|" \
+	-e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" tools/eqcheck.yaml > $(EQ_ROOT)/$(1)/job.yaml
+cd $(EQ_ROOT)/$(1) && $(EQ) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+endef
+
+.PHONY: eqcheck-synth eqcheck
+eqcheck-synth: $(SYNTH_DIR)/boldo_rsel.v
+	$(call eqcheck_job,synth,$(SYNTH_DIR)/boldo_rsel.v,)
+
+# make eqcheck NETLIST=build/boldo_rsel/pnr/5_global_place.v
+eqcheck:
+	@test -n "$(NETLIST)" || { echo "give NETLIST=path of the netlist after scan"; exit 2; }
+	$(call eqcheck_job,$(basename $(notdir $(NETLIST))),$(NETLIST),scan)
