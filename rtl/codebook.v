@@ -125,16 +125,35 @@ module codebook #(
     end
   end
 
+  // A slot past the last lane issues nothing, and its index is folded to lane 0 so that the held
+  // candidate and flag are read inside their arrays whatever LANES is.
   wire             lane_slot = (state == RUN) & ({29'd0, phase} < LANES);
-  wire [1:0]       slot_lane = phase[1:0];
+  wire [1:0]       slot_lane = lane_slot ? phase[1:0] : 2'd0;
   wire             pick = lane_slot & (group == 2'd0);
   wire             picked_valid = |remaining;
-  wire [5:0]       held_cand = lane_cand_q[6*slot_lane +: 6];
-  wire             held_valid = lane_loaded_q[slot_lane];
+  reg  [5:0]       held_cand;
+  reg              held_valid;
   wire [5:0]       issue_cand = pick ? next_cand : held_cand;
   wire             issue_now = lane_slot & (pick ? picked_valid : held_valid);
   wire [49:0]      issue_rom = rom(issue_cand);
   wire             round_end = (state == RUN) & (phase == 3'd7) & (group == 2'd3);
+
+  // Each lane's slot is selected by a compare, so every part-select has a constant index. A shifted
+  // part-select was read differently by two simulators once the RTL had been through logic optimisation.
+  integer slot_read;
+  integer slot_flag;
+  integer slot_write;
+
+  always @(*) begin
+    held_cand = 6'd0;
+    held_valid = 1'b0;
+    for (slot_read = 0; slot_read < LANES; slot_read = slot_read + 1) begin
+      if (slot_lane == slot_read) begin
+        held_cand = lane_cand_q[6*slot_read +: 6];
+        held_valid = lane_loaded_q[slot_read];
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -169,7 +188,10 @@ module codebook #(
             group <= group + 2'd1;
           if (pick) begin
             remaining <= remaining & ~lowest;
-            lane_loaded_q[slot_lane] <= picked_valid;
+            for (slot_flag = 0; slot_flag < LANES; slot_flag = slot_flag + 1) begin
+              if (slot_lane == slot_flag)
+                lane_loaded_q[slot_flag] <= picked_valid;
+            end
           end
           if (round_end && remaining == 62'd0) begin
             gram_release <= 1'b1;
@@ -197,8 +219,10 @@ module codebook #(
   always @(posedge clk) begin
     if (state == IDLE && gram_valid)
       sel_ue_index <= gram_ctx[7:0];
-    if (pick)
-      lane_cand_q[6*slot_lane +: 6] <= next_cand;
+    for (slot_write = 0; slot_write < LANES; slot_write = slot_write + 1) begin
+      if (pick && slot_lane == slot_write)
+        lane_cand_q[6*slot_write +: 6] <= next_cand;
+    end
   end
 
   // ISSUE

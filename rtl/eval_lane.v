@@ -13,7 +13,7 @@ module eval_lane (
 
   output reg           result_valid,
   output reg  [5:0]    result_cand,
-  output reg  [20:0]   result_value
+  output wire [20:0]   result_value
 );
 
   // CLOCK GATE
@@ -60,36 +60,71 @@ module eval_lane (
     end
   endfunction
 
+  // One of eight values by a one-hot phase
+  function [26:0] by_phase;
+    input [7:0]  hot;
+    input [26:0] value0;
+    input [26:0] value1;
+    input [26:0] value2;
+    input [26:0] value3;
+    input [26:0] value4;
+    input [26:0] value5;
+    input [26:0] value6;
+    input [26:0] value7;
+    begin
+      by_phase = ({27{hot[0]}} & value0) | ({27{hot[1]}} & value1) | ({27{hot[2]}} & value2) |
+                 ({27{hot[3]}} & value3) | ({27{hot[4]}} & value4) | ({27{hot[5]}} & value5) |
+                 ({27{hot[6]}} & value6) | ({27{hot[7]}} & value7);
+    end
+  endfunction
+
   // PHASE AND TAGS
-  // A job enters in the cycle after its issue at phase 0 and moves to the next tag every 8 cycles.
-  reg [2:0]  phase;
+  // A job enters in the cycle after its issue at phase 0 and moves to the next tag every 8 cycles. The
+  // phase is held one-hot in registers, so that no select is decoded in the cycle that uses it, and each
+  // group of selects and enables has its own copy to keep the fan-out of every bit small.
+  reg [7:0]  phase_q;                       // tags, pivots and thresholds
+  reg [7:0]  phase_form_q;                  // form columns and offset
+  reg [7:0]  phase_entry_q;                 // matrix entries
+  reg [7:0]  phase_a_q;                     // unit a operands and results
+  reg [7:0]  phase_b_q;                     // unit b operands and results
+  reg [7:0]  phase_log_q;                   // log input and partial sums
   reg [29:0] tag_cand_q;
   reg [9:0]  tag_group_q;
+  wire [7:0] phase_next = issue_valid ? 8'd1 : {phase_q[6:0], phase_q[7]};
 
   always @(posedge lane_clk) begin
-    if (rst)
-      phase <= 3'd0;
-    else if (issue_valid)
-      phase <= 3'd0;
-    else
-      phase <= phase + 3'd1;
+    if (rst) begin
+      phase_q <= 8'd1;
+      phase_form_q <= 8'd1;
+      phase_entry_q <= 8'd1;
+      phase_a_q <= 8'd1;
+      phase_b_q <= 8'd1;
+      phase_log_q <= 8'd1;
+    end else begin
+      phase_q <= phase_next;
+      phase_form_q <= phase_next;
+      phase_entry_q <= phase_next;
+      phase_a_q <= phase_next;
+      phase_b_q <= phase_next;
+      phase_log_q <= phase_next;
+    end
   end
 
   always @(posedge lane_clk) begin
     if (rst) begin
       tag_valid_q <= 5'd0;
     end else begin
-      if (phase == 3'd7)
+      if (phase_q[7])
         tag_valid_q[4:1] <= tag_valid_q[3:0];
       if (issue_valid)
         tag_valid_q[0] <= 1'b1;
-      else if (phase == 3'd7)
+      else if (phase_q[7])
         tag_valid_q[0] <= 1'b0;
     end
   end
 
   always @(posedge lane_clk) begin
-    if (phase == 3'd7) begin
+    if (phase_q[7]) begin
       tag_cand_q[29:6] <= tag_cand_q[23:0];
       tag_group_q[9:2] <= tag_group_q[7:0];
     end
@@ -132,22 +167,27 @@ module eval_lane (
   // Phase p starts two reals of V^H Gs V + s I from columns of V, and their sums are registered at p + 1.
   // Unit x gives Re(v_row^H Gs v_col) and unit y gives Re((j^r v_row)^H Gs v_col): the imaginary part of
   // the same entry, or a second diagonal.
-  reg  [8:0]  form_select;                  // {x row, x col, y row, y col, y rotate}
-  wire        diagonal_phase = (phase == 3'd0) | (phase == 3'd4);
+  wire [11:0] column0 = matrix_q[11:0];
+  wire [11:0] column1 = matrix_q[23:12];
+  wire [11:0] column2 = matrix_q[35:24];
+  wire [11:0] column3 = matrix_q[47:36];
   wire [2:0]  job_sigma = {1'b0, scale_q} + 3'd1;
-  wire [12:0] offset = diagonal_phase ? {job_sigma, 10'd0} : 13'd0;
 
-  always @(*) begin
-    case (phase)
-      3'd0:    form_select = 9'b00_00_01_01_0;
-      3'd1:    form_select = 9'b01_00_01_00_1;
-      3'd2:    form_select = 9'b10_00_10_00_1;
-      3'd3:    form_select = 9'b11_00_11_00_1;
-      3'd4:    form_select = 9'b10_10_11_11_0;
-      3'd5:    form_select = 9'b10_01_10_01_1;
-      3'd6:    form_select = 9'b11_01_11_01_1;
-      default: form_select = 9'b11_10_11_10_1;
-    endcase
+  wire [26:0] x_row = by_phase(phase_form_q, {15'd0, column0}, {15'd0, column2}, {15'd0, column2}, {15'd0, column1},
+                               {15'd0, column3}, {15'd0, column2}, {15'd0, column3}, {15'd0, column3});
+  wire [26:0] x_col = by_phase(phase_form_q, {15'd0, column0}, {15'd0, column1}, {15'd0, column2}, {15'd0, column0},
+                               {15'd0, column1}, {15'd0, column0}, {15'd0, column0}, {15'd0, column2});
+  wire [26:0] y_row = by_phase(phase_form_q, {15'd0, column1}, {15'd0, column2}, {15'd0, column3}, {15'd0, column1},
+                               {15'd0, column3}, {15'd0, column2}, {15'd0, column3}, {15'd0, column3});
+  wire [26:0] y_col = by_phase(phase_form_q, {15'd0, column1}, {15'd0, column1}, {15'd0, column3}, {15'd0, column0},
+                               {15'd0, column1}, {15'd0, column0}, {15'd0, column0}, {15'd0, column2});
+  wire        diagonal = phase_form_q[0] | phase_form_q[2];
+
+  // Both form units add s I on a diagonal from one register, which is read with their sums.
+  reg [2:0] offset_q;
+
+  always @(posedge lane_clk) begin
+    offset_q <= diagonal ? job_sigma : 3'd0;
   end
 
   wire signed [28:0] form_x_sum;
@@ -156,25 +196,26 @@ module eval_lane (
   lane_form u_form_x (
     .clk      (lane_clk),
     .group    (group_q),
-    .x_column (matrix_q[12*form_select[8:7] +: 12]),
-    .y_column (matrix_q[12*form_select[6:5] +: 12]),
+    .x_column (x_row[11:0]),
+    .y_column (x_col[11:0]),
     .rotate   (1'b0),
-    .offset   (offset),
+    .offset   (offset_q),
     .sum_q    (form_x_sum)
   );
 
   lane_form u_form_y (
     .clk      (lane_clk),
     .group    (group_q),
-    .x_column (matrix_q[12*form_select[4:3] +: 12]),
-    .y_column (matrix_q[12*form_select[2:1] +: 12]),
-    .rotate   (form_select[0]),
-    .offset   (offset),
+    .x_column (y_row[11:0]),
+    .y_column (y_col[11:0]),
+    .rotate   (~diagonal),
+    .offset   (offset_q),
     .sum_q    (form_y_sum)
   );
 
   // MATRIX ENTRIES
-  // Entry (k, l) of M, k >= l, is written two cycles after its form phase and held for 8 cycles.
+  // Entry (k, l) of M, k >= l, is written two cycles after its form phase and held for 8 cycles. The
+  // order puts the entries of column 0 late enough that step 1 reads them before they are written again.
   wire signed [23:0] entry_x = to_entry(form_x_sum);
   wire signed [23:0] entry_y = to_entry(form_y_sum);
 
@@ -196,68 +237,54 @@ module eval_lane (
   reg signed [23:0] m32_im_q;
 
   always @(posedge lane_clk) begin
-    case (phase)
-      3'd2: begin
-        m00_q <= entry_x;
-        m11_q <= entry_y;
-      end
-      3'd3: begin
-        m10_re_q <= entry_x;
-        m10_im_q <= entry_y;
-      end
-      3'd4: begin
-        m20_re_q <= entry_x;
-        m20_im_q <= entry_y;
-      end
-      3'd5: begin
-        m30_re_q <= entry_x;
-        m30_im_q <= entry_y;
-      end
-      3'd6: begin
-        m22_q <= entry_x;
-        m33_q <= entry_y;
-      end
-      3'd7: begin
-        m21_re_q <= entry_x;
-        m21_im_q <= entry_y;
-      end
-      3'd0: begin
-        m31_re_q <= entry_x;
-        m31_im_q <= entry_y;
-      end
-      default: begin
-        m32_re_q <= entry_x;
-        m32_im_q <= entry_y;
-      end
-    endcase
+    if (phase_entry_q[2]) begin
+      m00_q <= entry_x;
+      m11_q <= entry_y;
+    end
+    if (phase_entry_q[3]) begin
+      m21_re_q <= entry_x;
+      m21_im_q <= entry_y;
+    end
+    if (phase_entry_q[4]) begin
+      m22_q <= entry_x;
+      m33_q <= entry_y;
+    end
+    if (phase_entry_q[5]) begin
+      m10_re_q <= entry_x;
+      m10_im_q <= entry_y;
+    end
+    if (phase_entry_q[6]) begin
+      m31_re_q <= entry_x;
+      m31_im_q <= entry_y;
+    end
+    if (phase_entry_q[7]) begin
+      m20_re_q <= entry_x;
+      m20_im_q <= entry_y;
+    end
+    if (phase_entry_q[0]) begin
+      m30_re_q <= entry_x;
+      m30_im_q <= entry_y;
+    end
+    if (phase_entry_q[1]) begin
+      m32_re_q <= entry_x;
+      m32_im_q <= entry_y;
+    end
   end
 
-  // FIRST COLUMN
-  // Column 0 is copied at phase 7, because step 1 reads it for the whole of the next 8 cycles.
+  // FIRST PIVOT
+  // P0 is taken at phase 7, because step 1 reads it for the whole of the next 8 cycles.
   wire [23:0] threshold0 = {15'd0, job_sigma, 6'd0};
   wire [23:0] pivot0 = (m00_q > $signed(threshold0)) ? m00_q : threshold0;
 
-  reg        [23:0] col_pivot_q;
-  reg        [4:0]  col_exponent_q;
-  reg        [1:0]  col_scale_q;
-  reg signed [23:0] col_m10_re_q;
-  reg signed [23:0] col_m10_im_q;
-  reg signed [23:0] col_m20_re_q;
-  reg signed [23:0] col_m20_im_q;
-  reg signed [23:0] col_m30_re_q;
-  reg signed [23:0] col_m30_im_q;
+  reg [23:0] col_pivot_q;
+  reg [4:0]  col_exponent_q;
+  reg [1:0]  col_scale_q;
 
   always @(posedge lane_clk) begin
-    if (phase == 3'd7) begin
+    if (phase_q[7]) begin
       col_pivot_q <= pivot0;
       col_exponent_q <= leading_one({3'd0, pivot0});
       col_scale_q <= scale_q;
-      col_m10_re_q <= m10_re_q;
-      col_m10_im_q <= m10_im_q;
-      col_m20_re_q <= m20_re_q;
-      col_m20_im_q <= m20_im_q;
-      col_m30_re_q <= m30_re_q;
-      col_m30_im_q <= m30_im_q;
     end
   end
 
@@ -276,66 +303,28 @@ module eval_lane (
   wire [9:0]  t1_rounded = t1_truncated[9:0] + {9'd0, t1_round_up};
 
   always @(posedge lane_clk) begin
-    if (phase == 3'd0)
+    if (phase_q[0])
       t1_product_q <= col_pivot_q * col_sigma;
-    if (phase == 3'd1)
+    if (phase_q[1])
       t1_q <= t1_rounded;
   end
 
   // STEP 1, UNIT A
   // Eight numerators P0 m_kl - m_k0 conj(m_l0) of the 3x3 Schur complement, one per phase.
-  reg signed [23:0] a_y0;
-  reg signed [23:0] a_x1;
-  reg signed [23:0] a_y1;
-  reg signed [23:0] a_x2;
-  reg signed [23:0] a_y2;
-
-  always @(*) begin
-    case (phase)
-      3'd0:    a_y0 = m11_q;
-      3'd1:    a_y0 = m22_q;
-      3'd2:    a_y0 = m21_re_q;
-      3'd3:    a_y0 = m21_im_q;
-      3'd4:    a_y0 = m31_re_q;
-      3'd5:    a_y0 = m31_im_q;
-      3'd6:    a_y0 = m32_re_q;
-      default: a_y0 = m32_im_q;
-    endcase
-    case (phase)
-      3'd0:    a_x1 = col_m10_re_q;
-      3'd1:    a_x1 = col_m20_re_q;
-      3'd2:    a_x1 = col_m20_re_q;
-      3'd3:    a_x1 = col_m20_im_q;
-      3'd4:    a_x1 = col_m30_re_q;
-      3'd5:    a_x1 = col_m30_im_q;
-      3'd6:    a_x1 = col_m30_re_q;
-      default: a_x1 = col_m30_im_q;
-    endcase
-    case (phase)
-      3'd0:    a_y1 = col_m10_re_q;
-      3'd1:    a_y1 = col_m20_re_q;
-      3'd6:    a_y1 = col_m20_re_q;
-      3'd7:    a_y1 = col_m20_re_q;
-      default: a_y1 = col_m10_re_q;
-    endcase
-    case (phase)
-      3'd0:    a_x2 = col_m10_im_q;
-      3'd1:    a_x2 = col_m20_im_q;
-      3'd2:    a_x2 = col_m20_im_q;
-      3'd3:    a_x2 = col_m20_re_q;
-      3'd4:    a_x2 = col_m30_im_q;
-      3'd5:    a_x2 = col_m30_re_q;
-      3'd6:    a_x2 = col_m30_im_q;
-      default: a_x2 = col_m30_re_q;
-    endcase
-    case (phase)
-      3'd0:    a_y2 = col_m10_im_q;
-      3'd1:    a_y2 = col_m20_im_q;
-      3'd6:    a_y2 = col_m20_im_q;
-      3'd7:    a_y2 = col_m20_im_q;
-      default: a_y2 = col_m10_im_q;
-    endcase
-  end
+  wire [26:0] a_y0 = by_phase(phase_a_q, {3'd0, m11_q}, {3'd0, m22_q}, {3'd0, m21_re_q}, {3'd0, m21_im_q},
+                              {3'd0, m31_re_q}, {3'd0, m31_im_q}, {3'd0, m32_re_q}, {3'd0, m32_im_q});
+  wire [26:0] a_x1 = by_phase(phase_a_q, {3'd0, m10_re_q}, {3'd0, m20_re_q}, {3'd0, m20_re_q},
+                              {3'd0, m20_im_q}, {3'd0, m30_re_q}, {3'd0, m30_im_q},
+                              {3'd0, m30_re_q}, {3'd0, m30_im_q});
+  wire [26:0] a_y1 = by_phase(phase_a_q, {3'd0, m10_re_q}, {3'd0, m20_re_q}, {3'd0, m10_re_q},
+                              {3'd0, m10_re_q}, {3'd0, m10_re_q}, {3'd0, m10_re_q},
+                              {3'd0, m20_re_q}, {3'd0, m20_re_q});
+  wire [26:0] a_x2 = by_phase(phase_a_q, {3'd0, m10_im_q}, {3'd0, m20_im_q}, {3'd0, m20_im_q},
+                              {3'd0, m20_re_q}, {3'd0, m30_im_q}, {3'd0, m30_re_q},
+                              {3'd0, m30_im_q}, {3'd0, m30_re_q});
+  wire [26:0] a_y2 = by_phase(phase_a_q, {3'd0, m10_im_q}, {3'd0, m20_im_q}, {3'd0, m10_im_q},
+                              {3'd0, m10_im_q}, {3'd0, m10_im_q}, {3'd0, m10_im_q},
+                              {3'd0, m20_im_q}, {3'd0, m20_im_q});
 
   wire signed [26:0] a_result;
 
@@ -344,12 +333,12 @@ module eval_lane (
   ) u_step_a (
     .clk       (lane_clk),
     .x0        ($signed(col_pivot_q)),
-    .y0        (a_y0),
-    .x1        (a_x1),
-    .y1        (a_y1),
-    .x2        (a_x2),
-    .y2        (a_y2),
-    .add_third (phase[0] & (phase != 3'd1)),
+    .y0        (a_y0[23:0]),
+    .x1        (a_x1[23:0]),
+    .y1        (a_y1[23:0]),
+    .x2        (a_x2[23:0]),
+    .y2        (a_y2[23:0]),
+    .add_third (phase_a_q[3] | phase_a_q[5] | phase_a_q[7]),
     .exponent  (col_exponent_q),
     .limit     (2'd0),
     .result    (a_result)
@@ -365,16 +354,22 @@ module eval_lane (
   reg signed [24:0] s1_32_im_q;
 
   always @(posedge lane_clk) begin
-    case (phase)
-      3'd3:    s1_11_q <= a_result[24:0];
-      3'd4:    s1_22_q <= a_result[24:0];
-      3'd5:    s1_21_re_q <= a_result[24:0];
-      3'd6:    s1_21_im_q <= a_result[24:0];
-      3'd7:    s1_31_re_q <= a_result[24:0];
-      3'd0:    s1_31_im_q <= a_result[24:0];
-      3'd1:    s1_32_re_q <= a_result[24:0];
-      default: s1_32_im_q <= a_result[24:0];
-    endcase
+    if (phase_a_q[3])
+      s1_11_q <= a_result[24:0];
+    if (phase_a_q[4])
+      s1_22_q <= a_result[24:0];
+    if (phase_a_q[5])
+      s1_21_re_q <= a_result[24:0];
+    if (phase_a_q[6])
+      s1_21_im_q <= a_result[24:0];
+    if (phase_a_q[7])
+      s1_31_re_q <= a_result[24:0];
+    if (phase_a_q[0])
+      s1_31_im_q <= a_result[24:0];
+    if (phase_a_q[1])
+      s1_32_re_q <= a_result[24:0];
+    if (phase_a_q[2])
+      s1_32_im_q <= a_result[24:0];
   end
 
   // PIVOTS
@@ -397,95 +392,46 @@ module eval_lane (
   wire [26:0] pivot3 = (s3_33_q > $signed({15'd0, t3_q})) ? s3_33_q : {15'd0, t3_q};
 
   always @(posedge lane_clk) begin
-    if (phase == 3'd4) begin
+    if (phase_q[4]) begin
       p1_q <= pivot1;
       p1_exponent_q <= leading_one({2'd0, pivot1});
       p3_q <= pivot3;
     end
-    if (phase == 3'd3) begin
+    if (phase_q[3]) begin
       p2_q <= pivot2;
       p2_exponent_q <= leading_one({1'd0, pivot2});
     end
   end
 
   // STEPS 2 AND 3, UNIT B
-  // The last step-1 entry, the 2x2 and 1x1 numerators and the thresholds T2 and T3.
-  reg signed [25:0] b_x0;
-  reg signed [25:0] b_y0;
-  reg signed [25:0] b_x1;
-  reg signed [25:0] b_y1;
-  reg signed [25:0] b_x2;
-  reg signed [25:0] b_y2;
-  reg [4:0]         b_exponent;
-  reg [1:0]         b_limit;
-
-  always @(*) begin
-    case (phase)
-      3'd4:    b_x0 = {2'd0, col_pivot_q};
-      3'd5:    b_x0 = $signed(p2_q);
-      3'd0:    b_x0 = $signed(p2_q);
-      default: b_x0 = {1'd0, p1_q};
-    endcase
-    case (phase)
-      3'd4:    b_y0 = {{2{m33_q[23]}}, m33_q};
-      3'd6:    b_y0 = {16'd0, t1_q};
-      3'd7:    b_y0 = {s1_22_q[24], s1_22_q};
-      3'd1:    b_y0 = {s1_33_q[24], s1_33_q};
-      3'd2:    b_y0 = {s1_32_re_q[24], s1_32_re_q};
-      3'd3:    b_y0 = {s1_32_im_q[24], s1_32_im_q};
-      3'd5:    b_y0 = {15'd0, t2_q};
-      default: b_y0 = s2_33_q;
-    endcase
-    case (phase)
-      3'd4:    b_x1 = {{2{col_m30_re_q[23]}}, col_m30_re_q};
-      3'd7:    b_x1 = {s1_21_re_q[24], s1_21_re_q};
-      3'd1:    b_x1 = {s1_31_re_q[24], s1_31_re_q};
-      3'd2:    b_x1 = {s1_31_re_q[24], s1_31_re_q};
-      3'd3:    b_x1 = {s1_31_im_q[24], s1_31_im_q};
-      3'd0:    b_x1 = s2_32_re_q;
-      default: b_x1 = 26'sd0;
-    endcase
-    case (phase)
-      3'd4:    b_y1 = {{2{col_m30_re_q[23]}}, col_m30_re_q};
-      3'd7:    b_y1 = {s1_21_re_q[24], s1_21_re_q};
-      3'd1:    b_y1 = {s1_31_re_q[24], s1_31_re_q};
-      3'd2:    b_y1 = {s1_21_re_q[24], s1_21_re_q};
-      3'd3:    b_y1 = {s1_21_re_q[24], s1_21_re_q};
-      3'd0:    b_y1 = s2_32_re_q;
-      default: b_y1 = 26'sd0;
-    endcase
-    case (phase)
-      3'd4:    b_x2 = {{2{col_m30_im_q[23]}}, col_m30_im_q};
-      3'd7:    b_x2 = {s1_21_im_q[24], s1_21_im_q};
-      3'd1:    b_x2 = {s1_31_im_q[24], s1_31_im_q};
-      3'd2:    b_x2 = {s1_31_im_q[24], s1_31_im_q};
-      3'd3:    b_x2 = {s1_31_re_q[24], s1_31_re_q};
-      3'd0:    b_x2 = s2_32_im_q;
-      default: b_x2 = 26'sd0;
-    endcase
-    case (phase)
-      3'd4:    b_y2 = {{2{col_m30_im_q[23]}}, col_m30_im_q};
-      3'd7:    b_y2 = {s1_21_im_q[24], s1_21_im_q};
-      3'd1:    b_y2 = {s1_31_im_q[24], s1_31_im_q};
-      3'd2:    b_y2 = {s1_21_im_q[24], s1_21_im_q};
-      3'd3:    b_y2 = {s1_21_im_q[24], s1_21_im_q};
-      3'd0:    b_y2 = s2_32_im_q;
-      default: b_y2 = 26'sd0;
-    endcase
-    case (phase)
-      3'd4:    b_exponent = col_exponent_q;
-      3'd5:    b_exponent = p2_exponent_q;
-      3'd0:    b_exponent = p2_exponent_q;
-      default: b_exponent = p1_exponent_q;
-    endcase
-    case (phase)
-      3'd4:    b_limit = 2'd0;
-      3'd5:    b_limit = 2'd2;
-      3'd6:    b_limit = 2'd2;
-      3'd0:    b_limit = 2'd2;
-      default: b_limit = 2'd1;
-    endcase
-  end
+  // The last step-1 entry, the 2x2 and 1x1 numerators and the thresholds T2 and T3. The saturation limit
+  // is chosen by the phase in which the result leaves the unit, three cycles after its operands.
+  wire [26:0] b_x0 = by_phase(phase_b_q, {1'd0, p2_q}, {2'd0, p1_q}, {2'd0, p1_q}, {2'd0, p1_q},
+                              {3'd0, col_pivot_q}, {1'd0, p2_q}, {2'd0, p1_q}, {2'd0, p1_q});
+  wire [26:0] b_y0 = by_phase(phase_b_q, {1'd0, s2_33_q}, {{2{s1_33_q[24]}}, s1_33_q},
+                              {{2{s1_32_re_q[24]}}, s1_32_re_q}, {{2{s1_32_im_q[24]}}, s1_32_im_q},
+                              {{3{m33_q[23]}}, m33_q}, {16'd0, t2_q}, {17'd0, t1_q},
+                              {{2{s1_22_q[24]}}, s1_22_q});
+  wire [26:0] b_x1 = by_phase(phase_b_q, {1'd0, s2_32_re_q}, {{2{s1_31_re_q[24]}}, s1_31_re_q},
+                              {{2{s1_31_re_q[24]}}, s1_31_re_q}, {{2{s1_31_im_q[24]}}, s1_31_im_q},
+                              {{3{m30_re_q[23]}}, m30_re_q}, 27'd0, 27'd0,
+                              {{2{s1_21_re_q[24]}}, s1_21_re_q});
+  wire [26:0] b_y1 = by_phase(phase_b_q, {1'd0, s2_32_re_q}, {{2{s1_31_re_q[24]}}, s1_31_re_q},
+                              {{2{s1_21_re_q[24]}}, s1_21_re_q}, {{2{s1_21_re_q[24]}}, s1_21_re_q},
+                              {{3{m30_re_q[23]}}, m30_re_q}, 27'd0, 27'd0,
+                              {{2{s1_21_re_q[24]}}, s1_21_re_q});
+  wire [26:0] b_x2 = by_phase(phase_b_q, {1'd0, s2_32_im_q}, {{2{s1_31_im_q[24]}}, s1_31_im_q},
+                              {{2{s1_31_im_q[24]}}, s1_31_im_q}, {{2{s1_31_re_q[24]}}, s1_31_re_q},
+                              {{3{m30_im_q[23]}}, m30_im_q}, 27'd0, 27'd0,
+                              {{2{s1_21_im_q[24]}}, s1_21_im_q});
+  wire [26:0] b_y2 = by_phase(phase_b_q, {1'd0, s2_32_im_q}, {{2{s1_31_im_q[24]}}, s1_31_im_q},
+                              {{2{s1_21_im_q[24]}}, s1_21_im_q}, {{2{s1_21_im_q[24]}}, s1_21_im_q},
+                              {{3{m30_im_q[23]}}, m30_im_q}, 27'd0, 27'd0,
+                              {{2{s1_21_im_q[24]}}, s1_21_im_q});
+  wire [26:0] b_exponent = by_phase(phase_b_q, {22'd0, p2_exponent_q}, {22'd0, p1_exponent_q},
+                                    {22'd0, p1_exponent_q}, {22'd0, p1_exponent_q}, {22'd0, col_exponent_q},
+                                    {22'd0, p2_exponent_q}, {22'd0, p1_exponent_q}, {22'd0, p1_exponent_q});
+  wire [1:0]  b_limit = {phase_b_q[0] | phase_b_q[1] | phase_b_q[3], phase_b_q[2] | phase_b_q[4] | phase_b_q[5] | phase_b_q[6]};
 
   wire signed [26:0] b_result;
 
@@ -493,83 +439,87 @@ module eval_lane (
     .WIDTH (26)
   ) u_step_b (
     .clk       (lane_clk),
-    .x0        (b_x0),
-    .y0        (b_y0),
-    .x1        (b_x1),
-    .y1        (b_y1),
-    .x2        (b_x2),
-    .y2        (b_y2),
-    .add_third (phase == 3'd3),
-    .exponent  (b_exponent),
+    .x0        (b_x0[25:0]),
+    .y0        (b_y0[25:0]),
+    .x1        (b_x1[25:0]),
+    .y1        (b_y1[25:0]),
+    .x2        (b_x2[25:0]),
+    .y2        (b_y2[25:0]),
+    .add_third (phase_b_q[3]),
+    .exponent  (b_exponent[4:0]),
     .limit     (b_limit),
     .result    (b_result)
   );
 
   always @(posedge lane_clk) begin
-    case (phase)
-      3'd7:    s1_33_q <= b_result[24:0];
-      3'd1:    t2_q <= b_result[10:0];
-      3'd2:    s2_22_q <= b_result[25:0];
-      3'd4:    s2_33_q <= b_result[25:0];
-      3'd5:    s2_32_re_q <= b_result[25:0];
-      3'd6:    s2_32_im_q <= b_result[25:0];
-      3'd0:    t3_q <= b_result[11:0];
-      default: s3_33_q <= b_result;
-    endcase
+    if (phase_b_q[7])
+      s1_33_q <= b_result[24:0];
+    if (phase_b_q[1])
+      t2_q <= b_result[10:0];
+    if (phase_b_q[2])
+      s2_22_q <= b_result[25:0];
+    if (phase_b_q[4])
+      s2_33_q <= b_result[25:0];
+    if (phase_b_q[5])
+      s2_32_re_q <= b_result[25:0];
+    if (phase_b_q[6])
+      s2_32_im_q <= b_result[25:0];
+    if (phase_b_q[0])
+      t3_q <= b_result[11:0];
+    if (phase_b_q[3])
+      s3_33_q <= b_result;
   end
 
   // LOGARITHMS
   // Eight per job: L(P0) - L(T1) + L(P1) - L(T0) land in sum_a, L(P2) - L(T2) in sum_b and L(P3) - L(T3) in
   // sum_c, two cycles after the phase that reads the value. The partial sums follow the job at phase 2.
-  reg  [26:0] log_value;
-  wire [16:0] logarithm;
-
-  always @(*) begin
-    case (phase)
-      3'd0:    log_value = {3'd0, col_pivot_q};
-      3'd3:    log_value = {17'd0, t1_q};
-      3'd5:    log_value = {2'd0, p1_q};
-      3'd7:    log_value = {18'd0, col_sigma, 6'd0};
-      3'd2:    log_value = {16'd0, t2_q};
-      3'd4:    log_value = {1'd0, p2_q};
-      3'd1:    log_value = {15'd0, t3_q};
-      default: log_value = p3_q;
-    endcase
-  end
+  wire [26:0] log_value = by_phase(phase_log_q, {3'd0, col_pivot_q}, {15'd0, t3_q}, {16'd0, t2_q},
+                                   {17'd0, t1_q}, {1'd0, p2_q}, {2'd0, p1_q}, p3_q,
+                                   {18'd0, col_sigma, 6'd0});
+  wire [16:0] logarithm_base;
+  wire [6:0]  logarithm_step;
+  wire        logarithm_round;
 
   lane_log u_log (
-    .clk       (lane_clk),
-    .value     (log_value),
-    .logarithm (logarithm)
+    .clk             (lane_clk),
+    .value           (log_value),
+    .logarithm_base  (logarithm_base),
+    .logarithm_step  (logarithm_step),
+    .logarithm_round (logarithm_round)
   );
 
+  // One adder serves the three partial sums, because exactly one of them takes a logarithm in each phase.
+  // A subtraction adds the inverted parts of L, the inverted rounding bit and one.
   reg signed [19:0] sum_a_q;
   reg signed [19:0] sum_b_q;
   reg signed [19:0] sum_c_q;
-  wire signed [19:0] log_term = {3'd0, logarithm};
+
+  wire        log_subtract = phase_log_q[1] | phase_log_q[3] | phase_log_q[4] | phase_log_q[5];
+  wire [26:0] log_sum_in = by_phase(phase_log_q, {7'd0, sum_c_q}, {7'd0, sum_a_q}, 27'd0, {7'd0, sum_c_q},
+                                    {7'd0, sum_b_q}, {7'd0, sum_a_q}, {7'd0, sum_b_q}, {7'd0, sum_a_q});
+  wire [19:0] log_base = {3'd0, logarithm_base} ^ {20{log_subtract}};
+  wire [19:0] log_step = {13'd0, logarithm_step} ^ {20{log_subtract}};
+  wire [19:0] log_carry = {19'd0, logarithm_round ^ log_subtract} + {19'd0, log_subtract};
+  wire [19:0] log_sum = log_sum_in[19:0] + log_base + log_step + log_carry;
 
   always @(posedge lane_clk) begin
-    case (phase)
-      3'd2: begin
-        sum_a_q <= log_term;
-        sum_b_q <= sum_a_q;
-        sum_c_q <= sum_b_q;
-      end
-      3'd5:    sum_a_q <= sum_a_q - log_term;
-      3'd7:    sum_a_q <= sum_a_q + log_term;
-      3'd1:    sum_a_q <= sum_a_q - log_term;
-      3'd4:    sum_b_q <= sum_b_q - log_term;
-      3'd6:    sum_b_q <= sum_b_q + log_term;
-      3'd3:    sum_c_q <= sum_c_q - log_term;
-      default: sum_c_q <= sum_c_q + log_term;
-    endcase
+    if (phase_log_q[2]) begin
+      sum_b_q <= sum_a_q;
+      sum_c_q <= sum_b_q;
+    end
+    if (phase_log_q[2] | phase_log_q[5] | phase_log_q[7] | phase_log_q[1])
+      sum_a_q <= log_sum;
+    if (phase_log_q[4] | phase_log_q[6])
+      sum_b_q <= log_sum;
+    if (phase_log_q[3] | phase_log_q[0])
+      sum_c_q <= log_sum;
   end
 
   // GROUP SUM AND RESULT
   reg  [20:0] capacity_q;
   wire [20:0] capacity_base = (tag_group_q[9:8] == 2'd0) ? 21'd0 : capacity_q;
   wire [20:0] capacity_next = capacity_base + sum_c_q[19:0];
-  wire        job_done = (phase == 3'd1) & tag_valid_q[4];
+  wire        job_done = phase_q[1] & tag_valid_q[4];
 
   always @(posedge lane_clk) begin
     if (job_done)
@@ -584,10 +534,10 @@ module eval_lane (
   end
 
   always @(posedge lane_clk) begin
-    if (job_done) begin
+    if (job_done)
       result_cand <= tag_cand_q[29:24];
-      result_value <= capacity_next;
-    end
   end
+
+  assign result_value = capacity_q;
 
 endmodule

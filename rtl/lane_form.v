@@ -5,7 +5,7 @@ module lane_form (
   input  wire [11:0]        x_column,    // entry p in bits 3p+2:3p, {nonzero, quadrant}
   input  wire [11:0]        y_column,
   input  wire               rotate,      // use j*x in place of x
-  input  wire [12:0]        offset,      // added in units of 2^-8
+  input  wire [2:0]         offset,      // added in units of 4, one cycle after the columns
   output reg  signed [28:0] sum_q
 );
 
@@ -43,19 +43,21 @@ module lane_form (
     end
   endfunction
 
-  // Field times a coefficient in -2..2, inverted when negative; the +1 goes in a separate count
-  function [26:0] weighted;
-    input signed [2:0]  coefficient;
-    input signed [23:0] field;
-    reg signed [26:0] magnitude;
+  // Field times a coefficient {negative, two, one}, inverted when negative, and with its sign bit inverted
+  // so that the row needs no sign extension. The sum adds the +1 of each negative row.
+  function [24:0] weighted;
+    input [2:0]  coefficient;
+    input [23:0] field;
+    reg   [24:0] row;
     begin
-      if (coefficient == 3'sd2 || coefficient == -3'sd2)
-        magnitude = {{2{field[23]}}, field, 1'b0};
-      else if (coefficient == 3'sd0)
-        magnitude = 27'sd0;
+      if (coefficient[1])
+        row = {field, 1'b0};
+      else if (coefficient[0])
+        row = {field[23], field};
       else
-        magnitude = {{3{field[23]}}, field};
-      weighted = coefficient[2] ? ~magnitude : magnitude;
+        row = 25'd0;
+      row = row ^ {25{coefficient[2]}};
+      weighted = {~row[24], row[23:0]};
     end
   endfunction
 
@@ -65,6 +67,7 @@ module lane_form (
   reg [3:0]  u;
   reg [3:0]  w;
   reg [47:0] coefficients;                   // field i in bits 3i+2:3i, signed
+  reg [47:0] selects;                        // field i in bits 3i+2:3i, {negative, two, one}
   integer    i;
   integer    j;
   integer    k;
@@ -84,31 +87,27 @@ module lane_form (
         k = k + 2;
       end
     end
+    for (i = 0; i < 16; i = i + 1)
+      selects[3*i +: 3] = {coefficients[3*i+2], coefficients[3*i+1] & ~coefficients[3*i], coefficients[3*i]};
   end
 
   reg [47:0] coefficients_q;
-  reg [12:0] offset_q;
 
   always @(posedge clk) begin
-    coefficients_q <= coefficients;
-    offset_q <= offset;
+    coefficients_q <= selects;
   end
 
   // SUM
-  reg signed [26:0] term;
-  reg signed [28:0] total;
-  reg        [4:0]  negatives;
-  integer           n;
+  // The 16 inverted sign bits add 16 times 2^24, and a further 2^28 takes that back modulo 2^29.
+  reg [28:0] total;
+  integer    n;
 
   always @(*) begin
-    total = {16'd0, offset_q};
-    negatives = 5'd0;
+    total = {1'b1, 15'd0, offset, 10'd0};
     for (n = 0; n < 16; n = n + 1) begin
-      term = weighted(coefficients_q[3*n +: 3], group[24*n +: 24]);
-      total = total + {{2{term[26]}}, term};
-      negatives = negatives + {4'd0, coefficients_q[3*n+2]};
+      total = total + {4'd0, weighted(coefficients_q[3*n +: 3], group[24*n +: 24])};
+      total = total + {28'd0, coefficients_q[3*n+2]};
     end
-    total = total + {24'd0, negatives};
   end
 
   always @(posedge clk) begin

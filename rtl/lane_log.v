@@ -2,7 +2,9 @@
 module lane_log (
   input  wire        clk,
   input  wire [26:0] value,
-  output wire [16:0] logarithm
+  output wire [16:0] logarithm_base,   // the logarithm is the sum of these three, two cycles after value
+  output wire [6:0]  logarithm_step,
+  output wire        logarithm_round
 );
 
   // NORMALISE
@@ -172,21 +174,26 @@ module lane_log (
     endcase
   end
 
+  // Only the bits from the half upward are kept of the slope product, with the rest as a sticky bit.
+  wire [16:0] product = slope * fraction_q;
+
   reg [4:0]  exponent_t;
   reg [11:0] base_q;
-  reg [16:0] step_q;
+  reg [7:0]  step_q;
+  reg        sticky_q;
 
   always @(posedge clk) begin
     exponent_t <= exponent_q;
     base_q <= base;
-    step_q <= slope * fraction_q;
+    step_q <= product[16:9];
+    sticky_q <= |product[8:0];
   end
 
   // INTERPOLATE
-  wire [6:0] step_truncated = step_q[16:10];
-  wire       round_up = step_q[9] & ((|step_q[8:0]) | step_truncated[0]);
-  wire [6:0] step = step_truncated + {6'd0, round_up};
-
-  assign logarithm = {exponent_t, 12'd0} + {5'd0, base_q} + {10'd0, step};
+  // The table value is below 4096, so the exponent is placed above it without an adder. The sum and the
+  // rounding of the step are left to the lane, which adds them into its partial sum in one adder.
+  assign logarithm_base = {exponent_t, base_q};
+  assign logarithm_step = step_q[7:1];
+  assign logarithm_round = step_q[0] & (sticky_q | step_q[1]);
 
 endmodule

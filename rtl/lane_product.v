@@ -1,6 +1,6 @@
 // Pipelined sum of three products, rounded by a pivot exponent and saturated.
 module lane_product #(
-  parameter WIDTH = 24
+  parameter WIDTH = 24                       // even
 ) (
   input  wire                    clk,
   input  wire signed [WIDTH-1:0] x0,
@@ -11,113 +11,135 @@ module lane_product #(
   input  wire signed [WIDTH-1:0] y2,
   input  wire                    add_third,  // 1: + x2*y2, 0: - x2*y2
   input  wire [4:0]              exponent,   // right shift, from 2 to 31
-  input  wire [1:0]              limit,      // saturate to 25, 26 or 27 bits
+  input  wire [1:0]              limit,      // for the result of this cycle: 25, 26 or 27 bits
   output reg  signed [26:0]      result
 );
 
-  localparam LOW = WIDTH / 2;                // unsigned low half of each y
-  localparam HIGH = WIDTH - LOW;             // signed high half
-  localparam PART = WIDTH + HIGH;
-  localparam SUM = 2 * WIDTH + 2;
+  localparam DIGITS = WIDTH / 2;
+  localparam PRODUCT = 2 * WIDTH;
+  localparam SUM = 2 * WIDTH + 1;
+
+  // Radix-4 digits of y, or of -y when negate is set, each as {negative, two, one}
+  function [3*DIGITS-1:0] recode;
+    input [WIDTH-1:0] y;
+    input             negate;
+    reg   [WIDTH:0]   padded;
+    reg   [2:0]       window;
+    reg               one;
+    reg               two;
+    integer           i;
+    begin
+      padded = {y, 1'b0};
+      for (i = 0; i < DIGITS; i = i + 1) begin
+        window = padded[2*i +: 3];
+        one = window[1] ^ window[0];
+        two = (window == 3'b100) | (window == 3'b011);
+        recode[3*i +: 3] = {(window[2] ^ negate) & (one | two), two, one};
+      end
+    end
+  endfunction
+
+  // x times the digits. Each row has its sign bit inverted, and the constant start value takes back the
+  // 2^WIDTH that this adds to every row, so no row needs sign extension.
+  function [PRODUCT-1:0] multiply;
+    input [WIDTH-1:0]    x;
+    input [3*DIGITS-1:0] digits;
+    reg   [WIDTH:0]      row;
+    reg                  negative;
+    integer              i;
+    begin
+      multiply = {PRODUCT{1'b0}};
+      for (i = 0; i < DIGITS; i = i + 1)
+        multiply = multiply - ({{(PRODUCT-1){1'b0}}, 1'b1} << (WIDTH + 2 * i));
+      for (i = 0; i < DIGITS; i = i + 1) begin
+        negative = digits[3*i+2];
+        if (digits[3*i+1])
+          row = {x, 1'b0};
+        else if (digits[3*i])
+          row = {x[WIDTH-1], x};
+        else
+          row = {(WIDTH+1){1'b0}};
+        row = row ^ {(WIDTH+1){negative}};
+        multiply = multiply + ({{(PRODUCT-WIDTH-1){1'b0}}, ~row[WIDTH], row[WIDTH-1:0]} << (2 * i));
+        multiply = multiply + ({{(PRODUCT-1){1'b0}}, negative} << (2 * i));
+      end
+    end
+  endfunction
 
   // OPERANDS
-  reg signed [WIDTH-1:0] x0_q;
-  reg signed [WIDTH-1:0] y0_q;
-  reg signed [WIDTH-1:0] x1_q;
-  reg signed [WIDTH-1:0] y1_q;
-  reg signed [WIDTH-1:0] x2_q;
-  reg signed [WIDTH-1:0] y2_q;
-  reg                    add_third_q;
-  reg [4:0]              shift_q;
-  reg [1:0]              limit_q;
+  // y is kept as radix-4 digits, so that the product stage starts from registered digit selects. The
+  // signs of the second and third products go into their digits.
+  reg signed [WIDTH-1:0]    x0_q;
+  reg signed [WIDTH-1:0]    x1_q;
+  reg signed [WIDTH-1:0]    x2_q;
+  reg        [3*DIGITS-1:0] digits0_q;
+  reg        [3*DIGITS-1:0] digits1_q;
+  reg        [3*DIGITS-1:0] digits2_q;
+  reg        [4:0]          shift_q;
 
   always @(posedge clk) begin
     x0_q <= x0;
-    y0_q <= y0;
     x1_q <= x1;
-    y1_q <= y1;
     x2_q <= x2;
-    y2_q <= y2;
-    add_third_q <= add_third;
+    digits0_q <= recode(y0, 1'b0);
+    digits1_q <= recode(y1, 1'b1);
+    digits2_q <= recode(y2, ~add_third);
     shift_q <= exponent - 5'd1;
-    limit_q <= limit;
   end
 
-  // HALF PRODUCTS
-  // Each product is kept as x*y_high and x*y_low, so that a stage holds a multiplier of half the depth.
-  reg signed [PART-1:0] high0_q;
-  reg signed [PART-1:0] high1_q;
-  reg signed [PART-1:0] high2_q;
-  reg signed [PART:0]   low0_q;
-  reg signed [PART:0]   low1_q;
-  reg signed [PART:0]   low2_q;
-  reg                   add_third_p;
-  reg [4:0]             shift_p;
-  reg [1:0]             limit_p;
+  // PRODUCTS
+  reg signed [PRODUCT-1:0] product0_q;
+  reg signed [PRODUCT-1:0] product1_q;
+  reg signed [PRODUCT-1:0] product2_q;
+  reg        [4:0]         shift_p;
 
   always @(posedge clk) begin
-    high0_q <= x0_q * $signed(y0_q[WIDTH-1:LOW]);
-    high1_q <= x1_q * $signed(y1_q[WIDTH-1:LOW]);
-    high2_q <= x2_q * $signed(y2_q[WIDTH-1:LOW]);
-    low0_q <= x0_q * $signed({1'b0, y0_q[LOW-1:0]});
-    low1_q <= x1_q * $signed({1'b0, y1_q[LOW-1:0]});
-    low2_q <= x2_q * $signed({1'b0, y2_q[LOW-1:0]});
-    add_third_p <= add_third_q;
+    product0_q <= multiply(x0_q, digits0_q);
+    product1_q <= multiply(x1_q, digits1_q);
+    product2_q <= multiply(x2_q, digits2_q);
     shift_p <= shift_q;
-    limit_p <= limit_q;
   end
 
   // SUM AND SHIFT
   // The sum is shifted right by exponent - 1 here, leaving the guard bit at bit 0, and the bits below it
-  // give the sticky bit.
-  wire signed [SUM-1:0] high0 = high0_q;
-  wire signed [SUM-1:0] low0 = low0_q;
-  wire signed [SUM-1:0] high1 = high1_q;
-  wire signed [SUM-1:0] low1 = low1_q;
-  wire signed [SUM-1:0] high2 = high2_q;
-  wire signed [SUM-1:0] low2 = low2_q;
-  wire signed [SUM-1:0] product0 = (high0 <<< LOW) + low0;
-  wire signed [SUM-1:0] product1 = (high1 <<< LOW) + low1;
-  wire signed [SUM-1:0] product2 = (high2 <<< LOW) + low2;
-  wire signed [SUM-1:0] sum = add_third_p ? product0 - product1 + product2 : product0 - product1 - product2;
+  // give the sticky bit. The shift is at least 1, so the shifted sum fits in PRODUCT bits.
+  wire signed [SUM-1:0] sum = product0_q + product1_q + product2_q;
   wire signed [SUM-1:0] guarded = sum >>> shift_p;
   wire        [SUM-1:0] below = ~({SUM{1'b1}} << shift_p);
   wire                  sticky = |(sum & below);
 
-  reg signed [SUM-1:0] guarded_q;
-  reg                  sticky_q;
-  reg [1:0]            limit_s;
+  reg signed [PRODUCT-1:0] guarded_q;
+  reg                      sticky_q;
 
   always @(posedge clk) begin
-    guarded_q <= guarded;
+    guarded_q <= guarded[PRODUCT-1:0];
     sticky_q <= sticky;
-    limit_s <= limit_p;
   end
 
   // ROUND AND SATURATE
   // The value is in range when every bit above the limit equals the sign; a round-up at the upper
   // bound is dropped, because it would leave the range.
-  wire signed [SUM-2:0] truncated = guarded_q[SUM-1:1];
-  wire                  round_up = guarded_q[0] & (sticky_q | truncated[0]);
-  wire                  negative = truncated[SUM-2];
-  wire [SUM-26:0]       above25 = truncated[SUM-2:24];
-  wire [SUM-27:0]       above26 = truncated[SUM-2:25];
-  wire [SUM-28:0]       above27 = truncated[SUM-2:26];
-  reg                   in_range;
-  reg  signed [26:0]    upper;
+  wire signed [PRODUCT-2:0] truncated = guarded_q[PRODUCT-1:1];
+  wire                      round_up = guarded_q[0] & (sticky_q | truncated[0]);
+  wire                      negative = truncated[PRODUCT-2];
+  wire [PRODUCT-26:0]       above25 = truncated[PRODUCT-2:24];
+  wire [PRODUCT-27:0]       above26 = truncated[PRODUCT-2:25];
+  wire [PRODUCT-28:0]       above27 = truncated[PRODUCT-2:26];
+  reg                       in_range;
+  reg  signed [26:0]        upper;
 
   always @(*) begin
-    case (limit_s)
+    case (limit)
       2'd0: begin
-        in_range = (above25 == {(SUM-25){1'b0}}) | (above25 == {(SUM-25){1'b1}});
+        in_range = (above25 == {(PRODUCT-25){1'b0}}) | (above25 == {(PRODUCT-25){1'b1}});
         upper = 27'sd16777215;
       end
       2'd1: begin
-        in_range = (above26 == {(SUM-26){1'b0}}) | (above26 == {(SUM-26){1'b1}});
+        in_range = (above26 == {(PRODUCT-26){1'b0}}) | (above26 == {(PRODUCT-26){1'b1}});
         upper = 27'sd33554431;
       end
       default: begin
-        in_range = (above27 == {(SUM-27){1'b0}}) | (above27 == {(SUM-27){1'b1}});
+        in_range = (above27 == {(PRODUCT-27){1'b0}}) | (above27 == {(PRODUCT-27){1'b1}});
         upper = 27'sd67108863;
       end
     endcase

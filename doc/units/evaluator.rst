@@ -203,21 +203,31 @@ Lane
 
 A lane takes a job, one candidate and one group, every 8 cycles and is fully pipelined, so the phase of
 a cycle decides which operation every resource does. The cycle after the issue strobe is t = 0 of the
-job (phase 0), and the lane's phase counter restarts at each issue, so every job in a lane runs on the
+job (phase 0), and the lane's phase restarts at each issue, so every job in a lane runs on the
 same phases. The codebook unit decides the issues of lane i only at its own phase i, so each lane sees
 an issue every 8 cycles while it is loaded and lane results never meet in one cycle.
 
+The phase is held one-hot in registers. Every wide select is an AND-OR of phase bits registered in the
+cycle before, so no select is decoded from a counter in the cycle that uses it. Each group of selects
+and enables has its own copy of the phase register (tags and pivots, form columns, matrix entries, unit
+a, unit b, logarithms), which keeps the fan-out of a phase bit to a few selects of 24 to 48 bits.
+
 The lane has two form units (x and y), two product units and one log unit.
 
-- A form unit registers the 48 coefficients of Re(x^H Gs y) for two columns x, y of V at phase p and
-  the 29-bit sum at p + 1. Unit y can use j x in place of x, which gives the imaginary part of the
-  same entry.
+- A form unit registers at phase p the 16 coefficients of Re(x^H Gs y) for two columns x, y of V, each
+  as {negative, two, one}, and the 29-bit sum at p + 1. Unit y can use j x in place of x, which gives
+  the imaginary part of the same entry. The s I of a diagonal comes from one 3-bit register that both
+  units read with their sums.
 - A product unit computes x0 y0 - x1 y1 -+ x2 y2 from operands chosen at phase p. Its stages are the
-  operand registers (p), six half products (p + 1), the sum shifted right by e - 1 with its sticky bit
-  (p + 2), and the rounding and saturation, which the lane writes into the destination at p + 3.
-  Unit a is 24 bits wide, unit b 26 bits.
-- The log unit normalises at p, looks up the table and multiplies the slope at p + 1, and the lane
-  adds or subtracts L at p + 2.
+  operand registers (p), which hold x and the radix-4 digits of y with the signs of the second and
+  third products already applied, the three full products (p + 1), their sum shifted right by e - 1
+  with its sticky bit (p + 2), and the rounding and saturation, which the lane writes into the
+  destination at p + 3. The saturation limit is chosen by the phase of that last cycle. Unit a is 24
+  bits wide, unit b 26 bits.
+- The log unit normalises at p, and at p + 1 looks up the table, multiplies the slope and keeps the
+  product from its half bit up with a sticky bit for the rest. At p + 2 the lane adds or subtracts L,
+  given as the table part, the truncated step and its rounding bit, in one adder that the three
+  partial sums share.
 
 The job schedule is below. Here t counts from the job's phase 0, and a value written at the end of
 cycle t can be read from t + 1 for 8 cycles. A unit row gives the cycle in which the unit's operands
@@ -228,9 +238,9 @@ t          Operation
 =========  ================================================================================
 -1         issue strobe: V, s, candidate and group registered
 0          group fields loaded from ``gram_matrix``
-0 to 7     form pairs: (A00, A11), A10, A20, A30, (A22, A33), A21, A31, A32, one per phase
+0 to 7     form pairs: (A00, A11), A21, (A22, A33), A10, A31, A20, A30, A32, one per phase
 2 to 9     M entries written in the same order
-7          column 0 copied (m10, m20, m30), P0 = max(m00, T0) and e0
+7          P0 = max(m00, T0) and e0
 8, 9       T1 = round(T0 P0 / 2^e0)
 8 to 15    unit a, step 0: S11, S22, S21 (re, im), S31 (re, im), S32 (re, im)
 12         unit b: S33 of step 0
@@ -251,9 +261,13 @@ t          Operation
 Units a and b each do one operation in every phase and the log unit does eight logs a job, so every
 phase of every unit is used once per job. From issue strobe to result the latency is 35 cycles.
 
+The form order keeps every entry of M in its register until step 0 has read it for the last time (m10
+at t = 13, m20 and m30 at t = 15, m33 at t = 12), so column 0 needs no copy. Only P0 and its exponent
+are registered at t = 7, because m00 is written again at t = 10.
+
 The pipeline clock of a lane passes a ``clock_gate`` whose enable is the issue strobe OR any valid job
 tag OR ``result_valid``, with ``scan_en`` as its test enable. The job tags (valid, candidate, group)
-move on at phase 7, and the phase counter, the tag valid bits and ``result_valid`` are reset. Every
+move on at phase 7, and the phase registers, the tag valid bits and ``result_valid`` are reset. Every
 datapath register is written in its own phase whether or not a job is there, and only the tags qualify
 it.
 
@@ -386,28 +400,28 @@ Register                                                  Width       Content
 ========================================================  ==========  ==============================================
 ``group_q``                                               384         group fields, field i in bits 24 i + 23 : 24 i
 ``matrix_q``                                              48          V word
-``u_form_x.coefficients_q``, ``u_form_y.coefficients_q``  48          coefficient of field i in bits 3 i + 2 : 3 i
+``u_form_x.coefficients_q``, ``u_form_y.coefficients_q``  48          {negative, two, one} of field i in 3 i + 2 : 3 i
+``offset_q``                                              3           s / 4 for a diagonal, else 0
 ``u_form_x.sum_q``, ``u_form_y.sum_q``                    29          form sums, LSB 2^-8
 ``m00_q``, ``m11_q``, ``m22_q``, ``m33_q``                24          diagonals of M, Q20.4
 ``m10_re_q`` to ``m32_im_q`` (12 registers)               24          lower triangle of M, Q20.4
 ``col_pivot_q``                                           24          P0
-``col_m10_re_q`` to ``col_m30_im_q`` (6)                  24          column 0 copy
 ``t1_product_q``                                          27          P0 s / 4
-``u_step_a.x0_q`` to ``u_step_a.y2_q`` (6)                24          unit a operands
-``u_step_a.high0_q`` to ``u_step_a.high2_q`` (3)          36          x times the signed high half of y
-``u_step_a.low0_q`` to ``u_step_a.low2_q`` (3)            37          x times the unsigned low half of y
-``u_step_a.guarded_q``                                    50          shifted sum with its guard bit
-``u_step_b.x0_q`` to ``u_step_b.y2_q`` (6)                26          unit b operands
-``u_step_b.high0_q`` to ``u_step_b.high2_q`` (3)          39          as in unit a
-``u_step_b.low0_q`` to ``u_step_b.low2_q`` (3)            40          as in unit a
-``u_step_b.guarded_q``                                    54          as in unit a
+``u_step_a.x0_q`` to ``u_step_a.x2_q`` (3)                24          unit a x operands
+``u_step_a.digits0_q`` to ``u_step_a.digits2_q`` (3)      36          digit i of y in 3 i + 2 : 3 i, {negative, two, one}
+``u_step_a.product0_q`` to ``u_step_a.product2_q`` (3)    48          signed products
+``u_step_a.guarded_q``                                    48          shifted sum with its guard bit
+``u_step_b.x0_q`` to ``u_step_b.x2_q`` (3)                26          unit b x operands
+``u_step_b.digits0_q`` to ``u_step_b.digits2_q`` (3)      39          as in unit a
+``u_step_b.product0_q`` to ``u_step_b.product2_q`` (3)    52          as in unit a
+``u_step_b.guarded_q``                                    52          as in unit a
 ``s1_11_q`` to ``s1_33_q`` (9)                            25          step 0 results
 ``s2_22_q``, ``s2_33_q``, ``s2_32_re_q``, ``s2_32_im_q``  26          step 1 results
 ``s3_33_q``                                               27          step 2 result
 ``p1_q``, ``p2_q``, ``p3_q``                              25, 26, 27  pivots
 ``t1_q``, ``t2_q``, ``t3_q``                              10, 11, 12  thresholds
 ``u_log.index_q``, ``u_log.fraction_q``                   6, 10       normalised log input
-``u_log.base_q``, ``u_log.step_q``                        12, 17      table value and slope product
+``u_log.base_q``, ``u_log.step_q``                        12, 8       table value, slope product from its half bit up
 ``sum_a_q``, ``sum_b_q``, ``sum_c_q``                     20          partial sums of L, signed
 ``capacity_q``                                            21          candidate sum
 ========================================================  ==========  ==============================================
@@ -420,10 +434,18 @@ Verification
 - ``python3 -m unittest discover -s model -p 'test_*.py'`` runs ``model/test_evaluator.py``: codebook
   size, structure and masks, the log table and L, the metric against floating point, zero padded terms,
   saturated and indefinite Grams, the tie rule, the empty set and the beat fields.
-- ``tests/unit/evaluator_vectors.py`` writes ``tests/unit/evaluator_vectors.hex`` from the model (13
-  UEs: full, partial, non-coherent, empty, zero, saturated, single-candidate and random masks).
+- ``tests/unit/evaluator_vectors.py`` writes ``tests/unit/evaluator_vectors.hex`` and
+  ``tests/unit/evaluator_capacities.hex`` (the capacity of every candidate) from the model, for 15 UEs:
+  full, partial, non-coherent, empty, zero, saturated, single-candidate and random masks, extreme
+  fields that saturate every entry and step of the elimination for some candidate, and groups in which
+  saturating a step 1 or step 2 result one bit wider would change a group term.
 - ``tests/unit/evaluator_tb.sv`` runs codebook, ``LANES`` lanes and selector on those vectors twice,
-  the second time with random and long stalls of ``res_ready``, and checks every beat bit for bit. It
-  also checks that lanes never deliver in one cycle, that every lane result of a UE arrives before its
-  marker and that no control output is unknown after reset. It runs in the simulator with
-  ``-G LANES=1``, 2 and 3, and builds in Verilator.
+  the second time with random and long stalls of ``res_ready``, and checks every beat bit for bit and
+  every lane result against the capacity of its candidate. It also checks that lanes never deliver in
+  one cycle, that every lane result of a UE arrives before its marker, that no control output is unknown
+  after reset and that the scheduler's issue select stays known through a round, in the slots past the
+  last lane too. It runs in the simulator with ``-G LANES=1``, 2 and 3, and builds in Verilator.
+- ``tests/unit/evaluator_product_tb.sv`` checks a product unit against round((x0 y0 - x1 y1 -+ x2 y2) /
+  2^e), half to even and saturated to 25, 26 or 27 bits, on 200,000 random operand sets with extremes,
+  exponents from 2 to 31 and the limit given three cycles after the operands. It runs with
+  ``-G WIDTH=24`` and 26 in the simulator and in Verilator.

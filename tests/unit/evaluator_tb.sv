@@ -17,6 +17,9 @@ module evaluator_tb;
   reg [1679:0] vectors [0:MAX_UES-1];
   integer      num_ues;
 
+  // Capacity of every candidate c in bits 24c+20:24c, from the same script
+  reg [1487:0] capacities [0:MAX_UES-1];
+
   // CLUSTER
   reg                gram_valid;
   reg  [89:0]        gram_ctx;
@@ -103,6 +106,9 @@ module evaluator_tb;
   integer last_finish = 0;
   integer full_cycles = 0;
   integer i;
+  integer result_lane;
+  reg [5:0]  result_c;
+  reg [20:0] result_v;
   reg [61:0] open_mask [0:2*MAX_UES*ROUNDS];
 
   function integer popcount(input [61:0] value);
@@ -176,9 +182,22 @@ module evaluator_tb;
   end
 
   // MONITORS
-  // One lane result per cycle at most, and every result of a UE before its end-of-UE marker.
+  // One lane result per cycle at most, every result of a UE before its end-of-UE marker, and each one
+  // equal to the model's capacity of an allowed candidate.
   always @(posedge clk) begin
     if (!rst) begin
+      for (result_lane = 0; result_lane < LANES; result_lane = result_lane + 1) begin
+        if (result_valid[result_lane]) begin
+          result_c = result_cand[6*result_lane +: 6];
+          result_v = result_value[21*result_lane +: 21];
+          if (result_c > 6'd61 || !open_mask[finished][result_c] ||
+              result_v !== capacities[finished % num_ues][24*result_c +: 21]) begin
+            $display("ERROR: UE %0d lane %0d candidate %0d capacity %0d, expected %0d", finished, result_lane,
+                     result_c, result_v, capacities[finished % num_ues][24*result_c +: 21]);
+            errors = errors + 1;
+          end
+        end
+      end
       if ($countones(result_valid) > 1) begin
         $display("ERROR: two lane results in cycle %0d", cycle);
         errors = errors + 1;
@@ -200,6 +219,11 @@ module evaluator_tb;
         $display("ERROR: unknown control output in cycle %0d", cycle);
         errors = errors + 1;
       end
+      // The scheduler's issue select stays known through a round, in the slots past the last lane too
+      if (u_codebook.state == 2'd1 && (^{u_codebook.issue_cand, u_codebook.issue_now}) === 1'bx) begin
+        $display("ERROR: unknown issue select in cycle %0d", cycle);
+        errors = errors + 1;
+      end
     end
   end
 
@@ -208,6 +232,7 @@ module evaluator_tb;
     for (i = 0; i < MAX_UES; i = i + 1)
       vectors[i] = {1680{1'b1}};
     $readmemh("tests/unit/evaluator_vectors.hex", vectors);
+    $readmemh("tests/unit/evaluator_capacities.hex", capacities);
     num_ues = 0;
     for (i = 0; i < MAX_UES; i = i + 1) begin
       if (vectors[i] !== {1680{1'b1}})

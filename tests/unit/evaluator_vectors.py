@@ -66,20 +66,44 @@ def cases(rng):
     yield 0xBB, FULL, channel_groups(rng, 2, 30.0)
     yield 0xCC, codebook.coherence_mask(2) & rng.getrandbits(62), channel_groups(rng, 1, 0.05)
     yield 0xDD, FULL, channel_groups(rng, 1, 10.0, noise=0.0)
+    # Extreme fields that, for some candidate, saturate every entry and step of the elimination
+    extreme = [top, bottom, top, bottom, top, top, bottom, top, bottom, bottom, top, bottom, bottom, top, top,
+               bottom]
+    inverted = [-1 - field for field in extreme]
+    yield 0xEE, FULL, [extreme, inverted, extreme, inverted]
+    # Groups in which saturating a step-1 or step-2 result one bit wider would change a group term
+    yield 0xF0, FULL, [
+        [-30451, 647131, 689182, -322931, 491252, 523042, -685905, 792562, -595880, -361976, 600855, 505508,
+         1005347, -924530, 919895, -866178],
+        [1884186, 1442114, 1564617, -1527598, -543061, -295400, -1811547, 1504995, 1380236, 878981, 880606,
+         -853861, -596441, -201405, -172313, -1599329],
+        [3802550, -6885464, 6871455, -2698883, 3865162, 3782398, 1353392, -5130399, 6352752, -1434898, 5836877,
+         -1412077, -4576213, -6397504, -6301214, -6534034],
+        [851113, 788332, 848754, -848904, 929478, 474654, 332278, -665963, -21104, 166040, -370380, -294433,
+         414393, 291708, -256862, -609992]]
 
 
 def main():
     rng = random.Random(2024)
     path = sys.argv[1] if len(sys.argv) > 1 else os.path.join(HERE, "evaluator_vectors.hex")
+    capacity_path = os.path.join(os.path.dirname(path), "evaluator_capacities.hex")
     lines = []
+    capacity_lines = []
     # One hex line per UE: {beat[63:0], 2'b0, cand_mask[61:0], ue_index[7:0], gram_matrix[1535:0]}
+    # and in the second file the capacity of every candidate c in bits 24c+20:24c
     for ue_index, mask, groups in cases(rng):
         expected = selector.select(ue_index, mask, groups)
         word = expected << 1608 | mask << 1544 | ue_index << 1536 | pack(groups)
         lines.append(f"{word:0420x}")
+        capacities = 0
+        for c in range(62):
+            capacities |= selector.capacity(groups, c) << (24 * c)
+        capacity_lines.append(f"{capacities:0372x}")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"{len(lines)} UEs written to {path}")
+    with open(capacity_path, "w") as out:
+        out.write("\n".join(capacity_lines) + "\n")
+    print(f"{len(lines)} UEs written to {path} and {capacity_path}")
 
 
 if __name__ == "__main__":

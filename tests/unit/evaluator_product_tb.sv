@@ -1,0 +1,127 @@
+`timescale 1ns/1ps
+
+module evaluator_product_tb;
+
+  parameter WIDTH = 24;
+
+  localparam CASES = 200000;
+  localparam LATENCY = 3;
+
+  reg clk = 1'b0;
+
+  always #0.4705 clk = ~clk;
+
+  // UNIT
+  reg  signed [WIDTH-1:0] x0;
+  reg  signed [WIDTH-1:0] y0;
+  reg  signed [WIDTH-1:0] x1;
+  reg  signed [WIDTH-1:0] y1;
+  reg  signed [WIDTH-1:0] x2;
+  reg  signed [WIDTH-1:0] y2;
+  reg                     add_third;
+  reg  [4:0]              exponent;
+  reg  [1:0]              limit;
+  wire signed [26:0]      result;
+
+  lane_product #(
+    .WIDTH (WIDTH)
+  ) u_product (
+    .clk       (clk),
+    .x0        (x0),
+    .y0        (y0),
+    .x1        (x1),
+    .y1        (y1),
+    .x2        (x2),
+    .y2        (y2),
+    .add_third (add_third),
+    .exponent  (exponent),
+    .limit     (limit),
+    .result    (result)
+  );
+
+  // REFERENCE
+  // round((x0 y0 - x1 y1 +- x2 y2) / 2^exponent), half to even, saturated to 25 + limit bits
+  function signed [26:0] reference(input signed [WIDTH-1:0] a0, input signed [WIDTH-1:0] b0,
+                                   input signed [WIDTH-1:0] a1, input signed [WIDTH-1:0] b1,
+                                   input signed [WIDTH-1:0] a2, input signed [WIDTH-1:0] b2,
+                                   input plus, input [4:0] shift, input [1:0] bits);
+    reg signed [63:0] sum;
+    reg signed [63:0] quotient;
+    reg signed [63:0] remainder;
+    reg signed [63:0] half;
+    reg signed [63:0] upper;
+    begin
+      sum = 64'sd0 + a0 * b0 - a1 * b1;
+      sum = plus ? sum + a2 * b2 : sum - a2 * b2;
+      quotient = sum >>> shift;
+      remainder = sum - (quotient <<< shift);
+      half = 64'sd1 <<< (shift - 1);
+      if (remainder > half || (remainder == half && quotient[0]))
+        quotient = quotient + 64'sd1;
+      upper = (64'sd1 <<< (24 + bits)) - 64'sd1;
+      if (quotient > upper)
+        quotient = upper;
+      else if (quotient < -upper - 64'sd1)
+        quotient = -upper - 64'sd1;
+      reference = quotient[26:0];
+    end
+  endfunction
+
+  // Extremes, small values, values of random length and full-width values, in about equal shares
+  function signed [WIDTH-1:0] operand(input integer kind);
+    reg [63:0] bits;
+    begin
+      bits = {$urandom, $urandom};
+      case (kind)
+        0:       operand = {1'b1, {(WIDTH-1){1'b0}}};
+        1:       operand = {1'b0, {(WIDTH-1){1'b1}}};
+        2:       operand = {WIDTH{bits[0]}};
+        3:       operand = $signed(bits[7:0]);
+        4:       operand = $signed(bits[WIDTH-1:0]) >>> $urandom_range(WIDTH - 1, 0);
+        default: operand = bits[WIDTH-1:0];
+      endcase
+    end
+  endfunction
+
+  // STIMULUS AND CHECK
+  // Operands go in at one falling edge; their result is read, with its limit, three falling edges later.
+  reg signed [26:0] expected [0:LATENCY];
+  reg [1:0]         limits [0:LATENCY];
+  integer           errors = 0;
+  integer           n;
+  integer           k;
+
+  initial begin
+    for (n = 0; n < CASES + LATENCY; n = n + 1) begin
+      @(negedge clk);
+      for (k = LATENCY; k > 0; k = k - 1) begin
+        expected[k] = expected[k-1];
+        limits[k] = limits[k-1];
+      end
+      limit = limits[LATENCY];
+      #0.1;
+      if (n >= LATENCY && result !== expected[LATENCY]) begin
+        if (errors < 10)
+          $display("ERROR: case %0d result %0d, expected %0d", n - LATENCY, result, expected[LATENCY]);
+        errors = errors + 1;
+      end
+      x0 = operand($urandom_range(7, 0));
+      y0 = operand($urandom_range(7, 0));
+      x1 = operand($urandom_range(7, 0));
+      y1 = operand($urandom_range(7, 0));
+      x2 = operand($urandom_range(7, 0));
+      y2 = operand($urandom_range(7, 0));
+      add_third = $urandom_range(1, 0);
+      exponent = $urandom_range(31, 2);
+      limits[0] = $urandom_range(2, 0);
+      expected[0] = reference(x0, y0, x1, y1, x2, y2, add_third, exponent, limits[0]);
+    end
+    $display("WIDTH %0d: %0d cases, %0d errors", WIDTH, CASES, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
