@@ -92,3 +92,7 @@ eqcheck-synth: $(SYNTH_DIR)/boldo_rsel.v
 eqcheck:
 	@test -n "$(NETLIST)" || { echo "give NETLIST=path of the netlist after scan"; exit 2; }
 	$(call eqcheck_job,$(basename $(notdir $(NETLIST))),$(NETLIST),scan)
+
+# SIMULATION
+# $(call simulate,FILES,TOP): four-state simulation of FILES with TOP as the root
+simulate = $(SIM) $(1) --top $(2)
