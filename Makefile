@@ -15,6 +15,11 @@ model:
 cases:
 	python3 tests/cases/generate.py
 
+# FOUR-STATE RESET SIMULATION
+.PHONY: xcheck
+xcheck:
+	$(call simulate,tests/xcheck/reset_x_tb.sv $(RTL_FILES) $(wildcard tb/models/*.v),reset_x_tb)
+
 # SIGN-OFF GROUPS RUN IN CI
 .PHONY: bench early check
 bench:
@@ -25,7 +30,7 @@ early: $(PLACED_DEF)
 
 # The test command of the README: model, bench and mutants, the flow through global placement with its
 # checks, equivalence of the placed netlist, and the early sign-off run on the placed layout.
-check: model bench place floorplan-check slice-check eqcheck-place early
+check: model xcheck bench place floorplan-check slice-check eqcheck-place early
 
 # FULL SIGN-OFF
 .PHONY: signoff

@@ -1,0 +1,214 @@
+Floorplan, power grid and placement
+===================================
+
+The block is a 1.5:1 rectangle with its nine SRAMs in one row along the north edge of the core, flipped
+so that their clock, control and address pins face the logic below. The intake enters at the west
+edge, the result and AXI4-Lite ports leave at the east edge, and clocks, resets and scan come in at the
+south edge. The power grid runs from M1 and M2 rails up to M9 straps, which are the block's supply pins,
+and stays out of the three M7 bands that the parent keeps for its buses. The flow scripts are in
+``flow/`` (one per stage, settings in ``flow/settings.tcl`` and ``flow/slices.tcl``) and the checks in
+``checks/``.
+
+The figures below are those of the first netlist of the complete RTL (102,003 cells of which 15,130
+registers, ``LANES`` = 2), as the stage logs print them. The scripts derive every size from the
+netlist, so a new netlist moves the numbers but not the rules.
+
+Outline
+-------
+
+We size the core from the netlist. Every DFFHQN is counted at the area of the SDFH that replaces it,
+because the scan swap follows the floorplan directly and the placer sees the scan flops. Taps are
+estimated from the core they fill (two endcaps on each row piece, one tap per 50 um of row) and then
+counted as placed.
+
+========================================  ==================================
+Item                                      Value
+========================================  ==================================
+Standard cells, scan flops included       15,098.4 um2
+Macros (6 x 8.36 x 42, 3 x 16.72 x 42)    4,213.4 um2
+Taps and endcaps (6,125 placed)           178.6 um2
+Starting utilisation                      53.2 %
+Core                                      235.494 x 155.520 um (36,624 um2)
+Die                                       237.654 x 158.436 um, 1.5000:1
+========================================  ==================================
+
+The die width w follows from (w - 2m)(w / 1.5 - 2m) = core area with a margin m of 1.08 um (20 sites,
+4 rows). The first guess of 190 x 127 um held for 52,000 cells; the netlist has twice as many cells
+and the core grew with it.
+
+The macro row hangs from the core's top edge in MX. The SRAM pins sit on a 48 nm pitch that matches
+the M4 tracks only where that edge lies 4 rows past a multiple of 8 rows from the die's origin, so the
+bottom margin takes up to 7 extra rows and the top margin the rest.
+
+Macro row
+---------
+
+All nine SRAMs stand in one row flush with the north core edge, west to east: history bank 0
+occasions 0 to 2, bank 1 occasions 0 to 2 (above the intake), then the three state SRAMs (above the RLS
+engine). They are found by master name and ordered by instance name.
+
+Every fakeram signal pin is on the west edge of the macro, on M4, with ``clk``, ``ce_in``, ``we_in``
+and ``addr_in`` at the far end from ``rd_out[0]``. In MX those pins come to the row's south edge
+(design review finding R9), and the pins still face west:
+
+==============  ======  =======  =======  ============
+Macro           clk     ce_in    we_in    addr_in
+==============  ======  =======  =======  ============
+256x32          0.56    1.09     1.62     2.92 to 6.61
+256x64          0.32    0.61     0.90     1.81 to 3.83
+==============  ======  =======  =======  ============
+
+(heights in um above the row's south edge)
+
+Each macro has a pin channel on its west side, as tall as the macro. Its wires leave the pins on M4 and
+turn south on M3, so we give each wire a M3 track at a planned share of 0.6 and round up to whole
+sites:
+
+==============  ====  ======================  =========
+Macro           Pins  Width (pins x 36 nm)    Channel
+==============  ====  ======================  =========
+256x32          77    2.77 / 0.6 = 4.62 um    4.644 um
+256x64          141   5.08 / 0.6 = 8.46 um    8.478 um
+==============  ====  ======================  =========
+
+(77 and 141 count the signal pins and the two supply pins.) Snapping each macro to the site grid can
+add one site to the channel behind it. The row then takes 153.7 um of the 235.5 um core. Each channel
+carries a soft placement blockage, so that global placement keeps logic out while clock and hold
+buffers can stand at its mouth. Rows keep 0.54 um from the macro edges.
+
+Pins and layers
+---------------
+
+=================================  ======  ======  ==========================================
+Ports                              Edge    Layers  Region
+=================================  ======  ======  ==========================================
+``s_axis_*``                       west    M4, M6  core bottom to 2 um below the macro row
+``m_axis_*``, ``s_axil_*``         east    M4, M6  core bottom to 2 um below the macro row
+clocks, resets, ``scan_*``         south   M5      60 um centred on the middle of the edge
+=================================  ======  ======  ==========================================
+
+Buses are placed as ordered groups, pins at least 4 tracks apart and 2 um from the corners. Signals
+route on M2 to M7. M1 is left to the cell pins and the rails; M8 and M9 carry supply only.
+
+The parent's vertical buses use three M7 bands, each w / 9 = 26.41 um wide, centred at w / 4, w / 2 and
+3w / 4 (46.211 to 72.617, 105.624 to 132.030 and 165.038 to 191.444 um), over the full height. Each is
+a routing blockage on M7, which keeps both the router and the grid out of it.
+
+Taps sit at most 25 um apart along each row, with an endcap at both ends of every row piece, which
+keeps every cell within the kit's 30 um.
+
+Power grid
+----------
+
+==========  ===============  =======  ========  ================================
+Layer       Use              Width    Pitch     Connection
+==========  ===============  =======  ========  ================================
+M1, M2      rails            0.018    0.54      M1 to M2, M2 to M5
+M5          straps           0.216    5.4       to M6; 0.120 at 2.016 over SRAMs
+M6          straps           0.576    5.4       to M7, cut pitch 80 nm
+M7          straps           0.544    5.12      outside the bands only
+M8          straps           1.6      10.8      to M7, cut pitch 80 nm
+M9          straps, pins     1.6      10.8      to M8, cut pitch 114 nm
+==========  ===============  =======  ========  ================================
+
+(widths and pitches in um; a pitch holds one VDD and one VSS strap.) V6 and V7 cuts must stand 45 nm
+apart and V8 cuts 57 nm, which the cut pitches give. M8 and M9 straps keep 1.0 um apart, as the wide
+metal rule asks for wires this long. Over each SRAM a macro grid of M5 straps crosses every one of its
+horizontal M4 supply bars and meets the core's M6 straps.
+
+The budget is 2% of the typical supply, 14 mV on each rail. The SRAMs take 16.5 mW (1.5 mW each
+256x32, 2.5 mW each 256x64). For the logic we take the placed netlist at the typical corner with
+every net switching 0.1 times a cycle: 255 mW, so 271 mW in all, or 7.4 W/mm2 over the core, a current
+of 10.6 A/mm2 at 0.7 V. Each layer carries the current of the area between its straps to the next
+layer up, fed from both ends. With R the resistance per um and L the span, a uniformly loaded strap
+drops J R L^2 / 8:
+
+==================================  ======================  ========
+Path                                Span                    Drop
+==================================  ======================  ========
+M1 and M2 rails (27.9 ohm/um)       5.4 um between M5       0.6 mV
+V2 to V4 stack (6, 4, 1 cuts)       one per rail crossing   0.6 mV
+M5 (2.1 ohm/um)                     5.4 um between M6       0.5 mV
+M6 (0.66 ohm/um)                    5.12 um between M7      0.1 mV
+M7 (0.74 ohm/um)                    10.8 um between M8      0.6 mV
+M8 (0.25 ohm/um)                    10.8 um between M9      0.4 mV
+==================================  ======================  ========
+
+That is about 3 mV (0.4%) away from the bands. Inside a band M6 has to carry the current 13.2 um to
+the M7 straps at its edges, which adds 3.3 mV. At the average density the grid keeps below 1% and
+leaves room for local densities two to four times the average. The resistances are those the sign-off
+analysis takes for the kit (0.401 ohm a square on M7 to M9).
+
+The placed estimate (``make ir-estimate``, the flow's own drop analysis fed along every M9 pin) agrees
+with this on average, 4.5 mV (0.65%) on VDD. Its worst points reach 71 mV (10%) inside the multiplier
+clusters of the RLS engine, the predictor and the lanes, where the default activity puts the power far
+above the average. Whether those points hold depends on the activity of the workload, which sign-off
+measures; the grid's cost is set against it below.
+
+==========  ==============================
+Layer       Tracks taken by the grid
+==========  ==============================
+M5          9 %
+M6          23 %
+M7          22 % of the tracks outside the bands
+==========  ==============================
+
+Scan
+----
+
+Right after the grid, every DFFHQNx1, x2 and x3 becomes the SDFHx1, x2 or x3 of the same Vt. The scan
+flop has two more pins, so each flop is made again under its own name and module on the same nets.
+SE joins ``scan_en``. SI takes the flop's own QN until the chains are stitched after global placement,
+so that each QN carries the one SI load its chain will add and no SI becomes an endpoint of a path
+into D. In functional mode (``scan_en`` at 0) the netlist does what the synthesized one does.
+
+The four synchroniser flops of ``u_rst_sync`` and ``u_cfg_rst_sync`` keep their names and are
+recognised by their ``sync_cell`` module where the netlist keeps it, and by those instance paths
+otherwise, so that stitching can keep every chain from ending on a first stage.
+
+Bit-slice placement
+-------------------
+
+The registers listed in the "Bit-slice registers" tables of the unit documents are placed fixed before
+global placement. Each register is a column, bit 0 at the south and one bit per row (every second row
+in the lanes), so that bit n of every register of a table lies on one row and the arithmetic between
+registers stays short. A register longer than the table's column runs on into the next column.
+Columns follow the table's order in bands, and the bands are spread evenly over the strip, with enough
+of them that the flops take no more than 30% of the area around them, which leaves room for the logic
+between the columns.
+
+Below the macro row the data flow folds once. The lanes, the largest unit, take the south band in one
+horizontal strip each; their columns run east to west, so that the group registers at their head sit
+under the Gram unit. The north band runs west to east from the intake under the history SRAMs through
+the RLS engine under the state SRAMs to the predictor and the Gram unit. The selector, the result port
+and the configuration registers take a strip along the east pins. Each region is as large as its
+units' share of the cell area, and the band stops 6 um below the macro row to leave the channel mouths
+free. Synthesis names only registers by unit, so every other cell joins the unit of most of its
+neighbours on small nets.
+
+================  ===================================  ===============  =====================
+Table             Region (um)                          Columns          Pitch, bands
+================  ===================================  ===============  =====================
+RLS engine        17.4 to 106.3, 55.5 to 108.6         51 of 44 bits    5.08 um, 3 bands
+Predictor         106.3 to 135.5, 55.5 to 108.6        18 of 30 bits    5.35 um, 4 bands
+Gram rows         135.5 to 230.6, 55.5 to 108.6        40 of 29 bits    6.64 um, 3 bands
+Lane 0, lane 1    1.1 to 230.6, 1.1 to 55.5, halves    97 of 44 bits    2.32 um, 1 band each
+================  ===================================  ===============  =====================
+
+Each column moves east off any tap in its way. The strip, bit pitch, column height and band layout go
+into the database as a property, so ``checks/slice_check.tcl`` can read them at any later stage and
+hold every listed register to its strip, its bit order and its place in the table's order.
+
+Global placement
+----------------
+
+Global placement is timing-driven with the flow constraints, at a target density of 0.62, and
+routability-driven. The stage then writes the DEF and the netlist and fails on an unconstrained
+endpoint, a constraint that matches nothing, a macro that is loose, off the grid, outside the core or
+on another macro, and a supply pin left unconnected.
+
+``checks/floorplan_check.tcl`` holds the placed database to this floorplan: outline ratio, starting and
+present utilisation, macro order, orientation and pin heights, pin tracks, channel widths and
+blockages, the M7 bands and the absence of M7 metal inside them, signal layers, pin sides and layers,
+tap distance, and the scan swap (no plain flop left, every SE on ``scan_en`` through its buffers, the
+synchroniser flops recognisable).

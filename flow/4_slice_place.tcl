@@ -1,0 +1,230 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] slices.tcl]
+
+load_stage $pnr_dir/3_scan_swap.odb 0
+
+# UNIT REGIONS
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set macro_bottom [microns [$core yMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_bottom [expr {min($macro_bottom, [microns [[$inst getBBox] yMin]])}]
+  }
+}
+set region_top [expr {$macro_bottom - $slice_top_gap}]
+
+# A cell counts for the unit whose path starts its name. Cells without one join the unit that most of
+# their neighbours on small nets belong to, round by round.
+set unit_of {}
+set open {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set name [string map {. /} [$inst getName]]
+  set unit ""
+  dict for {candidate instances} $slice_units {
+    foreach instance $instances {
+      if {[string match $instance* $name]} {
+        set unit $candidate
+      }
+    }
+  }
+  if {$unit eq ""} {
+    lappend open $inst
+  } else {
+    dict set unit_of $inst $unit
+  }
+}
+for {set round 0} {$round < 30 && [llength $open]} {incr round} {
+  set still_open {}
+  set joined {}
+  foreach inst $open {
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 32} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[dict exists $unit_of $neighbour]} {
+          dict incr votes [dict get $unit_of $neighbour]
+        }
+      }
+    }
+    if {[dict size $votes]} {
+      lappend joined $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    } else {
+      lappend still_open $inst
+    }
+  }
+  if {![llength $joined]} {
+    break
+  }
+  dict for {inst unit} $joined {
+    dict set unit_of $inst $unit
+  }
+  set open $still_open
+}
+
+set unit_area {}
+dict for {unit instances} $slice_units {
+  dict set unit_area $unit 0.0
+}
+dict for {inst unit} $unit_of {
+  set master [$inst getMaster]
+  dict set unit_area $unit [expr {[dict get $unit_area $unit] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts "REGION [llength $open] cells belong to no unit"
+# The east strip spans the height below the macro row. The rest is cut into bands, south to north, each
+# as tall as its units' share of the area, and each band into its units, west to east, alike.
+proc area_of {units} {
+  tcl::mathop::+ 0.0 {*}[lmap unit $units { dict get $::unit_area $unit }]
+}
+set total_area [area_of [dict keys $unit_area]]
+set height [expr {$region_top - $core_bottom}]
+set band_right [expr {$core_right - ($core_right - $core_left) * [area_of $slice_east] / $total_area}]
+set regions {}
+dict set regions $slice_east [list $band_right $core_bottom $core_right $region_top]
+set y $core_bottom
+foreach {band units} $slice_bands {
+  set band_top [expr {$y + $height * [area_of $units] / ($total_area - [area_of $slice_east])}]
+  set x $core_left
+  foreach unit $units {
+    set unit_right [expr {$x + ($band_right - $core_left) * [area_of $unit] / [area_of $units]}]
+    dict set regions $unit [list $x $y $unit_right $band_top]
+    set x $unit_right
+  }
+  set y $band_top
+}
+dict for {unit box} $regions {
+  puts "REGION $unit [format {%.1f %.1f %.1f %.1f} {*}$box] for [format %.0f [dict get $unit_area $unit]] um2"
+}
+
+# SITES
+# Rows alternate in orientation, and the taps stand in a checkerboard that no slice column may cut.
+set site_width [microns [[lindex [$block getRows] 0] getSpacing]]
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    lappend taps [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]]
+  }
+}
+
+proc clear_of_taps {x width} {
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach tap $::taps {
+      lassign $tap left right
+      if {$x < $right - 1e-6 && $x + $width > $left + 1e-6} {
+        set x [expr {$::core_left + ceil(($right - $::core_left) / $::site_width - 1e-6) * $::site_width}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
+# PLACEMENT
+# Each register is a column, bit 0 at the south and a bit every row or two (the table's rows), so that
+# bit n of every register of a table lies on one row and the arithmetic between them stays short. A
+# register longer than the table's column runs on into the next column. Columns follow the table's
+# order in its direction, in bands spread evenly over the strip's height. There are enough bands to
+# keep the flops to the planned share of the area around them, which leaves the logic room between the
+# columns. Each column moves east off any tap in its way.
+set placed 0
+set missing {}
+dict for {table spec} $slice_tables {
+  lassign [slice_registers $block $spec] slices table_missing
+  set missing [concat $missing $table_missing]
+  lassign [dict get $regions [dict get $spec unit]] left bottom right top
+  set strips [dict size $slices]
+  set strip 0
+  set pitch [expr {[dict get $spec rows] * $row_height}]
+  dict for {instance registers} $slices {
+    set strip_left [expr {$left + $slice_margin}]
+    set strip_right [expr {$right - $slice_margin}]
+    set strip_bottom [expr {$bottom + ($top - $bottom) * $strip / $strips + $slice_margin}]
+    set strip_top [expr {$bottom + ($top - $bottom) * ($strip + 1) / $strips - $slice_margin}]
+    set strip_bottom [expr {$core_bottom + ceil(($strip_bottom - $core_bottom) / $row_height - 1e-6) * $row_height}]
+    set column_bits [expr {min([dict get $spec column_bits], int(($strip_top - $strip_bottom) / $pitch))}]
+
+    set slot 0
+    set slots {}
+    set widest 0.0
+    dict for {register bits} $registers {
+      set length [expr {[tcl::mathfunc::max {*}[dict keys $bits]] + 1}]
+      set slot [expr {($slot + $column_bits - 1) / $column_bits * $column_bits}]
+      dict for {bit inst} $bits {
+        dict set slots $inst [expr {$slot + $bit}]
+        set widest [expr {max($widest, [microns [[$inst getMaster] getWidth]])}]
+      }
+      incr slot $length
+    }
+    set columns [expr {($slot + $column_bits - 1) / $column_bits}]
+
+    set band_height [expr {$column_bits * $pitch}]
+    set bands [expr {int(ceil($columns * $widest / $slice_density / ($strip_right - $strip_left)))}]
+    set bands [expr {max(1, min($bands, int(($strip_top - $strip_bottom) / $band_height)))}]
+    set band_columns [expr {($columns + $bands - 1) / $bands}]
+    set column_pitch [expr {floor(($strip_right - $strip_left) / $band_columns / $site_width) * $site_width}]
+    set band_pitch [expr {floor(($strip_top - $strip_bottom) / $bands / $row_height) * $row_height}]
+    if {$band_pitch < $band_height} {
+      error [format "slices of %s need %d bands of %.1f um in a %.1f um strip" $instance $bands $band_height \
+        [expr {$strip_top - $strip_bottom}]]
+    }
+
+    set column_x {}
+    for {set band 0} {$band < $bands} {incr band} {
+      set x_free $strip_left
+      for {set column 0} {$column < $band_columns} {incr column} {
+        set x [expr {max($strip_left + $column * $column_pitch, $x_free)}]
+        set x [expr {$core_left + ceil(($x - $core_left) / $site_width - 1e-6) * $site_width}]
+        set x [clear_of_taps $x [expr {$widest + $site_width}]]
+        lappend column_x $x
+        set x_free [expr {$x + $widest + $site_width}]
+      }
+      if {$x_free > $right} {
+        error "slices of $instance run [format %.2f [expr {$x_free - $right}]] um past their strip"
+      }
+    }
+    dict for {inst slot} $slots {
+      set column [expr {$slot / $column_bits}]
+      set x [lindex $column_x $column]
+      if {[dict get $spec flow] eq "west"} {
+        set x [lindex $column_x [expr {$column / $band_columns * $band_columns + $band_columns - 1 - $column % $band_columns}]]
+      }
+      set y [expr {$strip_bottom + $column / $band_columns * $band_pitch + $slot % $column_bits * $pitch}]
+      $inst setOrient [dict get $row_orient [dbu $y]]
+      $inst setLocation [dbu $x] [dbu $y]
+      $inst setPlacementStatus FIRM
+      incr placed
+    }
+
+    # The strip and its layout go with the database, so the slice check can read them at any later stage.
+    odb::dbStringProperty_create $block "slice $table $instance" [format {%.3f %.3f %.3f %.3f %.3f %d %d %.3f} \
+      $strip_left $strip_bottom $strip_right $strip_top $pitch $column_bits $band_columns $band_pitch]
+    puts [format "SLICES %s: %d registers, %d columns of %d bits, %.2f um apart, in %d bands" $instance \
+      [dict size $registers] $columns $column_bits $column_pitch $bands]
+    incr strip
+  }
+}
+
+# A listed register that the netlist lacks stops no stage: the slice check fails on it instead.
+puts "SLICES placed $placed flops"
+foreach name $missing {
+  puts "SLICES listed but not in the netlist: $name"
+}
+
+save_stage 4_slice_place

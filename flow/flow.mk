@@ -1,0 +1,82 @@
+# PLACE AND ROUTE STAGES
+# PNR and content_stamp come from tools/tools.mk. A stage reruns only when the content of one of its inputs
+# changes: each stage's .sum file holds the sums of its inputs and is rewritten only when they differ.
+
+BUILD_DIR ?= build/boldo_rsel
+PNR_DIR ?= $(BUILD_DIR)/pnr
+SYNTH_NETLIST ?= $(BUILD_DIR)/synth/boldo_rsel.v
+FLOW_SDC ?= constraints/boldo_rsel_flow.sdc
+PICTURE_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+
+FLOW_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC)
+FLOW_COMMON = flow/common.tcl flow/settings.tcl
+FLOW_SDC_FILES = $(wildcard constraints/boldo_rsel_flow*.sdc constraints/boldo_rsel_func_*.sdc)
+
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/1_floorplan.tcl
+PDN_INPUTS = $(PNR_DIR)/1_floorplan.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/2_pdn.tcl
+SCAN_SWAP_INPUTS = $(PNR_DIR)/2_pdn.odb $(FLOW_COMMON) flow/3_scan_swap.tcl
+SLICE_PLACE_INPUTS = $(PNR_DIR)/3_scan_swap.odb $(FLOW_COMMON) flow/slices.tcl flow/4_slice_place.tcl
+GLOBAL_PLACE_INPUTS = $(PNR_DIR)/4_slice_place.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/5_global_place.tcl
+
+STAGES = 1_floorplan 2_pdn 3_scan_swap 4_slice_place 5_global_place
+PLACED_DB = $(PNR_DIR)/5_global_place.odb
+PLACED_DEF = $(PNR_DIR)/5_global_place.def
+PLACED_NETLIST = $(PNR_DIR)/5_global_place.v
+
+.PHONY: floorplan pdn scan-swap slice-place global-place place picture ir-estimate
+.PHONY: floorplan-check slice-check eqcheck-place
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pdn: $(PNR_DIR)/2_pdn.odb
+scan-swap: $(PNR_DIR)/3_scan_swap.odb
+slice-place: $(PNR_DIR)/4_slice_place.odb
+global-place: $(PLACED_DB)
+picture: $(PNR_DIR)/5_global_place.png
+place: global-place picture
+
+# INPUT SUMS
+$(PNR_DIR)/1_floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(PNR) $(FLOW_ENV))
+$(PNR_DIR)/2_pdn.sum: $(PDN_INPUTS) FORCE
+	$(call content_stamp,$(PDN_INPUTS),$(PNR) $(FLOW_ENV))
+$(PNR_DIR)/3_scan_swap.sum: $(SCAN_SWAP_INPUTS) FORCE
+	$(call content_stamp,$(SCAN_SWAP_INPUTS),$(PNR) $(FLOW_ENV))
+$(PNR_DIR)/4_slice_place.sum: $(SLICE_PLACE_INPUTS) FORCE
+	$(call content_stamp,$(SLICE_PLACE_INPUTS),$(PNR) $(FLOW_ENV))
+$(PNR_DIR)/5_global_place.sum: $(GLOBAL_PLACE_INPUTS) FORCE
+	$(call content_stamp,$(GLOBAL_PLACE_INPUTS),$(PNR) $(FLOW_ENV))
+
+# STAGES
+# The log keeps the whole run; the lines shown are the stage's own figures.
+$(addprefix $(PNR_DIR)/,$(addsuffix .odb,$(STAGES))): $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sum
+	@echo "$* ..."
+	@if $(FLOW_ENV) $(PNR) flow/$*.tcl > $(PNR_DIR)/$*.log 2>&1; then \
+	  grep -h -E '^(FLOORPLAN|UTILISATION|SCAN swapped|SLICES|PLACED|FAIL)' $(PNR_DIR)/$*.log || true; \
+	else \
+	  grep -h -E '^(FAIL|Error)' $(PNR_DIR)/$*.log || tail -n 30 $(PNR_DIR)/$*.log; rm -f $@; exit 1; \
+	fi
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
+
+# PICTURE
+$(PNR_DIR)/5_global_place.png: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl
+	@LAYOUT_DEF=$(PLACED_DEF) PICTURE=$@ $(PICTURE_VIEWER) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+
+# STATIC IR DROP ESTIMATE
+ir-estimate: $(PLACED_DB)
+	@$(FLOW_ENV) $(PNR) flow/ir_estimate.tcl > $(PNR_DIR)/ir_estimate.log 2>&1 || { tail -n 20 $(PNR_DIR)/ir_estimate.log; exit 1; }
+	@grep -h -E '^IR' $(PNR_DIR)/ir_estimate.log
+
+# CHECKS
+CHECK_DB ?= $(PLACED_DB)
+
+floorplan-check: $(CHECK_DB)
+	@$(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(PNR) checks/floorplan_check.tcl > $(PNR_DIR)/floorplan_check.log 2>&1; \
+	  status=$$?; grep -h -E '^(PASS|FAIL|FLOORPLAN)' $(PNR_DIR)/floorplan_check.log; exit $$status
+
+slice-check: $(CHECK_DB)
+	@$(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(PNR) checks/slice_check.tcl > $(PNR_DIR)/slice_check.log 2>&1; \
+	  status=$$?; grep -h -E '^(FAIL|SLICE)' $(PNR_DIR)/slice_check.log; exit $$status
+
+eqcheck-place: $(PLACED_NETLIST)
+	$(MAKE) eqcheck NETLIST=$(PLACED_NETLIST)

@@ -1,0 +1,73 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_256x32.lef \
+  $platform_dir/lef/fakeram_256x64.lef]
+set slow_libs {}
+foreach vt {LVT RVT} {
+  lappend slow_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+lappend slow_libs \
+  $platform_dir/lib/NLDM/fakeram7_256x32.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set top_module boldo_rsel
+
+# FLOORPLAN
+set core_utilisation 0.53         ;# cells, taps and macros over the core
+set placed_utilisation_limit 0.62 ;# with the buffers and clock tree of later stages
+set outline_ratio 1.5             ;# die width over height
+set core_margin 1.08              ;# die edge to core, 20 sites and 4 rows
+set tap_distance 25               ;# the kit allows 30 um from any cell to a tap
+set macro_halo {0.54 0.54}        ;# rows kept off the macro edges, x and y
+set channel_track_share 0.6       ;# share of the M3 tracks of a pin channel that its wires take
+set history_macro fakeram7_256x32   ;# bank 0 then bank 1, occasions 0 to 2, by instance name
+set state_macro fakeram_256x64
+set signal_layers M2-M7
+set band_layer M7
+set band_centres {0.25 0.50 0.75}  ;# of the die width
+set band_width [expr {1.0 / 9}]     ;# of the die width
+
+# PINS
+set west_pins {s_axis_*}
+set east_pins {m_axis_* s_axil_*}
+set south_pins {clk cfg_clk rst_n cfg_rst_n scan_en scan_in* scan_out*}
+set side_layers {M4 M6}
+set south_layer M5
+set pin_corner_keepout 2.0
+set pin_spacing 4                 ;# tracks between pins on a layer
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.216 spacing 0.072 pitch 5.4}
+set m6_strap {width 0.576 spacing 0.096 pitch 5.4}
+set m7_strap {width 0.544 spacing 0.256 pitch 5.12}
+set m8_strap {width 1.600 spacing 1.000 pitch 10.8}
+set m9_strap {width 1.600 spacing 1.000 pitch 10.8}
+set macro_m5_strap {width 0.120 spacing 0.264 pitch 2.016}
+set macro_grid_halo 0.5
+set cut_pitch_m6_m7 0.08            ;# V6 cuts 45 nm apart
+set cut_pitch_m7_m8 0.08            ;# V7 cuts 45 nm apart
+set cut_pitch_m8_m9 0.114           ;# V8 cuts 57 nm apart
+set ir_supply 0.7                   ;# typical corner
+set ir_macro_power {fakeram7_256x32 1.5e-3 fakeram_256x64 2.5e-3}
+
+# SCAN
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set synchroniser_module sync_cell
+set synchroniser_instances {u_rst_sync u_cfg_rst_sync}
+
+# GLOBAL PLACEMENT
+set place_density 0.62
+set picture_width 800
