@@ -72,9 +72,10 @@ def field(value, bits):
 class Channel:
     """A few paths with delay, Doppler and random array phases, sampled once per SRS occasion."""
 
-    def __init__(self, rng, doppler=None, paths=3, rms=0.22, noise=0.004):
+    def __init__(self, rng, doppler=None, paths=3, rms=0.22, noise=0.004, profile=None):
         self.rng = rng
         self.noise = noise
+        self.profile = profile          # gain of each port in each subband group
         self.paths = []
         for _ in range(paths):
             gain = cmath.rect(rng.uniform(0.3, 1.0), rng.uniform(-math.pi, math.pi))
@@ -93,6 +94,8 @@ class Channel:
                      + shift * occasion)
             total += gain * cmath.exp(1j * phase)
         total *= self.scale
+        if self.profile is not None:
+            total *= self.profile[port][subband >> 2]
         total += complex(self.rng.gauss(0, self.noise), self.rng.gauss(0, self.noise))
         return total
 
@@ -184,14 +187,15 @@ class Run:
         self._collect()
 
     def frame(self, ue_index, coherence=FULL, noise_var=None, restart=0, cut=None,
-              last_at=BEATS - 1, extra=0):
+              last_at=BEATS - 1, extra=0, elements=None):
         """One UE. cut stops after that many beats, last_at moves TLAST, extra appends beats."""
         channel = self.channel(ue_index)
         if noise_var is None:
             noise_var = self.rng.randint(300, 6000)
         visit = self.visits.get(ue_index, 0)
         self.visits[ue_index] = visit + 1
-        elements = channel.frame(visit)
+        if elements is None:
+            elements = channel.frame(visit)
         tuser = pack_user(ue_index, noise_var, coherence, restart)
         self.partial[ue_index] = (elements, tuser)
         count = BEATS + extra
@@ -315,6 +319,63 @@ CFG_RESET_MIN = 3
 
 STATUS_IDLE = 0x20             # LANES = 2, nothing busy
 STATUS_CORE_RESET = 0x1
+
+
+# LOOK-AHEAD INTO THE MODEL
+def predicted(run, ue_index, elements, restart=0):
+    """Final RLS state and predicted channel that the model will give a UE that is not sent yet."""
+    import copy
+    import predictor
+    import rls
+    model = run.reference.model
+    store = copy.deepcopy(model.store)
+    state = rls.run_ue(store.load(ue_index | restart << 8), elements, model.forget_k)
+    return state, predictor.predict(state, elements)
+
+
+def saturating_sigma2(run, ue_index, elements, restart=0):
+    """Error power of a UE, and the sigma2 at which its largest Gram sum just fills a 24-bit field."""
+    import gram
+    state, samples = predicted(run, ue_index, elements, restart)
+    largest = max(abs(v) for g in range(4) for v in gram.group_sums(samples, g))
+    return state["errpow"], max(largest >> 17, 1)
+
+
+# The scaling forms G R from four partial products, with bits 5:0, 11:6, 17:12 and 24:18 of R
+PARTIAL_OFFSETS = (0, 6, 12, 18)
+PARTIAL_WIDTHS = (6, 6, 6, 7)
+
+
+def rounding_noise(run, ue_index, elements, coherence, noise_range, partial):
+    """First noise variance in the range at which an inverted LSB of one partial product of a Gram
+    field changes the result beat, or None. That field's product then lies within the LSB of a
+    rounding half."""
+    import gram
+    import selector
+    from codebook import coherence_mask
+    from fixed import round_sat
+    state, samples = predicted(run, ue_index, elements)
+    mask = run.reference.model.cand_mask & coherence_mask(coherence)
+    sums = [gram.group_sums(samples, g) for g in range(4)]
+    offset = PARTIAL_OFFSETS[partial]
+    for noise in noise_range:
+        recip, shift = gram.reciprocal(gram.sigma2(noise, state["errpow"]))
+        bits = (recip >> offset) & ((1 << PARTIAL_WIDTHS[partial]) - 1)
+        groups = None
+        for g in range(4):
+            for i, value in enumerate(sums[g]):
+                step = -(1 << offset) if (value * bits) & 1 else 1 << offset
+                field = round_sat(value * recip + step, 19 + shift, 24)
+                if field == gram.scale(value, recip, shift):
+                    continue
+                if groups is None:
+                    groups = gram.scaled_gram(samples, noise, state["errpow"])
+                    expected = selector.select(ue_index, mask, groups)
+                changed = [list(fields) for fields in groups]
+                changed[g][i] = field
+                if selector.select(ue_index, mask, changed) != expected:
+                    return noise
+    return None
 
 
 # RUNS
@@ -631,7 +692,7 @@ def run_priority():
         [(9, 0), (9, 1)],
         [(9, 1), (9, 0)],
         [(9, 0), (9, 0), (9, 0)],
-        [(9, 0), (5, 0), (9, 0)],
+        [(9, 0), (5, 0), (9, 0), (5, 0)],
     ]
     for ues in cases:
         run.reset(core=True)
@@ -657,6 +718,15 @@ def run_empty():
     run.write(REG_MASK_LO, 0xFFFFFFFF)
     run.write(REG_MASK_HI, 0x3FFFFFFF)
     run.frame(74, coherence=NON_COHERENT)
+
+    # Port 1 rises or falls from group 0 to group 3, so the second candidate, the first job of lane 1
+    # after the lanes have gone idle, scores differently on every group
+    rising = [[1, 1, 1, 1], [0.2, 0.6, 1.2, 2.0], [1, 1, 1, 1], [1, 1, 1, 1]]
+    falling = [[1, 1, 1, 1], [2.0, 1.2, 0.6, 0.2], [1, 1, 1, 1], [1, 1, 1, 1]]
+    run.channel(75, doppler=0.0, paths=2, rms=0.1, noise=0.002, profile=rising)
+    run.channel(76, doppler=0.0, paths=2, rms=0.1, noise=0.002, profile=falling)
+    run.frame(75, coherence=NON_COHERENT, noise_var=2000)
+    run.frame(76, coherence=3, noise_var=2000)
     run.drain()
     counters(run)
     run.write_files(watchdog=40000)
@@ -706,8 +776,38 @@ def run_registers():
     run.write_files(watchdog=40000)
 
 
-def run_stress(k, name, seed):
-    """A static and a constant-Doppler UE, alternating over twenty visits each at one k."""
+# Quarter-octave steps of sigma2, in units of 2^-10
+QUARTER_OCTAVES = [1024, 1218, 1448, 1722, 2048, 2435, 2896, 3444]
+
+
+def gram_limits(run):
+    """A strong static UE swept from a saturated Gram down two octaves, and weak UEs at noise
+    variances that leave a Gram product at a rounding half."""
+
+    # Every visit restarts, so only sigma2 changes along the sweep
+    channel = run.channel(110, doppler=0.0, paths=3, rms=0.3, noise=0.0)
+    errpow, full = saturating_sigma2(run, 110, channel.frame(0), restart=1)
+    for step in QUARTER_OCTAVES:
+        run.frame(110, noise_var=max(((full * step) >> 10) - errpow, 0), restart=1)
+
+    # Rounding from within one LSB of the upper two partial products of G R. Weak channels are
+    # drawn until one has such a noise variance.
+    for index, partial in ((111, 2), (112, 2), (113, 3)):
+        for _ in range(40):
+            channel = Channel(run.rng, rms=0.02, noise=0.003)
+            elements = channel.frame(0)
+            noise = rounding_noise(run, index, elements, FULL, range(64, 4096), partial)
+            if noise is not None:
+                break
+        else:
+            raise RuntimeError("no weak channel rounds at a half for UE %d" % index)
+        run.channels[index] = channel
+        run.frame(index, noise_var=noise, elements=elements)
+
+
+def run_stress(k, name, seed, limits=False):
+    """A static and a constant-Doppler UE, alternating over twenty visits each at one k, then the
+    Gram scaling at its limits where asked."""
     run = Run(name, seed)
     run.write(REG_FORGET, k)
     run.channel(100, doppler=0.0, paths=2)
@@ -715,6 +815,8 @@ def run_stress(k, name, seed):
     for visit in range(20):
         run.frame(100, noise_var=400)
         run.frame(101, noise_var=400)
+    if limits:
+        gram_limits(run)
     run.drain()
     counters(run)
     run.write_files(watchdog=120000)
@@ -729,7 +831,7 @@ RUNS = {
     "priority": run_priority,
     "empty": run_empty,
     "registers": run_registers,
-    "stress_k3": lambda: run_stress(3, "stress_k3", 9),
+    "stress_k3": lambda: run_stress(3, "stress_k3", 9, limits=True),
     "stress_k7": lambda: run_stress(7, "stress_k7", 10),
 }
 
