@@ -33,7 +33,7 @@ First review
      - high
      - The intake frames on TLAST. A UE whose TLAST is not on beat 255 is dropped, with no state
        write-back, and counted. See also S1.
-     - Bench run ``test=framing``: ``rst_n`` alone at beats 0, 100 and 255, TLAST early, late and missing,
+     - Bench run ``test=intake``: ``rst_n`` alone at beats 0, 100 and 255, TLAST early, late and missing,
        later UEs against the model.
    * - R3
      - Unbounded P. In a direction that x never excites P grows by lambda^-64 a UE, field-wise saturation
@@ -115,7 +115,7 @@ Second review
      - high
      - The discard rule is removed. The beat count starts at 0 after reset, and a frame cut by a reset ends
        with a TLAST before beat 255 and is dropped by the normal check.
-     - Bench runs ``test=framing`` and ``test=resets``: a correct UE in the first cycle after each reset is
+     - Bench runs ``test=intake`` and ``test=resets``: a correct UE in the first cycle after each reset is
        answered.
    * - S2
      - An empty candidate set (mask of fully coherent precoders and a nonCoherent UE). A selector that
@@ -129,4 +129,4 @@ Second review
        samples, and the count misses both.
      - medium
      - The drop counter stays in the ``clk`` domain and ``cfg_clk`` samples its value as a level.
-     - Bench run ``test=framing``: one-beat frames on consecutive cycles, each counted.
+     - Bench run ``test=intake``: one-beat frames on consecutive cycles, each counted.
