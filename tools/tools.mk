@@ -65,7 +65,7 @@ $(SYNTH_DIR)/boldo_rsel.v: $(SYNTH_DIR)/inputs.sha256
 # link's real folder with its inputs one level below. A netlist with scan is compared in functional mode, with
 # scan_en held at 0 and scan_out taken off both sides.
 EQ_LIBS = $(call asap7_ss_libs,LVT RVT SLVT) $(MACRO_LIBS)
-EQ_BUDGET_S ?= 3600
+EQ_BUDGET_S ?= 600
 EQ_ROOT = $(realpath build)/boldo_rsel/eqcheck
 EQ_IGNORED = ignored_cells: [$(subst $(space),$(comma)$(space),$(foreach vt,L R SL,TAPCELL_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt)))]
 
@@ -81,12 +81,16 @@ sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'
 	-e "s|@IGNORED@|$(if $(3),$(EQ_IGNORED))|" \
 	-e "s|@HINTS@|$(realpath $(SYNTH_DIR))/stages|" \
 	-e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" tools/eqcheck.yaml > $(EQ_ROOT)/$(1)/job.yaml
-cd $(EQ_ROOT)/$(1) && $(EQ) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; exit $$status
+cd $(EQ_ROOT)/$(1) || exit 5; start=$$(date +%s); $(EQ) job.yaml > run.log 2>&1; status=$$?; \
+	tail -1 run.log; echo "eqcheck $(1): exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 endef
 
 .PHONY: eqcheck-synth eqcheck
-eqcheck-synth: $(SYNTH_DIR)/boldo_rsel.v
-	$(call eqcheck_job,synth,$(SYNTH_DIR)/boldo_rsel.v,)
+# make eqcheck-synth [EQ_SYNTH_NETLIST=another netlist without scan]
+EQ_SYNTH_NETLIST ?= $(SYNTH_DIR)/boldo_rsel.v
+
+eqcheck-synth: $(EQ_SYNTH_NETLIST)
+	$(call eqcheck_job,synth,$(EQ_SYNTH_NETLIST),)
 
 # make eqcheck NETLIST=build/boldo_rsel/pnr/5_global_place.v
 eqcheck:
