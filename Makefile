@@ -6,6 +6,7 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG = signoff/boldo_rsel.toml
 SIGNOFF_OUT = build/signoff
+SIGNOFF_JOBS ?= 8
 
 # MODEL AND CASES
 .PHONY: model cases
@@ -23,12 +24,12 @@ xcheck:
 # SIGN-OFF GROUPS RUN IN CI
 .PHONY: bench early check
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
 
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-# The test command of the README: model, bench and mutants, the flow through global placement with its
+# The test command of the README: model, reset check, bench, coverage and mutants, the flow through global placement with its
 # checks, equivalence of the placed netlist, and the early sign-off run on the placed layout.
 check: model xcheck bench place floorplan-check slice-check eqcheck-place early
 
