@@ -297,6 +297,41 @@ check {$plain == 0 && $scan > 0} "scan flops: $scan swapped, $plain plain flops 
 check {$off_enable == 0} "every scan flop's SE on scan_en ($off_enable not)"
 check {$synchronisers == 2 * [llength $synchroniser_instances]} "$synchronisers synchroniser flops recognisable"
 
+# The flow constraints give scan_en the shift mode's 3 ns, so only the slew and capacitance limits make the
+# placer buffer it. Its tree must stay: no net of the tree may load more pins than a repaired net.
+set tree_nets [list [$block findNet scan_en]]
+set tree_cells 0
+set tree_levels 0
+set widest_load 0
+while {[llength $tree_nets]} {
+  set next {}
+  foreach net $tree_nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        incr tree_cells
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set widest_load [expr {max($widest_load, $loads)}]
+  }
+  if {[llength $next]} {
+    incr tree_levels
+  }
+  set tree_nets $next
+}
+check {$widest_load <= $scan_enable_loads} \
+  "scan_en tree of $tree_cells buffers and inverters in $tree_levels levels, at most $widest_load pins on a net"
+
 if {[llength $failures]} {
   error "floorplan check: [llength $failures] of the targets missed"
 }

@@ -13,8 +13,9 @@ proc fail {message} {
 }
 
 # Each strip's layout comes from the property that the slice stage left with it: box, bit pitch, bits
-# a column, columns a band, band pitch. A bit's slot is its place in that layout, counted column by
-# column in the table's direction, and a register's bits must take consecutive slots in bit order.
+# a column, columns a band, band pitch and the height of the first bit over the band's foot. A bit's slot
+# is its place in that layout, counted column by column in the table's direction, and a register's bits
+# must take consecutive slots in bit order.
 dict for {table spec} $slice_tables {
   lassign [slice_registers $block $spec] slices missing
   foreach name $missing {
@@ -26,7 +27,7 @@ dict for {table spec} $slice_tables {
       fail "$instance has no slice layout"
       continue
     }
-    lassign [$property getValue] left bottom right top pitch column_bits band_columns band_pitch
+    lassign [$property getValue] left bottom right top pitch column_bits band_columns band_pitch band_offset
 
     set band_x {}
     dict for {register bits} $registers {
@@ -62,8 +63,8 @@ dict for {table spec} $slice_tables {
           fail "$instance/$register\[$bit\] at [format {%.3f %.3f} $x $y] lies outside its strip"
         }
         set band [expr {int(floor(($y - $bottom) / $band_pitch + 1e-6))}]
-        set row [expr {($y - $bottom - $band * $band_pitch) / $pitch}]
-        if {abs($row - round($row)) > 1e-3 || round($row) >= $column_bits} {
+        set row [expr {($y - $bottom - $band_offset - $band * $band_pitch) / $pitch}]
+        if {abs($row - round($row)) > 1e-3 || round($row) < 0 || round($row) >= $column_bits} {
           fail "$instance/$register\[$bit\] at [format {%.3f %.3f} $x $y] is off the bit pitch"
           continue
         }

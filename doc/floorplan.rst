@@ -166,6 +166,16 @@ The four synchroniser flops of ``u_rst_sync`` and ``u_cfg_rst_sync`` keep their 
 recognised by their ``sync_cell`` module where the netlist keeps it, and by those instance paths
 otherwise, so that stitching can keep every chain from ending on a first stage.
 
+``scan_en`` is left free in the flow constraints, so that repair also fixes hold on the shift paths
+from every SI pin, but its setup is bounded as sign-off times it. Sign-off holds it at 0 in ``func``
+and gives it 2.0 ns of the 5.0 ns shift clock, so the flow takes the functional 470 ps input delay
+plus the 3,000 ps that shift mode leaves (``set_max_delay 3470`` from the port). With the functional
+470 ps alone the placer spent its repair on a tree of 2,959 cells to the 14,657 SE and clock gate
+pins, and the misses of that path in the ``inputs`` group hid those of the logic. Its tree now comes
+from the slew and capacitance limits: 642 buffers and inverters in 13 levels, at most 64 pins on a
+net, reaching the last SE pin 1,210 ps after the port. The floorplan check fails when a net of the
+tree loads more than 64 pins, so that no later stage can drop the tree unseen.
+
 Bit-slice placement
 -------------------
 
@@ -175,7 +185,9 @@ in the lanes), so that bit n of every register of a table lies on one row and th
 registers stays short. A register longer than the table's column runs on into the next column.
 Columns follow the table's order in bands, and the bands are spread evenly over the strip, with enough
 of them that the flops take no more than 30% of the area around them, which leaves room for the logic
-between the columns.
+between the columns. Each band stands in the middle of its share of the strip. The logic of a band
+then has room above and below it, and the lowest band of the north units keeps clear of the lanes,
+whose columns fill their strips and whose logic spreads north of them.
 
 Below the macro row the data flow folds once. The lanes, the largest unit, take the south band in one
 horizontal strip each; their columns run east to west, so that the group registers at their head sit
@@ -186,29 +198,39 @@ units' share of the cell area, and the band stops 6 um below the macro row to le
 free. Synthesis names only registers by unit, so every other cell joins the unit of most of its
 neighbours on small nets.
 
-================  ===================================  ===============  =====================
-Table             Region (um)                          Columns          Pitch, bands
-================  ===================================  ===============  =====================
-RLS engine        17.4 to 106.3, 55.5 to 108.6         51 of 44 bits    5.08 um, 3 bands
-Predictor         106.3 to 135.5, 55.5 to 108.6        18 of 30 bits    5.35 um, 4 bands
-Gram rows         135.5 to 230.6, 55.5 to 108.6        40 of 29 bits    6.64 um, 3 bands
-Lane 0, lane 1    1.1 to 230.6, 1.1 to 55.5, halves    97 of 44 bits    2.32 um, 1 band each
-================  ===================================  ===============  =====================
+The slice stage prints these figures, here for the netlist of 95,576 cells:
 
-Each column moves east off any tap in its way. The strip, bit pitch, column height and band layout go
-into the database as a property, so ``checks/slice_check.tcl`` can read them at any later stage and
-hold every listed register to its strip, its bit order and its place in the table's order.
+================  ===================================  ===============  ==========================
+Table             Region (um)                          Columns          Pitch, bands, raised by
+================  ===================================  ===============  ==========================
+RLS engine        17.0 to 105.2, 52.0 to 106.4         51 of 44 bits    5.02 um, 3 bands, 2.70 um
+Predictor         105.2 to 133.9, 52.0 to 106.4        18 of 30 bits    5.29 um, 4 bands, 2.16 um
+Gram rows         133.9 to 226.9, 52.0 to 106.4        40 of 29 bits    6.48 um, 3 bands, 4.59 um
+Lane 0, lane 1    1.1 to 226.9, 1.1 to 52.0, halves    92 of 43 bits    2.43 um, 1 band each, 0
+================  ===================================  ===============  ==========================
+
+Each column moves east off any tap in its way. The strip, bit pitch, column height and band layout
+with the raise go into the database as a property, so ``checks/slice_check.tcl`` can read them at any
+later stage and hold every listed register to its strip, its bit order and its place in the table's
+order.
 
 Global placement
 ----------------
 
-Global placement is timing-driven with the flow constraints, at a target density of 0.62, and
-routability-driven. The stage then writes the DEF and the netlist and fails on an unconstrained
-endpoint, a constraint that matches nothing, a macro that is loose, off the grid, outside the core or
-on another macro, and a supply pin left unconnected.
+Global placement is timing-driven with the flow constraints and routability-driven, at a target
+density of 0.80. The target is a local one: the cells fill 47% of the free area, so at 0.62 the
+placer thinned every cluster, and each multiplier's cone with it, far below what the core needs,
+while at 0.80 the clusters stay compact and the space left between them takes the buffers, the clock
+tree and the repairs of later stages. Over twelve placer seeds the higher target cut the wire length by 8% and
+the setup TNS by half, with the same congestion: a global route overflow of a track at most, and 1.9%
+of the die above what detailed routing can fill, against 1.5%.
+
+The stage then writes the DEF and the netlist and fails on an unconstrained endpoint, a constraint
+that matches nothing, a macro that is loose, off the grid, outside the core or on another macro, and a
+supply pin left unconnected.
 
 ``checks/floorplan_check.tcl`` holds the placed database to this floorplan: outline ratio, starting and
 present utilisation, macro order, orientation and pin heights, pin tracks, channel widths and
 blockages, the M7 bands and the absence of M7 metal inside them, signal layers, pin sides and layers,
-tap distance, and the scan swap (no plain flop left, every SE on ``scan_en`` through its buffers, the
-synchroniser flops recognisable).
+tap distance, and the scan swap (no plain flop left, every SE on ``scan_en`` through its buffers, a
+buffer tree on ``scan_en``, the synchroniser flops recognisable).

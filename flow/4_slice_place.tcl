@@ -142,7 +142,9 @@ proc clear_of_taps {x width} {
 # register longer than the table's column runs on into the next column. Columns follow the table's
 # order in its direction, in bands spread evenly over the strip's height. There are enough bands to
 # keep the flops to the planned share of the area around them, which leaves the logic room between the
-# columns. Each column moves east off any tap in its way.
+# columns. Each band stands in the middle of its share of the strip, so that its logic also has room
+# above and below it and the lowest band keeps clear of the unit underneath. Each column moves east off
+# any tap in its way.
 set placed 0
 set missing {}
 dict for {table spec} $slice_tables {
@@ -184,6 +186,7 @@ dict for {table spec} $slice_tables {
       error [format "slices of %s need %d bands of %.1f um in a %.1f um strip" $instance $bands $band_height \
         [expr {$strip_top - $strip_bottom}]]
     }
+    set band_offset [expr {floor(($band_pitch - $band_height) / 2 / $row_height) * $row_height}]
 
     set column_x {}
     for {set band 0} {$band < $bands} {incr band} {
@@ -205,7 +208,7 @@ dict for {table spec} $slice_tables {
       if {[dict get $spec flow] eq "west"} {
         set x [lindex $column_x [expr {$column / $band_columns * $band_columns + $band_columns - 1 - $column % $band_columns}]]
       }
-      set y [expr {$strip_bottom + $column / $band_columns * $band_pitch + $slot % $column_bits * $pitch}]
+      set y [expr {$strip_bottom + $band_offset + $column / $band_columns * $band_pitch + $slot % $column_bits * $pitch}]
       $inst setOrient [dict get $row_orient [dbu $y]]
       $inst setLocation [dbu $x] [dbu $y]
       $inst setPlacementStatus FIRM
@@ -213,10 +216,10 @@ dict for {table spec} $slice_tables {
     }
 
     # The strip and its layout go with the database, so the slice check can read them at any later stage.
-    odb::dbStringProperty_create $block "slice $table $instance" [format {%.3f %.3f %.3f %.3f %.3f %d %d %.3f} \
-      $strip_left $strip_bottom $strip_right $strip_top $pitch $column_bits $band_columns $band_pitch]
-    puts [format "SLICES %s: %d registers, %d columns of %d bits, %.2f um apart, in %d bands" $instance \
-      [dict size $registers] $columns $column_bits $column_pitch $bands]
+    odb::dbStringProperty_create $block "slice $table $instance" [format {%.3f %.3f %.3f %.3f %.3f %d %d %.3f %.3f} \
+      $strip_left $strip_bottom $strip_right $strip_top $pitch $column_bits $band_columns $band_pitch $band_offset]
+    puts [format "SLICES %s: %d registers, %d columns of %d bits, %.2f um apart, in %d bands each raised %.2f um" \
+      $instance [dict size $registers] $columns $column_bits $column_pitch $bands $band_offset]
     incr strip
   }
 }

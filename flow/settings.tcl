@@ -67,7 +67,8 @@ set ir_macro_power {fakeram7_256x32 1.5e-3 fakeram_256x64 2.5e-3}
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set synchroniser_module sync_cell
 set synchroniser_instances {u_rst_sync u_cfg_rst_sync}
+set scan_enable_loads 64          ;# most pins on one net of the scan_en tree, as repair buffers
 
 # GLOBAL PLACEMENT
-set place_density 0.62
+set place_density 0.80            ;# local target; the whole core stays near 55 %
 set picture_width 800
