@@ -13,6 +13,7 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-22  f14aabc   global place    -93.3    -16.9    \-      0         \-     15,098     2026-12-22-first-placement.rst
 2026-12-22  c9e7372   global place    -118.8   -47.0    \-      0         \-     15,238     2026-12-22-first-placement.rst
 2026-12-23  e5c7305   global place    -37.3    -5.5     \-      0         \-     15,098     2026-12-23-placement-closure.rst
+2026-12-23  (trial)   global place    -79.7    -12.5    \-      0         \-     \-         2026-12-23-long-path-trial.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.
