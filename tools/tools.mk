@@ -11,7 +11,9 @@ EQ_THREADS ?= 8
 SYNTH = $(GATESYN) tools/synth.tcl
 SYNTH_REF = $(GATESYN) ref
 PNR = $(LAYPNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
-SIM = $(POPPY) sim
+PNR_HOOKS = tools/pnr_hooks.tcl
+SIM_THREADS ?= 1
+SIM = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 VERILATE = $(POPPY) verilate
 EQ = $(EQCHECK) --config
 
