@@ -3,6 +3,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
+include tests/scan/scan.mk
 
 SIGNOFF_CONFIG = signoff/boldo_rsel.toml
 SIGNOFF_OUT = build/signoff

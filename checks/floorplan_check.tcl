@@ -23,9 +23,11 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set ratio [expr {$die_width / $die_height}]
 check {abs($ratio - $outline_ratio) < 0.001} "outline [format {%.3f x %.3f} $die_width $die_height] um, ratio [format %.4f $ratio]"
 
+# Fillers and decaps of a routed database only take up the space that is left, so they stay out.
 set macro_area 0.0
 set tap_area 0.0
 set cell_area 0.0
+set fill_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -33,6 +35,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER" || [regexp {^(DECAP|FILLER)} [$master getName]]} {
+    incr fill_cells
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -45,7 +49,7 @@ if {$netlist_area eq "NULL"} {
   check {abs($start - $core_utilisation) < 0.005} "starting utilisation [format %.2f [expr {100 * $start}]] %"
 }
 set now [expr {($cell_area + $macro_area + $tap_area) / $core_area}]
-check {$now < $placed_utilisation_limit} "utilisation now [format %.2f [expr {100 * $now}]] %"
+check {$now < $placed_utilisation_limit} "utilisation now [format %.2f [expr {100 * $now}]] % ($fill_cells fillers and decaps left out)"
 
 # MACRO ROW
 # History macros west of the state macros, each in name order, all flipped so that clock, control and
@@ -139,21 +143,37 @@ foreach centre $band_centres band $bands {
   check {abs($left - $expected_left) < 0.002 && abs($right - $expected_right) < 0.002 && $bottom <= 0 && $top >= $die_height} \
     "$band_layer band [format {%.3f to %.3f} $left $right] um, full height"
 }
+
+# Vias count when one of their layers is the band layer. Supply boxes name their block vias by getBlockVia,
+# routed shapes by getVia.
+proc on_band_layer {shape block_via} {
+  if {![$shape isVia]} {
+    return [expr {[$shape getTechLayer] eq $::m7}]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape $block_via]
+  }
+  expr {$via ne "NULL" && $::m7 in [list [$via getTopLayer] [$via getBottomLayer]]}
+}
 set intruders 0
+set wire_shapes [odb::dbWireShapeItr]
+set wire_shape [odb::dbShape]
 foreach net [$block getNets] {
   set shapes {}
   foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire getTechLayer] eq $m7} {
-        lappend shapes [list [microns [$wire xMin]] [microns [$wire xMax]]]
+    foreach box [$swire getWires] {
+      if {[on_band_layer $box getBlockVia]} {
+        lappend shapes [list [microns [$box xMin]] [microns [$box xMax]]]
       }
     }
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [$shape getTechLayer] eq $m7} {
-        lappend shapes [list [microns [$shape xMin]] [microns [$shape xMax]]]
+    $wire_shapes begin $wire
+    while {[$wire_shapes next $wire_shape]} {
+      if {[on_band_layer $wire_shape getVia]} {
+        lappend shapes [list [microns [$wire_shape xMin]] [microns [$wire_shape xMax]]]
       }
     }
   }

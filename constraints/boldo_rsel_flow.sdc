@@ -7,3 +7,9 @@ source [file join [file dirname [info script]] boldo_rsel_func_ports.sdc]
 # func mode holds it at 0. Counted from the same input delay, the bound leaves the 3,000 ps that the 5,000 ps
 # shift clock gives after the tester's 2,000 ps.
 set_max_delay 3470 -from [get_ports scan_en]
+
+# CLOCK TREE
+# Once the tree stands, the stages that read these constraints again set ::clock_tree_built first.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}

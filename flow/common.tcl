@@ -11,18 +11,49 @@ proc read_lefs {} {
   }
 }
 
-proc read_libraries {} {
+# Placement times the slow corner alone. From the clock tree on, hold is repaired at the fast corner too.
+proc read_libraries {{corners slow}} {
   read_lefs
-  foreach lib $::slow_libs {
-    read_liberty $lib
+  if {$corners eq "slow"} {
+    foreach lib $::slow_libs {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# TOOL HOOKS
+# The make include of the tools may name a script with options and steps of the router's own. Without it
+# the stages run on OpenROAD's commands alone.
+set hook_args {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+proc hook_args {step} {
+  if {[dict exists $::hook_args $step]} {
+    return [dict get $::hook_args $step]
+  }
+  return {}
+}
+
+proc run_hook {step} {
+  if {[info procs ::hook_$step] ne ""} {
+    ::hook_$step
   }
 }
 
 # Every stage after the floorplan starts from the database of the one before. Stages that only edit the
 # database leave the timer out, which would follow every edit.
-proc load_stage {odb {timing 1}} {
+proc load_stage {odb {timing 1} {corners slow}} {
   if {$timing} {
-    read_libraries
+    read_libraries $corners
   } else {
     read_lefs
   }
@@ -33,6 +64,7 @@ proc load_stage {odb {timing 1}} {
     puts -nonewline $::sdc_messages
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use_cells
+    run_hook constraints
   }
 }
 
@@ -72,4 +104,32 @@ proc is_synchroniser {inst} {
     }
   }
   return 0
+}
+
+# Mean late latency, at the loaded corner, of the register clock pins at either end of a path between the
+# two clocks.
+proc crossing_latencies {} {
+  set pins {clk {} cfg_clk {}}
+  foreach {from to} {cfg_clk clk clk cfg_clk} {
+    foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -group_path_count 2000 -endpoint_path_count 1] {
+      dict lappend pins $from [get_full_name [get_property $path startpoint]]
+      dict lappend pins $to [get_full_name [get_property $path endpoint]]
+    }
+  }
+  set latency {}
+  dict for {clock names} $pins {
+    set sum 0.0
+    set count 0
+    foreach name [lsort -unique $names] {
+      set pin [get_pins -quiet [file dirname $name]/CLK]
+      if {$pin eq ""} {
+        continue
+      }
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    dict set latency $clock [expr {$count ? $sum / $count : 0.0}]
+    dict set latency ${clock}_count $count
+  }
+  return $latency
 }

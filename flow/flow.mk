@@ -8,8 +8,8 @@ SYNTH_NETLIST ?= $(BUILD_DIR)/synth/boldo_rsel.v
 FLOW_SDC ?= constraints/boldo_rsel_flow.sdc
 PICTURE_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
-FLOW_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC)
-FLOW_COMMON = flow/common.tcl flow/settings.tcl
+FLOW_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) PNR_HOOKS=$(PNR_HOOKS)
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(PNR_HOOKS)
 FLOW_SDC_FILES = $(wildcard constraints/boldo_rsel_flow*.sdc constraints/boldo_rsel_func_*.sdc)
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/1_floorplan.tcl
@@ -17,13 +17,21 @@ PDN_INPUTS = $(PNR_DIR)/1_floorplan.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/2_
 SCAN_SWAP_INPUTS = $(PNR_DIR)/2_pdn.odb $(FLOW_COMMON) flow/3_scan_swap.tcl
 SLICE_PLACE_INPUTS = $(PNR_DIR)/3_scan_swap.odb $(FLOW_COMMON) flow/slices.tcl flow/4_slice_place.tcl
 GLOBAL_PLACE_INPUTS = $(PNR_DIR)/4_slice_place.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/5_global_place.tcl
+SCAN_STITCH_INPUTS = $(PNR_DIR)/5_global_place.odb $(FLOW_COMMON) flow/6_scan_stitch.tcl
+RESIZE_INPUTS = $(PNR_DIR)/6_scan_stitch.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/7_resize.tcl
+CTS_INPUTS = $(PNR_DIR)/7_resize.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/8_cts.tcl
+GLOBAL_ROUTE_INPUTS = $(PNR_DIR)/8_cts.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/9_global_route.tcl
+DETAIL_ROUTE_INPUTS = $(PNR_DIR)/9_global_route.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/10_detail_route.tcl
+FINISH_INPUTS = $(PNR_DIR)/10_detail_route.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/11_finish.tcl
 
-STAGES = 1_floorplan 2_pdn 3_scan_swap 4_slice_place 5_global_place
+STAGES = 1_floorplan 2_pdn 3_scan_swap 4_slice_place 5_global_place 6_scan_stitch 7_resize 8_cts 9_global_route \
+	10_detail_route 11_finish
 PLACED_DB = $(PNR_DIR)/5_global_place.odb
 PLACED_DEF = $(PNR_DIR)/5_global_place.def
 PLACED_NETLIST = $(PNR_DIR)/5_global_place.v
 
 .PHONY: floorplan pdn scan-swap slice-place global-place place picture ir-estimate
+.PHONY: scan-stitch resize cts global-route detail-route finish route
 .PHONY: floorplan-check slice-check eqcheck-place
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -33,6 +41,12 @@ slice-place: $(PNR_DIR)/4_slice_place.odb
 global-place: $(PLACED_DB)
 picture: $(PNR_DIR)/5_global_place.png
 place: global-place picture
+scan-stitch: $(PNR_DIR)/6_scan_stitch.odb
+resize: $(PNR_DIR)/7_resize.odb
+cts: $(PNR_DIR)/8_cts.odb
+global-route: $(PNR_DIR)/9_global_route.odb
+detail-route: $(PNR_DIR)/10_detail_route.odb
+finish: $(PNR_DIR)/11_finish.odb
 
 # INPUT SUMS
 $(PNR_DIR)/1_floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
@@ -45,18 +59,37 @@ $(PNR_DIR)/4_slice_place.sum: $(SLICE_PLACE_INPUTS) FORCE
 	$(call content_stamp,$(SLICE_PLACE_INPUTS),$(PNR) $(FLOW_ENV))
 $(PNR_DIR)/5_global_place.sum: $(GLOBAL_PLACE_INPUTS) FORCE
 	$(call content_stamp,$(GLOBAL_PLACE_INPUTS),$(PNR) $(FLOW_ENV))
+$(PNR_DIR)/6_scan_stitch.sum: $(SCAN_STITCH_INPUTS) FORCE
+	$(call content_stamp,$(SCAN_STITCH_INPUTS),$(PNR) $(FLOW_ENV))
+$(PNR_DIR)/7_resize.sum: $(RESIZE_INPUTS) FORCE
+	$(call content_stamp,$(RESIZE_INPUTS),$(PNR) $(FLOW_ENV))
+$(PNR_DIR)/8_cts.sum: $(CTS_INPUTS) FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(PNR) $(FLOW_ENV))
+$(PNR_DIR)/9_global_route.sum: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call content_stamp,$(GLOBAL_ROUTE_INPUTS),$(PNR) $(FLOW_ENV))
+$(PNR_DIR)/10_detail_route.sum: $(DETAIL_ROUTE_INPUTS) FORCE
+	$(call content_stamp,$(DETAIL_ROUTE_INPUTS),$(PNR) $(FLOW_ENV))
+$(PNR_DIR)/11_finish.sum: $(FINISH_INPUTS) FORCE
+	$(call content_stamp,$(FINISH_INPUTS),$(PNR) $(FLOW_ENV))
 
 # STAGES
 # The log keeps the whole run; the lines shown are the stage's own figures.
 $(addprefix $(PNR_DIR)/,$(addsuffix .odb,$(STAGES))): $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sum
 	@echo "$* ..."
 	@if $(FLOW_ENV) $(PNR) flow/$*.tcl > $(PNR_DIR)/$*.log 2>&1; then \
-	  grep -h -E '^(FLOORPLAN|UTILISATION|SCAN swapped|SLICES|PLACED|FAIL)' $(PNR_DIR)/$*.log || true; \
+	  grep -h -E '^(FLOORPLAN|UTILISATION|SCAN|SLICES|PLACED|RESIZED|CTS|REPAIRED|ROUTED|FINISHED|FAIL)' $(PNR_DIR)/$*.log || true; \
 	else \
 	  grep -h -E '^(FAIL|Error)' $(PNR_DIR)/$*.log || tail -n 30 $(PNR_DIR)/$*.log; rm -f $@; exit 1; \
 	fi
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
+
+FINAL_DIR ?= $(BUILD_DIR)/final
+ROUTED_DB = $(PNR_DIR)/11_finish.odb
+FINAL_DEF = $(FINAL_DIR)/boldo_rsel.def
+FINAL_NETLIST = $(FINAL_DIR)/boldo_rsel.v
+route: finish
+$(FINAL_DEF) $(FINAL_NETLIST): $(ROUTED_DB)
 
 # PICTURE
 $(PNR_DIR)/5_global_place.png: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl
@@ -77,6 +110,15 @@ floorplan-check: $(CHECK_DB)
 slice-check: $(CHECK_DB)
 	@$(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(PNR) checks/slice_check.tcl > $(PNR_DIR)/slice_check.log 2>&1; \
 	  status=$$?; grep -h -E '^(FAIL|SLICE)' $(PNR_DIR)/slice_check.log; exit $$status
+
+# Skew, latency and clock pin slew of both trees, one corner a session.
+.PHONY: clock-report
+clock-report: $(ROUTED_DB)
+	@for corner in slow typical fast; do \
+	  $(FLOW_ENV) CHECK_DB=$(ROUTED_DB) CORNER=$$corner $(PNR) checks/clock_report.tcl > $(PNR_DIR)/clock_report_$$corner.log 2>&1; \
+	  status=$$?; grep -h -E '^(FAIL|CLOCK)' $(PNR_DIR)/clock_report_$$corner.log; \
+	  test $$status -eq 0 || { grep -h -E '^Error' $(PNR_DIR)/clock_report_$$corner.log; exit 1; }; \
+	done
 
 eqcheck-place: $(PLACED_NETLIST)
 	$(MAKE) eqcheck NETLIST=$(PLACED_NETLIST)

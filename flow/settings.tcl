@@ -19,6 +19,8 @@ foreach vt {LVT RVT} {
 lappend slow_libs \
   $platform_dir/lib/NLDM/fakeram7_256x32.lib \
   $platform_dir/lib/NLDM/fakeram_256x64.lib
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+set typical_libs [string map {_SS_ _TT_} $slow_libs]
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -68,7 +70,35 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set synchroniser_module sync_cell
 set synchroniser_instances {u_rst_sync u_cfg_rst_sync}
 set scan_enable_loads 64          ;# most pins on one net of the scan_en tree, as repair buffers
+set scan_chains 16
+set scan_strip_height 2.16         ;# eight rows a strip of the serpentine
+set lockup_latch DLLx1_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# PORTS AFTER STITCHING
+set port_buffer BUFx4_ASAP7_75t_R
 
 # GLOBAL PLACEMENT
 set place_density 0.80            ;# local target; the whole core stays near 55 %
 set picture_width 800
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_ndr half                  ;# double spacing on the upper levels
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_step 20                 ;# ps, about one balance buffer at the slow corner
+set clock_slew_limit 60             ;# ps at register clock pins, typical corner
+set clock_skew_limit 60             ;# ps between any two register clock pins of a clock, each corner
+set crossing_balance_limit 25       ;# ps between the two trees at the crossing registers, each corner
+
+# REPAIR
+set setup_margin 5
+set hold_margin 10                  ;# fast corner
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,90 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+# One corner a session, as sign-off times them.
+set corner $::env(CORNER)
+set ::clock_tree_built 1
+read_lefs
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
+}
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+read_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set wires extracted
+} else {
+  estimate_parasitics -placement
+  set wires estimated
+}
+
+set failures {}
+proc check {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "PASS $message"
+  } else {
+    puts "FAIL $message"
+    lappend ::failures $message
+  }
+}
+
+# EACH CLOCK
+# Latency is the late arrival at a register's clock pin, derates included. Skew is the spread of the late
+# arrivals, and slew the slower edge of the two.
+foreach clock {clk cfg_clk} {
+  set pins [all_registers -clock_pins -clock [get_clocks $clock]]
+  set low inf
+  set high -inf
+  set sum 0.0
+  set slew_worst 0.0
+  set slew_pin ""
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+    set sum [expr {$sum + $arrival}]
+    incr count
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $slew_worst} {
+      set slew_worst $slew
+      set slew_pin [get_full_name $pin]
+    }
+  }
+  check {$count > 0 && $count == [llength $pins]} "$clock at $corner: $count of [llength $pins] register clock pins timed"
+  if {$count == 0} {
+    continue
+  }
+  set skew [expr {$high - $low}]
+  puts [format "CLOCK %s %s: %d sinks, latency %.1f to %.1f ps (mean %.1f), skew %.1f ps, worst slew %.1f ps at %s (%s wires)" \
+    $clock $corner $count $low $high [expr {$sum / $count}] $skew $slew_worst $slew_pin $wires]
+  check {$skew <= $clock_skew_limit} "$clock at $corner: skew [format %.1f $skew] ps within $clock_skew_limit ps"
+  if {$corner eq "typical"} {
+    check {$slew_worst <= $clock_slew_limit} "$clock at $corner: clock pin slew [format %.1f $slew_worst] ps within $clock_slew_limit ps"
+  }
+}
+
+# CROSSING REGISTERS
+set latency [crossing_latencies]
+set difference [expr {[dict get $latency cfg_clk] - [dict get $latency clk]}]
+puts [format "CLOCK crossing at %s: clk %.1f ps over %d registers, cfg_clk %.1f ps over %d, difference %.1f ps" \
+  $corner [dict get $latency clk] [dict get $latency clk_count] [dict get $latency cfg_clk] [dict get $latency cfg_clk_count] $difference]
+check {[dict get $latency clk_count] > 0 && [dict get $latency cfg_clk_count] > 0} "crossing registers found at $corner"
+check {abs($difference) <= $crossing_balance_limit} "trees balanced at the crossing registers within $crossing_balance_limit ps at $corner"
+
+if {[llength $failures]} {
+  error "clock report: [llength $failures] checks failed at $corner"
+}
+puts "CLOCK REPORT PASS $corner"

@@ -1,0 +1,142 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $pnr_dir/7_resize.odb 1 {slow fast}
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers. Their
+# clock pins leave the net for the build and hang on the register tree afterwards.
+set srams [concat [macros_of $history_macro] [macros_of $state_macro]]
+set sram_clock_nets {}
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  dict set sram_clock_nets [$sram getName] [[$pin getNet] getName]
+  $pin disconnect
+}
+
+# TREE
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -apply_ndr $clock_ndr {*}[hook_args cts]
+
+# Each SRAM takes a buffer of its own, beside its clock pin, driven from the net that feeds the nearest leaf
+# buffer of its clock. The SRAM then sees about the latency of the registers around it.
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    if {![string match CLKBUF* [$inst getName]] && ![string match clkbuf* [$inst getName]] && [[$inst getMaster] getName] ni $::clock_buffers} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "" || $output eq "NULL"} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  return $leaves
+}
+# The net at the top of the buffers above a tree net: the clock port's net, or a clock gate's output.
+proc clock_source {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set leaves [leaf_buffers]
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found px py
+  set nearest ""
+  set nearest_distance inf
+  foreach leaf $leaves {
+    if {[clock_source [[$leaf findITerm A] getNet]] ne [dict get $sram_clock_nets [$sram getName]]} {
+      continue
+    }
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_[string map {. _ [ _ ] _} [$sram getName]]"]
+  $buffer setLocation [expr {$px - [$sram_buffer_master getWidth] - [dbu 1.0]}] [expr {$py - [$sram_buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [odb::dbNet_create $block "[$buffer getName]_out"]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $net setSigType CLOCK
+  puts "CTS [$sram getName] clock from [$nearest getName]'s input, [format %.1f [microns $nearest_distance]] um away"
+}
+global_connect
+detailed_placement
+
+# BALANCE
+# The configuration tree is far smaller than the core's, so it is delayed at its root until its registers
+# see the latency of the core registers that they exchange data with.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+set latency [crossing_latencies]
+puts "CTS crossing registers before balance: clk [format %.1f [dict get $latency clk]] ps over [dict get $latency clk_count], cfg_clk [format %.1f [dict get $latency cfg_clk]] ps over [dict get $latency cfg_clk_count]"
+set delays 0
+while {[dict get $latency clk] - [dict get $latency cfg_clk] > $balance_step / 2 && $delays < 12} {
+  insert_buffer -buffer_cell $balance_buffer -net [get_nets cfg_clk] -buffer_name cfg_clk_delay -net_name cfg_clk_delay
+  incr delays
+  estimate_parasitics -placement
+  set latency [crossing_latencies]
+}
+detailed_placement
+estimate_parasitics -placement
+set latency [crossing_latencies]
+puts "CTS crossing registers after $delays delay buffers: clk [format %.1f [dict get $latency clk]] ps, cfg_clk [format %.1f [dict get $latency cfg_clk]] ps"
+
+# REPAIR AFTER THE TREE
+# With the tree's latencies, setup ahead of hold at both corners.
+report_clock_skew
+run_hook after_tree
+
+repair_design {*}[hook_args repair_design]
+repair_timing -setup -setup_margin $setup_margin {*}[hook_args repair_setup]
+repair_timing -hold -hold_margin $hold_margin {*}[hook_args repair_hold]
+detailed_placement
+check_placement -verbose
+
+# REPORT
+estimate_parasitics -placement
+report_clock_skew
+foreach corner {slow fast} {
+  report_clock_skew -corner $corner
+}
+with_output_to_variable wns { report_wns -max -digits 1 }
+with_output_to_variable tns { report_tns -max -digits 1 }
+with_output_to_variable hold { report_wns -min -digits 1 }
+puts "CTS setup [string trim $wns], [string trim $tns]; hold [string trim $hold] (ps, estimated wires)"
+report_checks -path_delay max -group_path_count 3 -format end -digits 1
+report_checks -path_delay min -group_path_count 3 -format end -digits 1
+report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_output_to_variable area { report_design_area }
+puts "CTS [string trim $area]"
+
+save_stage 8_cts
