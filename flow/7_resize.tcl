@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage $pnr_dir/6_scan_stitch.odb
+run_hook repair
 
 # PORT BUFFERS
 # Every input port that reaches gates or a synchroniser, not only buffers and flops, gets a buffer of its own. The clock

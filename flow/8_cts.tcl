@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage $pnr_dir/7_resize.odb 1 {slow fast}
+run_hook repair
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers. Their

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
 load_stage $pnr_dir/8_cts.odb 1 {slow fast}
+run_hook repair
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -verbose {*}[hook_args global_route]
