@@ -87,18 +87,25 @@ cd $(EQ_ROOT)/$(1) || exit 5; start=$$(date +%s); $(EQ) job.yaml > run.log 2>&1;
 	tail -1 run.log; echo "eqcheck $(1): exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 endef
 
-.PHONY: eqcheck-synth eqcheck
-# make eqcheck-synth [EQ_SYNTH_NETLIST=another netlist without scan]
+.PHONY: equivalence-synth equivalence
+# make equivalence-synth [EQ_SYNTH_NETLIST=another netlist without scan]
 EQ_SYNTH_NETLIST ?= $(SYNTH_DIR)/boldo_rsel.v
 
-eqcheck-synth: $(EQ_SYNTH_NETLIST)
+equivalence-synth: $(EQ_SYNTH_NETLIST)
 	$(call eqcheck_job,synth,$(EQ_SYNTH_NETLIST),)
 
-# make eqcheck NETLIST=build/boldo_rsel/pnr/5_global_place.v
-eqcheck:
+# make equivalence NETLIST=build/boldo_rsel/pnr/5_global_place.v
+equivalence:
 	@test -n "$(NETLIST)" || { echo "give NETLIST=path of the netlist after scan"; exit 2; }
 	$(call eqcheck_job,$(basename $(notdir $(NETLIST))),$(NETLIST),scan)
 
 # SIMULATION
 # $(call simulate,FILES,TOP): four-state simulation of FILES with TOP as the root
 simulate = $(SIM) $(1) --top $(2)
+
+# TOOL CHECK
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
