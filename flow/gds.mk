@@ -1,0 +1,55 @@
+# GDS AND ROUTED PICTURES
+# content_stamp and FORCE come from tools/tools.mk. Like the stages, each product reruns only when the
+# content of one of its inputs changes.
+
+BUILD_DIR ?= build/boldo_rsel
+FINAL_DIR ?= $(BUILD_DIR)/final
+FINAL_DEF ?= $(FINAL_DIR)/boldo_rsel.def
+FINAL_GDS ?= $(FINAL_DIR)/boldo_rsel.gds
+FINAL_PICTURE ?= $(FINAL_DIR)/boldo_rsel.png
+ROUTING_PICTURE ?= $(FINAL_DIR)/boldo_rsel_routing.png
+
+.PHONY: gds picture-final
+gds: $(FINAL_GDS)
+picture-final: $(FINAL_PICTURE)
+
+# GDS
+# The cells' layouts come from the platform's GDS and the layer map from its KLayout technology, both read
+# in place. The LEFs are the flow's own, from the settings. The SRAMs have no layout and are written as
+# empty cells, which sign-off takes as black boxes with the pins of their LEF.
+KLAYOUT ?= klayout
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_TECHNOLOGY ?= $(ASAP7_DIR)/KLayout/asap7.lyt
+CELL_GDS ?= $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_BLACK_BOXES ?= fakeram7_256x32 fakeram_256x64
+GDS_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat [list $$tech_lef] $$cell_lefs $$macro_lefs]' | tclsh 2> /dev/null)
+GDS_INPUTS = $(FINAL_DEF) flow/gds_merge.py flow/settings.tcl $(GDS_TECHNOLOGY) $(CELL_GDS) $(GDS_LEFS)
+GDS_WORDS = top=boldo_rsel black_boxes=$(GDS_BLACK_BOXES) $(KLAYOUT)
+
+$(FINAL_GDS).sum: $(GDS_INPUTS) FORCE
+	$(call content_stamp,$(GDS_INPUTS),$(GDS_WORDS))
+
+$(FINAL_GDS): $(FINAL_GDS).sum
+	@echo "gds ..."
+	@test -n "$(GDS_LEFS)" || { echo "GDS FAIL: no LEFs from flow/settings.tcl (is FLOW_HOME set?)"; exit 1; }
+	@if $(KLAYOUT) -zz -r flow/gds_merge.py -rd def=$(FINAL_DEF) -rd gds=$@ -rd top=boldo_rsel \
+	    -rd lyt=$(GDS_TECHNOLOGY) -rd "lefs=$(GDS_LEFS)" -rd "cell_gds=$(CELL_GDS)" \
+	    -rd "black_boxes=$(GDS_BLACK_BOXES)" > $(FINAL_DIR)/gds.log 2>&1; then \
+	  grep -h '^GDS' $(FINAL_DIR)/gds.log; \
+	else \
+	  grep -h -E '^(GDS FAIL|ERROR)' $(FINAL_DIR)/gds.log || tail -n 20 $(FINAL_DIR)/gds.log; rm -f $@; exit 1; \
+	fi
+
+# ROUTED PICTURES
+# The whole die with its cells, and the signal routing alone. OpenROAD draws them from the DEF.
+PICTURE_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+PICTURE_FINAL_INPUTS = $(FINAL_DEF) flow/picture_final.tcl flow/settings.tcl
+
+$(FINAL_PICTURE).sum: $(PICTURE_FINAL_INPUTS) FORCE
+	$(call content_stamp,$(PICTURE_FINAL_INPUTS),$(PICTURE_VIEWER))
+
+$(FINAL_PICTURE) $(ROUTING_PICTURE) &: $(FINAL_PICTURE).sum
+	@LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(FINAL_PICTURE) ROUTING_PICTURE=$(ROUTING_PICTURE) \
+	  $(PICTURE_VIEWER) -threads 4 flow/picture_final.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(FINAL_DIR)/picture.log; rm -f $(FINAL_PICTURE) $(ROUTING_PICTURE); exit 1; }
+	@echo "pictures $(FINAL_PICTURE) $(ROUTING_PICTURE)"
