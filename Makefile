@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/gds.mk
 include checks/checks.mk
 include tests/scan/scan.mk
 
@@ -32,10 +33,22 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # The test command of the README: model, reset check, bench, coverage and mutants, the flow through global placement with its
-# checks, equivalence of the placed netlist, and the early sign-off run on the placed layout.
-check: model xcheck bench place floorplan-check slice-check eqcheck-place early
+# checks, equivalence of the placed netlist, the early sign-off run on the placed layout, then the route and
+# the project's checks of the routed database, the clock trees and the scan chains.
+check: model xcheck bench place floorplan-check slice-check equivalence-place early route routed-checks clock-report scan-sim
 
 # FULL SIGN-OFF
-.PHONY: signoff
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+# From a clean checkout: synthesis, the layout to GDS and its pictures, the sign-off command, then the
+# project's own checks of the routed design. Every step runs even when one before it fails, and the target
+# fails if any did.
+SIGNOFF_FULL_JOBS ?= 4
+PROJECT_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest equivalence-final xcheck
+
+.PHONY: signoff project-checks
+signoff: gds picture-final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory -k project-checks || status=1; \
+	exit $$status
+
+project-checks: $(PROJECT_CHECKS)

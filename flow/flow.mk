@@ -32,7 +32,7 @@ PLACED_NETLIST = $(PNR_DIR)/5_global_place.v
 
 .PHONY: floorplan pdn scan-swap slice-place global-place place picture ir-estimate
 .PHONY: scan-stitch resize cts global-route detail-route finish route
-.PHONY: floorplan-check slice-check eqcheck-place
+.PHONY: floorplan-check slice-check equivalence-place
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -120,5 +120,9 @@ clock-report: $(ROUTED_DB)
 	  test $$status -eq 0 || { grep -h -E '^Error' $(PNR_DIR)/clock_report_$$corner.log; exit 1; }; \
 	done
 
-eqcheck-place: $(PLACED_NETLIST)
-	$(MAKE) eqcheck NETLIST=$(PLACED_NETLIST)
+equivalence-place: $(PLACED_NETLIST)
+	$(MAKE) equivalence NETLIST=$(PLACED_NETLIST)
+
+.PHONY: equivalence-final
+equivalence-final: $(FINAL_NETLIST)
+	$(MAKE) equivalence NETLIST=$(FINAL_NETLIST)
