@@ -9,32 +9,42 @@ and stays out of the three M7 bands that the parent keeps for its buses. The flo
 ``flow/`` (one per stage, settings in ``flow/settings.tcl`` and ``flow/slices.tcl``) and the checks in
 ``checks/``.
 
-The figures below are those of the first netlist of the complete RTL (102,003 cells of which 15,130
-registers, ``LANES`` = 2), as the stage logs print them. The scripts derive every size from the
+The figures below are those of the RTL-freeze netlist (95,567 standard cells of which 14,626 registers,
+and the nine SRAMs, ``LANES`` = 2), as the stage logs print them. The scripts derive every size from the
 netlist, so a new netlist moves the numbers but not the rules.
 
 Outline
 -------
 
-We size the core from the netlist. Every DFFHQN is counted at the area of the SDFH that replaces it,
-because the scan swap follows the floorplan directly and the placer sees the scan flops. Taps are
-estimated from the core they fill (two endcaps on each row piece, one tap per 50 um of row) and then
-counted as placed.
+We size the core from the netlist at a starting utilisation of 53% and a die of 1.5:1. Every DFFHQN is
+counted at the area of the SDFH that replaces it, because the scan swap follows the floorplan directly
+and the placer sees the scan flops. Taps are estimated from the core they fill (two endcaps on each row
+piece, one tap per 50 um of row) and then counted as placed.
 
 ========================================  ==================================
 Item                                      Value
 ========================================  ==================================
-Standard cells, scan flops included       15,098.4 um2
+Standard cells, scan flops included       14,515.6 um2
 Macros (6 x 8.36 x 42, 3 x 16.72 x 42)    4,213.4 um2
-Taps and endcaps (6,125 placed)           178.6 um2
-Starting utilisation                      53.2 %
-Core                                      235.494 x 155.520 um (36,624 um2)
-Die                                       237.654 x 158.436 um, 1.5000:1
+Taps, estimated (6,587 x 0.029 um2)       192.1 um2
+Core area at 53%                          35,700.2 um2
+Die width from the quadratic              234.110 um
+Die, on whole sites                       234.090 x 156.060 um (36,532.1 um2), 1.5000:1
+Core                                      231.930 x 153.360 um (35,568.8 um2)
+Taps and endcaps placed                   6,073, 177.1 um2
+Starting utilisation                      53.15 %
 ========================================  ==================================
 
 The die width w follows from (w - 2m)(w / 1.5 - 2m) = core area with a margin m of 1.08 um (20 sites,
-4 rows). The first guess of 190 x 127 um held for 52,000 cells; the netlist has twice as many cells
-and the core grew with it.
+4 rows), which gives 234.110 um. The core width is then rounded to whole sites of 0.054 um (4,295
+sites), and the height is the width over 1.5. The core keeps 1.08 um on the west, east and south sides
+and 1.62 um on the north side, where the macro row's pin heights fix the row count (568 rows of
+0.27 um). The first guess of 190 x 127 um held for 52,000 cells; the netlist has 1.8 times as many and
+the core grew with it.
+
+These are the outline figures of the RTL freeze. From the freeze on, the die area of 36,532.1 um2 is a
+goal of the sign-off configuration (``die_area_um2``), so a later netlist that needs a larger die shows
+as a miss.
 
 The macro row hangs from the core's top edge in MX. The SRAM pins sit on a 48 nm pitch that matches
 the M4 tracks only where that edge lies 4 rows past a multiple of 8 rows from the die's origin, so the
@@ -234,3 +244,52 @@ present utilisation, macro order, orientation and pin heights, pin tracks, chann
 blockages, the M7 bands and the absence of M7 metal inside them, signal layers, pin sides and layers,
 tap distance, and the scan swap (no plain flop left, every SE on ``scan_en`` through its buffers, a
 buffer tree on ``scan_en``, the synchroniser flops recognisable).
+
+Scan chains
+-----------
+
+The chains are stitched after global placement (``flow/6_scan_stitch.tcl``). One serpentine runs
+through strips of eight rows, east in even strips and west in odd ones, over every ``clk`` scan flop,
+and each chain takes the next stretch of it, so neighbours in a chain are neighbours on the die. The
+16 chains hold 914 or 915 flops each. The 207 ``cfg_clk`` flops end the chain whose last ``clk`` flop
+lies nearest to them (chain 15 for the freeze netlist), behind one lockup latch (``DLLx1``, open while
+``clk`` is low) on the clock of the flop before it. A chain that would end on a synchroniser's first
+stage swaps its last two flops. Each scan output has a buffer beside the chain's last flop, so the
+port's load stays off that flop's functional net.
+
+SDFH has only QN, so every flop inverts the chain. A chain of N flops gives its input back N cycles
+later, inverted when N is odd. The stitch writes the chain list (``6_scan_stitch.chains``), which the
+scan shift simulation (``tests/scan``) checks against the routed netlist, and ``checks/scan_check.tcl``
+traces every chain in the routed database.
+
+Clock trees
+-----------
+
+Both trees are built in one run (``flow/8_cts.tcl``) with LVT buffers (BUFx16f at the root, BUFx4 to
+BUFx12f below), clusters of up to 24 sinks within 40 um, and a non-default rule of double spacing on the
+upper half of the levels. Clock wires are estimated at M5's resistance, the layer that the trunks take.
+
+- The SRAM clock pins are taken off the net before the build. Each SRAM then gets a BUFx4 of its own
+  beside its clock pin, driven from the input of the nearest leaf buffer of the same clock, so that it
+  sees about the latency of the registers around it instead of a macro tree of its own.
+- The ``cfg_clk`` tree (207 flops) is far shorter than the ``clk`` tree (14,420 sinks). Buffers are put
+  at the ``cfg_clk`` root until the mean latency of the registers at either end of a path between the
+  clocks matches within half a buffer. The freeze layout took four.
+- After the tree the constraints are read again with propagated clocks, and setup is repaired ahead of
+  hold, at SS and FF together.
+
+``checks/clock_report.tcl`` measures, one corner a session, each tree's latency, skew and worst clock
+pin slew and the two trees' latencies at the crossing registers. It fails above 60 ps of skew, above
+60 ps of clock pin slew at the typical corner, or above 25 ps between the trees at the crossing
+registers.
+
+Repair, routing and fill
+------------------------
+
+The resize stage buffers every input port that reaches gates or a synchroniser, then repairs slew,
+capacitance and fanout and legalises. Global routing runs on M2 to M7 with repair on the routed
+estimates, detailed routing runs to no violation, and the router then repairs timing on extracted wires
+in rounds, each routed and extracted again and undone if it loses. Plain fillers (no decap cells,
+which after routing can come too close to wires) fill every row. The final stage writes the database,
+the DEF, the netlist and an extracted SPEF; ``flow/gds_merge.py`` streams the DEF with the cells' layouts
+into the GDS, with the SRAMs as empty cells that sign-off takes as black boxes.

@@ -36,15 +36,26 @@ from = ["cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin of the configuration domain, into its own two-stage sync_cell"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchroniser flops are scan flops that take their scan input, and the tester holds both reset pins still"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into 16 chains after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan lockup latch, open while clk is low, between its last clk flop and the cfg_clk flops that follow; in functional mode its output reaches only a scan input"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "byte-address bits below the 32-bit register word; every register is a whole word, and the interface specification ignores these bits"
+
+# RTL FREEZE
+# The outline that 53% starting utilisation gives at 1.5:1 for the freeze netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 36532.1
