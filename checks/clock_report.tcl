@@ -2,9 +2,10 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 # One corner a session, as sign-off times them.
 set corner $::env(CORNER)
+set with_slvt 1
 set ::clock_tree_built 1
 read_lefs
-foreach lib [set ${corner}_libs] {
+foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
 read_db $::env(CHECK_DB)

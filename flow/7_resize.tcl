@@ -1,10 +1,12 @@
+set with_slvt 1
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage $pnr_dir/6_scan_stitch.odb
 run_hook repair
 
 # PORT BUFFERS
-# Every input port that reaches gates or a synchroniser, not only buffers and flops, gets a buffer of its own. The clock
+# Every input port that reaches gates or a synchroniser, not only buffers and flops, gets a buffer of its
+# own. Repair would take a lone buffer out again, so it is kept by dont_touch. The clock
 # ports lead into their trees' root buffers at the next stage.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -25,7 +27,7 @@ foreach bterm [$block getBTerms] {
   if {$logic == 0 || ($loads == 1 && [regexp {^BUF} [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]])} {
     continue
   }
-  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name [$bterm getName]_port
+  set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name [$bterm getName]_port]
   puts "RESIZED buffer for input [$bterm getName] ($loads loads, $logic of them gates)"
 }
 

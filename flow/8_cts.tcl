@@ -1,3 +1,4 @@
+set with_slvt 1
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage $pnr_dir/7_resize.odb 1 {slow fast}

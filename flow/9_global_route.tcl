@@ -1,3 +1,4 @@
+set with_slvt 1
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1

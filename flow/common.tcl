@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set pnr_dir $::env(PNR_DIR)
+if {![info exists with_slvt]} {
+  set with_slvt 0
+}
 set flow_sdc $::env(FLOW_SDC)
 set block ""
 set sdc_messages ""
@@ -11,18 +14,26 @@ proc read_lefs {} {
   }
 }
 
+proc corner_libs {corner} {
+  set libs [set ::${corner}_libs]
+  if {$::with_slvt} {
+    set libs [concat [string map [list _SS_ [dict get {slow _SS_ fast _FF_ typical _TT_} $corner]] $::slvt_slow_libs] $libs]
+  }
+  return $libs
+}
+
 # Placement times the slow corner alone. From the clock tree on, hold is repaired at the fast corner too.
 proc read_libraries {{corners slow}} {
   read_lefs
   if {$corners eq "slow"} {
-    foreach lib $::slow_libs {
+    foreach lib [corner_libs slow] {
       read_liberty $lib
     }
     return
   }
   define_corners {*}$corners
   foreach corner $corners {
-    foreach lib [set ::${corner}_libs] {
+    foreach lib [corner_libs $corner] {
       read_liberty -corner $corner $lib
     }
   }

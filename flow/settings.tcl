@@ -3,7 +3,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list \
   $platform_dir/lef/fakeram7_256x32.lef \
   $platform_dir/lef/fakeram_256x64.lef]
@@ -21,6 +22,10 @@ lappend slow_libs \
   $platform_dir/lib/NLDM/fakeram_256x64.lib
 set fast_libs [string map {_SS_ _FF_} $slow_libs]
 set typical_libs [string map {_SS_ _TT_} $slow_libs]
+
+# SLVT cells are left to repair, from the resize stage on, within their cap of 35% of the cells. Their
+# LEF is read from the floorplan on, their timing only from the resize stage.
+set slvt_slow_libs [lmap lib [lrange $slow_libs 0 4] { string map {_LVT_ _SLVT_} $lib }]
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -101,4 +106,4 @@ set setup_margin 5
 set hold_margin 10                  ;# fast corner
 
 # FILL
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
