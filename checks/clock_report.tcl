@@ -20,8 +20,11 @@ foreach net [$block getNets] {
     break
   }
 }
+# Extracted parasitics reach the timer only through a SPEF file.
 if {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $pnr_dir/clock_report_$corner.spef
+  read_spef $pnr_dir/clock_report_$corner.spef
   set wires extracted
 } else {
   estimate_parasitics -placement
