@@ -182,6 +182,24 @@ AXI4-Lite          1,882 ps    850 ps           1,882 - 850 - 28 = 1,004 ps
 scan in ``func``   941 ps      470 ps           443 ps
 =================  ==========  ===============  ================================================
 
+RTL freeze
+----------
+
+The RTL is frozen at the state of ``rtl/`` since commit 9fa14bf, from which the first full layout was
+built and signed off. Its netlist has 95,567 standard cells (14,626 of them registers) and the nine SRAMs
+at ``LANES`` = 2. At 53% starting utilisation and 1.5:1 it gives the outline below, which is derived in
+the floorplan document (section Outline) and stands as the die-area goal of the sign-off configuration.
+
+=========  =====================  ==============
+Outline    Width x height (um)    Area (um2)
+=========  =====================  ==============
+Die        234.090 x 156.060      36,532.1
+Core       231.930 x 153.360      35,568.8
+=========  =====================  ==============
+
+A later change to the RTL needs a reason from a sign-off or flow report, a review finding or a failing
+test, and the run record that gives it.
+
 Units
 -----
 

@@ -1,0 +1,92 @@
+First full layout and sign-off
+==============================
+
+Run: ``make finish gds picture-final`` on the netlist of 95,567 cells (``LANES`` = 2), eight threads,
+about four minutes from the floorplan to the filled, routed database, then ``signoff run
+signoff/boldo_rsel.toml -j 4`` on its DEF and GDS. Timing below is setup at SS and hold at FF with the
+flow constraints unless it says sign-off.
+
+The flow now goes on from global placement: scan stitch, resize, clock trees with repair, global route
+with repair, detailed route with repair on extracted wires, fill, DEF, GDS. The first pass routed with
+no violations and no global-route overflow, and hold met at FF. Setup did not, and sign-off found two
+kinds of port and structure misses that the flow did not look for.
+
+First pass
+----------
+
+================================  ================  ===================  =====================
+Stage                             Setup WNS (ps)    Setup TNS (ns)       Hold WNS at FF (ps)
+================================  ================  ===================  =====================
+Resize, ideal clocks              -77.8             -14.8                \-
+Clock trees and repair            -23.8             -2.2                 0.0
+Global route and repair           -39.0             -8.6                 0.0
+Detailed route, extracted         -32.9             -4.7                 +1.5
+Routed repair, extracted          -29.1             -3.2                 +4.0
+Sign-off, ``func`` at SS          -23.5             -1.58 (207 ends)     +1.8
+================================  ================  ===================  =====================
+
+The routed repair gained 4 ps in five rounds and reported the wires as crowded. The worst paths were all
+in the RLS engine. One of them, ``wsel_q[10]`` to ``wprod1_q[41]``, had 53 ps of clock skew against it
+(launch at 313 ps, capture behind ``u_gate_w1`` at 260 ps). Sign-off also failed ``port_buffers``, because
+six input ports (``rst_n``, four AXI4-Lite handshakes and ``m_axis_tready``) drove gates directly.
+
+Trials from the same resized database
+-------------------------------------
+
+Each trial ran the clock tree, both routes and the routed repair again. The option names are those of
+the router's hooks (tools/pnr_hooks.tcl).
+
+=====================================  ===========  ===========  ===========  ==========
+Trial                                  Tree         Global       Extracted    Cell area
+=====================================  ===========  ===========  ===========  ==========
+skew bound 30 ps (first pass)          -23.8/-2.2   -39.0/-8.6   -29.1/-3.2   20,031
+no skew bound (skew for timing)        -27.2/-3.9   -39.8/-9.7   -29.7/-4.7   20,035
+skew bound, area price 10              -20.8/-1.2   -31.2/-3.9   -24.4/-1.6   20,273
+skew bound, area price 25              -23.2/-1.2   -34.8/-3.2   stopped      20,402
+skew bound, area price 10, SLVT        0.0/0.0      0.0/0.0      0.0/0.0      19,775
+=====================================  ===========  ===========  ===========  ==========
+
+Figures are WNS in ps and TNS in ns. The tree builder's own skew for timing lost, so the bound stays. An
+area price of 10 helped the RLS paths at every stage, 25 did not help further, and the trial was stopped
+at global route. With the price of 10 the gated branches came out balanced (every clock gate's
+registers within 280 to 304 ps at SS), so the remaining misses were logic: every one of the 40 worst
+endpoints was a ``wprod`` or ``p12`` register of the RLS engine, behind a 24 x 20 multiply whose
+operands pass a one-hot select.
+
+SLVT cells had been left out of the flow since synthesis. Letting repair use them from the resize stage
+on (their LEF is read from the floorplan, so placement does not change) met setup at every stage and
+took less area, because repair no longer had to upsize and buffer. The routed database then held 18.7%
+SLVT cells (19,881 of 106,475), under the cap of 35%.
+
+First full sign-off run
+-----------------------
+
+The full run on the second row of the trials (area price 10, no SLVT) took 45 minutes on four jobs.
+
+::
+
+    FAIL  structure    4 of 6 items passed
+            fail latch: 1 latches not listed under [[allow]] what = "latch": scan_lockup_15
+            fail unread_input: 4 unread inputs ...: s_axil_araddr[0], s_axil_araddr[1], s_axil_awaddr[0], s_axil_awaddr[1]
+    FAIL  crossings    4 of 5 items passed
+            fail other/rst_n: rst_n, cfg_rst_n: matches no crossing that an earlier entry has not taken
+            note: mode shift only shifts scan chains, and was not searched
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.016928 ns (at least 0), u_rls_engine.xprod0_q[12]$_DFF_P_/QN to
+            u_rls_engine.wprod3_q[38]$_DFF_P_/D; 87 of 29713 endpoints miss, by 0.5396 ns in all
+    PASS  lvs, grid, equiv, placement, parasitics, corners, power, ir, rtl, macros, exceptions,
+          clocks, constrained, sdc, coverage, bench, design, size, lock
+
+Fixes, each in the next layout:
+
+- The lockup latch and the byte-address bits 1:0, which the interface ignores, are listed under
+  ``[[allow]]`` with their reasons.
+- The shift-mode reset crossing is removed, since the command does not search shift mode.
+- The port buffer on ``rst_n`` had been taken out again by repair, as a lone buffer before a flop. The
+  port buffers are now ``dont_touch``.
+- SLVT for repair, as in the last trial.
+
+Not run or not judged here: the drc deck ran on a sample of 77 of the die's 384 windows, as the command
+chooses, and the record check has no ``runs/signoff.csv`` yet.
