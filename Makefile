@@ -45,7 +45,7 @@ SIGNOFF_FULL_JOBS ?= 4
 PROJECT_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest equivalence-final xcheck
 
 .PHONY: signoff project-checks
-signoff: gds picture-final
+signoff: gds picture-final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k project-checks || status=1; \

@@ -126,3 +126,17 @@ equivalence-place: $(PLACED_NETLIST)
 .PHONY: equivalence-final
 equivalence-final: $(FINAL_NETLIST)
 	$(MAKE) equivalence NETLIST=$(FINAL_NETLIST)
+
+# HAND-OFF VIEWS
+# Liberty at SS and FF, each in a session of its own, and the abstract LEF and SDC, from the functional
+# constraints. The ports' driving cell does not enter the timing view: a copy of the constraints without it
+# gave the same Liberty file. The GDS, DEF, netlist and SPEF come from the stages.
+VIEWS_SDC = constraints/boldo_rsel_func.sdc
+
+.PHONY: views
+views: $(ROUTED_DB) $(FINAL_DEF)
+	@for corner in slow fast; do \
+	  $(FLOW_ENV) VIEWS_SDC=$(VIEWS_SDC) CORNER=$$corner $(PNR) flow/12_views.tcl > $(PNR_DIR)/12_views_$$corner.log 2>&1 \
+	    || { grep -h -E '^Error' $(PNR_DIR)/12_views_$$corner.log || tail -n 20 $(PNR_DIR)/12_views_$$corner.log; exit 1; }; \
+	  grep -h '^VIEWS' $(PNR_DIR)/12_views_$$corner.log; \
+	done

@@ -54,3 +54,14 @@ $(FINAL_PICTURE) $(ROUTING_PICTURE) &: $(FINAL_PICTURE).sum
 	  $(PICTURE_VIEWER) -threads 4 flow/picture_final.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(FINAL_DIR)/picture.log; rm -f $(FINAL_PICTURE) $(ROUTING_PICTURE); exit 1; }
 	@echo "pictures $(FINAL_PICTURE) $(ROUTING_PICTURE)"
+
+# README PICTURE
+# The small picture of the whole die that the README shows; it is committed.
+README_PICTURE = doc/images/boldo_rsel_routed.png
+
+.PHONY: picture-readme
+picture-readme: $(FINAL_DEF) flow/picture_final.tcl
+	@LAYOUT_DEF=$(FINAL_DEF) PICTURE=$(README_PICTURE) PICTURE_WIDTH=800 \
+	  $(PICTURE_VIEWER) -threads 4 flow/picture_final.tcl > $(FINAL_DIR)/picture_readme.log 2>&1 \
+	  || { tail -n 20 $(FINAL_DIR)/picture_readme.log; exit 1; }
+	@echo "picture $(README_PICTURE)"

@@ -6,6 +6,9 @@ foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
 read_def $::env(LAYOUT_DEF)
 
 set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
 set no_supplies [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
 
 # WHOLE DIE
@@ -32,5 +35,7 @@ foreach kind {Combinational Sequential {Buffers/Inverters/Timing opt.} Buffers/I
 foreach kind {{Fill cell} Endcap Welltap {Tie high/low} Antenna Cover Other} {
   lappend hidden -display_option [list Instances/Physical/$kind false]
 }
-save_image -width $width {*}$hidden {*}$no_supplies -display_option {Blockages/Placement false} \
-  $::env(ROUTING_PICTURE)
+if {[info exists ::env(ROUTING_PICTURE)]} {
+  save_image -width $width {*}$hidden {*}$no_supplies -display_option {Blockages/Placement false} \
+    $::env(ROUTING_PICTURE)
+}
