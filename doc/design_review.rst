@@ -63,8 +63,9 @@ First review
      - A synchronous reset behind a closed clock gate never reaches its registers.
      - medium
      - The domain's reset is ORed into every ``clock_gate`` enable.
-     - Four-state reset simulation (no control output unknown after reset); bench from a random start
-       state.
+     - Four-state reset simulation (``make xcheck``, in CI: no control output unknown after reset); the
+       sign-off command's gatesim runs the bench on the synthesized and the routed netlist from three
+       random start states and from all ones (runs/2026-12-23-first-full-layout.rst).
    * - R7
      - Valid bit against forwarding. The same index twice right after reset: the second UE loads while the
        first drains and its valid bit is still 0.
@@ -84,8 +85,9 @@ First review
      - medium
      - The row is flipped so that clock, control and address pins face the logic. Channels are sized from
        the wire count and carry soft blockages, and the hold buffers are in the area plan.
-     - Floorplan check in CI (orientation, channels); clock-pin slew and hold at FF in the first full
-       sign-off run.
+     - Floorplan check in CI (orientation, channels); the clock report (``checks/clock_report.tcl``,
+       in CI) and the full sign-off run's clocks and slack checks (runs/2026-12-23-first-full-layout.rst):
+       SRAM clock pins at 41.5 ps of slew at TT against 60 ps, hold met at FF in both modes.
    * - R10
      - ``LANES`` chosen by cell count. Three lanes finish in 672 cycles and idle 40% of each window.
      - low

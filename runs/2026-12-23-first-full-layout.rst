@@ -39,14 +39,15 @@ the router's hooks (tools/pnr_hooks.tcl).
 =====================================  ===========  ===========  ===========  ==========
 Trial                                  Tree         Global       Extracted    Cell area
 =====================================  ===========  ===========  ===========  ==========
-skew bound 30 ps (first pass)          -23.8/-2.2   -39.0/-8.6   -29.1/-3.2   20,031
-no skew bound (skew for timing)        -27.2/-3.9   -39.8/-9.7   -29.7/-4.7   20,035
-skew bound, area price 10              -20.8/-1.2   -31.2/-3.9   -24.4/-1.6   20,273
-skew bound, area price 25              -23.2/-1.2   -34.8/-3.2   stopped      20,402
-skew bound, area price 10, SLVT        0.0/0.0      0.0/0.0      0.0/0.0      19,775
+skew bound 30 ps (first pass)          -23.8/-2.2   -39.0/-8.6   -29.1/-3.2   15,641
+no skew bound (skew for timing)        -27.2/-3.9   -39.8/-9.7   -29.7/-4.7   15,645
+skew bound, area price 10              -20.8/-1.2   -31.2/-3.9   -24.4/-1.6   15,883
+skew bound, area price 25              -23.2/-1.2   -34.8/-3.2   stopped      16,012
+skew bound, area price 10, SLVT        met          met          met          15,385
 =====================================  ===========  ===========  ===========  ==========
 
-Figures are WNS in ps and TNS in ns. The tree builder's own skew for timing lost, so the bound stays. An
+Figures are WNS in ps and TNS in ns, and cell area is that of the standard cells without taps at the last
+stage reached. The tree builder's own skew for timing lost, so the bound stays. An
 area price of 10 helped the RLS paths at every stage, 25 did not help further, and the trial was stopped
 at global route. With the price of 10 the gated branches came out balanced (every clock gate's
 registers within 280 to 304 ps at SS), so the remaining misses were logic: every one of the 40 worst
@@ -90,3 +91,66 @@ Fixes, each in the next layout:
 
 Not run or not judged here: the drc deck ran on a sample of 77 of the die's 384 windows, as the command
 chooses, and the record check has no ``runs/signoff.csv`` yet.
+
+Second full sign-off run
+------------------------
+
+The layout of commit a750116 (SLVT for repair, port buffers kept) was built with ``make finish gds
+picture-final`` and run in full with ``signoff run signoff/boldo_rsel.toml -j 4 --record``, 45 minutes.
+The run wrote ``runs/signoff.csv``.
+
+::
+
+    PASS  structure    7 of 7 items passed      (latches that are listed: 1; unread inputs that are listed: 4)
+    PASS  crossings    4 of 4 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed      (77 of 384 windows; 97585 stock markers, not judged)
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: ... setup_slack_ns=0.032658 hold_slack_ns=0.012204 power_mw=74.737 ...
+    SIGNOFF PASS boldo_rsel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  ===========  ===========
+Figure                                 First run    Second run
+=====================================  ===========  ===========
+Setup slack, ``func`` at SS            -16.9 ps     +32.7 ps
+Setup slack, ``func`` at TT, FF        \-           +220.0, +280.5 ps
+Setup slack, ``shift`` at SS           \-           +776.4 ps
+Hold slack at FF, both modes           +10.4 ps     +12.2 ps
+Hold slack at SS                       \-           +37.1 ps
+Failing setup endpoints at SS          87           0
+Clock skew (sign-off's figure)         \-           30.1 ps
+Clock pin slew at TT                   \-           28.2 ps
+Port skew                              \-           13.6 ps
+Static IR drop, worst rail             \-           1.14% (8.0 mV)
+Power on the workload                  74.97 mW     74.74 mW
+Placed cells (no fill or taps)         110,312      106,475
+Cell area                              15,883 um2   15,454 um2
+Utilisation                            57.0%        55.8%
+Wire length                            700,040 um   684,429 um
+=====================================  ===========  ===========
+
+What the run leaves open or only estimates, from its notes:
+
+- The drc deck ran on 77 of the die's 384 windows, as the command samples them.
+- The rtl check is not a full proof: 1,605 of 44,469 compare points (``sum_a_q`` and others in the
+  evaluator lanes) rest on 20,000 random cycles. The project's own equivalence job proved the routed
+  netlist equal to the RTL in full (exit 0, 35 s).
+- The SRAMs have typical timing views only, so their paths are estimates under the doubled derate, and
+  their power is only what Liberty and the specification's 1.5 and 2.5 mW give.
+- The IR drop is static, with the supplies ideal at the block's 21 VDD and 22 VSS pin shapes on M9;
+  package and bump resistance are the parent's.
+- One set of RC rules serves the slow and the fast corner.
+- Three mutants survive (27 of 30), the same as before: a saturation arm of ``rls_round`` that the
+  values never reach, the low stage of a lane's leading-one position, and a lane's clock-gate busy term
+  (runs/2026-12-23-mutants.rst).
+
+The project's checks on the same routed database all passed: the routed checks (SLVT share 18.67% of
+106,475 cells, utilisation 55.79%, 16 chains of 914 to 915 flops with one lockup latch, floorplan and
+slices), the clock report (skew 52.4, 34.9 and 27.2 ps at SS, TT and FF over all register clock pins,
+SRAMs included; crossing registers 12.3, 7.0 and 2.3 ps apart; worst clock pin slew at TT 41.5 ps, at an
+SRAM), the scan shift simulation and its self-test, the routed netlist's equivalence to the RTL and the
+four-state reset simulation.

@@ -14,9 +14,16 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-22  c9e7372   global place    -118.8   -47.0    \-      0         \-     15,238     2026-12-22-first-placement.rst
 2026-12-23  e5c7305   global place    -37.3    -5.5     \-      0         \-     15,098     2026-12-23-placement-closure.rst
 2026-12-23  (trial)   global place    -79.7    -12.5    \-      0         \-     \-         2026-12-23-long-path-trial.rst
+2026-12-23  2c6b34b   routed, repair  -29.1    -3.2     +4.0    0         0      15,641     2026-12-23-first-full-layout.rst
+2026-12-23  c3ec8a3   sign-off (b)    -16.9    -0.54    +10.4   0         0      15,883     2026-12-23-first-full-layout.rst
+2026-12-23  (trial)   routed, repair  met      0.0      met     0         0      15,385     2026-12-23-first-full-layout.rst
+2026-12-23  a750116   sign-off (b)    +32.7    0.0      +12.2   0         0      15,454     2026-12-23-first-full-layout.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.
+(b) the full sign-off run: setup of the ``func`` mode at SS and hold at FF, worst over both modes, with
+sign-off's own extraction. The DRC column there is the command's drc check (0 markers beyond the stock
+classes, on the windows that it samples), elsewhere the router's count.
 
-Hold, DRC and routing are not reached yet. The first placement's overflow figure comes from a trial
-global route on the placed database, which ended without overflow.
+Rows after the route give hold at FF on extracted wires. The first placement's overflow figure comes
+from a trial global route on the placed database, which ended without overflow.
