@@ -286,7 +286,12 @@ registers.
 Repair, routing and fill
 ------------------------
 
-The resize stage buffers every input port that reaches gates or a synchroniser, then repairs slew,
+Synthesis maps to LVT and RVT cells. From the resize stage on, repair may also use SLVT cells, whose
+LEF is read from the floorplan on so that placement does not change. The freeze layout holds 18.7% SLVT
+cells against the cap of 35%, checked by ``checks/vt_share.tcl``.
+
+The resize stage buffers every input port that reaches gates or a synchroniser (the buffers are
+``dont_touch``, since repair would otherwise remove a lone buffer before a flop), then repairs slew,
 capacitance and fanout and legalises. Global routing runs on M2 to M7 with repair on the routed
 estimates, detailed routing runs to no violation, and the router then repairs timing on extracted wires
 in rounds, each routed and extracted again and undone if it loses. Plain fillers (no decap cells,
