@@ -154,3 +154,31 @@ slices), the clock report (skew 52.4, 34.9 and 27.2 ps at SS, TT and FF over all
 SRAMs included; crossing registers 12.3, 7.0 and 2.3 ps apart; worst clock pin slew at TT 41.5 ps, at an
 SRAM), the scan shift simulation and its self-test, the routed netlist's equivalence to the RTL and the
 four-state reset simulation.
+
+Project checks seen failing
+---------------------------
+
+Each check of the routed design was run once on a damaged copy made at run time (a few odb edits in a
+scratch script, or a changed input file), and failed as it should:
+
+==============================  =========================================================  ===============
+Check                           Damage                                                     Result
+==============================  =========================================================  ===============
+``checks/vt_share.tcl``         40% of the cells swapped to their SLVT masters              FAIL, 39.98%
+``checks/outline_check.tcl``    one cell unplaced, one moved off its site, the die one      four FAIL lines
+                                row taller, the netlist area property raised 5%
+``checks/scan_check.tcl``       lockup latch on ``cfg_clk``, an inverter in a link, one     four FAIL lines
+                                SE left open, one flop on an inverted clock
+``checks/scan_check.tcl``       chain 14 cut to end on ``u_rst_sync.stage1_q``, lockup      five FAIL lines
+                                latch bypassed
+``checks/floorplan_check.tcl``  every INVx1 grown to INVx13; an M7 wire and via in a band   FAIL
+``checks/clock_report.tcl``     six buffers more at the ``cfg_clk`` root                    FAIL, 168.6 ps
+``tests/scan`` (self-test)      header one flop long, list swapped, clock relabelled, SI    5 of 5 FAIL
+                                moved, link broken
+``flow/gds_merge.py``           a master with no layout, an undefined via, an unmapped      exit 1 each
+                                layer, LEF paths left relative (vias lost)
+==============================  =========================================================  ===============
+
+The clock report's first version passed its own figures falsely: it extracted the wires but never read
+them back, and so timed the trees with no wire at all. It was found when its crossing figure disagreed
+with the estimate by 120 ps, and is fixed.
