@@ -182,3 +182,14 @@ Check                           Damage                                          
 The clock report's first version passed its own figures falsely: it extracted the wires but never read
 them back, and so timed the trees with no wire at all. It was found when its crossing figure disagreed
 with the estimate by 120 ps, and is fixed.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit c9a33c9, with an empty HOME, took 52 minutes: synthesis,
+layout, GDS, pictures and views, the whole sign-off run and then the project's checks. The synthesized
+netlist and the final DEF came out byte for byte equal to those of the run above (sha256 f5cb7b30... and
+25dee1de...), the command ended ``SIGNOFF PASS boldo_rsel: 28 passed`` with its ``record`` check within
+2% of ``runs/signoff.csv`` (16 of 16 items), and every project check passed (the self-test's five
+expected failures included). The lock check was not applicable there, because the clone has no locked
+files beside it.

@@ -24,7 +24,7 @@ level, so flat timing across a hierarchy does not apply to it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 28 checks passed | full sign-off run, a750116 (runs/2026-12-23-first-full-layout.rst) |
+| Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 28 checks passed; the same from a clean checkout by `make signoff` | full sign-off run, a750116 (runs/2026-12-23-first-full-layout.rst) |
 | Core clock | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | setup slack +32.7 ps (`func`, SS); +776 ps in `shift` | full sign-off run, a750116 (runs/2026-12-23-first-full-layout.rst) |
 | Configuration clock | 1,882 ps, 2:1 synchronous | met in the same run; trees 12.3 ps apart at the crossing registers (SS) | full sign-off run, a750116 (runs/2026-12-23-first-full-layout.rst); clock report |
 | Hold at FF | 8 ps hold uncertainty, both modes | hold slack +12.2 ps at FF, +37.1 ps at SS | full sign-off run, a750116 (runs/2026-12-23-first-full-layout.rst) |
