@@ -193,3 +193,11 @@ netlist and the final DEF came out byte for byte equal to those of the run above
 2% of ``runs/signoff.csv`` (16 of 16 items), and every project check passed (the self-test's five
 expected failures included). The lock check was not applicable there, because the clone has no locked
 files beside it.
+
+Release run
+-----------
+
+``signoff run signoff/boldo_rsel.toml --release -j 4`` on the same layout took 46 minutes and ended
+``SIGNOFF PASS boldo_rsel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with
+the lock and the record check passing. Its drc deck ran on the same 77 of 384 windows, and its rtl
+check rests on random cycles for the same 1,605 compare points.

@@ -17,8 +17,8 @@ bands of the parent's buses shaded).
 **Status: signed off at the RTL freeze.** The RTL is frozen (doc/specification.rst, section RTL
 freeze). The frozen design, taken to a routed, filled GDS by the layout of commit a750116, passed the
 whole sign-off run in both modes at SS, TT and FF (`SIGNOFF PASS`, 28 checks, no item
-pending). The release run (`signoff run --release`) has not been made. The block is hardened flat as one
-level, so flat timing across a hierarchy does not apply to it.
+pending), and the release run (`signoff run --release`, 29 checks) passed as well. The block is hardened
+flat as one level, so flat timing across a hierarchy does not apply to it.
 
 ## Targets and results
 
