@@ -43,8 +43,8 @@ and 1.62 um on the north side, where the macro row's pin heights fix the row cou
 the core grew with it.
 
 These are the outline figures of the RTL freeze. From the freeze on, the die area of 36,532.1 um2 is a
-goal of the sign-off configuration (``die_area_um2``), so a later netlist that needs a larger die shows
-as a miss.
+goal of the locked limits (``die_area_um2`` at most 36,532.1 um2), so a later netlist that needs a larger
+die shows as a miss.
 
 The macro row hangs from the core's top edge in MX. The SRAM pins sit on a 48 nm pitch that matches
 the M4 tracks only where that edge lies 4 rows past a multiple of 8 rows from the die's origin, so the

@@ -54,8 +54,3 @@ what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "byte-address bits below the 32-bit register word; every register is a whole word, and the interface specification ignores these bits"
 
-# RTL FREEZE
-# The outline that 53% starting utilisation gives at 1.5:1 for the freeze netlist.
-[[goal]]
-figure = "die_area_um2"
-max = 36532.1
