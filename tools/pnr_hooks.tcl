@@ -10,9 +10,22 @@ proc hook_repair {} {
   set_opt_config -area_per_period 10
 }
 
-# ROUTED REPAIR
-# Repair on extracted wires, routing and extracting again after each round, and undoing rounds that lose.
-proc hook_after_route {} {
-  repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
-    -extract_args "-ext_model_file $::platform_dir/rcx_patterns.rules"
+# ECO ROUNDS
+# A round of the ECO stage is kept only if it gains: the router's trials take a round back with its wiring
+# and parasitics.
+proc hook_eco_round_begin {} {
+  begin_trial
 }
+
+proc hook_eco_round_keep {} {
+  end_trial -keep
+}
+
+proc hook_eco_round_undo {} {
+  end_trial -undo
+}
+
+# ECO REPAIR
+# Hold repair in the ECO pads only the ends that miss the margin: padding all near ends took 1,542 buffers
+# on a routed layout whose six ends missed by under 2 ps.
+dict set hook_args eco_hold {-hold_missed_only}
