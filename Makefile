@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/gds.mk
 include checks/checks.mk
 include tests/scan/scan.mk
+include tests/eco/eco.mk
 
 SIGNOFF_CONFIG = signoff/boldo_rsel.toml
 SIGNOFF_OUT = build/signoff

@@ -2,7 +2,7 @@
 # PNR, PNR_DIR and FLOW_ENV come from tools/tools.mk and flow/flow.mk. Each check writes its whole log to
 # PNR_DIR and shows its own lines; the status is the check's.
 
-ROUTED_DB ?= $(PNR_DIR)/11_finish.odb
+ROUTED_DB ?= $(PNR_DIR)/12_finish.odb
 
 .PHONY: vt-share outline-check scan-check routed-checks
 

@@ -6,7 +6,6 @@ load_stage $pnr_dir/9_global_route.odb 1 {slow fast}
 
 # DETAILED ROUTE
 detailed_route -output_drc $pnr_dir/10_detail_route.drc -droute_end_iter 64 -verbose 1 {*}[hook_args detail_route]
-run_hook after_route
 
 # REPORT
 set markers 0

@@ -8,9 +8,12 @@ SYNTH_NETLIST ?= $(BUILD_DIR)/synth/boldo_rsel.v
 FLOW_SDC ?= constraints/boldo_rsel_flow.sdc
 PICTURE_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
-FLOW_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) PNR_HOOKS=$(PNR_HOOKS)
+MODE_SDCS ?= func constraints/boldo_rsel_func.sdc shift constraints/boldo_rsel_shift.sdc
+
+FLOW_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) PNR_HOOKS=$(PNR_HOOKS) MODE_SDCS="$(MODE_SDCS)"
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(PNR_HOOKS)
 FLOW_SDC_FILES = $(wildcard constraints/boldo_rsel_flow*.sdc constraints/boldo_rsel_func_*.sdc)
+MODE_SDC_FILES = $(wildcard constraints/boldo_rsel_func*.sdc constraints/boldo_rsel_shift*.sdc)
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/1_floorplan.tcl
 PDN_INPUTS = $(PNR_DIR)/1_floorplan.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/2_pdn.tcl
@@ -22,16 +25,17 @@ RESIZE_INPUTS = $(PNR_DIR)/6_scan_stitch.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) fl
 CTS_INPUTS = $(PNR_DIR)/7_resize.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/8_cts.tcl
 GLOBAL_ROUTE_INPUTS = $(PNR_DIR)/8_cts.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/9_global_route.tcl
 DETAIL_ROUTE_INPUTS = $(PNR_DIR)/9_global_route.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/10_detail_route.tcl
-FINISH_INPUTS = $(PNR_DIR)/10_detail_route.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/11_finish.tcl
+ECO_INPUTS = $(PNR_DIR)/10_detail_route.odb $(MODE_SDC_FILES) $(FLOW_COMMON) flow/11_eco.tcl
+FINISH_INPUTS = $(PNR_DIR)/11_eco.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/12_finish.tcl
 
 STAGES = 1_floorplan 2_pdn 3_scan_swap 4_slice_place 5_global_place 6_scan_stitch 7_resize 8_cts 9_global_route \
-	10_detail_route 11_finish
+	10_detail_route 11_eco 12_finish
 PLACED_DB = $(PNR_DIR)/5_global_place.odb
 PLACED_DEF = $(PNR_DIR)/5_global_place.def
 PLACED_NETLIST = $(PNR_DIR)/5_global_place.v
 
 .PHONY: floorplan pdn scan-swap slice-place global-place place picture ir-estimate
-.PHONY: scan-stitch resize cts global-route detail-route finish route
+.PHONY: scan-stitch resize cts global-route detail-route eco finish route
 .PHONY: floorplan-check slice-check equivalence-place
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -46,7 +50,8 @@ resize: $(PNR_DIR)/7_resize.odb
 cts: $(PNR_DIR)/8_cts.odb
 global-route: $(PNR_DIR)/9_global_route.odb
 detail-route: $(PNR_DIR)/10_detail_route.odb
-finish: $(PNR_DIR)/11_finish.odb
+eco: $(PNR_DIR)/11_eco.odb
+finish: $(PNR_DIR)/12_finish.odb
 
 # INPUT SUMS
 $(PNR_DIR)/1_floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
@@ -69,7 +74,9 @@ $(PNR_DIR)/9_global_route.sum: $(GLOBAL_ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(GLOBAL_ROUTE_INPUTS),$(PNR) $(FLOW_ENV))
 $(PNR_DIR)/10_detail_route.sum: $(DETAIL_ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(DETAIL_ROUTE_INPUTS),$(PNR) $(FLOW_ENV))
-$(PNR_DIR)/11_finish.sum: $(FINISH_INPUTS) FORCE
+$(PNR_DIR)/11_eco.sum: $(ECO_INPUTS) FORCE
+	$(call content_stamp,$(ECO_INPUTS),$(PNR) $(FLOW_ENV))
+$(PNR_DIR)/12_finish.sum: $(FINISH_INPUTS) FORCE
 	$(call content_stamp,$(FINISH_INPUTS),$(PNR) $(FLOW_ENV))
 
 # STAGES
@@ -77,15 +84,22 @@ $(PNR_DIR)/11_finish.sum: $(FINISH_INPUTS) FORCE
 $(addprefix $(PNR_DIR)/,$(addsuffix .odb,$(STAGES))): $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sum
 	@echo "$* ..."
 	@if $(FLOW_ENV) $(PNR) flow/$*.tcl > $(PNR_DIR)/$*.log 2>&1; then \
-	  grep -h -E '^(FLOORPLAN|UTILISATION|SCAN|SLICES|PLACED|RESIZED|CTS|REPAIRED|ROUTED|FINISHED|FAIL)' $(PNR_DIR)/$*.log || true; \
+	  grep -h -E '^(FLOORPLAN|UTILISATION|SCAN|SLICES|PLACED|RESIZED|CTS|REPAIRED|ROUTED|ECO|FINISHED|FAIL)' $(PNR_DIR)/$*.log || true; \
 	else \
 	  grep -h -E '^(FAIL|Error)' $(PNR_DIR)/$*.log || tail -n 30 $(PNR_DIR)/$*.log; rm -f $@; exit 1; \
 	fi
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 
+# The ECO stage's database is the one that finish fills and sign-off reads, so the floorplan and slice
+# checks pass on it before finish starts.
+$(PNR_DIR)/11_eco.checked: $(PNR_DIR)/11_eco.odb
+	@$(MAKE) --no-print-directory floorplan-check slice-check CHECK_DB=$<
+	@touch $@
+$(PNR_DIR)/12_finish.odb: $(PNR_DIR)/11_eco.checked
+
 FINAL_DIR ?= $(BUILD_DIR)/final
-ROUTED_DB = $(PNR_DIR)/11_finish.odb
+ROUTED_DB = $(PNR_DIR)/12_finish.odb
 FINAL_DEF = $(FINAL_DIR)/boldo_rsel.def
 FINAL_NETLIST = $(FINAL_DIR)/boldo_rsel.v
 route: finish
@@ -136,7 +150,7 @@ VIEWS_SDC = constraints/boldo_rsel_func.sdc
 .PHONY: views
 views: $(ROUTED_DB) $(FINAL_DEF)
 	@for corner in slow fast; do \
-	  $(FLOW_ENV) VIEWS_SDC=$(VIEWS_SDC) CORNER=$$corner $(PNR) flow/12_views.tcl > $(PNR_DIR)/12_views_$$corner.log 2>&1 \
-	    || { grep -h -E '^Error' $(PNR_DIR)/12_views_$$corner.log || tail -n 20 $(PNR_DIR)/12_views_$$corner.log; exit 1; }; \
-	  grep -h '^VIEWS' $(PNR_DIR)/12_views_$$corner.log; \
+	  $(FLOW_ENV) VIEWS_SDC=$(VIEWS_SDC) CORNER=$$corner $(PNR) flow/13_views.tcl > $(PNR_DIR)/13_views_$$corner.log 2>&1 \
+	    || { grep -h -E '^Error' $(PNR_DIR)/13_views_$$corner.log || tail -n 20 $(PNR_DIR)/13_views_$$corner.log; exit 1; }; \
+	  grep -h '^VIEWS' $(PNR_DIR)/13_views_$$corner.log; \
 	done
