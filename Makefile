@@ -43,7 +43,7 @@ check: model xcheck bench place floorplan-check slice-check equivalence-place ea
 # project's own checks of the routed design. Every step runs even when one before it fails, and the target
 # fails if any did.
 SIGNOFF_FULL_JOBS ?= 4
-PROJECT_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest equivalence-final xcheck
+PROJECT_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest equivalence-final xcheck view-check view-check-selftest
 
 .PHONY: signoff project-checks
 signoff: gds picture-final views

@@ -21,3 +21,76 @@ scan-check: $(ROUTED_DB)
 # The floorplan and slice checks of the placed database run here again on the routed one.
 routed-checks: vt-share outline-check scan-check
 	@$(MAKE) --no-print-directory floorplan-check slice-check CHECK_DB=$(ROUTED_DB)
+
+# HAND-OFF VIEWS AS THE PARENT READS THEM
+# A wrapper times the block's Liberty and abstract, one corner a session, against the flat routed block,
+# and the GDS is held against the abstract. The views are read where they lie and never rebuilt here:
+# give FINAL_DIR and ROUTED_DB to check another hand-off.
+VIEW_CHECK_DIR ?= $(BUILD_DIR)/view_check
+VIEW_SESSIONS = view_slow flat_slow view_fast flat_fast
+VIEW_FILES = boldo_rsel.lef boldo_rsel_slow.lib boldo_rsel_fast.lib boldo_rsel.spef boldo_rsel.gds
+
+.PHONY: view-check view-check-selftest
+
+view-check:
+	@rm -rf $(VIEW_CHECK_DIR)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@start=$$(date +%s); status=0; \
+	for file in $(addprefix $(FINAL_DIR)/,$(VIEW_FILES)) $(ROUTED_DB); do \
+	  test -f $$file || { echo "FAIL missing $$file"; status=1; }; \
+	done; \
+	for session in $(VIEW_SESSIONS); do \
+	  $(FLOW_ENV) VIEW_SIDE=$${session%_*} CORNER=$${session#*_} FINAL_DIR=$(FINAL_DIR) CHECK_DB=$(ROUTED_DB) \
+	    VIEWS_SDC=$(VIEWS_SDC) VIEW_TABLE=$(VIEW_CHECK_DIR)/$$session.txt $(PNR) checks/view_check.tcl \
+	    > $(VIEW_CHECK_DIR)/$$session.log 2>&1 \
+	    || { status=1; echo "FAIL session $$session:"; grep -h -E '^(Error|\[ERROR)' $(VIEW_CHECK_DIR)/$$session.log \
+	      || tail -n 5 $(VIEW_CHECK_DIR)/$$session.log; }; \
+	done; \
+	python3 checks/view_compare.py compare $(addprefix $(VIEW_CHECK_DIR)/,$(addsuffix .txt,$(VIEW_SESSIONS))) \
+	  > $(VIEW_CHECK_DIR)/timing.txt 2>&1 || status=1; \
+	cat $(VIEW_CHECK_DIR)/timing.txt; \
+	$(KLAYOUT) -zz -r checks/view_gds_check.py -rd gds=$(FINAL_DIR)/boldo_rsel.gds -rd lef=$(FINAL_DIR)/boldo_rsel.lef \
+	  -rd top=boldo_rsel -rd lyt=$(GDS_TECHNOLOGY) > $(VIEW_CHECK_DIR)/gds.txt 2>&1 || status=1; \
+	cat $(VIEW_CHECK_DIR)/gds.txt; \
+	echo "view check of $(FINAL_DIR): $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# SELF-TEST
+# Two bad copies of the hand-off, each beside links to the sound files: a Liberty view without the setup
+# arc of one input, and an abstract with one pin moved along its edge. Each must fail on that port or pin,
+# which the sound views must pass.
+VIEW_SELFTEST_DIR ?= $(BUILD_DIR)/view_check_selftest
+VIEW_FAULT_ARC ?= s_axis_tvalid setup_rising
+VIEW_FAULT_PIN ?= m_axis_tvalid
+VIEW_FAULT_STEP ?= 0.864
+
+view-check-selftest:
+	@rm -rf $(VIEW_SELFTEST_DIR)
+	@for fault in arc pin; do \
+	  mkdir -p $(VIEW_SELFTEST_DIR)/$$fault/final; \
+	  for file in $(VIEW_FILES); do ln -s $(abspath $(FINAL_DIR))/$$file $(VIEW_SELFTEST_DIR)/$$fault/final/$$file; done; \
+	done
+	@rm $(VIEW_SELFTEST_DIR)/arc/final/boldo_rsel_slow.lib $(VIEW_SELFTEST_DIR)/pin/final/boldo_rsel.lef
+	python3 checks/view_compare.py remove-arc $(FINAL_DIR)/boldo_rsel_slow.lib $(VIEW_SELFTEST_DIR)/arc/final/boldo_rsel_slow.lib \
+	  $(VIEW_FAULT_ARC)
+	python3 checks/view_compare.py move-pin $(FINAL_DIR)/boldo_rsel.lef $(VIEW_SELFTEST_DIR)/pin/final/boldo_rsel.lef \
+	  $(VIEW_FAULT_PIN) $(VIEW_FAULT_STEP)
+	@arc_line='^FAIL $(firstword $(VIEW_FAULT_ARC)) setup'; pin_line='^FAIL pin $(VIEW_FAULT_PIN):'; missed=""; \
+	for run in sound arc pin; do \
+	  final=$(FINAL_DIR); [ $$run = sound ] || final=$(VIEW_SELFTEST_DIR)/$$run/final; \
+	  echo "views: $$run"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-check FINAL_DIR=$$final \
+	      VIEW_CHECK_DIR=$(VIEW_SELFTEST_DIR)/$$run/check > /dev/null 2>&1; then \
+	    [ $$run = sound ] || missed="$$missed $$run(passed)"; \
+	  fi; \
+	done; \
+	dir=$(VIEW_SELFTEST_DIR); \
+	for file in $$dir/sound/check/timing.txt $$dir/sound/check/gds.txt $$dir/arc/check/timing.txt $$dir/pin/check/gds.txt; do \
+	  test -f $$file || missed="$$missed $$file(missing)"; \
+	done; \
+	grep -q "$$arc_line" $$dir/sound/check/timing.txt 2>/dev/null && missed="$$missed arc(fails on the sound views too)"; \
+	grep -q "$$pin_line" $$dir/sound/check/gds.txt 2>/dev/null && missed="$$missed pin(fails on the sound views too)"; \
+	grep -h "$$arc_line" $$dir/arc/check/timing.txt 2>/dev/null || missed="$$missed arc(no failure of $(firstword $(VIEW_FAULT_ARC)))"; \
+	grep -h "$$pin_line" $$dir/pin/check/gds.txt 2>/dev/null || missed="$$missed pin(no failure of $(VIEW_FAULT_PIN))"; \
+	if [ -n "$$missed" ]; then echo "VIEW SELFTEST FAIL, not caught:$$missed"; exit 1; fi; \
+	echo "VIEW SELFTEST PASS 2 bad copies caught"
