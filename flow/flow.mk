@@ -154,3 +154,16 @@ views: $(ROUTED_DB) $(FINAL_DEF)
 	    || { grep -h -E '^Error' $(PNR_DIR)/13_views_$$corner.log || tail -n 20 $(PNR_DIR)/13_views_$$corner.log; exit 1; }; \
 	  grep -h '^VIEWS' $(PNR_DIR)/13_views_$$corner.log; \
 	done
+
+# MARGINS BY PATH CLASS
+# Setup at SS and hold at FF in both modes, one session each, on the finished database and its extraction.
+MARGINS_SPEF ?= $(FINAL_DIR)/boldo_rsel.spef
+
+.PHONY: margins
+margins: $(ROUTED_DB) $(FINAL_DEF)
+	@for run in "func slow" "func fast" "shift slow" "shift fast"; do \
+	  set -- $$run; \
+	  $(FLOW_ENV) MODE=$$1 CORNER=$$2 CHECK_DB=$(ROUTED_DB) SPEF=$(MARGINS_SPEF) $(PNR) flow/margins.tcl \
+	    > $(PNR_DIR)/margins_$$1_$$2.log 2>&1 || { grep -h -E '^Error' $(PNR_DIR)/margins_$$1_$$2.log; exit 1; }; \
+	  grep -h '^MARGIN' $(PNR_DIR)/margins_$$1_$$2.log; \
+	done
