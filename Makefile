@@ -7,6 +7,7 @@ include flow/gds.mk
 include checks/checks.mk
 include tests/scan/scan.mk
 include tests/eco/eco.mk
+include tests/unit/unit.mk
 
 SIGNOFF_CONFIG = signoff/boldo_rsel.toml
 SIGNOFF_OUT = build/signoff
@@ -33,17 +34,19 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-# The test command of the README: model, reset check, bench, coverage and mutants, the flow through global placement with its
+# The test command of the README: model, reset check, the lane clock-gate bench, bench, coverage and mutants, the flow through
+# global placement with its
 # checks, equivalence of the placed netlist, the early sign-off run on the placed layout, then the route and
 # the project's checks of the routed database, the clock trees and the scan chains.
-check: model xcheck bench place floorplan-check slice-check equivalence-place early route routed-checks clock-report scan-sim
+check: model xcheck lane-gate bench place floorplan-check slice-check equivalence-place early route routed-checks clock-report scan-sim
 
 # FULL SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS and its pictures, the sign-off command, then the
 # project's own checks of the routed design. Every step runs even when one before it fails, and the target
 # fails if any did.
 SIGNOFF_FULL_JOBS ?= 4
-PROJECT_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest equivalence-final xcheck view-check view-check-selftest
+PROJECT_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest equivalence-final xcheck lane-gate lane-gate-selftest \
+	view-check view-check-selftest
 
 .PHONY: signoff project-checks
 signoff: gds picture-final views

@@ -173,7 +173,9 @@ with the same rounding as the numerators. Pivot k is P_k = max(S_kk, T_k), taken
 This is the clamp of the pivots of I + W^H Gs W at 1, so a Gram that saturation made indefinite still
 gives positive pivots and terms of at least 0. For a padded layer the diagonal and the threshold are
 formed by the same products and roundings, so P_k = T_k exactly and the term is exactly 0 (the model
-test checks this for all 62 candidates). T_k stays below 2^(9+k).
+test checks this for all 62 candidates). T_k stays below 2^(9+k). It never falls, because P_k / 2^e_k
+is at least 1, so every threshold and pivot is at least T_0 = 16 s >= 64 and every exponent e_k is at
+least 6. A zero Gram with s = 4 reaches this floor (P_0 = P_1 = 64).
 
 **Logarithm.** L(x) for an integer x from 64 to 2^27 - 1 is
 
@@ -270,6 +272,18 @@ tag OR ``result_valid``, with ``scan_en`` as its test enable. The job tags (vali
 move on at phase 7, and the phase registers, the tag valid bits and ``result_valid`` are reset. Every
 datapath register is written in its own phase whether or not a job is there, and only the tags qualify
 it.
+
+The power intent of the lane is that the enable of its clock gate is high in every cycle in which a job
+is in the pipeline, and low once the lane has been idle for the pipeline's length of 40 cycles. A job is
+in the pipeline from its issue strobe (t = -1) to t = 39, since its valid tag passes five slots of 8
+cycles. The enable is therefore high for 41 cycles from each issue strobe, falls in the 41st cycle after
+the last strobe (t = 40 of the last job) and stays low until the next strobe. The ``result_valid`` term
+never widens this window, because the tag of group 3 is still valid at t = 34.
+
+The lane relies on the spacing of its issues. Within a UE they come every 8 cycles, and between UEs the
+scheduler leaves at least 44 cycles from one strobe to the next. A strobe less than 34 cycles after the
+one before, at a spacing that is not a multiple of 8, would restart the phase of the jobs in flight. One
+34 to 39 cycles after would find the last tag still valid at its own phase 1 and give a second result.
 
 Scheduler
 ^^^^^^^^^
@@ -449,3 +463,9 @@ Verification
   2^e), half to even and saturated to 25, 26 or 27 bits, on 200,000 random operand sets with extremes,
   exponents from 2 to 31 and the limit given three cycles after the operands. It runs with
   ``-G WIDTH=24`` and 26 in the simulator and in Verilator.
+- ``tests/unit/lane_gate_tb.sv`` runs one lane on 600 random and 14 directed candidates with idle gaps of
+  8 to 155 cycles and a reset inside a job. In every cycle it checks the enable of the clock gate against
+  the 41-cycle window above, the gated clock against that enable, and ``result_valid`` and
+  ``result_cand`` against the strobe of group 3 35 cycles before. ``make lane-gate`` runs it in the
+  simulator and in Verilator, and ``make lane-gate-selftest`` shows both runs failing on a copy of the RTL
+  whose enable is held high.

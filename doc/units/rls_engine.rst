@@ -101,6 +101,11 @@ P' = (P - pi pi^H / kappa) / lambda. The coefficient update needs 1/kappa, which
 of d_k are 299,593, 139,810, 67,650, 33,288 and 16,513 for k = 3 to 7. Each is the sum of 2^(21 - j k)
 over j >= 1 with j k <= 21, so the rounding of p d_k is the only error of P/lambda.
 
+The growth term needs no saturation of its own. Every field of P is 20 bits, so abs(p_f) <= 2^19, and
+d_k is at most 299,593 (k = 3). The product is then at most 2^19 x 299,593 < 2^37.2 in magnitude, and
+rnd(p_f d_k, 21) lies within +-74,898, far inside the 20-bit range of +-524,287. Even a 19-bit d_k of
+2^19 - 1 would keep it below 2^17. Only the sum p_f + rnd(p_f d_k, 21) can reach the limit of sat.
+
 Bound on P
 ^^^^^^^^^^
 
