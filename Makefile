@@ -34,10 +34,10 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-# The test command of the README: model, reset check, the lane clock-gate bench, bench, coverage and mutants, the flow through
-# global placement with its
-# checks, equivalence of the placed netlist, the early sign-off run on the placed layout, then the route and
-# the project's checks of the routed database, the clock trees and the scan chains.
+# The test command of the README: model, reset check, the lane's clock-gate bench, bench, coverage and
+# mutants, the flow through global placement with its checks, equivalence of the placed netlist, the early
+# sign-off run on the placed layout, then the route and the project's checks of the routed database, the
+# clock trees and the scan chains.
 check: model xcheck lane-gate bench place floorplan-check slice-check equivalence-place early route routed-checks clock-report scan-sim
 
 # FULL SIGN-OFF
