@@ -29,6 +29,7 @@ routed-checks: vt-share outline-check scan-check
 VIEW_CHECK_DIR ?= $(BUILD_DIR)/view_check
 VIEW_SESSIONS = view_slow flat_slow view_fast flat_fast
 VIEW_FILES = boldo_rsel.lef boldo_rsel_slow.lib boldo_rsel_fast.lib boldo_rsel.spef boldo_rsel.gds
+VIEW_BANDS := $(shell echo 'source flow/settings.tcl; puts "$$band_layer $$band_width $$band_centres"' | tclsh 2> /dev/null)
 
 .PHONY: view-check view-check-selftest
 
@@ -50,7 +51,7 @@ view-check:
 	  > $(VIEW_CHECK_DIR)/timing.txt 2>&1 || status=1; \
 	cat $(VIEW_CHECK_DIR)/timing.txt; \
 	$(KLAYOUT) -zz -r checks/view_gds_check.py -rd gds=$(FINAL_DIR)/boldo_rsel.gds -rd lef=$(FINAL_DIR)/boldo_rsel.lef \
-	  -rd top=boldo_rsel -rd lyt=$(GDS_TECHNOLOGY) > $(VIEW_CHECK_DIR)/gds.txt 2>&1 || status=1; \
+	  -rd top=boldo_rsel -rd lyt=$(GDS_TECHNOLOGY) -rd "bands=$(VIEW_BANDS)" > $(VIEW_CHECK_DIR)/gds.txt 2>&1 || status=1; \
 	cat $(VIEW_CHECK_DIR)/gds.txt; \
 	echo "view check of $(FINAL_DIR): $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) after $$(( $$(date +%s) - start )) s"; \
 	exit $$status

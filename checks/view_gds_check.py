@@ -183,6 +183,39 @@ for pin, rectangles_of_pin in sorted(lef_pins.items()):
 for name in sorted(gds_pins - set(lef_pins)):
     problems.append(f"the GDS has pin shapes or labels of {name}, which the LEF does not have")
 
+# PARENT'S BANDS
+# The abstract must leave the parent's vertical bus bands open on their layer and cover the rest of it.
+band_words = setting("bands").split()
+band_layer = band_words[0]
+band_share = float(band_words[1])
+band_edges = [((centre - band_share / 2) * width, (centre + band_share / 2) * width)
+              for centre in (float(word) for word in band_words[2:])]
+obstructions = []
+with open(lef_file) as stream:
+    in_obstruction = False
+    obstruction_layer = None
+    for line in stream:
+        words = line.split("#")[0].strip().rstrip(";").split()
+        if words[:1] == ["OBS"]:
+            in_obstruction = True
+        elif in_obstruction and words[:1] == ["END"]:
+            in_obstruction = False
+        elif in_obstruction and words[:1] == ["LAYER"]:
+            obstruction_layer = words[1]
+        elif in_obstruction and words[:1] == ["RECT"] and obstruction_layer == band_layer:
+            obstructions.append(tuple(float(word) for word in words[1:5]))
+if not obstructions:
+    problems.append(f"the LEF has no {band_layer} obstruction")
+open_bands = 0
+for left, right in band_edges:
+    covering = [box for box in obstructions if min(box[2], right) - max(box[0], left) > 0.001]
+    for x1, y1, x2, y2 in covering:
+        problems.append(f"{band_layer} obstruction ({x1:g},{y1:g};{x2:g},{y2:g}) covers the band {left:.3f} to {right:.3f} um")
+    open_bands += not covering
+covered = sum(x2 - x1 for x1, _, x2, _ in obstructions)
+print(f"VIEW GDS {open_bands} of {len(band_edges)} {band_layer} bands open in the LEF, its {band_layer} obstruction "
+      f"covering {covered:.3f} of {width:g} um")
+
 print(f"VIEW GDS {len(lef_pins)} LEF pins with {rectangles} rectangles against the GDS pin shapes and labels, "
       f"in {time.time() - started:.1f} s")
 finish(problems)

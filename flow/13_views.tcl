@@ -24,4 +24,37 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $final_dir/boldo_rsel.lef
   write_sdc -no_timestamp $final_dir/boldo_rsel.sdc
   puts "VIEWS wrote boldo_rsel.lef and boldo_rsel.sdc"
+
+  # M7 BANDS
+  # The abstract covers each layer over the whole outline. The block puts no metal into the three M7
+  # bands, which the parent's vertical buses take, so the M7 obstruction is cut to the spans between them.
+  set bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $band_layer} {
+      lappend bands [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+  }
+  set die [$block getDieArea]
+  set die_width [microns [$die xMax]]
+  set die_height [microns [$die yMax]]
+  set rectangles ""
+  set left 0.0
+  foreach band [lsort -real -index 0 $bands] {
+    append rectangles [format "     RECT  %.4f 0 %.4f %.4f ;\n" $left [lindex $band 0] $die_height]
+    set left [lindex $band 1]
+  }
+  append rectangles [format "     RECT  %.4f 0 %.4f %.4f ;\n" $left $die_width $die_height]
+  set whole [format "    LAYER %s ;\n     RECT  0 0 %g %g ;\n" $band_layer $die_width $die_height]
+  set lef [open $final_dir/boldo_rsel.lef]
+  set text [read $lef]
+  close $lef
+  if {[llength $bands] != [llength $band_centres] || [string first $whole $text] < 0} {
+    error "VIEWS FAIL: [llength $bands] $band_layer bands in the database, or no whole-outline $band_layer obstruction in the abstract"
+  }
+  set text [string map [list $whole "    LAYER $band_layer ;\n$rectangles"] $text]
+  set lef [open $final_dir/boldo_rsel.lef w]
+  puts -nonewline $lef $text
+  close $lef
+  puts "VIEWS $band_layer obstruction of the abstract leaves [llength $bands] bands open"
 }
