@@ -65,3 +65,22 @@ picture-readme: $(FINAL_DEF) flow/picture_final.tcl
 	  $(PICTURE_VIEWER) -threads 4 flow/picture_final.tcl > $(FINAL_DIR)/picture_readme.log 2>&1 \
 	  || { tail -n 20 $(FINAL_DIR)/picture_readme.log; exit 1; }
 	@echo "picture $(README_PICTURE)"
+
+# PIN MAP AND FLOORPLAN PICTURE
+# The pin table that the integration notes include and the README's floorplan picture, both generated from
+# the final DEF and committed. The DEF is no prerequisite: FINAL_DEF may name the DEF of another layout, and
+# through the route's rules that would start the flow in the build folder.
+PIN_MAP = doc/pin_map.rst
+FLOORPLAN_PICTURE = doc/images/boldo_rsel_floorplan.png
+FLOORPLAN_PICTURE_WIDTH ?= 800
+
+.PHONY: pin-table picture-floorplan
+pin-table:
+	@test -f $(FINAL_DEF) || { echo "PIN TABLE FAIL: no DEF $(FINAL_DEF)"; exit 1; }
+	@python3 flow/pin_table.py $(FINAL_DEF) $(PIN_MAP)
+
+picture-floorplan:
+	@test -f $(FINAL_DEF) || { echo "PICTURE FAIL: no DEF $(FINAL_DEF)"; exit 1; }
+	@test -n "$(GDS_LEFS)" || { echo "PICTURE FAIL: no LEFs from flow/settings.tcl (is FLOW_HOME set?)"; exit 1; }
+	@python3 flow/picture_floorplan.py def=$(FINAL_DEF) picture=$(FLOORPLAN_PICTURE) rtl=rtl/boldo_rsel.v \
+	  "lefs=$(GDS_LEFS)" width=$(FLOORPLAN_PICTURE_WIDTH)
