@@ -1,6 +1,5 @@
 # CHECKS OF THE ROUTED DATABASE
-# PNR, PNR_DIR and FLOW_ENV come from tools/tools.mk and flow/flow.mk. Each check writes its whole log to
-# PNR_DIR and shows its own lines; the status is the check's.
+# PNR, PNR_DIR and FLOW_ENV come from tools/tools.mk and flow/flow.mk.
 
 ROUTED_DB ?= $(PNR_DIR)/12_finish.odb
 
@@ -18,14 +17,14 @@ scan-check: $(ROUTED_DB)
 	@$(FLOW_ENV) CHECK_DB=$(ROUTED_DB) $(PNR) checks/scan_check.tcl > $(PNR_DIR)/scan_check.log 2>&1; \
 	  status=$$?; grep -h -E '^(PASS|FAIL|SCAN|Error)' $(PNR_DIR)/scan_check.log; exit $$status
 
-# The floorplan and slice checks of the placed database run here again on the routed one.
+# Placement checks again on the routed database
 routed-checks: vt-share outline-check scan-check
 	@$(MAKE) --no-print-directory floorplan-check slice-check CHECK_DB=$(ROUTED_DB)
 
 # HAND-OFF VIEWS AS THE PARENT READS THEM
 # A wrapper times the block's Liberty and abstract, one corner a session, against the flat routed block,
-# and the GDS is held against the abstract. The views are read where they lie and never rebuilt here:
-# give FINAL_DIR and ROUTED_DB to check another hand-off.
+# and the GDS is held against the abstract. The views are read where they lie and never rebuilt here, so
+# FINAL_DIR and ROUTED_DB can name another hand-off.
 VIEW_CHECK_DIR ?= $(BUILD_DIR)/view_check
 VIEW_SESSIONS = view_slow flat_slow view_fast flat_fast
 VIEW_FILES = boldo_rsel.lef boldo_rsel_slow.lib boldo_rsel_fast.lib boldo_rsel.spef boldo_rsel.gds
@@ -57,9 +56,9 @@ view-check:
 	exit $$status
 
 # SELF-TEST
-# Two bad copies of the hand-off, each beside links to the sound files: a Liberty view without the setup
-# arc of one input, and an abstract with one pin moved along its edge. Each must fail on that port or pin,
-# which the sound views must pass.
+# Two bad copies of the hand-off, each beside links to the sound files. One is a Liberty view without the
+# setup arc of one input, the other an abstract with one pin moved along its edge. Each must fail on that
+# port or pin, which the sound views must pass.
 VIEW_SELFTEST_DIR ?= $(BUILD_DIR)/view_check_selftest
 VIEW_FAULT_ARC ?= s_axis_tvalid setup_rising
 VIEW_FAULT_PIN ?= m_axis_tvalid

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-# One corner a session, as sign-off times them.
+# One corner a session
 set corner $::env(CORNER)
 set with_slvt 1
 set ::clock_tree_built 1

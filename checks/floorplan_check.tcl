@@ -94,8 +94,7 @@ foreach inst $macros {
 }
 
 # CHANNELS
-# A soft placement blockage spans each macro's pin side over the macro's height, as wide as its pins
-# need on M3 at the planned share.
+# Soft blockage beside each macro's pins
 set site_width [microns [[lindex [$block getRows] 0] getSpacing]]
 set m3_pitch [microns [[$tech findLayer M3] getPitch]]
 set soft {}
@@ -121,8 +120,7 @@ foreach inst $macros {
 }
 
 # M7 BANDS
-# Three routing blockages, each a ninth of the width, centred at a quarter, a half and three quarters,
-# over the full height, and no metal of the block on M7 inside them.
+# Band blockages, with no block metal inside
 set m7 [$tech findLayer $band_layer]
 set bands {}
 foreach obstruction [$block getObstructions] {
@@ -193,7 +191,7 @@ set bottom_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
 check {$top_layer eq "M7" && "$bottom_layer-$top_layer" eq $signal_layers} "signal layers $bottom_layer to $top_layer"
 
 # PIN SIDES
-# West and east pins on M4 or M6 below the macro row, south pins on M5; none on the north edge.
+# West and east pins on M4 or M6 below the macro row, south pins on M5, none on the north edge
 set row_bottom [tcl::mathfunc::min {*}[lmap inst $macros { [$inst getBBox] yMin }]]
 set misplaced {}
 foreach bterm [$block getBTerms] {
@@ -318,7 +316,7 @@ check {$off_enable == 0} "every scan flop's SE on scan_en ($off_enable not)"
 check {$synchronisers == 2 * [llength $synchroniser_instances]} "$synchronisers synchroniser flops recognisable"
 
 # The flow constraints give scan_en the shift mode's 3 ns, so only the slew and capacitance limits make the
-# placer buffer it. Its tree must stay: no net of the tree may load more pins than a repaired net.
+# placer buffer it. No net of its tree may load more pins than a repaired net.
 set tree_nets [list [$block findNet scan_en]]
 set tree_cells 0
 set tree_levels 0

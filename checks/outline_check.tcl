@@ -75,7 +75,7 @@ if {$netlist_area eq "NULL"} {
 puts "PLACEMENT [join [lmap {placement count} $status { list $count $placement }] {, }]"
 check {[llength $unplaced] == 0} "every instance placed ([llength $unplaced] not)[expr {[llength $unplaced] ? ": [join [lrange $unplaced 0 9] {, }]" : ""}]"
 
-# The legality report is read for its count of faults by kind.
+# Legality faults by kind
 set report $::env(PNR_DIR)/outline_check_placement.rpt
 file delete $report
 set illegal [catch {check_placement -verbose -report_file_name $report} message]

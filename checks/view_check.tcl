@@ -1,7 +1,7 @@
 set with_slvt 1
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-# One corner a session: setup at the slow corner, hold at the fast one.
+# One corner a session, setup at the slow corner and hold at the fast one
 set side $::env(VIEW_SIDE)
 set corner $::env(CORNER)
 set final_dir $::env(FINAL_DIR)

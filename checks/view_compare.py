@@ -3,14 +3,13 @@ import re
 import sys
 
 # The view reaches each port's paths through tables in slew and load, and its port wires become lumped pin
-# capacitances, so the slews at its data and clock pins move by about a picosecond against the extracted
-# wires. That is worth a few picoseconds of slack, well below the tens that a lost arc, a shifted clock or
-# a driving cell counted twice would cost.
+# capacitances, so its slews differ a little from those of the extracted wires. The tolerance is set well
+# below the tens of picoseconds that a lost arc, a shifted clock or a driving cell counted twice would cost.
 TOLERANCE_PS = 5.0
 
 # The reset pins are asynchronous and each meets its own two-stage synchroniser. The block bounds the wire
 # from the pin to the first stage with a maximum delay to that flop, which a timing view cannot carry, so
-# these pins are not compared; the parent owes them only their minimum length.
+# these pins are not compared. The parent owes them only their minimum length.
 ASYNCHRONOUS_PORTS = {"rst_n", "cfg_rst_n"}
 
 

@@ -91,8 +91,7 @@ if problems:
     finish(problems)
 
 # LAYER MAP
-# The pin shapes and labels lie on the layers that the technology's LEF/DEF map gives for
-# LAYER.PIN and LAYER.LABEL, as the GDS merge wrote them.
+# Pin and label layers of the LEF/DEF map
 technology = db.Technology()
 technology.load(setting("lyt"))
 options = technology.load_layout_options

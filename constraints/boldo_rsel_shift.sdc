@@ -17,7 +17,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
 
 # SCAN ENABLE
-# Shift mode: every scan flop takes its SI pin and every clock gate is held open.
+# In shift mode every scan flop takes its SI pin and every clock gate is held open.
 set_case_analysis 1 [get_ports scan_en]
 
 # BOUNDARY

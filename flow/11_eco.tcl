@@ -88,7 +88,7 @@ proc show_figures {label figures} {
     [dict get $figures fanout] [dict get $figures router]]
 }
 
-# A class is open while it misses its margin or counts a violation.
+# Short of margin or violating
 proc class_open {class figures} {
   switch $class {
     limits { expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures fanout] > 0} }
@@ -166,7 +166,7 @@ proc removed_cells {before} {
   }
 }
 
-# Only the cells that the repair added or resized are legalised; the others stay where they are routed.
+# Only the cells that repair added or resized are legalised, and the others stay where they are routed.
 proc place_changed {before} {
   set locked {}
   set changed {}
@@ -185,7 +185,7 @@ proc place_changed {before} {
   }
 }
 
-# Nets whose pins were added, removed, resized or moved lose their wires and are routed again.
+# Unroute nets of changed cells
 proc unroute_changed {before} {
   set nets {}
   foreach name [changed_cells $before] {
@@ -212,7 +212,7 @@ proc unroute_changed {before} {
   return $count
 }
 
-# A round gains when its own class improves and no other class opens.
+# Own class better, none opened
 proc round_gains {class before after} {
   foreach other {limits setup hold router} {
     if {$other ne $class && ![class_open $other $before] && [class_open $other $after]} {

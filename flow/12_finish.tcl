@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 load_stage $pnr_dir/11_eco.odb 1 {slow fast}
 
 # FILL
-# Plain fillers only: decap cells placed after routing can come too close to the wires.
+# Plain fillers only, because decap cells placed after routing can come too close to the wires.
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -36,8 +36,8 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AND DIE
-# Taps depend on the core they fill: two endcaps on every row piece (each macro cuts the rows it spans once
-# more) and one tap per two tap distances of row. Two rounds settle the estimate.
+# The tap count depends on the core that the taps fill. Every row piece takes two endcaps (each macro cuts
+# the rows it spans once more), and every two tap distances of row take one tap. Two rounds settle it.
 set macros [concat [macros_of $history_macro] [macros_of $state_macro]]
 set macro_height [microns [[[lindex $macros 0] getMaster] getHeight]]
 set core_area [expr {($cell_area + $macro_area) / $core_utilisation}]
@@ -108,7 +108,7 @@ while {1} {
 set core_left $core_margin
 set core_right [expr {$core_left + $sites * $site_width}]
 
-# The rows are made again on the core that keeps the pins on their tracks.
+# Rows on the final core
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top] -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
@@ -120,7 +120,7 @@ puts [format "FLOORPLAN cells %.1f um2 with scan flops, macros %.1f um2, about %
 # MACRO ROW
 # West to east: history bank 0 occasions 0 to 2, bank 1 occasions 0 to 2, then the three state macros.
 # Every signal pin sits on the macro's west edge. Each macro gets a channel on that side, as wide as its
-# pin count needs on M3 tracks at the planned share.
+# pin count needs on M3 tracks at channel_track_share.
 set m3_pitch [microns [[[ord::get_db_tech] findLayer M3] getPitch]]
 set macro_bottom [expr {$core_top - $macro_height}]
 set x $core_left
@@ -159,7 +159,7 @@ foreach centre $band_centres {
 }
 
 # PINS
-# Side pins stay below the macro row, where the logic that they feed stands.
+# Side pins below the macro row
 set side_top [expr {$macro_bottom - 2.0}]
 set south_middle [expr {$die_width / 2}]
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$core_bottom-$side_top

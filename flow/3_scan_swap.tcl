@@ -5,7 +5,7 @@ load_stage $pnr_dir/2_pdn.odb 0
 # SWAP
 # The kit's scan flop has two more pins than the plain one, so the database cannot change the master in
 # place. Each flop is made again under its own name and module, on the same signal nets. SE joins scan_en.
-# Until the chains are stitched, SI takes the flop's own QN: each QN then carries the one SI load that its
+# Until the chains are stitched, SI takes the flop's own QN. Each QN then carries the one SI load that its
 # chain will give it, and no SI becomes an endpoint of the paths into D (the synchronisers' reset pins).
 set scan_enable [$block findNet scan_en]
 set scan_masters {}
@@ -58,7 +58,7 @@ foreach flop $flops {
 }
 set swapped [llength $flops]
 
-# Supply pins join by the grid's rules, once for all, which is far quicker than flop by flop.
+# Supply pins, all at once
 global_connect
 
 # REPORT

@@ -81,6 +81,7 @@ dict for {inst unit} $unit_of {
   dict set unit_area $unit [expr {[dict get $unit_area $unit] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 puts "REGION [llength $open] cells belong to no unit"
+
 # The east strip spans the height below the macro row. The rest is cut into bands, south to north, each
 # as tall as its units' share of the area, and each band into its units, west to east, alike.
 proc area_of {units} {
@@ -139,12 +140,11 @@ proc clear_of_taps {x width} {
 # PLACEMENT
 # Each register is a column, bit 0 at the south and a bit every row or two (the table's rows), so that
 # bit n of every register of a table lies on one row and the arithmetic between them stays short. A
-# register longer than the table's column runs on into the next column. Columns follow the table's
-# order in its direction, in bands spread evenly over the strip's height. There are enough bands to
-# keep the flops to the planned share of the area around them, which leaves the logic room between the
-# columns. Each band stands in the middle of its share of the strip, so that its logic also has room
-# above and below it and the lowest band keeps clear of the unit underneath. Each column moves east off
-# any tap in its way.
+# register longer than the column runs on into the next. Columns follow the table's order in its
+# direction, in bands spread evenly over the strip, enough of them to hold the flops to slice_density and
+# leave the logic room between the columns. Each band is centred in its share of the strip, so that its
+# logic has room above and below and the lowest band keeps clear of the unit underneath. A column moves
+# east off any tap in its way.
 set placed 0
 set missing {}
 dict for {table spec} $slice_tables {
@@ -224,7 +224,7 @@ dict for {table spec} $slice_tables {
   }
 }
 
-# A listed register that the netlist lacks stops no stage: the slice check fails on it instead.
+# A listed register that the netlist lacks does not stop the stage, because the slice check fails on it.
 puts "SLICES placed $placed flops"
 foreach name $missing {
   puts "SLICES listed but not in the netlist: $name"

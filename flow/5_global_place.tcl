@@ -9,7 +9,7 @@ write_def $pnr_dir/5_global_place.def
 write_verilog $pnr_dir/5_global_place.v
 
 # CONSTRAINTS
-# Every constraint must match something, and every endpoint must be timed.
+# Unmatched constraints and untimed endpoints
 foreach line [split $sdc_messages \n] {
   if {[regexp {not found|does nothing|dropped} $line]} {
     lappend failures "constraint: $line"
@@ -31,7 +31,6 @@ foreach line [split $unconstrained \n] {
 check_setup -verbose
 
 # MACROS
-# Inside the core, on the manufacturing grid, fixed in place, and clear of each other.
 set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
 set core [$block getCoreArea]
 set macros {}
@@ -82,7 +81,7 @@ foreach net {VDD VSS} {
 }
 
 # TIMING
-# Extra path groups for the report only: they split the clock groups by where paths start and end.
+# Extra path groups for the report
 estimate_parasitics -placement
 group_path -name inputs -from [all_inputs]
 group_path -name outputs -to [all_outputs]
@@ -94,7 +93,7 @@ with_output_to_variable tns { report_tns -max -digits 1 }
 puts "PLACED setup [string trim $wns], [string trim $tns] (ps, estimated wires, ideal clocks)"
 report_checks -path_delay max -group_path_count 1 -format slack_only -digits 1
 
-# Failing endpoints by group, from the list of every setup violation.
+# Failing endpoints by group
 with_output_to_variable violations { report_check_types -max_delay -violators -format end -digits 1 }
 set group ""
 set group_tns {}
@@ -127,7 +126,7 @@ if {[llength $failures]} {
 save_stage 5_global_place
 
 # ROUTABILITY
-# A global route of the saved placement, for its congestion figures only.
+# Congestion figures only, after the save
 with_output_to_variable routes { global_route -allow_congestion -verbose }
 puts $routes
 set in_report 0

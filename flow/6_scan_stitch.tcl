@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER
-# One serpentine through strips of rows covers the die; each chain takes the next stretch of it.
+# One serpentine through strips of rows covers the die, and each chain takes the next stretch of it.
 set strip_height [dbu $scan_strip_height]
 proc serpentine {entries strip_height} {
   set keyed {}
@@ -231,7 +231,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $chain_file
 
-# Loop nets of the swap that no QN drives any more.
+# Unused loop nets of the swap
 foreach net [$block getNets] {
   if {[string match *_scan_loop [$net getName]] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net

@@ -32,7 +32,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # REPAIR
-# Slew, capacitance and fanout, then a legal placement. The new chain nets and the lockup latch come in here.
+# Slew, capacitance and fanout, then legalise
 estimate_parasitics -placement
 repair_design {*}[hook_args repair_design]
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L

@@ -22,7 +22,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -apply_ndr $clock_ndr {*}[hook_args cts]
 
 # Each SRAM takes a buffer of its own, beside its clock pin, driven from the net that feeds the nearest leaf
-# buffer of its clock. The SRAM then sees about the latency of the registers around it.
+# buffer of its clock, so that the SRAM sees about the latency of the registers around it.
 proc leaf_buffers {} {
   set leaves {}
   foreach inst [$::block getInsts] {
@@ -47,7 +47,8 @@ proc leaf_buffers {} {
   }
   return $leaves
 }
-# The net at the top of the buffers above a tree net: the clock port's net, or a clock gate's output.
+
+# Net above the buffers of a tree net (the clock port's net or a clock gate's output)
 proc clock_source {net} {
   while {1} {
     set driver ""
@@ -114,7 +115,7 @@ set latency [crossing_latencies]
 puts "CTS crossing registers after $delays delay buffers: clk [format %.1f [dict get $latency clk]] ps, cfg_clk [format %.1f [dict get $latency cfg_clk]] ps"
 
 # REPAIR AFTER THE TREE
-# With the tree's latencies, setup ahead of hold at both corners.
+# Setup, then hold, at both corners
 report_clock_skew
 run_hook after_tree
 

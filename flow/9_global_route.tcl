@@ -13,7 +13,7 @@ with_output_to_variable hold { report_wns -min -digits 1 }
 puts "ROUTED global, before repair: setup [string trim $wns], hold [string trim $hold] (ps)"
 
 # REPAIR ON ROUTED WIRES
-# Cells that repair adds or resizes are placed legally and their nets routed again.
+# Legalise and route again around repair
 global_route -start_incremental
 repair_design {*}[hook_args repair_design]
 repair_timing -setup -setup_margin $setup_margin {*}[hook_args repair_setup]

@@ -22,7 +22,7 @@ proc corner_libs {corner} {
   return $libs
 }
 
-# Placement times the slow corner alone. From the clock tree on, hold is repaired at the fast corner too.
+# Slow corner unless more are named
 proc read_libraries {{corners slow}} {
   read_lefs
   if {$corners eq "slow"} {
@@ -60,8 +60,7 @@ proc run_hook {step} {
   }
 }
 
-# Every stage after the floorplan starts from the database of the one before. Stages that only edit the
-# database leave the timer out, which would follow every edit.
+# Stages that only edit the database load no timing, because the timer would follow every edit.
 proc load_stage {odb {timing 1} {corners slow}} {
   if {$timing} {
     read_libraries $corners
@@ -117,8 +116,7 @@ proc is_synchroniser {inst} {
   return 0
 }
 
-# Mean late latency, at the loaded corner, of the register clock pins at either end of a path between the
-# two clocks.
+# Mean late clock latency at the crossing registers
 proc crossing_latencies {} {
   set pins {clk {} cfg_clk {}}
   foreach {from to} {cfg_clk clk clk cfg_clk} {

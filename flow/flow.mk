@@ -1,7 +1,3 @@
-# PLACE AND ROUTE STAGES
-# PNR and content_stamp come from tools/tools.mk. A stage reruns only when the content of one of its inputs
-# changes: each stage's .sum file holds the sums of its inputs and is rewritten only when they differ.
-
 BUILD_DIR ?= build/boldo_rsel
 PNR_DIR ?= $(BUILD_DIR)/pnr
 SYNTH_NETLIST ?= $(BUILD_DIR)/synth/boldo_rsel.v
@@ -54,6 +50,8 @@ eco: $(PNR_DIR)/11_eco.odb
 finish: $(PNR_DIR)/12_finish.odb
 
 # INPUT SUMS
+# PNR and content_stamp come from tools/tools.mk. A .sum file is rewritten only when the sums of its inputs
+# differ, so a stage reruns only when the content of an input changes.
 $(PNR_DIR)/1_floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(PNR) $(FLOW_ENV))
 $(PNR_DIR)/2_pdn.sum: $(PDN_INPUTS) FORCE
@@ -80,7 +78,7 @@ $(PNR_DIR)/12_finish.sum: $(FINISH_INPUTS) FORCE
 	$(call content_stamp,$(FINISH_INPUTS),$(PNR) $(FLOW_ENV))
 
 # STAGES
-# The log keeps the whole run; the lines shown are the stage's own figures.
+# Stage figures shown, whole run logged
 $(addprefix $(PNR_DIR)/,$(addsuffix .odb,$(STAGES))): $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sum
 	@echo "$* ..."
 	@if $(FLOW_ENV) $(PNR) flow/$*.tcl > $(PNR_DIR)/$*.log 2>&1; then \
@@ -125,7 +123,7 @@ slice-check: $(CHECK_DB)
 	@$(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(PNR) checks/slice_check.tcl > $(PNR_DIR)/slice_check.log 2>&1; \
 	  status=$$?; grep -h -E '^(FAIL|SLICE)' $(PNR_DIR)/slice_check.log; exit $$status
 
-# Skew, latency and clock pin slew of both trees, one corner a session.
+# Clock skew, latency and slew, one corner a session
 .PHONY: clock-report
 clock-report: $(ROUTED_DB)
 	@for corner in slow typical fast; do \
@@ -142,9 +140,8 @@ equivalence-final: $(FINAL_NETLIST)
 	$(MAKE) equivalence NETLIST=$(FINAL_NETLIST)
 
 # HAND-OFF VIEWS
-# Liberty at SS and FF, each in a session of its own, and the abstract LEF and SDC, from the functional
-# constraints. The ports' driving cell does not enter the timing view: a copy of the constraints without it
-# gave the same Liberty file. The GDS, DEF, netlist and SPEF come from the stages.
+# Liberty, abstract and SDC from the functional constraints. Each corner's Liberty is written in a session
+# of its own, because with several corners loaded the fast view takes the slow delays.
 VIEWS_SDC = constraints/boldo_rsel_func.sdc
 
 .PHONY: views
@@ -156,7 +153,7 @@ views: $(ROUTED_DB) $(FINAL_DEF)
 	done
 
 # MARGINS BY PATH CLASS
-# Setup at SS and hold at FF in both modes, one session each, on the finished database and its extraction.
+# Setup at SS, hold at FF, both modes
 MARGINS_SPEF ?= $(FINAL_DIR)/boldo_rsel.spef
 
 .PHONY: margins

@@ -1,7 +1,3 @@
-# GDS AND ROUTED PICTURES
-# content_stamp and FORCE come from tools/tools.mk. Like the stages, each product reruns only when the
-# content of one of its inputs changes.
-
 BUILD_DIR ?= build/boldo_rsel
 FINAL_DIR ?= $(BUILD_DIR)/final
 FINAL_DEF ?= $(FINAL_DIR)/boldo_rsel.def
@@ -14,9 +10,8 @@ gds: $(FINAL_GDS)
 picture-final: $(FINAL_PICTURE)
 
 # GDS
-# The cells' layouts come from the platform's GDS and the layer map from its KLayout technology, both read
-# in place. The LEFs are the flow's own, from the settings. The SRAMs have no layout and are written as
-# empty cells, which sign-off takes as black boxes with the pins of their LEF.
+# The SRAMs have no layout and are written as empty cells, which sign-off takes as black boxes with the
+# pins of their LEF. content_stamp and FORCE come from tools/tools.mk.
 KLAYOUT ?= klayout
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_TECHNOLOGY ?= $(ASAP7_DIR)/KLayout/asap7.lyt
@@ -42,7 +37,7 @@ $(FINAL_GDS): $(FINAL_GDS).sum
 	fi
 
 # ROUTED PICTURES
-# The whole die with its cells, and the signal routing alone. OpenROAD draws them from the DEF.
+# Whole die and signal routing alone
 PICTURE_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 PICTURE_FINAL_INPUTS = $(FINAL_DEF) flow/picture_final.tcl flow/settings.tcl
 
@@ -56,7 +51,7 @@ $(FINAL_PICTURE) $(ROUTING_PICTURE) &: $(FINAL_PICTURE).sum
 	@echo "pictures $(FINAL_PICTURE) $(ROUTING_PICTURE)"
 
 # README PICTURE
-# The small picture of the whole die that the README shows; it is committed.
+# Small whole-die picture, committed
 README_PICTURE = doc/images/boldo_rsel_routed.png
 
 .PHONY: picture-readme
@@ -67,9 +62,9 @@ picture-readme: $(FINAL_DEF) flow/picture_final.tcl
 	@echo "picture $(README_PICTURE)"
 
 # PIN MAP AND FLOORPLAN PICTURE
-# The pin table that the integration notes include and the README's floorplan picture, both generated from
-# the final DEF and committed. The DEF is no prerequisite: FINAL_DEF may name the DEF of another layout, and
-# through the route's rules that would start the flow in the build folder.
+# The pin table and the picture are generated from the final DEF and committed. The DEF is left out of
+# the prerequisites, because FINAL_DEF may name the DEF of another layout and the route's rules would then
+# start the flow.
 PIN_MAP = doc/pin_map.rst
 FLOORPLAN_PICTURE = doc/images/boldo_rsel_floorplan.png
 FLOORPLAN_PICTURE_WIDTH ?= 800

@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # TYPICAL CORNER
-# Sign-off judges the drop at the typical corner with the workload's activity. Before that workload runs
-# on a layout, cells take the default activity at the typical libraries, and the SRAMs the specification's
-# power, not their own Liberty figure.
+# Sign-off judges the drop at the typical corner with the workload's activity. Here the cells take the
+# default activity at the typical libraries, and the SRAMs take ir_macro_power in place of their own
+# Liberty figure.
 set slow_libs [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }]
 load_stage $pnr_dir/5_global_place.odb
 detailed_placement
@@ -22,7 +22,7 @@ set_layer_rc -layer M8 -resistance 1.0e-2
 set_layer_rc -layer M9 -resistance 1.0e-2
 
 # FEED
-# The parent feeds each supply over its M9 pins: a source every 2 um along every pin.
+# Sources every 2 um along the M9 pins
 foreach net {VDD VSS} volts [list $ir_supply 0.0] {
   set sources $pnr_dir/ir_sources_$net.csv
   set file [open $sources w]

@@ -1,7 +1,7 @@
 set with_slvt 1
 source [file join [file dirname [info script]] common.tcl]
 
-# One mode and one corner a session, as sign-off times them: setup at SS, hold at FF.
+# One mode and one corner a session, setup at SS and hold at FF as sign-off times them.
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set check [dict get {slow max fast min} $corner]

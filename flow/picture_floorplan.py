@@ -11,7 +11,7 @@ from pin_table import PinError, edge_of, read_pins, statements
 
 
 # SETTINGS
-# Each setting comes as name=value on the command line.
+# name=value arguments
 def setting(name):
     for word in sys.argv[1:]:
         key, _, value = word.partition("=")
@@ -32,7 +32,7 @@ lef_files = setting("lefs").split()
 width = int(setting("width"))
 flow_dir = os.path.dirname(os.path.abspath(__file__))
 
-# The bands and the synchroniser instances come from the flow's settings, read by Tcl as the stages read them.
+# Bands and synchronisers from the flow settings
 query = (f"if {{[catch {{source {{{os.path.join(flow_dir, 'settings.tcl')}}}}} message]}} {{puts stderr $message; exit 1}}\n"
          "puts [list $band_centres $band_width $synchroniser_instances]\n")
 answer = subprocess.run(["tclsh"], input=query, capture_output=True, text=True)
@@ -134,7 +134,7 @@ if missing or not macros:
     fail(f"{def_file}: no cells of {', '.join(missing) or 'no unit'}, {len(macros)} SRAMs")
 
 # M7 BANDS
-# Drawn from the settings, and held to the blockages that the floorplan left in the DEF.
+# Settings held to the DEF blockages
 bands = []
 for centre in band_centres:
     left = (centre - band_width / 2) * die_width
@@ -144,7 +144,7 @@ for centre in band_centres:
     bands.append(db.DBox(left, 0, right, die_height))
 
 # LAYOUT
-# Every group is a layer of its own, so that the view gives it a colour. The legend stands below the die.
+# One layer for each colour group
 palette = ["#e69f00", "#f0c987", "#d62728", "#9467bd", "#2ca02c", "#bcbd22", "#1f5fb4", "#6baed6",
            "#e377c2", "#17becf", "#8c564b", "#7f7f7f"]
 unit_names = sorted(units, key=lambda prefix: (instances.index(re.sub(r"\[\d+\]$", "", prefix)), prefix))
@@ -216,7 +216,7 @@ top.shapes(outline_layer).insert(db.DBox(*die))
 # The view marks each text's origin with a dot in the layer's frame colour, which white hides.
 text_layer = group("#000000", frame="#ffffff")
 
-# Each SRAM is named by the instance that holds it, reading up the macro.
+# SRAM names, reading up the macro
 for name, box in macros:
     text(text_layer, re.split(r"[./]", name)[-2].removeprefix("u_"), box.center().x + 1.1, box.bottom + 3.0, 3.0,
          db.DTrans.R90)

@@ -73,7 +73,7 @@ def read_pins(def_file):
         if not name or not direction:
             raise PinError(f"pin without a name or direction: {statement[:80]}")
         shapes = []
-        # Each PORT has its layers and rectangles and one placement.
+        # Shapes of each PORT
         for port in re.split(r"\+\s*PORT\b", statement)[1:] or [statement]:
             place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", port)
             if not place:

@@ -84,7 +84,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set port_buffer BUFx4_ASAP7_75t_R
 
 # GLOBAL PLACEMENT
-set place_density 0.80            ;# local target; the whole core stays near 55 %
+set place_density 0.80            ;# local target, the core as a whole near 55 %
 set picture_width 800
 
 # CLOCK TREE

@@ -22,10 +22,10 @@ set slice_top_gap 6.0             ;# kept free below the macro row for the chann
 set slice_margin 1.08             ;# kept free inside each unit strip
 
 # BIT-SLICE REGISTERS
-# One table of a unit document each, in the table's order. Every instance that matches gets its own
-# strip of the unit's region, stacked from the south. A column holds the table's widest register, but
-# for the lanes, whose strips are low, 44 bits a column at two rows a bit: their group register and
-# widest step registers run over several columns.
+# One table for each sliced unit, its registers in placement order. Every instance that matches gets a
+# strip of the unit's region, stacked from the south. A column holds the table's widest register, except
+# in the lanes, whose strips are low. There a column holds 44 bits at two rows a bit, so the group
+# register and the widest step registers run over several columns.
 set slice_tables {
   rls {
     unit rls
@@ -114,7 +114,7 @@ set slice_tables {
   }
 }
 
-# Flop instance name to {register bit}: the last index is the bit, levels are split by '.' or '/', and
+# Flop instance name to {register bit}. The last index is the bit, levels are split by '.' or '/', and
 # escapes and the synthesis suffix after '$' are dropped.
 proc slice_bit {name} {
   set name [string map {. / \\ ""} [regsub {\$.*} $name ""]]
