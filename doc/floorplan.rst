@@ -82,7 +82,7 @@ Macro           Pins  Width (pins x 36 nm)    Channel
 ==============  ====  ======================  =========
 
 (77 and 141 count the signal pins and the two supply pins.) Snapping each macro to the site grid can
-add one site to the channel behind it. The row then takes 153.7 um of the 235.5 um core. Each channel
+add one site to the channel behind it. The row then takes 153.7 um of the 231.930 um core. Each channel
 carries a soft placement blockage, so that global placement keeps logic out while clock and hold
 buffers can stand at its mouth. Rows keep 0.54 um from the macro edges.
 
@@ -100,8 +100,8 @@ clocks, resets, ``scan_*``         south   M5      60 um centred on the middle o
 Buses are placed as ordered groups, pins at least 4 tracks apart and 2 um from the corners. Signals
 route on M2 to M7. M1 is left to the cell pins and the rails; M8 and M9 carry supply only.
 
-The parent's vertical buses use three M7 bands, each w / 9 = 26.41 um wide, centred at w / 4, w / 2 and
-3w / 4 (46.211 to 72.617, 105.624 to 132.030 and 165.038 to 191.444 um), over the full height. Each is
+The parent's vertical buses use three M7 bands, each w / 9 = 26.01 um wide, centred at w / 4, w / 2 and
+3w / 4 (45.518 to 71.528, 104.040 to 130.050 and 162.563 to 188.573 um), over the full height. Each is
 a routing blockage on M7, which keeps both the router and the grid out of it.
 
 Taps sit at most 25 um apart along each row, with an endcap at both ends of every row piece, which
@@ -293,8 +293,36 @@ cells against the cap of 35%, checked by ``checks/vt_share.tcl``.
 The resize stage buffers every input port that reaches gates or a synchroniser (the buffers are
 ``dont_touch``, since repair would otherwise remove a lone buffer before a flop), then repairs slew,
 capacitance and fanout and legalises. Global routing runs on M2 to M7 with repair on the routed
-estimates, detailed routing runs to no violation, and the router then repairs timing on extracted wires
-in rounds, each routed and extracted again and undone if it loses. Plain fillers (no decap cells,
+estimates, and detailed routing runs to no violation. Plain fillers (no decap cells,
 which after routing can come too close to wires) fill every row. The final stage writes the database,
 the DEF, the netlist and an extracted SPEF; ``flow/gds_merge.py`` streams the DEF with the cells' layouts
 into the GDS, with the SRAMs as empty cells that sign-off takes as black boxes.
+
+ECO stage
+---------
+
+The last fixes on extracted wires are a stage of their own (``flow/11_eco.tcl``), between detailed
+routing and fill, so that the database that finish fills and sign-off reads is the ECO's output. It
+reads the routed database with both modes' constraints (``func`` and ``shift``) at SS and FF, four
+scenes in one session. The kit has one set of extraction rules, so both corners read the same
+extracted parasitics.
+
+The stage first reports what is left by class, with the worst paths or pins of each:
+
+- setup below the 5 ps margin in any scene,
+- hold below the 10 ps margin in any scene,
+- slew, capacitance and fanout limits,
+- the router's markers (``drt::check_drc``).
+
+Each open class then gets up to three rounds, limits first, since timing repair trusts a net only once
+its slew is in range. A round repairs its class (``repair_design`` for limits, ``repair_timing -setup``
+by sizing, Vt swap and buffering without pin swaps, ``repair_timing -hold`` for hold buffers), legalises
+only the cells that it added or resized while every other cell is locked, takes the wires off every net
+whose pins changed, routes globally and in detail again and extracts again. The round is kept only if
+its own class gains and no class that was closed opens; otherwise it is taken back with its wiring.
+The floorplan and slice checks then run on the stage's database before finish starts.
+
+On the frozen design the stage has little to do: after detailed routing only hold missed its margin
+(8.5 ps against 10 ps, six ends), and one round of six cells closed it at 10.3 ps. On a damaged copy
+(``make eco-demo``) it recovered a setup miss of 74.5 ps and a hold miss at an SRAM input; the run
+record of the ECO stage gives the figures.

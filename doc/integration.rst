@@ -1,0 +1,350 @@
+Integration notes
+=================
+
+``boldo_rsel`` is hardened flat on ASAP7 as a single block, and the baseband SoC places four instances of
+it. Its nine SRAMs stand in one row along the north edge with the logic below them. The intake stream
+enters at the west edge, the result stream and the AXI4-Lite port leave at the east edge, and the clocks,
+resets and scan ports come in at the south edge. The supply pins are M9 straps over the whole block, and
+three M7 bands stay free for the parent's vertical buses.
+
+Every figure here belongs to the signed-off layout of commit bb4d286, whose routed database passed
+through the ECO stage (runs/2026-12-23-eco-stage.rst), and names the run or file that gives it. We
+refresh them with each layout that is signed off. The ports, registers and reset behaviour are specified
+in :doc:`interface`.
+
+.. image:: images/boldo_rsel_floorplan.png
+   :alt: Floorplan of boldo_rsel with cells coloured by unit
+
+The picture is drawn from the DEF of commit bb4d286 by ``make picture-floorplan``. Cells take the colour
+of the unit whose instance begins their name, and the signal pins are drawn as ticks outside their edge.
+
+Outline and orientation
+-----------------------
+
+==========================  ==================================================  ====================================
+Item                        Value                                               Source
+==========================  ==================================================  ====================================
+Die                         234.090 x 156.060 um (36,532.1 um2)                 DEF of commit bb4d286
+Core                        231.930 x 153.360 um, from (1.080, 1.080)           DEF of commit bb4d286
+Die in sites and rows       4,335 sites of 0.054 um, 578 rows of 0.27 um        DEF of commit bb4d286
+Utilisation of the core     55.46 %                                             full sign-off run of commit bb4d286
+SRAM row                    y 112.440 to 154.440 um, x 5.724 to 154.798 um      floorplan stage log of commit bb4d286
+==========================  ==================================================  ====================================
+
+The core keeps 1.080 um from the west, east and south edges of the die and 1.620 um from the north edge.
+The SRAMs stand in MX (``FS`` in the DEF), so that their pins face the logic below.
+
+We have checked and signed off the block in R0 only, and the parent places it in R0. Mirroring
+would move the pin edges and the supply pins against the parent's grid and flip the rows, and no run has
+checked a mirrored or rotated instance, so another orientation needs its own checks first.
+
+Keep-outs and blockages
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ==================================================  ====================================
+Item                        Rule                                                Source
+==========================  ==================================================  ====================================
+M7 bands                    no M7 metal of the block, full height               floorplan check of commit bb4d286
+M8 and M9                   supply straps only, no signal or clock wire         full sign-off run of commit bb4d286
+Pin corner keep-out         no pin within 2.0 um of a die corner                flow settings
+Side pins                   y 1.080 to 110.440 um (core bottom to 2 um below    flow settings
+                            the SRAM row)
+South pins                  x 87.045 to 147.045 um (60 um about the middle)     flow settings
+SRAM halo                   rows kept 0.54 um from every SRAM edge              flow settings
+==========================  ==================================================  ====================================
+
+The three bands are each a ninth of the die width (26.010 um) and are centred at a quarter, a half and
+three quarters of it. Each is a routing blockage on M7 over the full height of the die:
+
+==========  =======================  ==================
+Band        x range (um)             Centre (um)
+==========  =======================  ==================
+West        45.518 to 71.528         58.523
+Middle      104.040 to 130.050       117.045
+East        162.563 to 188.573       175.568
+==========  =======================  ==================
+
+The floorplan check of the ECO stage's database of commit bb4d286 found no M7 shape of the block inside
+the bands, and the sign-off routing check found no net above M7. The abstract LEF cuts its M7
+obstruction at the three bands and covers M1 to M6, M8 and M9 over the whole outline, so a parent's
+router can use the bands on M7 and nothing else over the block. The view check fails a LEF that leaves
+any of the three bands closed.
+
+Pin map
+-------
+
+Signal pins are on M4 and M6 at the west and east edges and on M5 at the south edge. The north edge has
+no pins. Buses are placed in bit order, at least four tracks apart.
+
+.. include:: pin_map.rst
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V typical. Its pins are the M9 straps listed at the
+end of the pin map, with one ``VDD`` and one ``VSS`` strap in every pitch and 1.0 um between them. The
+parent must connect its grid to every strap, because the drop below was taken with each strap held at
+the ideal supply.
+
+The grid runs from the cell rails to those pins. M7 straps stop at the three bands.
+
+========  ==============  ===========  ===========  ======================================
+Layer     Use             Width (um)   Pitch (um)   Connects to
+========  ==============  ===========  ===========  ======================================
+M1, M2    rails           0.018        0.54         each other, and M2 to M5
+M5        straps          0.216        5.4          M6
+M5        over SRAMs      0.120        2.016        the SRAMs' M4 supply bars and M6
+M6        straps          0.576        5.4          M7, cut pitch 0.08 um
+M7        straps          0.544        5.12         M8, cut pitch 0.08 um, outside the bands
+M8        straps          1.600        10.8         M9, cut pitch 0.114 um
+M9        straps, pins    1.600        10.8         the parent
+========  ==============  ===========  ===========  ======================================
+
+(a pitch holds one ``VDD`` and one ``VSS`` strap)
+
+The full sign-off run of commit bb4d286 took the static drop at the typical corner with the workload's
+activity:
+
+=======  ==================  ==============================================================  ===========
+Rail     Drop                Worst point                                                     Limit
+=======  ==================  ==============================================================  ===========
+VDD      8.01 mV (1.14 %)    ``u_history_buffer.u_sram_b1_o1.u_macro`` at (61.96, 133.272)   14 mV (2 %)
+VSS      7.40 mV (1.06 %)    the same SRAM at (61.96, 133.656)                               14 mV (2 %)
+=======  ==================  ==============================================================  ===========
+
+Both figures take ideal supplies at the M9 pins. The parent's own drop from its bumps to those pins adds
+to them, and 6.0 mV on ``VDD`` and 6.6 mV on ``VSS`` remain below the 2 % limit. The same run gives 74.7 mW
+on the workload at TT, 43.5 mW of it in the SRAMs.
+
+Clocks
+------
+
+==============  ======  ============  ===========  ===========================================
+Clock           Layer   Period        x (um)       Relation
+==============  ======  ============  ===========  ===========================================
+``clk``         M5      941 ps        90.156       core clock, 1.0625 GHz
+``cfg_clk``     M5      1,882 ps      146.988      half the frequency of ``clk``, synchronous
+==============  ======  ============  ===========  ===========================================
+
+The two clocks are timed as related clocks, and a path between them has one ``clk`` period. The parent
+must drive both from one source so that every rising edge of ``cfg_clk`` falls on a rising edge of
+``clk``, with both waveforms rising at 0 as the constraints declare them. Any offset between the two pins
+adds directly to the skew of the paths between the domains. Inside the block the two trees reach the
+crossing registers within 11.8 ps of each other at SS (6.7 ps at TT, 2.0 ps at FF), as the clock report of
+commit bb4d286 gives them.
+
+Insertion delay from the pin to the register and SRAM clock pins, as the late arrival with the 5 %
+derate on extracted wires (clock report of commit bb4d286):
+
+==============  ======  ======================  ===========  ===========
+Clock           Corner  Latency (ps)            Mean (ps)    Skew (ps)
+==============  ======  ======================  ===========  ===========
+``clk``         SS      284.9 to 337.3          306.7        52.4
+``clk``         TT      211.9 to 246.8          223.5        34.9
+``clk``         FF      168.4 to 195.7          177.3        27.3
+``cfg_clk``     SS      302.9 to 306.5          305.6        3.7
+``cfg_clk``     TT      223.8 to 225.8          224.9        2.1
+``cfg_clk``     FF      176.9 to 179.3          178.2        2.3
+==============  ======  ======================  ===========  ===========
+
+The port budgets count from the clock at the block's registers, not at its pins. Each port delay takes as
+its reference the register clock pin nearest the mean arrival of its clock, midway between early and late
+and without the SRAMs. The parent's registers at the other end of a port therefore have to see the clock
+edge as late as the block's registers do. The full sign-off run of commit bb4d286 measured that mean as
+follows:
+
+==============  ===========  ===========  ===========  ======================================
+Clock           SS (ps)      TT (ps)      FF (ps)      Port registers off the mean at SS
+==============  ===========  ===========  ===========  ======================================
+``clk``         285.3        208.9        166.5        13.5 ps at most, over 242 registers
+``cfg_clk``     285.5        210.2        166.7        0.8 ps at most, over 93 registers
+==============  ===========  ===========  ===========  ======================================
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin. Each passes a two-stage synchroniser in its own
+domain and then resets every flop of that domain synchronously.
+
+=============  ===========  ======================================  ======================================
+Reset          Domain       Minimum low time at the pin             Release seen at the ports
+=============  ===========  ======================================  ======================================
+``rst_n``      ``clk``      4 ``clk`` periods (3,764 ps)            first stream beat at F0+5 ``clk`` edges
+``cfg_rst_n``  ``cfg_clk``  4 ``cfg_clk`` periods (7,528 ps)        first AXI4-Lite handshake at F0+5
+                                                                    ``cfg_clk`` edges
+=============  ===========  ======================================  ======================================
+
+(F0 is the first edge that samples the pin high again, as in :doc:`interface`, section Resets.)
+
+Either domain may be reset alone:
+
+- ``rst_n`` alone closes both stream ports, clears the whole core and loses every UE not yet sent. The
+  configuration registers keep their values and the AXI4-Lite port keeps working, with
+  ``STATUS.CORE_RESET`` reading 1 while the core is held.
+- ``cfg_rst_n`` alone closes the AXI4-Lite port and abandons a pending access without a response.
+  ``FORGET``, ``MASK_LO`` and ``MASK_HI`` return to their reset values. The intake holds
+  ``s_axis_tready`` low meanwhile, and a UE in progress keeps its context, so the core loses nothing.
+
+Only levels cross between the domains, so the parent may apply the resets in either order, together, or
+overlapping. The bench's reset run drives each reset alone and both overlapping with either one first,
+at the minimum lengths, and it passed on the RTL and on the routed netlist in the full sign-off run of
+commit bb4d286. At power-up both clocks must run while the resets are held low, for the same minimum
+lengths.
+
+Each reset pin is timed by a bound of 941 ps from the pin to its synchroniser's first stage, with the
+clock latency left out and no hold check. The finish stage report of commit bb4d286 gives 115.7 ps for
+``rst_n`` and 110.9 ps for ``cfg_rst_n`` against that bound, with the flow constraints on extracted
+wires.
+
+Scan
+----
+
+The block has 16 chains of SDFH flops, stitched by location after placement. Shift runs at 200 MHz, with
+both clock pins carrying the same 5,000 ps clock in phase and ``scan_en`` at 1. In functional mode
+``scan_en`` must be held at 0, because the functional constraints time the block with that value.
+
+=========  =======  =======================================================================
+Chain      Flops    Contents and output
+=========  =======  =======================================================================
+0, 1       915      ``clk`` flops, the input comes back inverted
+2 to 14    914      ``clk`` flops, the input comes back as it went in
+15         914      707 ``clk`` flops, the lockup latch and the 207 ``cfg_clk`` flops, the input
+                    comes back as it went in
+=========  =======  =======================================================================
+
+The lengths are those of the stitch stage log of commit bb4d286. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``, and the stitch stage writes the order of every chain to ``6_scan_stitch.chains`` beside
+its database.
+
+SDFH has only an inverted output, so a chain of N flops returns its input N shifts later, inverted when N
+is odd. The lockup latch of chain 15 (``scan_lockup_15``, a ``DLLx1`` on ``clk``, open while ``clk`` is
+low) holds the last ``clk`` flop's value for the first ``cfg_clk`` flop. No chain ends on a synchroniser's
+first stage. The scan check of commit bb4d286 traced all 16 chains in the routed database, and the scan
+shift simulation passed on the routed netlist.
+
+``scan_en`` reaches the SE pins of 14,626 scan flops and 31 clock gates through a tree of 644 buffers and
+inverters in 14 levels (floorplan check of the routed database of commit bb4d286). Its timing is set as
+follows:
+
+- The shift constraints (``constraints/boldo_rsel_shift.sdc``) give every data, handshake and scan port
+  2,000 ps of the 5,000 ps clock outside the block, ``scan_en`` included.
+- The functional constraints hold ``scan_en`` at 0 and give ``scan_in`` and ``scan_out`` the intake's
+  470 ps.
+- The flow constraints (``constraints/boldo_rsel_flow.sdc``) leave ``scan_en`` free, so that repair also
+  fixes hold on the shift paths, and bound it with ``set_max_delay 3470`` from the port, the 470 ps input
+  delay plus the 3,000 ps that shift leaves.
+
+In shift mode the full sign-off run of commit bb4d286 met setup by +776.4 ps at SS and hold by +8.0 ps
+at FF.
+
+Port budgets
+------------
+
+Every data and handshake port is registered at the boundary. The exceptions are ``m_axis_tready``,
+``s_axil_bready`` and ``s_axil_rready``, which load an output register through one mux level.
+
+=================  ===========  =========================================================  ============  ===========
+Interface          Clock        Ports                                                      Outside (ps)  Inside (ps)
+=================  ===========  =========================================================  ============  ===========
+Intake             ``clk``      ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid`` and  470           443
+                                ``s_axis_tlast`` in, ``s_axis_tready`` out
+Result             ``clk``      ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tvalid``  380           533
+                                and ``m_axis_tlast`` out
+AXI4-Lite          ``cfg_clk``  every ``s_axil_*`` port                                    850 of 1,882  1,004
+Scan, functional   ``clk``      ``scan_en`` and ``scan_in`` in, ``scan_out`` out           470           443
+=================  ===========  =========================================================  ============  ===========
+
+The outside figure is the maximum input or output delay, and the minimum delay is 0 ps on every port.
+The inside figure is the period less the outside budget and the 28 ps setup uncertainty, before the 5 %
+derates. The budgets are in ``constraints/boldo_rsel_func_ports.sdc``, which
+``constraints/boldo_rsel_func.sdc`` reads after the clocks. That file chooses each reference register
+when it is read, so the SDC view holds the register it chose for each clock
+(``u_gram.u_staging.matrix[0]$_DFF_P_/CLK`` for ``clk``, ``u_cfg_regs.cfg_cand_mask[10]$_SDFFE_PP1P_/CLK``
+for ``cfg_clk``).
+
+In the full sign-off run of commit bb4d286 every port met its budget at SS, TT and FF. The worst output
+setup slack was +104.3 ps at SS (``scan_out[5]``) and the worst output hold slack +51.4 ps at FF
+(``m_axis_tlast``). The design's worst hold slack, +8.0 ps at FF, is at an SRAM data input
+(``wd_in[15]`` of ``u_history_buffer.u_sram_b0_o0``), which is an estimate, and the worst input port
+registers have about 11 ps (``make margins``, runs/2026-12-23-eco-stage.rst).
+
+Views
+-----
+
+The views are written to the final folder of the build (``build/boldo_rsel/final``). The finish stage
+fills the ECO stage's database and writes the DEF, the netlist and the SPEF, ``make gds`` the GDS and ``make views`` the LEF, both Liberty
+files and the SDC.
+
+================  ========================  ==================  ===============================  =========================
+View              File                      Corner              Contents                         Checked by
+================  ========================  ==================  ===============================  =========================
+GDS               ``boldo_rsel.gds``        \-                  the DEF with the cells'          full sign-off run (drc,
+                                                                layouts, SRAMs as empty cells    lvs), view check
+DEF               ``boldo_rsel.def``        \-                  the routed, filled layout        full sign-off run
+LEF               ``boldo_rsel.lef``        \-                  abstract, pins and obstructions  view check
+Liberty           ``boldo_rsel_slow.lib``   SS, 0.63 V, 100 C   timing model from the SPEF and   view check
+                                                                the functional constraints
+Liberty           ``boldo_rsel_fast.lib``   FF, 0.77 V, 0 C     the same at FF                   view check
+Netlist           ``boldo_rsel.v``          \-                  the routed netlist               ``make equivalence-final``,
+                                                                                                 ``make scan-sim``
+SPEF              ``boldo_rsel.spef``       one set of RC       extracted wires of the routed    view check
+                                            rules               database
+SDC               ``boldo_rsel.sdc``        \-                  the functional constraints with  none
+                                                                propagated clocks
+================  ========================  ==================  ===============================  =========================
+
+The view check (``checks/view_check.tcl``, ``make view-check``) is the check that reads the views back.
+Sign-off extracts its own wires and writes its own netlist from the DEF, so it reads neither the SPEF
+nor the netlist of this folder. There is no typical Liberty view.
+
+The SDC view holds the functional constraints as sign-off applied them: the clocks with their
+uncertainties, the port delays, loads and driving cells, the reset bounds, the ``set_case_analysis 0``
+on ``scan_en``, the 5 % derates and the SRAMs' doubled derate. Its port delays take a register clock pin
+inside the block as their reference, so the SDC view serves a flat run on the netlist and the SPEF. A
+parent that times the block from its Liberty view applies the same budgets from the block's clock pins,
+as the view check does. No check reads the written SDC back.
+
+Some figures rest on estimates:
+
+- The SRAMs have typical timing views only. Every analysis at SS and FF, the sign-off run and both
+  Liberty views included, times them at typical with twice the cells' derate (0.90 early, 1.10 late), so
+  each path to or from an SRAM is an estimate.
+- Sign-off takes the SRAMs' power from their Liberty (43.5 mW of the 74.7 mW), and with it the static
+  drop. The specification plans 1.5 mW for each 256x32 and 2.5 mW for each 256x64 SRAM. Neither figure
+  comes from a real memory.
+- The SRAMs have no layout. The GDS holds them as empty cells (``fakeram7_256x32`` and
+  ``fakeram_256x64``), and sign-off's DRC and LVS take them as black boxes with the pins of their LEF.
+- One set of RC rules serves every corner, in the SPEF and in sign-off.
+- Sign-off's DRC deck ran on 77 of the die's 384 windows.
+
+Bit-slice placement and its check
+---------------------------------
+
+The datapath registers of the RLS engine, the predictor, the Gram rows and both evaluator lanes are
+placed as bit slices before global placement. ``flow/slices.tcl`` holds the unit regions and the tables of
+registers, and ``flow/4_slice_place.tcl`` places every listed register fixed, one column a register and
+one bit a row (every second row in the lanes). The stage stores each strip's layout in the database as a
+property, which ``checks/slice_check.tcl`` reads to hold every listed register to its strip, its bit
+pitch, its bit order and its place in the table's order.
+
+The layout travels only in the database, so the check runs on a database of the block, never on its DEF
+or GDS:
+
+::
+
+    make slice-check CHECK_DB=path/to/database.odb
+
+``PNR_DIR`` names the folder for its log. The flow runs it on the ECO stage's database before finish
+starts, and ``make routed-checks`` runs it again on the finished database, from which the signed-off
+DEF and GDS are written. On the ECO stage's database of commit bb4d286 it printed:
+
+::
+
+    SLICE u_rls_engine: 51 registers checked
+    SLICE u_predictor: 18 registers checked
+    SLICE u_gram/u_rows: 40 registers checked
+    SLICE g_lane[0]/u_eval_lane: 73 registers checked
+    SLICE g_lane[1]/u_eval_lane: 73 registers checked
+    SLICE CHECK PASS: 7323 bits of 4 tables in their slices and order
+
+A register out of place prints a ``FAIL`` line naming it and ends the check with an error.
