@@ -18,9 +18,13 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-23  c3ec8a3   sign-off (b)    -16.9    -0.54    +10.4   0         0      15,883     2026-12-23-first-full-layout.rst
 2026-12-23  (trial)   routed, repair  met      0.0      met     0         0      15,385     2026-12-23-first-full-layout.rst
 2026-12-23  a750116   sign-off (b)    +32.7    0.0      +12.2   0         0      15,454     2026-12-23-first-full-layout.rst
+2026-12-23  bb4d286   ECO stage       +24.7    0.0      +10.3   0         0      \-         2026-12-23-eco-stage.rst
+2026-12-23  (trial)   ECO, damaged    +10.2    0.0      +10.3   0         0      \-         2026-12-23-eco-stage.rst
+2026-12-23  bb4d286   sign-off (b)    +32.7    0.0      +8.0    0         0      15,336     2026-12-23-eco-stage.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.
+
 (b) the full sign-off run: setup of the ``func`` mode at SS and hold at FF, worst over both modes, with
 sign-off's own extraction. The DRC column there is the command's drc check (0 markers beyond the stock
 classes, on the windows that it samples), elsewhere the router's count.
