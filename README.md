@@ -15,13 +15,11 @@ by the unit that holds them, the nine SRAMs in the north row, the three M7 bands
 parent's buses (hatched) and the pins on the west, east and south edges. The routed wires are drawn in
 doc/images/boldo_rsel_routed.png.
 
-**Status: signed off, release 1.0.** The RTL is frozen (doc/specification.rst, section RTL freeze). The
-layout of commit COMMIT_RUN, whose routed database passes through the ECO stage before fill, passed the
-whole sign-off run in both modes at SS, TT and FF (`SIGNOFF PASS`, NCHECKS checks, no item pending), and
-every project check passed on it. Release 1.0 is commit RELEASE_COMMIT (tag `v1.0`): `make signoff` from a
-fresh clone and the release run (`signoff run --release`) both passed on it (runs/2026-12-23-release-1.0.rst).
-The block is hardened flat as one level, so flat timing across a hierarchy does not apply to it.
-doc/integration.rst holds the notes for the parent that places the block.
+**Status: signed off.** The RTL is frozen (doc/specification.rst, section RTL freeze). The layout of
+commit bb4d286, whose routed database passes through the ECO stage before fill, passed the whole
+sign-off run in both modes at SS, TT and FF (`SIGNOFF PASS`, 28 checks, no item pending), and every
+project check passed on it. The block is hardened flat as one level, so flat timing across a hierarchy
+does not apply to it. doc/integration.rst holds the notes for the parent that places the block.
 
 ## Targets and results
 
