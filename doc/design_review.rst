@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and
-again later by a reading of the plan alone. Each finding is a concrete failing case. The plan was then
-fixed as shown, and every row of high or medium severity names the test or run that covers it.
+The plan was reviewed before design work with only the requirements and the plan at hand, and again
+later with the plan alone. Each finding is a concrete failing case. The plan was then fixed as shown,
+and each row of high or medium severity names the test or run that covers it.
 
 First review
 ------------
@@ -18,9 +18,9 @@ First review
      - Fix, or reason for none
      - Covered by
    * - R1
-     - A registered ready on the block's own master channels. With ``m_axis_tready`` held high the output
-       register reloads from a ready sampled a cycle late and each result is sent twice. ``s_axil_bready``
-       and ``s_axil_rready`` fail alike.
+     - A registered ready on the channels that the block drives. With ``m_axis_tready`` held high the
+       output register reloads from a ready sampled a cycle late and each result is sent twice.
+       ``s_axil_bready`` and ``s_axil_rready`` fail alike.
      - high
      - These three ready inputs load the output register and pop the FIFO in the same cycle through one
        mux level. Every other input stays registered.
@@ -28,7 +28,7 @@ First review
        channels, with an assertion that each beat transfers once and VALID never falls before its
        handshake.
    * - R2
-     - Framing by beat count. ``rst_n`` alone after 100 beats of a UE, with the source not reset: every
+     - Framing by beat count. ``rst_n`` alone after 100 beats of a UE, with the source not reset. Each
        later UE is shifted by 100 beats and corrupt state is written back.
      - high
      - The intake frames on TLAST. A UE whose TLAST is not on beat 255 is dropped, with no state
@@ -37,12 +37,12 @@ First review
        later UEs against the model.
    * - R3
      - Unbounded P. In a direction that x never excites P grows by lambda^-64 a UE, field-wise saturation
-       makes P indefinite, kappa goes negative and w saturates for good.
+       makes P indefinite, kappa goes negative and w stays saturated.
      - high
      - P is bounded as a matrix and kappa is floored at lambda. The method and the reciprocal's input range
        are in the RLS section, and the model does the same.
-     - Model tests in ``model/test_rls.py`` (static and constant-Doppler UEs over 20 visits at k = 3 and
-       7); bench against the model.
+     - Model tests in ``model/test_rls.py`` (static and constant-Doppler UEs over 22 visits at k = 3 and
+       7), and the bench against the model.
    * - R4
      - No single UE boundary. Per-bank TUSER is overwritten when the bank refills while the lanes still
        score the older UE, and a register write changes k or the mask in the middle of a UE.
@@ -52,8 +52,8 @@ First review
      - Bench run ``test=context``: alternating full and non-coherent UEs back to back, register writes at
        random points in mid-traffic, each UE against the model.
    * - R5
-     - Phantom events when one domain is reset alone, from a toggle pair whose two halves are in different
-       domains.
+     - Spurious events when one domain is reset alone, from a toggle pair whose two halves are in
+       different domains.
      - medium
      - No toggle or pulse crosses between the domains. Configuration, counters and the reset status cross
        as levels, and the drop counter stays in the ``clk`` domain.
@@ -63,31 +63,34 @@ First review
      - A synchronous reset behind a closed clock gate never reaches its registers.
      - medium
      - The domain's reset is ORed into every ``clock_gate`` enable.
-     - Four-state reset simulation (``make xcheck``, in CI: no control output unknown after reset); the
-       sign-off command's gatesim runs the bench on the synthesized and the routed netlist from three
-       random start states and from all ones (runs/2026-12-23-first-full-layout.rst).
+     - Four-state reset simulation (``make xcheck``, in CI), which finds no control output unknown after
+       reset. The sign-off command's gatesim check runs the bench on the synthesized and the routed
+       netlist from three random start states and from all ones (run record "First full layout and
+       sign-off").
    * - R7
      - Valid bit against forwarding. The same index twice right after reset: the second UE loads while the
        first drains and its valid bit is still 0.
      - medium
      - Priority: ``restart`` gives the initial state, else the same index forwards (and counts as valid),
        else the valid bit chooses the SRAM word or the initial state.
-     - Bench run ``test=priority``; model tests in ``model/test_rls.py``.
+     - Bench run ``test=priority`` and model tests in ``model/test_rls.py``.
    * - R8
      - Conjugate dropped in the predictor. For pure Doppler at 0.3 rad per occasion a1 h(n) + a2 h(n-1)
        predicts worse than holding h(n).
      - medium
      - The predictor uses w^H [h(n), h(n-1)].
-     - Model test in ``model/test_gram.py`` (pure Doppler after convergence); bench against the model.
+     - Model test in ``model/test_gram.py`` (pure Doppler after convergence), and the bench against the
+       model.
    * - R9
      - SRAM pin edge and clock pin. With the row in R0 the SRAM clock leaf runs about 44 um up a cell-free
        channel and the hold buffers have nowhere to stand.
      - medium
      - The row is flipped so that clock, control and address pins face the logic. Channels are sized from
        the wire count and carry soft blockages, and the hold buffers are in the area plan.
-     - Floorplan check in CI (orientation, channels); the clock report (``checks/clock_report.tcl``,
-       in CI) and the full sign-off run's clocks and slack checks (runs/2026-12-23-first-full-layout.rst):
-       SRAM clock pins at 41.5 ps of slew at TT against 60 ps, hold met at FF in both modes.
+     - Floorplan check in CI (orientation, channels). The clock report (``checks/clock_report.tcl``, in
+       CI) gives 41.5 ps of slew at the SRAM clock pins at TT against 60 ps, and the clocks and slack
+       checks of the full sign-off run met hold at FF in both modes (run record "First full layout and
+       sign-off").
    * - R10
      - ``LANES`` chosen by cell count. Three lanes finish in 672 cycles and idle 40% of each window.
      - low
@@ -125,7 +128,7 @@ Second review
      - high
      - The codebook always sends an end-of-UE marker, and the UE gets one result in order with rank 0 and
        zero capacities.
-     - Bench run ``test=context`` (empty set); model tests in ``model/test_evaluator.py``.
+     - Bench run ``test=empty`` and model tests in ``model/test_evaluator.py``.
    * - S3
      - Dropped frames on consecutive ``clk`` cycles toggle a crossing twice between two ``cfg_clk``
        samples, and the count misses both.

@@ -43,12 +43,12 @@ and 1.62 um on the north side, where the macro row's pin heights fix the row cou
 the core grew with it.
 
 These are the outline figures of the RTL freeze. From the freeze on, the die area of 36,532.1 um2 is a
-goal of the locked limits (``die_area_um2`` at most 36,532.1 um2), so a later netlist that needs a larger
-die shows as a miss.
+goal of the locked limits (``die_area_um2`` at most 36,532.1 um2). A later netlist that needs a larger
+die therefore shows as a miss.
 
-The macro row hangs from the core's top edge in MX. The SRAM pins sit on a 48 nm pitch that matches
-the M4 tracks only where that edge lies 4 rows past a multiple of 8 rows from the die's origin, so the
-bottom margin takes up to 7 extra rows and the top margin the rest.
+The macro row is placed against the core's top edge in MX. The SRAM pins sit on a 48 nm pitch that
+matches the M4 tracks only where that edge lies 4 rows past a multiple of 8 rows from the die's origin,
+so the bottom margin takes up to 7 extra rows and the top margin the rest.
 
 Macro row
 ---------
@@ -84,7 +84,7 @@ Macro           Pins  Width (pins x 36 nm)    Channel
 (77 and 141 count the signal pins and the two supply pins.) Snapping each macro to the site grid can
 add one site to the channel behind it. The row then takes 153.7 um of the 231.930 um core. Each channel
 carries a soft placement blockage, so that global placement keeps logic out while clock and hold
-buffers can stand at its mouth. Rows keep 0.54 um from the macro edges.
+buffers can stand at its open south end. Rows keep 0.54 um from the macro edges.
 
 Pins and layers
 ---------------
@@ -98,14 +98,14 @@ clocks, resets, ``scan_*``         south   M5      60 um centred on the middle o
 =================================  ======  ======  ==========================================
 
 Buses are placed as ordered groups, pins at least 4 tracks apart and 2 um from the corners. Signals
-route on M2 to M7. M1 is left to the cell pins and the rails; M8 and M9 carry supply only.
+route on M2 to M7. M1 is left to the cell pins and the rails, and M8 and M9 carry supply only.
 
 The parent's vertical buses use three M7 bands, each w / 9 = 26.01 um wide, centred at w / 4, w / 2 and
 3w / 4 (45.518 to 71.528, 104.040 to 130.050 and 162.563 to 188.573 um), over the full height. Each is
 a routing blockage on M7, which keeps both the router and the grid out of it.
 
 Taps sit at most 25 um apart along each row, with an endcap at both ends of every row piece, which
-keeps every cell within the kit's 30 um.
+keeps all cells within the kit's 30 um.
 
 Power grid
 ----------
@@ -121,17 +121,17 @@ M8          straps           1.6      10.8      to M7, cut pitch 80 nm
 M9          straps, pins     1.6      10.8      to M8, cut pitch 114 nm
 ==========  ===============  =======  ========  ================================
 
-(widths and pitches in um; a pitch holds one VDD and one VSS strap.) V6 and V7 cuts must stand 45 nm
-apart and V8 cuts 57 nm, which the cut pitches give. M8 and M9 straps keep 1.0 um apart, as the wide
-metal rule asks for wires this long. Over each SRAM a macro grid of M5 straps crosses every one of its
+(Widths and pitches are in um, and a pitch holds one VDD and one VSS strap.) V6 and V7 cuts must stand
+45 nm apart and V8 cuts 57 nm, which the cut pitches give. M8 and M9 straps keep 1.0 um apart, as the
+wide metal rule asks for wires this long. Over each SRAM a macro grid of M5 straps crosses all of its
 horizontal M4 supply bars and meets the core's M6 straps.
 
 The budget is 2% of the typical supply, 14 mV on each rail. The SRAMs take 16.5 mW (1.5 mW each
 256x32, 2.5 mW each 256x64). For the logic we take the placed netlist at the typical corner with
-every net switching 0.1 times a cycle: 255 mW, so 271 mW in all, or 7.4 W/mm2 over the core, a current
-of 10.6 A/mm2 at 0.7 V. Each layer carries the current of the area between its straps to the next
-layer up, fed from both ends. With R the resistance per um and L the span, a uniformly loaded strap
-drops J R L^2 / 8:
+every net switching 0.1 times a cycle. This gives 255 mW, or 271 mW with the SRAMs, which is 7.4 W/mm2
+over the core and a current of 10.6 A/mm2 at 0.7 V. Each layer carries the current of the area between
+its straps to the next layer up, fed from both ends. With R the resistance per um and L the span, a
+uniformly loaded strap drops J R L^2 / 8:
 
 ==================================  ======================  ========
 Path                                Span                    Drop
@@ -149,11 +149,11 @@ the M7 straps at its edges, which adds 3.3 mV. At the average density the grid k
 leaves room for local densities two to four times the average. The resistances are those the sign-off
 analysis takes for the kit (0.401 ohm a square on M7 to M9).
 
-The placed estimate (``make ir-estimate``, the flow's own drop analysis fed along every M9 pin) agrees
-with this on average, 4.5 mV (0.65%) on VDD. Its worst points reach 71 mV (10%) inside the multiplier
-clusters of the RLS engine, the predictor and the lanes, where the default activity puts the power far
-above the average. Whether those points hold depends on the activity of the workload, which sign-off
-measures; the grid's cost is set against it below.
+The placed estimate (``make ir-estimate``, the flow's drop analysis with the supply fed along every M9
+pin) agrees with this on average, at 4.5 mV (0.65%) on VDD. Its worst points reach 71 mV (10%) inside
+the multiplier clusters of the RLS engine, the predictor and the lanes, where the default activity puts
+the power far above the average. Whether those points hold depends on the activity of the workload,
+which sign-off measures. The grid's cost in routing tracks is given below.
 
 ==========  ==============================
 Layer       Tracks taken by the grid
@@ -167,10 +167,11 @@ Scan
 ----
 
 Right after the grid, every DFFHQNx1, x2 and x3 becomes the SDFHx1, x2 or x3 of the same Vt. The scan
-flop has two more pins, so each flop is made again under its own name and module on the same nets.
-SE joins ``scan_en``. SI takes the flop's own QN until the chains are stitched after global placement,
-so that each QN carries the one SI load its chain will add and no SI becomes an endpoint of a path
-into D. In functional mode (``scan_en`` at 0) the netlist does what the synthesized one does.
+flop has two more pins, and each flop is therefore replaced by one with the same name, in the same
+module and on the same nets. SE joins ``scan_en``. SI takes the flop's QN until the chains are stitched
+after global placement, so that each QN carries the one SI load its chain will add and no SI becomes
+an endpoint of a path into D. In functional mode (``scan_en`` at 0) the netlist does what the
+synthesized one does.
 
 The four synchroniser flops of ``u_rst_sync`` and ``u_cfg_rst_sync`` keep their names and are
 recognised by their ``sync_cell`` module where the netlist keeps it, and by those instance paths
@@ -181,10 +182,10 @@ from every SI pin, but its setup is bounded as sign-off times it. Sign-off holds
 and gives it 2.0 ns of the 5.0 ns shift clock, so the flow takes the functional 470 ps input delay
 plus the 3,000 ps that shift mode leaves (``set_max_delay 3470`` from the port). With the functional
 470 ps alone the placer spent its repair on a tree of 2,959 cells to the 14,657 SE and clock gate
-pins, and the misses of that path in the ``inputs`` group hid those of the logic. Its tree now comes
-from the slew and capacitance limits: 642 buffers and inverters in 13 levels, at most 64 pins on a
-net, reaching the last SE pin 1,210 ps after the port. The floorplan check fails when a net of the
-tree loads more than 64 pins, so that no later stage can drop the tree unseen.
+pins, and the misses of that path in the ``inputs`` group hid those of the logic. Its tree is now
+built for the slew and capacitance limits alone. It has 642 buffers and inverters in 13 levels and at
+most 64 pins on a net, and it reaches the last SE pin 1,210 ps after the port. The floorplan check
+fails when a net of the tree loads more than 64 pins, so that no later stage can drop the tree unseen.
 
 Bit-slice placement
 -------------------
@@ -199,14 +200,14 @@ between the columns. Each band stands in the middle of its share of the strip. T
 then has room above and below it, and the lowest band of the north units keeps clear of the lanes,
 whose columns fill their strips and whose logic spreads north of them.
 
-Below the macro row the data flow folds once. The lanes, the largest unit, take the south band in one
-horizontal strip each; their columns run east to west, so that the group registers at their head sit
+Below the macro row the data flow turns back once. The lanes, the largest unit, take the south band in
+one horizontal strip each. Their columns run east to west, so that the group registers at their head sit
 under the Gram unit. The north band runs west to east from the intake under the history SRAMs through
 the RLS engine under the state SRAMs to the predictor and the Gram unit. The selector, the result port
 and the configuration registers take a strip along the east pins. Each region is as large as its
-units' share of the cell area, and the band stops 6 um below the macro row to leave the channel mouths
-free. Synthesis names only registers by unit, so every other cell joins the unit of most of its
-neighbours on small nets.
+units' share of the cell area, and the band stops 6 um below the macro row to leave the south ends of
+the channels free. Synthesis names only registers by unit, so every other cell joins the unit of most of
+its neighbours on small nets.
 
 The slice stage prints these figures, here for the netlist of 95,576 cells:
 
@@ -220,20 +221,21 @@ Lane 0, lane 1    1.1 to 226.9, 1.1 to 52.0, halves    92 of 43 bits    2.43 um,
 ================  ===================================  ===============  ==========================
 
 Each column moves east off any tap in its way. The strip, bit pitch, column height and band layout
-with the raise go into the database as a property, so ``checks/slice_check.tcl`` can read them at any
-later stage and hold every listed register to its strip, its bit order and its place in the table's
+with the raise go into the database as a property, where ``checks/slice_check.tcl`` can read them at
+any later stage and hold every listed register to its strip, its bit order and its place in the table's
 order.
 
 Global placement
 ----------------
 
 Global placement is timing-driven with the flow constraints and routability-driven, at a target
-density of 0.80. The target is a local one: the cells fill 47% of the free area, so at 0.62 the
-placer thinned every cluster, and each multiplier's cone with it, far below what the core needs,
-while at 0.80 the clusters stay compact and the space left between them takes the buffers, the clock
-tree and the repairs of later stages. Over twelve placer seeds the higher target cut the wire length by 8% and
-the setup TNS by half, with the same congestion: a global route overflow of a track at most, and 1.9%
-of the die above what detailed routing can fill, against 1.5%.
+density of 0.80. The target is a local one, and the cells fill 47% of the free area. At 0.62 the placer
+thinned every cluster, and each multiplier's cone with it, far below what the core needs. At 0.80 the
+clusters stay compact, and the space left between them takes the buffers, the clock tree and the
+repairs of later stages. Over twelve placer seeds the higher target cut the wire length by 8% and the
+setup TNS by half, with the same congestion (a global route overflow of a track at most, and 1.9% of
+the die above what detailed routing can fill, against 1.5%). The run record "Placement timing with the
+bit slices" gives the figures.
 
 The stage then writes the DEF and the netlist and fails on an unconstrained endpoint, a constraint
 that matches nothing, a macro that is loose, off the grid, outside the core or on another macro, and a
@@ -254,8 +256,8 @@ and each chain takes the next stretch of it, so neighbours in a chain are neighb
 16 chains hold 914 or 915 flops each. The 207 ``cfg_clk`` flops end the chain whose last ``clk`` flop
 lies nearest to them (chain 15 for the freeze netlist), behind one lockup latch (``DLLx1``, open while
 ``clk`` is low) on the clock of the flop before it. A chain that would end on a synchroniser's first
-stage swaps its last two flops. Each scan output has a buffer beside the chain's last flop, so the
-port's load stays off that flop's functional net.
+stage swaps its last two flops. Each scan output has a buffer beside the chain's last flop, which
+keeps the port's load off that flop's functional net.
 
 SDFH has only QN, so every flop inverts the chain. A chain of N flops gives its input back N cycles
 later, inverted when N is odd. The stitch writes the chain list (``6_scan_stitch.chains``), which the
@@ -269,9 +271,9 @@ Both trees are built in one run (``flow/8_cts.tcl``) with LVT buffers (BUFx16f a
 BUFx12f below), clusters of up to 24 sinks within 40 um, and a non-default rule of double spacing on the
 upper half of the levels. Clock wires are estimated at M5's resistance, the layer that the trunks take.
 
-- The SRAM clock pins are taken off the net before the build. Each SRAM then gets a BUFx4 of its own
+- The SRAM clock pins are taken off the net before the build. Each SRAM then gets a separate BUFx4
   beside its clock pin, driven from the input of the nearest leaf buffer of the same clock, so that it
-  sees about the latency of the registers around it instead of a macro tree of its own.
+  sees about the latency of the registers around it instead of that of a separate macro tree.
 - The ``cfg_clk`` tree (207 flops) is far shorter than the ``clk`` tree (14,420 sinks). Buffers are put
   at the ``cfg_clk`` root until the mean latency of the registers at either end of a path between the
   clocks matches within half a buffer. The freeze layout took four.
@@ -287,24 +289,24 @@ Repair, routing and fill
 ------------------------
 
 Synthesis maps to LVT and RVT cells. From the resize stage on, repair may also use SLVT cells, whose
-LEF is read from the floorplan on so that placement does not change. The freeze layout holds 18.7% SLVT
-cells against the cap of 35%, checked by ``checks/vt_share.tcl``.
+LEF is read from the floorplan on so that placement does not change. The signed-off layout holds 18.95%
+SLVT cells against the cap of 35%, checked by ``checks/vt_share.tcl``.
 
 The resize stage buffers every input port that reaches gates or a synchroniser (the buffers are
 ``dont_touch``, since repair would otherwise remove a lone buffer before a flop), then repairs slew,
 capacitance and fanout and legalises. Global routing runs on M2 to M7 with repair on the routed
-estimates, and detailed routing runs to no violation. Plain fillers (no decap cells,
-which after routing can come too close to wires) fill every row. The final stage writes the database,
-the DEF, the netlist and an extracted SPEF; ``flow/gds_merge.py`` streams the DEF with the cells' layouts
-into the GDS, with the SRAMs as empty cells that sign-off takes as black boxes.
+estimates, and detailed routing runs to no violation. Plain fillers (no decap cells, which after
+routing can come too close to wires) fill every row. The final stage writes the database, the DEF, the
+netlist and an extracted SPEF. ``flow/gds_merge.py`` streams the DEF with the cells' layouts into the
+GDS, with the SRAMs as empty cells that sign-off takes as black boxes.
 
 ECO stage
 ---------
 
-The last fixes on extracted wires are a stage of their own (``flow/11_eco.tcl``), between detailed
-routing and fill, so that the database that finish fills and sign-off reads is the ECO's output. It
+The last fixes on extracted wires are a separate stage (``flow/11_eco.tcl``), between detailed routing
+and fill, so that the database that the finish stage fills and sign-off reads is the ECO's output. It
 reads the routed database with both modes' constraints (``func`` and ``shift``) at SS and FF, four
-scenes in one session. The kit has one set of extraction rules, so both corners read the same
+scenes in one session. Because the kit has one set of extraction rules, both corners read the same
 extracted parasitics.
 
 The stage first reports what is left by class, with the worst paths or pins of each:
@@ -319,10 +321,10 @@ its slew is in range. A round repairs its class (``repair_design`` for limits, `
 by sizing, Vt swap and buffering without pin swaps, ``repair_timing -hold`` for hold buffers), legalises
 only the cells that it added or resized while every other cell is locked, takes the wires off every net
 whose pins changed, routes globally and in detail again and extracts again. The round is kept only if
-its own class gains and no class that was closed opens; otherwise it is taken back with its wiring.
+its class gains and no class that was closed opens again. Otherwise it is taken back with its wiring.
 The floorplan and slice checks then run on the stage's database before finish starts.
 
-On the frozen design the stage has little to do: after detailed routing only hold missed its margin
+On the frozen design the stage has little to do. After detailed routing only hold missed its margin
 (8.5 ps against 10 ps, six ends), and one round of six cells closed it at 10.3 ps. On a damaged copy
-(``make eco-demo``) it recovered a setup miss of 74.5 ps and a hold miss at an SRAM input; the run
-record of the ECO stage gives the figures.
+(``make eco-demo``) it recovered a setup miss of 74.5 ps and a hold miss at an SRAM input. The run
+record "ECO stage and the rebuilt layout" gives the figures.

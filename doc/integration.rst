@@ -8,9 +8,9 @@ resets and scan ports come in at the south edge. The supply pins are M9 straps o
 three M7 bands stay free for the parent's vertical buses.
 
 Every figure here belongs to the signed-off layout of commit bb4d286, whose routed database passed
-through the ECO stage (runs/2026-12-23-eco-stage.rst), and names the run or file that gives it. We
-refresh them with each layout that is signed off. The ports, registers and reset behaviour are specified
-in :doc:`interface`.
+through the ECO stage (run record "ECO stage and the rebuilt layout"), and names the run or file that
+gives it. We refresh them with each layout that is signed off. The ports, registers and reset behaviour
+are specified in :doc:`interface`.
 
 .. image:: images/boldo_rsel_floorplan.png
    :alt: Floorplan of boldo_rsel with cells coloured by unit
@@ -35,8 +35,8 @@ The core keeps 1.080 um from the west, east and south edges of the die and 1.620
 The SRAMs stand in MX (``FS`` in the DEF), so that their pins face the logic below.
 
 We have checked and signed off the block in R0 only, and the parent places it in R0. Mirroring
-would move the pin edges and the supply pins against the parent's grid and flip the rows, and no run has
-checked a mirrored or rotated instance, so another orientation needs its own checks first.
+would move the pin edges and the supply pins against the parent's grid and flip the rows. No run has
+checked a mirrored or rotated instance, and another orientation must be checked before it is used.
 
 Keep-outs and blockages
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -82,7 +82,7 @@ Supplies
 --------
 
 The block has one supply, ``VDD`` and ``VSS`` at 0.7 V typical. Its pins are the M9 straps listed at the
-end of the pin map, with one ``VDD`` and one ``VSS`` strap in every pitch and 1.0 um between them. The
+end of the pin map, with one ``VDD`` and one ``VSS`` strap in each pitch and 1.0 um between them. The
 parent must connect its grid to every strap, because the drop below was taken with each strap held at
 the ideal supply.
 
@@ -112,9 +112,9 @@ VDD      8.01 mV (1.14 %)    ``u_history_buffer.u_sram_b1_o1.u_macro`` at (61.96
 VSS      7.40 mV (1.06 %)    the same SRAM at (61.96, 133.656)                               14 mV (2 %)
 =======  ==================  ==============================================================  ===========
 
-Both figures take ideal supplies at the M9 pins. The parent's own drop from its bumps to those pins adds
-to them, and 6.0 mV on ``VDD`` and 6.6 mV on ``VSS`` remain below the 2 % limit. The same run gives 74.7 mW
-on the workload at TT, 43.5 mW of it in the SRAMs.
+Both figures take ideal supplies at the M9 pins. The drop in the parent from its bumps to those pins
+adds to them, and 6.0 mV on ``VDD`` and 6.6 mV on ``VSS`` remain below the 2 % limit. The same run gives
+74.7 mW on the workload at TT, 43.5 mW of it in the SRAMs.
 
 Clocks
 ------
@@ -163,7 +163,7 @@ Clock           SS (ps)      TT (ps)      FF (ps)      Port registers off the me
 Resets
 ------
 
-Both resets are active low and asynchronous at the pin. Each passes a two-stage synchroniser in its own
+Both resets are active low and asynchronous at the pin. Each passes a two-stage synchroniser in its
 domain and then resets every flop of that domain synchronously.
 
 =============  ===========  ======================================  ======================================
@@ -266,14 +266,14 @@ In the full sign-off run of commit bb4d286 every port met its budget at SS, TT a
 setup slack was +104.3 ps at SS (``scan_out[5]``) and the worst output hold slack +51.4 ps at FF
 (``m_axis_tlast``). The design's worst hold slack, +8.0 ps at FF, is at an SRAM data input
 (``wd_in[15]`` of ``u_history_buffer.u_sram_b0_o0``), which is an estimate, and the worst input port
-registers have about 11 ps (``make margins``, runs/2026-12-23-eco-stage.rst).
+registers have about 11 ps (``make margins``, run record "ECO stage and the rebuilt layout").
 
 Views
 -----
 
 The views are written to the final folder of the build (``build/boldo_rsel/final``). The finish stage
-fills the ECO stage's database and writes the DEF, the netlist and the SPEF, ``make gds`` the GDS and ``make views`` the LEF, both Liberty
-files and the SDC.
+fills the ECO stage's database and writes the DEF, the netlist and the SPEF. ``make gds`` writes the GDS,
+and ``make views`` the LEF, both Liberty files and the SDC.
 
 ================  ========================  ==================  ===============================  =========================
 View              File                      Corner              Contents                         Checked by
@@ -294,7 +294,7 @@ SDC               ``boldo_rsel.sdc``        \-                  the functional c
 ================  ========================  ==================  ===============================  =========================
 
 The view check (``checks/view_check.tcl``, ``make view-check``) is the check that reads the views back.
-Sign-off extracts its own wires and writes its own netlist from the DEF, so it reads neither the SPEF
+Sign-off extracts the wires itself and writes its netlist from the DEF, and it reads neither the SPEF
 nor the netlist of this folder. There is no typical Liberty view.
 
 The SDC view holds the functional constraints as sign-off applied them: the clocks with their
@@ -327,8 +327,8 @@ one bit a row (every second row in the lanes). The stage stores each strip's lay
 property, which ``checks/slice_check.tcl`` reads to hold every listed register to its strip, its bit
 pitch, its bit order and its place in the table's order.
 
-The layout travels only in the database, so the check runs on a database of the block, never on its DEF
-or GDS:
+The strip layout is stored only in the database, so the check runs on a database of the block, never
+on its DEF or GDS:
 
 ::
 

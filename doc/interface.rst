@@ -10,7 +10,7 @@ figure below counts rising edges of the named clock.
 Every data and handshake port is registered at the boundary. Inputs go to a flop with no logic in
 front of it, and outputs come straight from a flop. The exceptions are ``m_axis_tready``,
 ``s_axil_bready`` and ``s_axil_rready``, which select the load of their channel's output register
-and the pop of its queue in the same cycle, so that a ready held high takes each beat exactly once.
+and the pop of its queue in the same cycle, so that a ready held high takes each beat once.
 
 Ports
 -----

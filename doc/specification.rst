@@ -77,9 +77,9 @@ Wherever a result is narrowed it is rounded half to even and saturated. The refe
 Context word
 ------------
 
-Three UEs are in flight and no single boundary serves every stage, so each UE carries a context word
-from its first accepted beat to the result FIFO. A register write applies to UEs whose first beat is
-accepted after the write's B response.
+Because three UEs are in flight and no single boundary serves all stages, each UE carries a context
+word from its first accepted beat to the result FIFO. A register write applies to UEs whose first beat
+is accepted after the write's B response.
 
 =======  ============  ===============================================================
 Bits     Field         Meaning
@@ -147,14 +147,14 @@ Clocks and resets
 
 ``clk`` and ``cfg_clk`` come from separate south pins and are timed as related clocks. A path between
 them has one ``clk`` period, so no exception is needed. Everything that crosses between the domains is a
-level that is held for at least one ``cfg_clk`` period: the forgetting exponent and the candidate mask
+level that is held for at least one ``cfg_clk`` period. The forgetting exponent and the candidate mask
 go from ``cfg_regs`` to the intake, which captures them into each UE's context word, and the counters and
-the reset status go the other way. There is no toggle or pulse crossing, so a reset of one domain alone
-can make no phantom command or count.
+the reset status go the other way. There is no toggle or pulse crossing, and a reset of one domain alone
+therefore makes no spurious command or count.
 
-Each reset pin is asynchronous at the pin, passes a two-stage ``sync_cell`` in its own domain, and then
-acts as a synchronous reset on every flop of that domain, so that every flop can be a scan flop (ASAP7
-has no scan flop with an asynchronous reset). The reset table, with each reset's minimum length, is in
+Each reset pin is asynchronous at the pin, passes a two-stage ``sync_cell`` in its domain, and then acts
+as a synchronous reset on all flops of that domain. This lets every flop be a scan flop, because ASAP7
+has no scan flop with an asynchronous reset. The reset table, with each reset's minimum length, is in
 :doc:`interface`.
 
 Clock gates are ``ICGx1`` cells behind ``clock_gate``, with their test enable on ``scan_en`` and the

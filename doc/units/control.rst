@@ -46,13 +46,13 @@ count 255, TLAST                   write, bank to full, UE counted        count 
 count 255, no TLAST                write, release the bank, drop          count 0, ``discard`` = 1
 =================================  =====================================  ==========================
 
-The context word is formed from the head beat's TUSER and
-the configuration levels that the port register sampled with that beat. The port register samples
-``cfg_forget_k`` and ``cfg_cand_mask`` on every edge together with the data, and the skid entries keep
-them with the beat. The context is therefore set by the edge that accepted the first beat, even when
-that beat waits in the skid queue for a bank. The effective mask is the register mask AND the
-coherence mask of the TUSER code, taken from a three-entry constant table. The context is stored per
-bank (``ctx0``, ``ctx1``) and presented as ``bank_ctx0`` and ``bank_ctx1``.
+The context word is formed from the head beat's TUSER and the configuration levels that the port
+register sampled with that beat. The port register samples ``cfg_forget_k`` and ``cfg_cand_mask`` on
+every edge together with the data, and the skid entries keep them with the beat. The context is
+therefore set by the edge that accepted the first beat, even when that beat waits in the skid queue for
+a bank. The effective mask is the register mask AND the coherence mask of the TUSER code, taken from a
+three-entry constant table. The context is stored per bank (``ctx0``, ``ctx1``) and presented as
+``bank_ctx0`` and ``bank_ctx1``.
 
 Skid queue
 ^^^^^^^^^^
@@ -62,7 +62,7 @@ so a stall reaches the port two cycles late. A first beat that stalls moves into
 beat accepted in the same cycle (the ready was still high) follows it into the second entry. The ready
 flop loads ``skid_count_next == 0`` AND NOT the configuration-reset level, so the port stays closed
 until both entries have drained. A beat is accepted only in a cycle in which the queue is empty, and
-it reaches the framing stage one cycle later, so at most two beats ever wait. The ready falls only
+it reaches the framing stage one cycle later. At most two beats can therefore wait. The ready falls only
 when a first beat waits for a bank, which needs both banks to be owned, or while either domain is in
 reset.
 
@@ -84,8 +84,8 @@ busy       the RLS engine and then the         ``bank_release[b]`` (to free)
 
 The intake fills banks in the order 0, 1, 0, 1. ``fill_bank`` toggles only on a good UE, so a dropped
 frame leaves its bank free for the next UE. The RLS engine takes banks in the same order and the
-predictor releases them in that order, so when ``fill_bank`` is not free the other bank is not free
-either.
+predictor releases them in that order. When ``fill_bank`` is not free, the other bank is therefore not
+free either.
 
 A bank turns full one cycle after the write of its last element is presented. The RLS engine may
 read in the cycle in which it sees ``bank_full``, and the extra cycle keeps that read out of the
@@ -123,7 +123,7 @@ included. No toggle or pulse crosses between the domains.
 Reset scheme
 ^^^^^^^^^^^^
 
-Each pin passes a ``sync_cell`` (two flops, no reset) in its own domain. The inverted output is the
+Each pin passes a ``sync_cell`` (two flops, no reset) in its domain. The inverted output is the
 early reset (``core_rst_early``, ``cfg_rst_early``). One flop later it becomes the domain reset
 (``core_rst``, ``cfg_rst``), which every unit receives as its synchronous ``rst``. The units with
 ports also take the early reset and clear their port flops (readies and valids) with it. The ports
@@ -154,8 +154,8 @@ The figures are in the reset table of :doc:`interface`. They follow from these r
 * The ports close at E0+2, two edges after the first low sample, because the port flops see the
   synchronised level. A release sampled at F0 = E0+2 or earlier would let a transfer through at F0 that
   the reset then clears. So the pin must be sampled low at three edges or more, n >= 3, and F0 >= E0+3.
-  An asynchronous pulse of four periods gives at least three samples, so each pin needs four periods
-  of its own clock: 4 ``clk`` periods for ``rst_n`` and 4 ``cfg_clk`` periods for ``cfg_rst_n``.
+  An asynchronous pulse of four periods gives at least three samples, and each pin therefore needs
+  four periods of its clock (4 ``clk`` periods for ``rst_n``, 4 ``cfg_clk`` periods for ``cfg_rst_n``).
 * With n >= 3 the core reset also covers a whole ``cfg_clk`` period, so ``STATUS.CORE_RESET`` reads 1
   in at least one ``cfg_clk`` cycle in which the core logic is being reset.
 * Nothing else must be cleared across the domains. Only levels cross, and each receiver takes the

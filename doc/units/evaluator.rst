@@ -161,9 +161,9 @@ P_k. For every remaining pair k < j, i <= j (lower triangle) it forms the exact 
     N_ji = P_k S_ji - S_jk conj(S_ik)
 
 (for a diagonal, P_k S_jj - S_jk conj(S_jk)) and keeps round(N_ji / 2^e_k), saturated to 25, 26 and
-27 bits after steps 0, 1 and 2. The result equals the Schur complement times P_k / 2^e_k, a factor in [1, 2),
-so no reciprocal is needed, and the only rounding is one at the LSB of the result. Cancellation, which
-is what makes a near-singular M hard, happens inside the exact numerator.
+27 bits after steps 0, 1 and 2. The result equals the Schur complement times P_k / 2^e_k, a factor in
+[1, 2), so no reciprocal is needed, and the only rounding is one at the LSB of the result.
+Cancellation, which is what makes a near-singular M hard, happens inside the exact numerator.
 
 **Thresholds and clamp.** The threshold chain follows the accumulated factor of the pivots:
 
@@ -172,10 +172,10 @@ is what makes a near-singular M hard, happens inside the exact numerator.
 with the same rounding as the numerators. Pivot k is P_k = max(S_kk, T_k), taken as signed numbers.
 This is the clamp of the pivots of I + W^H Gs W at 1, so a Gram that saturation made indefinite still
 gives positive pivots and terms of at least 0. For a padded layer the diagonal and the threshold are
-formed by the same products and roundings, so P_k = T_k exactly and the term is exactly 0 (the model
-test checks this for all 62 candidates). T_k stays below 2^(9+k). It never falls, because P_k / 2^e_k
-is at least 1, so every threshold and pivot is at least T_0 = 16 s >= 64 and every exponent e_k is at
-least 6. A zero Gram with s = 4 reaches this floor (P_0 = P_1 = 64).
+formed by the same products and roundings, so P_k = T_k and the term is 0 (the model test checks this
+for all 62 candidates). T_k stays below 2^(9+k). It never falls, because P_k / 2^e_k is at least 1, so
+every threshold and pivot is at least T_0 = 16 s >= 64 and every exponent e_k is at least 6. A zero
+Gram with s = 4 reaches this floor (P_0 = P_1 = 64).
 
 **Logarithm.** L(x) for an integer x from 64 to 2^27 - 1 is
 
@@ -204,15 +204,15 @@ Lane
 ^^^^
 
 A lane takes a job, one candidate and one group, every 8 cycles and is fully pipelined, so the phase of
-a cycle decides which operation every resource does. The cycle after the issue strobe is t = 0 of the
+a cycle decides which operation each resource does. The cycle after the issue strobe is t = 0 of the
 job (phase 0), and the lane's phase restarts at each issue, so every job in a lane runs on the
-same phases. The codebook unit decides the issues of lane i only at its own phase i, so each lane sees
-an issue every 8 cycles while it is loaded and lane results never meet in one cycle.
+same phases. The codebook unit decides the issues of lane i only at phase i. Each lane therefore sees
+an issue every 8 cycles while it is loaded, and lane results never meet in one cycle.
 
 The phase is held one-hot in registers. Every wide select is an AND-OR of phase bits registered in the
-cycle before, so no select is decoded from a counter in the cycle that uses it. Each group of selects
-and enables has its own copy of the phase register (tags and pivots, form columns, matrix entries, unit
-a, unit b, logarithms), which keeps the fan-out of a phase bit to a few selects of 24 to 48 bits.
+cycle before, so no select is decoded from a counter in the cycle that uses it. Each group of selects and
+enables has a separate copy of the phase register (tags and pivots, form columns, matrix entries, unit a,
+unit b, logarithms), which keeps the fan-out of a phase bit to a few selects of 24 to 48 bits.
 
 The lane has two form units (x and y), two product units and one log unit.
 
@@ -260,17 +260,17 @@ t          Operation
 34         ``result_valid`` with the candidate and its capacity
 =========  ================================================================================
 
-Units a and b each do one operation in every phase and the log unit does eight logs a job, so every
-phase of every unit is used once per job. From issue strobe to result the latency is 35 cycles.
+Units a and b each do one operation in every phase and the log unit does eight logs a job. Each phase
+of each unit is therefore used once per job. From issue strobe to result the latency is 35 cycles.
 
 The form order keeps every entry of M in its register until step 0 has read it for the last time (m10
 at t = 13, m20 and m30 at t = 15, m33 at t = 12), so column 0 needs no copy. Only P0 and its exponent
 are registered at t = 7, because m00 is written again at t = 10.
 
 The pipeline clock of a lane passes a ``clock_gate`` whose enable is the issue strobe OR any valid job
-tag OR ``result_valid``, with ``scan_en`` as its test enable. The job tags (valid, candidate, group)
-move on at phase 7, and the phase registers, the tag valid bits and ``result_valid`` are reset. Every
-datapath register is written in its own phase whether or not a job is there, and only the tags qualify
+tag OR ``result_valid``, with ``scan_en`` as its test enable. The job tags (valid, candidate, group) move
+on at phase 7, and the phase registers, the tag valid bits and ``result_valid`` are reset. Every datapath
+register is written in its phase of the schedule whether or not a job is there, and only the tags qualify
 it.
 
 The power intent of the lane is that the enable of its clock gate is high in every cycle in which a job
@@ -283,7 +283,7 @@ never widens this window, because the tag of group 3 is still valid at t = 34.
 The lane relies on the spacing of its issues. Within a UE they come every 8 cycles, and between UEs the
 scheduler leaves at least 44 cycles from one strobe to the next. A strobe less than 34 cycles after the
 one before, at a spacing that is not a multiple of 8, would restart the phase of the jobs in flight. One
-34 to 39 cycles after would find the last tag still valid at its own phase 1 and give a second result.
+34 to 39 cycles after would find the last tag still valid at its phase 1 and give a second result.
 
 Scheduler
 ^^^^^^^^^

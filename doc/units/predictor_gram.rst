@@ -76,7 +76,7 @@ H_s[r][0..3] and 16 consecutive rows form one group (subbands 4g to 4g+3). For e
 with Re = ai bi + aq bq and Im = ai bq - aq bi for a = H[r][p], b = H[r][q]. We keep the four diagonals
 and the six upper off-diagonals in the field order of ``gram_matrix``. Products of Q1.11 samples are
 Q2.22 (24 bits), a real or imaginary part of one row's term is 25 bits, and the sum of 16 rows is
-held exactly in 29-bit accumulators (the largest value, 2^27, is a diagonal of full-scale samples).
+held without loss in 29-bit accumulators (the largest value, 2^27, is a diagonal of full-scale samples).
 
 A complete row is copied into the row registers and its ten complex products are formed over the next
 four cycles by eight 12 x 12 multipliers. The operands of each phase are selected and registered
@@ -136,7 +136,7 @@ the reciprocal this is
 
     field = sat24(round_half_even(G x R x 2^-(19 + L)))
 
-The product G x R is formed exactly (29 x 25 bits, as four partial products with 7, 6, 6 and 6 bits of
+The product G x R is formed in full (29 x 25 bits, as four partial products with 7, 6, 6 and 6 bits of
 R, summed in the next stage), is shifted right by L with the shifted-out bits kept as a sticky bit, and
 is rounded by the remaining 19 bits. Saturation gives 2^23 - 1 or -2^23.
 
@@ -153,13 +153,13 @@ shifts the whole buffer down by one field and puts the new field on top, so afte
 (group 0 field 0 first, group 3 field 15 last) field i of group g sits in bits 384 g + 24 i + 23 :
 384 g + 24 i. Once the staging buffer is complete and the output buffer is free, it is copied whole into
 the output buffer in one cycle, and the output buffer drives ``gram_matrix`` and ``gram_ctx``
-directly. Two buffers give the double buffering: the evaluator reads UE n from the output buffer while
-UE n+1 is written into the staging buffer, and no multiplexer sits between the buffers and the lanes.
+directly. With two buffers the evaluator reads UE n from the output buffer while UE n+1 is written into
+the staging buffer, and no multiplexer sits between the buffers and the lanes.
 
-Each buffer has its own ``clock_gate`` with ``test_enable`` from ``scan_en``. The staging gate opens for
-a field write or for the load of its context word at the UE's first element, and the output gate opens
-for the copy. The context load also shifts the staging buffer once, which is harmless because the UE's
-64 writes follow and fill every field.
+Each buffer has a separate ``clock_gate`` with ``test_enable`` from ``scan_en``. The staging gate opens
+for a field write or for the load of its context word at the UE's first element, and the output gate
+opens for the copy. The context load also shifts the staging buffer once, which is harmless because the
+UE's 64 writes follow and fill every field.
 
 The buffer flags follow these rules:
 

@@ -101,7 +101,7 @@ P' = (P - pi pi^H / kappa) / lambda. The coefficient update needs 1/kappa, which
 of d_k are 299,593, 139,810, 67,650, 33,288 and 16,513 for k = 3 to 7. Each is the sum of 2^(21 - j k)
 over j >= 1 with j k <= 21, so the rounding of p d_k is the only error of P/lambda.
 
-The growth term needs no saturation of its own. Every field of P is 20 bits, so abs(p_f) <= 2^19, and
+The growth term needs no separate saturation. Every field of P is 20 bits, so abs(p_f) <= 2^19, and
 d_k is at most 299,593 (k = 3). The product is then at most 2^19 x 299,593 < 2^37.2 in magnitude, and
 rnd(p_f d_k, 21) lies within +-74,898, far inside the 20-bit range of +-524,287. Even a 19-bit d_k of
 2^19 - 1 would keep it below 2^17. Only the sum p_f + rnd(p_f d_k, 21) can reach the limit of sat.
@@ -120,7 +120,7 @@ indefinite, so we bound it as a matrix:
 - Cross clamp. After the diagonals are final, with m = p12r^2 + p12i^2 and n = p11 p22, p12 is kept when
   m < n. Otherwise both of its fields are divided by 2 when m < 4 n, by 4 when m < 16 n, and set to 0
   otherwise. The division truncates toward zero (sign(v) floor(abs(v) / 2^j)), so abs(p12) can only
-  shrink and the result always satisfies m < n. Rounding here could break that guarantee.
+  shrink and the result always satisfies m < n. Rounding here could break that condition.
 - Kappa floor. kappa is at least lambda, because a negative xpi (from rounding in pi) counts as 0.
 
 After every iteration p11 > 0, p22 > 0 and p12r^2 + p12i^2 < p11 p22, so P is positive definite, and
@@ -132,10 +132,9 @@ of p d_k, so a P that has collapsed to the floor recovers only through a restart
 The diagonals stay below 6.86 and abs(p12) below their geometric mean, so each field of pi stays under
 17 and xpi under 55. Any 20-bit start state, even one that breaks the bound, keeps the fields of pi under
 24 and kappa under 97, so the widths above hold for every word that the state store can return. With
-skip = 1 in steady state (a static UE
-keeps its unexcited direction at the ceiling), the excited direction keeps a growing memory. The model
-tests show the prediction error of static and constant-Doppler UEs staying more than 30 dB under the
-channel over 22 visits at k = 3 and k = 7.
+skip = 1 in steady state (a static UE keeps its unexcited direction at the ceiling), the excited
+direction keeps a growing memory. The model tests show the prediction error of static and
+constant-Doppler UEs staying more than 30 dB under the channel over 22 visits at k = 3 and k = 7.
 
 Reciprocal
 ^^^^^^^^^^
@@ -163,7 +162,7 @@ whole input range. The model test checks all 2^19 mantissas and random inputs at
 Error power
 ^^^^^^^^^^^
 
-errpow is the first-order average, with the UE's own forgetting exponent, of the a priori error power
+errpow is the first-order average, with the forgetting exponent of the UE, of the a priori error power
 er^2 + ei^2 of each sample, taken before the coefficients are updated. It leaves the engine as
 ``rls_out_errpow`` with LSB 2^-20 and saturates at 2^20 - 1. A UE starts from 0.25 (raw 2^18), which
 makes the Gram scaling cautious until the fit has converged.
@@ -180,8 +179,8 @@ A UE starts from:
 #. otherwise the stored word when the UE's valid bit is set,
 #. otherwise the initial state.
 
-Reset clears the 256-bit valid map and forgets the UE before, so there is no SRAM sweep. Every UE that the
-engine takes is written back at the end of its 64 iterations, and its valid bit is set.
+Reset clears the 256-bit valid map and forgets the UE before, and no SRAM sweep is needed. Every UE that
+the engine takes is written back at the end of its 64 iterations, and its valid bit is set.
 
 State store
 ^^^^^^^^^^^
@@ -208,15 +207,15 @@ Port                Dir    Meaning
 ``rd_valid``        out    the valid bit read, in the cycle after ``rd_en``
 ==================  =====  ======================================================================
 
-The engine never asserts ``rd_en`` and ``wr_en`` in the same cycle, so the single-port macros are never
-read and written at once.
+The engine does not assert ``rd_en`` and ``wr_en`` in the same cycle, so the single-port macros are
+never read and written at once.
 
 Loop schedule
 ^^^^^^^^^^^^^
 
 The datapath has two pools of multipliers, four "X" multipliers of 21 x 12 bits for products with a
 sample or with the reciprocal seed, and four "W" multipliers of 24 x 20 bits for the rest. Each
-multiplier has its own product register and takes its operands through an AND-OR selector driven by a
+multiplier has a product register and takes its operands through an AND-OR selector driven by a
 one-hot copy of the step register. A sample takes 15 steps, from the cycle that first reads the P
 registers (step 0) to the cycle whose end writes the clamped cross term (step 14). The next sample
 starts with step 0 in the cycle after, so the loop is 15 cycles, two under the budget of 17.
@@ -257,7 +256,7 @@ path relies on.
 UE sequence and cycle count
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The engine takes banks in the order 0, 1, 0, 1 with its own pointer. A UE passes these cycles:
+The engine takes banks in the order 0, 1, 0, 1 with a separate pointer. A UE passes these cycles:
 
 ==========  ====================================================================================
 Cycle       Action

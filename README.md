@@ -10,38 +10,42 @@ nine SRAM macros.
 
 ![Floorplan](doc/images/boldo_rsel_floorplan.png)
 
-The floorplan of the signed-off layout, drawn from its DEF by `make picture-floorplan`: cells coloured
-by the unit that holds them, the nine SRAMs in the north row, the three M7 bands left free for the
-parent's buses (hatched) and the pins on the west, east and south edges. The routed wires are drawn in
-doc/images/boldo_rsel_routed.png.
+The picture shows the floorplan of the signed-off layout and is drawn from its DEF by
+`make picture-floorplan`. Cells are coloured by the unit that holds them, the nine SRAMs stand in the
+north row, the three M7 bands left free for the parent's buses are hatched, and the pins are on the
+west, east and south edges. The routed wires are drawn in doc/images/boldo_rsel_routed.png.
 
-**Status: signed off.** The RTL is frozen (doc/specification.rst, section RTL freeze). The layout of
-commit bb4d286, whose routed database passes through the ECO stage before fill, passed the whole
-sign-off run in both modes at SS, TT and FF (`SIGNOFF PASS`, 28 checks, no item pending), and every
-project check passed on it. The block is hardened flat as one level, so flat timing across a hierarchy
-does not apply to it. doc/integration.rst holds the notes for the parent that places the block.
+**Status: signed off.** The RTL is frozen ([specification](doc/specification.rst), section RTL
+freeze). The layout of commit bb4d286, whose routed database passes through the ECO stage before fill,
+passed the whole sign-off run in both modes at SS, TT and FF (`SIGNOFF PASS`, 28 checks, no item
+pending), and all project checks passed on it. The block is hardened flat as one level, and flat timing
+across a hierarchy does not apply to it. The [integration notes](doc/integration.rst) are written for
+the parent that places the block.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 28 checks passed, every project check passed | full sign-off run, bb4d286 (runs/2026-12-23-eco-stage.rst) |
-| Core clock | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | setup slack +32.7 ps (`func`, SS); +776 ps in `shift` | full sign-off run, bb4d286 (runs/2026-12-23-eco-stage.rst) |
-| Configuration clock | 1,882 ps, 2:1 synchronous | met in the same run; trees 11.8 ps apart at the crossing registers (SS) | full sign-off run, bb4d286 (runs/2026-12-23-eco-stage.rst); clock report |
-| Hold at FF | 8 ps hold uncertainty, both modes | hold slack +8.0 ps at FF (an SRAM data input, estimate), +29.8 ps at SS | full sign-off run, bb4d286 (runs/2026-12-23-eco-stage.rst) |
-| Clock trees | clock pin slew at most 60 ps at TT | 28.2 ps (sign-off), 41.5 ps at an SRAM pin (clock report); skew 30.1 ps | full sign-off run, bb4d286 (runs/2026-12-23-eco-stage.rst); `make clock-report` |
+| Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 28 checks passed, every project check passed | full sign-off run, bb4d286 |
+| Core clock | 941 ps at SS with 5% OCV, 28 ps setup uncertainty | setup slack +32.7 ps (`func`, SS); +776 ps in `shift` | full sign-off run, bb4d286 |
+| Configuration clock | 1,882 ps, 2:1 synchronous | met in the same run; trees 11.8 ps apart at the crossing registers (SS) | full sign-off run, bb4d286; clock report |
+| Hold at FF | 8 ps hold uncertainty, both modes | hold slack +8.0 ps at FF (an SRAM data input, estimate), +29.8 ps at SS | full sign-off run, bb4d286 |
+| Clock trees | clock pin slew at most 60 ps at TT | 28.2 ps (sign-off), 41.5 ps at an SRAM pin (clock report); skew 30.1 ps | full sign-off run, bb4d286; `make clock-report` |
 | Throughput | one decision per 1,120 cycles | 1,028 cycles per decision | bench `test=workload`, same run |
 | Planned size | about 52,000 cells; limit `cells` = 104,000, synthesis up to 1.5 times that | 95,567 synthesized cells (`LANES` = 2), 104,936 placed | same run |
 | Outline (RTL freeze) | goal `die_area_um2` at most 36,532.1 um2, 1.5:1 at 53% starting utilisation | die 234.090 x 156.060 um (36,532.1 um2), core 231.930 x 153.360 um, 53.15% at the start, 55.46% routed | same run; `make routed-checks`, bb4d286 |
 | Scan | 16 chains within 10% | 16 chains of 914 to 915 flops, one lockup latch, shift simulation passes | `make routed-checks scan-sim`, bb4d286 |
 | Layers | signals M1 to M7, three M7 bands free | M2 to M7 signals, no M7 metal in the bands, the abstract's M7 open over them | `make routed-checks view-check`, bb4d286 |
 | SLVT share | at most 35% of cells | 18.95% of 104,936 cells | `make vt-share`, bb4d286 |
-| Static IR drop | 2% per rail | 1.14% (8.0 mV), supplies at the M9 pins | full sign-off run, bb4d286 (runs/2026-12-23-eco-stage.rst) |
-| Power | none set | 74.7 mW on the workload at TT, 43.5 mW of it in the SRAMs (estimate) | full sign-off run, bb4d286 (runs/2026-12-23-eco-stage.rst) |
-| DRC, LVS | no marker beyond a stock block's | 0 violations (77 of 384 windows sampled); LVS clean | full sign-off run, bb4d286 (runs/2026-12-23-eco-stage.rst) |
-| Coverage | 90% of lines and branches | 97.9% of lines, 96.3% of branches | full sign-off run, bb4d286 (runs/2026-12-23-eco-stage.rst) |
-| Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), 100% of control | full sign-off run, bb4d286 (runs/2026-12-23-eco-stage.rst) |
+| Static IR drop | 2% per rail | 1.14% (8.0 mV), supplies at the M9 pins | full sign-off run, bb4d286 |
+| Power | none set | 74.7 mW on the workload at TT, 43.5 mW of it in the SRAMs (estimate) | full sign-off run, bb4d286 |
+| DRC, LVS | no marker beyond a stock block's | 0 violations (77 of 384 windows sampled); LVS clean | full sign-off run, bb4d286 |
+| Coverage | 90% of lines and branches | 97.9% of lines, 96.3% of branches | full sign-off run, bb4d286 |
+| Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), 100% of control | full sign-off run, bb4d286 |
 | Hand-off views | Liberty and abstract agree with the flat block | port slacks within 3.5 ps of the flat run at SS and FF; GDS top cell matches the LEF | `make view-check`, bb4d286 |
+
+The sign-off run of bb4d286, the ECO stage and the margins by path class are recorded in runs/, under
+the title ECO stage and the rebuilt layout.
 
 ## Building and testing
 
@@ -63,7 +67,7 @@ views, runs the whole sign-off command (`signoff run signoff/boldo_rsel.toml`, 8
 in the run of bb4d286) and then every project check of the routed design: the routed checks, the clock
 report at SS, TT and FF, the scan shift simulation and its self-test, the equivalence of the routed
 netlist against the RTL, the four-state reset simulation, the lane's clock-gate bench and its self-test,
-and the view check with its self-test. Only a `SIGNOFF PASS` of the command is signed off; the project's
+and the view check with its self-test. Only a `SIGNOFF PASS` of the command is signed off. The project's
 checks cover what the command does not measure. Other targets: `make synth`, `make place`, `make route`,
 `make eco` (the ECO stage on the routed database), `make gds`, `make views` (LEF, Liberty at SS and FF,
 SDC), `make view-check`, `make slice-check CHECK_DB=...`, `make margins` (slack by path class),
@@ -95,20 +99,24 @@ model).
 
 - Size. The synthesised design has 95,567 cells against the planned 52,000, with two lanes of about
   22,600 cells each. ``LANES`` = 2 is the nearer of the two choices that meet the throughput target
-  (runs/2026-12-22-first-synthesis.rst). Placement and routing add clock, hold and scan buffers, to
-  104,936 placed cells.
+  (run record [First synthesis and the choice of LANES](runs/2026-12-22-first-synthesis.rst)).
+  Placement and routing add clock, hold and scan buffers, to 104,936 placed cells.
 - The sign-off run samples the DRC deck on 77 of the die's 384 windows, and its RTL check rests 1,617
-  of 44,469 compare points on random cycles; the routed netlist's own equivalence proof is complete.
+  of 44,469 compare points on random cycles. The project's equivalence proof of the routed netlist
+  against the RTL is complete.
 - The SRAMs have typical timing views and estimated power only, so the worst hold slack (+8.0 ps at an
   SRAM data input) and 43.5 mW of the power are estimates. The static drop is taken with ideal supplies
-  at the block's M9 pins, so the parent's bumps and package come on top.
+  at the block's M9 pins, and the drop in the parent's bumps and package adds to it.
 - Setup at SS meets by 32.7 ps only with SLVT cells from repair (18.95% of the cells). The predictor's and
-  the RLS engine's multiplies limit it (runs/2026-12-23-eco-stage.rst, margins by class).
+  the RLS engine's multiplies limit it (run record
+  [ECO stage and the rebuilt layout](runs/2026-12-23-eco-stage.rst), section Margins by class).
 - The block is checked in R0 only, with one set of RC rules for every corner.
 - The specification's minimum reset lengths were raised to four periods of each domain's clock after
-  the bench showed a transfer slipping past a two-sample reset (doc/interface.rst, resets).
+  the bench showed a transfer slipping past a two-sample reset ([interface](doc/interface.rst), section
+  Resets).
 - Three mutants survive the mutation check (27 of 30). The lane's clock-gate enable is killed by the
   lane's unit bench, which the check cannot count, and the other two are out of reach by range
-  arguments worked by hand, not proved (runs/2026-12-23-mutants.rst).
+  arguments worked by hand, not proved (run record
+  [Mutation check and the codebook's lane slots](runs/2026-12-23-mutants.rst)).
 - The view check compares port slacks within 5 ps, and the written SDC view is not read back by any
-  check (doc/integration.rst, Views).
+  check ([integration notes](doc/integration.rst), section Views).
