@@ -15,7 +15,10 @@ The picture shows the floorplan of the signed-off layout and is drawn from its D
 north row, the three M7 bands left free for the parent's buses are hatched, and the pins are on the
 west, east and south edges. The routed wires are drawn in doc/images/boldo_rsel_routed.png.
 
-**Status: signed off.** The RTL is frozen ([specification](doc/specification.rst), section RTL
+**Status: signed off, release 1.0.** Release 1.0 is commit a14af58 (tag `v1.0`). `make signoff` from a
+fresh clone of it and the release run (`signoff run --release`) both passed, with the same netlist, DEF
+and GDS as the run below (run record Release 1.0 in runs/). Later commits change documents and records
+only. The RTL is frozen ([specification](doc/specification.rst), section RTL
 freeze). The layout of commit bb4d286, whose routed database passes through the ECO stage before fill,
 passed the whole sign-off run in both modes at SS, TT and FF (`SIGNOFF PASS`, 28 checks, no item
 pending), and all project checks passed on it. The block is hardened flat as one level, and flat timing
