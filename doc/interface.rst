@@ -199,15 +199,28 @@ nothing.
 =======  ================  ======  ============  =========================================
 Address  Name              Access  Reset         Fields
 =======  ================  ======  ============  =========================================
-0x00     ``ID``            RO      0x52534C01    block identifier
+0x00     ``ID``            RO      see below     block identifier, bits 7:0 the revision
 0x04     ``FORGET``        RW      0x00000004    2:0 k, lambda = 1 - 2^-k, k from 3 to 7
 0x08     ``MASK_LO``       RW      0xFFFFFFFF    31:0 allow candidates 31 to 0
 0x0C     ``MASK_HI``       RW      0x3FFFFFFF    29:0 allow candidates 61 to 32
-0x10     ``DROP_COUNT``    RO      0             15:0 dropped frames, saturating
-0x14     ``UE_COUNT``      RO      0             15:0 good UEs accepted, wrapping
-0x18     ``RESULT_COUNT``  RO      0             15:0 result beats sent, wrapping
+0x10     ``DROP_COUNT``    see     0             15:0 dropped frames, saturating
+                           below
+0x14     ``UE_COUNT``      see     0             15:0 good UEs accepted, wrapping
+                           below
+0x18     ``RESULT_COUNT``  see     0             15:0 result beats sent, wrapping
+                           below
 0x1C     ``STATUS``        RO      0x00000020    see below
 =======  ================  ======  ============  =========================================
+
+The two releases differ in two registers only.
+
+=================================  ======================  =====================================
+Register                           Release 1.0             Release 1.1
+=================================  ======================  =====================================
+``ID``                             0x52534C01              0x52534C02
+``DROP_COUNT``, ``UE_COUNT``,      read-only, a write      a write clears the counter, see
+``RESULT_COUNT``                   returns SLVERR          `Counter clear`_
+=================================  ======================  =====================================
 
 Unused bits read 0 and ignore writes.
 
@@ -229,7 +242,40 @@ Bits   Name               Meaning
 =====  =================  ====================================================================
 
 The counters and status bits are core-domain levels, read at the ``cfg_clk`` edge at which RVALID
-rises. ``DROP_COUNT``, ``UE_COUNT`` and ``RESULT_COUNT`` are cleared by the core reset only.
+rises. In release 1.0, ``DROP_COUNT``, ``UE_COUNT`` and ``RESULT_COUNT`` are cleared by the core reset
+only.
+
+A counter changes at these ``clk`` edges (its events):
+
+* ``DROP_COUNT`` and ``UE_COUNT``: at the first edge after the handshake of the beat that ends the frame
+  (see `Framing`_), while no earlier beat is held in the intake. A beat is held only while the first
+  beat of a UE waits for a free bank.
+* ``RESULT_COUNT``: at the edge of the handshake on the result port.
+
+Counter clear
+~~~~~~~~~~~~~
+
+Release 1.1 only. A write to ``DROP_COUNT``, ``UE_COUNT`` or ``RESULT_COUNT`` with any ``wstrb`` bit
+set returns OKAY and clears that counter. The write data is ignored. A write with ``wstrb`` = 0 returns
+OKAY and changes nothing, as for the other writable registers.
+
+Let E be the ``cfg_clk`` edge at which the write's BVALID rises, and C1 the first ``clk`` edge after E
+(one ``clk`` period later).
+
+* The clear acts at C1. The counter then holds 0, or 1 if one of its events is at C1. Events at
+  ``clk`` edges before C1 are cleared with the rest of the count.
+* The clear acts once BVALID has risen, whether or not the B handshake follows.
+* A read whose RVALID rises at E returns the count before the clear. A read whose RVALID rises at a
+  later ``cfg_clk`` edge R returns the number of events from C1 up to the last ``clk`` edge before R.
+  The earliest such read (RVALID at E+1) therefore returns 0, or 1 if an event is at C1.
+* ``DROP_COUNT`` saturates again at 65,535 after a clear.
+
+The clear crosses to the core domain as a toggle, one for each counter. The toggle flips at E. The
+core side compares it with its own copy at every ``clk`` edge and acts on a difference. Its copy is
+cleared, and no clear acts, while the configuration domain's reset (the registered level that clears
+the configuration flops) is high. It follows the toggle, and no clear acts, while the core reset is
+high. A reset of one domain alone therefore makes no clear, and a clear whose BVALID has risen is
+never lost (see `Counter clear and the resets`_).
 
 Requests that meet
 ------------------
@@ -258,13 +304,34 @@ Configuration reset during a UE                    the intake pauses, the UE kee
 Access in the first cycle after a reset            not accepted, see the edges in `Resets`_
 =================================================  =========================================================
 
+Release 1.1 adds these cases of the counter clear. E and C1 are as in `Counter clear`_.
+
+=================================================  =========================================================
+Case                                               Outcome
+=================================================  =========================================================
+Clear with an event of the counter at C1           the counter reads 1
+Clear with an event one ``clk`` edge before C1     the event is cleared, the counter reads 0
+Clear of ``DROP_COUNT`` at 65,535                  the counter reads 0, or 1 with a drop at C1, and counts
+                                                   from there
+Two clears of one counter back to back             each acts at its own C1. The second clears the events
+                                                   counted since the first
+Clears of different counters                       each counter is cleared by its own write only
+Read with RVALID at E                              the count before the clear
+Read with RVALID at E+1                            0, or 1 with an event at C1
+Write with ``wstrb`` = 0 to a counter              OKAY, nothing changes
+Write to ``ID``, ``STATUS`` or an unmapped address  SLVERR, nothing changes
+Configuration reset around a clear                 see `Counter clear and the resets`_
+Core reset around a clear                          see `Counter clear and the resets`_
+=================================================  =========================================================
+
 Resets
 ------
 
 Each reset pin is asynchronous at the pin and passes a two-stage synchroniser in its own domain. The
 synchroniser output is an early reset level that closes the domain's ports, and one flop later the
 reset that clears every flop of the domain synchronously. Each domain hands its reset to the other as
-a level. No toggle or pulse crosses between the domains.
+a level. In release 1.0 no toggle or pulse crosses between the domains. Release 1.1 adds the three
+counter clear toggles from the configuration domain to the core (see `Counter clear`_).
 
 In the table, E0 is the first edge of the domain's clock at which the pin is sampled low, and F0 the
 first edge at which it is sampled high again. With the pin sampled low at L edges, F0 = E0 + L.
@@ -321,9 +388,36 @@ forgetting exponent k              cfg to core     unchanged                   4
 candidate mask                     cfg to core     unchanged                   all ones
 configuration in reset             cfg to core     unchanged (0)               1 during, then 0
 drop, UE and result counts         core to cfg     0                           unchanged
+counter clear toggles (1.1)        cfg to core     unchanged                   0, no clear
 bank busy, result pending          core to cfg     0                           unchanged
 core in reset                      core to cfg     1 during, then 0            unchanged (0)
 =================================  ==============  ==========================  ==========================
+
+Counter clear and the resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 only. E is the ``cfg_clk`` edge at which a counter write's BVALID rises or would rise, and
+E0 and F0 are the edges of the reset that is asserted, as above. Each reset is asserted alone, at its
+minimum length.
+
+============================================  ===============================================================
+Case                                          Outcome
+============================================  ===============================================================
+``cfg_rst_n`` with E0 at E-2 or earlier       the write is abandoned: no response, no clear. The counter
+                                              keeps its count and its events
+``cfg_rst_n`` with E0 at E-1                  BVALID rises at E with OKAY and falls at E+1 (E0+2) unless the
+                                              B handshake is at E+1. The clear acts at C1
+``cfg_rst_n`` with E0 at E, E+1 or E+2        OKAY, the clear acts at C1
+``cfg_rst_n`` alone, no write                 no counter changes, whatever clears came before
+``rst_n`` at any edge around E                the counter is 0 after the reset, and counts only the events
+                                              after it. A clear whose C1 falls while the core flops are
+                                              being cleared merges with the reset. No clear acts after the
+                                              reset ends
+============================================  ===============================================================
+
+The configuration domain's registered reset rises at E0+2, after E0+1, the last edge at which an
+answered write can flip a toggle, and the toggles are cleared from E0+3. The core side's copies are
+cleared while that level is high, so they agree with the toggles again before it falls at F0+2.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

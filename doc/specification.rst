@@ -149,8 +149,18 @@ Clocks and resets
 them has one ``clk`` period, so no exception is needed. Everything that crosses between the domains is a
 level that is held for at least one ``cfg_clk`` period. The forgetting exponent and the candidate mask
 go from ``cfg_regs`` to the intake, which captures them into each UE's context word, and the counters and
-the reset status go the other way. There is no toggle or pulse crossing, and a reset of one domain alone
-therefore makes no spurious command or count.
+the reset status go the other way. In release 1.0 there is no toggle or pulse crossing, and a reset of
+one domain alone therefore makes no spurious command or count.
+
+Release 1.1 adds a clear for each counter, written through ``cfg_regs``. The clear crosses as a toggle,
+one for each counter, that flips at the ``cfg_clk`` edge at which the write's BVALID rises. The
+receiver beside the counter (``intake`` for the drop and UE counts, ``result_out`` for the result count)
+acts at the next ``clk`` edge, and its copy of the toggle is masked by the two registered resets.
+The configuration domain's registered reset is used, not its early level, because it rises one edge
+after the last edge at which an answered write can flip a toggle and one edge before the toggles are
+cleared. The early level would mask a clear that had already been answered. The outcomes are in the
+counter clear sections of :doc:`interface`. The path from the toggle to the counters has one ``clk``
+period, like every path between the clocks.
 
 Each reset pin is asynchronous at the pin, passes a two-stage ``sync_cell`` in its domain, and then acts
 as a synchronous reset on all flops of that domain. This lets every flop be a scan flop, because ASAP7
