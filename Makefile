@@ -8,6 +8,7 @@ include checks/checks.mk
 include tests/scan/scan.mk
 include tests/eco/eco.mk
 include tests/unit/unit.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG = signoff/boldo_rsel.toml
 SIGNOFF_OUT = build/signoff

@@ -94,3 +94,23 @@ view-check-selftest:
 	grep -h "$$pin_line" $$dir/pin/check/gds.txt 2>/dev/null || missed="$$missed pin(no failure of $(VIEW_FAULT_PIN))"; \
 	if [ -n "$$missed" ]; then echo "VIEW SELFTEST FAIL, not caught:$$missed"; exit 1; fi; \
 	echo "VIEW SELFTEST PASS 2 bad copies caught"
+
+# HOLD CORRELATION
+# Hold slack at FF of a sign-off run against that of the ECO stage's own extraction, at sign-off's worst 20
+# ends over both modes. HOLD_SIGNOFF_DIR is the sign-off run's folder.
+HOLD_SIGNOFF_DIR ?= $(SIGNOFF_OUT)/full
+HOLD_FACTS = $(HOLD_SIGNOFF_DIR)/timing/func/FF/sta.tsv $(HOLD_SIGNOFF_DIR)/timing/shift/FF/sta.tsv
+HOLD_DIR ?= $(BUILD_DIR)/hold_correlation
+
+.PHONY: hold-correlation
+hold-correlation:
+	@mkdir -p $(HOLD_DIR)
+	@python3 checks/hold_correlation.py ends $(HOLD_FACTS) > $(HOLD_DIR)/ends.txt
+	@rm -f $(HOLD_DIR)/flow.txt
+	@for mode in func shift; do \
+	  $(FLOW_ENV) MODE=$$mode CHECK_DB=$(PNR_DIR)/11_eco.odb SPEF=$(PNR_DIR)/11_eco.spef ENDS=$(HOLD_DIR)/ends.txt \
+	    $(PNR) checks/hold_correlation.tcl > $(HOLD_DIR)/$$mode.log 2>&1 \
+	    || { grep -h -E '^Error' $(HOLD_DIR)/$$mode.log || tail -n 10 $(HOLD_DIR)/$$mode.log; exit 1; }; \
+	  grep -h '^HOLD' $(HOLD_DIR)/$$mode.log >> $(HOLD_DIR)/flow.txt; \
+	done
+	@python3 checks/hold_correlation.py compare --flow $(HOLD_DIR)/flow.txt $(HOLD_FACTS) | tee $(HOLD_DIR)/table.txt
