@@ -143,11 +143,14 @@ release-1.1-checks: release-1.1
 
 # RELEASE 1.1 SIGN-OFF
 # From a clean checkout: release 1.0's database, the patch, the ECO stage and the outputs, the sign-off
-# command with release 1.1's configuration, then the project's checks
+# command with release 1.1's configuration, then the project's checks. R11_SIGNOFF_FLAGS takes --record or
+# --release.
+R11_SIGNOFF_FLAGS ?=
+
 .PHONY: signoff-1.1
 signoff-1.1: release-1.1 $(R11_START_DEF)
 	@status=0; \
-	signoff run $(R11_SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT)/eco-full || status=1; \
+	signoff run $(R11_SIGNOFF_CONFIG) $(R11_SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT)/eco-full || status=1; \
 	$(R11_MAKE) -k $(R11_CHECKS) || status=1; \
 	exit $$status
 
