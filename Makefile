@@ -35,11 +35,24 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-# The test command of the README: model, reset check, the lane's clock-gate bench, bench, coverage and
-# mutants, the flow through global placement with its checks, equivalence of the placed netlist, the early
+# The test command of the README, in two strands side by side. One runs the model's tests, the reset check,
+# the lane's clock-gate bench, then bench, coverage and mutants of release 1.0 and of release 1.1. The other
+# runs the flow through global placement with its checks, equivalence of the placed netlist, the early
 # sign-off run on the placed layout, then the route and the project's checks of the routed database, the
-# clock trees and the scan chains.
-check: model xcheck lane-gate bench place floorplan-check slice-check equivalence-place early route routed-checks clock-report scan-sim
+# clock trees and the scan chains. Each strand runs its steps in order.
+CHECK_BENCHES = model xcheck lane-gate bench bench-1.1
+CHECK_LAYOUT = place floorplan-check slice-check equivalence-place early route routed-checks clock-report scan-sim
+CHECK_JOBS ?= 4
+
+.PHONY: check-benches check-layout
+check:
+	@$(MAKE) --no-print-directory -j 2 check-benches check-layout
+
+check-benches:
+	@$(MAKE) --no-print-directory -j 1 $(CHECK_BENCHES) SIGNOFF_JOBS=$(CHECK_JOBS)
+
+check-layout:
+	@$(MAKE) --no-print-directory -j 1 $(CHECK_LAYOUT) SIGNOFF_JOBS=$(CHECK_JOBS)
 
 # FULL SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS and its pictures, the sign-off command, then the
