@@ -221,6 +221,43 @@ module scan_shift_tb;
     check_clock(1'b0);
     check_clock(1'b1);
 
+    // ORDER AGAIN
+    // A constant input leaves neighbouring flops unequal, because the chain inverts, so that two
+    // neighbours swapped in the list always show, whatever the random bits were.
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      scan_in[chain] = 1'b0;
+    end
+    for (int cycle = 0; cycle <= WIDTH; cycle++) begin
+      pulse(1'b1, 1'b1);
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 1; position <= LISTED[chain]; position++) begin
+        seen = flop_qn[chain * WIDTH + position - 1];
+        wanted = position[0];
+        if (seen !== wanted) begin
+          if (order_errors[chain] == 0) begin
+            first_order_error[chain] = position;
+            $display("SCAN chain %0d: flop %0d of the list holds %b after a constant input, expected %b", chain,
+                     position, seen, wanted);
+          end
+          order_errors[chain]++;
+        end
+      end
+    end
+
+    // CLOCK OF EACH FLOP AGAIN
+    // An alternating input leaves each flop equal to the one before it. A flop that holds where it should
+    // shift, or shifts where it should hold, then differs from what is wanted, whatever the random bits
+    // were.
+    for (int cycle = 0; cycle <= WIDTH; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain] = cycle[0];
+      end
+      pulse(1'b1, 1'b1);
+    end
+    check_clock(1'b0);
+    check_clock(1'b1);
+
     // SUMMARY
     failed = 0;
     shortest = LENGTH[0];
