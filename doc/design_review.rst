@@ -135,3 +135,55 @@ Second review
      - medium
      - The drop counter stays in the ``clk`` domain and ``cfg_clk`` samples its value as a level.
      - Bench run ``test=intake``: one-beat frames on consecutive cycles, each counted.
+
+Release 1.1 review
+------------------
+
+These findings concern the counter clear and the ECO plan of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - An answered clear is lost at a configuration reset. ``cfg_rst_n`` falls so that BVALID rises with
+       OKAY at the same ``cfg_clk`` edge E at which the early reset level rises. The toggle flips at E, the
+       receiver is masked by the early level at the next ``clk`` edge and copies the toggle, and the reset
+       then clears the toggle under the mask. The counter keeps its count although software got OKAY.
+     - medium
+     - The receiver's mask is the core's own reset and the configuration domain's registered reset, which
+       rises after the last edge at which an answered write can flip the toggle and before the toggle is
+       cleared. Under the configuration reset the receiver's copy is cleared with the toggle.
+     - Bench run ``test=clear`` of release 1.1: ``cfg_rst_n`` alone at its minimum length with E0 at each
+       ``cfg_clk`` edge from E-2 to E+2, for each counter, and ``cfg_rst_n`` with no write after one to
+       three clears. A copy of the RTL masked by the early level fails that run at E0 = E-1.
+   * - E2
+     - New flops stitched into the nearest chain ignore the clock domain. A new ``cfg_clk`` toggle placed
+       by ``cfg_regs`` lands between two ``clk`` flops, a clock change without a lockup latch, and at FF
+       in shift it is a hold race between the trees.
+     - medium
+     - New ``cfg_clk`` flops join the ``cfg_clk`` tail behind the existing lockup latch, and new ``clk``
+       flops join the chain at their nearest ``clk`` flop that a ``clk`` flop follows.
+     - Scan check and shift simulation on release 1.1's database, chain lengths within 10%
+       (``make release-1.1-checks``).
+   * - E3
+     - Resized cells listed under ``[frozen]`` except. The frozen placement check compares location and
+       orientation only and fails an except name that matches no change, so an upsized gate left in place
+       fails sign-off.
+     - low
+     - Except lists only removed and moved start cells, as the check prints them. Resizes are counted by
+       ``cells_resized``.
+     - The whole sign-off run of release 1.1's configuration.
+   * - E4
+     - Goals taken from the cone size alone are too small. Each new flop changes its clock, scan-enable
+       and scan-link nets, and each hold buffer adds a cell and a net outside every data cone, so
+       ``nets_rerouted`` and ``cells_added`` exceed goals taken from the cones.
+     - low
+     - The goals are fixed before the signed-off run from a trial ECO on a copy of release 1.0's
+       database, and the record gives their derivation.
+     - The goals check of release 1.1's sign-off run, and its run record.

@@ -184,7 +184,9 @@ plus the 3,000 ps that shift mode leaves (``set_max_delay 3470`` from the port).
 470 ps alone the placer spent its repair on a tree of 2,959 cells to the 14,657 SE and clock gate
 pins, and the misses of that path in the ``inputs`` group hid those of the logic. Its tree is now
 built for the slew and capacitance limits alone. It has 642 buffers and inverters in 13 levels and at
-most 64 pins on a net, and it reaches the last SE pin 1,210 ps after the port. The floorplan check
+most 64 pins on a net. It reaches the last SE pin 1,695 ps after the port at global placement, with the
+placer's wire estimate, and 1,750 ps on the routed database with extracted wires (layout of commit
+bb4d286, at SS). The floorplan check
 fails when a net of the tree loads more than 64 pins, so that no later stage can drop the tree unseen.
 
 Bit-slice placement
@@ -233,9 +235,10 @@ density of 0.80. The target is a local one, and the cells fill 47% of the free a
 thinned every cluster, and each multiplier's cone with it, far below what the core needs. At 0.80 the
 clusters stay compact, and the space left between them takes the buffers, the clock tree and the
 repairs of later stages. Over twelve placer seeds the higher target cut the wire length by 8% and the
-setup TNS by half, with the same congestion (a global route overflow of a track at most, and 1.9% of
-the die above what detailed routing can fill, against 1.5%). The run record "Placement timing with the
-bit slices" gives the figures.
+setup TNS by half. Congestion rose a little, to a global route overflow of a track at most, and 1.9% of
+the die above what detailed routing can fill (seed 1 and the mean of the twelve seeds), against 1.6% for
+seed 1 before the change. These figures come from global routing. The run record "Placement timing with
+the bit slices" gives them.
 
 The stage then writes the DEF and the netlist and fails on an unconstrained endpoint, a constraint
 that matches nothing, a macro that is loose, off the grid, outside the core or on another macro, and a

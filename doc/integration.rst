@@ -268,6 +268,31 @@ setup slack was +104.3 ps at SS (``scan_out[5]``) and the worst output hold slac
 (``wd_in[15]`` of ``u_history_buffer.u_sram_b0_o0``), which is an estimate, and the worst input port
 registers have about 11 ps (``make margins``, run record "ECO stage and the rebuilt layout").
 
+Electrical limits
+-----------------
+
+The flow's repair (``repair_design`` after resizing, after the clock tree and after global routing, and
+the limits class of the ECO stage) holds only the limits that the Liberty views carry. Neither the
+constraints nor the flow settings add a transition, capacitance or fanout limit.
+
+======================  =================================================  ===================================
+Limit                   Value                                              Where it comes from
+======================  =================================================  ===================================
+Transition              320 ps on every standard cell pin at SS            ASAP7 Liberty ``max_transition``
+Transition at SRAMs     227 ps on every SRAM pin                           SRAM Liberty
+                                                                           ``default_max_transition``
+Capacitance             by drive, from 23.04 fF (smallest) to 1,474.56 fF  ASAP7 Liberty ``max_capacitance``
+                        on a cell output at SS
+Fanout                  none                                               neither Liberty nor the SDC has one
+Clock sinks             24 sinks a cluster within 40 um                    ``clock_cluster_size`` and
+                                                                           ``clock_cluster_diameter`` in
+                                                                           ``flow/settings.tcl``
+Clock pin slew          60 ps at TT                                        ``clock_slew_limit``, held by the
+                                                                           clock report
+``scan_en`` tree        64 pins a net at most                              ``scan_enable_loads``, held by the
+                                                                           floorplan check, not by repair
+======================  =================================================  ===================================
+
 Views
 -----
 
