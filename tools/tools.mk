@@ -99,6 +99,21 @@ equivalence:
 	@test -n "$(NETLIST)" || { echo "give NETLIST=path of the netlist after scan"; exit 2; }
 	$(call eqcheck_job,$(basename $(notdir $(NETLIST))),$(NETLIST),scan)
 
+# TWO NETLISTS
+# $(call eq_netlists,NAME,FIRST,SECOND): proves netlist SECOND, after scan, equal to netlist FIRST, registers
+# paired by name, with scan_en held at 0 and scan_out taken off both sides. With a proof of FIRST against the
+# RTL it proves SECOND against the RTL too.
+define eq_netlists
+rm -rf $(EQ_ROOT)/$(1)
+mkdir -p $(EQ_ROOT)/$(1)/in
+python3 tools/netlist_drop_port.py boldo_rsel scan_out < $(2) > $(EQ_ROOT)/$(1)/in/first.v
+python3 tools/netlist_drop_port.py boldo_rsel scan_out < $(3) > $(EQ_ROOT)/$(1)/in/second.v
+sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))|" -e "s|@IGNORED@|$(EQ_IGNORED)|" \
+	-e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" tools/eqcheck_netlists.yaml > $(EQ_ROOT)/$(1)/job.yaml
+cd $(EQ_ROOT)/$(1) || exit 5; start=$$(date +%s); $(EQ) job.yaml > run.log 2>&1; status=$$?; \
+	tail -1 run.log; echo "eqcheck $(1): exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+endef
+
 # DIFFERENCES BETWEEN TWO NETLISTS
 # $(call eq_differences,NAME,FIRST,SECOND,LIST): the registers of SECOND whose next state differs from that of
 # FIRST's register of the same name, and those that FIRST lacks, one a line in LIST. Registers are paired by
