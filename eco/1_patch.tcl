@@ -23,6 +23,18 @@ proc touch {net} {
 global_route -start_incremental
 
 # PATCH
+# Names from the netlist keep their brackets escaped in the database, as the flow's own cells do, so that
+# the DEF writes them as one name.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} [string map {\\ ""} $name]
+}
+proc plain_name {name} {
+  string map {\\ ""} $name
+}
+proc find_inst {name} {
+  $::block findInst [db_name $name]
+}
+
 set masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -37,9 +49,9 @@ proc master_of {name} {
 }
 
 proc net_named {name} {
-  set net [$::block findNet $name]
+  set net [$::block findNet [db_name $name]]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block [db_name $name]]
   }
   return $net
 }
@@ -60,14 +72,14 @@ proc port_net {name} {
 }
 
 proc pin_net {inst_name pin} {
-  set inst [$::block findInst $inst_name]
+  set inst [find_inst $inst_name]
   if {$inst eq "NULL"} {
     error "no instance $inst_name in the database"
   }
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block "${inst_name}_$pin"]
+    set net [odb::dbNet_create $::block [db_name "${inst_name}_$pin"]]
     $iterm connect $net
   }
   return $net
@@ -94,13 +106,13 @@ foreach line $lines {
     continue
   }
   lassign $words - name master clock
-  if {[$block findInst $name] ne "NULL"} {
+  if {[find_inst $name] ne "NULL"} {
     continue
   }
   set family [regsub {_.*} $master ""]
   set scan_master [master_of [regsub $family $master [dict get $scan_swap $family]]]
-  set inst [odb::dbInst_create $block $scan_master $name]
-  [$inst findITerm QN] connect [odb::dbNet_create $block "${name}_qn"]
+  set inst [odb::dbInst_create $block $scan_master [db_name $name]]
+  [$inst findITerm QN] connect [odb::dbNet_create $block [db_name "${name}_qn"]]
   lappend new_flops [list $inst $clock]
 }
 
@@ -108,7 +120,7 @@ foreach line $lines {
   set words [split $line " "]
   if {[lindex $words 0] eq "cell"} {
     lassign $words - name master
-    lappend new_cells [odb::dbInst_create $block [master_of $master] $name]
+    lappend new_cells [odb::dbInst_create $block [master_of $master] [db_name $name]]
   }
 }
 
@@ -118,7 +130,7 @@ foreach line $lines {
     continue
   }
   set net [resolve {*}[lrange $words 3 end]]
-  set iterm [[$block findInst [lindex $words 1]] findITerm [lindex $words 2]]
+  set iterm [[find_inst [lindex $words 1]] findITerm [lindex $words 2]]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     if {$old eq $net} {
@@ -248,7 +260,7 @@ foreach line [split [read $chain_file] \n] {
     lappend chains [list [lindex $words 2] [lindex $words 3] {}]
   } elseif {[llength $words] == 2} {
     set chain [lindex $chains end]
-    lset chain 2 [concat [lindex $chain 2] [list [list [string map {\\ ""} [lindex $words 0]] [lindex $words 1]]]]
+    lset chain 2 [concat [lindex $chain 2] [list [list [plain_name [lindex $words 0]] [lindex $words 1]]]]
     lset chains end $chain
   }
 }
@@ -272,7 +284,7 @@ proc nearest_flop {inst clock {needs_clk_successor 0}} {
       if {$needs_clk_successor && [lindex $entries [expr {$index + 1}] 1] ne "clk"} {
         continue
       }
-      set other [$::block findInst $name]
+      set other [find_inst $name]
       if {$other eq "NULL"} {
         continue
       }
@@ -300,7 +312,7 @@ proc nearest_enable {inst clock} {
   foreach chain $::chains {
     foreach entry [lindex $chain 2] {
       lassign $entry name kind
-      set other [$::block findInst $name]
+      set other [find_inst $name]
       if {$kind ne $clock || $other eq "NULL"} {
         continue
       }
@@ -354,7 +366,7 @@ foreach flop $new_flops {
     if {$cfg_chain < 0} {
       error "no chain ends on cfg_clk flops"
     }
-    set last [$block findInst [lindex $chains $cfg_chain 2 end 0]]
+    set last [find_inst [lindex $chains $cfg_chain 2 end 0]]
     set buffer [$block findInst "scan_out_buffer_$cfg_chain"]
     link $last $inst
     set tail_net [pin_net [$inst getName] QN]
@@ -364,15 +376,15 @@ foreach flop $new_flops {
     $buffer_input connect $tail_net
     touch $tail_net
     set entries [lindex $chains $cfg_chain 2]
-    lappend entries [list [$inst getName] cfg_clk]
+    lappend entries [list [plain_name [$inst getName]] cfg_clk]
     lset chains $cfg_chain 2 $entries
   } else {
     lassign [nearest_flop $inst clk 1] chain index previous
     set entries [lindex $chains $chain 2]
-    set next [$block findInst [lindex $entries [expr {$index + 1}] 0]]
+    set next [find_inst [lindex $entries [expr {$index + 1}] 0]]
     link $previous $inst
     link $inst $next
-    lset chains $chain 2 [linsert $entries [expr {$index + 1}] [list [$inst getName] clk]]
+    lset chains $chain 2 [linsert $entries [expr {$index + 1}] [list [plain_name [$inst getName]] clk]]
   }
 }
 
@@ -383,7 +395,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   puts $chain_out "chain $chain $scan_in $scan_out $flops"
   foreach entry $entries {
     lassign $entry name kind
-    puts $chain_out "  [string map {\[ \\\[ \] \\\]} $name] $kind"
+    puts $chain_out "  [db_name $name] $kind"
   }
 }
 close $chain_out

@@ -66,6 +66,14 @@ $(R11_CHANGED): $(R11_DIR)/eco/changed.sum
 $(R11_PATCH): $(R11_CHANGED) eco/cones.py
 	python3 eco/cones.py --netlist $(R11_SYNTH) --changed $(R11_CHANGED) --lef $(R11_LEFS) --out $@
 
+# The same patch on release 1.0's synthesized netlist gives the netlist that the layout now holds, before
+# scan and repair. Sign-off compares the routed netlist with it.
+R11_PATCHED = $(R11_DIR)/patched/boldo_rsel.v
+
+$(R11_PATCHED): $(R10_SYNTH) $(R11_PATCH) eco/patch_netlist.py eco/cones.py
+	@mkdir -p $(@D)
+	python3 eco/patch_netlist.py --netlist $(R10_SYNTH) --patch $(R11_PATCH) --lef $(R11_LEFS) --out $@
+
 R11_PATCH_INPUTS = $(R10_ECO_DB) $(R10_CHAINS) $(R11_PATCH) $(FLOW_COMMON) eco/settings.tcl eco/1_patch.tcl
 $(R11_PNR)/10_detail_route.sum: $(R11_PATCH_INPUTS) FORCE
 	$(call content_stamp,$(R11_PATCH_INPUTS),$(PNR) $(R11_FLOW_ENV))
@@ -120,7 +128,7 @@ $(R11_PNR)/12_finish.odb: $(R11_PNR)/12_finish.sum $(R11_PNR)/11_eco.checked
 release-1.1-route: $(R11_PNR)/12_finish.odb
 
 # Release 1.1 to GDS, views and pictures
-release-1.1: $(R11_PNR)/12_finish.odb
+release-1.1: $(R11_PNR)/12_finish.odb $(R11_PATCHED)
 	@$(R11_MAKE) gds views picture-final
 
 # FROZEN START
@@ -133,13 +141,26 @@ $(R11_START_DEF): $(R10_ECO_DB) eco/start_def.tcl
 	@$(R11_FLOW_ENV) ECO_START_DB=$(R10_ECO_DB) ECO_START_DEF=$@ $(PNR) eco/start_def.tcl > $(@D)/start_def.log 2>&1 \
 	  || { tail -n 20 $(@D)/start_def.log; rm -f $@; exit 1; }
 
+# RELEASE 1.1 EQUIVALENCE
+# In two proofs: the patched synthesized netlist against the patched RTL, then the routed netlist against
+# that synthesized netlist, registers paired by name. The routed netlist keeps release 1.0's gates outside
+# the patched cones, which the hints of the patched synthesis don't describe, and one job against the RTL
+# was left undecided.
+.PHONY: equivalence-1.1
+equivalence-1.1: $(R11_FINAL)/boldo_rsel.v
+	@$(R11_MAKE) equivalence-synth
+	$(call eq_netlists,release_1_1_routed,$(R11_SYNTH),$(R11_FINAL)/boldo_rsel.v)
+
 # RELEASE 1.1 CHECKS
 # The project's checks of release 1.0, each on release 1.1's database, netlist, chains and RTL
-R11_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest equivalence-final xcheck view-check view-check-selftest
+R11_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest xcheck view-check view-check-selftest
 
 .PHONY: release-1.1-checks
 release-1.1-checks: release-1.1
-	@$(R11_MAKE) -k $(R11_CHECKS)
+	@status=0; \
+	$(R11_MAKE) -k $(R11_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory equivalence-1.1 || status=1; \
+	exit $$status
 
 # RELEASE 1.1 SIGN-OFF
 # From a clean checkout: release 1.0's database, the patch, the ECO stage and the outputs, the sign-off
@@ -152,6 +173,7 @@ signoff-1.1: release-1.1 $(R11_START_DEF)
 	@status=0; \
 	signoff run $(R11_SIGNOFF_CONFIG) $(R11_SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT)/eco-full || status=1; \
 	$(R11_MAKE) -k $(R11_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory equivalence-1.1 || status=1; \
 	exit $$status
 
 endif

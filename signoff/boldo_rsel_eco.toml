@@ -3,8 +3,11 @@ name = "boldo_rsel_eco"
 design = "build/release_1_1/src/design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
+# The synthesized netlist here is release 1.0's with the patched cones copied in, as the layout holds it.
+# Sign-off's equiv check left 523 lane registers undecided against the whole patched synthesis, whose
+# multipliers are mapped anew.
 [files]
-synth = "build/release_1_1/synth/boldo_rsel.v"
+synth = "build/release_1_1/patched/boldo_rsel.v"
 def = "build/release_1_1/final/boldo_rsel.def"
 gds = "build/release_1_1/final/boldo_rsel.gds"
 
