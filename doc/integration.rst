@@ -12,6 +12,14 @@ through the ECO stage (run record "ECO stage and the rebuilt layout"), and names
 gives it. We refresh them with each layout that is signed off. The ports, registers and reset behaviour
 are specified in :doc:`interface`.
 
+Release 1.1 is the same block with a clear of each counter by a write and ``ID`` revision 0x02, made as
+an ECO on release 1.0's routed database. Its ports, pins, pin order, outline and the place of every cell
+of release 1.0 but the 203 listed under ``[frozen]`` are those of release 1.0, so every floorplan,
+pin and supply figure below holds for both releases. Release 1.1's hand-off views are written to
+``build/release_1_1/final`` by ``make release-1.1``, and its timing figures are in the run record
+"Release 1.1: counter clear and revision as a functional ECO". The one new timing relation is a path
+of one ``clk`` period from each clear toggle in ``cfg_regs`` to its counter.
+
 .. image:: images/boldo_rsel_floorplan.png
    :alt: Floorplan of boldo_rsel with cells coloured by unit
 
