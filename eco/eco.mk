@@ -142,14 +142,14 @@ $(R11_START_DEF): $(R10_ECO_DB) eco/start_def.tcl
 	  || { tail -n 20 $(@D)/start_def.log; rm -f $@; exit 1; }
 
 # RELEASE 1.1 EQUIVALENCE
-# In two proofs: the patched synthesized netlist against the patched RTL, then the routed netlist against
-# that synthesized netlist, registers paired by name. The routed netlist keeps release 1.0's gates outside
-# the patched cones, which the hints of the patched synthesis don't describe, and one job against the RTL
-# was left undecided.
+# Two proofs: the patched synthesis against the patched RTL, and the routed netlist against the patched
+# netlist (release 1.0's synthesized netlist with the patched cones), scan_en held at 0. They don't chain:
+# the patched netlist against the patched RTL was left undecided, since neither synthesis's hints describe
+# it whole (run record of release 1.1).
 .PHONY: equivalence-1.1
-equivalence-1.1: $(R11_FINAL)/boldo_rsel.v
+equivalence-1.1: $(R11_FINAL)/boldo_rsel.v $(R11_PATCHED)
 	@$(R11_MAKE) equivalence-synth
-	$(call eq_netlists,release_1_1_routed,$(R11_SYNTH),$(R11_FINAL)/boldo_rsel.v)
+	$(call eq_netlists,release_1_1_routed,$(R11_PATCHED),$(R11_FINAL)/boldo_rsel.v)
 
 # RELEASE 1.1 CHECKS
 # The project's checks of release 1.0, each on release 1.1's database, netlist, chains and RTL
