@@ -22,6 +22,9 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-23  (trial)   ECO, damaged    +10.2    0.0      +10.3   0         0      \-         2026-12-23-eco-stage.rst
 2026-12-23  bb4d286   sign-off (b)    +32.7    0.0      +8.0    0         0      15,336     2026-12-23-eco-stage.rst
 2026-12-23  a14af58   release (b)     +32.7    0.0      +8.0    0         0      15,336     2026-12-23-release-1.0.rst
+2026-12-23  (trial)   ECO stage       +13.9    0.0      +14.1   0         0      \-         2026-12-23-release-1.1.rst
+2026-12-23  aaefc02   sign-off (b)    +25.5    0.0      +13.4   0         0      15,355     2026-12-23-release-1.1.rst
+2026-12-23  ad9005b   release (b)     +25.5    0.0      +13.4   0         0      15,355     2026-12-23-release-1.1.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.
