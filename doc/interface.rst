@@ -319,7 +319,7 @@ Clears of different counters                       each counter is cleared by it
 Read with RVALID at E                              the count before the clear
 Read with RVALID at E+1                            0, or 1 with an event at C1
 Write with ``wstrb`` = 0 to a counter              OKAY, nothing changes
-Write to ``ID``, ``STATUS`` or an unmapped address  SLVERR, nothing changes
+Write to ``ID``, ``STATUS`` or unmapped address    SLVERR, nothing changes
 Configuration reset around a clear                 see `Counter clear and the resets`_
 Core reset around a clear                          see `Counter clear and the resets`_
 =================================================  =========================================================
