@@ -142,13 +142,27 @@ $(R11_START_DEF): $(R10_ECO_DB) eco/start_def.tcl
 	  || { tail -n 20 $(@D)/start_def.log; rm -f $@; exit 1; }
 
 # RELEASE 1.1 EQUIVALENCE
-# Two proofs: the patched synthesis against the patched RTL, and the routed netlist against the patched
-# netlist (release 1.0's synthesized netlist with the patched cones), scan_en held at 0. They don't chain:
-# the patched netlist against the patched RTL was left undecided, since neither synthesis's hints describe
-# it whole (run record of release 1.1).
-.PHONY: equivalence-1.1
+# Three proofs, registers paired by name: the patched synthesis against the patched RTL, the patched netlist
+# (release 1.0's synthesized netlist with the patched cones) against the patched synthesis, and the routed
+# netlist against the patched netlist, scan_en held at 0. Together they tie the routed netlist to the
+# patched RTL.
+R11_EQ_BUDGET_S ?= 1800
+
+.PHONY: equivalence-1.1 equivalence-1.1-patched
 equivalence-1.1: $(R11_FINAL)/boldo_rsel.v $(R11_PATCHED)
-	@$(R11_MAKE) equivalence-synth
+	@status=0; \
+	$(R11_MAKE) equivalence-synth || status=1; \
+	$(MAKE) --no-print-directory equivalence-1.1-patched || status=1; \
+	$(MAKE) --no-print-directory equivalence-1.1-routed || status=1; \
+	exit $$status
+
+equivalence-1.1-patched: $(R11_PATCHED) synth-1.1
+	$(call eq_netlists,release_1_1_patched,$(R11_SYNTH),$(R11_PATCHED))
+
+equivalence-1.1-patched: EQ_BUDGET_S = $(R11_EQ_BUDGET_S)
+
+.PHONY: equivalence-1.1-routed
+equivalence-1.1-routed: $(R11_FINAL)/boldo_rsel.v $(R11_PATCHED)
 	$(call eq_netlists,release_1_1_routed,$(R11_PATCHED),$(R11_FINAL)/boldo_rsel.v)
 
 # RELEASE 1.1 CHECKS
