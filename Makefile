@@ -8,7 +8,6 @@ include checks/checks.mk
 include tests/scan/scan.mk
 include tests/eco/eco.mk
 include tests/unit/unit.mk
-include eco/eco.mk
 
 SIGNOFF_CONFIG = signoff/boldo_rsel.toml
 SIGNOFF_OUT = build/signoff
@@ -36,11 +35,11 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # The test command of the README, in two strands side by side. One runs the model's tests, the reset check,
-# the lane's clock-gate bench, then bench, coverage and mutants of release 1.0 and of release 1.1. The other
+# the lane's clock-gate bench, then bench, coverage and mutants. The other
 # runs the flow through global placement with its checks, equivalence of the placed netlist, the early
 # sign-off run on the placed layout, then the route and the project's checks of the routed database, the
 # clock trees and the scan chains. Each strand runs its steps in order.
-CHECK_BENCHES = model xcheck lane-gate bench bench-1.1
+CHECK_BENCHES = model xcheck lane-gate bench
 CHECK_LAYOUT = place floorplan-check slice-check equivalence-place early route routed-checks clock-report scan-sim
 CHECK_JOBS ?= 4
 
@@ -70,3 +69,26 @@ signoff: gds picture-final views
 	exit $$status
 
 project-checks: $(PROJECT_CHECKS)
+
+# EARLIER RELEASES
+# make earlier-release RELEASE=1.0 or RELEASE=1.1 checks the release's commit out into a work tree under
+# build/releases and builds it there with that commit's own make rules: release 1.0 to its GDS and views,
+# release 1.1 from release 1.0's database through its ECO to its GDS and views.
+RELEASES_DIR = build/releases
+RELEASE_1.0_COMMIT = a14af58103de2c0b67ee09ee609a1fc3a8a5a456
+RELEASE_1.0_TARGETS = gds views
+RELEASE_1.1_COMMIT = e6148135967388dc31c2fd14382d3f763a3bc4ce
+RELEASE_1.1_TARGETS = release-1.1
+
+.PHONY: earlier-release
+earlier-release:
+	@test -n "$(RELEASE_$(RELEASE)_COMMIT)" || { echo "give RELEASE=1.0 or RELEASE=1.1"; exit 2; }
+	@tree=$(RELEASES_DIR)/$(RELEASE); \
+	if [ ! -e $$tree/.git ]; then \
+	  rm -rf $$tree; mkdir -p $(RELEASES_DIR); \
+	  git worktree prune; git worktree add --detach $$tree $(RELEASE_$(RELEASE)_COMMIT) > /dev/null || exit 1; \
+	fi; \
+	test "$$(git -C $$tree rev-parse HEAD)" = "$(RELEASE_$(RELEASE)_COMMIT)" \
+	  || { echo "$$tree is not at release $(RELEASE)'s commit"; exit 1; }; \
+	echo "release $(RELEASE): commit $(RELEASE_$(RELEASE)_COMMIT) in $$tree"; \
+	env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) --no-print-directory -C $$tree $(RELEASE_$(RELEASE)_TARGETS)

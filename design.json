@@ -73,7 +73,8 @@
       "+test=empty",
       "+test=registers",
       "+test=stress_k3",
-      "+test=stress_k7"
+      "+test=stress_k7",
+      "+test=clear"
     ],
     "timescale": "1ps/1ps"
   },

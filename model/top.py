@@ -1,6 +1,6 @@
 """UE-level model of boldo_rsel: framing, registers, resets and results."""
 
-BLOCK_ID = 0x52534C01
+BLOCK_ID = 0x52534C02
 
 OKAY = 0
 SLVERR = 2
@@ -130,7 +130,20 @@ class Boldo:
                     self.cand_mask = (self.cand_mask & ~bits) | (value & bits)
             self.cand_mask &= MASK_ALL
             return OKAY
+        if word in (REG_DROP_COUNT, REG_UE_COUNT, REG_RESULT_COUNT):
+            if strobe & 0xF:
+                self.clear(word)
+            return OKAY
         return SLVERR
+
+    def clear(self, address):
+        """Counter clear, in the order of events that the caller gives."""
+        if address == REG_DROP_COUNT:
+            self.drop_count = 0
+        elif address == REG_UE_COUNT:
+            self.ue_count = 0
+        else:
+            self.result_count = 0
 
     def read(self, address):
         """(data, response). STATUS is read as for an idle block."""

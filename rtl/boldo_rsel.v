@@ -94,6 +94,7 @@ module boldo_rsel #(
   wire [15:0]   result_count;
   wire [1:0]    bank_busy;
   wire          result_pending;
+  wire [2:0]    clear_toggle;
 
   // HISTORY BUFFER WRITE
   wire          hb_wr_en;
@@ -152,6 +153,8 @@ module boldo_rsel #(
     .rst            (core_rst),
     .rst_early      (core_rst_early),
     .cfg_reset      (cfg_in_reset),
+    .cfg_rst        (cfg_rst),
+    .clear_toggle   (clear_toggle[1:0]),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
     .s_axis_tvalid  (s_axis_tvalid),
@@ -326,6 +329,8 @@ module boldo_rsel #(
     .clk            (clk),
     .rst            (core_rst),
     .rst_early      (core_rst_early),
+    .cfg_rst        (cfg_rst),
+    .clear_toggle   (clear_toggle[2]),
     .res_valid      (res_valid),
     .res_ready      (res_ready),
     .res_data       (res_data),
@@ -368,7 +373,8 @@ module boldo_rsel #(
     .bank_busy      (bank_busy),
     .result_pending (result_pending),
     .cfg_forget_k   (cfg_forget_k),
-    .cfg_cand_mask  (cfg_cand_mask)
+    .cfg_cand_mask  (cfg_cand_mask),
+    .clear_toggle   (clear_toggle)
   );
 
 endmodule

@@ -32,10 +32,11 @@ module cfg_regs #(
   input  wire        result_pending,
 
   output reg  [2:0]  cfg_forget_k,
-  output reg  [61:0] cfg_cand_mask
+  output reg  [61:0] cfg_cand_mask,
+  output reg  [2:0]  clear_toggle       // drop, UE, result
 );
 
-  localparam [31:0] BLOCK_ID = 32'h5253_4C01;
+  localparam [31:0] BLOCK_ID = 32'h5253_4C02;
   localparam [1:0]  RESP_OKAY = 2'b00;
   localparam [1:0]  RESP_SLVERR = 2'b10;
 
@@ -145,13 +146,17 @@ module cfg_regs #(
   wire       write_forget;
   wire       write_mask_lo;
   wire       write_mask_hi;
+  wire [2:0] write_clear;
   wire       write_ok;
   wire [2:0] forget_clamped;
 
   assign write_forget = write_go & (aw_word == REG_FORGET);
   assign write_mask_lo = write_go & (aw_word == REG_MASK_LO);
   assign write_mask_hi = write_go & (aw_word == REG_MASK_HI);
-  assign write_ok = write_forget | write_mask_lo | write_mask_hi;
+  assign write_clear[0] = write_go & (aw_word == REG_DROP_COUNT);
+  assign write_clear[1] = write_go & (aw_word == REG_UE_COUNT);
+  assign write_clear[2] = write_go & (aw_word == REG_RESULT_COUNT);
+  assign write_ok = write_forget | write_mask_lo | write_mask_hi | (|write_clear);
 
   // Byte 0 is the whole exponent, clamped to the supported 3 to 7
   assign forget_clamped = (w_data[7:0] < 8'd3) ? 3'd3 : ((w_data[7:0] > 8'd7) ? 3'd7 : w_data[2:0]);
@@ -209,6 +214,23 @@ module cfg_regs #(
       s_axil_bresp <= RESP_OKAY;
     end else if (write_go) begin
       s_axil_bresp <= write_ok ? RESP_OKAY : RESP_SLVERR;
+    end
+  end
+
+  // COUNTER CLEAR
+  // A toggle flips at the edge at which BVALID rises, with the same
+  // condition as that flop, so a clear is sent exactly when OKAY is.
+  wire       response_rise;
+  wire       strobe_any;
+
+  assign response_rise = ~(rst | rst_early) & ~s_axil_bvalid & write_go;
+  assign strobe_any = |w_strb;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      clear_toggle <= 3'd0;
+    end else begin
+      clear_toggle <= clear_toggle ^ ({3{response_rise & strobe_any}} & write_clear);
     end
   end
 

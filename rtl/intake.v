@@ -4,6 +4,8 @@ module intake (
   input  wire         rst,
   input  wire         rst_early,
   input  wire         cfg_reset,
+  input  wire         cfg_rst,
+  input  wire [1:0]   clear_toggle,     // drop, UE
 
   input  wire [95:0]  s_axis_tdata,
   input  wire [26:0]  s_axis_tuser,
@@ -321,16 +323,38 @@ module intake (
     hb_wr_data <= head_data;
   end
 
+  // COUNTER CLEAR
+  // The copy is cleared with the configuration flops, under the registered
+  // configuration reset, so that reset makes no clear. It follows the toggle
+  // during the core reset, which clears the counters anyway.
+  reg  [1:0]   clear_seen;
+  wire [1:0]   clear;
+
+  assign clear = (clear_toggle ^ clear_seen) & {2{~rst & ~cfg_rst}};
+
+  always @(posedge clk) begin
+    if (cfg_rst) begin
+      clear_seen <= 2'd0;
+    end else begin
+      clear_seen <= clear_toggle;
+    end
+  end
+
   // COUNTERS
+  // An event in the cycle of a clear is counted after it.
   always @(posedge clk) begin
     if (rst) begin
       drop_count <= 16'd0;
       ue_count <= 16'd0;
     end else begin
-      if (frame_drop & (drop_count != 16'hFFFF)) begin
+      if (clear[0]) begin
+        drop_count <= {15'd0, frame_drop};
+      end else if (frame_drop & (drop_count != 16'hFFFF)) begin
         drop_count <= drop_count + 16'd1;
       end
-      if (frame_good) begin
+      if (clear[1]) begin
+        ue_count <= {15'd0, frame_good};
+      end else if (frame_good) begin
         ue_count <= ue_count + 16'd1;
       end
     end

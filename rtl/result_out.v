@@ -3,6 +3,8 @@ module result_out (
   input  wire        clk,
   input  wire        rst,
   input  wire        rst_early,
+  input  wire        cfg_rst,
+  input  wire        clear_toggle,
 
   input  wire        res_valid,
   output wire        res_ready,
@@ -80,11 +82,32 @@ module result_out (
     end
   end
 
+  // COUNTER CLEAR
+  // Masked as in the intake: cleared with the configuration flops, followed
+  // during the core reset.
+  reg          clear_seen;
+  wire         clear;
+  wire         result_sent;
+
+  assign clear = (clear_toggle ^ clear_seen) & ~rst & ~cfg_rst;
+  assign result_sent = m_axis_tvalid & m_axis_tready;
+
+  always @(posedge clk) begin
+    if (cfg_rst) begin
+      clear_seen <= 1'b0;
+    end else begin
+      clear_seen <= clear_toggle;
+    end
+  end
+
   // STATUS
+  // A result sent in the cycle of a clear is counted after it.
   always @(posedge clk) begin
     if (rst) begin
       result_count <= 16'd0;
-    end else if (m_axis_tvalid & m_axis_tready) begin
+    end else if (clear) begin
+      result_count <= {15'd0, result_sent};
+    end else if (result_sent) begin
       result_count <= result_count + 16'd1;
     end
   end

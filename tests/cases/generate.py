@@ -29,7 +29,16 @@ OP_FIGURE = 0xA
 OP_SYNC = 0xB
 OP_READ_BG = 0xC
 OP_MEET = 0xD
+OP_TIMED = 0xE
 OP_HEADER = 0xF
+
+# TIMED COMMANDS AND THEIR EVENTS
+TIMED_WRITE = 0x0
+TIMED_REPEAT = 0x1
+EVENT_BEAT = 1
+EVENT_RESULT = 2
+RESET_CORE = 1
+RESET_CFG = 2
 
 # READY POLICY CHANNELS AND MODES
 TREADY = 0
@@ -175,10 +184,19 @@ class Run:
         self.visits = {}
         self.partial = {}
         self.drained = 0
+        self.holding = False
+        self.held = 0
 
     def _collect(self, optional=False):
         for beat in self.reference.new_results():
             self.expected.append((optional, beat))
+
+            # The model counts a result when it is made. While the bench holds the result port
+            # closed, the count waits for the handshake instead.
+            if self.holding:
+                model = self.reference.model
+                model.result_count = (model.result_count - 1) & 0xFFFF
+                self.held += 1
 
     # Stream
     def beat(self, tdata, tuser, tlast):
@@ -254,6 +272,87 @@ class Run:
 
     def sync(self):
         self.commands.append(OP_SYNC << 124)
+
+    def timed(self, addr, data=0xFFFFFFFF, strb=0xF, event=None, at=0, beat=None, read=None,
+              reset=None, answered=True):
+        """A write whose BVALID rises at cfg_clk edge E, with one counter event, one read and one
+        reset placed around it. at is the event's handshake in clk edges from E, read is
+        (cfg_clk edges from E to RVALID, address), reset is (RESET_CORE or RESET_CFG, E0 from E
+        in edges of its clock, edges sampled low). answered is False for a write that the
+        configuration reset abandons. The model takes them in the order of their clk edges, and
+        at one edge the read first, then the clear, then the event."""
+        model = self.reference.model
+        actions = []
+        if answered:
+            actions.append((1, 1, "write"))
+        if event == EVENT_BEAT:
+            assert model.beat_count == 0 or beat[2]
+            actions.append((at + 1, 2, "beat"))
+        elif event == EVENT_RESULT:
+            assert self.holding and self.held > 0
+            actions.append((at, 2, "result"))
+        if read is not None:
+            actions.append((2 * read[0], 0, "read"))
+        if reset is not None:
+            kind, first, length = reset
+            if kind == RESET_CORE:
+                assert self.drained == len(self.expected)
+                actions.append((first + 3, 1, "core"))
+            else:
+                actions.append((2 * first, 1, "cfg"))
+
+        resp = OKAY
+        value = 0
+        for _, _, action in sorted(actions):
+            if action == "write":
+                resp = model.write(addr, data, strb)
+            elif action == "beat":
+                self.reference.beat(*beat)
+                self._collect()
+            elif action == "result":
+                model.result_count = (model.result_count + 1) & 0xFFFF
+                self.held -= 1
+            elif action == "read":
+                value, read_resp = model.read(read[1])
+                assert read_resp == OKAY and value <= 0xFFFF
+            elif action == "core":
+                self.reference.reset(True, False)
+            else:
+                self.reference.reset(False, True)
+
+        word = ((OP_TIMED << 124) | (TIMED_WRITE << 120) | (addr << 112) | (strb << 108)
+                | (resp << 106) | (int(answered) << 105) | field(data, 32))
+        if event is not None:
+            word |= (event << 103) | (field(at, 8) << 95)
+        if read is not None:
+            word |= (1 << 94) | (field(read[0], 3) << 91) | (read[1] << 83) | (value << 67)
+        if reset is not None:
+            word |= (reset[0] << 65) | (field(reset[1], 8) << 57) | (reset[2] << 49)
+        self.commands.append(word)
+        if event == EVENT_BEAT:
+            tdata, tuser, tlast = beat
+            self.commands.append((OP_BEAT << 124) | (tlast << 123) | (tuser << 96) | tdata)
+        return value
+
+    def repeat_beat(self, count, tdata, tuser, tlast):
+        """One beat sent count times, on consecutive clk cycles while the intake is ready."""
+        self.commands.append((OP_TIMED << 124) | (TIMED_REPEAT << 120) | (count << 96))
+        self.commands.append((OP_BEAT << 124) | (tlast << 123) | (tuser << 96) | tdata)
+        for _ in range(count):
+            self.reference.beat(tdata, tuser, tlast)
+        self._collect()
+
+    def hold_results(self):
+        self.policy(TREADY, LOW)
+        self.holding = True
+
+    def release_results(self):
+        self.policy(TREADY, HIGH)
+        self.drain()
+        model = self.reference.model
+        model.result_count = (model.result_count + self.held) & 0xFFFF
+        self.held = 0
+        self.holding = False
 
     # Resets
     def reset(self, core=True, cfg=False, phase=0, core_length=None, cfg_length=None, offset=0,
@@ -822,6 +921,188 @@ def run_stress(k, name, seed, limits=False):
     run.write_files(watchdog=120000)
 
 
+# COUNTER CLEAR
+DROP_LIMIT = 0xFFFF
+COUNTERS = (REG_DROP_COUNT, REG_UE_COUNT, REG_RESULT_COUNT)
+RESULT_WAIT = 4000              # clk cycles from a UE's last beat until its result waits on the port
+
+
+def one_beat(ue_index=90):
+    """A frame with TLAST on its first beat, dropped at once."""
+    return (0, pack_user(ue_index, 1000, FULL, 0), 1)
+
+
+def last_beat(run, ue_index):
+    elements, tuser = run.partial[ue_index]
+    return (pack_beat(elements[BEATS - 1]), tuser, 1)
+
+
+def run_clear():
+    """Counter clears mid-traffic, at saturation, beside events, reads and each reset."""
+    run = Run("clear", 11)
+    run.read(REG_ID)
+
+    # Mid-traffic, between the beats of a UE and while results leave
+    run.frame(1)
+    run.frame(2, last_at=40, cut=41)
+    run.frame(3, cut=120)
+    run.write(REG_UE_COUNT, 0x1234)
+    counters_without_result(run)
+    run.write(REG_DROP_COUNT, 0, strb=0x2)
+    counters_without_result(run)
+    run.rest_of_frame(3, start=120)
+    run.frame(4, last_at=0, cut=1)
+    run.frame(5)
+    run.drain()
+    counters(run)
+
+    # Results held on the port while the result count is cleared, then sent
+    run.hold_results()
+    run.frame(6)
+    run.frame(7, cut=90)
+    run.write(REG_RESULT_COUNT, 0, strb=0x8)
+    run.rest_of_frame(7, start=90)
+    run.wait(RESULT_WAIT)
+    counters(run)
+    run.release_results()
+    counters(run)
+
+    # Each counter with its event at C1 and one edge before, read at E and at E+1
+    cases = ((0, 1), (0, 0), (-1, 0), (-1, 1))
+    for at, read_at in cases:
+        run.frame(9, last_at=0, cut=1)
+        run.timed(REG_DROP_COUNT, event=EVENT_BEAT, at=at, beat=one_beat(),
+                  read=(read_at, REG_DROP_COUNT))
+        counters(run)
+    run.hold_results()
+    for n, (at, read_at) in enumerate(cases):
+        run.frame(20 + n, cut=BEATS - 1)
+        run.timed(REG_UE_COUNT, event=EVENT_BEAT, at=at, beat=last_beat(run, 20 + n),
+                  read=(read_at, REG_UE_COUNT))
+        counters_without_result(run)
+        run.wait(RESULT_WAIT)
+        run.timed(REG_RESULT_COUNT, event=EVENT_RESULT, at=at + 1, read=(read_at, REG_RESULT_COUNT))
+        counters(run)
+    run.release_results()
+
+    # No strobe, and the addresses that still return SLVERR, beside an event at C1
+    for addr in COUNTERS:
+        run.frame(10, last_at=0, cut=1)
+        run.timed(addr, strb=0, event=EVENT_BEAT, at=0, beat=one_beat(), read=(1, addr))
+        counters(run)
+    for addr in (REG_ID, REG_STATUS, 0x20, 0xFC):
+        run.timed(addr, event=EVENT_BEAT, at=0, beat=one_beat(), read=(1, REG_DROP_COUNT))
+        counters(run)
+    run.read(REG_ID)
+
+    # Back to back, the second clearing what came after the first
+    run.frame(11, last_at=0, cut=1)
+    run.timed(REG_DROP_COUNT, event=EVENT_BEAT, at=0, beat=one_beat(), read=(0, REG_DROP_COUNT))
+    run.timed(REG_DROP_COUNT, event=EVENT_BEAT, at=-1, beat=one_beat(), read=(1, REG_DROP_COUNT))
+    run.timed(REG_DROP_COUNT, event=EVENT_BEAT, at=0, beat=one_beat(), read=(0, REG_DROP_COUNT))
+    counters(run)
+    run.frame(12)
+    run.drain()
+    run.timed(REG_UE_COUNT, read=(0, REG_UE_COUNT))
+    run.timed(REG_UE_COUNT, read=(1, REG_UE_COUNT))
+    counters(run)
+
+    # The clear acts once BVALID has risen, before the B handshake
+    run.policy(BREADY, LOW)
+    run.timed(REG_DROP_COUNT, event=EVENT_BEAT, at=0, beat=one_beat(), read=(1, REG_DROP_COUNT))
+    run.wait(40)
+    run.read(REG_DROP_COUNT)
+    run.policy(BREADY, HIGH)
+    run.wait(8)
+    counters(run)
+
+    # DROP_COUNT at saturation from one-beat frames on consecutive cycles, cleared with a drop at C1
+    model = run.reference.model
+    run.repeat_beat(DROP_LIMIT - model.drop_count, *one_beat())
+    run.read(REG_DROP_COUNT)
+    run.repeat_beat(3, *one_beat())
+    run.read(REG_DROP_COUNT)
+    run.timed(REG_DROP_COUNT, event=EVENT_BEAT, at=0, beat=one_beat(), read=(0, REG_DROP_COUNT))
+    run.read(REG_DROP_COUNT)
+    run.repeat_beat(2, *one_beat())
+    run.read(REG_DROP_COUNT)
+
+    # It saturates again, and is cleared there with no event
+    run.repeat_beat(DROP_LIMIT - model.drop_count, *one_beat())
+    run.read(REG_DROP_COUNT)
+    run.repeat_beat(1, *one_beat())
+    run.timed(REG_DROP_COUNT, read=(0, REG_DROP_COUNT))
+    run.read(REG_DROP_COUNT)
+    run.frame(13, last_at=0, cut=1)
+    counters(run)
+
+    # Configuration reset alone at its minimum length, E0 from E-2 to E+2 of a clear
+    for first in (-2, -1, 0, 1, 2):
+        run.frame(30 + first, last_at=0, cut=1)
+        run.timed(REG_DROP_COUNT, reset=(RESET_CFG, first, CFG_RESET_CLEAN), answered=first >= -1)
+        counters(run)
+        run.frame(14)
+        run.drain()
+        run.timed(REG_UE_COUNT, reset=(RESET_CFG, first, CFG_RESET_CLEAN), answered=first >= -1)
+        counters(run)
+        run.timed(REG_RESULT_COUNT, reset=(RESET_CFG, first, CFG_RESET_CLEAN), answered=first >= -1)
+        counters(run)
+        run.frame(40 + first, last_at=0, cut=1)
+        counters(run)
+
+    # BVALID at E falls at E+1 under the configuration reset with no B handshake, and the clear acts
+    run.policy(BREADY, LOW)
+    run.timed(REG_DROP_COUNT, reset=(RESET_CFG, -1, CFG_RESET_CLEAN))
+    run.policy(BREADY, HIGH)
+    counters(run)
+
+    # A configuration reset with no write changes no counter, whatever the toggles hold
+    for repeats in (1, 2, 3):
+        run.frame(15, last_at=0, cut=1)
+        run.frame(16)
+        run.drain()
+        for addr in COUNTERS:
+            for _ in range(repeats):
+                run.write(addr, 0)
+        run.frame(17, last_at=0, cut=1)
+        run.frame(18)
+        run.drain()
+        counters(run)
+        run.reset(core=False, cfg=True, cfg_length=CFG_RESET_MIN if repeats == 3 else CFG_RESET_CLEAN,
+                  phase=repeats & 1)
+        counters(run)
+        run.frame(19, last_at=0, cut=1)
+        counters(run)
+
+    # Core reset alone at its minimum length around a clear, with a drop at the first edge that
+    # takes a beat after it (F0+5)
+    for first in (-12, -10, -9, -8, -6, -4, -3, -2, -1, 0, 2):
+        run.frame(50, last_at=0, cut=1)
+        run.timed(REG_DROP_COUNT, event=EVENT_BEAT, at=first + CORE_RESET_CLEAN + 5,
+                  beat=one_beat(), reset=(RESET_CORE, first, CORE_RESET_CLEAN))
+        counters(run)
+        run.frame(51, last_at=0, cut=1)
+        counters(run)
+    for first in (-9, -2, 0, 2):
+        run.frame(52)
+        run.drain()
+        run.timed(REG_UE_COUNT, reset=(RESET_CORE, first, CORE_RESET_CLEAN))
+        counters(run)
+        run.frame(53)
+        run.drain()
+        run.timed(REG_RESULT_COUNT, reset=(RESET_CORE, first, CORE_RESET_CLEAN))
+        counters(run)
+        run.frame(54)
+        run.drain()
+        counters(run)
+    run.write_files(watchdog=400000)
+
+
+def counters_without_result(run):
+    run.read(REG_DROP_COUNT)
+    run.read(REG_UE_COUNT)
+
+
 RUNS = {
     "workload": run_workload,
     "resets": run_resets,
@@ -833,6 +1114,7 @@ RUNS = {
     "registers": run_registers,
     "stress_k3": lambda: run_stress(3, "stress_k3", 9, limits=True),
     "stress_k7": lambda: run_stress(7, "stress_k7", 10),
+    "clear": run_clear,
 }
 
 def main():

@@ -15,21 +15,17 @@ The picture shows the floorplan of the signed-off layout and is drawn from its D
 north row, the three M7 bands left free for the parent's buses are hatched, and the pins are on the
 west, east and south edges. The routed wires are drawn in doc/images/boldo_rsel_routed.png.
 
-**Status: release 1.1 signed off.** Release 1.1 adds a clear of each counter by a write to
-`DROP_COUNT`, `UE_COUNT` or `RESULT_COUNT`, and `ID` reads 0x52534C02 ([interface](doc/interface.rst),
-sections Registers and Counter clear). Everything else behaves as in release 1.0. It is made as an ECO on
-release 1.0's routed database: the RTL change and the bench and model changes are patches in `eco/`, and
-the layout keeps release 1.0's ports, pins, outline and the place of every cell but the 203 that the
-sign-off configuration lists. Release 1.1 is commit ad9005b. `signoff run signoff/boldo_rsel_eco.toml`
-gave `SIGNOFF PASS` with `--record` on a fresh clone and with `--release` beside the locked limits, and
-the project's checks passed on release 1.1's database (run record
-[Release 1.1](runs/2026-12-23-release-1.1.rst), which also says what stayed unproved). Later commits
-change documents, run records and one make rule of the equivalence check.
-
-Release 1.0 is commit a14af58 and stays buildable as it was: `make signoff` rebuilds it from a clean
-checkout with the same netlist, DEF and GDS as its release record ([Release 1.0](runs/2026-12-23-release-1.0.rst))
-and signs it off with `signoff/boldo_rsel.toml`. The repository carries no tag; the releases are named
-by their commits. The RTL of release 1.0 is frozen ([specification](doc/specification.rst), section RTL
+**Status: release 1.1 signed off; release 2.0, the low-power revision, in progress.** Release 1.1 adds a
+clear of each counter by a write to `DROP_COUNT`, `UE_COUNT` or `RESULT_COUNT`, and `ID` reads 0x52534C02
+([interface](doc/interface.rst), sections Registers and Counter clear). It was made as an ECO on release
+1.0's routed database, with its RTL, bench and model changes as patches applied to a copy. Those patches
+are now merged: the RTL, model, bench and cases of this tree are release 1.1's, byte for byte, and the
+bench is frozen for release 2.0. Release 1.1 is commit ad9005b, signed off with `--record` and
+`--release` (run record [Release 1.1](runs/2026-12-23-release-1.1.rst)). Release 1.0 is commit a14af58
+([Release 1.0](runs/2026-12-23-release-1.0.rst)). Each earlier release is rebuilt from its commit by
+`make earlier-release RELEASE=1.0` or `RELEASE=1.1`, in a work tree under `build/releases`. Release 1.1
+is rebuilt from commit e614813, which has release 1.1's sources and its equivalence rules in three proofs.
+The repository carries no tag; the releases are named by their commits. The RTL of release 1.0 is frozen ([specification](doc/specification.rst), section RTL
 freeze). The block is hardened flat as one level, and flat timing across a hierarchy does not apply to it.
 The [integration notes](doc/integration.rst) are written for the parent that places the block.
 
@@ -72,8 +68,7 @@ the GDS, Verilator and Python 3. The test command, which CI runs through `.ci/ru
     make check
 
 It runs two strands side by side. One runs the model's unit tests, the four-state reset simulation, the
-lane's clock-gate bench, and the sign-off command's lock, design, bench, coverage and mutation checks on
-release 1.0 and then on release 1.1's patched sources (`make bench-1.1`). The other runs synthesis and
+lane's clock-gate bench, and the sign-off command's lock, design, bench, coverage and mutation checks. The other runs synthesis and
 the layout flow through global placement with the floorplan and slice checks, the equivalence check of
 the placed netlist against the RTL, the early sign-off run on the placed layout, and then the route to the
 filled database with the project's checks of it (SLVT share, outline and utilisation, scan chains,
@@ -93,11 +88,6 @@ SDC), `make view-check`, `make slice-check CHECK_DB=...`, `make margins` (slack 
 `make picture-floorplan`, `make pin-table` and `make cases` (regenerates the bench's cases from the
 model).
 
-Release 1.1 has targets of its own, which start from release 1.0's build. `make release-1.1-src` writes
-the patched sources to `build/release_1_1/src`, `make release-1.1` synthesises them, patches a copy of
-release 1.0's ECO-stage database, runs the ECO stage, fill and the views into `build/release_1_1/final`,
-and `make release-1.1-checks` runs the project's checks on it. `make signoff-1.1` does all of that and
-runs `signoff run signoff/boldo_rsel_eco.toml` (with `R11_SIGNOFF_FLAGS=--record` or `--release`).
 `make hold-correlation HOLD_SIGNOFF_DIR=...` compares a sign-off run's hold slack with the ECO stage's.
 
 ## Repository
@@ -116,9 +106,8 @@ runs `signoff run signoff/boldo_rsel_eco.toml` (with `R11_SIGNOFF_FLAGS=--record
 | `constraints/` | SDC for the `func` and `shift` modes and the flow's copy |
 | `flow/` | one layout script per stage, the GDS merge and the pictures |
 | `checks/` | the project's checks of the placed and routed database, the clock report, the slice check and the view check |
-| `eco/` | release 1.1: the RTL, bench and model patches, the cone extraction, the database patch and its make rules |
 | `tools/` | tool versions, command lines and the synthesis script |
-| `signoff/` | the sign-off configurations of release 1.0 and release 1.1 and the locked limits |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
