@@ -114,23 +114,6 @@ cd $(EQ_ROOT)/$(1) || exit 5; start=$$(date +%s); $(EQ) job.yaml > run.log 2>&1;
 	tail -1 run.log; echo "eqcheck $(1): exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 endef
 
-# DIFFERENCES BETWEEN TWO NETLISTS
-# $(call eq_differences,NAME,FIRST,SECOND,LIST): the registers of SECOND whose next state differs from that of
-# FIRST's register of the same name, and those that FIRST lacks, one a line in LIST. Registers are paired by
-# name and every differing point is reported, so only exit 1 (not equal) gives a list.
-define eq_differences
-rm -rf $(EQ_ROOT)/$(1)
-mkdir -p $(EQ_ROOT)/$(1)/in $(dir $(4))
-cp $(2) $(EQ_ROOT)/$(1)/in/first.v
-cp $(3) $(EQ_ROOT)/$(1)/in/second.v
-sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))|" \
-	-e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" tools/eqcheck_differences.yaml > $(EQ_ROOT)/$(1)/job.yaml
-cd $(EQ_ROOT)/$(1) || exit 5; $(EQ) job.yaml > run.log 2>&1; status=$$?; \
-	grep -h 'diagnosis' run.log | cut -c 1-300; echo "eqcheck $(1): exit $$status"; test $$status -eq 1
-python3 tools/eq_changed.py $(EQ_ROOT)/$(1)/report.json > $(4)
-@echo "$$(wc -l < $(4)) registers differ or are new"
-endef
-
 # SIMULATION
 # $(call simulate,FILES,TOP): four-state simulation of FILES with TOP as the root
 simulate = $(SIM) $(1) --top $(2)
