@@ -180,6 +180,7 @@ module boldo_rsel #(
   history_buffer u_history_buffer (
     .clk            (clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .hb_wr_en       (hb_wr_en),
     .hb_wr_bank     (hb_wr_bank),
     .hb_wr_addr     (hb_wr_addr),

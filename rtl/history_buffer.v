@@ -2,6 +2,7 @@
 module history_buffer (
   input  wire        clk,
   input  wire        rst,
+  input  wire        scan_en,
 
   input  wire        hb_wr_en,
   input  wire        hb_wr_bank,
@@ -59,6 +60,8 @@ module history_buffer (
 
   sram_256x32 u_sram_b0_o0 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .ce    (ce_old_b0),
     .we    (write_b0),
     .addr  (addr_b0),
@@ -68,6 +71,8 @@ module history_buffer (
 
   sram_256x32 u_sram_b0_o1 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .ce    (ce_new_b0),
     .we    (write_b0),
     .addr  (addr_b0),
@@ -77,6 +82,8 @@ module history_buffer (
 
   sram_256x32 u_sram_b0_o2 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .ce    (ce_new_b0),
     .we    (write_b0),
     .addr  (addr_b0),
@@ -86,6 +93,8 @@ module history_buffer (
 
   sram_256x32 u_sram_b1_o0 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .ce    (ce_old_b1),
     .we    (write_b1),
     .addr  (addr_b1),
@@ -95,6 +104,8 @@ module history_buffer (
 
   sram_256x32 u_sram_b1_o1 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .ce    (ce_new_b1),
     .we    (write_b1),
     .addr  (addr_b1),
@@ -104,6 +115,8 @@ module history_buffer (
 
   sram_256x32 u_sram_b1_o2 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .ce    (ce_new_b1),
     .we    (write_b1),
     .addr  (addr_b1),

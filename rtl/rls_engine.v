@@ -278,6 +278,7 @@ module rls_engine (
   state_store u_state_store (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .rd_en    (st_rd_en_q),
     .wr_en    (st_wr_en_q),
     .addr     (cur_index_q),

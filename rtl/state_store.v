@@ -2,6 +2,7 @@
 module state_store (
   input  wire         clk,
   input  wire         rst,
+  input  wire         scan_en,
   input  wire         rd_en,
   input  wire         wr_en,
   input  wire [7:0]   addr,
@@ -18,6 +19,8 @@ module state_store (
   // STATE WORDS
   sram_256x64 u_word0 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .ce    (access),
     .we    (wr_en),
     .addr  (addr),
@@ -27,6 +30,8 @@ module state_store (
 
   sram_256x64 u_word1 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .ce    (access),
     .we    (wr_en),
     .addr  (addr),
@@ -36,6 +41,8 @@ module state_store (
 
   sram_256x64 u_word2 (
     .clk   (clk),
+    .rst   (rst),
+    .scan_en (scan_en),
     .ce    (access),
     .we    (wr_en),
     .addr  (addr),
