@@ -1,7 +1,7 @@
 # CHECKS OF THE ROUTED DATABASE
 # PNR, PNR_DIR and FLOW_ENV come from tools/tools.mk and flow/flow.mk.
 
-ROUTED_DB ?= $(PNR_DIR)/12_finish.odb
+ROUTED_DB ?= $(PNR_DIR)/13_finish.odb
 
 .PHONY: vt-share outline-check scan-check routed-checks
 

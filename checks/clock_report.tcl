@@ -80,6 +80,49 @@ foreach clock {clk cfg_clk} {
   }
 }
 
+# SRAM CLOCK PINS
+# Each macro's clock pin against the registers that launch into the macro and capture its read data, late
+# arrivals at rising edges
+proc late_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    return ""
+  }
+  return $arrival
+}
+foreach sram [concat [macros_of $history_macro] [macros_of $state_macro]] {
+  set name [$sram getName]
+  set clock_pin [get_pins $name/clk]
+  set arrival [late_arrival $clock_pin]
+  set slew [expr {max([get_property $clock_pin slew_max_rise], [get_property $clock_pin slew_max_fall])}]
+  set neighbours {}
+  foreach pin [get_fanin -to [get_pins $name/* -filter "direction == input"] -startpoints_only -flat] {
+    if {[get_full_name $pin] ne "$name/clk" && [get_property $pin is_register_clock]} {
+      lappend neighbours $pin
+    }
+  }
+  foreach cell [get_fanout -from [get_pins $name/* -filter "direction == output"] -endpoints_only -flat -only_cells] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        lappend neighbours $pin
+      }
+    }
+  }
+  set arrivals [lmap pin $neighbours { late_arrival $pin }]
+  set arrivals [lsearch -all -inline -not -exact $arrivals ""]
+  check {$arrival ne "" && [llength $arrivals] > 0} "$name clock pin and its registers timed at $corner"
+  if {$arrival eq "" || ![llength $arrivals]} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts [format "SRAM CLOCK %s %s: latency %.1f ps, slew %.1f ps; %d registers in and out at %.1f to %.1f ps (mean %.1f), macro %+.1f ps" \
+    $name $corner $arrival $slew [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    $mean [expr {$arrival - $mean}]]
+  if {$corner eq "typical"} {
+    check {$slew <= $clock_slew_limit} "$name at $corner: clock pin slew [format %.1f $slew] ps within $clock_slew_limit ps"
+  }
+}
+
 # CROSSING REGISTERS
 set latency [crossing_latencies]
 set difference [expr {[dict get $latency cfg_clk] - [dict get $latency clk]}]

@@ -2,7 +2,7 @@ set with_slvt 1
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage $pnr_dir/11_eco.odb 1 {slow fast}
+load_stage $pnr_dir/12_vt_recovery.odb 1 {slow fast}
 
 # FILL
 # Plain fillers only, because decap cells placed after routing can come too close to the wires.
@@ -14,7 +14,7 @@ check_placement -verbose
 # Sign-off extracts on its own and reads the DEF. The database and DEF are written ahead of extraction.
 set final_dir [file join [file dirname $pnr_dir] final]
 file mkdir $final_dir
-save_stage 12_finish
+save_stage 13_finish
 write_def $final_dir/boldo_rsel.def
 write_verilog $final_dir/boldo_rsel.v
 

@@ -9,7 +9,7 @@ read_lefs
 foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
-read_db $pnr_dir/12_finish.odb
+read_db $pnr_dir/13_finish.odb
 set block [ord::get_db_block]
 read_sdc $::env(VIEWS_SDC)
 read_spef $final_dir/boldo_rsel.spef

@@ -224,6 +224,46 @@ dict for {table spec} $slice_tables {
   }
 }
 
+# SRAM CLOCK GATES
+# Each macro's clock comes from the clock gate in its wrapper, which drives nothing else. The gate takes the
+# drive that one macro clock pin needs, and stands on the row beside that pin, west of the macro, clear of
+# the taps.
+set gate_master [[ord::get_db] findMaster $sram_clock_gate]
+foreach macro [concat [macros_of $history_macro] [macros_of $state_macro]] {
+  set clock_pin [$macro findITerm clk]
+  set gate ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$macro getName]: its clock pin is not driven by a clock gate"
+  }
+  $gate swapMaster $gate_master
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set width [microns [$gate_master getWidth]]
+  set x [expr {[microns [[$macro getBBox] xMin]] - $site_width - $width}]
+  set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-6) * $site_width}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach tap $taps {
+      lassign $tap left right
+      if {$x < $right - 1e-6 && $x + $width > $left + 1e-6} {
+        set x [expr {$core_left + floor(($left - $width - $core_left) / $site_width + 1e-6) * $site_width}]
+        set moved 1
+      }
+    }
+  }
+  set y [expr {$core_bottom + floor(([microns $pin_y] - $core_bottom) / $row_height) * $row_height}]
+  $gate setOrient [dict get $row_orient [dbu $y]]
+  $gate setLocation [dbu $x] [dbu $y]
+  $gate setPlacementStatus FIRM
+  puts [format "SRAM GATE %s %s at %.3f %.3f, %.2f um from its macro's clock pin" [$gate getName] $sram_clock_gate \
+    $x $y [expr {abs([microns $pin_x] - $x - $width) + abs([microns $pin_y] - $y)}]]
+}
+
 # A listed register that the netlist lacks does not stop the stage, because the slice check fails on it.
 puts "SLICES placed $placed flops"
 foreach name $missing {

@@ -4,13 +4,22 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage $pnr_dir/7_resize.odb 1 {slow fast}
 run_hook repair
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a macro tree of their own, clocked well before the registers. Their
-# clock pins leave the net for the build and hang on the register tree afterwards.
+# SRAM CLOCK GATES
+# The tree builder would take each SRAM's clock gate for a register and balance its input, so the macro
+# behind it would be clocked one gate delay late. The gates leave the net for the build and hang on the
+# register tree afterwards.
 set srams [concat [macros_of $history_macro] [macros_of $state_macro]]
+set sram_gates {}
 set sram_clock_nets {}
 foreach sram $srams {
-  set pin [$sram findITerm clk]
+  set gate ""
+  foreach iterm [[[$sram findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  set pin [$gate findITerm CLK]
+  dict set sram_gates [$sram getName] $gate
   dict set sram_clock_nets [$sram getName] [[$pin getNet] getName]
   $pin disconnect
 }
@@ -21,8 +30,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -apply_ndr $clock_ndr {*}[hook_args cts]
 
-# Each SRAM takes a buffer of its own, beside its clock pin, driven from the net that feeds the nearest leaf
-# buffer of its clock, so that the SRAM sees about the latency of the registers around it.
+# Each SRAM's gate, beside its clock pin, is driven from the net that feeds the nearest leaf buffer of its
+# clock. The gate stands in for a leaf buffer, so the macro's clock pin sees about the latency of the
+# registers around it.
 proc leaf_buffers {} {
   set leaves {}
   foreach inst [$::block getInsts] {
@@ -64,10 +74,9 @@ proc clock_source {net} {
   }
 }
 set leaves [leaf_buffers]
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 foreach sram $srams {
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found px py
+  set gate [dict get $sram_gates [$sram getName]]
+  lassign [[$sram findITerm clk] getAvgXY] found px py
   set nearest ""
   set nearest_distance inf
   foreach leaf $leaves {
@@ -81,15 +90,8 @@ foreach sram $srams {
       set nearest_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_[string map {. _ [ _ ] _} [$sram getName]]"]
-  $buffer setLocation [expr {$px - [$sram_buffer_master getWidth] - [dbu 1.0]}] [expr {$py - [$sram_buffer_master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  set net [odb::dbNet_create $block "[$buffer getName]_out"]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $net setSigType CLOCK
-  puts "CTS [$sram getName] clock from [$nearest getName]'s input, [format %.1f [microns $nearest_distance]] um away"
+  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  puts "CTS [$sram getName] clock gate from [$nearest getName]'s input, [format %.1f [microns $nearest_distance]] um away"
 }
 global_connect
 detailed_placement

@@ -22,16 +22,17 @@ CTS_INPUTS = $(PNR_DIR)/7_resize.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/8_cts
 GLOBAL_ROUTE_INPUTS = $(PNR_DIR)/8_cts.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/9_global_route.tcl
 DETAIL_ROUTE_INPUTS = $(PNR_DIR)/9_global_route.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/10_detail_route.tcl
 ECO_INPUTS = $(PNR_DIR)/10_detail_route.odb $(MODE_SDC_FILES) $(FLOW_COMMON) flow/11_eco.tcl
-FINISH_INPUTS = $(PNR_DIR)/11_eco.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/12_finish.tcl
+VT_RECOVERY_INPUTS = $(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.spef $(MODE_SDC_FILES) $(FLOW_COMMON) flow/12_vt_recovery.tcl
+FINISH_INPUTS = $(PNR_DIR)/12_vt_recovery.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/13_finish.tcl
 
 STAGES = 1_floorplan 2_pdn 3_scan_swap 4_slice_place 5_global_place 6_scan_stitch 7_resize 8_cts 9_global_route \
-	10_detail_route 11_eco 12_finish
+	10_detail_route 11_eco 12_vt_recovery 13_finish
 PLACED_DB = $(PNR_DIR)/5_global_place.odb
 PLACED_DEF = $(PNR_DIR)/5_global_place.def
 PLACED_NETLIST = $(PNR_DIR)/5_global_place.v
 
 .PHONY: floorplan pdn scan-swap slice-place global-place place picture ir-estimate
-.PHONY: scan-stitch resize cts global-route detail-route eco finish route
+.PHONY: scan-stitch resize cts global-route detail-route eco vt-recovery finish route
 .PHONY: floorplan-check slice-check equivalence-place
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -47,7 +48,8 @@ cts: $(PNR_DIR)/8_cts.odb
 global-route: $(PNR_DIR)/9_global_route.odb
 detail-route: $(PNR_DIR)/10_detail_route.odb
 eco: $(PNR_DIR)/11_eco.odb
-finish: $(PNR_DIR)/12_finish.odb
+vt-recovery: $(PNR_DIR)/12_vt_recovery.odb
+finish: $(PNR_DIR)/13_finish.odb
 
 # INPUT SUMS
 # PNR and content_stamp come from tools/tools.mk. A .sum file is rewritten only when the sums of its inputs
@@ -74,7 +76,9 @@ $(PNR_DIR)/10_detail_route.sum: $(DETAIL_ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(DETAIL_ROUTE_INPUTS),$(PNR) $(FLOW_ENV))
 $(PNR_DIR)/11_eco.sum: $(ECO_INPUTS) FORCE
 	$(call content_stamp,$(ECO_INPUTS),$(PNR) $(FLOW_ENV))
-$(PNR_DIR)/12_finish.sum: $(FINISH_INPUTS) FORCE
+$(PNR_DIR)/12_vt_recovery.sum: $(VT_RECOVERY_INPUTS) FORCE
+	$(call content_stamp,$(VT_RECOVERY_INPUTS),$(PNR) $(FLOW_ENV))
+$(PNR_DIR)/13_finish.sum: $(FINISH_INPUTS) FORCE
 	$(call content_stamp,$(FINISH_INPUTS),$(PNR) $(FLOW_ENV))
 
 # STAGES
@@ -82,22 +86,24 @@ $(PNR_DIR)/12_finish.sum: $(FINISH_INPUTS) FORCE
 $(addprefix $(PNR_DIR)/,$(addsuffix .odb,$(STAGES))): $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sum
 	@echo "$* ..."
 	@if $(FLOW_ENV) $(PNR) flow/$*.tcl > $(PNR_DIR)/$*.log 2>&1; then \
-	  grep -h -E '^(FLOORPLAN|UTILISATION|SCAN|SLICES|PLACED|RESIZED|CTS|REPAIRED|ROUTED|ECO|FINISHED|FAIL)' $(PNR_DIR)/$*.log || true; \
+	  grep -h -E '^(FLOORPLAN|UTILISATION|SCAN|SLICES|SRAM|PLACED|RESIZED|CTS|REPAIRED|ROUTED|ECO|VT|FINISHED|FAIL)' $(PNR_DIR)/$*.log || true; \
 	else \
 	  grep -h -E '^(FAIL|Error)' $(PNR_DIR)/$*.log || tail -n 30 $(PNR_DIR)/$*.log; rm -f $@; exit 1; \
 	fi
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 
-# The ECO stage's database is the one that finish fills and sign-off reads, so the floorplan and slice
-# checks pass on it before finish starts.
-$(PNR_DIR)/11_eco.checked: $(PNR_DIR)/11_eco.odb
+$(PNR_DIR)/11_eco.spef: $(PNR_DIR)/11_eco.odb
+
+# The Vt recovery stage's database is the one that finish fills and sign-off reads, so the floorplan and
+# slice checks pass on it before finish starts.
+$(PNR_DIR)/12_vt_recovery.checked: $(PNR_DIR)/12_vt_recovery.odb
 	@$(MAKE) --no-print-directory floorplan-check slice-check CHECK_DB=$<
 	@touch $@
-$(PNR_DIR)/12_finish.odb: $(PNR_DIR)/11_eco.checked
+$(PNR_DIR)/13_finish.odb: $(PNR_DIR)/12_vt_recovery.checked
 
 FINAL_DIR ?= $(BUILD_DIR)/final
-ROUTED_DB = $(PNR_DIR)/12_finish.odb
+ROUTED_DB = $(PNR_DIR)/13_finish.odb
 FINAL_DEF = $(FINAL_DIR)/boldo_rsel.def
 FINAL_NETLIST = $(FINAL_DIR)/boldo_rsel.v
 route: finish
@@ -128,9 +134,18 @@ slice-check: $(CHECK_DB)
 clock-report: $(ROUTED_DB)
 	@for corner in slow typical fast; do \
 	  $(FLOW_ENV) CHECK_DB=$(ROUTED_DB) CORNER=$$corner $(PNR) checks/clock_report.tcl > $(PNR_DIR)/clock_report_$$corner.log 2>&1; \
-	  status=$$?; grep -h -E '^(FAIL|CLOCK)' $(PNR_DIR)/clock_report_$$corner.log; \
+	  status=$$?; grep -h -E '^(FAIL|CLOCK|SRAM CLOCK)' $(PNR_DIR)/clock_report_$$corner.log; \
 	  test $$status -eq 0 || { grep -h -E '^Error' $(PNR_DIR)/clock_report_$$corner.log; exit 1; }; \
 	done
+
+# The same report on the tree before routing, with estimated wires. Global routing waits for it.
+$(PNR_DIR)/8_cts.clocks: $(PNR_DIR)/8_cts.odb checks/clock_report.tcl
+	@for corner in slow typical fast; do \
+	  $(FLOW_ENV) CHECK_DB=$< CORNER=$$corner $(PNR) checks/clock_report.tcl > $(PNR_DIR)/8_cts_clocks_$$corner.log 2>&1; \
+	  status=$$?; grep -h -E '^(FAIL|CLOCK|SRAM CLOCK)' $(PNR_DIR)/8_cts_clocks_$$corner.log; \
+	  test $$status -eq 0 || { grep -h -E '^Error' $(PNR_DIR)/8_cts_clocks_$$corner.log; exit 1; }; \
+	done > $@.new && mv $@.new $@; status=$$?; cat $@ 2> /dev/null || cat $@.new; exit $$status
+$(PNR_DIR)/9_global_route.odb: | $(PNR_DIR)/8_cts.clocks
 
 equivalence-place: $(PLACED_NETLIST)
 	$(MAKE) equivalence NETLIST=$(PLACED_NETLIST)
@@ -147,9 +162,9 @@ VIEWS_SDC = constraints/boldo_rsel_func.sdc
 .PHONY: views
 views: $(ROUTED_DB) $(FINAL_DEF)
 	@for corner in slow fast; do \
-	  $(FLOW_ENV) VIEWS_SDC=$(VIEWS_SDC) CORNER=$$corner $(PNR) flow/13_views.tcl > $(PNR_DIR)/13_views_$$corner.log 2>&1 \
-	    || { grep -h -E '^Error' $(PNR_DIR)/13_views_$$corner.log || tail -n 20 $(PNR_DIR)/13_views_$$corner.log; exit 1; }; \
-	  grep -h '^VIEWS' $(PNR_DIR)/13_views_$$corner.log; \
+	  $(FLOW_ENV) VIEWS_SDC=$(VIEWS_SDC) CORNER=$$corner $(PNR) flow/14_views.tcl > $(PNR_DIR)/14_views_$$corner.log 2>&1 \
+	    || { grep -h -E '^Error' $(PNR_DIR)/14_views_$$corner.log || tail -n 20 $(PNR_DIR)/14_views_$$corner.log; exit 1; }; \
+	  grep -h '^VIEWS' $(PNR_DIR)/14_views_$$corner.log; \
 	done
 
 # MARGINS BY PATH CLASS

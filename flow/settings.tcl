@@ -94,7 +94,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set clock_ndr half                  ;# double spacing on the upper levels
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_gate ICGx5_ASAP7_75t_L  ;# one macro clock pin, 25 fF and its wire
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 20                 ;# ps, about one balance buffer at the slow corner
 set clock_slew_limit 60             ;# ps at register clock pins, typical corner
