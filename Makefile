@@ -39,7 +39,7 @@ early: $(PLACED_DEF)
 # runs the flow through global placement with its checks, equivalence of the placed netlist, the early
 # sign-off run on the placed layout, then the route and the project's checks of the routed database, the
 # clock trees and the scan chains. Each strand runs its steps in order.
-CHECK_BENCHES = model xcheck lane-gate bench
+CHECK_BENCHES = model xcheck lane-gate sram-gate sram-gate-selftest bench
 CHECK_LAYOUT = place floorplan-check slice-check equivalence-place early route routed-checks clock-report scan-sim
 CHECK_JOBS ?= 4
 
@@ -59,12 +59,17 @@ check-layout:
 # fails if any did.
 SIGNOFF_FULL_JOBS ?= 4
 PROJECT_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest equivalence-final xcheck lane-gate lane-gate-selftest \
+	sram-gate sram-gate-selftest gate-pulses gate-pulses-selftest \
 	view-check view-check-selftest
 
 .PHONY: signoff project-checks
-signoff: gds picture-final views
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+FROZEN_START_DEF = build/releases/1.0/build/boldo_rsel/final/boldo_rsel.def
+
+signoff: gds picture-final views $(FROZEN_START_DEF)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
 	exit $$status
 
@@ -92,3 +97,7 @@ earlier-release:
 	  || { echo "$$tree is not at release $(RELEASE)'s commit"; exit 1; }; \
 	echo "release $(RELEASE): commit $(RELEASE_$(RELEASE)_COMMIT) in $$tree"; \
 	env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) --no-print-directory -C $$tree $(RELEASE_$(RELEASE)_TARGETS)
+
+# Release 2.0's sign-off holds its boundary to release 1.0's final DEF.
+$(FROZEN_START_DEF):
+	@$(MAKE) --no-print-directory earlier-release RELEASE=1.0

@@ -58,3 +58,114 @@ lane-gate-selftest:
 	elif ! grep -q '^LANE GATE FAIL' $(LANE_GATE_FAULT_DIR)/verilator.log; then missed="$$missed Verilator(no verdict)"; fi; \
 	if [ -n "$$missed" ]; then echo "LANE GATE SELFTEST FAIL, not caught:$$missed"; exit 1; fi; \
 	echo "LANE GATE SELFTEST PASS, the fault was caught in both runs"
+
+# SRAM CLOCK GATES
+# make sram-gate [SRAM_GATE_RTL=folder with the wrappers' RTL] [SRAM_GATE_DIR=folder for logs and builds]
+SRAM_GATE_RTL ?= rtl
+SRAM_GATE_DIR ?= build/boldo_rsel/unit/sram_gate
+SRAM_GATE_MODULES = sram_256x32 sram_256x64 clock_gate
+SRAM_GATE_FAULT = tests/unit/sram_gate_fault.patch
+
+sram_gate_files = tests/unit/sram_gate_tb.sv $(foreach module,$(SRAM_GATE_MODULES),$(1)/$(module).v) \
+	tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v
+
+# $(call sram_gate_sim,RTL,DIR) and $(call sram_gate_verilator,RTL,DIR): one run of the bench, which passes
+# only with exit 0 and the PASS line
+sram_gate_sim = mkdir -p $(2) && start=$$(date +%s); \
+	$(call simulate,$(call sram_gate_files,$(1)),sram_gate_tb) > $(2)/sim.log 2>&1; status=$$?; \
+	grep -h '^sram_256\|^SRAM GATE' $(2)/sim.log || tail -20 $(2)/sim.log; \
+	echo "SRAM gate, simulator: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && grep -q '^SRAM GATE PASS' $(2)/sim.log
+
+sram_gate_verilator = rm -rf $(2)/verilator && mkdir -p $(2) && start=$$(date +%s); \
+	$(VERILATOR) --binary --timing -j $(VERILATOR_JOBS) -Wno-fatal --top-module sram_gate_tb --Mdir $(2)/verilator \
+		$(call sram_gate_files,$(1)) > $(2)/verilator_build.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then $(2)/verilator/Vsram_gate_tb > $(2)/verilator.log 2>&1; status=$$?; \
+	else tail -20 $(2)/verilator_build.log; echo "SRAM GATE BUILD STOPPED" > $(2)/verilator.log; fi; \
+	grep -h '^sram_256\|^SRAM GATE' $(2)/verilator.log || tail -20 $(2)/verilator.log; \
+	echo "SRAM gate, Verilator: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && grep -q '^SRAM GATE PASS' $(2)/verilator.log
+
+.PHONY: sram-gate sram-gate-sim sram-gate-verilator sram-gate-selftest
+
+sram-gate: sram-gate-sim sram-gate-verilator
+
+sram-gate-sim:
+	@$(call sram_gate_sim,$(SRAM_GATE_RTL),$(SRAM_GATE_DIR))
+
+sram-gate-verilator:
+	@$(call sram_gate_verilator,$(SRAM_GATE_RTL),$(SRAM_GATE_DIR))
+
+# SRAM GATE SELF-TEST
+# The fault holds both wrappers' gates open in a copy of the RTL, and both runs on the copy must end in
+# SRAM GATE FAIL.
+SRAM_GATE_FAULT_DIR = $(SRAM_GATE_DIR)/selftest
+
+sram-gate-selftest:
+	@rm -rf $(SRAM_GATE_FAULT_DIR)
+	@mkdir -p $(SRAM_GATE_FAULT_DIR)
+	@cp -r $(SRAM_GATE_RTL) $(SRAM_GATE_FAULT_DIR)/rtl
+	@patch --quiet -p1 -d $(SRAM_GATE_FAULT_DIR) < $(SRAM_GATE_FAULT) \
+		|| { echo "SRAM GATE SELFTEST FAIL, the fault does not apply"; exit 1; }
+	@for module in sram_256x32 sram_256x64; do \
+	  ! cmp -s $(SRAM_GATE_RTL)/$$module.v $(SRAM_GATE_FAULT_DIR)/rtl/$$module.v \
+	    || { echo "SRAM GATE SELFTEST FAIL, $$module is unchanged in the copy"; exit 1; }; \
+	done
+	@missed=""; \
+	echo "faulty copy, simulator:"; \
+	if ( $(call sram_gate_sim,$(SRAM_GATE_FAULT_DIR)/rtl,$(SRAM_GATE_FAULT_DIR)) ); then missed="$$missed simulator"; \
+	elif ! grep -q '^SRAM GATE FAIL' $(SRAM_GATE_FAULT_DIR)/sim.log; then missed="$$missed simulator(no verdict)"; fi; \
+	echo "faulty copy, Verilator:"; \
+	if ( $(call sram_gate_verilator,$(SRAM_GATE_FAULT_DIR)/rtl,$(SRAM_GATE_FAULT_DIR)) ); then missed="$$missed Verilator"; \
+	elif ! grep -q '^SRAM GATE FAIL' $(SRAM_GATE_FAULT_DIR)/verilator.log; then missed="$$missed Verilator(no verdict)"; fi; \
+	if [ -n "$$missed" ]; then echo "SRAM GATE SELFTEST FAIL, not caught:$$missed"; exit 1; fi; \
+	echo "SRAM GATE SELFTEST PASS, the fault was caught in both runs"
+
+# CLOCK GATE PULSES ON THE WORKLOAD
+# make gate-pulses runs the frozen bench with tests/unit/gate_pulse_monitor.sv as a second top and counts
+# every clock gate's pulses against its enable cycles, and each SRAM's accesses. gate-pulses-before counts
+# the same on the release before the SRAM gates, whose wrappers clock their macros in every cycle.
+GATE_PULSES_DIR ?= build/boldo_rsel/unit/gate_pulses
+GATE_PULSES_TEST ?= workload
+GATE_PULSES_BEFORE_COMMIT = cf44206763ecf8db6026e10038dd398903d8a386
+GATE_PULSES_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+GATE_PULSES_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
+
+# $(call gate_pulses,TREE,DIR,OPTIONS): one run on the RTL that TREE/design.json lists, which passes only
+# with exit 0, BENCH PASS and GATE PULSES PASS
+gate_pulses = mkdir -p $(2) && start=$$(date +%s); \
+	design=$$(python3 -c 'import json; print(" ".join("$(1)/" + name for name in json.load(open("$(1)/design.json"))["files"]))'); \
+	test -n "$$design" -a -n "$(GATE_PULSES_BENCH)" -a -n "$(GATE_PULSES_BENCH_TOP)" \
+		|| { echo "GATE PULSES FAIL, no design or bench files"; exit 1; }; \
+	$(SIM) $(3) tests/unit/gate_pulse_monitor.sv $(GATE_PULSES_BENCH) $$design $(wildcard tb/models/*.v) \
+		--top $(GATE_PULSES_BENCH_TOP) --top gate_pulse_monitor +test=$(GATE_PULSES_TEST) > $(2)/sim.log 2>&1; \
+	status=$$?; \
+	grep -h '^BENCH' $(2)/sim.log; \
+	sed -n '/^GATE PULSES [0-9]/,/^GATE PULSES \(PASS\|FAIL\)/p' $(2)/sim.log | grep . || tail -20 $(2)/sim.log; \
+	echo "gate pulses, simulator: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(2)/sim.log && grep -q '^GATE PULSES PASS' $(2)/sim.log
+
+.PHONY: gate-pulses gate-pulses-before gate-pulses-selftest
+
+gate-pulses:
+	@$(call gate_pulses,.,$(GATE_PULSES_DIR))
+
+gate-pulses-before:
+	@rm -rf $(GATE_PULSES_DIR)/before
+	@mkdir -p $(GATE_PULSES_DIR)/before/tree
+	@git archive $(GATE_PULSES_BEFORE_COMMIT) design.json rtl | tar -x -C $(GATE_PULSES_DIR)/before/tree
+	@$(call gate_pulses,$(GATE_PULSES_DIR)/before/tree,$(GATE_PULSES_DIR)/before,-D SRAM_UNGATED)
+
+# The SRAM gate fault holds the nine SRAM gates open, so the monitor must end in GATE PULSES FAIL.
+gate-pulses-selftest:
+	@rm -rf $(GATE_PULSES_DIR)/selftest
+	@mkdir -p $(GATE_PULSES_DIR)/selftest/tree
+	@cp -r design.json rtl $(GATE_PULSES_DIR)/selftest/tree
+	@patch --quiet -p1 -d $(GATE_PULSES_DIR)/selftest/tree < $(SRAM_GATE_FAULT) \
+		|| { echo "GATE PULSES SELFTEST FAIL, the fault does not apply"; exit 1; }
+	@if ( $(call gate_pulses,$(GATE_PULSES_DIR)/selftest/tree,$(GATE_PULSES_DIR)/selftest) ); then \
+	  echo "GATE PULSES SELFTEST FAIL, the open SRAM gates passed"; exit 1; \
+	elif ! grep -q '^GATE PULSES FAIL' $(GATE_PULSES_DIR)/selftest/sim.log; then \
+	  echo "GATE PULSES SELFTEST FAIL, no verdict"; exit 1; \
+	fi; \
+	echo "GATE PULSES SELFTEST PASS, the open SRAM gates were caught"
