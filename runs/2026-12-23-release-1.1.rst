@@ -162,11 +162,27 @@ Equivalence
 - One job of the routed netlist against the patched RTL was left undecided: INCONCLUSIVE after 600 s with
   the patched synthesis's hints, and after 900 s with release 1.0's hints or with both. The routed netlist
   keeps release 1.0's gates outside the cones, which the patched synthesis's hints don't describe, and 870
-  registers of the reference stayed unrelated. So the patched netlist (release 1.0's netlist with the cones) is
-  not proved against the RTL by the project's checker, and the two proofs above don't chain. Sign-off's
-  rtl check compares the routed netlist with the patched RTL and passed, with 1,597 of 44,487 compare
-  points resting on random cycles (lane sums, as in release 1.0, where it was 1,617 of 44,469). Its equiv
-  check proves the routed netlist against the patched netlist.
+  registers of the reference stayed unrelated. Sign-off's rtl check compares the routed netlist with the
+  patched RTL and passed, with 1,597 of 44,487 compare points resting on random cycles (lane sums, as in
+  release 1.0, where it was 1,617 of 44,469). Its equiv check proves the routed netlist against the
+  patched netlist.
+- The missing link was closed afterwards (commit e614813, on a rebuild of release 1.1 from that commit's
+  make rules, 8 threads): the patched netlist against the patched synthesis, both without scan, exit 0
+  in 482 s and again in 461 s (``make equivalence-1.1-patched``, budget 1,800 s). ``make equivalence-1.1``
+  then ran all three jobs in a row on that build:
+
+  ====================================================  ====  =======
+  Job                                                   Exit  Time
+  ====================================================  ====  =======
+  patched synthesis against the patched RTL             0     34 s
+  patched netlist against the patched synthesis         0     461 s
+  routed netlist against the patched netlist            0     41 s
+  ====================================================  ====  =======
+
+  Each is a complete proof in mode ``replace`` that the checker's certificate judge accepted, with
+  registers free rather than paired by name, ``scan_en`` held at 0 in the netlist jobs, and the glitch
+  and crossing rule off (two clocks). Equivalence of this kind chains, so the routed netlist of release
+  1.1 is proved against the patched RTL: routed, patched netlist, patched synthesis, RTL.
 - Sign-off's equiv check first compared the routed netlist with the whole patched synthesis and left 523
   lane registers undecided (their multipliers are mapped anew there). ``files.synth`` is therefore the
   patched netlist.
