@@ -170,6 +170,33 @@ has no scan flop with an asynchronous reset. The reset table, with each reset's 
 Clock gates are ``ICGx1`` cells behind ``clock_gate``, with their test enable on ``scan_en`` and the
 domain's reset ORed into the enable, so that a synchronous reset reaches the flops behind a closed gate.
 
+Release 2.0 gates each SRAM's clock. The wrapper (``sram_256x32``, ``sram_256x64``) puts a
+``clock_gate`` in front of its macro, enabled by the cycle's ``ce``, so the macro sees a clock edge only
+in a cycle with an access, in reset and in shift. Its ``ce_in`` still carries ``ce``, and read data is
+defined only in the cycle after a read, as before, so nothing changes at the ports. The gate drives the
+macro's clock pin alone. Layout gives it the drive for that load (``ICGx5`` in place of the RTL's
+``ICGx1``), places it beside the pin and hangs it on the register tree after the tree is built, so that
+the macro's clock pin, not the gate's input, is balanced against the registers that feed the macro and
+take its read data. The enable must meet the gate's setup at the gate's own clock pin.
+
+Release 2.0 also gates register groups that load in few cycles, one gate for each group with the group's
+own load condition as enable:
+
+==========================================  =====  =============================  =============
+Group (gate)                                Flops  Enable                         Workload duty
+==========================================  =====  =============================  =============
+Gram accumulator rings (``u_acc_gate``)     464    ``prod_valid``                 23.3%
+``state_store`` valid map (``u_map_gate``)  256    ``wr_en``                      0.2%
+predictor UE registers (``u_ue_gate``)      239    ``take``                       0.2%
+intake skid entries (``u_skid_gate``)       378    ``skid_push | skid_pop``       0.5%
+RLS result registers (``u_gate_result``)    175    ``fsm_q == DONE & slot_free``  0.2%
+==========================================  =====  =============================  =============
+
+Each enable is the condition under which the group already loads, which stays in the RTL as well, and
+the gate is open in reset, so the group's behaviour is unchanged. The duty counts the 32 reset cycles of
+the workload. The evaluator lanes, the RLS operand and product groups and the Gram staging and output
+were gated from release 1.0 on. The run record "Release 2.0" gives each gate's clock power and duty.
+
 Scan uses 16 chains within 10% of each other in length, stitched by location after global placement.
 ``SDFH`` has only QN, so the chains invert. A chain that passes from one clock tree to the other passes
 a lockup latch, and no chain ends on a synchroniser's first stage. In ``shift`` both clock pins carry the

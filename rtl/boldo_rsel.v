@@ -151,6 +151,7 @@ module boldo_rsel #(
   intake u_intake (
     .clk            (clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .rst_early      (core_rst_early),
     .cfg_reset      (cfg_in_reset),
     .cfg_rst        (cfg_rst),
@@ -220,6 +221,7 @@ module boldo_rsel #(
   predictor u_predictor (
     .clk            (clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .rls_out_valid  (rls_out_valid),
     .rls_out_ready  (rls_out_ready),
     .rls_out_bank   (rls_out_bank),

@@ -70,6 +70,7 @@ module gram (
   gram_rows u_rows (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .in_valid    (accept),
     .in_first    (pred_first),
     .in_sample   (pred_sample),

@@ -2,6 +2,7 @@
 module gram_rows (
   input  wire         clk,
   input  wire         rst,
+  input  wire         scan_en,
 
   input  wire         in_valid,
   input  wire         in_first,
@@ -203,6 +204,17 @@ module gram_rows (
   wire signed [24:0] term3 = prod_diagonal ? prod6 + prod7 : prod6 - prod7;
 
   // ACCUMULATOR RINGS
+  // The rings load only with a product, so they take a clock of their own.
+  wire clk_acc;
+
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (prod_valid),
+    .test_enable (scan_en),
+    .rst         (rst),
+    .gated_clk   (clk_acc)
+  );
+
   // Each lane rotates its four sums once a phase, so slot 0 always holds the
   // sum of the phase in hand and one adder serves the lane.
   reg signed [28:0] acc0_0;
@@ -227,7 +239,7 @@ module gram_rows (
   wire signed [28:0] base2 = prod_first ? 29'sd0 : acc2_0;
   wire signed [28:0] base3 = prod_first ? 29'sd0 : acc3_0;
 
-  always @(posedge clk) begin
+  always @(posedge clk_acc) begin
     if (prod_valid) begin
       acc0_0 <= acc0_1;
       acc0_1 <= acc0_2;

@@ -2,6 +2,7 @@
 module intake (
   input  wire         clk,
   input  wire         rst,
+  input  wire         scan_en,
   input  wire         rst_early,
   input  wire         cfg_reset,
   input  wire         cfg_rst,
@@ -148,8 +149,19 @@ module intake (
   assign frame_overrun = write_beat & ~head_last & (beat_count == 8'd255);
   assign frame_drop = frame_early | frame_overrun | (go & ~discard & frame_single);
 
-  // Skid entries hold data only; skid_count qualifies them
-  always @(posedge clk) begin
+  // Skid entries hold data only; skid_count qualifies them. They load only on a push or a pop, so they
+  // take a clock of their own.
+  wire clk_skid;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_pop | skid_push),
+    .test_enable (scan_en),
+    .rst         (rst),
+    .gated_clk   (clk_skid)
+  );
+
+  always @(posedge clk_skid) begin
     if (skid_pop & skid_push & (skid_count == 2'd2)) begin
       skid0_data <= skid1_data;
       skid0_user <= skid1_user;

@@ -2,6 +2,7 @@
 module predictor (
   input  wire        clk,
   input  wire        rst,
+  input  wire        scan_en,
 
   input  wire        rls_out_valid,
   output reg         rls_out_ready,
@@ -34,8 +35,18 @@ module predictor (
   reg        busy;
 
   wire take = rls_out_valid & rls_out_ready;
+  wire clk_ue;
 
-  always @(posedge clk) begin
+  // The UE registers load once a UE, so they take a clock of their own.
+  clock_gate u_ue_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .rst         (rst),
+    .gated_clk   (clk_ue)
+  );
+
+  always @(posedge clk_ue) begin
     if (take) begin
       ue_bank <= rls_out_bank;
       ue_ctx <= rls_out_ctx;

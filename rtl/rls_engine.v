@@ -259,8 +259,20 @@ module rls_engine (
   end
 
   // RESULT REGISTERS
-  always @(posedge clk) begin
-    if ((fsm_q == DONE) & slot_free) begin
+  // They load once a UE, so they take a clock of their own.
+  wire result_load = (fsm_q == DONE) & slot_free;
+  wire clk_result;
+
+  clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .rst         (rst),
+    .gated_clk   (clk_result)
+  );
+
+  always @(posedge clk_result) begin
+    if (result_load) begin
       rls_out_bank <= cur_bank_q;
       rls_out_ctx <= cur_bank_q ? bank_ctx1 : bank_ctx0;
       rls_out_w <= {w2_im_q, w2_re_q, w1_im_q, w1_re_q};

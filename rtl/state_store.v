@@ -51,7 +51,18 @@ module state_store (
   );
 
   // VALID MAP
-  always @(posedge clk) begin
+  // Its 256 flops load only on a state write, so they take a clock of their own.
+  wire clk_map;
+
+  clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (scan_en),
+    .rst         (rst),
+    .gated_clk   (clk_map)
+  );
+
+  always @(posedge clk_map) begin
     if (rst) begin
       valid_map <= 256'd0;
     end else if (wr_en) begin

@@ -3,13 +3,13 @@ module gate_pulse_monitor;
   timeunit 1ns;
   timeprecision 1ps;
 
-  // A release whose SRAM wrappers have no gate is read with SRAM_UNGATED defined
-`ifdef SRAM_UNGATED
-  localparam SRAM_GATES = 0;
+  // The release before the SRAM and register gates is read with WITHOUT_NEW_GATES defined
+`ifdef WITHOUT_NEW_GATES
+  localparam NEW_GATES = 0;
 `else
-  localparam SRAM_GATES = 9;
+  localparam NEW_GATES = 14;
 `endif
-  localparam GATES = SRAM_GATES + 31;
+  localparam GATES = NEW_GATES + 31;
   localparam SRAMS = 9;
 
   wire clk = boldo_rsel_tb.dut.clk;
@@ -25,7 +25,7 @@ module gate_pulse_monitor;
   assign gate_clk[INDEX] = boldo_rsel_tb.dut.PATH.gated_clk; \
   initial gate_name[INDEX] = `"PATH`";
 
-`ifndef SRAM_UNGATED
+`ifndef WITHOUT_NEW_GATES
   `GATE_TAP(0, u_history_buffer.u_sram_b0_o0.u_clock_gate)
   `GATE_TAP(1, u_history_buffer.u_sram_b0_o1.u_clock_gate)
   `GATE_TAP(2, u_history_buffer.u_sram_b0_o2.u_clock_gate)
@@ -35,38 +35,43 @@ module gate_pulse_monitor;
   `GATE_TAP(6, u_rls_engine.u_state_store.u_word0.u_clock_gate)
   `GATE_TAP(7, u_rls_engine.u_state_store.u_word1.u_clock_gate)
   `GATE_TAP(8, u_rls_engine.u_state_store.u_word2.u_clock_gate)
+  `GATE_TAP(9, u_rls_engine.u_state_store.u_map_gate)
+  `GATE_TAP(10, u_rls_engine.u_gate_result)
+  `GATE_TAP(11, u_predictor.u_ue_gate)
+  `GATE_TAP(12, u_intake.u_skid_gate)
+  `GATE_TAP(13, u_gram.u_rows.u_acc_gate)
 `endif
-  `GATE_TAP(SRAM_GATES + 0, u_rls_engine.u_gate_x0)
-  `GATE_TAP(SRAM_GATES + 1, u_rls_engine.u_gate_x1)
-  `GATE_TAP(SRAM_GATES + 2, u_rls_engine.u_gate_x23)
-  `GATE_TAP(SRAM_GATES + 3, u_rls_engine.u_gate_w0)
-  `GATE_TAP(SRAM_GATES + 4, u_rls_engine.u_gate_w1)
-  `GATE_TAP(SRAM_GATES + 5, u_rls_engine.u_gate_w2)
-  `GATE_TAP(SRAM_GATES + 6, u_rls_engine.u_gate_w3)
-  `GATE_TAP(SRAM_GATES + 7, u_rls_engine.u_gate_hold_a)
-  `GATE_TAP(SRAM_GATES + 8, u_rls_engine.u_gate_hold_b)
-  `GATE_TAP(SRAM_GATES + 9, u_rls_engine.u_gate_acc0)
-  `GATE_TAP(SRAM_GATES + 10, u_rls_engine.u_gate_acc1)
-  `GATE_TAP(SRAM_GATES + 11, u_rls_engine.u_gate_acc23)
-  `GATE_TAP(SRAM_GATES + 12, u_rls_engine.u_gate_errpow)
-  `GATE_TAP(SRAM_GATES + 13, u_rls_engine.u_gate_coef)
-  `GATE_TAP(SRAM_GATES + 14, u_rls_engine.u_gate_diag)
-  `GATE_TAP(SRAM_GATES + 15, u_rls_engine.u_gate_cross)
-  `GATE_TAP(SRAM_GATES + 16, u_rls_engine.u_gate_sample)
-  `GATE_TAP(SRAM_GATES + 17, u_rls_engine.u_gate_step1)
-  `GATE_TAP(SRAM_GATES + 18, u_rls_engine.u_gate_step2)
-  `GATE_TAP(SRAM_GATES + 19, u_rls_engine.u_gate_step3)
-  `GATE_TAP(SRAM_GATES + 20, u_rls_engine.u_gate_step5)
-  `GATE_TAP(SRAM_GATES + 21, u_rls_engine.u_gate_step6)
-  `GATE_TAP(SRAM_GATES + 22, u_rls_engine.u_gate_step7)
-  `GATE_TAP(SRAM_GATES + 23, u_rls_engine.u_gate_step8)
-  `GATE_TAP(SRAM_GATES + 24, u_rls_engine.u_gate_step9)
-  `GATE_TAP(SRAM_GATES + 25, u_rls_engine.u_gate_step10)
-  `GATE_TAP(SRAM_GATES + 26, u_rls_engine.u_gate_step11)
-  `GATE_TAP(SRAM_GATES + 27, g_lane[0].u_eval_lane.u_clock_gate)
-  `GATE_TAP(SRAM_GATES + 28, g_lane[1].u_eval_lane.u_clock_gate)
-  `GATE_TAP(SRAM_GATES + 29, u_gram.u_staging.u_gate)
-  `GATE_TAP(SRAM_GATES + 30, u_gram.u_output.u_gate)
+  `GATE_TAP(NEW_GATES + 0, u_rls_engine.u_gate_x0)
+  `GATE_TAP(NEW_GATES + 1, u_rls_engine.u_gate_x1)
+  `GATE_TAP(NEW_GATES + 2, u_rls_engine.u_gate_x23)
+  `GATE_TAP(NEW_GATES + 3, u_rls_engine.u_gate_w0)
+  `GATE_TAP(NEW_GATES + 4, u_rls_engine.u_gate_w1)
+  `GATE_TAP(NEW_GATES + 5, u_rls_engine.u_gate_w2)
+  `GATE_TAP(NEW_GATES + 6, u_rls_engine.u_gate_w3)
+  `GATE_TAP(NEW_GATES + 7, u_rls_engine.u_gate_hold_a)
+  `GATE_TAP(NEW_GATES + 8, u_rls_engine.u_gate_hold_b)
+  `GATE_TAP(NEW_GATES + 9, u_rls_engine.u_gate_acc0)
+  `GATE_TAP(NEW_GATES + 10, u_rls_engine.u_gate_acc1)
+  `GATE_TAP(NEW_GATES + 11, u_rls_engine.u_gate_acc23)
+  `GATE_TAP(NEW_GATES + 12, u_rls_engine.u_gate_errpow)
+  `GATE_TAP(NEW_GATES + 13, u_rls_engine.u_gate_coef)
+  `GATE_TAP(NEW_GATES + 14, u_rls_engine.u_gate_diag)
+  `GATE_TAP(NEW_GATES + 15, u_rls_engine.u_gate_cross)
+  `GATE_TAP(NEW_GATES + 16, u_rls_engine.u_gate_sample)
+  `GATE_TAP(NEW_GATES + 17, u_rls_engine.u_gate_step1)
+  `GATE_TAP(NEW_GATES + 18, u_rls_engine.u_gate_step2)
+  `GATE_TAP(NEW_GATES + 19, u_rls_engine.u_gate_step3)
+  `GATE_TAP(NEW_GATES + 20, u_rls_engine.u_gate_step5)
+  `GATE_TAP(NEW_GATES + 21, u_rls_engine.u_gate_step6)
+  `GATE_TAP(NEW_GATES + 22, u_rls_engine.u_gate_step7)
+  `GATE_TAP(NEW_GATES + 23, u_rls_engine.u_gate_step8)
+  `GATE_TAP(NEW_GATES + 24, u_rls_engine.u_gate_step9)
+  `GATE_TAP(NEW_GATES + 25, u_rls_engine.u_gate_step10)
+  `GATE_TAP(NEW_GATES + 26, u_rls_engine.u_gate_step11)
+  `GATE_TAP(NEW_GATES + 27, g_lane[0].u_eval_lane.u_clock_gate)
+  `GATE_TAP(NEW_GATES + 28, g_lane[1].u_eval_lane.u_clock_gate)
+  `GATE_TAP(NEW_GATES + 29, u_gram.u_staging.u_gate)
+  `GATE_TAP(NEW_GATES + 30, u_gram.u_output.u_gate)
 
   // SRAM TAPS
   // A macro is due a clock edge in a cycle with ce, scan_en or reset, and in every cycle where the wrapper
@@ -77,7 +82,7 @@ module gate_pulse_monitor;
   wire [SRAMS-1:0] sram_clk;
   string           sram_name [0:SRAMS-1];
 
-`ifdef SRAM_UNGATED
+`ifdef WITHOUT_NEW_GATES
 `define SRAM_DUE(PATH) 1'b1
 `else
 `define SRAM_DUE(PATH) boldo_rsel_tb.dut.PATH.ce | boldo_rsel_tb.dut.PATH.scan_en | boldo_rsel_tb.dut.PATH.rst

@@ -124,7 +124,7 @@ sram-gate-selftest:
 # CLOCK GATE PULSES ON THE WORKLOAD
 # make gate-pulses runs the frozen bench with tests/unit/gate_pulse_monitor.sv as a second top and counts
 # every clock gate's pulses against its enable cycles, and each SRAM's accesses. gate-pulses-before counts
-# the same on the release before the SRAM gates, whose wrappers clock their macros in every cycle.
+# the same on the release before the SRAM and register gates, whose wrappers clock their macros in every cycle.
 GATE_PULSES_DIR ?= build/boldo_rsel/unit/gate_pulses
 GATE_PULSES_TEST ?= workload
 GATE_PULSES_BEFORE_COMMIT = cf44206763ecf8db6026e10038dd398903d8a386
@@ -154,7 +154,7 @@ gate-pulses-before:
 	@rm -rf $(GATE_PULSES_DIR)/before
 	@mkdir -p $(GATE_PULSES_DIR)/before/tree
 	@git archive $(GATE_PULSES_BEFORE_COMMIT) design.json rtl | tar -x -C $(GATE_PULSES_DIR)/before/tree
-	@$(call gate_pulses,$(GATE_PULSES_DIR)/before/tree,$(GATE_PULSES_DIR)/before,-D SRAM_UNGATED)
+	@$(call gate_pulses,$(GATE_PULSES_DIR)/before/tree,$(GATE_PULSES_DIR)/before,-D WITHOUT_NEW_GATES)
 
 # The SRAM gate fault holds the nine SRAM gates open, so the monitor must end in GATE PULSES FAIL.
 gate-pulses-selftest:
