@@ -114,3 +114,57 @@ hold-correlation:
 	  grep -h '^HOLD' $(HOLD_DIR)/$$mode.log >> $(HOLD_DIR)/flow.txt; \
 	done
 	@python3 checks/hold_correlation.py compare --flow $(HOLD_DIR)/flow.txt $(HOLD_FACTS) | tee $(HOLD_DIR)/table.txt
+
+# POWER BREAKDOWN
+# The tables of a sign-off run's power (report.json and power/instances.tsv): the class figures, each unit,
+# each SRAM macro, leakage by flavour and kind, and the flops' clock power by unit. POWER_RUN is the run's
+# folder. The self-test makes bad copies of the run (a file, a column, a figure and a line spoilt), each of
+# which must fail.
+POWER_RUN ?= $(SIGNOFF_OUT)/full
+POWER_SELFTEST_DIR ?= $(BUILD_DIR)/power_breakdown_selftest
+
+.PHONY: power-breakdown power-breakdown-selftest
+power-breakdown:
+	@python3 checks/power_breakdown.py $(POWER_RUN)
+
+power-breakdown-selftest:
+	@python3 checks/power_breakdown.py --selftest $(POWER_SELFTEST_DIR) $(POWER_RUN)
+
+# LEAKAGE FROM THE LAYOUT TOOL
+# The standard cells' leakage by flavour and the macros', from report_power on the routed database with the
+# functional SDC and the SPEF, at SS (0.63 V, 100 C) and TT (0.7 V, 25 C), one corner a session. The macros'
+# Liberty is typical only, so the SS session gives them their TT leakage. The cells' states take the tool's
+# default activity, or a sign-off run's workload with ACTIVITY=RUN/activity/activity.tcl.
+LEAKAGE_DIR ?= $(BUILD_DIR)/leakage
+LEAKAGE_SPEF ?= $(FINAL_DIR)/boldo_rsel.spef
+LEAKAGE_SDC ?= constraints/boldo_rsel_func.sdc
+ACTIVITY ?=
+
+.PHONY: leakage-report
+leakage-report:
+	@mkdir -p $(LEAKAGE_DIR)
+	@db=$(or $(CHECK_DB),$(ROUTED_DB)); spef=$(or $(SPEF),$(LEAKAGE_SPEF)); \
+	for corner in slow typical; do \
+	  $(FLOW_ENV) CHECK_DB=$$db SPEF=$$spef LEAKAGE_SDC=$(LEAKAGE_SDC) ACTIVITY=$(ACTIVITY) CORNER=$$corner $(PNR) checks/leakage_report.tcl \
+	    > $(LEAKAGE_DIR)/leakage_$$corner.log 2>&1; \
+	  status=$$?; grep -h '^LEAKAGE' $(LEAKAGE_DIR)/leakage_$$corner.log; \
+	  test $$status -eq 0 || { grep -h -E '^(Error|\[ERROR)' $(LEAKAGE_DIR)/leakage_$$corner.log \
+	    || tail -n 10 $(LEAKAGE_DIR)/leakage_$$corner.log; exit 1; }; \
+	done
+
+# CLOCK GATE CANDIDATES
+# The enable duty of each register group that loads only under an enable and has no clock gate, from the
+# bench's workload on the RTL with checks/enable_duty.sv bound in (the RTL is not changed), then each group's
+# flops' clock power from a sign-off run and the saving of a gate, best first.
+DUTY_DIR ?= $(BUILD_DIR)/enable_duty
+DUTY_MODELS = tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v
+
+.PHONY: gate-candidates
+gate-candidates:
+	@mkdir -p $(DUTY_DIR)
+	@verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY --build-jobs 3 --Mdir $(DUTY_DIR)/obj --top-module boldo_rsel_tb -o bench -Itb -Irtl $(DUTY_MODELS) \
+	  $(RTL_FILES) tb/boldo_rsel_tb.sv checks/enable_duty.sv > $(DUTY_DIR)/build.log 2>&1 || { tail -n 20 $(DUTY_DIR)/build.log; exit 1; }
+	@$(DUTY_DIR)/obj/bench +test=workload +cases=tests/cases/ +period_ns=0.941 > $(DUTY_DIR)/run.log 2>&1; \
+	  grep -q '^BENCH PASS' $(DUTY_DIR)/run.log || { tail -n 20 $(DUTY_DIR)/run.log; exit 1; }
+	@python3 checks/gate_candidates.py $(POWER_RUN) $(DUTY_DIR)/run.log
