@@ -187,3 +187,64 @@ These findings concern the counter clear and the ECO plan of release 1.1.
      - The goals are fixed before the signed-off run from a trial ECO on a copy of release 1.0's
        database, and the record gives their derivation.
      - The goals check of release 1.1's sign-off run, and its run record.
+
+Release 2.0 review
+------------------
+
+These findings concern the low-power revision: the SRAM clock gates, the register gates, the Vt recovery
+stage and the sign-off goals of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The leakage goal cannot be met. At TT (sign-off's power corner) the nine macros leak 1.160 mW and
+       the standard cells about 0.25 mW, so release 1.1 leaks about 1.41 mW. 60% of that is 0.85 mW,
+       below what the macros leak alone, even if every cell leaked nothing.
+     - high
+     - The goal is on the standard cells' share: the macros' fixed 1.1601 mW plus 60% of the standard
+       cells' 0.2428 mW in release 1.1's sign-off run, 1.3058 mW on ``leakage_power_mw``. The same
+       comparison is made at SS and 100 C from the router's own power report. SLVT cells do carry most of
+       the standard cells' leakage (82% at TT, 71 to 73% at SS), but the cells are only 17% of the whole at
+       TT, so the goal cuts the total by 7% there.
+     - The leakage goal of release 2.0's sign-off run, and the leakage table at TT and SS in the run record
+       "Release 2.0".
+   * - P2
+     - The SRAM clock gate drives one pin. ``ICGx1`` into the macro's 25 fF and its wire gives 246 ps of
+       transition at TT (limit 60 ps), 399 ps at SS. The tree builder skips a one-sink net and repair
+       leaves clock nets alone. The tree balances the gate's input, so the macro clock is one gate delay
+       late, about 84 ps less hold at FF on the 474 SRAM input pins (the worst hold class) and ``rd_out``
+       launching about 198 ps later at SS.
+     - high
+     - Layout swaps the gate to ``ICGx5``, places it beside the macro's clock pin, leaves it out of the
+       tree build and hangs it on the net that feeds the nearest leaf buffer, so it stands in for a leaf
+       buffer and the macro's pin is the balanced point. The clock report gives each macro pin's latency
+       and slew against its registers at SS, TT and FF after the tree, before global routing.
+     - The clock report on the placed and routed database of release 2.0, and hold at SRAM inputs and
+       setup from ``rd_out`` in the margins by class against release 1.1 (run record "Release 2.0").
+   * - P3
+     - The frozen bench cannot see a gate that never closes. A history SRAM gate stuck open behaves as
+       release 1.1 at every port and adds about 2.06 mW, which still passes the 56.0 mW goal (55.8 mW).
+       The equivalence proof passes too, because the RTL carries the same fault.
+     - medium
+     - A unit bench of both gated wrappers checks each cycle that the macro's clock pulses exactly when
+       ``ce``, ``scan_en`` or reset is high, with a self-test on a gate tied open, and the workload run
+       counts every gate's pulses against its enable cycles and each macro's clock against its accesses.
+       A mutant that only holds a gate open changes no output, so the mutation check's proof sets it
+       aside rather than counting it as a survivor.
+     - ``make sram-gate`` and ``make sram-gate-selftest`` in CI, ``make gate-pulses`` and its self-test in
+       ``make signoff``, and the pulse counts in the run record.
+   * - P4
+     - The access count differs by occasion. An occasion that the predictor does not read sees 256 writes
+       and 64 RLS reads per two UEs (15.6%), not 576 (28%), so the saving is 21.6 mW rather than 21 mW and a
+       gate's argument would carry the wrong duty.
+     - low
+     - The duty of each macro is measured on the workload before the change: occasion 0 has ``ce`` in
+       14.5% of the cycles and occasions 1 and 2 in 26.1%, the state SRAMs in 0.18%.
+     - ``make gate-pulses-before`` on release 1.1's RTL, and the power analysis in the run record.
