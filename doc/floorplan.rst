@@ -44,7 +44,9 @@ the core grew with it.
 
 These are the outline figures of the RTL freeze. From the freeze on, the die area of 36,532.1 um2 is a
 goal of the locked limits (``die_area_um2`` at most 36,532.1 um2). A later netlist that needs a larger
-die therefore shows as a miss.
+die therefore shows as a miss. The floorplan script still derives the width from the cells, but builds
+the frozen width (``frozen_die_width``, 234.090 um), so release 2.0's netlist, which asks for 234.464 um,
+gets release 1.0's outline, rows and pins at 53.32% starting utilisation.
 
 The macro row is placed against the core's top edge in MX. The SRAM pins sit on a 48 nm pitch that
 matches the M4 tracks only where that edge lies 4 rows past a multiple of 8 rows from the die's origin,
@@ -274,9 +276,17 @@ Both trees are built in one run (``flow/8_cts.tcl``) with LVT buffers (BUFx16f a
 BUFx12f below), clusters of up to 24 sinks within 40 um, and a non-default rule of double spacing on the
 upper half of the levels. Clock wires are estimated at M5's resistance, the layer that the trunks take.
 
-- The SRAM clock pins are taken off the net before the build. Each SRAM then gets a separate BUFx4
-  beside its clock pin, driven from the input of the nearest leaf buffer of the same clock, so that it
-  sees about the latency of the registers around it instead of that of a separate macro tree.
+- Release 1.0 and 1.1: the SRAM clock pins are taken off the net before the build. Each SRAM then gets
+  a separate BUFx4 beside its clock pin, driven from the input of the nearest leaf buffer of the same
+  clock, so that it sees about the latency of the registers around it instead of that of a separate
+  macro tree.
+- Release 2.0: each SRAM's clock gate takes that buffer's place. The slice stage swaps it from the RTL's
+  ``ICGx1`` to ``ICGx5``, which drives the macro pin's 25 fF and wire with about 34 ps of transition at
+  TT, and fixes it on the row beside the pin, west of the macro. The tree stage takes the gate's clock
+  input off the net before the build and connects it to the input of the nearest leaf buffer afterwards,
+  so the gate stands in for a leaf buffer. After the tree the clock report runs at SS, TT and FF on the
+  placed database before global routing starts, and gives each macro pin's latency and slew against the
+  registers that feed the macro and take its read data.
 - The ``cfg_clk`` tree (207 flops) is far shorter than the ``clk`` tree (14,420 sinks). Buffers are put
   at the ``cfg_clk`` root until the mean latency of the registers at either end of a path between the
   clocks matches within half a buffer. The freeze layout took four.
@@ -284,7 +294,8 @@ upper half of the levels. Clock wires are estimated at M5's resistance, the laye
   hold, at SS and FF together.
 
 ``checks/clock_report.tcl`` measures, one corner a session, each tree's latency, skew and worst clock
-pin slew and the two trees' latencies at the crossing registers. It fails above 60 ps of skew, above
+pin slew, each SRAM clock pin against its registers, and the two trees' latencies at the crossing
+registers. It fails above 60 ps of skew, above
 60 ps of clock pin slew at the typical corner, or above 25 ps between the trees at the crossing
 registers.
 
@@ -307,7 +318,8 @@ ECO stage
 ---------
 
 The last fixes on extracted wires are a separate stage (``flow/11_eco.tcl``), between detailed routing
-and fill, so that the database that the finish stage fills and sign-off reads is the ECO's output. It
+and the Vt recovery stage, so that the database that the finish stage fills and sign-off reads is the
+ECO's output with only cell flavours changed. It
 reads the routed database with both modes' constraints (``func`` and ``shift``) at SS and FF, four
 scenes in one session. Because the kit has one set of extraction rules, both corners read the same
 extracted parasitics.

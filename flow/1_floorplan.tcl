@@ -55,7 +55,10 @@ set a [expr {1.0 / $outline_ratio}]
 set b [expr {-2 * $core_margin * (1 + $a)}]
 set c [expr {4 * $core_margin * $core_margin - $core_area}]
 set die_width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set sites [expr {round(($die_width - 2 * $core_margin) / $site_width)}]
+
+# The outline was fixed at RTL freeze, so the area above now only shows the utilisation it starts at.
+puts [format "FLOORPLAN the cell area asks for a die %.3f um wide, the outline is fixed at %.3f um" $die_width $frozen_die_width]
+set sites [expr {round(($frozen_die_width - 2 * $core_margin) / $site_width)}]
 set die_width [expr {$sites * $site_width + 2 * $core_margin}]
 set die_height [expr {round($die_width / $outline_ratio * 1000) / 1000.0}]
 set rows [expr {round(($die_height - 2 * $core_margin) / $row_height)}]

@@ -35,6 +35,7 @@ set top_module boldo_rsel
 set core_utilisation 0.53         ;# cells, taps and macros over the core
 set placed_utilisation_limit 0.62 ;# with the buffers and clock tree of later stages
 set outline_ratio 1.5             ;# die width over height
+set frozen_die_width 234.090      ;# um, the outline fixed at RTL freeze
 set core_margin 1.08              ;# die edge to core, 20 sites and 4 rows
 set tap_distance 25               ;# the kit allows 30 um from any cell to a tap
 set macro_halo {0.54 0.54}        ;# rows kept off the macro edges, x and y
@@ -104,6 +105,15 @@ set crossing_balance_limit 25       ;# ps between the two trees at the crossing 
 # REPAIR
 set setup_margin 5
 set hold_margin 10                  ;# fast corner
+
+# VT RECOVERY
+set vt_steps {{SL L} {L R}}         ;# flavour swaps in turn, SLVT to LVT first
+set vt_setup_guard 1.0              ;# ps over the setup margin while swapping
+set vt_hold_guard 1.0               ;# ps over the hold margin while swapping
+set vt_tries 2                      ;# rounds a cell may be swapped in one step
+set vt_take_back_passes 30          ;# retimes of a round that take back least delay
+set vt_whole_passes 20              ;# retimes after them that take back whole paths
+set vt_paths_per_end 3              ;# paths looked at for each end short of its limit
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
