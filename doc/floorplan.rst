@@ -99,8 +99,11 @@ Ports                              Edge    Layers  Region
 clocks, resets, ``scan_*``         south   M5      60 um centred on the middle of the edge
 =================================  ======  ======  ==========================================
 
-Buses are placed as ordered groups, pins at least 4 tracks apart and 2 um from the corners. Signals
-route on M2 to M7. M1 is left to the cell pins and the rails, and M8 and M9 carry supply only.
+At RTL freeze the pins were placed in these regions by the pin placer, buses as ordered groups, pins at
+least 4 tracks apart and 2 um from the corners. The parent has built on that pin map, so from release
+2.0 on the floorplan takes each signal pin's layer and box from a fixed list (``flow/frozen_pins.txt``,
+written by ``make frozen-pins`` from release 1.0's final DEF) instead of placing pins anew for a new
+netlist. Signals route on M2 to M7. M1 is left to the cell pins and the rails, and M8 and M9 carry supply only.
 
 The parent's vertical buses use three M7 bands, each w / 9 = 26.01 um wide, centred at w / 4, w / 2 and
 3w / 4 (45.518 to 71.528, 104.040 to 130.050 and 162.563 to 188.573 um), over the full height. Each is

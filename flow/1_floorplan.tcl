@@ -162,17 +162,34 @@ foreach centre $band_centres {
 }
 
 # PINS
-# Side pins below the macro row
-set side_top [expr {$macro_bottom - 2.0}]
-set south_middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:$core_bottom-$side_top
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:$core_bottom-$side_top
-set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:[expr {$south_middle - 30}]-[expr {$south_middle + 30}]
-foreach bus {s_axis_tdata s_axis_tuser m_axis_tdata s_axil_wdata s_axil_rdata s_axil_awaddr s_axil_araddr scan_in scan_out} {
-  set_io_pin_constraint -pin_names [get_ports $bus*] -group -order
+# The pins were fixed at RTL freeze. Each signal pin takes its layer and box from the fixed list, which is
+# written from release 1.0's final DEF, so a new netlist keeps the parent's pin map.
+set pin_file [open $frozen_pin_file]
+set pins_placed 0
+foreach line [split [read $pin_file] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line name layer_name x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin $name of the fixed list is no port of the netlist"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus PLACED
+  incr pins_placed
 }
-place_pins -hor_layers $side_layers -ver_layers $south_layer -corner_avoidance $pin_corner_keepout \
-  -min_distance $pin_spacing -min_distance_in_tracks
+close $pin_file
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && ![llength [$bterm getBPins]]} {
+    error "port [$bterm getName] is not on the fixed pin list"
+  }
+}
+puts "FLOORPLAN $pins_placed pins placed from the fixed list"
 
 # REPORT
 set placed_area [expr {$cell_area + $macro_area}]

@@ -11,7 +11,7 @@ FLOW_COMMON = flow/common.tcl flow/settings.tcl $(PNR_HOOKS)
 FLOW_SDC_FILES = $(wildcard constraints/boldo_rsel_flow*.sdc constraints/boldo_rsel_func_*.sdc)
 MODE_SDC_FILES = $(wildcard constraints/boldo_rsel_func*.sdc constraints/boldo_rsel_shift*.sdc)
 
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/1_floorplan.tcl
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/1_floorplan.tcl flow/frozen_pins.txt
 PDN_INPUTS = $(PNR_DIR)/1_floorplan.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/2_pdn.tcl
 SCAN_SWAP_INPUTS = $(PNR_DIR)/2_pdn.odb $(FLOW_COMMON) flow/3_scan_swap.tcl
 SLICE_PLACE_INPUTS = $(PNR_DIR)/3_scan_swap.odb $(FLOW_COMMON) flow/slices.tcl flow/4_slice_place.tcl

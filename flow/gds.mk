@@ -69,6 +69,12 @@ PIN_MAP = doc/pin_map.rst
 FLOORPLAN_PICTURE = doc/images/boldo_rsel_floorplan.png
 FLOORPLAN_PICTURE_WIDTH ?= 800
 
+.PHONY: frozen-pins
+# The floorplan's fixed pin list, from a final DEF (FROZEN_PINS_DEF): release 1.0's, rebuilt from its commit
+FROZEN_PINS_DEF ?= build/releases/1.0/build/boldo_rsel/final/boldo_rsel.def
+frozen-pins: $(FROZEN_PINS_DEF)
+	@python3 flow/frozen_pins.py $(FROZEN_PINS_DEF) flow/frozen_pins.txt
+
 .PHONY: pin-table picture-floorplan
 pin-table:
 	@test -f $(FINAL_DEF) || { echo "PIN TABLE FAIL: no DEF $(FINAL_DEF)"; exit 1; }

@@ -36,6 +36,7 @@ set core_utilisation 0.53         ;# cells, taps and macros over the core
 set placed_utilisation_limit 0.62 ;# with the buffers and clock tree of later stages
 set outline_ratio 1.5             ;# die width over height
 set frozen_die_width 234.090      ;# um, the outline fixed at RTL freeze
+set frozen_pin_file flow/frozen_pins.txt
 set core_margin 1.08              ;# die edge to core, 20 sites and 4 rows
 set tap_distance 25               ;# the kit allows 30 um from any cell to a tap
 set macro_halo {0.54 0.54}        ;# rows kept off the macro edges, x and y
@@ -53,8 +54,6 @@ set east_pins {m_axis_* s_axil_*}
 set south_pins {clk cfg_clk rst_n cfg_rst_n scan_en scan_in* scan_out*}
 set side_layers {M4 M6}
 set south_layer M5
-set pin_corner_keepout 2.0
-set pin_spacing 4                 ;# tracks between pins on a layer
 
 # POWER GRID
 set rail_width 0.018

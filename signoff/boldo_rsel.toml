@@ -54,3 +54,21 @@ what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "byte-address bits below the 32-bit register word; every register is a whole word, and the interface specification ignores these bits"
 
+
+# RELEASE 2.0
+# The parent takes release 2.0 in place of release 1.1, so ports, pins, their order and the outline stay
+# those of release 1.0's final DEF, which release 1.1 kept; make earlier-release RELEASE=1.0 rebuilds it.
+[frozen]
+start = "build/releases/1.0/build/boldo_rsel/final/boldo_rsel.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a new netlist and layout on the floorplan of release 1.0, so only the block's boundary is held"
+
+# Power on the workload at TT, release 1.1's 74.7 mW less the SRAM clock gates' saving
+[[goal]]
+figure = "power_mw"
+max = 56.0
+
+# The nine macros' fixed 1.1601 mW plus 60% of the standard cells' 0.24284 mW in release 1.1's sign-off run
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.3058
