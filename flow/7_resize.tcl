@@ -27,7 +27,9 @@ foreach bterm [$block getBTerms] {
   if {$logic == 0 || ($loads == 1 && [regexp {^BUF} [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]])} {
     continue
   }
-  set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name [$bterm getName]_port]
+  # The buffer's name takes no brackets from a bus bit, since the DEF would read them as a bus index.
+  set buffer_name [string map {[ _ ] _} [$bterm getName]]_port
+  set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name $buffer_name]
   puts "RESIZED buffer for input [$bterm getName] ($loads loads, $logic of them gates)"
 }
 
