@@ -20,6 +20,16 @@ pin and supply figure below holds for both releases. Release 1.1's hand-off view
 "Release 1.1: counter clear and revision as a functional ECO". The one new timing relation is a path
 of one ``clk`` period from each clear toggle in ``cfg_regs`` to its counter.
 
+Release 2.0 is release 1.1's function at lower power, as a new netlist and layout. Its outline, rows,
+pins and pin order are release 1.0's (the floorplan places every signal pin from a list written from
+release 1.0's final DEF, and the sign-off configuration holds them under ``[frozen]``), and so are the
+macro places, orientation, bands and supply pins, so it replaces release 1.1 without a change in the
+parent. The cells inside are placed anew. Each SRAM's clock and five register groups are gated, and most
+SLVT cells were taken back to LVT after routing. The run record "Release 2.0: the low-power revision"
+gives its power, timing and clock figures, which replace the power and the timing figures below for
+release 2.0. The hand-off views of release 2.0 are written by ``make views`` to
+``build/boldo_rsel/final`` as before.
+
 .. image:: images/boldo_rsel_floorplan.png
    :alt: Floorplan of boldo_rsel with cells coloured by unit
 
