@@ -346,3 +346,24 @@ On the frozen design the stage has little to do. After detailed routing only hol
 (8.5 ps against 10 ps, six ends), and one round of six cells closed it at 10.3 ps. On a damaged copy
 (``make eco-demo``) it recovered a setup miss of 74.5 ps and a hold miss at an SRAM input. The run
 record "ECO stage and the rebuilt layout" gives the figures.
+
+Vt recovery stage
+-----------------
+
+Repair makes cells SLVT wherever it needs speed, and after routing many of them have slack to spare. A
+stage of its own (``flow/12_vt_recovery.tcl``) runs on the ECO stage's routed database with its
+extraction, both modes at SS and FF, and swaps cells to a slower flavour of the same footprint: SLVT to
+LVT first, then LVT to RVT. The flavours share their layouts, so no cell moves and no wire changes. Clock
+cells, clock gates, macros, taps and the lockup latch keep their flavour.
+
+Each step swaps every cell whose worst slack is above the margin plus 1 ps of guard in one batch, times
+again, and takes swaps back on each path that falls short, first those that cost most delay for their
+leakage, in up to 30 passes. A round that cannot be cleared is taken back whole. At the end the stage
+reads the extraction again and fails if setup at SS is below the 5 ps margin or hold at FF below the
+10 ps margin in either mode (or below what it was before, where that was lower), or if a slew,
+capacitance or fanout limit breaks. The floorplan and slice checks then run on its database before
+fill.
+
+On release 2.0's layout the stage took SLVT from 24.2% to 4.2% of the cells and the cells' leakage at TT
+to 34.5% of before (the stage's own ``report_power``, default pin states), with setup at SS down from
+27.7 to 6.0 ps and hold unchanged. The run record "Release 2.0" gives the figures.

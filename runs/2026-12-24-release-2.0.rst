@@ -162,21 +162,23 @@ routing met setup and hold. The second layout's power run on its database before
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-The clock report on the tree before routing (``build/boldo_rsel/pnr/8_cts.clocks``) and on release 1.1's
-routed database, one corner a session. The macro's pin is compared with the mean late arrival at the
-registers that feed it and take its read data.
+The clock report, one corner a session, on release 1.1's routed database and on release 2.0's, after the
+tree before routing (``build/boldo_rsel/pnr/8_cts.clocks``) and routed (``make clock-report`` in ``make
+signoff``). Each macro's pin is compared with the mean late arrival at the registers that feed it and
+take its read data, over the nine macros.
 
-=====================  ===================  ===================  =====================
-Corner                 Release 1.1, routed  Release 2.0, tree    Release 2.0 slew
-=====================  ===================  ===================  =====================
-SS, macro minus regs   +7.4 to +28.8 ps     +6.1 to +21.2 ps     50.9 to 52.1 ps
-TT, macro minus regs   +6.7 to +20.1 ps     +4.6 to +18.9 ps     33.7 to 34.6 ps
-FF, macro minus regs   +6.7 to +14.9 ps     +3.4 to +18.2 ps     24.6 to 25.4 ps
-=====================  ===================  ===================  =====================
+======  ===================  ===================  ===================  ================
+Corner  Release 1.1, routed  Release 2.0, tree    Release 2.0, routed  Release 2.0 slew
+======  ===================  ===================  ===================  ================
+SS      +7.4 to +28.8 ps     +6.1 to +21.2 ps     +1.6 to +16.7 ps     51.0 to 52.0 ps
+TT      +6.7 to +20.1 ps     +4.6 to +18.9 ps     +2.3 to +13.8 ps     33.8 to 34.5 ps
+FF      +6.7 to +14.9 ps     +3.4 to +18.2 ps     +2.0 to +12.5 ps     24.7 to 25.4 ps
+======  ===================  ===================  ===================  ================
 
-Release 1.1's macro pins had 41.5 ps of slew at TT behind their ``BUFx4``. With the ``ICGx5`` the macro
-clock lands about as late against its registers as before and its slew is lower, so the gate's delay is
-not added to the macro's latency, which the design review's P2 feared (84 ps less hold at FF).
+Release 1.1's macro pins had 41.5 ps of slew at TT behind their ``BUFx4``. With the ``ICGx5`` in that
+place the macro clock lands closer to its registers than before and its slew is lower, so the gate's
+delay is not added to the macro's latency, as the design review's P2 feared (84 ps less hold at FF).
+The tree's skew on the routed database is 45.4 ps at SS, 35.8 ps at TT and 32.7 ps at FF (limit 60 ps).
 
 Margins by class
 ~~~~~~~~~~~~~~~~
@@ -221,6 +223,131 @@ took 167 s. On release 1.1's database, where the stage was developed, it swapped
 SLVT to LVT, 1,955 SLVT to RVT, 9,450 LVT to RVT) and left 40.6% of the leakage. A final check that fails
 the stage below the margins was seen to fail once with a margin of 10 ps set for the test.
 
+Power after
+-----------
+
+From the record run of release 2.0's sign-off (``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone
+of 42de029, same workload, same corner), read by ``make power-breakdown``:
+
+==========================  ===========  ===========  ========
+Figure                      Release 1.1  Release 2.0  Change
+==========================  ===========  ===========  ========
+``power_mw``                74.714       49.825       -24.889
+``internal_power_mw``       45.580       21.350       -24.230
+``switching_power_mw``      11.231       10.706       -0.525
+``leakage_power_mw``        1.403        1.268        -0.135
+``clock_power_mw``          6.063        5.086        -0.977
+``sequential_power_mw``     14.138       12.410       -1.728
+``combinational_power_mw``  11.047       10.740       -0.307
+``macro_power_mw``          43.466       21.588       -21.878
+==========================  ===========  ===========  ========
+
+=====================  ===========  ===========
+Unit, total mW         Release 1.1  Release 2.0
+=====================  ===========  ===========
+``u_history_buffer``   27.052       13.750
+``u_rls_engine``       21.549       12.362
+``g_lane[0]``          5.357        5.331
+``g_lane[1]``          5.400        5.354
+``u_gram``             3.474        3.057
+``u_predictor``        1.715        1.419
+``u_intake``           1.187        0.731
+clock tree             6.033        5.028
+repair buffers         1.892        1.733
+hold buffers           0.162        0.169
+=====================  ===========  ===========
+
+Each gate's saving, measured as the drop in what it gates between the two runs, less its own power in
+the release 2.0 run. The pulse counts come from ``make gate-pulses`` on the workload (RTL simulation,
+every pulse in a cycle with its enable, reset or ``scan_en`` and none elsewhere).
+
+======================================  ===============  ================  ========  ==========
+Gate                                    Gated, before    Gated, after      Gate uW   Pulses
+======================================  ===============  ================  ========  ==========
+each history SRAM, occasion 0 (two)     2,859.5 uW       419.4 uW          2.95      3,872
+each history SRAM, occasions 1, 2       2,859.5 uW       751.4 uW          2.95      6,944
+each state SRAM (three)                 2,858.7 uW       8.9 uW            0.48      80
+Gram accumulator rings                  629.0 uW         219.8 uW          0.97      6,176
+state valid map                         328.9 uW         0.7 uW            0.37      56
+predictor UE registers                  284.2 uW         0.8 uW            0.38      56
+intake skid entries                     460.3 uW         2.4 uW            0.40      120
+RLS result registers                    208.4 uW         0.5 uW            0.38      56
+======================================  ===============  ================  ========  ==========
+
+The SRAM rows are the macro's own Liberty internal power, which follows its clock edges exactly
+(3,872 of 26,458 is 14.6%, 419.4 uW of 2,859.5 uW). The SRAM gates saved 21.86 mW and the five register
+gates 1.69 mW less 2.5 uW of their own; the rings keep 219.8 uW because their flops still load in 23% of
+the cycles. The first gate shown (``ICGx5``) is the SRAM gate, sized up for its pin. The 56 pulses of the
+UE-rate gates are 24 loads and the 32 reset cycles of the workload, in which every gate is open.
+
+Leakage after
+~~~~~~~~~~~~~
+
+========================  ===========  ===========  ===========  ========
+Leakage                   Release 1.1  Release 2.0  Goal         Share
+========================  ===========  ===========  ===========  ========
+TT, sign-off, total       1.4029 mW    1.2683 mW    1.3058 mW    \-
+TT, standard cells        0.2428 mW    0.1082 mW    0.1457 mW    44.6%
+SS 100 C, router, total   2.8528 mW    2.0818 mW    2.1757 mW    \-
+SS 100 C, standard cells  1.6927 mW    0.9217 mW    1.0156 mW    54.5%
+========================  ===========  ===========  ===========  ========
+
+The SS rows are ``make leakage-report`` with the workload's pin states, the macros at their TT 1.1601 mW
+in both releases. At TT 41% of the cells' remaining leakage is in the 4,483 SLVT cells (0.0444 mW) and 52%
+in the LVT cells, at SS 30% and 60%.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 42de029 beside the locked limits, with an
+empty HOME, rebuilt synthesis, the layout to GDS, the views, release 1.0 from its commit (for the frozen
+table), then ran the whole sign-off command (``-j 4``) and every project check::
+
+    PASS  frozen       4 of 4 items passed, 347 s
+    PASS  parasitics   3 of 3 items passed, 998 s
+    PASS  slack        36 of 36 items passed, 1002 s
+    PASS  power        4 of 4 items passed, 1183 s
+    PASS  drc          3 of 3 items passed, 3150 s
+    PASS  mutants      2 of 2 items passed, 3383 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... power_mw=49.825 ... setup_slack_ns=0.012024 hold_slack_ns=0.009101 ...
+    SIGNOFF PASS boldo_rsel: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project checks that followed all passed: SLVT share 4.20% of 106,813 cells, floorplan and slice
+checks on the routed database, the clock report at SS, TT and FF, the scan shift simulation of 16 chains
+of 914 to 915 flops and its self-test (5 bad inputs caught), the routed netlist proved against the RTL
+(exit 0 in 32 s), the four-state reset simulation, the lane gate bench, the SRAM gate bench and the
+workload's pulse count with their self-tests, and the view check with its self-test.
+
+=====================  ===========  ===========
+Figure                 Release 1.1  Release 2.0
+=====================  ===========  ===========
+setup at SS, ``func``  +25.5 ps     +12.0 ps
+hold at FF             +13.4 ps     +9.1 ps
+clock skew             30.1 ps      29.1 ps
+clock pin slew         28.2 ps      35.5 ps
+placed cells           105,170      106,813
+static IR drop         1.14%        0.59%
+coverage, lines        98.1%        98.1%
+mutants                27 of 30     27 of 30
+control mutants        20 of 20     20 of 20
+=====================  ===========  ===========
+
+The three mutants that survive the frozen bench are the three of the earlier releases (run record
+"Mutation check and the codebook's lane slots"): the lane's busy term stuck at 1 (``rtl/eval_lane.v``
+line 22), which the lane's clock-gate unit bench kills (``make lane-gate``, in CI and ``make signoff``) but
+which the mutation check cannot count, and two bits that range arguments worked by hand put out of
+reach (``rtl/rls_round.v`` line 32, ``rtl/eval_lane.v`` line 39), not proved. The check passes at 27 of
+30, so they are not rows of ``tb/pending``: sign-off refuses a row under which nothing fails. No survivor lies in the
+new gates. The draw put no mutant on a gate's enable pin itself; it hit the gated groups' logic (the
+rings' load condition, control mutant 94, caught) and the SRAM wrappers' data pins (23 and 24, caught). The rtl check rests 1,623 of 44,496 compare points on
+random cycles (lane sums, as before), and the project's proof of the routed netlist is complete.
+
+Release 1.0, the frozen table's start, was rebuilt by ``make earlier-release RELEASE=1.0`` from commit
+a14af58: netlist, DEF and GDS have release 1.0's sha256 (f5cb7b30..., 7074f189..., cdf769a4...).
+``make earlier-release RELEASE=1.1`` rebuilt release 1.1 from e614813 with DEF, GDS and netlist equal to
+the build of 48f2ea9 on which its equivalence was closed (8c376ba5..., b132466d..., 57f64666...).
+
 Failures on the way
 -------------------
 
@@ -236,3 +363,21 @@ Failures on the way
 - A make call with the router's thread count on its command line reran the floorplan stages of a working
   build, because each stage's stamp holds its command line. It was stopped at the slice stage, and no
   signed-off build was touched.
+
+What was not run, and what rests on estimates
+---------------------------------------------
+
+- Every SRAM figure rests on the kit's abstract SRAM model: typical Liberty only, a fixed energy at each
+  clock edge and the specification's fixed 1.5 and 2.5 mW per macro. The 21.9 mW that the SRAM gates save
+  is therefore an estimate; a compiled SRAM with ``ce_in`` low draws far less clock power than this
+  model. Hold at the SRAM inputs and the macros' SS leakage are estimates for the same reason.
+- The pulse counts come from the RTL simulation of the workload. The sign-off run's netlist workload
+  gave the power, but its gated clocks were not counted separately.
+- The Vt recovery stage's LVT to RVT step kept no swap on the signed-off layout, since setup at SS was
+  at the flow's margin after the first step. The stage's leakage figures use default pin states; the
+  tables above use the workload's.
+- 34 register groups that would save 1.03 mW between them were not gated.
+- Hold at FF is +9.1 ps at sign-off, 4.3 ps less than release 1.1, with the flow's 10 ps margin read
+  1.2 ps optimistic against sign-off.
+- DRC is sampled on 77 of the 384 windows, one RC rule set serves every corner, and the block is checked
+  in R0 only, as in the earlier releases.

@@ -25,6 +25,10 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-23  (trial)   ECO stage       +13.9    0.0      +14.1   0         0      \-         2026-12-23-release-1.1.rst
 2026-12-23  aaefc02   sign-off (b)    +25.5    0.0      +13.4   0         0      15,355     2026-12-23-release-1.1.rst
 2026-12-23  ad9005b   release (b)     +25.5    0.0      +13.4   0         0      15,355     2026-12-23-release-1.1.rst
+2026-12-24  (trial)   ECO stage       +16.1    0.0      +10.7   0         0      \-         2026-12-24-release-2.0.rst
+2026-12-24  (trial)   Vt recovery     +6.0     0.0      +10.1   0         0      \-         2026-12-24-release-2.0.rst
+2026-12-24  a465123   sign-off (c)    +12.0    0.0      +9.1    0         \-     \-         2026-12-24-release-2.0.rst
+2026-12-24  42de029   sign-off (b)    +12.0    0.0      +9.1    0         0      15,491     2026-12-24-release-2.0.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.
@@ -32,6 +36,8 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 (b) the full sign-off run: setup of the ``func`` mode at SS and hold at FF, worst over both modes, with
 sign-off's own extraction. The DRC column there is the command's drc check (0 markers beyond the stock
 classes, on the windows that it samples), elsewhere the router's count.
+
+(c) stopped after the parasitics check failed on four nets; slack from its timing checks, which passed.
 
 Rows after the route give hold at FF on extracted wires. The first placement's overflow figure comes
 from a trial global route on the placed database, which ended without overflow.
