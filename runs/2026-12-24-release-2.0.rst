@@ -343,6 +343,18 @@ new gates. The draw put no mutant on a gate's enable pin itself; it hit the gate
 rings' load condition, control mutant 94, caught) and the SRAM wrappers' data pins (23 and 24, caught). The rtl check rests 1,623 of 44,496 compare points on
 random cycles (lane sums, as before), and the project's proof of the routed netlist is complete.
 
+Then ``runs/signoff.csv`` from that run was committed as the release commit 398711e, pulled into the same
+clone, and ``signoff run signoff/boldo_rsel.toml --release -j 4`` ran on the record run's build with an
+empty HOME (3,407 s to the last check)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 307 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS boldo_rsel: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 2.0 was not rebuilt a second time for the release run.
+
 Release 1.0, the frozen table's start, was rebuilt by ``make earlier-release RELEASE=1.0`` from commit
 a14af58: netlist, DEF and GDS have release 1.0's sha256 (f5cb7b30..., 7074f189..., cdf769a4...).
 ``make earlier-release RELEASE=1.1`` rebuilt release 1.1 from e614813 with DEF, GDS and netlist equal to

@@ -29,6 +29,7 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-24  (trial)   Vt recovery     +6.0     0.0      +10.1   0         0      \-         2026-12-24-release-2.0.rst
 2026-12-24  a465123   sign-off (c)    +12.0    0.0      +9.1    0         \-     \-         2026-12-24-release-2.0.rst
 2026-12-24  42de029   sign-off (b)    +12.0    0.0      +9.1    0         0      15,491     2026-12-24-release-2.0.rst
+2026-12-24  398711e   release (b)     +12.0    0.0      +9.1    0         0      15,491     2026-12-24-release-2.0.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.

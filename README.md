@@ -23,7 +23,7 @@ release 1.0's floorplan, pins, pin order and outline, so the parent can take it 
 Release 2.0 is commit 398711e. `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of 42de029 with an
 empty HOME gave `SIGNOFF PASS` (29 checks, frozen table and goals included) and every project check
 passed; `signoff run signoff/boldo_rsel.toml --release` on that build from commit 398711e then gave
-SIGNOFF_RELEASE_RESULT (run record [Release 2.0](runs/2026-12-24-release-2.0.rst)). The bench of
+`SIGNOFF PASS` with 30 checks, lock and record included (run record [Release 2.0](runs/2026-12-24-release-2.0.rst)). The bench of
 release 1.1 is frozen for this release. The SRAM power figures are estimates on the kit's abstract model.
 
 Earlier releases are rebuilt from their commits by `make earlier-release RELEASE=1.0` (commit a14af58,
@@ -81,8 +81,8 @@ design, bench, coverage and mutation checks. The other runs synthesis and the la
 placement with the floorplan and slice checks, the equivalence check of the placed netlist against the
 RTL, the early sign-off run on the placed layout, and then the route, the Vt recovery stage and fill with
 the project's checks of the filled database (SLVT share, outline and utilisation, scan chains,
-floorplan and slices again, the clock report and the scan shift simulation). CI took 10.9 minutes on a
-clean clone of commit a465123.
+floorplan and slices again, the clock report and the scan shift simulation). CI took 12.3 minutes on a
+clean clone of commit 07df2ec.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, its pictures and the hand-off
 views, rebuilds release 1.0 from its commit for the frozen table, runs the whole sign-off command
