@@ -177,7 +177,9 @@ FF      +6.7 to +14.9 ps     +3.4 to +18.2 ps     +2.0 to +12.5 ps     24.7 to 2
 
 Release 1.1's macro pins had 41.5 ps of slew at TT behind their ``BUFx4``. With the ``ICGx5`` in that
 place the macro clock lands closer to its registers than before and its slew is lower, so the gate's
-delay is not added to the macro's latency, as the design review's P2 feared (84 ps less hold at FF).
+delay is not added to the macro's latency, as the design review's P2 feared. P2 estimated that an
+unbalanced gate would cost about 84 ps of hold at FF; that figure is the review's estimate, and no run
+measured it, since no layout was built with an unbalanced gate.
 The tree's skew on the routed database is 45.4 ps at SS, 35.8 ps at TT and 32.7 ps at FF (limit 60 ps).
 
 Margins by class
