@@ -4,9 +4,9 @@ LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 
-SYNTH_THREADS ?= 8
-PNR_THREADS ?= 8
-EQ_THREADS ?= 8
+SYNTH_THREADS ?= 7
+PNR_THREADS ?= 7
+EQ_THREADS ?= 7
 
 SYNTH = $(GATESYN) tools/synth.tcl
 SYNTH_REF = $(GATESYN) ref
@@ -45,15 +45,15 @@ endef
 FORCE:
 
 # SYNTHESIS
-SYNTH_DIR ?= build/boldo_rsel/synth
+SYNTH_DIR ?= $(BUILD_DIR)/synth
 SYNTH_SDC = constraints/boldo_rsel_func.sdc
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/boldo_rsel_func*.sdc)
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl flow/grades.tcl $(wildcard constraints/boldo_rsel_func*.sdc)
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/boldo_rsel.v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),LANES=$(LANES))
+	$(call content_stamp,$(SYNTH_INPUTS),LANES=$(LANES) GRADE=$(GRADE))
 
 $(SYNTH_DIR)/boldo_rsel.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
@@ -68,7 +68,7 @@ $(SYNTH_DIR)/boldo_rsel.v: $(SYNTH_DIR)/inputs.sha256
 # scan_en held at 0 and scan_out taken off both sides.
 EQ_LIBS = $(call asap7_ss_libs,LVT RVT SLVT) $(MACRO_LIBS)
 EQ_BUDGET_S ?= 600
-EQ_ROOT = $(realpath build)/boldo_rsel/eqcheck
+EQ_ROOT = $(realpath build)/$(GRADE)/eqcheck
 EQ_IGNORED = ignored_cells: [$(subst $(space),$(comma)$(space),$(foreach vt,L R SL,TAPCELL_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt)))]
 
 # $(call eqcheck_job,NAME,NETLIST,SCAN): proves NETLIST equal to the RTL in $(EQ_ROOT)/NAME
@@ -94,7 +94,7 @@ EQ_SYNTH_NETLIST ?= $(SYNTH_DIR)/boldo_rsel.v
 equivalence-synth: $(EQ_SYNTH_NETLIST)
 	$(call eqcheck_job,synth,$(EQ_SYNTH_NETLIST),)
 
-# make equivalence NETLIST=build/boldo_rsel/pnr/5_global_place.v
+# make equivalence NETLIST=$(BUILD_DIR)/pnr/5_global_place.v
 equivalence:
 	@test -n "$(NETLIST)" || { echo "give NETLIST=path of the netlist after scan"; exit 2; }
 	$(call eqcheck_job,$(basename $(notdir $(NETLIST))),$(NETLIST),scan)
