@@ -1,6 +1,20 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
+# SPEED GRADE
+# One RTL, two speed grades on one floorplan: boldo_rsel (1.0625 GHz, the low-power part) and
+# boldo_rsel_1200mhz (1.2 GHz). GRADE names the grade that a target builds and checks; each has its own
+# build folder, design description and sign-off configuration, and flow/grades.tcl holds the settings that
+# differ between them. make signoff and make check run both.
+GRADES = boldo_rsel boldo_rsel_1200mhz
+GRADE ?= boldo_rsel
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) names no speed grade; give one of $(GRADES))
+endif
+export GRADE
+BUILD_DIR = build/$(GRADE)
+DESIGN_JSON = $(if $(filter boldo_rsel,$(GRADE)),design.json,design_$(patsubst boldo_rsel_%,%,$(GRADE)).json)
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/gds.mk
@@ -9,8 +23,8 @@ include tests/scan/scan.mk
 include tests/eco/eco.mk
 include tests/unit/unit.mk
 
-SIGNOFF_CONFIG = signoff/boldo_rsel.toml
-SIGNOFF_OUT = build/signoff
+SIGNOFF_CONFIG = signoff/$(GRADE).toml
+SIGNOFF_OUT = build/signoff/$(GRADE)
 SIGNOFF_JOBS ?= 8
 
 # MODEL AND CASES
@@ -34,41 +48,60 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-# The test command of the README, in two strands side by side. One runs the model's tests, the reset check,
-# the lane's clock-gate bench, then bench, coverage and mutants. The other
-# runs the flow through global placement with its checks, equivalence of the placed netlist, the early
-# sign-off run on the placed layout, then the route and the project's checks of the routed database, the
-# clock trees and the scan chains. Each strand runs its steps in order.
-CHECK_BENCHES = model xcheck lane-gate sram-gate sram-gate-selftest bench
-CHECK_LAYOUT = place floorplan-check slice-check equivalence-place early route routed-checks clock-report scan-sim
+# The test command of the README, in three strands side by side. One runs the model's tests, the reset
+# check, the clock-gate benches, then bench, coverage and mutants (at the 1.0625 GHz grade's period, then
+# the bench alone at the 1.2 GHz grade's). The second runs the 1.0625 GHz grade's flow through global
+# placement with its checks, equivalence of the placed netlist, the early sign-off run on the placed
+# layout, then the route and the project's checks of the routed database, the clock trees and the scan
+# chains. The third runs the 1.2 GHz grade through global placement with the same checks, equivalence and
+# early run. Each strand runs its steps in order.
+CHECK_BENCHES = model xcheck lane-gate sram-gate sram-gate-selftest bench bench-1200mhz
+CHECK_PLACED = place floorplan-check slice-check equivalence-place early
+CHECK_LAYOUT = $(CHECK_PLACED) route routed-checks clock-report scan-sim
 CHECK_JOBS ?= 4
+CHECK_PNR_THREADS ?= 4
 
-.PHONY: check-benches check-layout
+.PHONY: check-benches check-layout check-placed bench-1200mhz
 check:
-	@$(MAKE) --no-print-directory -j 2 check-benches check-layout
+	@$(MAKE) --no-print-directory -j 3 check-benches check-layout check-placed
 
 check-benches:
 	@$(MAKE) --no-print-directory -j 1 $(CHECK_BENCHES) SIGNOFF_JOBS=$(CHECK_JOBS)
 
+bench-1200mhz:
+	@$(MAKE) --no-print-directory bench GRADE=boldo_rsel_1200mhz SIGNOFF_JOBS=$(SIGNOFF_JOBS)
+
 check-layout:
-	@$(MAKE) --no-print-directory -j 1 $(CHECK_LAYOUT) SIGNOFF_JOBS=$(CHECK_JOBS)
+	@$(MAKE) --no-print-directory -j 1 $(CHECK_LAYOUT) GRADE=boldo_rsel SIGNOFF_JOBS=$(CHECK_JOBS)
+
+check-placed:
+	@$(MAKE) --no-print-directory -j 1 $(CHECK_PLACED) GRADE=boldo_rsel_1200mhz SIGNOFF_JOBS=$(CHECK_JOBS) \
+	  PNR_THREADS=$(CHECK_PNR_THREADS) SYNTH_THREADS=$(CHECK_PNR_THREADS) EQ_THREADS=$(CHECK_PNR_THREADS)
 
 # FULL SIGN-OFF
-# From a clean checkout: synthesis, the layout to GDS and its pictures, the sign-off command, then the
-# project's own checks of the routed design. Every step runs even when one before it fails, and the target
-# fails if any did.
-SIGNOFF_FULL_JOBS ?= 4
+# From a clean checkout, for each grade side by side: synthesis, the layout to GDS and its pictures, the
+# sign-off command, then the project's own checks of the routed design. Every step runs even when one
+# before it fails, and the target fails if any did. make signoff-grade GRADE=... runs one grade.
+SIGNOFF_FULL_JOBS ?= 3
 PROJECT_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest equivalence-final xcheck lane-gate lane-gate-selftest \
 	sram-gate sram-gate-selftest gate-pulses gate-pulses-selftest \
-	view-check view-check-selftest
+	view-check view-check-selftest slice-check-final slice-overflow-selftest
 
-.PHONY: signoff project-checks
+.PHONY: signoff signoff-grade project-checks $(addprefix signoff-,$(GRADES))
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 FROZEN_START_DEF = build/releases/1.0/build/boldo_rsel/final/boldo_rsel.def
 
-signoff: gds picture-final views $(FROZEN_START_DEF)
+signoff: $(FROZEN_START_DEF)
+	@$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-,$(GRADES))
+
+$(addprefix signoff-,$(GRADES)): signoff-%:
+	@$(MAKE) --no-print-directory signoff-grade GRADE=$* > build/signoff-$*.log 2>&1; status=$$?; \
+	  grep -h -E '^(SIGNOFF|make: \*\*\*)' build/signoff-$*.log; echo "grade $*: exit $$status, log build/signoff-$*.log"; exit $$status
+
+signoff-grade: $(FROZEN_START_DEF)
 	@status=0; \
+	$(MAKE) --no-print-directory gds picture-final views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
 	exit $$status
@@ -76,18 +109,21 @@ signoff: gds picture-final views $(FROZEN_START_DEF)
 project-checks: $(PROJECT_CHECKS)
 
 # EARLIER RELEASES
-# make earlier-release RELEASE=1.0 or RELEASE=1.1 checks the release's commit out into a work tree under
+# make earlier-release RELEASE=1.0, 1.1 or 2.0 checks the release's commit out into a work tree under
 # build/releases and builds it there with that commit's own make rules: release 1.0 to its GDS and views,
-# release 1.1 from release 1.0's database through its ECO to its GDS and views.
+# release 1.1 from release 1.0's database through its ECO to its GDS and views, release 2.0 to its GDS and
+# views.
 RELEASES_DIR = build/releases
 RELEASE_1.0_COMMIT = a14af58103de2c0b67ee09ee609a1fc3a8a5a456
 RELEASE_1.0_TARGETS = gds views
 RELEASE_1.1_COMMIT = e6148135967388dc31c2fd14382d3f763a3bc4ce
 RELEASE_1.1_TARGETS = release-1.1
+RELEASE_2.0_COMMIT = 398711e02c0ac4fae917a3b3fd114c7aa1283251
+RELEASE_2.0_TARGETS = gds views
 
 .PHONY: earlier-release
 earlier-release:
-	@test -n "$(RELEASE_$(RELEASE)_COMMIT)" || { echo "give RELEASE=1.0 or RELEASE=1.1"; exit 2; }
+	@test -n "$(RELEASE_$(RELEASE)_COMMIT)" || { echo "give RELEASE=1.0, 1.1 or 2.0"; exit 2; }
 	@tree=$(RELEASES_DIR)/$(RELEASE); \
 	if [ ! -e $$tree/.git ]; then \
 	  rm -rf $$tree; mkdir -p $(RELEASES_DIR); \
@@ -96,8 +132,8 @@ earlier-release:
 	test "$$(git -C $$tree rev-parse HEAD)" = "$(RELEASE_$(RELEASE)_COMMIT)" \
 	  || { echo "$$tree is not at release $(RELEASE)'s commit"; exit 1; }; \
 	echo "release $(RELEASE): commit $(RELEASE_$(RELEASE)_COMMIT) in $$tree"; \
-	env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) --no-print-directory -C $$tree $(RELEASE_$(RELEASE)_TARGETS)
+	env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u GRADE $(MAKE) --no-print-directory -C $$tree $(RELEASE_$(RELEASE)_TARGETS)
 
-# Release 2.0's sign-off holds its boundary to release 1.0's final DEF.
+# Both grades' sign-off hold their boundary to release 1.0's final DEF.
 $(FROZEN_START_DEF):
 	@$(MAKE) --no-print-directory earlier-release RELEASE=1.0

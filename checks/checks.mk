@@ -28,7 +28,7 @@ routed-checks: vt-share outline-check scan-check
 VIEW_CHECK_DIR ?= $(BUILD_DIR)/view_check
 VIEW_SESSIONS = view_slow flat_slow view_fast flat_fast
 VIEW_FILES = boldo_rsel.lef boldo_rsel_slow.lib boldo_rsel_fast.lib boldo_rsel.spef boldo_rsel.gds
-VIEW_BANDS := $(shell echo 'source flow/settings.tcl; puts "$$band_layer $$band_width $$band_centres"' | tclsh 2> /dev/null)
+VIEW_BANDS := $(shell echo 'source flow/settings.tcl; puts "$$band_layer $$band_width $$band_centres"' | GRADE=$(GRADE) tclsh 2> /dev/null)
 
 .PHONY: view-check view-check-selftest
 

@@ -1,6 +1,10 @@
+# SPEED GRADE
+# The grade named by GRADE sets the periods (flow/grades.tcl); cfg_clk is synchronous with clk at half its rate.
+source [file join [file dirname [info script]] .. flow grades.tcl]
+
 # CLOCKS
-create_clock -name clk -period 941 -waveform {0 470.5} [get_ports clk]
-create_clock -name cfg_clk -period 1882 -waveform {0 941} [get_ports cfg_clk]
+create_clock -name clk -period $::clk_period -waveform [list 0 [expr {$::clk_period / 2.0}]] [get_ports clk]
+create_clock -name cfg_clk -period $::cfg_clk_period -waveform [list 0 $::clk_period] [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

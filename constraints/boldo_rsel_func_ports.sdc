@@ -34,9 +34,9 @@ set_output_delay {*}$cfg_outside -min 0 $axil_outputs
 # rst_n is asynchronous at the pin and feeds only the first stage of its synchroniser. Bound that wire to one
 # core period so the synchroniser gets nearly a whole cycle to settle, and drop its hold check, which an
 # asynchronous input does not have.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_sync*stage1_q*/D]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_sync*stage1_q*/D]
 set_false_path -hold -from [get_ports rst_n]
 
 # cfg_rst_n alike, into the configuration domain's synchroniser.
-set_max_delay 941 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_pins u_cfg_rst_sync*stage1_q*/D]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_pins u_cfg_rst_sync*stage1_q*/D]
 set_false_path -hold -from [get_ports cfg_rst_n]

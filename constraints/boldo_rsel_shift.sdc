@@ -1,3 +1,7 @@
+# SPEED GRADE
+# The grade named by GRADE gives the core period that bounds the reset pins below (flow/grades.tcl).
+source [file join [file dirname [info script]] .. flow grades.tcl]
+
 # CLOCKS
 # Both pins carry the tester's shift clock, in phase.
 create_clock -name clk -period 5000 -waveform {0 2500} [get_ports clk]
@@ -50,9 +54,9 @@ set_output_delay {*}$cfg_outside -min 0 $axil_outputs
 # RESETS
 # The reset pins stay asynchronous in shift mode. Keep the functional bound to the synchronisers' first stage
 # and drop the hold check, as there.
-set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_sync*stage1_q*/D]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_sync*stage1_q*/D]
 set_false_path -hold -from [get_ports rst_n]
 
 # cfg_rst_n alike, into the configuration domain's synchroniser.
-set_max_delay 941 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_pins u_cfg_rst_sync*stage1_q*/D]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_pins u_cfg_rst_sync*stage1_q*/D]
 set_false_path -hold -from [get_ports cfg_rst_n]

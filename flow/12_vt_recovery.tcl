@@ -319,6 +319,30 @@ proc side_cells {end} {
   dict keys $names
 }
 
+# The round's swaps on the nets of pins past their slew, capacitance or fanout limit
+proc limit_cells {} {
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  set names {}
+  foreach line [split $report "\n"] {
+    if {[lindex $line end] ne "(VIOLATED)"} {
+      continue
+    }
+    foreach pin [get_pins -quiet [lindex $line 0]] {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[info exists ::round_swaps($name)]} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  dict keys $names
+}
+
 proc revert {name} {
   swap_to [$::block findInst $name] $::round_swaps($name)
   unset ::round_swaps($name)
@@ -416,6 +440,22 @@ proc recovery_round {from to number} {
   }
   if {$passes == $most_passes && [take_back [failing_paths $::vt_paths_per_end] 1] > 0} {
     set note ", still short after $passes passes, so the round is taken back"
+  }
+  # A broken slew, capacitance or fanout limit takes back the round's swaps on the nets of the pins that
+  # break it, driver and loads, a few times over; only if that does not restore the counts of before is
+  # the whole round taken back.
+  set limit_passes 0
+  while {$note eq "" && [limit_counts] ne $::limits_before && $limit_passes < $::vt_limit_passes} {
+    set cells [limit_cells]
+    if {![llength $cells]} {
+      break
+    }
+    foreach name $cells {
+      revert $name
+    }
+    incr taken [llength $cells]
+    incr limit_passes
+    puts "VT round [dict get $::flavour_names $from] to [dict get $::flavour_names $to] $number: [llength $cells] swaps taken back on the nets of pins past a limit"
   }
   if {$note eq "" && [limit_counts] ne $::limits_before} {
     set note ", slew, capacitance or fanout limits broken ([limit_counts]), so the round is taken back"

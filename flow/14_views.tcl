@@ -11,7 +11,14 @@ foreach lib [corner_libs $corner] {
 }
 read_db $pnr_dir/13_finish.odb
 set block [ord::get_db_block]
+# The parent drives the block's pins with its own cells. The timing model would count the driving cell
+# that the constraints put on the clock ports into every arc, so set_driving_cell is skipped while the
+# constraints are read for the views.
+rename set_driving_cell boundary_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(VIEWS_SDC)
+rename set_driving_cell {}
+rename boundary_set_driving_cell set_driving_cell
 read_spef $final_dir/boldo_rsel.spef
 
 # TIMING VIEW

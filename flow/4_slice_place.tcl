@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] slices.tcl]
+# A file named by SLICE_TABLES edits the slice tables after they are read; the slice self-test gives one
+# whose table overflows its strip.
+if {[info exists ::env(SLICE_TABLES)] && $::env(SLICE_TABLES) ne ""} {
+  source $::env(SLICE_TABLES)
+}
 
 load_stage $pnr_dir/3_scan_swap.odb 0
 
@@ -177,8 +182,18 @@ dict for {table spec} $slice_tables {
     set columns [expr {($slot + $column_bits - 1) / $column_bits}]
 
     set band_height [expr {$column_bits * $pitch}]
-    set bands [expr {int(ceil($columns * $widest / $slice_density / ($strip_right - $strip_left)))}]
-    set bands [expr {max(1, min($bands, int(($strip_top - $strip_bottom) / $band_height)))}]
+    # Bands spread the columns to slice_density where the strip has room. A column's area is its pitch
+    # times the table's rows a bit, and no band may pack its flops denser than slice_density_limit: the
+    # table then overflows its strip, and the stage stops.
+    set strip_width [expr {$strip_right - $strip_left}]
+    set bands_held [expr {int(($strip_top - $strip_bottom) / $band_height)}]
+    set bands [expr {int(ceil($columns * $widest / $slice_density / $strip_width))}]
+    set bands [expr {max(1, min($bands, $bands_held))}]
+    set bands_needed [expr {int(ceil($columns * $widest / ($slice_density_limit * [dict get $spec rows]) / $strip_width))}]
+    if {$bands_needed > max(1, $bands_held)} {
+      error [format "slices of %s overflow their strip: %d columns of %d bits need %d bands at a flop density of %.2f, and the %.2f um strip holds %d" \
+        $instance $columns $column_bits $bands_needed $slice_density_limit [expr {$strip_top - $strip_bottom}] $bands_held]
+    }
     set band_columns [expr {($columns + $bands - 1) / $bands}]
     set column_pitch [expr {floor(($strip_right - $strip_left) / $band_columns / $site_width) * $site_width}]
     set band_pitch [expr {floor(($strip_top - $strip_bottom) / $bands / $row_height) * $row_height}]
@@ -218,8 +233,9 @@ dict for {table spec} $slice_tables {
     # The strip and its layout go with the database, so the slice check can read them at any later stage.
     odb::dbStringProperty_create $block "slice $table $instance" [format {%.3f %.3f %.3f %.3f %.3f %d %d %.3f %.3f} \
       $strip_left $strip_bottom $strip_right $strip_top $pitch $column_bits $band_columns $band_pitch $band_offset]
-    puts [format "SLICES %s: %d registers, %d columns of %d bits, %.2f um apart, in %d bands each raised %.2f um" \
-      $instance [dict size $registers] $columns $column_bits $column_pitch $bands $band_offset]
+    set columns_held [expr {int(max(1, $bands_held) * $strip_width * $slice_density_limit * [dict get $spec rows] / $widest)}]
+    puts [format "SLICES %s: %d registers, %d columns of %d bits, %.2f um apart, in %d bands each raised %.2f um; the strip holds %d columns" \
+      $instance [dict size $registers] $columns $column_bits $column_pitch $bands $band_offset $columns_held]
     incr strip
   }
 }

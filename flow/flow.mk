@@ -6,8 +6,8 @@ PICTURE_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
 MODE_SDCS ?= func constraints/boldo_rsel_func.sdc shift constraints/boldo_rsel_shift.sdc
 
-FLOW_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) PNR_HOOKS=$(PNR_HOOKS) MODE_SDCS="$(MODE_SDCS)"
-FLOW_COMMON = flow/common.tcl flow/settings.tcl $(PNR_HOOKS)
+FLOW_ENV = GRADE=$(GRADE) PNR_DIR=$(PNR_DIR) NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) PNR_HOOKS=$(PNR_HOOKS) MODE_SDCS="$(MODE_SDCS)"
+FLOW_COMMON = flow/common.tcl flow/settings.tcl flow/grades.tcl $(PNR_HOOKS)
 FLOW_SDC_FILES = $(wildcard constraints/boldo_rsel_flow*.sdc constraints/boldo_rsel_func_*.sdc)
 MODE_SDC_FILES = $(wildcard constraints/boldo_rsel_func*.sdc constraints/boldo_rsel_shift*.sdc)
 
@@ -128,6 +128,25 @@ floorplan-check: $(CHECK_DB)
 slice-check: $(CHECK_DB)
 	@$(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(PNR) checks/slice_check.tcl > $(PNR_DIR)/slice_check.log 2>&1; \
 	  status=$$?; grep -h -E '^(FAIL|SLICE)' $(PNR_DIR)/slice_check.log; exit $$status
+
+# The slice check on the final database, and the slice stage's self-test: on a lane table that overflows
+# its strip the stage must stop with its overflow message.
+SLICE_SELFTEST_DIR = $(BUILD_DIR)/slice_selftest
+.PHONY: slice-check-final slice-overflow-selftest
+slice-check-final: $(ROUTED_DB)
+	@$(MAKE) --no-print-directory slice-check CHECK_DB=$(ROUTED_DB)
+
+slice-overflow-selftest: $(PNR_DIR)/3_scan_swap.odb
+	@rm -rf $(SLICE_SELFTEST_DIR) && mkdir -p $(SLICE_SELFTEST_DIR) && cp $< $(SLICE_SELFTEST_DIR)/
+	@if $(FLOW_ENV) PNR_DIR=$(SLICE_SELFTEST_DIR) SLICE_TABLES=tests/slices/lane_overflow.tcl $(PNR) flow/4_slice_place.tcl \
+	    > $(SLICE_SELFTEST_DIR)/4_slice_place.log 2>&1; then \
+	  echo "SLICE SELFTEST FAIL: the slice stage passed a lane table that overflows its strip"; exit 1; \
+	fi; \
+	if grep -h -E "overflow their strip" $(SLICE_SELFTEST_DIR)/4_slice_place.log; then \
+	  echo "SLICE SELFTEST PASS: the slice stage stops on a lane table that overflows its strip"; \
+	else \
+	  tail -n 5 $(SLICE_SELFTEST_DIR)/4_slice_place.log; echo "SLICE SELFTEST FAIL: the stage stopped, but not on the overflow"; exit 1; \
+	fi
 
 # Clock skew, latency and slew, one corner a session
 .PHONY: clock-report

@@ -18,7 +18,7 @@ GDS_TECHNOLOGY ?= $(ASAP7_DIR)/KLayout/asap7.lyt
 CELL_GDS ?= $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 	$(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_BLACK_BOXES ?= fakeram7_256x32 fakeram_256x64
-GDS_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat [list $$tech_lef] $$cell_lefs $$macro_lefs]' | tclsh 2> /dev/null)
+GDS_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat [list $$tech_lef] $$cell_lefs $$macro_lefs]' | GRADE=$(GRADE) tclsh 2> /dev/null)
 GDS_INPUTS = $(FINAL_DEF) flow/gds_merge.py flow/settings.tcl $(GDS_TECHNOLOGY) $(CELL_GDS) $(GDS_LEFS)
 GDS_WORDS = top=boldo_rsel black_boxes=$(GDS_BLACK_BOXES) $(KLAYOUT)
 

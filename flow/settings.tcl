@@ -101,18 +101,17 @@ set clock_slew_limit 60             ;# ps at register clock pins, typical corner
 set clock_skew_limit 60             ;# ps between any two register clock pins of a clock, each corner
 set crossing_balance_limit 25       ;# ps between the two trees at the crossing registers, each corner
 
-# REPAIR
-set setup_margin 5
-set hold_margin 10                  ;# fast corner
+# SPEED GRADE
+# The period, the repair margins (ps; hold at the fast corner) and the Vt recovery's steps (flavour swaps in
+# turn, SLVT to LVT first) and guards (ps over the setup and hold margins while swapping) are the grade's.
+source [file join [file dirname [info script]] grades.tcl]
 
 # VT RECOVERY
-set vt_steps {{SL L} {L R}}         ;# flavour swaps in turn, SLVT to LVT first
-set vt_setup_guard 1.0              ;# ps over the setup margin while swapping
-set vt_hold_guard 1.0               ;# ps over the hold margin while swapping
 set vt_tries 2                      ;# rounds a cell may be swapped in one step
 set vt_take_back_passes 30          ;# retimes of a round that take back least delay
 set vt_whole_passes 20              ;# retimes after them that take back whole paths
 set vt_paths_per_end 3              ;# paths looked at for each end short of its limit
+set vt_limit_passes 3               ;# passes that take back swaps on the nets past a limit
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -18,6 +18,7 @@ set slice_bands {
 }
 set slice_east output
 set slice_density 0.3             ;# flop area over the area of its columns
+set slice_density_limit 0.32      ;# most flop area over the area of its columns, else the table overflows
 set slice_top_gap 6.0             ;# kept free below the macro row for the channel buffers
 set slice_margin 1.08             ;# kept free inside each unit strip
 

@@ -8,13 +8,16 @@ def = "build/boldo_rsel/final/boldo_rsel.def"
 gds = "build/boldo_rsel/final/boldo_rsel.gds"
 
 # MODES
+# The grade's periods come from flow/grades.tcl, by the grade that GRADE names.
 [[mode]]
 name = "func"
 sdc = ["constraints/boldo_rsel_func.sdc"]
+vars = { GRADE = "boldo_rsel" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/boldo_rsel_shift.sdc"]
+vars = { GRADE = "boldo_rsel" }
 
 # MACROS
 [[macro]]

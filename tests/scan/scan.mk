@@ -1,8 +1,8 @@
 # SCAN SHIFT SIMULATION
 # make scan-sim [SCAN_NETLIST=netlist SCAN_CHAINS=its chain list]
-SCAN_NETLIST ?= build/boldo_rsel/final/boldo_rsel.v
-SCAN_CHAINS ?= build/boldo_rsel/pnr/6_scan_stitch.chains
-SCAN_DIR ?= build/boldo_rsel/scan
+SCAN_NETLIST ?= $(BUILD_DIR)/final/boldo_rsel.v
+SCAN_CHAINS ?= $(BUILD_DIR)/pnr/6_scan_stitch.chains
+SCAN_DIR ?= $(BUILD_DIR)/scan
 SCAN_RUN_DIR ?= $(SCAN_DIR)/run
 SCAN_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_OWN_MODELS = $(wildcard tb/models/*.v)

@@ -1,7 +1,7 @@
 # LANE CLOCK GATE
 # make lane-gate [LANE_GATE_RTL=folder with the lane's RTL] [LANE_GATE_DIR=folder for logs and builds]
 LANE_GATE_RTL ?= rtl
-LANE_GATE_DIR ?= build/boldo_rsel/unit/lane_gate
+LANE_GATE_DIR ?= $(BUILD_DIR)/unit/lane_gate
 LANE_GATE_MODULES = eval_lane clock_gate lane_form lane_log lane_product
 LANE_GATE_FAULT = tests/unit/lane_gate_fault.patch
 VERILATOR ?= verilator
@@ -62,7 +62,7 @@ lane-gate-selftest:
 # SRAM CLOCK GATES
 # make sram-gate [SRAM_GATE_RTL=folder with the wrappers' RTL] [SRAM_GATE_DIR=folder for logs and builds]
 SRAM_GATE_RTL ?= rtl
-SRAM_GATE_DIR ?= build/boldo_rsel/unit/sram_gate
+SRAM_GATE_DIR ?= $(BUILD_DIR)/unit/sram_gate
 SRAM_GATE_MODULES = sram_256x32 sram_256x64 clock_gate
 SRAM_GATE_FAULT = tests/unit/sram_gate_fault.patch
 
@@ -125,7 +125,7 @@ sram-gate-selftest:
 # make gate-pulses runs the frozen bench with tests/unit/gate_pulse_monitor.sv as a second top and counts
 # every clock gate's pulses against its enable cycles, and each SRAM's accesses. gate-pulses-before counts
 # the same on the release before the SRAM and register gates, whose wrappers clock their macros in every cycle.
-GATE_PULSES_DIR ?= build/boldo_rsel/unit/gate_pulses
+GATE_PULSES_DIR ?= $(BUILD_DIR)/unit/gate_pulses
 GATE_PULSES_TEST ?= workload
 GATE_PULSES_BEFORE_COMMIT = cf44206763ecf8db6026e10038dd398903d8a386
 GATE_PULSES_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)

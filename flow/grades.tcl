@@ -1,0 +1,33 @@
+# SPEED GRADES
+# One RTL is built as two speed grades on the same floorplan. GRADE (from the environment) names the grade:
+# its design name, its build folder under build/ and its sign-off configuration under signoff/. This file
+# holds every setting that differs between the grades; the constraints, the flow settings and the floorplan
+# scripts read it and are otherwise shared. Periods are in ps; cfg_clk runs at twice the core period,
+# synchronous with it.
+set grade_settings {
+  boldo_rsel {
+    clk_period 941
+    setup_margin 5
+    hold_margin 10
+    vt_steps {{SL L} {L R}}
+    vt_setup_guard 1.0
+    vt_hold_guard 1.0
+  }
+  boldo_rsel_1200mhz {
+    clk_period 833
+    setup_margin 5
+    hold_margin 10
+    vt_steps {{SL L} {L R}}
+    vt_setup_guard 1.0
+    vt_hold_guard 1.0
+  }
+}
+
+if {![info exists ::env(GRADE)] || ![dict exists $grade_settings $::env(GRADE)]} {
+  error "GRADE names no speed grade; give one of: [dict keys $grade_settings]"
+}
+set ::grade $::env(GRADE)
+dict for {name value} [dict get $grade_settings $::grade] {
+  set ::$name $value
+}
+set ::cfg_clk_period [expr {2 * $::clk_period}]

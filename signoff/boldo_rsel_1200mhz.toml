@@ -1,0 +1,68 @@
+include = "signoff/boldo_rsel_1200mhz.limits.toml"
+design = "design_1200mhz.json"
+related_clocks = [["clk", "cfg_clk"]]
+
+[files]
+synth = "build/boldo_rsel_1200mhz/synth/boldo_rsel.v"
+def = "build/boldo_rsel_1200mhz/final/boldo_rsel.def"
+gds = "build/boldo_rsel_1200mhz/final/boldo_rsel.gds"
+
+# MODES
+# The grade's periods come from flow/grades.tcl, by the grade that GRADE names.
+[[mode]]
+name = "func"
+sdc = ["constraints/boldo_rsel_func.sdc"]
+vars = { GRADE = "boldo_rsel_1200mhz" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/boldo_rsel_shift.sdc"]
+vars = { GRADE = "boldo_rsel_1200mhz" }
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin of the core domain, into its own two-stage sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin of the configuration domain, into its own two-stage sync_cell"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into 16 chains after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan lockup latch, open while clk is low, between its last clk flop and the cfg_clk flops that follow; in functional mode its output reaches only a scan input"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "byte-address bits below the 32-bit register word; every register is a whole word, and the interface specification ignores these bits"
+
+
+# RELEASE 3.0, 1.2 GHZ GRADE
+# The 1.2 GHz grade takes the slot of the 1.0625 GHz grade in a faster parent, so ports, pins, their order
+# and the outline are release 1.0's final DEF, as for the 1.0625 GHz grade; make earlier-release RELEASE=1.0
+# rebuilds it. Its goals are in its locked limits.
+[frozen]
+start = "build/releases/1.0/build/boldo_rsel/final/boldo_rsel.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.2 GHz grade is a new layout of the shared RTL on the floorplan of release 1.0, so only the block's boundary is held"
