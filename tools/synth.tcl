@@ -38,7 +38,8 @@ if {[llength $kept]} { set_keep_hierarchy $kept }
 
 # DESIGN
 read_rtl -top boldo_rsel -parameter LANES=$lanes $rtl_files
-read_sdc -read_dir /opt/signoff $sdc_file
+# The constraints read the grade's period from flow/grades.tcl.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize flow] $sdc_file
 
 # Port budgets count from the registers' mean clock arrival, which the constraints give only once the tree
 # is built. A zero network latency makes synthesis time the ports from the register edge in the same way,

@@ -59,6 +59,7 @@ $(SYNTH_DIR)/boldo_rsel.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH) $(LANES) $(SYNTH_DIR) $(SYNTH_THREADS) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@! grep -h 'SDC-002' $(SYNTH_DIR)/synth.log || { echo "SYNTHESIS FAIL: a constraint command failed"; rm -f $@; exit 1; }
 	grep -h '\[FLOW-040\]' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/boldo_rsel.units.txt
 	cat $(SYNTH_DIR)/boldo_rsel.units.txt
 
