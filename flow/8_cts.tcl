@@ -116,6 +116,80 @@ estimate_parasitics -placement
 set latency [crossing_latencies]
 puts "CTS crossing registers after $delays delay buffers: clk [format %.1f [dict get $latency clk]] ps, cfg_clk [format %.1f [dict get $latency cfg_clk]] ps"
 
+# SRAM CLOCK BALANCE
+# The nearest leaf's input net can lie far from the gate, and the macro then lands late on its registers,
+# which costs hold at its inputs. A macro more than a balance step off the mean of the registers that
+# launch into it and capture its read data has its gate moved to whichever input net of its six nearest
+# leaves, or of their drivers, brings it closest to that mean.
+proc sram_registers {name} {
+  set neighbours {}
+  foreach pin [get_fanin -to [get_pins $name/* -filter "direction == input"] -startpoints_only -flat] {
+    if {[get_full_name $pin] ne "$name/clk" && [get_property $pin is_register_clock]} {
+      lappend neighbours $pin
+    }
+  }
+  foreach cell [get_fanout -from [get_pins $name/* -filter "direction == output"] -endpoints_only -flat -only_cells] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        lappend neighbours $pin
+      }
+    }
+  }
+  return $neighbours
+}
+
+proc sram_offset {name registers} {
+  set arrivals [lmap pin $registers { get_property $pin arrival_max_rise }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  expr {[get_property [get_pins $name/clk] arrival_max_rise] - $mean}
+}
+
+foreach sram $srams {
+  set name [$sram getName]
+  set gate_pin [[dict get $sram_gates $name] findITerm CLK]
+  set registers [sram_registers $name]
+  set offset [sram_offset $name $registers]
+  if {abs($offset) <= $balance_step} {
+    continue
+  }
+  lassign [[$sram findITerm clk] getAvgXY] found px py
+  set ranked {}
+  foreach leaf $leaves {
+    if {[clock_source [[$leaf findITerm A] getNet]] ne [dict get $sram_clock_nets $name]} {
+      continue
+    }
+    lassign [$leaf getLocation] lx ly
+    lappend ranked [list [expr {abs($lx - $px) + abs($ly - $py)}] $leaf]
+  }
+  set candidates {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 5] {
+    set net [[[lindex $entry 1] findITerm A] getNet]
+    dict set candidates [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set parent [[[$iterm getInst] findITerm A] getNet]
+        dict set candidates [$parent getName] $parent
+      }
+    }
+  }
+  set best_net [$gate_pin getNet]
+  set best $offset
+  foreach net [dict values $candidates] {
+    $gate_pin disconnect
+    $gate_pin connect $net
+    estimate_parasitics -placement
+    set trial [sram_offset $name $registers]
+    if {abs($trial) < abs($best)} {
+      set best $trial
+      set best_net $net
+    }
+  }
+  $gate_pin disconnect
+  $gate_pin connect $best_net
+  estimate_parasitics -placement
+  puts [format "CTS %s clock gate moved to %s: macro %+.1f ps to %+.1f ps of its registers' mean" $name [$best_net getName] $offset $best]
+}
+
 # REPAIR AFTER THE TREE
 # Setup, then hold, at both corners
 report_clock_skew
