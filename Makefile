@@ -49,8 +49,8 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # The test command of the README, in three strands side by side. One runs the model's tests, the reset
-# check, the clock-gate benches, then bench, coverage and mutants (at the 1.0625 GHz grade's period, then
-# the bench alone at the 1.2 GHz grade's). The second runs the 1.0625 GHz grade's flow through global
+# check, the clock-gate benches, then bench, coverage and mutants at the 1.0625 GHz grade's period and the
+# bench alone at the 1.2 GHz grade's. The second runs the 1.0625 GHz grade's flow through global
 # placement with its checks, equivalence of the placed netlist, the early sign-off run on the placed
 # layout, then the route and the project's checks of the routed database, the clock trees and the scan
 # chains. The third runs the 1.2 GHz grade through global placement with the same checks, equivalence and
@@ -69,7 +69,7 @@ check-benches:
 	@$(MAKE) --no-print-directory -j 1 $(CHECK_BENCHES) SIGNOFF_JOBS=$(CHECK_JOBS)
 
 bench-1200mhz:
-	@$(MAKE) --no-print-directory bench GRADE=boldo_rsel_1200mhz SIGNOFF_JOBS=$(SIGNOFF_JOBS)
+	signoff run signoff/boldo_rsel_1200mhz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/boldo_rsel_1200mhz/bench
 
 check-layout:
 	@$(MAKE) --no-print-directory -j 1 $(CHECK_LAYOUT) GRADE=boldo_rsel SIGNOFF_JOBS=$(CHECK_JOBS)

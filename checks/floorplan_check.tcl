@@ -22,6 +22,9 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 # OUTLINE AND UTILISATION
 set ratio [expr {$die_width / $die_height}]
 check {abs($ratio - $outline_ratio) < 0.001} "outline [format {%.3f x %.3f} $die_width $die_height] um, ratio [format %.4f $ratio]"
+if {[info exists frozen_die_width]} {
+  check {abs($die_width - $frozen_die_width) < 0.001} [format "die width %.3f um, the frozen %.3f um" $die_width $frozen_die_width]
+}
 
 # Fillers and decaps of a routed database only take up the space that is left, so they stay out.
 set macro_area 0.0
@@ -46,7 +49,15 @@ if {$netlist_area eq "NULL"} {
   check 0 "starting utilisation: the database lacks the netlist's cell area"
 } else {
   set start [expr {([$netlist_area getValue] + $macro_area + $tap_area) / $core_area}]
-  check {abs($start - $core_utilisation) < 0.005} "starting utilisation [format %.2f [expr {100 * $start}]] %"
+  # The outline was sized for the freeze netlist at core_utilisation and is now frozen. A later netlist,
+  # such as either speed grade's, only has to leave the later stages their room on it.
+  if {[info exists frozen_die_width]} {
+    check {$start < $placed_utilisation_limit} [format "starting utilisation %.2f %% on the frozen outline, below %.0f %%" \
+      [expr {100 * $start}] [expr {100 * $placed_utilisation_limit}]]
+  } else {
+    check {abs($start - $core_utilisation) < 0.005} [format "starting utilisation %.2f %% (%.0f %% wanted)" \
+      [expr {100 * $start}] [expr {100 * $core_utilisation}]]
+  }
 }
 set now [expr {($cell_area + $macro_area + $tap_area) / $core_area}]
 check {$now < $placed_utilisation_limit} "utilisation now [format %.2f [expr {100 * $now}]] % ($fill_cells fillers and decaps left out)"

@@ -26,6 +26,9 @@ puts [format "OUTLINE core margins %.3f west, %.3f east, %.3f south, %.3f north 
   [microns [expr {[$core yMin] - [$die yMin]}]] [microns [expr {[$die yMax] - [$core yMax]}]]]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 check {abs($ratio - $outline_ratio) < 0.001} [format "outline ratio %.4f (%.1f wanted)" $ratio $outline_ratio]
+if {[info exists frozen_die_width]} {
+  check {abs([microns [$die dx]] - $frozen_die_width) < 0.001} [format "die width %.3f um, the frozen %.3f um" [microns [$die dx]] $frozen_die_width]
+}
 
 # UTILISATION
 # Fillers and decaps only take up the space that is left, so they stay out. Taps count, as in the starting
@@ -67,8 +70,15 @@ if {$netlist_area eq "NULL"} {
   check 0 "starting utilisation: the database lacks the netlist's cell area"
 } else {
   set start [expr {([$netlist_area getValue] + [dict get $area taps] + [dict get $area macros]) / $core_area}]
-  check {abs($start - $core_utilisation) < 0.005} [format "starting utilisation %.2f %% (%.0f %% wanted)" \
-    [expr {100 * $start}] [expr {100 * $core_utilisation}]]
+  # The outline was sized for the freeze netlist at core_utilisation and is now frozen. A later netlist,
+  # such as either speed grade's, only has to leave the later stages their room on it.
+  if {[info exists frozen_die_width]} {
+    check {$start < $placed_utilisation_limit} [format "starting utilisation %.2f %% on the frozen outline, below %.0f %%" \
+      [expr {100 * $start}] [expr {100 * $placed_utilisation_limit}]]
+  } else {
+    check {abs($start - $core_utilisation) < 0.005} [format "starting utilisation %.2f %% (%.0f %% wanted)" \
+      [expr {100 * $start}] [expr {100 * $core_utilisation}]]
+  }
 }
 
 # PLACEMENT

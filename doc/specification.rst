@@ -8,8 +8,10 @@ the UE by recursive least squares (RLS), predicts the channel one SRS period ahe
 horizon), forms a 4x4 Gram matrix for each group of four subbands and scores every allowed precoder of
 the NR four-port uplink codebook. One result beat per UE leaves on the result port.
 
-The block is hardened flat on ASAP7 as one level, ``boldo_rsel``, at 1.0625 GHz (941 ps) with nine SRAM
-macros and about 52,000 placed cells. The SoC carries four instances, one per sector group.
+The block is hardened flat on ASAP7 as one level, ``boldo_rsel``, with nine SRAM macros and about 52,000
+placed cells. One RTL is built as two speed grades on the same floorplan, pins and outline: the
+1.0625 GHz grade (941 ps, the low-power part) and the 1.2 GHz grade (833 ps). The SoC carries four
+instances, one per sector group, and takes whichever grade its clock asks for.
 
 This document is the plan of record. The ports and registers are in :doc:`interface`, the floorplan
 and power grid in :doc:`floorplan`, and each unit's arithmetic in the unit sections included below.
@@ -20,18 +22,18 @@ Targets
 =============================  ============================================================
 Item                           Target
 =============================  ============================================================
-Core clock ``clk``             941 ps (1.0625 GHz)
-Configuration clock            ``cfg_clk``, 1,882 ps, rising edges on every second ``clk`` edge
+Core clock ``clk``             941 ps (1.0625 GHz grade) or 833 ps (1.2 GHz grade)
+Configuration clock            ``cfg_clk`` at twice the core period, rising on every second ``clk`` edge
 Corners                        setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF
 Uncertainty                    setup 28 ps, hold 8 ps
 Modes                          ``func``; ``shift`` (scan shift, both clocks at 5.0 ns)
 Scan                           16 chains, lengths within 10% of each other
-Port budgets (outside)         intake 470 ps, result 380 ps, AXI4-Lite 850 ps of 1,882 ps
+Port budgets (outside)         intake 470 ps, result 380 ps, AXI4-Lite 850 ps, at both grades
 Outline                        1.5:1 (width over height) at 53% starting utilisation
 Layers                         signals M1 to M7, M8 and M9 supply only, three M7 bands kept free
 SLVT share                     at most 35% of cells
 Static IR drop                 at most 2% per rail (1.5 mW per 256x32 and 2.5 mW per 256x64 macro)
-Throughput                     one decision per 1,120 ``clk`` cycles, sustained
+Throughput                     one decision per 1,120 ``clk`` cycles, sustained, at both grades
 =============================  ============================================================
 
 Data flow
@@ -128,6 +130,11 @@ evaluator, LANES = 2       32 x 31 + 36 = 1,028                           92%
 evaluator, LANES = 3       32 x 21 + 36 = 708                             63%
 =========================  =============================================  ===============
 
+The 1.2 GHz grade keeps this schedule. Its plan allows the RLS loop at most 16 steps (64 x 16 + 3 = 1,027
+cycles) and a lane at most 67 cycles of latency (32 x 31 + 67 + 1 = 1,060), so that one decision stays
+within 1,060 cycles at both grades. The first measurement at 833 ps closed without new pipeline stages,
+so the loop stays at 15 steps and the lane latency at 35 (run record "Release 3.0").
+
 ``LANES`` = 1 misses the throughput target. Between 2 and 3 we take whichever brings the synthesised
 design nearest 52,000 cells, since the requirements size the block by its planned cell count and
 accept one to three lanes. The choice and the counts are recorded in ``runs/``. With two lanes the
@@ -144,6 +151,12 @@ owned. No result is dropped.
 
 Clocks and resets
 -----------------
+
+The two speed grades differ only in their periods. ``clk`` runs at 941 ps in the 1.0625 GHz grade and
+at 833 ps in the 1.2 GHz grade, and ``cfg_clk`` at twice that. Every count in this document is in
+``clk`` cycles and holds at both grades, so the RTL, the model, the latencies and the cycles per decision
+are the same. Each grade has its own layout, repair margins and Vt recovery, and its own sign-off
+configuration (``signoff/boldo_rsel.toml``, ``signoff/boldo_rsel_1200mhz.toml``).
 
 ``clk`` and ``cfg_clk`` come from separate south pins and are timed as related clocks. A path between
 them has one ``clk`` period, so no exception is needed. Everything that crosses between the domains is a
@@ -210,14 +223,20 @@ channel that the block drives (``m_axis_tready``, ``s_axil_bready``, ``s_axil_rr
 output register and pops the FIFO in the same cycle through one mux level. Otherwise each beat would be
 sent twice with ready held high.
 
-=================  ==========  ===============  ================================================
-Interface          Period      Outside budget   Left inside (before 5% derates)
-=================  ==========  ===============  ================================================
-intake             941 ps      470 ps           941 - 470 - 28 = 443 ps
-result             941 ps      380 ps           941 - 380 - 28 = 533 ps
-AXI4-Lite          1,882 ps    850 ps           1,882 - 850 - 28 = 1,004 ps
-scan in ``func``   941 ps      470 ps           443 ps
-=================  ==========  ===============  ================================================
+The outside budgets are absolute and the same at both grades. The intake's 470 ps is the flight from the
+estimator's buffer across the die, which does not shrink with the clock, so the 1.2 GHz grade keeps less
+inside.
+
+=================  ===============  ================================  ================================
+Interface          Outside budget   Left inside, 1.0625 GHz grade     Left inside, 1.2 GHz grade
+=================  ===============  ================================  ================================
+intake             470 ps           941 - 470 - 28 = 443 ps           833 - 470 - 28 = 335 ps
+result             380 ps           941 - 380 - 28 = 533 ps           833 - 380 - 28 = 425 ps
+AXI4-Lite          850 ps           1,882 - 850 - 28 = 1,004 ps       1,666 - 850 - 28 = 788 ps
+scan in ``func``   470 ps           443 ps                            335 ps
+=================  ===============  ================================  ================================
+
+The inside figures are before the 5% derates.
 
 RTL freeze
 ----------

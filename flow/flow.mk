@@ -148,6 +148,13 @@ slice-overflow-selftest: $(PNR_DIR)/3_scan_swap.odb
 	  tail -n 5 $(SLICE_SELFTEST_DIR)/4_slice_place.log; echo "SLICE SELFTEST FAIL: the stage stopped, but not on the overflow"; exit 1; \
 	fi
 
+# Failing setup endpoints by unit and path class, at zero and placement wires
+.PHONY: endpoint-table
+endpoint-table: $(CHECK_DB)
+	@$(FLOW_ENV) CHECK_DB=$(CHECK_DB) $(PNR) checks/endpoint_table.tcl > $(PNR_DIR)/endpoint_table.log 2>&1 \
+	  || { grep -h -E '^Error' $(PNR_DIR)/endpoint_table.log || tail -n 20 $(PNR_DIR)/endpoint_table.log; exit 1; }
+	@grep -h -E '^(TABLE|FAMILY)' $(PNR_DIR)/endpoint_table.log
+
 # Clock skew, latency and slew, one corner a session
 .PHONY: clock-report
 clock-report: $(ROUTED_DB)
