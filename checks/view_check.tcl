@@ -32,7 +32,13 @@ if {$side eq "view"} {
 # The budgets are read without ::clock_tree_built in both sessions, so that they count from the clock at
 # the block's pin. The wrapper has no registers of its own to take a mean arrival from, and the flat block
 # is set to the same reference. Both then time propagated clocks.
+# The views are written without the boundary's driving cells, which a parent replaces with its own, so
+# both sides are read without them too.
+rename set_driving_cell boundary_set_driving_cell
+proc set_driving_cell {args} {}
 with_output_to_variable sdc_messages { read_sdc $::env(VIEWS_SDC) }
+rename set_driving_cell {}
+rename boundary_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 if {$side eq "flat"} {
   read_spef $final_dir/boldo_rsel.spef
