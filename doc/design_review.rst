@@ -248,3 +248,60 @@ stage and the sign-off goals of release 2.0.
      - The duty of each macro is measured on the workload before the change: occasion 0 has ``ce`` in
        14.5% of the cycles and occasions 1 and 2 in 26.1%, the state SRAMs in 0.18%.
      - ``make gate-pulses-before`` on release 1.1's RTL, and the power analysis in the run record.
+
+Release 3.0 review
+------------------
+
+These findings concern the two speed grades of release 3.0: the 1.2 GHz grade's slices, design
+description, power goal and throughput plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The lane slices have no room for more lane registers. A lane's slice is one band of 92 columns of
+       43 bits at 2.43 um in a 225.8 um strip, and the flop density allows about 99 columns. Registering
+       each lane unit's products once more (12 columns) and splitting the form sum (2) needs 106 columns,
+       about 240 um, and a second band does not fit the 25.45 um strip.
+     - high
+     - The first measurement at 833 ps closed without new pipeline stages, so release 3.0 adds no lane
+       register and the lanes keep 92 to 93 columns. The slice stage now holds every table to a flop
+       density of at most 0.32 over its columns (a column being its pitch times the table's rows a bit)
+       and stops when a table needs more bands than its strip holds. The lanes' strips hold 98 columns.
+     - The slice stage and ``make slice-check-final`` on both grades' final databases, and
+       ``make slice-overflow-selftest``, in which the lane table at 30 bits a column (102 columns) stops
+       the stage.
+   * - G2
+     - One design description cannot serve both grades. Sign-off runs each bench at the first clock's
+       period of the design description (0.941 ns) and wants the workload's clock within 1% of the SDC's,
+       so the 1.2 GHz grade's power check fails (13% off), and its power would rest on 1.0625 GHz activity
+       if it passed.
+     - medium
+     - Each grade names its own design description, ``design.json`` at 0.941 and 1.882 ns and
+       ``design_1200mhz.json`` at 0.833 and 1.666 ns, alike in all else. The frozen bench derives
+       ``cfg_clk`` from ``+period_ns``.
+     - The power check of each grade's sign-off run, with the workload at that grade's period.
+   * - G3
+     - The power goal scaled what does not scale. Of release 2.0's 49.825 mW, 16.5 mW of fixed macro
+       figures and 1.268 mW of leakage do not follow the clock, so the same energy a cycle gives 53.98 mW
+       at 833 ps, not 56.3 mW, and a 60.0 mW goal would allow 16.6% more energy a cycle where 6.6% was
+       meant.
+     - low
+     - The locked goal of the 1.2 GHz grade is 57.5 mW (53.98 mW plus 6.5%), derived in its limits.
+     - The goals check of the 1.2 GHz grade's sign-off run, and power by class and unit against
+       release 2.0 in the run record "Release 3.0".
+   * - G4
+     - The throughput plan misread its baseline. The loop is 15 steps (963 cycles from one take to the
+       next) and the evaluator binds at 32 x 31 + 36 = 1,028 cycles, so a 17-step loop gives 1,091 cycles,
+       above the plan's own 1,060. The 1,060 also caps a lane's latency at 67 cycles (35 today).
+     - low
+     - The plan's 1,060 cycles holds the loop to 16 steps and a lane to 67 cycles of latency. Release 3.0
+       keeps the 15-step loop and the lane latency of 35 at both grades, 1,028 cycles per decision.
+     - The frozen bench's workload at both grades (``FIGURE cycles_per_decision``), and the loop and
+       lane figures in the specification, section Throughput and latency.

@@ -13,6 +13,22 @@ The figures below are those of the RTL-freeze netlist (95,567 standard cells of 
 and the nine SRAMs, ``LANES`` = 2), as the stage logs print them. The scripts derive every size from the
 netlist, so a new netlist moves the numbers but not the rules.
 
+Speed grades
+------------
+
+Release 3.0 builds the same RTL as two speed grades, ``boldo_rsel`` at 941 ps and
+``boldo_rsel_1200mhz`` at 833 ps, on this floorplan. Both use the frozen outline, the fixed pin list,
+the M7 bands, the macro places and orientation, the slice tables, the clock gates and the 16 chains.
+Each grade is synthesized at its own period and has its own build folder (``build/GRADE``), layout,
+ECO and Vt recovery. The settings that differ between the grades (period, repair margins, Vt recovery
+steps and guards) stand in ``flow/grades.tcl``, which the constraints read too. Today the two grades
+differ only in the period.
+
+On the frozen outline the 1.0625 GHz grade's netlist (96,254 cells) starts at 53.32% and the 1.2 GHz
+grade's (96,701 cells) at 53.68%. The floorplan and outline checks hold the die to the frozen width and
+a later netlist's starting utilisation below the placed limit of 62%, since the 53% below sized the
+outline for the freeze netlist only.
+
 Outline
 -------
 
@@ -227,6 +243,25 @@ Gram rows         133.9 to 226.9, 52.0 to 106.4        40 of 29 bits    6.48 um,
 Lane 0, lane 1    1.1 to 226.9, 1.1 to 52.0, halves    92 of 43 bits    2.43 um, 1 band each, 0
 ================  ===================================  ===============  ==========================
 
+No band may pack its flops denser than 0.32 of the area of its columns, a column being its pitch times
+the table's rows a bit (``slice_density_limit``). A table that would need more bands than its strip
+holds overflows, and the slice stage stops. The stage prints how many columns each strip holds. In
+release 3.0 (both grades built from commit f13818b) the tables are placed as follows:
+
+================  =================================  =================================  ============
+Table             1.0625 GHz grade                   1.2 GHz grade                      Strip holds
+================  =================================  =================================  ============
+RLS engine        51 of 44 bits, 5.08 um, 3 bands    51 of 44 bits, 5.24 um, 3 bands    79 to 81
+Predictor         18 of 30 bits, 5.18 um, 4 bands    18 of 30 bits, 5.08 um, 4 bands    33 to 34
+Gram rows         40 of 29 bits, 6.43 um, 3 bands    40 of 29 bits, 6.32 um, 3 bands    121 to 123
+Lane 0            92 of 43 bits, 2.43 um, 1 band     93 of 42 bits, 2.38 um, 1 band     98
+Lane 1            93 of 42 bits, 2.38 um, 1 band     93 of 42 bits, 2.38 um, 1 band     98
+================  =================================  =================================  ============
+
+The lane strip's height (42 or 43 bits at two rows a bit) follows the regions, which follow the units'
+share of the cell area, so it moves by a bit with the netlist. ``make slice-overflow-selftest`` runs the
+stage on the lane table at 30 bits a column (102 columns) and passes only when the stage stops on it.
+
 Each column moves east off any tap in its way. The strip, bit pitch, column height and band layout
 with the raise go into the database as a property, where ``checks/slice_check.tcl`` can read them at
 any later stage and hold every listed register to its strip, its bit order and its place in the table's
@@ -290,6 +325,11 @@ upper half of the levels. Clock wires are estimated at M5's resistance, the laye
   so the gate stands in for a leaf buffer. After the tree the clock report runs at SS, TT and FF on the
   placed database before global routing starts, and gives each macro pin's latency and slew against the
   registers that feed the macro and take its read data.
+- Release 3.0: after the build, a macro whose clock pin lands more than a balance step (20 ps) off the
+  mean arrival of its registers has its gate moved to the input net of one of its six nearest leaves,
+  or of their drivers, whichever brings it nearest the mean. At 833 ps the nearest leaf's net left three
+  history macros 21 to 41 ps late and the tree's skew at 67.7 ps. After the move it was 50.9 ps at SS,
+  and every macro lies within -14 to +30 ps of its registers before repair.
 - The ``cfg_clk`` tree (207 flops) is far shorter than the ``clk`` tree (14,420 sinks). Buffers are put
   at the ``cfg_clk`` root until the mean latency of the registers at either end of a path between the
   clocks matches within half a buffer. The freeze layout took four.
@@ -358,7 +398,9 @@ cells, clock gates, macros, taps and the lockup latch keep their flavour.
 
 Each step swaps every cell whose worst slack is above the margin plus 1 ps of guard in one batch, times
 again, and takes swaps back on each path that falls short, first those that cost most delay for their
-leakage, in up to 30 passes. A round that cannot be cleared is taken back whole. At the end the stage
+leakage, in up to 30 passes. A round that breaks a slew, capacitance or fanout limit first gets back the swaps on the nets of the
+pins past their limit, driver and loads, in up to three passes. A round that cannot be cleared is taken
+back whole. At the end the stage
 reads the extraction again and fails if setup at SS is below the 5 ps margin or hold at FF below the
 10 ps margin in either mode (or below what it was before, where that was lower), or if a slew,
 capacitance or fanout limit breaks. The floorplan and slice checks then run on its database before
@@ -366,4 +408,10 @@ fill.
 
 On release 2.0's layout the stage took SLVT from 24.2% to 4.2% of the cells and the cells' leakage at TT
 to 34.5% of before (the stage's own ``report_power``, default pin states), with setup at SS down from
-27.7 to 6.0 ps and hold unchanged. The run record "Release 2.0" gives the figures.
+27.7 to 6.0 ps and hold unchanged. Its LVT to RVT round broke one slew limit and was taken back whole,
+so no LVT cell became RVT. The run record "Release 2.0" gives the figures.
+
+In release 3.0 the take-back by limit keeps the LVT to RVT rounds. The 1.0625 GHz grade ends at 4.4%
+SLVT and 63.5% RVT, with the cells' leakage at TT down to 29.9% of before (67.1 uW), and the 1.2 GHz
+grade at 12.6% SLVT and 52.4% RVT (144.1 uW, 39.8% of before). The run record "Release 3.0" gives the
+figures of both grades.
