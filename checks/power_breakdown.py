@@ -125,7 +125,8 @@ def read_instances(run):
                     value = float(text)
                 except ValueError:
                     fail(f"{path} line {number}: {column} is not a number: {text!r}")
-                if not math.isfinite(value) or value < 0:
+                # Liberty's internal power tables may go below zero, so only switching and leakage must not.
+                if not math.isfinite(value) or value < 0 and column != "internal_w":
                     fail(f"{path} line {number}: {column} is {text}")
                 values.append(value * 1e3)  # mW
             rows.append((name, cell, *values))
