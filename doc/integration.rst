@@ -30,6 +30,33 @@ gives its power, timing and clock figures, which replace the power and the timin
 release 2.0. The hand-off views of release 2.0 are written by ``make views`` to
 ``build/boldo_rsel/final`` as before.
 
+Release 3.0 is release 2.0's RTL built as two speed grades on the same floorplan, pins, pin order,
+outline, bands, macro places and supply pins, each held to release 1.0's final DEF under ``[frozen]`` in
+its sign-off configuration. A parent takes the grade that its clock asks for, and either grade fits the
+slot of the other. The ports, registers, latencies and cycles per decision are the same at both grades.
+
+==========================  =================================  =================================
+Item                        1.0625 GHz grade                   1.2 GHz grade
+==========================  =================================  =================================
+name, sign-off              ``boldo_rsel``                     ``boldo_rsel_1200mhz``
+``clk``, ``cfg_clk``        941 ps, 1,882 ps                   833 ps, 1,666 ps
+build and views             ``build/boldo_rsel/final``         ``build/boldo_rsel_1200mhz/final``
+setup at SS, hold at FF     +11.6 ps, +8.7 ps                  +5.5 ps, +10.8 ps
+power on the workload, TT   49.7 mW (leakage 1.256 mW)         55.4 mW (leakage 1.375 mW)
+SLVT cells                  4.4 %                              12.6 %
+clock mean at SS, TT, FF    290.8, 211.8, 168.2 ps             285.8, 205.1, 161.2 ps
+``cfg_clk`` mean            288.3, 210.9, 166.7 ps             300.0, 218.7, 172.5 ps
+==========================  =================================  =================================
+
+The figures are those of each grade's sign-off run (run record "Release 3.0"). The clock means are
+sign-off's mean arrival at the registers, from which the port budgets count. The outside budgets are
+the same absolute figures at both grades (intake 470 ps, result 380 ps, AXI4-Lite 850 ps), so the
+1.2 GHz grade leaves the block 108 ps less of each period inside. Each grade's views are written by
+``make views GRADE=boldo_rsel`` or ``GRADE=boldo_rsel_1200mhz``, one corner a session and without the
+constraints' driving cells, which the timing model would otherwise count into every arc. The
+figures below, written for release 1.0, keep their floorplan, pin and supply values for both grades;
+timing and power are the table's.
+
 .. image:: images/boldo_rsel_floorplan.png
    :alt: Floorplan of boldo_rsel with cells coloured by unit
 
@@ -314,7 +341,8 @@ Clock pin slew          60 ps at TT                                        ``clo
 Views
 -----
 
-The views are written to the final folder of the build (``build/boldo_rsel/final``). The finish stage
+The views are written to the final folder of each grade's build (``build/boldo_rsel/final`` and
+``build/boldo_rsel_1200mhz/final``). The finish stage
 fills the ECO stage's database and writes the DEF, the netlist and the SPEF. ``make gds`` writes the GDS,
 and ``make views`` the LEF, both Liberty files and the SDC.
 
