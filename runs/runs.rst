@@ -33,7 +33,7 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-24  (trial)   placed (d)      -149.9   -97.3    \-      0         \-     \-         2026-12-24-release-3.0.rst
 2026-12-24  (trial)   routed, repair  +18.2    0.0      +8.5    0         0      \-         2026-12-24-release-3.0.rst
 2026-12-24  f13818b   placed (d)      -149.9   -97.3    \-      0         \-     \-         2026-12-24-release-3.0.rst
-2026-12-24  f13818b   Vt recovery (d) +6.0     0.0      +10.4   0         0      \-         2026-12-24-release-3.0.rst
+2026-12-24  f13818b   Vt rec. (d)     +6.0     0.0      +10.4   0         0      \-         2026-12-24-release-3.0.rst
 2026-12-24  f13818b   Vt recovery     +6.0     0.0      +10.1   0         0      \-         2026-12-24-release-3.0.rst
 2026-12-24  4dadcc2   sign-off (b)    +11.6    0.0      +8.7    0         0      15,481     2026-12-24-release-3.0.rst
 2026-12-24  4dadcc2   sign-off (b,d)  +5.5     0.0      +10.8   0         0      15,789     2026-12-24-release-3.0.rst
@@ -47,7 +47,7 @@ classes, on the windows that it samples), elsewhere the router's count.
 
 (c) stopped after the parasitics check failed on four nets; slack from its timing checks, which passed.
 
-(d) the 1.2 GHz grade (833 ps); rows without (d) from 2026-12-24 on are at 941 ps.
+(d) the 1.2 GHz grade (833 ps); rows without (d) are at 941 ps. "Vt rec." is the Vt recovery stage.
 
 Rows after the route give hold at FF on extracted wires. The first placement's overflow figure comes
 from a trial global route on the placed database, which ended without overflow.
