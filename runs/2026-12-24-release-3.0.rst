@@ -193,7 +193,21 @@ Sign-off
 Each grade's whole sign-off run on the databases of commit f13818b passed every check but ``record``,
 which had no row yet for the 1.2 GHz grade. The record runs, ``make signoff SIGNOFF_FLAGS=--record``
 on a fresh clone with an empty HOME, rebuilt both grades side by side with the same DEF as the working
-tree (sha256 2157755e for the 1.0625 GHz grade, 3223c2ae for the 1.2 GHz grade).
+tree (sha256 2157755e for the 1.0625 GHz grade, 3223c2ae for the 1.2 GHz grade). Both ended
+``SIGNOFF PASS`` with 29 checks, frozen table and goals included, in 72 minutes on three jobs each, and
+every project check passed on both final databases. The release runs, ``signoff run signoff/GRADE.toml
+--release`` from commit ae2bbe2 (which holds both rows of runs/signoff.csv) on that build, gave:
+
+::
+
+    SIGNOFF PASS boldo_rsel: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    figures: power_mw=49.674 period_ns=0.941 setup_slack_ns=0.01156 hold_slack_ns=0.008669
+    SIGNOFF PASS boldo_rsel_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    figures: power_mw=55.405 period_ns=0.833 setup_slack_ns=0.005453 hold_slack_ns=0.010846
+
+The release runs read the record runs' build, as for release 2.0. ``make earlier-release RELEASE=2.0``
+rebuilt release 2.0 from commit 398711e with the DEF and GDS of its record run (sha256 ef70f115 and
+7f7c79e0). CI passed on a clean clone of 4dadcc2 in 774 s.
 
 What was not run
 ----------------

@@ -37,6 +37,8 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-24  f13818b   Vt recovery     +6.0     0.0      +10.1   0         0      \-         2026-12-24-release-3.0.rst
 2026-12-24  4dadcc2   sign-off (b)    +11.6    0.0      +8.7    0         0      15,481     2026-12-24-release-3.0.rst
 2026-12-24  4dadcc2   sign-off (b,d)  +5.5     0.0      +10.8   0         0      15,789     2026-12-24-release-3.0.rst
+2026-12-24  ae2bbe2   release (b)     +11.6    0.0      +8.7    0         0      15,481     2026-12-24-release-3.0.rst
+2026-12-24  ae2bbe2   release (b,d)   +5.5     0.0      +10.8   0         0      15,789     2026-12-24-release-3.0.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.

@@ -24,13 +24,15 @@ per decision. The measurement at 833 ps closed without new pipeline stages, so n
 (run record [Release 3.0](runs/2026-12-24-release-3.0.rst)). Release 3.0 is the commit that records
 both grades' sign-off figures in runs/signoff.csv. `make signoff SIGNOFF_FLAGS=--record` on a fresh
 clone of 4dadcc2 with an empty HOME built both grades side by side and gave `SIGNOFF PASS` for each
-(29 checks, frozen table and goals included), and every project check passed on both. The bench of release 1.1 is frozen for this release. The SRAM
+(29 checks, frozen table and goals included), and every project check passed on both.
+`signoff run signoff/GRADE.toml --release` on that build from commit ae2bbe2, the release, then gave
+`SIGNOFF PASS` with 30 checks, lock and record included, for each grade. The bench of release 1.1 is frozen for this release. The SRAM
 power figures are estimates on the kit's abstract model.
 
 Earlier releases are rebuilt from their commits by `make earlier-release RELEASE=1.0` (commit a14af58,
 to its GDS and views), `RELEASE=1.1` (release 1.1 is commit ad9005b; it is rebuilt from e614813, which
 has its sources and the equivalence rules of its three proofs) or `RELEASE=2.0` (commit 398711e, to its
-GDS and views), each in a work tree under `build/releases`. Release 1.1's routed netlist is proved
+GDS and views, rebuilt byte for byte), each in a work tree under `build/releases`. Release 1.1's routed netlist is proved
 against its RTL by a chain of three complete proofs (run record
 [Release 1.1](runs/2026-12-23-release-1.1.rst), section Equivalence). The repository carries no tag; the
 releases are named by their commits. The RTL of release 1.0 was frozen for the outline and pins
