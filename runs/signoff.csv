@@ -27,17 +27,3 @@ boldo_rsel_1200mhz,setup_slack_ns,0.005453
 boldo_rsel_1200mhz,synth_cells,96692
 boldo_rsel_1200mhz,timed_endpoints,59726
 boldo_rsel_1200mhz,wire_length_um,703980
-boldo_rsel_eco,bench_cycles_per_decision,1028
-boldo_rsel_eco,cell_area_um2,15354.7
-boldo_rsel_eco,core_area_um2,35568.8
-boldo_rsel_eco,die_area_um2,36532.1
-boldo_rsel_eco,excepted_endpoints,8
-boldo_rsel_eco,exceptions,10
-boldo_rsel_eco,hold_slack_ns,0.013364
-boldo_rsel_eco,max_delays_ns,0.941
-boldo_rsel_eco,period_ns,0.941
-boldo_rsel_eco,power_mw,74.7135
-boldo_rsel_eco,setup_slack_ns,0.025508
-boldo_rsel_eco,synth_cells,95728
-boldo_rsel_eco,timed_endpoints,59698
-boldo_rsel_eco,wire_length_um,682655
