@@ -83,7 +83,7 @@ check-placed:
 # sign-off command, then the project's own checks of the routed design. Every step runs even when one
 # before it fails, and the target fails if any did. make signoff-grade GRADE=... runs one grade.
 SIGNOFF_FULL_JOBS ?= 3
-PROJECT_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest equivalence-final xcheck lane-gate lane-gate-selftest \
+PROJECT_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest spare-count-selftest equivalence-final xcheck lane-gate lane-gate-selftest \
 	sram-gate sram-gate-selftest gate-pulses gate-pulses-selftest \
 	view-check view-check-selftest slice-check-final slice-overflow-selftest
 

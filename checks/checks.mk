@@ -3,7 +3,7 @@
 
 ROUTED_DB ?= $(PNR_DIR)/13_finish.odb
 
-.PHONY: vt-share outline-check scan-check routed-checks
+.PHONY: vt-share outline-check scan-check spare-count spare-count-selftest routed-checks
 
 vt-share: $(ROUTED_DB)
 	@$(FLOW_ENV) CHECK_DB=$(ROUTED_DB) $(PNR) checks/vt_share.tcl > $(PNR_DIR)/vt_share.log 2>&1; \
@@ -17,8 +17,45 @@ scan-check: $(ROUTED_DB)
 	@$(FLOW_ENV) CHECK_DB=$(ROUTED_DB) $(PNR) checks/scan_check.tcl > $(PNR_DIR)/scan_check.log 2>&1; \
 	  status=$$?; grep -h -E '^(PASS|FAIL|SCAN|Error)' $(PNR_DIR)/scan_check.log; exit $$status
 
+# Free spares within spare_radius of every control register
+SPARE_COUNT_LOG ?= $(PNR_DIR)/spare_count.log
+
+spare-count: $(ROUTED_DB)
+	@$(FLOW_ENV) CHECK_DB=$(ROUTED_DB) $(PNR) checks/spare_count.tcl > $(SPARE_COUNT_LOG) 2>&1; \
+	  status=$$?; grep -h -E '^(PASS|FAIL|SPARES|Error)' $(SPARE_COUNT_LOG); exit $$status
+
+# SELF-TEST
+# A copy of the routed database without the spare clusters in reach of the intake's registers. The count
+# must fail for the intake there and pass for it on the database itself.
+SPARE_SELFTEST_DIR = $(BUILD_DIR)/spare_selftest
+SPARE_FAULT_UNIT = u_intake
+
+spare-count-selftest: $(ROUTED_DB)
+	@rm -rf $(SPARE_SELFTEST_DIR) && mkdir -p $(SPARE_SELFTEST_DIR)
+	@$(FLOW_ENV) CHECK_DB=$(ROUTED_DB) SPARE_UNIT=$(SPARE_FAULT_UNIT) OUT_DB=$(SPARE_SELFTEST_DIR)/removed.odb \
+	  $(PNR) tests/spares/remove_clusters.tcl > $(SPARE_SELFTEST_DIR)/remove.log 2>&1; status=$$?; \
+	  grep -h -E '^(SPARES|Error)' $(SPARE_SELFTEST_DIR)/remove.log; \
+	  if [ $$status -ne 0 ] || [ ! -f $(SPARE_SELFTEST_DIR)/removed.odb ]; then \
+	    echo "SPARE SELFTEST FAIL: no copy without the clusters near $(SPARE_FAULT_UNIT)"; exit 1; \
+	  fi
+	@missed=""; \
+	for run in sound removed; do \
+	  db=$(ROUTED_DB); [ $$run = sound ] || db=$(SPARE_SELFTEST_DIR)/removed.odb; \
+	  echo "spare count: $$run"; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) spare-count ROUTED_DB=$$db \
+	      SPARE_COUNT_LOG=$(SPARE_SELFTEST_DIR)/$$run.log > /dev/null 2>&1; then \
+	    [ $$run = sound ] || missed="$$missed removed(passed)"; \
+	  fi; \
+	done; \
+	grep -q '^PASS $(SPARE_FAULT_UNIT):' $(SPARE_SELFTEST_DIR)/sound.log 2>/dev/null \
+	  || missed="$$missed sound($(SPARE_FAULT_UNIT) not passed)"; \
+	grep -h '^FAIL $(SPARE_FAULT_UNIT):' $(SPARE_SELFTEST_DIR)/removed.log 2>/dev/null \
+	  || missed="$$missed removed(no failure of $(SPARE_FAULT_UNIT))"; \
+	if [ -n "$$missed" ]; then echo "SPARE SELFTEST FAIL, not caught:$$missed"; exit 1; fi; \
+	echo "SPARE SELFTEST PASS the count fails for $(SPARE_FAULT_UNIT) without its clusters"
+
 # Placement checks again on the routed database
-routed-checks: vt-share outline-check scan-check
+routed-checks: vt-share outline-check scan-check spare-count
 	@$(MAKE) --no-print-directory floorplan-check slice-check CHECK_DB=$(ROUTED_DB)
 
 # HAND-OFF VIEWS AS THE PARENT READS THEM

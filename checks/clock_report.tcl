@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # One corner a session
 set corner $::env(CORNER)
@@ -44,8 +45,12 @@ proc check {condition message} {
 # EACH CLOCK
 # Latency is the late arrival at a register's clock pin, derates included. Skew is the spread of the late
 # arrivals, and slew the slower edge of the two.
+set sinks {}
 foreach clock {clk cfg_clk} {
   set pins [all_registers -clock_pins -clock [get_clocks $clock]]
+  foreach pin $pins {
+    dict set sinks [get_full_name $pin] $clock
+  }
   set low inf
   set high -inf
   set sum 0.0
@@ -79,6 +84,36 @@ foreach clock {clk cfg_clk} {
     check {$slew_worst <= $clock_slew_limit} "$clock at $corner: clock pin slew [format %.1f $slew_worst] ps within $clock_slew_limit ps"
   }
 }
+
+# SPARE FLOPS
+# A spare flop's CLK is tied to its cluster's lo net, so it is a register on no clock. Every other register
+# must be a sink of one of the trees.
+lassign [spare_cells] spare_clusters
+set spare_flops [spare_flops_of $spare_clusters]
+set spare_sinks 0
+set spare_faults {}
+foreach spare $spare_flops {
+  lassign $spare cluster kind inst
+  set clock_pin [$inst getName]/CLK
+  if {[dict exists $sinks $clock_pin]} {
+    incr spare_sinks
+    lappend spare_faults "$clock_pin on [dict get $sinks $clock_pin]"
+  }
+  lappend spare_faults {*}[lsearch -all -inline [spare_tie_faults $inst $cluster $kind] */CLK*]
+}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {![dict exists $sinks $name] && ![string match spare_* $name]} {
+    lappend unclocked $name
+  }
+}
+puts "CLOCK spares at $corner: [llength $spare_flops] spare flops of [spare_count_of $spare_clusters] spare cells,\
+  $spare_sinks of them sinks, [llength $spare_faults] faults; [llength $unclocked] other registers on no clock"
+check {[llength $spare_faults] == 0} "spare flops at $corner: none a sink, every CLK on its cluster's lo net\
+  ([llength $spare_faults] faults)[expr {[llength $spare_faults] ? ": [join [lrange $spare_faults 0 4] {; }]" : ""}]"
+check {[llength $unclocked] == 0} "every register but the spares on clk or cfg_clk at $corner\
+  ([llength $unclocked] not)[expr {[llength $unclocked] ? ": [join [lrange $unclocked 0 4] {, }]" : ""}]"
 
 # SRAM CLOCK PINS
 # Each macro's clock pin against the registers that launch into the macro and capture its read data, late

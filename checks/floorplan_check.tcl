@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 load_stage $::env(CHECK_DB) 0
 set failures {}
@@ -301,6 +302,9 @@ set scan 0
 set off_enable 0
 set synchronisers 0
 foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {[dict exists $scan_swap [regsub {_.*} $master ""]]} {
     incr plain
@@ -360,6 +364,34 @@ while {[llength $tree_nets]} {
 }
 check {$widest_load <= $scan_enable_loads} \
   "scan_en tree of $tree_cells buffers and inverters in $tree_levels levels, at most $widest_load pins on a net"
+
+# SPARE CELLS
+# Spares come in after stitching, so the placed database has none. Each cluster holds every kind once, on
+# its kind's family, with gates and tie cells dont_touch and flops not.
+lassign [spare_cells] spare_clusters misnamed
+set spare_faults {}
+dict for {cluster kinds} $spare_clusters {
+  set missing [lmap kind [dict keys $spare_kinds] { expr {[dict exists $kinds $kind] ? [continue] : $kind} }]
+  if {[llength $missing]} {
+    lappend spare_faults "$cluster lacks [join $missing {, }]"
+  }
+  dict for {kind inst} $kinds {
+    set master [[$inst getMaster] getName]
+    if {[spare_family $master] ne [dict get $spare_kinds $kind]} {
+      lappend spare_faults "[$inst getName] is $master"
+    }
+    set flop [expr {[spare_group $kind] eq "dff"}]
+    if {[$inst isDoNotTouch] == $flop} {
+      lappend spare_faults "[$inst getName] [expr {$flop ? "is" : "is not"}] dont_touch"
+    }
+    lappend spare_faults {*}[spare_tie_faults $inst $cluster $kind]
+  }
+}
+set shown [lrange [concat $misnamed $spare_faults] 0 4]
+check {[llength $misnamed] == 0 && [llength $spare_faults] == 0} \
+  "[spare_count_of $spare_clusters] spare cells in [dict size $spare_clusters] clusters\
+  ([llength [spare_flops_of $spare_clusters]] flops) named, tied and kept ([llength $misnamed] misnamed,\
+  [llength $spare_faults] faults)[expr {[llength $shown] ? ": [join $shown {; }]" : ""}]"
 
 if {[llength $failures]} {
   error "floorplan check: [llength $failures] of the targets missed"

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 load_stage $::env(CHECK_DB) 0
 set failures {}
@@ -37,6 +38,8 @@ set area {cells 0.0 taps 0.0 macros 0.0 fill 0.0}
 set counts {cells 0 taps 0 macros 0 fill 0}
 set status {}
 set unplaced {}
+set spares 0
+set loose_spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -55,6 +58,12 @@ foreach inst [$block getInsts] {
   dict incr status $placement
   if {$placement in {NONE UNPLACED SUGGESTED}} {
     lappend unplaced [$inst getName]
+  }
+  if {[is_spare $inst]} {
+    incr spares
+    if {$placement ne "FIRM"} {
+      lappend loose_spares "[$inst getName] ($placement)"
+    }
   }
 }
 foreach kind {cells taps macros fill} {
@@ -84,6 +93,7 @@ if {$netlist_area eq "NULL"} {
 # PLACEMENT
 puts "PLACEMENT [join [lmap {placement count} $status { list $count $placement }] {, }]"
 check {[llength $unplaced] == 0} "every instance placed ([llength $unplaced] not)[expr {[llength $unplaced] ? ": [join [lrange $unplaced 0 9] {, }]" : ""}]"
+check {[llength $loose_spares] == 0} "$spares spare cells placed FIRM ([llength $loose_spares] not)[expr {[llength $loose_spares] ? ": [join [lrange $loose_spares 0 9] {, }]" : ""}]"
 
 # Legality faults by kind
 set report $::env(PNR_DIR)/outline_check_placement.rpt

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 load_stage $::env(CHECK_DB) 0
 set failures {}
@@ -23,9 +24,13 @@ proc some {names} {
 # CELL KINDS
 # Repair and the clock tree may put buffers and inverters anywhere on a scan or clock path. Repair also
 # resizes the lockup latch (DLLx1 to DLLx3), so only its family is matched, at any drive and threshold.
+# Spares are a kind of their own, whatever their master.
 set latch_family [regsub {x[0-9p]+_.*$} $lockup_latch ""]
 
 proc kind_of {inst} {
+  if {[is_spare $inst]} {
+    return spare
+  }
   set master [[$inst getMaster] getName]
   switch -regexp -- $master {
     {^SDFH} { return flop }
@@ -117,7 +122,8 @@ proc domain_of {inst} {
 
 # NEXT SCAN ELEMENT
 # From a scan output the chain goes on at exactly one SI of a scan flop, D of a lockup latch or scan_out
-# port, found through buffers and inverters. A QN also drives the flop's own function, which stays out.
+# port, found through buffers and inverters. A QN also drives the flop's own function, which stays out. A
+# spare flop's SI is found too, so that a chain stitched through a spare shows.
 proc next_elements {net} {
   set found {}
   set queue [list [list $net 0 0]]
@@ -137,7 +143,7 @@ proc next_elements {net} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       set kind [kind_of $inst]
-      if {($kind eq "flop" && $pin eq "SI") || ($kind eq "latch" && $pin eq "D")} {
+      if {($kind in {flop spare} && $pin eq "SI") || ($kind eq "latch" && $pin eq "D")} {
         lappend found [list $kind $inst $inverted $repeaters]
       } elseif {$kind in {buffer inverter}} {
         foreach output [$inst getITerms] {
@@ -180,6 +186,7 @@ set domain_changes 0
 set first_stage_ends {}
 set clock_ports {clk cfg_clk}
 set off_clock {}
+set spares_met {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
@@ -213,6 +220,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       if {$element eq "scan_out\[$chain\]"} {
         incr complete
       }
+      break
+    }
+    if {$kind eq "spare"} {
+      lappend spares_met "[$element getName] in chain $chain"
+      set end "spare [$element getName]"
       break
     }
     if {[dict exists $owner $element]} {
@@ -291,6 +303,21 @@ check {[llength $missing_lockups] == 0 && [llength $wrong_lockups] == 0} \
   "a lockup latch on the launching clock at each of $domain_changes clock changes ([llength $missing_lockups] missing, [llength $wrong_lockups] on the wrong clock)[some [concat $missing_lockups $wrong_lockups]]"
 check {[llength $first_stage_ends] == 0} "no chain ends on a synchroniser's first stage[some $first_stage_ends]"
 check {[llength $odd_links] == 0} "no link between scan elements inverts ([llength $odd_links] do)[some $odd_links]"
+
+# SPARE FLOPS
+# Every input of a spare flop sits on its cluster's lo net and its QN drives nothing, which keeps it off
+# the chains.
+lassign [spare_cells] spare_clusters
+set spare_flops [spare_flops_of $spare_clusters]
+set spare_faults {}
+foreach spare $spare_flops {
+  lassign $spare cluster kind inst
+  lappend spare_faults {*}[spare_tie_faults $inst $cluster $kind]
+}
+check {[llength $spare_faults] == 0 && [llength $spares_met] == 0} \
+  "[llength $spare_flops] spare flops of [spare_count_of $spare_clusters] spare cells in [dict size $spare_clusters]\
+  clusters off the chains, CLK, D, SI and SE on their cluster's lo net ([llength $spare_faults] faults,\
+  [llength $spares_met] met on a chain)[some [concat $spares_met $spare_faults]]"
 
 # SCAN ENABLE
 # Every SE pin, of the scan flops and of the clock gates, leads back to scan_en through buffers and

@@ -307,6 +307,98 @@ later, inverted when N is odd. The stitch writes the chain list (``6_scan_stitch
 scan shift simulation (``tests/scan``) checks against the routed netlist, and ``checks/scan_check.tcl``
 traces every chain in the routed database.
 
+Spare cells
+-----------
+
+From release 3.1 the layout carries spare cells, so that a later change of function can be made in the
+metal and via layers alone. The spare stage (``flow/6_1_spares.tcl``) runs after scan stitching, before
+repair. It takes its cells from the library by family in RVT, the flavour that most cells end in after
+Vt recovery, and places them in clusters that are fixed (``FIRM``) before the design's cells are
+legalised around them. Every instance is named ``spare_<cluster>_<kind>``.
+
+Each cluster has 17 cells in two rows of the same site column:
+
+=====================  ==========================  ======
+Kind                   Cell                        Number
+=====================  ==========================  ======
+Two-input gates        AND2x2, OR2x2, NAND2x1,     8
+                       NOR2x1, two of each
+AND-OR                 AO21x1                      1
+XOR                    XOR2x2                      1
+Inverters              INVx1                       2
+Buffer                 BUFx4                       1
+Flops                  SDFHx1                      2
+Tie cells              TIEHIx1, TIELOx1            2
+=====================  ==========================  ======
+
+The rows are 3.726 and 3.510 um long (1.95 um2 a cluster). The buffer can drive 50 um of wire, which
+is 8.7 fF at the kit's 0.173 fF/um, well within BUFx4's 184 fF at SS. The flops are the design's scan
+flop, so that a later change can stitch one into a chain in metal. Every input is tied to the cluster's
+own tie-high or tie-low net (``spare_<cluster>_hi``, ``spare_<cluster>_lo``), the flops' CLK, D, SI
+and SE to the low one, and every output is open. The gates and tie cells are ``dont_touch``, so repair,
+the tree, Vt recovery and the ECO stage leave them alone. The flops are not, because the tree builder
+stops on a ``dont_touch`` flop. They are in no chain and no tree reaches them.
+
+A cluster's site starts on a whole site, at least one site clear of each M5 strap, so that its pins
+stay open under the strap's via stacks, and clear of fixed cells (taps, the slices' columns, port
+buffers). Rows end at the macro halos, so the halos are avoided as well. Two grids place the clusters:
+
+- A core grid of 25 um, one cluster at the nearest free site within half a pitch of each point. This
+  gives 50 clusters, since the points under the macro row find no site.
+- A control grid of 10 um over the registers of the intake, configuration registers, codebook,
+  selector and result output. Points are taken greedily, each where it helps the registers that lack
+  most, until every register of those units has within 17 um the rule (32 two-input gates, 8 inverters
+  and 4 buffers) and a reserve (24 two-input gates, 2 inverters and 1 buffer) on top. The 17 um are the
+  rule's 20 um less 3 um for a register's drift in later legalisation, and the 10 um pitch leaves at
+  least four clusters in the half circle of a register at the die edge.
+
+The reserve comes from the trial of release 3.2's change on release 3.1, which took up to 19 two-input
+gates within 20 um of one control register and no inverter or buffer. With it, the rule still holds
+for the free spares after that change. The control units are not compact (the intake's 909 registers
+lie between x = 2 and 225 um, and the five units fill 65 tiles of 10 um), so the count is about twice
+the 1.3% that a compact intake would need.
+
+==================================  =================  =================
+Item                                1.0625 GHz grade   1.2 GHz grade
+==================================  =================  =================
+Clusters, core grid                 50                 50
+Clusters, control grid              123                127
+Spare cells                         2,941              3,009
+Share of placed cells at the stage  2.67%              2.70%
+==================================  =================  =================
+
+Legalising around the clusters moved the design's cells by 0.2 um on average and 4.9 um at most. The
+floorplan picture draws the spares in black.
+
+The checks name the spares by ``spare_*`` and hold them to these rules rather than counting them with
+the design's cells:
+
+===============================  ==============================================================
+Check                            Spares
+===============================  ==============================================================
+``floorplan_check.tcl``          every kind once a cluster, the kind's master family, gates and tie
+                                 cells ``dont_touch`` and flops not, every input on its cluster's
+                                 tie nets, outputs open, tie nets loading their cluster only
+``scan_check.tcl``               spare flops off every chain, CLK, D, SI and SE on the low net
+``clock_report.tcl``             spare flops a sink of neither clock, and every other register
+                                 a sink of ``clk`` or ``cfg_clk``
+``vt_share.tcl``                 every spare RVT, and the SLVT share counted without them
+``outline_check.tcl``            every spare placed ``FIRM``
+``tests/scan/prepare.py``        the same ties in the routed netlist, and no spare in the chain list
+``spare_count.tcl``              free spares near every control register against ``spare_rule``
+===============================  ==============================================================
+
+A gate that a metal change has taken has every input off its cluster's tie nets and drives a net. The
+checks accept it as taken and count it apart. A gate with some inputs tied and others not fails.
+
+``make spare-count`` counts, for every register of the control units, the free spares whose centres lie
+within 20 um of its own, and fails when a register has fewer than the rule in any class. The two-input
+class takes the AND2, OR2, NAND2 and NOR2 spares. It prints the worst register of each unit with its
+counts, and fails when it finds no free spare or a unit without registers. Clock gates are not counted
+as registers. ``make spare-count-selftest`` writes a copy of the routed database without every cluster
+that has a spare within 20 um of an intake register, and passes only when the count passes for the
+intake on the routed database and fails for it on the copy.
+
 Clock trees
 -----------
 

@@ -1,7 +1,7 @@
 set with_slvt 1
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage $pnr_dir/6_scan_stitch.odb
+load_stage $pnr_dir/6_1_spares.odb
 run_hook repair
 
 # PORT BUFFERS

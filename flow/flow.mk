@@ -17,7 +17,8 @@ SCAN_SWAP_INPUTS = $(PNR_DIR)/2_pdn.odb $(FLOW_COMMON) flow/3_scan_swap.tcl
 SLICE_PLACE_INPUTS = $(PNR_DIR)/3_scan_swap.odb $(FLOW_COMMON) flow/slices.tcl flow/4_slice_place.tcl
 GLOBAL_PLACE_INPUTS = $(PNR_DIR)/4_slice_place.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/5_global_place.tcl
 SCAN_STITCH_INPUTS = $(PNR_DIR)/5_global_place.odb $(FLOW_COMMON) flow/6_scan_stitch.tcl
-RESIZE_INPUTS = $(PNR_DIR)/6_scan_stitch.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/7_resize.tcl
+SPARES_INPUTS = $(PNR_DIR)/6_scan_stitch.odb $(FLOW_COMMON) flow/6_1_spares.tcl
+RESIZE_INPUTS = $(PNR_DIR)/6_1_spares.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/7_resize.tcl
 CTS_INPUTS = $(PNR_DIR)/7_resize.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/8_cts.tcl
 GLOBAL_ROUTE_INPUTS = $(PNR_DIR)/8_cts.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/9_global_route.tcl
 DETAIL_ROUTE_INPUTS = $(PNR_DIR)/9_global_route.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/10_detail_route.tcl
@@ -25,14 +26,14 @@ ECO_INPUTS = $(PNR_DIR)/10_detail_route.odb $(MODE_SDC_FILES) $(FLOW_COMMON) flo
 VT_RECOVERY_INPUTS = $(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.spef $(MODE_SDC_FILES) $(FLOW_COMMON) flow/12_vt_recovery.tcl
 FINISH_INPUTS = $(PNR_DIR)/12_vt_recovery.odb $(FLOW_SDC_FILES) $(FLOW_COMMON) flow/13_finish.tcl
 
-STAGES = 1_floorplan 2_pdn 3_scan_swap 4_slice_place 5_global_place 6_scan_stitch 7_resize 8_cts 9_global_route \
+STAGES = 1_floorplan 2_pdn 3_scan_swap 4_slice_place 5_global_place 6_scan_stitch 6_1_spares 7_resize 8_cts 9_global_route \
 	10_detail_route 11_eco 12_vt_recovery 13_finish
 PLACED_DB = $(PNR_DIR)/5_global_place.odb
 PLACED_DEF = $(PNR_DIR)/5_global_place.def
 PLACED_NETLIST = $(PNR_DIR)/5_global_place.v
 
 .PHONY: floorplan pdn scan-swap slice-place global-place place picture ir-estimate
-.PHONY: scan-stitch resize cts global-route detail-route eco vt-recovery finish route
+.PHONY: scan-stitch spares resize cts global-route detail-route eco vt-recovery finish route
 .PHONY: floorplan-check slice-check equivalence-place
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -43,6 +44,7 @@ global-place: $(PLACED_DB)
 picture: $(PNR_DIR)/5_global_place.png
 place: global-place picture
 scan-stitch: $(PNR_DIR)/6_scan_stitch.odb
+spares: $(PNR_DIR)/6_1_spares.odb
 resize: $(PNR_DIR)/7_resize.odb
 cts: $(PNR_DIR)/8_cts.odb
 global-route: $(PNR_DIR)/9_global_route.odb
@@ -66,6 +68,8 @@ $(PNR_DIR)/5_global_place.sum: $(GLOBAL_PLACE_INPUTS) FORCE
 	$(call content_stamp,$(GLOBAL_PLACE_INPUTS),$(PNR) $(FLOW_ENV))
 $(PNR_DIR)/6_scan_stitch.sum: $(SCAN_STITCH_INPUTS) FORCE
 	$(call content_stamp,$(SCAN_STITCH_INPUTS),$(PNR) $(FLOW_ENV))
+$(PNR_DIR)/6_1_spares.sum: $(SPARES_INPUTS) FORCE
+	$(call content_stamp,$(SPARES_INPUTS),$(PNR) $(FLOW_ENV))
 $(PNR_DIR)/7_resize.sum: $(RESIZE_INPUTS) FORCE
 	$(call content_stamp,$(RESIZE_INPUTS),$(PNR) $(FLOW_ENV))
 $(PNR_DIR)/8_cts.sum: $(CTS_INPUTS) FORCE
@@ -86,7 +90,7 @@ $(PNR_DIR)/13_finish.sum: $(FINISH_INPUTS) FORCE
 $(addprefix $(PNR_DIR)/,$(addsuffix .odb,$(STAGES))): $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sum
 	@echo "$* ..."
 	@if $(FLOW_ENV) $(PNR) flow/$*.tcl > $(PNR_DIR)/$*.log 2>&1; then \
-	  grep -h -E '^(FLOORPLAN|UTILISATION|SCAN|SLICES|SRAM|PLACED|RESIZED|CTS|REPAIRED|ROUTED|ECO|VT|FINISHED|FAIL)' $(PNR_DIR)/$*.log || true; \
+	  grep -h -E '^(FLOORPLAN|UTILISATION|SCAN|SPARES|SLICES|SRAM|PLACED|RESIZED|CTS|REPAIRED|ROUTED|ECO|VT|FINISHED|FAIL)' $(PNR_DIR)/$*.log || true; \
 	else \
 	  grep -h -E '^(FAIL|Error)' $(PNR_DIR)/$*.log || tail -n 30 $(PNR_DIR)/$*.log; rm -f $@; exit 1; \
 	fi

@@ -87,6 +87,7 @@ die_width, die_height = die[2] - die[0], die[3] - die[1]
 
 units = {}
 cells = []
+spares = []
 macros = []
 blockages = []
 section = None
@@ -119,6 +120,9 @@ with open(def_file) as stream:
                 box = db.DBox(int(x) / 1000, int(y) / 1000, int(x) / 1000 + w, int(y) / 1000 + h)
                 if "BLOCK" in kind[master]:
                     macros.append((name, box))
+                    continue
+                if name.startswith("spare_"):
+                    spares.append(box)
                     continue
                 prefix = re.split(r"[./]", name.replace("\\", ""), maxsplit=1)[0]
                 unit = re.sub(r"\[\d+\]$", "", prefix)
@@ -180,6 +184,12 @@ for number, prefix in enumerate(unit_names):
         top.shapes(layer).insert(box)
     legend.append((layer, prefix))
 legend.append((other_layer, "other cells"))
+
+if spares:
+    spare_layer = group("#000000")
+    for box in spares:
+        top.shapes(spare_layer).insert(box)
+    legend.append((spare_layer, "spare cells"))
 
 macro_layer = group("#a9a9a9", frame="#202020", line_width=2)
 for _, box in macros:

@@ -80,6 +80,23 @@ set scan_strip_height 2.16         ;# eight rows a strip of the serpentine
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
+# SPARE CELLS
+# Clusters on a core grid, and on a finer grid around the control units' registers until each has the
+# rule's spares within the radius (um, centre to centre), and the reserve on top, so that the rule still
+# holds after a change has taken its spares. The stage plans at the radius less a margin for later
+# legalisation. Families are cell name patterns, taken in the spare flavour.
+set spare_flavour _ASAP7_75t_R
+set spare_families {and2 AND2x* or2 OR2x* nand2 NAND2x* nor2 NOR2x* ao21 AO21x* xor2 XOR2x* inv INVx* buf BUFx4* tielo TIELOx* tiehi TIEHIx*}
+set spare_high_inputs {or2_0 or2_1 nor2_0 nor2_1 inv_1}
+set spare_grid 25
+set spare_control_grid 10
+set spare_control_units {u_intake u_cfg_regs u_codebook u_selector u_result_out}
+set spare_radius 20
+set spare_rule {two_input 32 inverter 8 buffer 4}
+set spare_reserve {two_input 24 inverter 2 buffer 1}  ;# kept on top of the rule for one change's use
+set spare_plan_margin 3
+set spare_strap_layer M5
+
 # PORTS AFTER STITCHING
 set port_buffer BUFx4_ASAP7_75t_R
 

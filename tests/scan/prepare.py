@@ -10,6 +10,14 @@ FLOP_PINS = {"CLK", "SI", "SE", "QN"}
 LATCH_PINS = {"CLK", "D", "Q"}
 PHYSICAL_ONLY = re.compile(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 
+# Spares by kind, with the family of their master
+SPARE_NAME = re.compile(r"spare_(c\d{3,})_(\w+)$")
+SPARE_KINDS = {
+    "and2_0": "AND2", "and2_1": "AND2", "or2_0": "OR2", "or2_1": "OR2", "nand2_0": "NAND2", "nand2_1": "NAND2",
+    "nor2_0": "NOR2", "nor2_1": "NOR2", "ao21": "AO21", "xor2": "XOR2", "inv_0": "INV", "inv_1": "INV",
+    "buf": "BUF", "dff_0": "SDFH", "dff_1": "SDFH", "tiehi": "TIEHI", "tielo": "TIELO",
+}
+
 # Flop outputs change this long after the clock edge (ns). Every other cell, the clock tree included, has
 # no delay, so a flop on a deeper branch of the tree can never see its neighbour's new value.
 CLOCK_TO_OUTPUT = "0.01"
@@ -66,6 +74,17 @@ def read_instances(path):
     return instances
 
 
+# The pin connections of every spare, an unconnected pin as an empty net
+def read_spares(path):
+    spares = {}
+    pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(spare_[A-Za-z0-9_]+)\s*\((.*?)\);", re.M | re.S)
+    with open(path) as netlist:
+        for master, name, body in pattern.findall(netlist.read()):
+            pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
+            spares[name] = (master, pins)
+    return spares
+
+
 # CELL MODELS
 def read_kit(model_dir):
     modules = {}
@@ -82,6 +101,59 @@ def read_kit(model_dir):
 def ports_of(module_text):
     header = re.match(r"module\s+\w+\s*(?:\((.*?)\))?\s*;", module_text, re.S)
     return {port.strip() for port in (header.group(1) or "").split(",") if port.strip()}
+
+
+def outputs_of(module_text):
+    return {port.strip() for ports in re.findall(r"^\s*output\s+([^;]*);", module_text, re.M)
+            for port in ports.split(",") if port.strip()}
+
+
+# SPARES
+# Tie cells drive their cluster's hi and lo nets, a gate input is on either of them, a flop input on the lo
+# net, and no output is connected, unless a metal change has taken the gate: then no input is on a tie net
+# and the output drives a net. No spare may stand in the chain list.
+def check_spares(spares, chains, kit_modules):
+    faults = []
+    clusters = set()
+    flops = 0
+    used = 0
+    for name, (master, pins) in sorted(spares.items()):
+        match = SPARE_NAME.fullmatch(name)
+        if not match or match.group(2) not in SPARE_KINDS:
+            faults.append(f"{name} fits no spare kind")
+            continue
+        cluster, kind = match.groups()
+        clusters.add(cluster)
+        family = SPARE_KINDS[kind]
+        if not re.fullmatch(family + r"x\w+_ASAP7_75t_R", master):
+            faults.append(f"{name} is {master}, not an RVT {family}")
+            continue
+        module = kit_modules.get(master)
+        if module is None:
+            faults.append(f"{name} has no model ({master})")
+            continue
+        outputs = outputs_of(module)
+        inputs = ports_of(module) - outputs
+        hi, lo = f"spare_{cluster}_hi", f"spare_{cluster}_lo"
+        if kind in ("tiehi", "tielo"):
+            wanted = {hi} if kind == "tiehi" else {lo}
+            checked = outputs
+        elif family != "SDFH" and all(pins.get(pin) not in ("", None, hi, lo) for pin in inputs) \
+                and any(pins.get(pin) for pin in outputs):
+            used += 1
+            continue
+        else:
+            wanted = {lo} if family == "SDFH" else {hi, lo}
+            checked = inputs
+            flops += family == "SDFH"
+            faults += [f"{name}.{pin} drives {pins[pin]}" for pin in sorted(outputs) if pins.get(pin)]
+        faults += [f"{name}.{pin} on {pins.get(pin) or 'no net'}" for pin in sorted(checked)
+                   if pins.get(pin) not in wanted]
+    listed = sorted(name for chain in chains for name, _ in chain["elements"] if name in spares)
+    faults += [f"{name} in the chain list" for name in listed]
+    if faults:
+        fail(f"{len(faults)} spare faults, first {faults[0]}")
+    return len(clusters), flops, used
 
 
 # Specify blocks go, and each delayed_ copy of an input that their timing checks would drive becomes a plain
@@ -206,6 +278,7 @@ def main():
             fail(f"missing input {path}")
     chains = read_chains(arguments.chains)
     instances = read_instances(arguments.netlist)
+    spares = read_spares(arguments.netlist)
     kit_modules, primitives = read_kit(arguments.kit_models)
     own_modules = set()
     for path in arguments.own_models:
@@ -228,6 +301,10 @@ def main():
         fail(f"{len(missing)} listed elements are not in the netlist, first {missing[0]}")
     if wrong:
         fail(f"{len(wrong)} listed elements are not cells of their kind, first {wrong[0]}")
+
+    clusters, spare_flops, used = check_spares(spares, chains, kit_modules)
+    print(f"SCAN spares: {len(spares)} cells in {clusters} clusters, {spare_flops} of them flops, {used} gates taken "
+          f"by a metal change, the others tied to their cluster's nets, none in the chain list")
 
     os.makedirs(arguments.out, exist_ok=True)
     models = write_cells(os.path.join(arguments.out, "cells.v"), set(instances.values()), kit_modules,
