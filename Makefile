@@ -22,6 +22,8 @@ include checks/checks.mk
 include tests/scan/scan.mk
 include tests/eco/eco.mk
 include tests/unit/unit.mk
+include eco/eco.mk
+include tests/metal_eco/metal_eco.mk
 
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
 SIGNOFF_OUT = build/signoff/$(GRADE)
