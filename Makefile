@@ -23,6 +23,7 @@ include tests/scan/scan.mk
 include tests/eco/eco.mk
 include tests/unit/unit.mk
 include eco/eco.mk
+include eco/layout.mk
 include tests/metal_eco/metal_eco.mk
 
 SIGNOFF_CONFIG = signoff/$(GRADE).toml

@@ -305,3 +305,68 @@ description, power goal and throughput plan.
        keeps the 15-step loop and the lane latency of 35 at both grades, 1,028 cycles per decision.
      - The frozen bench's workload at both grades (``FIGURE cycles_per_decision``), and the loop and
        lane figures in the specification, section Throughput and latency.
+
+Release 3.1 and 3.2 review
+--------------------------
+
+These findings concern the spare cells of release 3.1 and the metal-only change of release 3.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The change at the registers' D nets gives the wrong logic. ASAP7 has no enable flop, so each
+       context flop's D net carries its hold. An AND with "not code 3" there clears a held context
+       whenever the head beat shows code 3, and an OR on RDATA bit 0's D net turns a held read of
+       ``FORGET`` into 0x5 when ``araddr`` moves to 0x00 while RVALID waits.
+     - high
+     - Each gate goes in on the loaded value ahead of the hold and reset logic: the head mask
+       multiplexer's output that both banks' data gates load, and the read value that the read data
+       register's data gate loads. The change script finds these inputs by query and fails where a data
+       gate has none or several. The patched netlist is proved against the patched synthesis before
+       routing.
+     - The patched netlist's proof against the patched synthesis at both grades; the case run
+       ``test=reserved`` (code 3 on later beats and idle cycles beside held code 0 and code 2 contexts,
+       held reads of ``ID`` and ``FORGET`` with the address moving behind them); the change mutants
+       ``gate_on_bank0_hold``, ``gate_on_bank1_hold`` and ``held_read_takes_id``.
+   * - H2
+     - A whole resynthesis as ``files.synth`` fails ``equiv``: the lane multipliers are mapped anew and
+       their registers stay undecided.
+     - high
+     - ``files.synth`` is the grade's release 3.1 synthesized netlist with the same gates written in
+       (``eco/patch_netlist.tcl``). Three complete proofs tie it to the patched RTL: patched synthesis
+       against the patched RTL, patched netlist against the patched synthesis, routed netlist against
+       the patched netlist.
+     - ``make metal-eco-proofs`` at both grades; the equiv check of both release 3.2 configurations.
+   * - H3
+     - Spare flops fail the project's own checks: a spare counts as a plain flop, or as a scan flop in
+       no chain and off ``scan_en``.
+     - medium
+     - Spare flops are the scan flop, tied low, in no chain. The floorplan, scan, clock, Vt share and
+       outline checks and the scan shift preparation name the spares by ``spare_*``, count them and
+       check their ties.
+     - The routed checks, clock report and scan shift simulation on both grades' release 3.1 and 3.2
+       databases, in CI and ``make signoff``.
+   * - H4
+     - Eight spare two-input gates within 20 um cannot take the 13 to 25 gates of a change at the intake,
+       which lies along the west edge.
+     - medium
+     - Every control register has within 20 um at least 32 spare two-input gates, 8 inverters and 4
+       buffers, edges included, with a reserve of 24, 2 and 1 on top in the plan. ``make spare-count``
+       counts them and is seen to fail once, and release 3.2's change ran as a trial on both grades'
+       release 3.1 databases before release 3.1 was recorded.
+     - The spare count and its self-test on both grades' databases; the trial change with sign-off's
+       logic group, in the run record "Release 3.1".
+   * - H5
+     - The change's configurations had no targets of their own for the cells and nets that a metal-only
+       change may touch.
+     - low
+     - Goals of 0 for ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``, and a
+       bound on ``nets_rerouted`` from the trial.
+     - The goals check of both release 3.2 configurations.
