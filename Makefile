@@ -112,10 +112,10 @@ signoff-grade: $(FROZEN_START_DEF)
 project-checks: $(PROJECT_CHECKS)
 
 # EARLIER RELEASES
-# make earlier-release RELEASE=1.0, 1.1 or 2.0 checks the release's commit out into a work tree under
+# make earlier-release RELEASE=1.0, 1.1, 2.0 or 3.0 checks the release's commit out into a work tree under
 # build/releases and builds it there with that commit's own make rules: release 1.0 to its GDS and views,
 # release 1.1 from release 1.0's database through its ECO to its GDS and views, release 2.0 to its GDS and
-# views.
+# views, release 3.0 to both grades' GDS and views, one grade after the other.
 RELEASES_DIR = build/releases
 RELEASE_1.0_COMMIT = a14af58103de2c0b67ee09ee609a1fc3a8a5a456
 RELEASE_1.0_TARGETS = gds views
@@ -123,10 +123,13 @@ RELEASE_1.1_COMMIT = e6148135967388dc31c2fd14382d3f763a3bc4ce
 RELEASE_1.1_TARGETS = release-1.1
 RELEASE_2.0_COMMIT = 398711e02c0ac4fae917a3b3fd114c7aa1283251
 RELEASE_2.0_TARGETS = gds views
+RELEASE_3.0_COMMIT = ae2bbe2e528f83677ca4c8e98ac32927559d0cc5
+RELEASE_3.0_TARGETS = gds views
+RELEASE_3.0_GRADES = boldo_rsel boldo_rsel_1200mhz
 
 .PHONY: earlier-release
 earlier-release:
-	@test -n "$(RELEASE_$(RELEASE)_COMMIT)" || { echo "give RELEASE=1.0, 1.1 or 2.0"; exit 2; }
+	@test -n "$(RELEASE_$(RELEASE)_COMMIT)" || { echo "give RELEASE=1.0, 1.1, 2.0 or 3.0"; exit 2; }
 	@tree=$(RELEASES_DIR)/$(RELEASE); \
 	if [ ! -e $$tree/.git ]; then \
 	  rm -rf $$tree; mkdir -p $(RELEASES_DIR); \
@@ -135,7 +138,14 @@ earlier-release:
 	test "$$(git -C $$tree rev-parse HEAD)" = "$(RELEASE_$(RELEASE)_COMMIT)" \
 	  || { echo "$$tree is not at release $(RELEASE)'s commit"; exit 1; }; \
 	echo "release $(RELEASE): commit $(RELEASE_$(RELEASE)_COMMIT) in $$tree"; \
-	env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u GRADE $(MAKE) --no-print-directory -C $$tree $(RELEASE_$(RELEASE)_TARGETS)
+	if [ -z "$(RELEASE_$(RELEASE)_GRADES)" ]; then \
+	  env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u GRADE $(MAKE) --no-print-directory -C $$tree $(RELEASE_$(RELEASE)_TARGETS); \
+	else \
+	  for grade in $(RELEASE_$(RELEASE)_GRADES); do \
+	    env -u MAKEFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u GRADE $(MAKE) --no-print-directory -C $$tree \
+	      $(RELEASE_$(RELEASE)_TARGETS) GRADE=$$grade || exit 1; \
+	  done; \
+	fi
 
 # Both grades' sign-off hold their boundary to release 1.0's final DEF.
 $(FROZEN_START_DEF):

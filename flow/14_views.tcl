@@ -9,7 +9,7 @@ read_lefs
 foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
-read_db $pnr_dir/13_finish.odb
+read_db $::env(VIEWS_DB)
 set block [ord::get_db_block]
 # The parent drives the block's pins with its own cells. The timing model would count the driving cell
 # that the constraints put on the clock ports into every arc, so set_driving_cell is skipped while the

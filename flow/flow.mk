@@ -192,7 +192,7 @@ VIEWS_SDC = constraints/boldo_rsel_func.sdc
 .PHONY: views
 views: $(ROUTED_DB) $(FINAL_DEF)
 	@for corner in slow fast; do \
-	  $(FLOW_ENV) VIEWS_SDC=$(VIEWS_SDC) CORNER=$$corner $(PNR) flow/14_views.tcl > $(PNR_DIR)/14_views_$$corner.log 2>&1 \
+	  $(FLOW_ENV) VIEWS_SDC=$(VIEWS_SDC) VIEWS_DB=$(ROUTED_DB) CORNER=$$corner $(PNR) flow/14_views.tcl > $(PNR_DIR)/14_views_$$corner.log 2>&1 \
 	    || { grep -h -E '^Error' $(PNR_DIR)/14_views_$$corner.log || tail -n 20 $(PNR_DIR)/14_views_$$corner.log; exit 1; }; \
 	  grep -h '^VIEWS' $(PNR_DIR)/14_views_$$corner.log; \
 	done
