@@ -4,6 +4,18 @@ source [file join [file dirname [info script]] metal_edit.tcl]
 
 set ::clock_tree_built 1
 load_stage $::env(ECO_START_DB) 1 {slow fast}
+
+# TIMING BEFORE
+proc slacks {} {
+  with_output_to_variable setup { report_worst_slack -max -digits 1 }
+  with_output_to_variable hold { report_worst_slack -min -digits 1 }
+  list [lindex $setup end] [lindex $hold end]
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/start.spef
+read_spef $pnr_dir/start.spef
+lassign [slacks] setup_before hold_before
+set eco_timed 1
 set points [find_cut_points]
 
 # SPARES
@@ -83,17 +95,6 @@ proc spare_gate {kind name inputs anchors} {
     [microns [expr {round($best_distance)}]] [join [lmap net $inputs { $net getName }] {, }]]
   return $output
 }
-
-# TIMING BEFORE
-proc slacks {} {
-  with_output_to_variable setup { report_worst_slack -max -digits 1 }
-  with_output_to_variable hold { report_worst_slack -min -digits 1 }
-  list [lindex $setup end] [lindex $hold end]
-}
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/start.spef
-read_spef $pnr_dir/start.spef
-lassign [slacks] setup_before hold_before
 
 # EDIT
 global_route -start_incremental

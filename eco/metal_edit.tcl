@@ -2,6 +2,7 @@
 set eco_mask_candidates {0 1 2 3 28 29 30 31 32 33 50 57}  ;# the non-coherent set
 set eco_mask_offset 28                                      ;# mask field of the context word
 set eco_route_layers M2-M4                                  ;# M5 to M7 held
+set eco_tap_slack 100                                       ;# ps of setup slack that a tapped net keeps
 
 # CUT POINTS
 # Registers are found by their RTL names. Names in the database carry escaped brackets.
@@ -155,6 +156,23 @@ proc buffer_tree {net} {
   return $nets
 }
 
+# Setup slack at a net's driver, where the timer is loaded, and a large number where it is not
+proc net_slack {net} {
+  if {![info exists ::eco_timed]} {
+    return 1e9
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {$driver eq ""} {
+    return 1e9
+  }
+  get_property $driver slack_max
+}
+
 # The head mask's multiplexer is an OAI22 that pairs the skid register's QN with "skid empty" and the port
 # register's QN with "skid not empty".
 proc skid_empty_net {loaded_pin skid_register} {
@@ -194,17 +212,22 @@ proc find_cut_points {} {
   }
 
   # The skid's occupancy is read where a head mask multiplexer reads it, since the skid counter's own
-  # outputs lie on the intake's longest paths. Of the multiplexers' select nets, the one wired lowest is
-  # taken, so that its new wire leaves the upper layers as they are.
-  set empty ""
+  # outputs lie on the intake's longest paths. Of the nets that carry the multiplexers' select through
+  # buffers, those with setup slack to spare qualify, and the one wired lowest is taken, so that its new
+  # wire leaves the upper layers as they are.
+  set selects {}
   foreach entry [dict get $points mask] {
     lassign $entry candidate pins
     set select [skid_empty_net [lindex $pins 0] [register_of u_intake.skid0_mask\[$candidate\]]]
     foreach net [buffer_tree $select] {
-      if {$empty eq "" || [top_wire_level $net] < [top_wire_level $empty]} {
-        set empty $net
-      }
+      dict set selects [$net getName] [list $net [top_wire_level $net] [net_slack $net]]
     }
+  }
+  set qualified [lmap entry [dict values $selects] { expr {[lindex $entry 2] >= $::eco_tap_slack ? $entry : [continue]} }]
+  if {[llength $qualified]} {
+    set empty [lindex [lsort -integer -index 1 [lsort -real -decreasing -index 2 $qualified]] 0 0]
+  } else {
+    set empty [lindex [lsort -real -decreasing -index 2 [dict values $selects]] 0 0]
   }
   dict set points empty $empty
 
