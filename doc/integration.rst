@@ -35,21 +35,26 @@ outline, bands, macro places and supply pins, each held to release 1.0's final D
 its sign-off configuration. A parent takes the grade that its clock asks for, and either grade fits the
 slot of the other. The ports, registers, latencies and cycles per decision are the same at both grades.
 
+Release 3.1 adds spare cells to both grades (``spare_*``, 173 and 177 clusters of 17 RVT cells) with
+no change of function, ports, pins, pin order, outline, bands or supply pins, so it replaces release 3.0
+without a change in the parent. The spares are tied inside the block and drive nothing, so they are
+invisible at the ports and in the timing views.
+
 ==========================  =================================  =================================
 Item                        1.0625 GHz grade                   1.2 GHz grade
 ==========================  =================================  =================================
 name, sign-off              ``boldo_rsel``                     ``boldo_rsel_1200mhz``
 ``clk``, ``cfg_clk``        941 ps, 1,882 ps                   833 ps, 1,666 ps
 build and views             ``build/boldo_rsel/final``         ``build/boldo_rsel_1200mhz/final``
-setup at SS, hold at FF     +11.6 ps, +8.7 ps                  +5.5 ps, +10.8 ps
-power on the workload, TT   49.7 mW (leakage 1.256 mW)         55.4 mW (leakage 1.375 mW)
-SLVT cells                  4.4 %                              12.6 %
-clock mean at SS, TT, FF    290.8, 211.8, 168.2 ps             285.8, 205.1, 161.2 ps
-``cfg_clk`` mean            288.3, 210.9, 166.7 ps             300.0, 218.7, 172.5 ps
+setup at SS, hold at FF     +10.3 ps, +10.2 ps                 +10.6 ps, +10.6 ps
+power on the workload, TT   50.25 mW (leakage 1.246 mW)        56.16 mW (leakage 1.383 mW)
+SLVT cells                  3.5 %                              13.3 %
+``clk`` mean at SS, TT, FF  325.5, 239.1, 191.0 ps             305.6, 221.6, 175.5 ps
+``cfg_clk`` mean            337.7, 248.0, 196.4 ps             318.0, 232.9, 184.0 ps
 ==========================  =================================  =================================
 
-The figures are those of each grade's sign-off run (run record "Release 3.0"). The clock means are
-sign-off's mean arrival at the registers, from which the port budgets count. The outside budgets are
+The figures are those of each grade's release 3.1 sign-off run (run record "Release 3.1"). The clock
+means are sign-off's mean arrival at the port registers, from which the port budgets count. The outside budgets are
 the same absolute figures at both grades (intake 470 ps, result 380 ps, AXI4-Lite 850 ps), so the
 1.2 GHz grade leaves the block 108 ps less of each period inside. Each grade's views are written by
 ``make views GRADE=boldo_rsel`` or ``GRADE=boldo_rsel_1200mhz``, one corner a session and without the

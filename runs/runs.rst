@@ -39,6 +39,9 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-24  4dadcc2   sign-off (b,d)  +5.5     0.0      +10.8   0         0      15,789     2026-12-24-release-3.0.rst
 2026-12-24  ae2bbe2   release (b)     +11.6    0.0      +8.7    0         0      15,481     2026-12-24-release-3.0.rst
 2026-12-24  ae2bbe2   release (b,d)   +5.5     0.0      +10.8   0         0      15,789     2026-12-24-release-3.0.rst
+2026-12-24  (trial)   spare ECO (e)   +6.0     0.0      +10.9   0         0      \-         2026-12-24-release-3.1.rst
+2026-12-24  fd9d8b3   sign-off (b)    +10.3    0.0      +10.2   0         0      15,864     2026-12-24-release-3.1.rst
+2026-12-24  fd9d8b3   sign-off (b,d)  +10.6    0.0      +10.6   0         0      16,145     2026-12-24-release-3.1.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.
@@ -50,6 +53,9 @@ classes, on the windows that it samples), elsewhere the router's count.
 (c) stopped after the parasitics check failed on four nets; slack from its timing checks, which passed.
 
 (d) the 1.2 GHz grade (833 ps); rows without (d) are at 941 ps. "Vt rec." is the Vt recovery stage.
+
+(e) release 3.2's change tried on both grades' release 3.1 databases; the flow's setup and hold, the
+same at both grades, before and after the change.
 
 Rows after the route give hold at FF on extracted wires. The first placement's overflow figure comes
 from a trial global route on the placed database, which ended without overflow.

@@ -10,30 +10,32 @@ nine SRAM macros, as two speed grades of one RTL: 1.0625 GHz and 1.2 GHz.
 
 ![Floorplan](doc/images/boldo_rsel_floorplan.png)
 
-The picture shows the floorplan of release 3.0's 1.0625 GHz grade and is drawn from its DEF by
-`make picture-floorplan`. Cells are coloured by the unit that holds them, the nine SRAMs stand in the
-north row, the three M7 bands left free for the parent's buses are hatched, and the pins are on the
-west, east and south edges. The routed wires of the two grades are drawn in
+The picture shows the floorplan of release 3.1's 1.0625 GHz grade and is drawn from its DEF by
+`make picture-floorplan`. Cells are coloured by the unit that holds them, the spare cells are black,
+the nine SRAMs stand in the north row, the three M7 bands left free for the parent's buses are hatched,
+and the pins are on the west, east and south edges. The routed wires of the two grades are drawn in
 doc/images/boldo_rsel_routed.png and doc/images/boldo_rsel_1200mhz_routed.png (`make picture-readme`).
 
-**Status: release 3.0 signed off at both speed grades.** Release 3.0 builds release 2.0's RTL as two
-speed grades on release 1.0's floorplan, pins, pin order and outline: the 1.0625 GHz grade
-(`boldo_rsel`, 941 ps, the low-power part) and the 1.2 GHz grade (`boldo_rsel_1200mhz`, 833 ps). Both
-keep release 2.0's function at every port and register, `ID` 0x52534C02 included, and the same cycles
-per decision. The measurement at 833 ps closed without new pipeline stages, so no RTL changed
-(run record [Release 3.0](runs/2026-12-24-release-3.0.rst)). Release 3.0 is the commit that records
-both grades' sign-off figures in runs/signoff.csv. `make signoff SIGNOFF_FLAGS=--record` on a fresh
-clone of 4dadcc2 with an empty HOME built both grades side by side and gave `SIGNOFF PASS` for each
-(29 checks, frozen table and goals included), and every project check passed on both.
-`signoff run signoff/GRADE.toml --release` on that build from commit ae2bbe2, the release, then gave
-`SIGNOFF PASS` with 30 checks, lock and record included, for each grade. The bench of release 1.1 is frozen for this release. The SRAM
-power figures are estimates on the kit's abstract model.
+**Status: release 3.1 signed off at both speed grades.** Release 3.1 is release 3.0 with spare cells:
+173 clusters of 17 RVT cells at 1.0625 GHz and 177 at 1.2 GHz, placed after scan stitching so that a
+later change of function can be made in metal alone ([floorplan notes](doc/floorplan.rst), section
+Spare cells). The function is release 3.0's at every port and register, `ID` 0x52534C02 included, and
+the floorplan, pins, pin order and outline are release 1.0's. Release 3.2's change ran as a trial on
+both grades' release 3.1 databases before the record run, and what it asked of the spares went into
+release 3.1 (run record [Release 3.1](runs/2026-12-24-release-3.1.rst)). Release 3.1 is the commit that
+records both grades' sign-off figures in runs/signoff.csv. `make signoff SIGNOFF_FLAGS=--record` on a
+fresh clone of fd9d8b3 with an empty HOME built both grades side by side and gave `SIGNOFF PASS` for
+each (29 checks, frozen table and goals included), and every project check passed on both.
+The release runs, `signoff run signoff/GRADE.toml --release` on that build from this commit, are
+recorded in the run record. The bench of release 1.1 is frozen for this release. The SRAM power figures are estimates on
+the kit's abstract model.
 
 Earlier releases are rebuilt from their commits by `make earlier-release RELEASE=1.0` (commit a14af58,
 to its GDS and views), `RELEASE=1.1` (release 1.1 is commit ad9005b; it is rebuilt from e614813, which
-has its sources and the equivalence rules of its three proofs) or `RELEASE=2.0` (commit 398711e, to its
-GDS and views, rebuilt byte for byte), each in a work tree under `build/releases`. Release 1.1's routed netlist is proved
-against its RTL by a chain of three complete proofs (run record
+has its sources and the equivalence rules of its three proofs), `RELEASE=2.0` (commit 398711e, to its
+GDS and views, rebuilt byte for byte) or `RELEASE=3.0` (commit ae2bbe2, both grades to their GDS and
+views, rebuilt byte for byte), each in a work tree under `build/releases`. Release 1.1's routed netlist
+is proved against its RTL by a chain of three complete proofs (run record
 [Release 1.1](runs/2026-12-23-release-1.1.rst), section Equivalence). The repository carries no tag; the
 releases are named by their commits. The RTL of release 1.0 was frozen for the outline and pins
 ([specification](doc/specification.rst), section RTL freeze), which every later release keeps. The
@@ -43,34 +45,33 @@ each grade's clocks, views and figures.
 
 ## Targets and results
 
-Each grade against its sign-off run (the record run of `make signoff` on a fresh clone of 4dadcc2),
-with release 2.0 (record run on a fresh clone of 42de029) beside them. The targets are the same at both
+Each grade against its sign-off run (the record run of `make signoff` on a fresh clone of fd9d8b3),
+with release 3.0 (record run on a fresh clone of 4dadcc2) beside them. The targets are the same at both
 grades but for the clocks and the power goal.
 
-| Target | Limit | 1.0625 GHz grade | 1.2 GHz grade | Release 2.0 |
+| Target | Limit | 1.0625 GHz grade | 1.2 GHz grade | Release 3.0, 1.0625 / 1.2 GHz |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 29 checks, frozen table and goals included; project checks pass | the same | SIGNOFF PASS, 29 checks; project checks pass |
-| Core clock | 941 ps or 833 ps at SS with 5% OCV, 28 ps setup uncertainty | setup slack +11.6 ps (`func`, SS); +790 ps in `shift` | +5.5 ps; +682 ps | +12.0 ps at 941 ps |
-| Configuration clock | twice the core period, 2:1 synchronous | met; trees 4.5 ps apart at the crossing registers (SS, clock report) | met; 19.8 ps | met; 5.0 ps |
-| Hold at FF | 8 ps hold uncertainty, both modes | +8.7 ps at FF, +31.3 ps at SS | +10.8 ps, +30.4 ps | +9.1 ps, +30.8 ps |
-| Power | goal `power_mw` at most 56.0 mW (1.0625 GHz) or 57.5 mW (1.2 GHz) on the workload at TT | 49.7 mW | 55.4 mW | 49.8 mW |
-| Leakage | goal `leakage_power_mw` at most 1.3058 mW at 1.0625 GHz | 1.256 mW; cells 0.096 mW at TT | 1.375 mW (no goal); cells 0.215 mW | 1.268 mW; cells 0.108 mW |
-| Clock trees | clock pin slew at most 60 ps at TT | 32.6 ps (sign-off); skew 29.0 ps | 23.9 ps; 32.5 ps | 35.5 ps; 29.1 ps |
+| Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 29 checks, frozen table and goals included; project checks pass | the same | SIGNOFF PASS, 29 checks each |
+| Core clock | 941 ps or 833 ps at SS with 5% OCV, 28 ps setup uncertainty | setup slack +10.3 ps (`func`, SS) | +10.6 ps | +11.6 / +5.5 ps |
+| Hold at FF | 8 ps hold uncertainty, both modes | +10.2 ps | +10.6 ps | +8.7 / +10.8 ps |
+| Clock trees | skew at most 60 ps, clock pin slew at most 60 ps at TT | clock report at SS: `clk` skew 42.9 ps, `cfg_clk` 3.6 ps; clocks check passes | 49.6 ps, 4.3 ps | 29.0 / 32.5 ps at sign-off |
+| Power | goal `power_mw` at most 56.0 mW (1.0625 GHz) or 57.5 mW (1.2 GHz) on the workload at TT | 50.25 mW | 56.16 mW | 49.67 / 55.40 mW |
+| Leakage | goal `leakage_power_mw` at most 1.3058 mW at 1.0625 GHz | 1.246 mW | 1.383 mW (no goal) | 1.256 / 1.375 mW |
+| Spare cells | at least 32 two-input gates, 8 inverters and 4 buffers within 20 um of every control register | 2,941 cells in 173 clusters; worst register 56, 14, 7 | 3,009 in 177; worst 64, 14, 8 | none |
 | Throughput | one decision per 1,120 cycles (plan 1,060) | 1,028 cycles per decision (bench `test=workload` at 941 ps) | 1,028 at 833 ps | 1,028 |
-| Planned size | about 52,000 cells; limit `cells` = 104,000, synthesis up to 1.5 times that | 96,245 cells synthesized, 106,818 placed | 96,692, 108,574 | 96,245, 106,813 |
-| Outline and pins | goal `die_area_um2` at most 36,532.1 um2; frozen ports, pins, pin order, outline | die 234.090 x 156.060 um, pins as release 1.0's (frozen check passes); 55.87% | the same; 56.73% | the same; 55.90% |
-| Scan | 16 chains within 10% | 16 chains of 914 to 915 flops, one lockup latch, shift simulation passes | the same | the same |
+| Planned size | about 52,000 cells; limit `cells` = 104,000, synthesis up to 1.5 times that | 96,245 cells synthesized, 109,321 placed | 96,692, 111,494 | 106,818 / 108,574 placed |
+| Outline and pins | goal `die_area_um2` at most 36,532.1 um2; frozen ports, pins, pin order, outline | die 234.090 x 156.060 um, pins as release 1.0's (frozen check passes); 56.95% | the same; 57.74% | 55.87 / 56.73% |
+| Scan | 16 chains within 10% | 16 chains of 914 to 915 flops, one lockup latch, shift simulation passes; spare flops in no chain | the same | the same |
 | Layers | signals M1 to M7, three M7 bands free | M2 to M7 signals, bands free, the abstract's M7 open over them (view check) | the same | the same |
-| SLVT share | at most 35% of cells | 4.35% of 106,818 cells (RVT 63.5%) | 12.64% of 108,574 | 4.20% |
-| Static IR drop | 2% per rail | 0.59% (4.1 mV) | 0.61% (4.3 mV) | 0.59% |
+| SLVT share | at most 35% of cells | 3.51% (spares left out) | 13.25% | 4.35 / 12.64% |
 | DRC, LVS | no marker beyond a stock block's | 0 violations (sampled windows); LVS clean | the same | the same |
 | Coverage | 90% of lines and branches | 98.1% of lines, 96.5% of branches | the same | the same |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | the same | the same |
 | Equivalence | routed netlist against the RTL | proved (the project's checker, exit 0) | proved | proved |
-| Hand-off views | Liberty and abstract agree with the flat block | port slacks within 3.9 ps of the flat run at SS and FF; GDS matches the LEF | within 3.7 ps | within 4.8 ps |
+| Hand-off views | Liberty and abstract agree with the flat block | view check passes at SS and FF; GDS matches the LEF | the same | the same |
 
-The release 3.0 runs are recorded in runs/ under Release 3.0, the earlier ones under Release 2.0,
-Release 1.1, Release 1.0, and ECO stage and the rebuilt layout.
+The release 3.1 runs are recorded in runs/ under Release 3.1, the earlier ones under Release 3.0,
+Release 2.0, Release 1.1, Release 1.0, and ECO stage and the rebuilt layout.
 
 ## Building and testing
 
@@ -87,7 +88,7 @@ checks at the 1.2 GHz grade. The second runs the 1.0625 GHz grade's synthesis an
 placement with the floorplan and slice checks, the equivalence check of the placed netlist against the
 RTL and the early sign-off run on the placed layout, and then the route, the Vt recovery stage and fill
 with the project's checks of the filled database (SLVT share, outline and utilisation, scan chains,
-floorplan and slices again, the clock report and the scan shift simulation). The third runs the 1.2 GHz
+spare count, floorplan and slices again, the clock report and the scan shift simulation). The third runs the 1.2 GHz
 grade through global placement with the same checks, equivalence and early run. CI took 12.9 minutes on
 a clean clone of commit 4dadcc2.
 
@@ -96,8 +97,8 @@ Every target builds and checks the grade that `GRADE` names (`boldo_rsel`, the d
 checkout to the GDS, its pictures and the hand-off views, rebuilds release 1.0 from its commit for the
 frozen table, runs the whole sign-off command on each (`signoff run signoff/GRADE.toml`, with
 `SIGNOFF_FLAGS=--record` or `--release`; 72 minutes on three jobs a grade, both grades at once, in the
-record run of 4dadcc2, 94 minutes in all with the builds) and then every project check of each routed design: the routed checks, the clock
-report at SS, TT and FF, the scan shift simulation and its self-test, the equivalence of the routed
+record run of fd9d8b3, about 100 minutes in all with the builds) and then every project check of each routed design: the routed checks with the spare count, the clock
+report at SS, TT and FF, the scan shift simulation and its self-test, the spare count's self-test, the equivalence of the routed
 netlist against the RTL, the four-state reset simulation, the lane's and the SRAMs' clock-gate benches
 with their self-tests, the count of every clock gate's pulses on the workload with its self-test, the
 view check with its self-test, the slice check on the final database and the slice stage's overflow
@@ -105,7 +106,7 @@ self-test. `make signoff-grade GRADE=...` runs one grade. Only a `SIGNOFF PASS` 
 signed off. The project's checks cover what the command does not measure. Other targets: `make synth`,
 `make place`, `make route`, `make eco` (the ECO stage on the routed database), `make vt-recovery`,
 `make gds`, `make views` (LEF, Liberty at SS and FF, SDC), `make view-check`,
-`make slice-check CHECK_DB=...`, `make margins` (slack by path class), `make endpoint-table CHECK_DB=...`
+`make slice-check CHECK_DB=...`, `make spare-count` (free spares near every control register), `make margins` (slack by path class), `make endpoint-table CHECK_DB=...`
 (failing endpoints by unit and path class at zero and placement wires), `make eco-demo` (the ECO stage
 on a damaged copy), `make power-breakdown POWER_RUN=...` (a sign-off run's power by class, unit, SRAM
 and flavour), `make leakage-report` (the router's leakage at SS and TT), `make gate-candidates`
@@ -141,13 +142,16 @@ release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorpla
 - Size. The synthesised design has 96,245 cells (96,692 at 1.2 GHz) against the planned 52,000, with
   two lanes of about 22,600 cells each. ``LANES`` = 2 is the nearer of the two choices that meet the
   throughput target (run record [First synthesis and the choice of LANES](runs/2026-12-22-first-synthesis.rst)).
-  Placement and routing add clock, hold and scan buffers, to 106,818 and 108,574 placed cells.
+  Placement and routing add clock, hold and scan buffers and the spares, to 109,321 and 111,494 placed
+  cells.
 - The SRAMs have typical timing views and a power model that charges every clock edge, so the SRAM
   power, hold at the SRAM inputs and the macros' SS leakage are estimates. The static drop is taken with
   ideal supplies at the block's M9 pins, and the drop in the parent's bumps and package adds to it.
-- The 1.2 GHz grade meets setup at SS by 5.5 ps, the 1.0625 GHz grade by 11.6 ps, and hold at FF by
-  10.8 and 8.7 ps. The Vt recovery stage spends setup slack down to the flow's 5 ps margin. At 1.2 GHz
-  the result port keeps 3.5 ps of setup in the flow's reading, because its outside budget stays 380 ps.
+- The 1.2 GHz grade meets setup at SS by 10.6 ps, the 1.0625 GHz grade by 10.3 ps, and hold at FF by
+  10.6 and 10.2 ps. The Vt recovery stage spends setup slack down to the flow's 5 ps margin.
+- The spare cells are about 2.7% of the placed cells, twice the plan's 1.3%, because the control units'
+  registers spread over much of the die and the plan keeps a reserve for one change on top of the rule
+  (floorplan notes, section Spare cells).
 - No pipeline stage was added for 1.2 GHz. The Gram rows', the predictor's and the lanes' products are
   the deepest stages at 833 ps (run record Release 3.0) and the first candidates if a faster grade is
   asked for. The lane slices hold 98 columns and use 92 to 93.
