@@ -57,9 +57,10 @@ early: $(PLACED_DEF)
 # placement with its checks, equivalence of the placed netlist, the early sign-off run on the placed
 # layout, then the route and the project's checks of the routed database, the clock trees and the scan
 # chains. The third runs the 1.2 GHz grade through global placement with the same checks, equivalence and
-# early run. Each strand runs its steps in order.
+# early run, then release 3.2's patched bench at both periods. Each strand runs its steps in order.
 CHECK_BENCHES = model xcheck lane-gate sram-gate sram-gate-selftest bench bench-1200mhz
 CHECK_PLACED = place floorplan-check slice-check equivalence-place early
+CHECK_PLACED_1200MHZ = $(CHECK_PLACED) bench-metal-eco-short
 CHECK_LAYOUT = $(CHECK_PLACED) route routed-checks clock-report scan-sim
 CHECK_JOBS ?= 4
 CHECK_PNR_THREADS ?= 4
@@ -78,7 +79,7 @@ check-layout:
 	@$(MAKE) --no-print-directory -j 1 $(CHECK_LAYOUT) GRADE=boldo_rsel SIGNOFF_JOBS=$(CHECK_JOBS)
 
 check-placed:
-	@$(MAKE) --no-print-directory -j 1 $(CHECK_PLACED) GRADE=boldo_rsel_1200mhz SIGNOFF_JOBS=$(CHECK_JOBS) \
+	@$(MAKE) --no-print-directory -j 1 $(CHECK_PLACED_1200MHZ) GRADE=boldo_rsel_1200mhz SIGNOFF_JOBS=$(CHECK_JOBS) \
 	  PNR_THREADS=$(CHECK_PNR_THREADS) SYNTH_THREADS=$(CHECK_PNR_THREADS) EQ_THREADS=$(CHECK_PNR_THREADS)
 
 # FULL SIGN-OFF
@@ -90,12 +91,15 @@ PROJECT_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest spare-cou
 	sram-gate sram-gate-selftest gate-pulses gate-pulses-selftest \
 	view-check view-check-selftest slice-check-final slice-overflow-selftest
 
-.PHONY: signoff signoff-grade project-checks $(addprefix signoff-,$(GRADES))
-# SIGNOFF_FLAGS takes --record or --release.
+.PHONY: signoff signoff-base signoff-grade project-checks $(addprefix signoff-,$(GRADES))
+# SIGNOFF_FLAGS takes --record or --release. make signoff signs off release 3.2 on the release 3.1 bases
+# that it builds (eco/layout.mk); make signoff-base signs off the bases themselves, as release 3.1 did.
 SIGNOFF_FLAGS ?=
 FROZEN_START_DEF = build/releases/1.0/build/boldo_rsel/final/boldo_rsel.def
 
-signoff: $(FROZEN_START_DEF)
+signoff: signoff-metal-eco
+
+signoff-base: $(FROZEN_START_DEF)
 	@$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-,$(GRADES))
 
 $(addprefix signoff-,$(GRADES)): signoff-%:
@@ -112,10 +116,10 @@ signoff-grade: $(FROZEN_START_DEF)
 project-checks: $(PROJECT_CHECKS)
 
 # EARLIER RELEASES
-# make earlier-release RELEASE=1.0, 1.1, 2.0 or 3.0 checks the release's commit out into a work tree under
+# make earlier-release RELEASE=1.0, 1.1, 2.0, 3.0 or 3.1 checks the release's commit out into a work tree under
 # build/releases and builds it there with that commit's own make rules: release 1.0 to its GDS and views,
 # release 1.1 from release 1.0's database through its ECO to its GDS and views, release 2.0 to its GDS and
-# views, release 3.0 to both grades' GDS and views, one grade after the other.
+# views, releases 3.0 and 3.1 to both grades' GDS and views, one grade after the other.
 RELEASES_DIR = build/releases
 RELEASE_1.0_COMMIT = a14af58103de2c0b67ee09ee609a1fc3a8a5a456
 RELEASE_1.0_TARGETS = gds views
@@ -126,10 +130,13 @@ RELEASE_2.0_TARGETS = gds views
 RELEASE_3.0_COMMIT = ae2bbe2e528f83677ca4c8e98ac32927559d0cc5
 RELEASE_3.0_TARGETS = gds views
 RELEASE_3.0_GRADES = boldo_rsel boldo_rsel_1200mhz
+RELEASE_3.1_COMMIT = 15f662deb6f4a46551f1972153c88959f83be96b
+RELEASE_3.1_TARGETS = gds views
+RELEASE_3.1_GRADES = boldo_rsel boldo_rsel_1200mhz
 
 .PHONY: earlier-release
 earlier-release:
-	@test -n "$(RELEASE_$(RELEASE)_COMMIT)" || { echo "give RELEASE=1.0, 1.1, 2.0 or 3.0"; exit 2; }
+	@test -n "$(RELEASE_$(RELEASE)_COMMIT)" || { echo "give RELEASE=1.0, 1.1, 2.0, 3.0 or 3.1"; exit 2; }
 	@tree=$(RELEASES_DIR)/$(RELEASE); \
 	if [ ! -e $$tree/.git ]; then \
 	  rm -rf $$tree; mkdir -p $(RELEASES_DIR); \

@@ -62,6 +62,19 @@ constraints' driving cells, which the timing model would otherwise count into ev
 figures below, written for release 1.0, keep their floorplan, pin and supply values for both grades;
 timing and power are the table's.
 
+Release 3.2 changes release 3.1's function in metal only, at both grades: a UE whose first beat carries
+the reserved coherence code 3 (``s_axis_tuser[25:24]`` = 3) has no allowed candidate, and its result beat
+is its ``ue_index`` with every other field 0, as for an all-zero candidate mask. ``ID`` reads
+0x52534C03. Up to release 3.1 code 3 takes code 0's twelve candidates and ``ID`` reads 0x52534C02 (see
+:doc:`interface`, sections Context capture and Release 3.2). The change is wired through 22 spare gates
+of each grade's release 3.1 layout with no cell added, removed, moved or resized. Each grade's release
+3.2 sign-off configuration (``signoff/GRADE_metal_eco.toml``) holds the outline, pins, pin order, base
+layers, clock tree and the layers from V5 up to that grade's release 3.1 final DEF under ``[frozen]``,
+so the parent sees no change but the function. Ports, clocks, port budgets, latency and cycles per
+decision are unchanged. A parent that sends code 3 and needs release 3.1's answer reads ``ID`` to tell
+the releases apart. Release 3.2's build is ``build/GRADE/metal_eco`` and its sources are the patches in
+``eco/`` (``make metal-eco-src``).
+
 .. image:: images/boldo_rsel_floorplan.png
    :alt: Floorplan of boldo_rsel with cells coloured by unit
 

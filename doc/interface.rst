@@ -79,7 +79,9 @@ Bits       Field           Meaning
 =========  ==============  ================================================================
 7:0        ue_index        RLS state index of the UE
 23:8       noise_var       noise variance, unsigned, value = noise_var x 2^-20
-25:24      coherence       0 nonCoherent, 1 partialAndNonCoherent, 2 fullyAndPartialAndNonCoherent, 3 as 0
+25:24      coherence       0 nonCoherent, 1 partialAndNonCoherent, 2 fullyAndPartialAndNonCoherent,
+                           3 reserved (see `Context capture`_: as 0 up to release 3.1, no
+                           allowed candidate from release 3.2)
 26         restart         start the UE from the initial RLS state
 =========  ==============  ================================================================
 
@@ -116,10 +118,18 @@ mask, which is the ``MASK_LO``/``MASK_HI`` value AND the coherence mask of the U
 ======================  ===============================================  ==============
 Coherence code          Allowed candidates c                             Count
 ======================  ===============================================  ==============
-0 and 3                 0-3, 28-33, 50, 57                               12
+0                       0-3, 28-33, 50, 57                               12
 1                       0-11, 28-41, 50-52, 57-59                        32
 2                       0-61                                             62
+3, up to release 3.1    0-3, 28-33, 50, 57 (as code 0)                   12
+3, release 3.2          none                                             0
 ======================  ===============================================  ==============
+
+In release 3.2 the coherence mask of code 3 is 0, so the effective mask of such a UE is 0 whatever
+``MASK_LO`` and ``MASK_HI`` hold, and its result beat is its ``ue_index`` with every other field 0,
+exactly as for a UE whose register mask leaves no candidate (see `Result stream`_). The UE is otherwise
+processed as before: it is counted in ``UE_COUNT`` and ``RESULT_COUNT``, its RLS state is written back
+and its result leaves in order. The code is read from the first beat only, as every TUSER field.
 
 Candidate c is rank 1 TPMI c for c = 0 to 27, rank 2 TPMI c-28 for 28 to 49, rank 3 TPMI c-50 for
 50 to 56 and rank 4 TPMI c-57 for 57 to 61.
@@ -165,7 +175,8 @@ Bits       ``m_axis_tdata`` field
 
 Each capacity is the mean over the four subband groups of log2 det(I + W^H G W), rounded half to even
 to the field's LSB and saturated. A rank with no allowed candidate reports 0. With no allowed
-candidate at all the beat is ue_index with every other field 0. Selection, ties and the metric
+candidate at all the beat is ue_index with every other field 0; in release 3.2 that is every UE of
+coherence code 3. Selection, ties and the metric
 are specified in the evaluator section of the specification.
 
 ``m_axis_tvalid`` never falls before its handshake, except when the core reset closes the port, and
@@ -212,7 +223,8 @@ Address  Name              Access  Reset         Fields
 0x1C     ``STATUS``        RO      0x00000020    see below
 =======  ================  ======  ============  =========================================
 
-The two releases differ in two registers only.
+Release 1.1 differs from release 1.0 in two registers only, and releases 2.0, 3.0 and 3.1 keep
+release 1.1's registers.
 
 =================================  ======================  =====================================
 Register                           Release 1.0             Release 1.1
@@ -221,6 +233,19 @@ Register                           Release 1.0             Release 1.1
 ``DROP_COUNT``, ``UE_COUNT``,      read-only, a write      a write clears the counter, see
 ``RESULT_COUNT``                   returns SLVERR          `Counter clear`_
 =================================  ======================  =====================================
+
+``ID`` by release:
+
+=====================  ============  ====================================================
+Release                ``ID``        Note
+=====================  ============  ====================================================
+1.0                    0x52534C01
+1.1, 2.0, 3.0, 3.1     0x52534C02    the same function at every port and register
+3.2                    0x52534C03    coherence code 3 allows no candidate, see `Release 3.2`_
+=====================  ============  ====================================================
+
+A driver tells the releases apart by ``ID`` bits 7:0, the revision. Bits 31:8 read 0x52534C ("RSL") in
+every release.
 
 Unused bits read 0 and ignore writes.
 
@@ -433,3 +458,22 @@ Reset          Minimum low time at the pin    Reason
 
 The derivation is in the control section of the specification. The same minimum lengths hold at
 power-up with both clocks running.
+
+Release 3.2
+-----------
+
+Release 3.2 is a change of function made in metal only on release 3.1's layout of each speed grade, whose spare cells take it.
+Against release 3.1 it changes two things and nothing else:
+
+=================================  ==================================  ==================================
+Item                               Release 3.1                         Release 3.2
+=================================  ==================================  ==================================
+UE with coherence code 3           candidates of code 0 (12)           no candidate: the result beat is
+                                                                       ``ue_index``, every other field 0
+``ID``                             0x52534C02                          0x52534C03
+=================================  ==================================  ==================================
+
+Ports, the other registers and their reset values, framing, back-pressure, resets, the latency of the
+pipeline and the throughput (one decision per 1,028 cycles with full-coherence UEs) are those of release
+3.1. A code 3 UE takes the evaluator's time of an empty mask (2 cycles, see the evaluator section of the
+specification), as a UE whose register mask leaves no candidate already did in release 3.1.

@@ -96,6 +96,14 @@ Bits     Field         Meaning
 Candidate c counts through the codebook rank by rank: c = 0 to 27 is rank 1 TPMI 0 to 27, 28 to 49 is
 rank 2 TPMI 0 to 21, 50 to 56 is rank 3 TPMI 0 to 6 and 57 to 61 is rank 4 TPMI 0 to 4.
 
+The coherence mask is that of the first beat's TUSER code (:doc:`interface`, section Context capture).
+Up to release 3.1 the reserved code 3 takes the mask of code 0. Release 3.2 gives it a mask of 0, so a
+UE of code 3 has no allowed candidate and its result beat is its ``ue_index`` with every other field 0,
+as for an all-zero register mask, and ``ID`` reads 0x52534C03. Release 3.2 is a change in metal only on
+release 3.1's layout at both grades; main's RTL and model are those of releases 3.0 and 3.1, and release 3.2's sources
+are the patches in ``eco/``, which ``make metal-eco-src`` applies to a copy. Nothing else changes, the
+latencies and the cycles per decision included.
+
 Bank ownership
 --------------
 

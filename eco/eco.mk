@@ -57,6 +57,16 @@ bench-metal-eco: $(METAL_ECO_SRC)/design.json
 	  --out build/signoff/boldo_rsel_1200mhz_metal_eco/bench || status=1; \
 	exit $$status
 
+# The patched bench alone at both periods, as CI runs it
+.PHONY: bench-metal-eco-short
+bench-metal-eco-short: $(METAL_ECO_SRC)/design.json
+	@status=0; \
+	signoff run $(METAL_ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/boldo_rsel_metal_eco/bench-short || status=1; \
+	signoff run $(METAL_ECO_1200MHZ_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/boldo_rsel_1200mhz_metal_eco/bench-short || status=1; \
+	exit $$status
+
 # RELEASE 3.2 SYNTHESIS
 # The patched RTL by the project's own synthesis rule, for the grade that GRADE names, in
 # build/GRADE/metal_eco/synth; the rule's stamp takes the patched files' sums, the grade and LANES.

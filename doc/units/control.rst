@@ -51,7 +51,9 @@ register sampled with that beat. The port register samples ``cfg_forget_k`` and 
 every edge together with the data, and the skid entries keep them with the beat. The context is
 therefore set by the edge that accepted the first beat, even when that beat waits in the skid queue for
 a bank. The effective mask is the register mask AND the coherence mask of the TUSER code, taken from a
-three-entry constant table. The context is stored per bank (``ctx0``, ``ctx1``) and presented as
+three-entry constant table, in which code 3 takes the entry of code 0 up to release 3.1. Release 3.2
+adds a fourth entry of 0 for code 3, applied to the mask field of the head beat's context value
+(``head_ctx``) that both banks load, not to the banks' hold. The context is stored per bank (``ctx0``, ``ctx1``) and presented as
 ``bank_ctx0`` and ``bank_ctx1``.
 
 Skid queue

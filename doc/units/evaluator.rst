@@ -121,14 +121,18 @@ c   TPMI  s   V, rows are ports 0 to 3
 ==  ====  ==  =============================================
 
 The coherence masks follow TS 38.214, section 6.1.1.1. The effective mask in ``ctx[89:28]`` already
-contains them (register mask AND coherence mask), so the evaluator only reads it.
+contains them (register mask AND coherence mask), so the evaluator only reads it. The reserved code 3
+takes the mask of code 0 up to release 3.1 and no candidate in release 3.2, whose UE the evaluator
+then handles as an empty set.
 
 ========================  ==============  ==============  ==============  ==============  ==========
 Coherence code            rank 1 TPMI     rank 2 TPMI     rank 3 TPMI     rank 4 TPMI     candidates
 ========================  ==============  ==============  ==============  ==============  ==========
-0 (nonCoherent), 3        0 to 3          0 to 5          0               0               12
+0 (nonCoherent)           0 to 3          0 to 5          0               0               12
 1 (partialAndNon...)      0 to 11         0 to 13         0 to 2          0 to 2          32
 2 (fullyAndPartial...)    0 to 27         0 to 21         0 to 6          0 to 4          62
+3, up to release 3.1      0 to 3          0 to 5          0               0               12
+3, release 3.2            none            none            none            none            0
 ========================  ==============  ==============  ==============  ==============  ==========
 
 The ROM in ``codebook.v`` holds, for each c, a 2-bit scale code (s = 4 (code + 1)) and a 48-bit V word.
