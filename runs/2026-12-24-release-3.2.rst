@@ -1,0 +1,169 @@
+Release 3.2: a change of function in metal only
+===============================================
+
+Release 3.2 makes a UE whose first beat carries the reserved coherence code 3 a UE with no allowed
+candidate (its result beat is its ``ue_index`` with every other field 0) and sets ``ID`` to 0x52534C03.
+It is made on each grade's release 3.1 layout through the spare gates, with no cell added, removed,
+moved or resized. Main's RTL, model, cases and bench stay those of release 3.1. Release 3.2's sources
+are the patches in ``eco/``, which ``make metal-eco-src`` applies to a copy.
+
+The patch
+---------
+
+- RTL: ``intake.v`` gives code 3 a coherence mask of 0 (``MASK_RESERVED``) in the context value that
+  both banks load. ``cfg_regs.v`` sets ``BLOCK_ID`` to 0x52534C03.
+- Model: the coherence mask of code 3 is 0 and ``ID`` reads 0x52534C03. The cases are generated again
+  from the patched model. ``context`` and ``empty`` change where they hold code 3 UEs, and
+  ``registers``, ``backpressure`` and ``clear`` where they read ``ID``.
+- Bench: a new run ``reserved`` (39 results) holds code 3 alone, in mixed traffic beside codes 0 to 2,
+  on later beats and idle cycles while code 0 and code 2 contexts wait in either bank, held reads of
+  ``ID``, ``FORGET``, ``MASK_HI`` and an unmapped address with ``araddr`` moving behind them, ``MASK``
+  writes around the code 3 UEs and two configuration resets. Two new timed commands drive idle cycles
+  and hold RREADY low, and an assertion fails any result beat of rank 0 with another field set.
+- ``make change-mutants`` writes ten mutants of the changed lines into copies of the patched RTL (code
+  compares off by one, the gate dropped for a bit, on the wrong bit or on a bank's hold, ``ID`` bit 0,
+  read data reloaded while RVALID waits) and passes only if the patched bench fails on each. All ten
+  are killed, each by ``test=reserved``, and the check fails as it should on a list with a mutant that
+  changes nothing.
+
+The patched bench fails on release 3.1's RTL in six runs and passes on the patched RTL at both periods.
+
+Cut points
+----------
+
+``eco/metal_edit.tcl`` finds the cut points by query on the netlist or database, through any buffer
+that repair put in between. In the 1.0625 GHz grade's synthesized netlist they are::
+
+    DFFHQNx1 \u_intake.ctx0[28]$_DFFE_PP_     .D(\u_intake._1374_)
+    AO32x1   \u_intake._3032_   A1=_1342_ (hold) A2=A3=Q (own output) B1=_1113_ (loaded) B2=_1343_ (load)
+    OAI22x1  \u_intake._2771_   A1=_0951_ (skid empty) A2=skid0_mask[0].QN B1=_0952_ B2=port_mask[0].QN
+
+    DFFHQNx1 \u_cfg_regs.s_axil_rdata[0]$_SDFFE_PP0P_   .D(\u_cfg_regs._0428_)
+    AO33x2   \u_cfg_regs._0838_  A1=B1=not reset A2=_0398_ (read value) A3=accept B2=not accept B3=Q
+
+The gate of each mask bit goes in on the head mask multiplexer's output, which both banks' data gates
+load (``_1113_`` for candidate 0), so a held context keeps its mask whatever a later beat or an idle
+cycle shows. The ``ID`` gate goes in on the read value ahead of the read data register's hold, so a held
+read keeps its data while ``araddr`` moves. The change is 22 gates:
+
+=====================================  =======  =================================================
+Gates                                  Kind     Function
+=====================================  =======  =================================================
+``port_allowed``                       OR2      port register's code is not 3 (QN outputs)
+``skid_code3``, ``skid_allowed``       NOR2     skid register's code is 3; skid selected and not 3
+``not_code3``                          AO21     the head beat's code is not 3
+``mask_0`` to ``mask_57`` (12)         AND2     loaded mask bit AND not code 3
+``word_01``, ``word_23``, ``word_45``  NAND2    read address bits, pairwise
+``word_0123``, ``read_id``             OR2,     the read address is 0 (``ID``)
+                                       NOR2
+``read_0``                             OR2      read value bit 0 OR ``ID``
+=====================================  =======  =================================================
+
+The skid's occupancy is read from one of the head mask multiplexers' select nets, through buffers only,
+that keeps 100 ps of setup slack; the skid counter's own outputs lie on the intake's longest paths.
+
+Layout
+------
+
+The stage (``eco/1_metal_eco.tcl``, ``make metal-eco``) runs on each grade's release 3.1 routed and
+filled database. Each gate takes the nearest free spare of its kind to the centre of the cells that it
+joins, its ties are cut, its inputs joined in pin order and its output put on a new net. Every net whose
+pins changed loses its wire and is routed again on M2 to M4, the rest of the layout untouched. Figures of
+the record run's build (the stage is deterministic, and main's build gave the same spares):
+
+=======================================  ==================  ==================
+Item                                     1.0625 GHz grade    1.2 GHz grade
+=======================================  ==================  ==================
+Spares taken                             22                  22
+Distance to the joined cells, median     5.4 um              4.7 um
+Distance, largest                        11.1 um             10.9 um
+Nets routed again (new, changed)         64 (22, 42)         61 (22, 39)
+Nets that lost M5 wire                   4                   2
+Router markers after the route           0                   0
+Flow's setup and hold, before and after  +6.0, +10.9 ps      +6.0, +10.9 ps
+=======================================  ==================  ==================
+
+The new wires lie on M1 to M4 and the vias below V4. M5 and V4 change only where a net whose pins
+changed had M5 wire in release 3.1 (``net4796``, two address bits' QN nets and a port register's QN net
+at 1.0625 GHz, the select net and the read value at 1.2 GHz), since the router takes such a net up whole.
+V5 to M9 are held, and sign-off's ``[frozen]`` check holds them with the base layers, the clock tree and
+the boundary. No repair was needed, so no spare buffer was taken: the change's own paths keep over
+199 ps of setup slack at 1.2 GHz.
+
+Slack by path class (``flow/margins.tcl``, ``func`` mode, setup at SS and hold at FF, flow constraints
+on each database's extracted wires), release 3.1 against release 3.2; every class not listed moved by
+0.1 ps or less:
+
+=========================  ===================  ===================  ===================  ===================
+Class                      1.0625 GHz, setup    1.0625 GHz, hold     1.2 GHz, setup       1.2 GHz, hold
+=========================  ===================  ===================  ===================  ===================
+whole block                +6.0 / +6.0 ps       +10.9 / +10.9 ps     -3.4 / -3.4 ps (a)   +10.9 / +10.9 ps
+intake ports               +127.9 / +128.0 ps   +22.0 / +22.0 ps     +42.7 / +42.7 ps     +17.5 / +17.5 ps
+output ready               +59.4 / +58.2 ps     +22.5 / +22.9 ps     +8.0 / +8.0 ps       +40.0 / +40.1 ps
+AXI4-Lite outputs          +803.0 / +803.0 ps   +47.1 / +47.2 ps     +579.5 / +579.4 ps   +44.8 / +44.9 ps
+=========================  ===================  ===================  ===================  ===================
+
+(a) The 1.2 GHz grade's scan outputs in the flow's reading of ``func`` mode, the same in release 3.1,
+whose sign-off slack check passed in both modes. We did not trace why the two readings differ there.
+
+Proofs
+------
+
+``make metal-eco-proofs`` ties the routed netlist to the patched RTL by three proofs of the
+project's checker, each of which must end with exit 0:
+
+================================================  ==================  ==================
+Proof                                             1.0625 GHz grade    1.2 GHz grade
+================================================  ==================  ==================
+patched synthesis against the patched RTL         exit 0, 36 s        exit 0, 69 s
+patched netlist against the patched synthesis     exit 0, 4 s         exit 0, 7 s
+routed netlist against the patched netlist        exit 0, 10 s        exit 0, 305 s
+================================================  ==================  ==================
+
+The 1.0625 GHz figures are those of the record run's build, the 1.2 GHz ones of main's build. The
+patched netlist is the grade's release 3.1 synthesized netlist with the same 22 gates written in
+(``eco/patch_netlist.tcl``). The patched synthesis differs from it in 810 cells at 1.0625 GHz, since
+synthesis redraws the netlist on any change of its input, and the second proof is complete all the
+same. The first two proofs are the check of the edited netlist before routing.
+
+Sign-off
+--------
+
+The record run is ``make signoff SIGNOFF_FLAGS=--record`` of commit 2efd25d, one grade at a time
+(``make signoff-metal-eco-GRADE``), in a fresh clone whose build folder is that of release 3.1's
+record run, so make rebuilt no part of the bases (their inputs' content is unchanged) and began at the
+change.
+
+- 1.2 GHz grade: ``SIGNOFF PASS``, frozen table and goals included::
+
+      PASS  frozen       14 of 14 items passed
+      PASS  goals        8 of 8 items passed, 0 s
+      SIGNOFF PASS boldo_rsel_1200mhz_metal_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+      figures: power_mw=56.163 setup_slack_ns=0.010664 hold_slack_ns=0.010635 nets_rerouted=61 cells_added=0 cells_moved=0
+
+  Against release 3.1's record (56.162 mW, +10.6 ps, +10.6 ps) nothing moved by more than 0.02 ps or
+  0.001 mW. The run was held for five minutes at 19:05 while memory ran short, with no effect on its
+  checks.
+- 1.0625 GHz grade: the machine ran out of memory with four sign-off runs at once, and the kernel
+  stopped the sign-off command after ``lock``, ``design``, ``size``, ``structure``, ``placement``,
+  ``grid``, ``crossings`` and ``frozen`` (14 of 14) had passed. The rest of that make ran: every project
+  check of the changed database passed (routed checks with the spare count, 22 gates in use and the
+  worst intake register at 56, 14 and 7 free spares, clock report at SS, TT and FF, scan shift
+  simulation and its self-test, view check, four-state reset simulation of the patched RTL) and the
+  three proofs ended with exit 0. This grade's record run is still to be made.
+
+The bench of release 3.2 passed at both periods in ``make bench-metal-eco`` (1,028 cycles per decision,
+coverage 98.17% of lines and 96.61% of branches, mutants 27 of 30 with release 3.1's three survivors)
+and in CI's shorter run.
+
+Not run or not checked
+----------------------
+
+- The 1.0625 GHz grade's record run, and the release runs (``--release``) of both release 3.2
+  configurations. Release 3.2's rows are not in runs/signoff.csv yet; they go in with the record run of
+  both grades.
+- ``make earlier-release RELEASE=3.1`` is written but was not run; release 3.1's layouts are those of
+  this build, byte-equal to main's.
+- The held layers start at V5: M5 and V4 change where a net whose pins changed had M5 wire.
+- The mutants of the change run at 941 ps only, and the bench now uses all 12 runs that design.json
+  allows, so a further case must join an existing run.

@@ -30,11 +30,25 @@ The release runs, `signoff run signoff/GRADE.toml --release` on that build from 
 recorded in the run record. The bench of release 1.1 is frozen for this release. The SRAM power figures are estimates on
 the kit's abstract model.
 
+**Release 3.2, in progress.** Release 3.2 changes the function in metal only: a UE of the reserved
+coherence code 3 has no allowed candidate, and `ID` reads 0x52534C03 ([interface](doc/interface.rst),
+section Release 3.2). Its sources are the patches in `eco/` (`make metal-eco-src`, `make bench-metal-eco`,
+`make change-mutants`), and its change is a stage of its own on each grade's release 3.1 routed database
+(`make metal-eco`), through 22 spare gates with no cell added, removed, moved or resized. `make signoff`
+now builds the release 3.1 bases, applies the change and signs off both release 3.2 configurations
+(`signoff/GRADE_metal_eco.toml`) with every project check of the changed databases and three proofs;
+`make signoff-base` signs off the bases as release 3.1 did. Release 3.2 is not signed off yet: the 1.2 GHz grade's record run gave `SIGNOFF PASS` (29 checks, frozen table with the
+held layers and the goals of 0 cells changed and at most 70 nets rerouted included), and at 1.0625 GHz
+every project check and the three proofs passed but the sign-off run was stopped when the machine ran
+out of memory. The 1.0625 GHz record run and both release runs are still to be made
+(run record [Release 3.2](runs/2026-12-24-release-3.2.rst)).
+
 Earlier releases are rebuilt from their commits by `make earlier-release RELEASE=1.0` (commit a14af58,
 to its GDS and views), `RELEASE=1.1` (release 1.1 is commit ad9005b; it is rebuilt from e614813, which
 has its sources and the equivalence rules of its three proofs), `RELEASE=2.0` (commit 398711e, to its
-GDS and views, rebuilt byte for byte) or `RELEASE=3.0` (commit ae2bbe2, both grades to their GDS and
-views, rebuilt byte for byte), each in a work tree under `build/releases`. Release 1.1's routed netlist
+GDS and views, rebuilt byte for byte), `RELEASE=3.0` (commit ae2bbe2, both grades to their GDS and
+views, rebuilt byte for byte) or `RELEASE=3.1` (commit 15f662d, both grades; not run yet), each in a
+work tree under `build/releases`. Release 1.1's routed netlist
 is proved against its RTL by a chain of three complete proofs (run record
 [Release 1.1](runs/2026-12-23-release-1.1.rst), section Equivalence). The repository carries no tag; the
 releases are named by their commits. The RTL of release 1.0 was frozen for the outline and pins
@@ -89,11 +103,12 @@ placement with the floorplan and slice checks, the equivalence check of the plac
 RTL and the early sign-off run on the placed layout, and then the route, the Vt recovery stage and fill
 with the project's checks of the filled database (SLVT share, outline and utilisation, scan chains,
 spare count, floorplan and slices again, the clock report and the scan shift simulation). The third runs the 1.2 GHz
-grade through global placement with the same checks, equivalence and early run. CI took 12.9 minutes on
-a clean clone of commit 4dadcc2.
+grade through global placement with the same checks, equivalence and early run, then the lock, design
+and bench checks of release 3.2's patched bench at both periods. CI took 17 minutes on a clean clone of
+commit 2efd25d, beside two sign-off runs.
 
 Every target builds and checks the grade that `GRADE` names (`boldo_rsel`, the default, or
-`boldo_rsel_1200mhz`) in `build/GRADE`. `make signoff` rebuilds both grades side by side from a clean
+`boldo_rsel_1200mhz`) in `build/GRADE`. `make signoff-base` (release 3.1's `make signoff`) rebuilds both grades side by side from a clean
 checkout to the GDS, its pictures and the hand-off views, rebuilds release 1.0 from its commit for the
 frozen table, runs the whole sign-off command on each (`signoff run signoff/GRADE.toml`, with
 `SIGNOFF_FLAGS=--record` or `--release`; 72 minutes on three jobs a grade, both grades at once, in the
@@ -102,7 +117,11 @@ report at SS, TT and FF, the scan shift simulation and its self-test, the spare 
 netlist against the RTL, the four-state reset simulation, the lane's and the SRAMs' clock-gate benches
 with their self-tests, the count of every clock gate's pulses on the workload with its self-test, the
 view check with its self-test, the slice check on the final database and the slice stage's overflow
-self-test. `make signoff-grade GRADE=...` runs one grade. Only a `SIGNOFF PASS` of the command is
+self-test. `make signoff-grade GRADE=...` runs one grade. `make signoff` builds the same bases, then for
+each grade applies release 3.2's change, writes its GDS, pictures and views, runs the sign-off command on
+`signoff/GRADE_metal_eco.toml` and the project's checks of the changed database (routed checks with the
+spare count, clock report, scan shift simulation and its self-test, view check, four-state reset
+simulation of the patched RTL) and the three proofs (`make metal-eco-proofs`). Only a `SIGNOFF PASS` of the command is
 signed off. The project's checks cover what the command does not measure. Other targets: `make synth`,
 `make place`, `make route`, `make eco` (the ECO stage on the routed database), `make vt-recovery`,
 `make gds`, `make views` (LEF, Liberty at SS and FF, SDC), `make view-check`,
