@@ -115,12 +115,12 @@ project's checker, each of which must end with exit 0:
 ================================================  ==================  ==================
 Proof                                             1.0625 GHz grade    1.2 GHz grade
 ================================================  ==================  ==================
-patched synthesis against the patched RTL         exit 0, 36 s        exit 0, 69 s
-patched netlist against the patched synthesis     exit 0, 4 s         exit 0, 7 s
-routed netlist against the patched netlist        exit 0, 10 s        exit 0, 305 s
+patched synthesis against the patched RTL         exit 0, 36 s        exit 0, 36 s
+patched netlist against the patched synthesis     exit 0, 4 s         exit 0, 5 s
+routed netlist against the patched netlist        exit 0, 10 s        exit 0, 286 s
 ================================================  ==================  ==================
 
-The 1.0625 GHz figures are those of the record run's build, the 1.2 GHz ones of main's build. The
+The figures are those of the record runs' makes. The
 patched netlist is the grade's release 3.1 synthesized netlist with the same 22 gates written in
 (``eco/patch_netlist.tcl``). The patched synthesis differs from it in 810 cells at 1.0625 GHz, since
 synthesis redraws the netlist on any change of its input, and the second proof is complete all the
@@ -142,8 +142,9 @@ change.
       figures: power_mw=56.163 setup_slack_ns=0.010664 hold_slack_ns=0.010635 nets_rerouted=61 cells_added=0 cells_moved=0
 
   Against release 3.1's record (56.162 mW, +10.6 ps, +10.6 ps) nothing moved by more than 0.02 ps or
-  0.001 mW. The run was held for five minutes at 19:05 while memory ran short, with no effect on its
-  checks.
+  0.001 mW. The run was held for five minutes while memory ran short, with no effect on its checks.
+  Every project check of the changed database and the three proofs passed, and the make ended with
+  exit 0.
 - 1.0625 GHz grade: the machine ran out of memory with four sign-off runs at once, and the kernel
   stopped the sign-off command after ``lock``, ``design``, ``size``, ``structure``, ``placement``,
   ``grid``, ``crossings`` and ``frozen`` (14 of 14) had passed. The rest of that make ran: every project
