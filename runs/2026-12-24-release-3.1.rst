@@ -123,6 +123,15 @@ and the slice stage's overflow self-test. The FAIL lines in the logs are those o
 inputs.
 
 
+The release runs, ``signoff run signoff/GRADE.toml --release`` from 15f662d (the commit that records
+the rows) on the record run's build, passed with lock and record included::
+
+    SIGNOFF PASS boldo_rsel: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS boldo_rsel_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The first pair of release runs was stopped when four sign-off runs at once ran the machine out of
+memory; both were run again alone.
+
 Not run or not checked
 ----------------------
 

@@ -26,8 +26,8 @@ release 3.1 (run record [Release 3.1](runs/2026-12-24-release-3.1.rst)). Release
 records both grades' sign-off figures in runs/signoff.csv. `make signoff SIGNOFF_FLAGS=--record` on a
 fresh clone of fd9d8b3 with an empty HOME built both grades side by side and gave `SIGNOFF PASS` for
 each (29 checks, frozen table and goals included), and every project check passed on both.
-The release runs, `signoff run signoff/GRADE.toml --release` on that build from this commit, are
-recorded in the run record. The bench of release 1.1 is frozen for this release. The SRAM power figures are estimates on
+`signoff run signoff/GRADE.toml --release` on that build from commit 15f662d, the release, then gave
+`SIGNOFF PASS` with 30 checks, lock and record included, for each grade. The bench of release 1.1 is frozen for this release. The SRAM power figures are estimates on
 the kit's abstract model.
 
 **Release 3.2, in progress.** Release 3.2 changes the function in metal only: a UE of the reserved
