@@ -209,3 +209,22 @@ margins: $(ROUTED_DB) $(FINAL_DEF)
 	    > $(PNR_DIR)/margins_$$1_$$2.log 2>&1 || { grep -h -E '^Error' $(PNR_DIR)/margins_$$1_$$2.log; exit 1; }; \
 	  grep -h '^MARGIN' $(PNR_DIR)/margins_$$1_$$2.log; \
 	done
+
+# ONE PATH IN DETAIL
+# make port-path PATH_TO=PORT_OR_PIN|all_outputs [PATH_DB=...] [PATH_SDC=...] [PATH_SPEF=...] [PATH_UNITS=ns]: the worst setup
+# path at SS to it, clocks expanded; with a sign-off run's timing/func/SS/effective.sdc (PATH_UNITS=ns) and
+# parasitics/SS.spef it shows where the flow's reading and sign-off's inputs part.
+PATH_DB ?= $(ROUTED_DB)
+PATH_SDC ?= constraints/boldo_rsel_func.sdc
+PATH_SPEF ?= $(MARGINS_SPEF)
+PATH_UNITS ?= ps
+
+.PHONY: port-path
+port-path:
+	@test -n "$(PATH_TO)" || { echo "give PATH_TO=PORT_OR_PIN"; exit 2; }
+	@test -f $(PATH_DB) || { echo "no database $(PATH_DB)"; exit 1; }
+	@$(FLOW_ENV) CHECK_DB=$(PATH_DB) PATH_TO='$(PATH_TO)' PATH_SDC=$(PATH_SDC) PATH_UNITS=$(PATH_UNITS) SPEF=$(PATH_SPEF) \
+	  $(PNR) flow/port_path.tcl > $(PNR_DIR)/port_path.log 2>&1 \
+	  || { grep -h -E '^Error' $(PNR_DIR)/port_path.log || tail -n 20 $(PNR_DIR)/port_path.log; exit 1; }; \
+	if [ '$(PATH_TO)' = all_outputs ]; then grep -h '^PATH' $(PNR_DIR)/port_path.log; \
+	else sed -n '/^Startpoint/,$$p' $(PNR_DIR)/port_path.log; fi

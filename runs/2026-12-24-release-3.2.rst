@@ -104,7 +104,31 @@ AXI4-Lite outputs          +803.0 / +803.0 ps   +47.1 / +47.2 ps     +579.5 / +5
 =========================  ===================  ===================  ===================  ===================
 
 (a) The 1.2 GHz grade's scan outputs in the flow's reading of ``func`` mode, the same in release 3.1,
-whose sign-off slack check passed in both modes. We did not trace why the two readings differ there.
+whose sign-off slack check passed in both modes. ``make port-path`` read the worst path,
+``u_predictor.prod_im2[27]`` through ``scan_out_buffer_11`` and ``rebuffer9411`` to ``scan_out[11]``, on
+release 3.1's 1.2 GHz routed database of the record build, at SS:
+
+==========================================================  ==============
+Constraints and parasitics                                  Setup slack
+==========================================================  ==============
+flow constraints, flow extraction                           -3.4 ps
+flow constraints, sign-off's SS extraction                  +4.5 ps
+sign-off's effective constraints and SS extraction          -0.5 ps
+sign-off's own timing report (``output setup``)              +36.8 ps
+==========================================================  ==============
+
+The flow's extraction makes the path 7.9 ps slower than sign-off's; the register that each reading takes
+as the reference of the port budget (``g_lane[1].u_eval_lane.group_q[131]`` in the flow,
+``u_gram.u_rows.acc2_3[10]`` in sign-off) is worth 5 ps. With sign-off's own inputs the router's timer
+still reads 37.3 ps less than sign-off's report on this path. It reads every output port lower than
+sign-off's report, by an amount that is nearly the same for each port of one clock: 25.7 to 26.2 ps on
+the result and intake outputs at 1.2 GHz and 37.4 to 37.8 ps at 1.0625 GHz, 0 to 10.3 ps on the
+AXI4-Lite outputs, 7.2 to 51.8 ps on the scan outputs (``make port-path PATH_TO=all_outputs`` with each
+grade's effective constraints and SS extraction of release 3.1's release run, set against the
+``output setup`` rows of that run's ``func`` timing table at SS, 124 outputs a grade). We did not trace that difference inside the
+sign-off command. In ``func`` mode the scan outputs carry no function (``scan_en`` is held at 0); they are
+read in ``shift`` mode, whose budgets are 2,000 ps. By the router's timer, the 1.2 GHz grade's
+functional outputs keep +3.8 ps with the flow's extraction and +31.9 ps with sign-off's.
 
 Proofs
 ------

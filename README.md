@@ -125,7 +125,7 @@ simulation of the patched RTL) and the three proofs (`make metal-eco-proofs`). O
 signed off. The project's checks cover what the command does not measure. Other targets: `make synth`,
 `make place`, `make route`, `make eco` (the ECO stage on the routed database), `make vt-recovery`,
 `make gds`, `make views` (LEF, Liberty at SS and FF, SDC), `make view-check`,
-`make slice-check CHECK_DB=...`, `make spare-count` (free spares near every control register), `make margins` (slack by path class), `make endpoint-table CHECK_DB=...`
+`make slice-check CHECK_DB=...`, `make spare-count` (free spares near every control register), `make margins` (slack by path class), `make port-path PATH_TO=...` (the worst setup path to a port or pin, or every output's slack, with any constraints and extraction), `make endpoint-table CHECK_DB=...`
 (failing endpoints by unit and path class at zero and placement wires), `make eco-demo` (the ECO stage
 on a damaged copy), `make power-breakdown POWER_RUN=...` (a sign-off run's power by class, unit, SRAM
 and flavour), `make leakage-report` (the router's leakage at SS and TT), `make gate-candidates`
