@@ -34,11 +34,13 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-# $(call content_stamp,FILES,WORDS): the target holds the sums of FILES and WORDS, and is rewritten only when they change
+# $(call content_stamp,FILES,WORDS): the target holds the sums of FILES and WORDS, and is rewritten only when they change.
+# Each make writes its own temporary file (named by its shell's process), so that two makes stamping the same
+# target at once, as both grades' sign-off makes do with the patched sources, do not take each other's file.
 define content_stamp
 @mkdir -p $(@D)
-@{ echo '$(2)'; sha256sum $(1); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ echo '$(2)'; sha256sum $(1); } > $@.new.$$$$ \
+  && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 .PHONY: FORCE
