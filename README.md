@@ -171,6 +171,13 @@ release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorpla
 - The spare cells are about 2.7% of the placed cells, twice the plan's 1.3%, because the control units'
   registers spread over much of the die and the plan keeps a reserve for one change on top of the rule
   (floorplan notes, section Spare cells).
+- The flow reads the 1.2 GHz grade's `scan_out[11]` at -3.4 ps in `func` mode, where sign-off's timing
+  report gives +36.8 ps. With sign-off's own effective constraints and extraction the router's timer
+  still reads -0.5 ps there, and it reads every output port of both grades 0 to 52 ps lower than
+  sign-off's report, by a nearly fixed amount for each clock (`make port-path`; run record
+  [Release 3.2](runs/2026-12-24-release-3.2.rst), note (a)). The difference was not traced inside the
+  sign-off command. The scan outputs carry no function in `func` mode; the functional outputs keep
+  +3.8 ps by the flow's reading.
 - No pipeline stage was added for 1.2 GHz. The Gram rows', the predictor's and the lanes' products are
   the deepest stages at 833 ps (run record Release 3.0) and the first candidates if a faster grade is
   asked for. The lane slices hold 98 columns and use 92 to 93.
