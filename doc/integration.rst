@@ -53,7 +53,9 @@ SLVT cells                  3.5 %                              13.3 %
 ``cfg_clk`` mean            337.7, 248.0, 196.4 ps             318.0, 232.9, 184.0 ps
 ==========================  =================================  =================================
 
-The figures are those of each grade's release 3.1 sign-off run (run record "Release 3.1"). The clock
+The figures are those of each grade's release 3.1 sign-off run (run record "Release 3.1"). Release 3.2's
+record runs read the same within 0.1 ps and 0.001 mW: setup +10.3 and +10.7 ps, hold +10.2 and +10.6 ps,
+50.25 and 56.16 mW (run record "Release 3.2"). The clock
 means are sign-off's mean arrival at the port registers, from which the port budgets count. The outside budgets are
 the same absolute figures at both grades (intake 470 ps, result 380 ps, AXI4-Lite 850 ps), so the
 1.2 GHz grade leaves the block 108 ps less of each period inside. Each grade's views are written by
@@ -72,8 +74,8 @@ of each grade's release 3.1 layout with no cell added, removed, moved or resized
 layers, clock tree and the layers from V5 up to that grade's release 3.1 final DEF under ``[frozen]``,
 so the parent sees no change but the function. Ports, clocks, port budgets, latency and cycles per
 decision are unchanged. A parent that sends code 3 and needs release 3.1's answer reads ``ID`` to tell
-the releases apart. Release 3.2's build is ``build/GRADE/metal_eco`` and its sources are the patches in
-``eco/`` (``make metal-eco-src``).
+the releases apart. Release 3.2's build is ``build/GRADE/metal_eco``, its views are written by ``make metal-eco-views`` to
+``build/GRADE/metal_eco/final``, and its sources are the patches in ``eco/`` (``make metal-eco-src``).
 
 .. image:: images/boldo_rsel_floorplan.png
    :alt: Floorplan of boldo_rsel with cells coloured by unit

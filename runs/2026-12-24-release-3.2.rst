@@ -69,7 +69,8 @@ The stage (``eco/1_metal_eco.tcl``, ``make metal-eco``) runs on each grade's rel
 filled database. Each gate takes the nearest free spare of its kind to the centre of the cells that it
 joins, its ties are cut, its inputs joined in pin order and its output put on a new net. Every net whose
 pins changed loses its wire and is routed again on M2 to M4, the rest of the layout untouched. Figures of
-the record run's build (the stage is deterministic, and main's build gave the same spares):
+the record run's build (commit 2645d35; the stage is deterministic, and earlier builds gave the same spares
+and byte-equal DEF and GDS):
 
 =======================================  ==================  ==================
 Item                                     1.0625 GHz grade    1.2 GHz grade
@@ -139,12 +140,12 @@ project's checker, each of which must end with exit 0:
 ================================================  ==================  ==================
 Proof                                             1.0625 GHz grade    1.2 GHz grade
 ================================================  ==================  ==================
-patched synthesis against the patched RTL         exit 0, 36 s        exit 0, 36 s
-patched netlist against the patched synthesis     exit 0, 4 s         exit 0, 5 s
-routed netlist against the patched netlist        exit 0, 10 s        exit 0, 286 s
+patched synthesis against the patched RTL         exit 0, 41 s        exit 0, 38 s
+patched netlist against the patched synthesis     exit 0, 5 s         exit 0, 4 s
+routed netlist against the patched netlist        exit 0, 12 s        exit 0, 293 s
 ================================================  ==================  ==================
 
-The figures are those of the record runs' makes. The
+The figures are those of the record run's make (commit 2645d35). The
 patched netlist is the grade's release 3.1 synthesized netlist with the same 22 gates written in
 (``eco/patch_netlist.tcl``). The patched synthesis differs from it in 810 cells at 1.0625 GHz, since
 synthesis redraws the netlist on any change of its input, and the second proof is complete all the
@@ -153,42 +154,74 @@ same. The first two proofs are the check of the edited netlist before routing.
 Sign-off
 --------
 
-The record run is ``make signoff SIGNOFF_FLAGS=--record`` of commit 2efd25d, one grade at a time
-(``make signoff-metal-eco-GRADE``), in a fresh clone whose build folder is that of release 3.1's
-record run, so make rebuilt no part of the bases (their inputs' content is unchanged) and began at the
-change.
+The record run is ``make signoff SIGNOFF_FLAGS=--record`` of commit 2645d35 in a fresh clone beside
+the locked limits, with a new, empty build folder and an empty HOME, both grades side by side. make
+built release 1.0 for the frozen table of the bases, both grades' release 3.1 bases from synthesis to
+the filled database (final DEFs byte-equal to release 3.1's record build), the patched sources and
+netlists, the change, the GDS, pictures and views, then ran the sign-off command on both release 3.2
+configurations, every project check of the changed databases and the three proofs. Both grades' makes
+ended with exit 0. The changed layouts are byte-equal to those of the earlier builds (DEF 0bc6228e and
+5d540747, GDS f3ddc28d and 25ae2585 at 1.0625 and 1.2 GHz, first eight hex digits of SHA-256).
 
-- 1.2 GHz grade: ``SIGNOFF PASS``, frozen table and goals included::
+- 1.0625 GHz grade (``signoff/boldo_rsel_metal_eco.toml``)::
 
-      PASS  frozen       14 of 14 items passed
+      PASS  frozen       14 of 14 items passed, 358 s
+      PASS  goals        9 of 9 items passed, 0 s
+      SIGNOFF PASS boldo_rsel_metal_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+      figures: ... power_mw=50.25 period_ns=0.941 setup_slack_ns=0.010318 hold_slack_ns=0.010184 ...
+
+  Goals in the run's report.json: ``cells_added``, ``cells_removed``, ``cells_moved`` and
+  ``cells_resized`` 0 (at most 0), ``nets_rerouted`` 64 (at most 70), ``leakage_power_mw`` 1.2463 (at most
+  1.3058), ``power_mw`` 50.25 (at most 56), ``bench_cycles_per_decision`` 1028 (at most 1120),
+  ``die_area_um2`` 36532 (at most 36532).
+
+- 1.2 GHz grade (``signoff/boldo_rsel_1200mhz_metal_eco.toml``)::
+
+      PASS  frozen       14 of 14 items passed, 424 s
       PASS  goals        8 of 8 items passed, 0 s
       SIGNOFF PASS boldo_rsel_1200mhz_metal_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-      figures: power_mw=56.163 setup_slack_ns=0.010664 hold_slack_ns=0.010635 nets_rerouted=61 cells_added=0 cells_moved=0
+      figures: ... power_mw=56.163 period_ns=0.833 setup_slack_ns=0.010664 hold_slack_ns=0.010635 ...
 
-  Against release 3.1's record (56.162 mW, +10.6 ps, +10.6 ps) nothing moved by more than 0.02 ps or
-  0.001 mW. The run was held for five minutes while memory ran short, with no effect on its checks.
-  Every project check of the changed database and the three proofs passed, and the make ended with
-  exit 0.
-- 1.0625 GHz grade: the machine ran out of memory with four sign-off runs at once, and the kernel
-  stopped the sign-off command after ``lock``, ``design``, ``size``, ``structure``, ``placement``,
-  ``grid``, ``crossings`` and ``frozen`` (14 of 14) had passed. The rest of that make ran: every project
-  check of the changed database passed (routed checks with the spare count, 22 gates in use and the
-  worst intake register at 56, 14 and 7 free spares, clock report at SS, TT and FF, scan shift
-  simulation and its self-test, view check, four-state reset simulation of the patched RTL) and the
-  three proofs ended with exit 0. This grade's record run is still to be made.
+  Goals in the run's report.json: the four cell counts 0, ``nets_rerouted`` 61 (at most 70), ``power_mw``
+  56.163 (at most 57.5), cycles and die area as at 1.0625 GHz; the grade has no leakage goal (1.3828 mW).
+
+The frozen table's 14 items are ports, base layers, clock tree, pins, pin order, outline and the layers
+V5, M6, V6, M7, V7, M8, V8 and M9, each with 0 changes against the grade's release 3.1 final DEF. Against
+release 3.1's record (50.25 and 56.16 mW, setup +10.3 and +10.6 ps, hold +10.2 and +10.6 ps) nothing moved
+by more than 0.02 ps or 0.001 mW. The record run wrote both configurations' 14 figures to runs/signoff.csv;
+release 3.2 is the commit that records them.
+
+Project checks of the changed databases in the same make, both grades passing: the routed checks
+(floorplan, slices, scan chains, outline and utilisation 56.95 and 57.74 %, SLVT share 3.51 and 13.25 %
+with every spare RVT, the spare count with 22 gates in use and its worst register at 56, 14 and 7 free
+two-input gates, inverters and buffers at 1.0625 GHz and at 64, 14 and 7 at 1.2 GHz), the clock report
+at SS, TT and FF (``clk`` skew at SS 42.9 and 49.5 ps, ``cfg_clk`` 3.6 and 4.4 ps), the scan shift
+simulation of 16 chains of 914 to 915 flops and its self-test (5 bad inputs caught), the view check
+(timing at SS and FF, GDS against the LEF), and the four-state reset simulation of the patched RTL.
+
+Two earlier attempts at this record run are not counted. In the first, the disk filled during the
+sign-off runs, and the power, drc and timing audit steps could not write their files; the run was
+stopped and its build removed. In the second, both grades' makes stamped the patched sources at the same
+moment and one of them took the other's temporary file, so the 1.2 GHz grade's make stopped before the
+change; content stamps now use a file of each make's own (tools' make include), and a pairing test of
+20 runs failed 7 times before and 0 times after.
 
 The bench of release 3.2 passed at both periods in ``make bench-metal-eco`` (1,028 cycles per decision,
 coverage 98.17% of lines and 96.61% of branches, mutants 27 of 30 with release 3.1's three survivors)
-and in CI's shorter run.
+and in CI's shorter run; sign-off's bench, coverage and mutants checks passed on the patched sources in
+both record runs.
+
+``make earlier-release RELEASE=3.1`` rebuilt release 3.1 from commit 15f662d at both grades in a work
+tree: final DEFs 48ea49e5 and bd03aef0 and GDS 45a99037 and b4e8f626, byte-equal to release 3.1's record
+build.
 
 Not run or not checked
 ----------------------
 
-- The 1.0625 GHz grade's record run, and the release runs (``--release``) of both release 3.2
-  configurations. Release 3.2's rows are not in runs/signoff.csv yet; they go in with the record run of
-  both grades.
-- ``make earlier-release RELEASE=3.1`` is written but was not run; release 3.1's layouts are those of
-  this build, byte-equal to main's.
+- The release runs (``--release``) of both release 3.2 configurations are made from the release commit
+  on the record run's build, after this record.
 - The held layers start at V5: M5 and V4 change where a net whose pins changed had M5 wire.
 - The mutants of the change run at 941 ps only, and the bench now uses all 12 runs that design.json
   allows, so a further case must join an existing run.
+- The router's timer reads the output ports lower than sign-off's report (note (a)); the difference was
+  not traced inside the sign-off command.

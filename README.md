@@ -16,38 +16,37 @@ the nine SRAMs stand in the north row, the three M7 bands left free for the pare
 and the pins are on the west, east and south edges. The routed wires of the two grades are drawn in
 doc/images/boldo_rsel_routed.png and doc/images/boldo_rsel_1200mhz_routed.png (`make picture-readme`).
 
-**Status: release 3.1 signed off at both speed grades.** Release 3.1 is release 3.0 with spare cells:
-173 clusters of 17 RVT cells at 1.0625 GHz and 177 at 1.2 GHz, placed after scan stitching so that a
-later change of function can be made in metal alone ([floorplan notes](doc/floorplan.rst), section
-Spare cells). The function is release 3.0's at every port and register, `ID` 0x52534C02 included, and
-the floorplan, pins, pin order and outline are release 1.0's. Release 3.2's change ran as a trial on
-both grades' release 3.1 databases before the record run, and what it asked of the spares went into
-release 3.1 (run record [Release 3.1](runs/2026-12-24-release-3.1.rst)). Release 3.1 is the commit that
-records both grades' sign-off figures in runs/signoff.csv. `make signoff SIGNOFF_FLAGS=--record` on a
-fresh clone of fd9d8b3 with an empty HOME built both grades side by side and gave `SIGNOFF PASS` for
-each (29 checks, frozen table and goals included), and every project check passed on both.
-`signoff run signoff/GRADE.toml --release` on that build from commit 15f662d, the release, then gave
-`SIGNOFF PASS` with 30 checks, lock and record included, for each grade. The bench of release 1.1 is frozen for this release. The SRAM power figures are estimates on
-the kit's abstract model.
+**Status: release 3.2, signed off at both speed grades in its record run.** Release 3.2 changes the
+function in metal only: a UE of the reserved coherence code 3 has no allowed candidate (its result beat
+is its `ue_index` with every other field 0), and `ID` reads 0x52534C03
+([interface](doc/interface.rst), section Release 3.2). Nothing else changes, latency and throughput
+included. The change is a stage of its own on each grade's release 3.1 routed database (`make
+metal-eco`): 22 spare gates wired in on the loaded values ahead of the registers' hold logic, with no
+cell added, removed, moved or resized, and only the 64 and 61 changed nets routed again on M2 to M4. Its
+sources are the patches in `eco/` (`make metal-eco-src`, `make bench-metal-eco`, `make
+change-mutants`). Release 3.2 is the commit that records both configurations' figures
+(`signoff/boldo_rsel_metal_eco.toml` and `signoff/boldo_rsel_1200mhz_metal_eco.toml`) in
+runs/signoff.csv. `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of 2645d35 with an empty build
+folder and an empty HOME rebuilt both grades' release 3.1 bases (byte-equal to release 3.1's), applied
+the change and gave `SIGNOFF PASS` for each (29 checks, the frozen table of base layers, clock tree,
+boundary and V5 to M9 and the goals of 0 cells changed and at most 70 nets rerouted included); every
+project check of both changed databases and the three proofs that tie the routed netlist to the patched
+RTL passed (run record [Release 3.2](runs/2026-12-24-release-3.2.rst)). The release runs
+(`--release`) follow from this commit. Main's RTL, model and bench stay release 3.1's, which is release
+3.0's function; release 3.2's are the patched copies. The SRAM power figures are estimates on the kit's
+abstract model.
 
-**Release 3.2, in progress.** Release 3.2 changes the function in metal only: a UE of the reserved
-coherence code 3 has no allowed candidate, and `ID` reads 0x52534C03 ([interface](doc/interface.rst),
-section Release 3.2). Its sources are the patches in `eco/` (`make metal-eco-src`, `make bench-metal-eco`,
-`make change-mutants`), and its change is a stage of its own on each grade's release 3.1 routed database
-(`make metal-eco`), through 22 spare gates with no cell added, removed, moved or resized. `make signoff`
-now builds the release 3.1 bases, applies the change and signs off both release 3.2 configurations
-(`signoff/GRADE_metal_eco.toml`) with every project check of the changed databases and three proofs;
-`make signoff-base` signs off the bases as release 3.1 did. Release 3.2 is not signed off yet: the 1.2 GHz grade's record run gave `SIGNOFF PASS` (29 checks, frozen table with the
-held layers and the goals of 0 cells changed and at most 70 nets rerouted included), and at 1.0625 GHz
-every project check and the three proofs passed but the sign-off run was stopped when the machine ran
-out of memory. The 1.0625 GHz record run and both release runs are still to be made
-(run record [Release 3.2](runs/2026-12-24-release-3.2.rst)).
+Release 3.1 (commit 15f662d), the base, is release 3.0 with spare cells: 173 clusters of 17 RVT cells at
+1.0625 GHz and 177 at 1.2 GHz, placed after scan stitching ([floorplan notes](doc/floorplan.rst),
+section Spare cells), signed off at both grades with `--record` and `--release` (run record
+[Release 3.1](runs/2026-12-24-release-3.1.rst)). `make signoff-base` signs off the bases as release 3.1
+did. The floorplan, pins, pin order and outline of every release since 1.0 are release 1.0's.
 
 Earlier releases are rebuilt from their commits by `make earlier-release RELEASE=1.0` (commit a14af58,
 to its GDS and views), `RELEASE=1.1` (release 1.1 is commit ad9005b; it is rebuilt from e614813, which
 has its sources and the equivalence rules of its three proofs), `RELEASE=2.0` (commit 398711e, to its
 GDS and views, rebuilt byte for byte), `RELEASE=3.0` (commit ae2bbe2, both grades to their GDS and
-views, rebuilt byte for byte) or `RELEASE=3.1` (commit 15f662d, both grades; not run yet), each in a
+views, rebuilt byte for byte) or `RELEASE=3.1` (commit 15f662d, both grades to their GDS and views, DEF and GDS rebuilt byte for byte), each in a
 work tree under `build/releases`. Release 1.1's routed netlist
 is proved against its RTL by a chain of three complete proofs (run record
 [Release 1.1](runs/2026-12-23-release-1.1.rst), section Equivalence). The repository carries no tag; the
@@ -59,33 +58,35 @@ each grade's clocks, views and figures.
 
 ## Targets and results
 
-Each grade against its sign-off run (the record run of `make signoff` on a fresh clone of fd9d8b3),
-with release 3.0 (record run on a fresh clone of 4dadcc2) beside them. The targets are the same at both
-grades but for the clocks and the power goal.
+Each grade's release 3.2 configuration against its record run (`make signoff` on a fresh clone of
+2645d35), with release 3.1 (record run on a fresh clone of fd9d8b3) beside them. The targets are the
+same at both grades but for the clocks and the power goal.
 
-| Target | Limit | 1.0625 GHz grade | 1.2 GHz grade | Release 3.0, 1.0625 / 1.2 GHz |
+| Target | Limit | 1.0625 GHz, `boldo_rsel_metal_eco` | 1.2 GHz, `boldo_rsel_1200mhz_metal_eco` | Release 3.1, 1.0625 / 1.2 GHz |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 29 checks, frozen table and goals included; project checks pass | the same | SIGNOFF PASS, 29 checks each |
-| Core clock | 941 ps or 833 ps at SS with 5% OCV, 28 ps setup uncertainty | setup slack +10.3 ps (`func`, SS) | +10.6 ps | +11.6 / +5.5 ps |
-| Hold at FF | 8 ps hold uncertainty, both modes | +10.2 ps | +10.6 ps | +8.7 / +10.8 ps |
-| Clock trees | skew at most 60 ps, clock pin slew at most 60 ps at TT | clock report at SS: `clk` skew 42.9 ps, `cfg_clk` 3.6 ps; clocks check passes | 49.6 ps, 4.3 ps | 29.0 / 32.5 ps at sign-off |
-| Power | goal `power_mw` at most 56.0 mW (1.0625 GHz) or 57.5 mW (1.2 GHz) on the workload at TT | 50.25 mW | 56.16 mW | 49.67 / 55.40 mW |
-| Leakage | goal `leakage_power_mw` at most 1.3058 mW at 1.0625 GHz | 1.246 mW | 1.383 mW (no goal) | 1.256 / 1.375 mW |
-| Spare cells | at least 32 two-input gates, 8 inverters and 4 buffers within 20 um of every control register | 2,941 cells in 173 clusters; worst register 56, 14, 7 | 3,009 in 177; worst 64, 14, 8 | none |
-| Throughput | one decision per 1,120 cycles (plan 1,060) | 1,028 cycles per decision (bench `test=workload` at 941 ps) | 1,028 at 833 ps | 1,028 |
-| Planned size | about 52,000 cells; limit `cells` = 104,000, synthesis up to 1.5 times that | 96,245 cells synthesized, 109,321 placed | 96,692, 111,494 | 106,818 / 108,574 placed |
-| Outline and pins | goal `die_area_um2` at most 36,532.1 um2; frozen ports, pins, pin order, outline | die 234.090 x 156.060 um, pins as release 1.0's (frozen check passes); 56.95% | the same; 57.74% | 55.87 / 56.73% |
+| Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 29 checks, frozen table and goals included; project checks and the three proofs pass | the same | SIGNOFF PASS, 29 checks each (30 with `--release`) |
+| Metal only | `[frozen]` base layers, clock tree, boundary, V5 to M9; goals: 0 cells added, removed, moved, resized; at most 70 nets rerouted | frozen 14 of 14 items with 0 changes; 0 cells changed; 64 nets rerouted | 14 of 14; 0; 61 | (base) |
+| Function | code 3 allows no candidate; `ID` 0x52534C03 | patched bench passes at 941 ps, change mutants 10 of 10 killed | patched bench passes at 833 ps | code 3 as code 0; `ID` 0x52534C02 |
+| Core clock | 941 ps or 833 ps at SS with 5% OCV, 28 ps setup uncertainty | setup slack +10.3 ps (`func`, SS) | +10.7 ps | +10.3 / +10.6 ps |
+| Hold at FF | 8 ps hold uncertainty, both modes | +10.2 ps | +10.6 ps | +10.2 / +10.6 ps |
+| Clock trees | skew at most 60 ps, clock pin slew at most 60 ps at TT | clock report at SS: `clk` skew 42.9 ps, `cfg_clk` 3.6 ps; clocks check passes | 49.5 ps, 4.4 ps | 42.9 / 49.6 ps, 3.6 / 4.3 ps |
+| Power | goal `power_mw` at most 56.0 mW (1.0625 GHz) or 57.5 mW (1.2 GHz) on the workload at TT | 50.25 mW | 56.16 mW | 50.25 / 56.16 mW |
+| Leakage | goal `leakage_power_mw` at most 1.3058 mW at 1.0625 GHz | 1.246 mW | 1.383 mW (no goal) | 1.246 / 1.383 mW |
+| Spare cells | at least 32 two-input gates, 8 inverters and 4 buffers within 20 um of every control register | 22 of 2,941 taken; worst register 56, 14, 7 | 22 of 3,009; worst 64, 14, 7 | 2,941 / 3,009 cells; worst 56, 14, 7 / 64, 14, 8 |
+| Throughput | one decision per 1,120 cycles (plan 1,060) | 1,028 cycles per decision (patched bench `test=workload` at 941 ps) | 1,028 at 833 ps | 1,028 |
+| Planned size | about 52,000 cells; limit `cells` = 104,000, synthesis up to 1.5 times that | 96,267 cells in the patched netlist, 109,321 placed | 96,714, 111,494 | 96,245 / 96,692 synthesized |
+| Outline and pins | goal `die_area_um2` at most 36,532.1 um2; frozen ports, pins, pin order, outline | die 234.090 x 156.060 um, pins as release 1.0's; 56.95% | the same; 57.74% | the same |
 | Scan | 16 chains within 10% | 16 chains of 914 to 915 flops, one lockup latch, shift simulation passes; spare flops in no chain | the same | the same |
-| Layers | signals M1 to M7, three M7 bands free | M2 to M7 signals, bands free, the abstract's M7 open over them (view check) | the same | the same |
-| SLVT share | at most 35% of cells | 3.51% (spares left out) | 13.25% | 4.35 / 12.64% |
+| Layers | signals M1 to M7, three M7 bands free | M2 to M7 signals, bands free, the abstract's M7 open over them (view check); the change's wires on M2 to M4, M5 and V4 where a changed net had M5 wire | the same | M2 to M7, bands free |
+| SLVT share | at most 35% of cells | 3.51% (spares left out) | 13.25% | 3.51 / 13.25% |
 | DRC, LVS | no marker beyond a stock block's | 0 violations (sampled windows); LVS clean | the same | the same |
-| Coverage | 90% of lines and branches | 98.1% of lines, 96.5% of branches | the same | the same |
+| Coverage | 90% of lines and branches | 98.17% of lines, 96.61% of branches (patched bench) | the same | 98.1 / 96.5% |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | the same | the same |
-| Equivalence | routed netlist against the RTL | proved (the project's checker, exit 0) | proved | proved |
+| Equivalence | routed netlist against the RTL | three proofs to the patched RTL, exit 0 | the same | proved |
 | Hand-off views | Liberty and abstract agree with the flat block | view check passes at SS and FF; GDS matches the LEF | the same | the same |
 
-The release 3.1 runs are recorded in runs/ under Release 3.1, the earlier ones under Release 3.0,
-Release 2.0, Release 1.1, Release 1.0, and ECO stage and the rebuilt layout.
+The release 3.2 runs are recorded in runs/ under Release 3.2, the earlier ones under Release 3.1,
+Release 3.0, Release 2.0, Release 1.1, Release 1.0, and ECO stage and the rebuilt layout.
 
 ## Building and testing
 
