@@ -61,6 +61,17 @@ METAL_ECO_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest view-ch
 metal-eco-checks: $(METAL_ECO_DB) $(METAL_ECO_SRC)/design.json
 	@$(METAL_ECO_MAKE) -k $(METAL_ECO_CHECKS) RTL_FILES="$(METAL_ECO_RTL_FILES)"
 
+# RELEASE 3.2 PICTURE
+# The change's region, drawn from the changed DEF (eco/picture_change.py) and committed under doc/images:
+# the spare gates taken, the wires of the nets that join them by layer, and the cells around them.
+METAL_ECO_PICTURE = doc/images/$(GRADE)_metal_eco_change.png
+
+.PHONY: metal-eco-picture
+metal-eco-picture: $(METAL_ECO_DB)
+	@test -n "$(GDS_LEFS)" || { echo "PICTURE FAIL: no LEFs from flow/settings.tcl (is FLOW_HOME set?)"; exit 1; }
+	@python3 eco/picture_change.py def=$(METAL_ECO_FINAL)/boldo_rsel.def picture=$(METAL_ECO_PICTURE) \
+	  "lefs=$(GDS_LEFS)" width=1200
+
 # RELEASE 3.2 PROOFS
 # Patched synthesis against the patched RTL, the patched netlist against the patched synthesis, and the
 # routed netlist against the patched netlist: together they tie the routed netlist to the patched RTL.
