@@ -24,7 +24,8 @@ The patch
   compares off by one, the gate dropped for a bit, on the wrong bit or on a bank's hold, ``ID`` bit 0,
   read data reloaded while RVALID waits) and passes only if the patched bench fails on each. All ten
   are killed, each by ``test=reserved``, and the check fails as it should on a list with a mutant that
-  changes nothing.
+  changes nothing. At the 1.2 GHz grade's period (``make change-mutants CHANGE_MUTANTS_PERIOD_NS=0.833``)
+  all ten are killed as well, each by ``test=reserved``.
 
 The patched bench fails on release 3.1's RTL in six runs and passes on the patched RTL at both periods.
 
@@ -90,6 +91,17 @@ at 1.0625 GHz, the select net and the read value at 1.2 GHz), since the router t
 V5 to M9 are held, and sign-off's ``[frozen]`` check holds them with the base layers, the clock tree and
 the boundary. No repair was needed, so no spare buffer was taken: the change's own paths keep over
 199 ps of setup slack at 1.2 GHz.
+
+The change's region at each grade, drawn by ``make metal-eco-picture`` from the changed DEF of the record
+run's build (commit 2645d35): the 22 spare gates taken in red, the wires of the 46 nets that join them by
+layer, every other cell in grey. At 1.0625 GHz the region is 77.7 x 32.2 um, at 1.2 GHz 73.0 x 22.8 um,
+each the gates' bounding box with 6 um around it; wires that leave it are drawn whole.
+
+.. image:: ../doc/images/boldo_rsel_metal_eco_change.png
+   :alt: Release 3.2's change at 1.0625 GHz: spare gates taken and the wires that join them
+
+.. image:: ../doc/images/boldo_rsel_1200mhz_metal_eco_change.png
+   :alt: Release 3.2's change at 1.2 GHz: spare gates taken and the wires that join them
 
 Slack by path class (``flow/margins.tcl``, ``func`` mode, setup at SS and hold at FF, flow constraints
 on each database's extracted wires), release 3.1 against release 3.2; every class not listed moved by
@@ -189,7 +201,22 @@ The frozen table's 14 items are ports, base layers, clock tree, pins, pin order,
 V5, M6, V6, M7, V7, M8, V8 and M9, each with 0 changes against the grade's release 3.1 final DEF. Against
 release 3.1's record (50.25 and 56.16 mW, setup +10.3 and +10.6 ps, hold +10.2 and +10.6 ps) nothing moved
 by more than 0.02 ps or 0.001 mW. The record run wrote both configurations' 14 figures to runs/signoff.csv;
-release 3.2 is the commit that records them.
+release 3.2 is the commit that records them, a76a7fe.
+
+The release runs, ``signoff run signoff/GRADE_metal_eco.toml --release`` from commit a76a7fe on the
+record run's build with an empty HOME, both grades at once::
+
+      PASS  frozen       14 of 14 items passed, 494 s
+      PASS  goals        9 of 9 items passed, 0 s
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF PASS boldo_rsel_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+      PASS  frozen       14 of 14 items passed, 510 s
+      PASS  goals        8 of 8 items passed, 0 s
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF PASS boldo_rsel_1200mhz_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the same figures as the record run.
 
 Project checks of the changed databases in the same make, both grades passing: the routed checks
 (floorplan, slices, scan chains, outline and utilisation 56.95 and 57.74 %, SLVT share 3.51 and 13.25 %
@@ -218,10 +245,9 @@ build.
 Not run or not checked
 ----------------------
 
-- The release runs (``--release``) of both release 3.2 configurations are made from the release commit
-  on the record run's build, after this record.
+- The release runs reused the record run's build, as ``--release`` judges what is built; make was not
+  run again between them.
 - The held layers start at V5: M5 and V4 change where a net whose pins changed had M5 wire.
-- The mutants of the change run at 941 ps only, and the bench now uses all 12 runs that design.json
-  allows, so a further case must join an existing run.
+- The bench now uses all 12 runs that design.json allows, so a further case must join an existing run.
 - The router's timer reads the output ports lower than sign-off's report (note (a)); the difference was
   not traced inside the sign-off command.

@@ -48,6 +48,8 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-24  2efd25d   sign-off (b,d)  +10.7    0.0      +10.6   0         0      16,145     2026-12-24-release-3.2.rst
 2026-12-25  2645d35   sign-off (b)    +10.3    0.0      +10.2   0         0      15,864     2026-12-24-release-3.2.rst
 2026-12-25  2645d35   sign-off (b,d)  +10.7    0.0      +10.6   0         0      16,145     2026-12-24-release-3.2.rst
+2026-12-25  a76a7fe   release (b)     +10.3    0.0      +10.2   0         0      15,864     2026-12-24-release-3.2.rst
+2026-12-25  a76a7fe   release (b,d)   +10.7    0.0      +10.6   0         0      16,145     2026-12-24-release-3.2.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.

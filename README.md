@@ -16,7 +16,7 @@ the nine SRAMs stand in the north row, the three M7 bands left free for the pare
 and the pins are on the west, east and south edges. The routed wires of the two grades are drawn in
 doc/images/boldo_rsel_routed.png and doc/images/boldo_rsel_1200mhz_routed.png (`make picture-readme`).
 
-**Status: release 3.2, signed off at both speed grades in its record run.** Release 3.2 changes the
+**Status: release 3.2 (commit a76a7fe) signed off at both speed grades.** Release 3.2 changes the
 function in metal only: a UE of the reserved coherence code 3 has no allowed candidate (its result beat
 is its `ue_index` with every other field 0), and `ID` reads 0x52534C03
 ([interface](doc/interface.rst), section Release 3.2). Nothing else changes, latency and throughput
@@ -24,15 +24,18 @@ included. The change is a stage of its own on each grade's release 3.1 routed da
 metal-eco`): 22 spare gates wired in on the loaded values ahead of the registers' hold logic, with no
 cell added, removed, moved or resized, and only the 64 and 61 changed nets routed again on M2 to M4. Its
 sources are the patches in `eco/` (`make metal-eco-src`, `make bench-metal-eco`, `make
-change-mutants`). Release 3.2 is the commit that records both configurations' figures
+change-mutants`). Release 3.2, commit a76a7fe, is the commit that records both configurations' figures
 (`signoff/boldo_rsel_metal_eco.toml` and `signoff/boldo_rsel_1200mhz_metal_eco.toml`) in
 runs/signoff.csv. `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of 2645d35 with an empty build
 folder and an empty HOME rebuilt both grades' release 3.1 bases (byte-equal to release 3.1's), applied
 the change and gave `SIGNOFF PASS` for each (29 checks, the frozen table of base layers, clock tree,
 boundary and V5 to M9 and the goals of 0 cells changed and at most 70 nets rerouted included); every
 project check of both changed databases and the three proofs that tie the routed netlist to the patched
-RTL passed (run record [Release 3.2](runs/2026-12-24-release-3.2.rst)). The release runs
-(`--release`) follow from this commit. Main's RTL, model and bench stay release 3.1's, which is release
+RTL passed (run record [Release 3.2](runs/2026-12-24-release-3.2.rst)). The change's gates and wires are drawn in
+doc/images/boldo_rsel_metal_eco_change.png and doc/images/boldo_rsel_1200mhz_metal_eco_change.png
+(`make metal-eco-picture`). `signoff run
+signoff/GRADE_metal_eco.toml --release` from a76a7fe on that build then gave `SIGNOFF PASS` with 30
+checks, lock, frozen, goals and record included, for each grade. Main's RTL, model and bench stay release 3.1's, which is release
 3.0's function; release 3.2's are the patched copies. The SRAM power figures are estimates on the kit's
 abstract model.
 
@@ -64,7 +67,7 @@ same at both grades but for the clocks and the power goal.
 
 | Target | Limit | 1.0625 GHz, `boldo_rsel_metal_eco` | 1.2 GHz, `boldo_rsel_1200mhz_metal_eco` | Release 3.1, 1.0625 / 1.2 GHz |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 29 checks, frozen table and goals included; project checks and the three proofs pass | the same | SIGNOFF PASS, 29 checks each (30 with `--release`) |
+| Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 29 checks, frozen table and goals included (30 with `--release`, record included); project checks and the three proofs pass | the same | SIGNOFF PASS, 29 checks each (30 with `--release`) |
 | Metal only | `[frozen]` base layers, clock tree, boundary, V5 to M9; goals: 0 cells added, removed, moved, resized; at most 70 nets rerouted | frozen 14 of 14 items with 0 changes; 0 cells changed; 64 nets rerouted | 14 of 14; 0; 61 | (base) |
 | Function | code 3 allows no candidate; `ID` 0x52534C03 | patched bench passes at 941 ps, change mutants 10 of 10 killed | patched bench passes at 833 ps | code 3 as code 0; `ID` 0x52534C02 |
 | Core clock | 941 ps or 833 ps at SS with 5% OCV, 28 ps setup uncertainty | setup slack +10.3 ps (`func`, SS) | +10.7 ps | +10.3 / +10.6 ps |
@@ -131,7 +134,7 @@ signed off. The project's checks cover what the command does not measure. Other 
 on a damaged copy), `make power-breakdown POWER_RUN=...` (a sign-off run's power by class, unit, SRAM
 and flavour), `make leakage-report` (the router's leakage at SS and TT), `make gate-candidates`
 (register groups ranked by what a clock gate would save), `make gate-pulses-before` (SRAM accesses on
-release 1.1's RTL), `make earlier-release RELEASE=...`, `make frozen-pins` (the fixed pin list from
+release 1.1's RTL), `make earlier-release RELEASE=...`, `make metal-eco-picture` (release 3.2's change, drawn from its DEF), `make frozen-pins` (the fixed pin list from
 release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorplan`, `make pin-table` and
 `make cases` (regenerates the bench's cases from the model).
 
@@ -167,7 +170,7 @@ release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorpla
 - The SRAMs have typical timing views and a power model that charges every clock edge, so the SRAM
   power, hold at the SRAM inputs and the macros' SS leakage are estimates. The static drop is taken with
   ideal supplies at the block's M9 pins, and the drop in the parent's bumps and package adds to it.
-- The 1.2 GHz grade meets setup at SS by 10.6 ps, the 1.0625 GHz grade by 10.3 ps, and hold at FF by
+- In release 3.2 the 1.2 GHz grade meets setup at SS by 10.7 ps, the 1.0625 GHz grade by 10.3 ps, and hold at FF by
   10.6 and 10.2 ps. The Vt recovery stage spends setup slack down to the flow's 5 ps margin.
 - The spare cells are about 2.7% of the placed cells, twice the plan's 1.3%, because the control units'
   registers spread over much of the die and the plan keeps a reserve for one change on top of the rule
