@@ -108,8 +108,8 @@ RTL and the early sign-off run on the placed layout, and then the route, the Vt 
 with the project's checks of the filled database (SLVT share, outline and utilisation, scan chains,
 spare count, floorplan and slices again, the clock report and the scan shift simulation). The third runs the 1.2 GHz
 grade through global placement with the same checks, equivalence and early run, then the lock, design
-and bench checks of release 3.2's patched bench at both periods. CI took 17 minutes on a clean clone of
-commit 2efd25d, beside two sign-off runs.
+and bench checks of release 3.2's patched bench at both periods. CI took 15 minutes on a clean clone of
+commit a76a7fe with an empty HOME, beside two sign-off runs.
 
 Every target builds and checks the grade that `GRADE` names (`boldo_rsel`, the default, or
 `boldo_rsel_1200mhz`) in `build/GRADE`. `make signoff-base` (release 3.1's `make signoff`) rebuilds both grades side by side from a clean
