@@ -22,9 +22,7 @@ include checks/checks.mk
 include tests/scan/scan.mk
 include tests/eco/eco.mk
 include tests/unit/unit.mk
-include eco/eco.mk
-include eco/layout.mk
-include tests/metal_eco/metal_eco.mk
+include tests/change/change.mk
 
 SIGNOFF_CONFIG = signoff/$(GRADE).toml
 SIGNOFF_OUT = build/signoff/$(GRADE)
@@ -57,10 +55,10 @@ early: $(PLACED_DEF)
 # placement with its checks, equivalence of the placed netlist, the early sign-off run on the placed
 # layout, then the route and the project's checks of the routed database, the clock trees and the scan
 # chains. The third runs the 1.2 GHz grade through global placement with the same checks, equivalence and
-# early run, then release 3.2's patched bench at both periods. Each strand runs its steps in order.
+# early run. Each strand runs its steps in order.
 CHECK_BENCHES = model xcheck lane-gate sram-gate sram-gate-selftest bench bench-1200mhz
 CHECK_PLACED = place floorplan-check slice-check equivalence-place early
-CHECK_PLACED_1200MHZ = $(CHECK_PLACED) bench-metal-eco-short
+CHECK_PLACED_1200MHZ = $(CHECK_PLACED)
 CHECK_LAYOUT = $(CHECK_PLACED) route routed-checks clock-report scan-sim
 CHECK_JOBS ?= 4
 CHECK_PNR_THREADS ?= 4
@@ -91,15 +89,12 @@ PROJECT_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest spare-cou
 	sram-gate sram-gate-selftest gate-pulses gate-pulses-selftest \
 	view-check view-check-selftest slice-check-final slice-overflow-selftest
 
-.PHONY: signoff signoff-base signoff-grade project-checks $(addprefix signoff-,$(GRADES))
-# SIGNOFF_FLAGS takes --record or --release. make signoff signs off release 3.2 on the release 3.1 bases
-# that it builds (eco/layout.mk); make signoff-base signs off the bases themselves, as release 3.1 did.
+.PHONY: signoff signoff-grade project-checks $(addprefix signoff-,$(GRADES))
+# SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 FROZEN_START_DEF = build/releases/1.0/build/boldo_rsel/final/boldo_rsel.def
 
-signoff: signoff-metal-eco
-
-signoff-base: $(FROZEN_START_DEF)
+signoff: $(FROZEN_START_DEF)
 	@$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-,$(GRADES))
 
 $(addprefix signoff-,$(GRADES)): signoff-%:
@@ -116,10 +111,11 @@ signoff-grade: $(FROZEN_START_DEF)
 project-checks: $(PROJECT_CHECKS)
 
 # EARLIER RELEASES
-# make earlier-release RELEASE=1.0, 1.1, 2.0, 3.0 or 3.1 checks the release's commit out into a work tree under
-# build/releases and builds it there with that commit's own make rules: release 1.0 to its GDS and views,
-# release 1.1 from release 1.0's database through its ECO to its GDS and views, release 2.0 to its GDS and
-# views, releases 3.0 and 3.1 to both grades' GDS and views, one grade after the other.
+# make earlier-release RELEASE=1.0, 1.1, 2.0, 3.0, 3.1 or 3.2 checks the release's commit out into a work tree
+# under build/releases and builds it there with that commit's own make rules: release 1.0 to its GDS and
+# views, release 1.1 from release 1.0's database through its ECO to its GDS and views, release 2.0 to its
+# GDS and views, releases 3.0 and 3.1 to both grades' GDS and views, one grade after the other, and release
+# 3.2 to both grades' release 3.1 bases and then its change in metal on each, to its GDS and views.
 RELEASES_DIR = build/releases
 RELEASE_1.0_COMMIT = a14af58103de2c0b67ee09ee609a1fc3a8a5a456
 RELEASE_1.0_TARGETS = gds views
@@ -133,10 +129,13 @@ RELEASE_3.0_GRADES = boldo_rsel boldo_rsel_1200mhz
 RELEASE_3.1_COMMIT = 15f662deb6f4a46551f1972153c88959f83be96b
 RELEASE_3.1_TARGETS = gds views
 RELEASE_3.1_GRADES = boldo_rsel boldo_rsel_1200mhz
+RELEASE_3.2_COMMIT = a76a7febc483fb74c1d16ee18db89700f4db9aca
+RELEASE_3.2_TARGETS = metal-eco-gds metal-eco-views
+RELEASE_3.2_GRADES = boldo_rsel boldo_rsel_1200mhz
 
 .PHONY: earlier-release
 earlier-release:
-	@test -n "$(RELEASE_$(RELEASE)_COMMIT)" || { echo "give RELEASE=1.0, 1.1, 2.0, 3.0 or 3.1"; exit 2; }
+	@test -n "$(RELEASE_$(RELEASE)_COMMIT)" || { echo "give RELEASE=1.0, 1.1, 2.0, 3.0, 3.1 or 3.2"; exit 2; }
 	@tree=$(RELEASES_DIR)/$(RELEASE); \
 	if [ ! -e $$tree/.git ]; then \
 	  rm -rf $$tree; mkdir -p $(RELEASES_DIR); \

@@ -74,7 +74,8 @@
       "+test=registers",
       "+test=stress_k3",
       "+test=stress_k7",
-      "+test=clear"
+      "+test=clear",
+      "+test=reserved"
     ],
     "timescale": "1ps/1ps"
   },

@@ -81,7 +81,7 @@ Bits       Field           Meaning
 23:8       noise_var       noise variance, unsigned, value = noise_var x 2^-20
 25:24      coherence       0 nonCoherent, 1 partialAndNonCoherent, 2 fullyAndPartialAndNonCoherent,
                            3 reserved (see `Context capture`_: as 0 up to release 3.1, no
-                           allowed candidate from release 3.2)
+                           allowed candidate in releases 3.2 and 4.0)
 26         restart         start the UE from the initial RLS state
 =========  ==============  ================================================================
 
@@ -122,10 +122,10 @@ Coherence code          Allowed candidates c                             Count
 1                       0-11, 28-41, 50-52, 57-59                        32
 2                       0-61                                             62
 3, up to release 3.1    0-3, 28-33, 50, 57 (as code 0)                   12
-3, release 3.2          none                                             0
+3, releases 3.2, 4.0    none                                             0
 ======================  ===============================================  ==============
 
-In release 3.2 the coherence mask of code 3 is 0, so the effective mask of such a UE is 0 whatever
+In releases 3.2 and 4.0 the coherence mask of code 3 is 0, so the effective mask of such a UE is 0 whatever
 ``MASK_LO`` and ``MASK_HI`` hold, and its result beat is its ``ue_index`` with every other field 0,
 exactly as for a UE whose register mask leaves no candidate (see `Result stream`_). The UE is otherwise
 processed as before: it is counted in ``UE_COUNT`` and ``RESULT_COUNT``, its RLS state is written back
@@ -175,7 +175,7 @@ Bits       ``m_axis_tdata`` field
 
 Each capacity is the mean over the four subband groups of log2 det(I + W^H G W), rounded half to even
 to the field's LSB and saturated. A rank with no allowed candidate reports 0. With no allowed
-candidate at all the beat is ue_index with every other field 0; in release 3.2 that is every UE of
+candidate at all the beat is ue_index with every other field 0; in releases 3.2 and 4.0 that is every UE of
 coherence code 3. Selection, ties and the metric
 are specified in the evaluator section of the specification.
 
@@ -241,7 +241,8 @@ Release                ``ID``        Note
 =====================  ============  ====================================================
 1.0                    0x52534C01
 1.1, 2.0, 3.0, 3.1     0x52534C02    the same function at every port and register
-3.2                    0x52534C03    coherence code 3 allows no candidate, see `Release 3.2`_
+3.2, 4.0               0x52534C03    coherence code 3 allows no candidate, see `Release 3.2`_;
+                                     release 4.0 has it in the RTL, at every configuration
 =====================  ============  ====================================================
 
 A driver tells the releases apart by ``ID`` bits 7:0, the revision. Bits 31:8 read 0x52534C ("RSL") in
@@ -477,3 +478,12 @@ Ports, the other registers and their reset values, framing, back-pressure, reset
 pipeline and the throughput (one decision per 1,028 cycles with full-coherence UEs) are those of release
 3.1. A code 3 UE takes the evaluator's time of an empty mask (2 cycles, see the evaluator section of the
 specification), as a UE whose register mask leaves no candidate already did in release 3.1.
+
+Release 4.0
+-----------
+
+Release 4.0 has release 3.2's function in its RTL: every configuration (the full-size parts at
+1.0625 GHz and 1.2 GHz, and the compact part at 1.0625 GHz) behaves at every port and register as a
+release 3.2 part, ``ID`` 0x52534C03 included, so software sees one function whether a part was changed in
+metal or built from the new RTL. Latency and throughput are those of release 3.1. The compact part has
+the same ports, pin order and edges in a smaller outline (see the integration notes).

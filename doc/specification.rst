@@ -100,9 +100,11 @@ The coherence mask is that of the first beat's TUSER code (:doc:`interface`, sec
 Up to release 3.1 the reserved code 3 takes the mask of code 0. Release 3.2 gives it a mask of 0, so a
 UE of code 3 has no allowed candidate and its result beat is its ``ue_index`` with every other field 0,
 as for an all-zero register mask, and ``ID`` reads 0x52534C03. Release 3.2 is a change in metal only on
-release 3.1's layout at both grades; main's RTL and model are those of releases 3.0 and 3.1, and release 3.2's sources
-are the patches in ``eco/``, which ``make metal-eco-src`` applies to a copy. Nothing else changes, the
-latencies and the cycles per decision included.
+release 3.1's layout at both grades; its sources were patches to release 3.1's RTL, model, cases and
+bench, and they stay in release 3.2's commit. Release 4.0 has release 3.2's function in its RTL and
+model, in every configuration (both full-size grades and the compact part), with ``ID`` 0x52534C03 as on
+the release 3.2 parts. Nothing else changes from release 3.1, the latencies and the cycles per decision
+included.
 
 Bank ownership
 --------------

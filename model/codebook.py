@@ -86,8 +86,11 @@ _COHERENT_TPMIS = {
 
 
 def coherence_mask(code):
-    """62-bit candidate mask for a coherence code (3 counts as 0)."""
-    counts = _COHERENT_TPMIS[code if code in (0, 1, 2) else 0]
+    """62-bit candidate mask for a coherence code. Release 3.2: the reserved code 3 allows no
+    candidate (release 3.0 and 3.1 count it as 0)."""
+    if code not in (0, 1, 2):
+        return 0
+    counts = _COHERENT_TPMIS[code]
     mask = 0
     for rank, count in counts.items():
         for tpmi in range(count):

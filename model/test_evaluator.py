@@ -129,7 +129,7 @@ class CodebookTest(unittest.TestCase):
     def test_masks(self):
         counts = [bin(codebook.coherence_mask(code)).count("1")
                   for code in (0, 1, 2, 3)]
-        self.assertEqual(counts, [12, 32, 62, 12])
+        self.assertEqual(counts, [12, 32, 62, 0])
         non = codebook.coherence_mask(0)
         partial = codebook.coherence_mask(1)
         full = codebook.coherence_mask(2)

@@ -101,7 +101,7 @@ class Context(unittest.TestCase):
 
     def test_coherence_masks(self):
         for code, mask in ((0, NONCOHERENT_MASK), (1, PARTIAL_MASK), (2, top.MASK_ALL),
-                           (3, NONCOHERENT_MASK)):
+                           (3, 0)):
             self.block.send(make_beats(code), make_user(code, coherence=code))
             self.assertEqual(top.ctx_fields(self.block.contexts[-1])["cand_mask"], mask)
 
@@ -133,7 +133,7 @@ class Registers(unittest.TestCase):
         self.block = top.Boldo(process=False)
 
     def test_reset_values(self):
-        expected = {0x00: 0x52534C02, 0x04: 4, 0x08: 0xFFFFFFFF, 0x0C: 0x3FFFFFFF,
+        expected = {0x00: 0x52534C03, 0x04: 4, 0x08: 0xFFFFFFFF, 0x0C: 0x3FFFFFFF,
                     0x10: 0, 0x14: 0, 0x18: 0, 0x1C: 0x20}
         for address, value in expected.items():
             self.assertEqual(self.block.read(address), (value, top.OKAY))
@@ -264,6 +264,22 @@ class Results(unittest.TestCase):
         block.write(top.REG_MASK_HI, 0x3DFB_FFFC)
         results = block.send(make_beats(21), make_user(9, coherence=0))
         self.assertEqual(results, [9])
+
+    def test_reserved_coherence_allows_nothing(self):
+        # Release 3.2: code 3 gives the result of an all-zero mask, whatever the registers allow,
+        # and the UE's RLS state is written back as for any good UE.
+        block = top.Boldo()
+        empty = top.Boldo()
+        empty.write(top.REG_MASK_LO, 0)
+        empty.write(top.REG_MASK_HI, 0)
+        self.assertEqual(block.send(make_beats(23), make_user(0x5C, coherence=3)), [0x5C])
+        self.assertEqual(empty.send(make_beats(23), make_user(0x5C, coherence=0)), [0x5C])
+        empty.write(top.REG_MASK_LO, 0xFFFFFFFF)
+        empty.write(top.REG_MASK_HI, 0x3FFFFFFF)
+        self.assertEqual(block.send(make_beats(24), make_user(0x5C)),
+                         empty.send(make_beats(24), make_user(0x5C)))
+        self.assertEqual(block.ue_count, 2)
+        self.assertEqual(block.result_count, 2)
 
     def test_dropped_frame_leaves_state(self):
         beats = make_beats(22)

@@ -1,6 +1,6 @@
 """UE-level model of boldo_rsel: framing, registers, resets and results."""
 
-BLOCK_ID = 0x52534C02
+BLOCK_ID = 0x52534C03
 
 OKAY = 0
 SLVERR = 2

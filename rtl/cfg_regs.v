@@ -36,7 +36,7 @@ module cfg_regs #(
   output reg  [2:0]  clear_toggle       // drop, UE, result
 );
 
-  localparam [31:0] BLOCK_ID = 32'h5253_4C02;
+  localparam [31:0] BLOCK_ID = 32'h5253_4C03;
   localparam [1:0]  RESP_OKAY = 2'b00;
   localparam [1:0]  RESP_SLVERR = 2'b10;
 

@@ -27,31 +27,3 @@ boldo_rsel_1200mhz,setup_slack_ns,0.010645
 boldo_rsel_1200mhz,synth_cells,96692
 boldo_rsel_1200mhz,timed_endpoints,59726
 boldo_rsel_1200mhz,wire_length_um,707065
-boldo_rsel_1200mhz_metal_eco,bench_cycles_per_decision,1028
-boldo_rsel_1200mhz_metal_eco,cell_area_um2,16144.5
-boldo_rsel_1200mhz_metal_eco,core_area_um2,35568.8
-boldo_rsel_1200mhz_metal_eco,die_area_um2,36532.1
-boldo_rsel_1200mhz_metal_eco,excepted_endpoints,8
-boldo_rsel_1200mhz_metal_eco,exceptions,10
-boldo_rsel_1200mhz_metal_eco,hold_slack_ns,0.010635
-boldo_rsel_1200mhz_metal_eco,max_delays_ns,0.833
-boldo_rsel_1200mhz_metal_eco,period_ns,0.833
-boldo_rsel_1200mhz_metal_eco,power_mw,56.1626
-boldo_rsel_1200mhz_metal_eco,setup_slack_ns,0.010664
-boldo_rsel_1200mhz_metal_eco,synth_cells,96714
-boldo_rsel_1200mhz_metal_eco,timed_endpoints,59726
-boldo_rsel_1200mhz_metal_eco,wire_length_um,707384
-boldo_rsel_metal_eco,bench_cycles_per_decision,1028
-boldo_rsel_metal_eco,cell_area_um2,15863.6
-boldo_rsel_metal_eco,core_area_um2,35568.8
-boldo_rsel_metal_eco,die_area_um2,36532.1
-boldo_rsel_metal_eco,excepted_endpoints,8
-boldo_rsel_metal_eco,exceptions,10
-boldo_rsel_metal_eco,hold_slack_ns,0.010184
-boldo_rsel_metal_eco,max_delays_ns,0.941
-boldo_rsel_metal_eco,period_ns,0.941
-boldo_rsel_metal_eco,power_mw,50.25
-boldo_rsel_metal_eco,setup_slack_ns,0.010318
-boldo_rsel_metal_eco,synth_cells,96267
-boldo_rsel_metal_eco,timed_endpoints,59726
-boldo_rsel_metal_eco,wire_length_um,685176

@@ -76,8 +76,8 @@ def simulate(make, files, plusargs, period_ns, log, timeout):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Run hand-written mutants of the patched RTL on the patched bench.")
-    parser.add_argument("--src", required=True, help="the patched copy, with its design.json")
+        description="Run hand-written mutants of release 3.2's change on the bench.")
+    parser.add_argument("--src", required=True, help="the sources' root, with its design.json")
     parser.add_argument("--list", required=True, help="TOML list of mutants")
     parser.add_argument("--out", required=True, help="folder for the mutants and their logs")
     parser.add_argument("--period-ns", default="0.941")
@@ -111,8 +111,8 @@ def main():
         os.makedirs(os.path.dirname(path))
         with open(path, "w") as out:
             out.write(mutant["text"])
-        original = os.path.join(args.src, mutant["file"])
-        mutant["files"] = [path if f == original else f for f in files]
+        original = os.path.normpath(os.path.join(args.src, mutant["file"]))
+        mutant["files"] = [path if os.path.normpath(f) == original else f for f in files]
         if mutant["files"] == files:
             fail("mutant %s: %s is not among the design's files" % (mutant["name"], mutant["file"]))
 

@@ -16,15 +16,18 @@ the nine SRAMs stand in the north row, the three M7 bands left free for the pare
 and the pins are on the west, east and south edges. The routed wires of the two grades are drawn in
 doc/images/boldo_rsel_routed.png and doc/images/boldo_rsel_1200mhz_routed.png (`make picture-readme`).
 
-**Status: release 3.2 (commit a76a7fe) signed off at both speed grades.** Release 3.2 changes the
+**Status: release 3.2 (commit a76a7fe) signed off at both speed grades; release 4.0 in progress.** Main's
+RTL, model, cases and bench are now release 3.2's: the change below is in the RTL, `ID` reads 0x52534C03,
+and `make change-mutants` runs its mutants on main's RTL. Release 3.2's change stage, patches and
+configurations stay in its commit and are rebuilt by `make earlier-release RELEASE=3.2`. The figures below
+are release 3.2's until release 4.0 is signed off. Release 3.2 changes the
 function in metal only: a UE of the reserved coherence code 3 has no allowed candidate (its result beat
 is its `ue_index` with every other field 0), and `ID` reads 0x52534C03
 ([interface](doc/interface.rst), section Release 3.2). Nothing else changes, latency and throughput
 included. The change is a stage of its own on each grade's release 3.1 routed database (`make
 metal-eco`): 22 spare gates wired in on the loaded values ahead of the registers' hold logic, with no
 cell added, removed, moved or resized, and only the 64 and 61 changed nets routed again on M2 to M4. Its
-sources are the patches in `eco/` (`make metal-eco-src`, `make bench-metal-eco`, `make
-change-mutants`). Release 3.2, commit a76a7fe, is the commit that records both configurations' figures
+sources were patches to release 3.1's, in release 3.2's commit. Release 3.2, commit a76a7fe, is the commit that records both configurations' figures
 (`signoff/boldo_rsel_metal_eco.toml` and `signoff/boldo_rsel_1200mhz_metal_eco.toml`) in
 runs/signoff.csv. `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of 2645d35 with an empty build
 folder and an empty HOME rebuilt both grades' release 3.1 bases (byte-equal to release 3.1's), applied
@@ -33,23 +36,21 @@ boundary and V5 to M9 and the goals of 0 cells changed and at most 70 nets rerou
 project check of both changed databases and the three proofs that tie the routed netlist to the patched
 RTL passed (run record [Release 3.2](runs/2026-12-24-release-3.2.rst)). The change's gates and wires are drawn in
 doc/images/boldo_rsel_metal_eco_change.png and doc/images/boldo_rsel_1200mhz_metal_eco_change.png
-(`make metal-eco-picture`). `signoff run
+(`make metal-eco-picture` in release 3.2's commit). `signoff run
 signoff/GRADE_metal_eco.toml --release` from a76a7fe on that build then gave `SIGNOFF PASS` with 30
-checks, lock, frozen, goals and record included, for each grade. Main's RTL, model and bench stay release 3.1's, which is release
-3.0's function; release 3.2's are the patched copies. The SRAM power figures are estimates on the kit's
+checks, lock, frozen, goals and record included, for each grade. The SRAM power figures are estimates on the kit's
 abstract model.
 
 Release 3.1 (commit 15f662d), the base, is release 3.0 with spare cells: 173 clusters of 17 RVT cells at
 1.0625 GHz and 177 at 1.2 GHz, placed after scan stitching ([floorplan notes](doc/floorplan.rst),
 section Spare cells), signed off at both grades with `--record` and `--release` (run record
-[Release 3.1](runs/2026-12-24-release-3.1.rst)). `make signoff-base` signs off the bases as release 3.1
-did. The floorplan, pins, pin order and outline of every release since 1.0 are release 1.0's.
+[Release 3.1](runs/2026-12-24-release-3.1.rst)). The floorplan, pins, pin order and outline of every release since 1.0 are release 1.0's.
 
 Earlier releases are rebuilt from their commits by `make earlier-release RELEASE=1.0` (commit a14af58,
 to its GDS and views), `RELEASE=1.1` (release 1.1 is commit ad9005b; it is rebuilt from e614813, which
 has its sources and the equivalence rules of its three proofs), `RELEASE=2.0` (commit 398711e, to its
 GDS and views, rebuilt byte for byte), `RELEASE=3.0` (commit ae2bbe2, both grades to their GDS and
-views, rebuilt byte for byte) or `RELEASE=3.1` (commit 15f662d, both grades to their GDS and views, DEF and GDS rebuilt byte for byte), each in a
+views, rebuilt byte for byte) `RELEASE=3.1` (commit 15f662d, both grades to their GDS and views, DEF and GDS rebuilt byte for byte) or `RELEASE=3.2` (commit a76a7fe, both grades' release 3.1 bases and the change in metal on each, to their GDS and views), each in a
 work tree under `build/releases`. Release 1.1's routed netlist
 is proved against its RTL by a chain of three complete proofs (run record
 [Release 1.1](runs/2026-12-23-release-1.1.rst), section Equivalence). The repository carries no tag; the
@@ -107,12 +108,11 @@ placement with the floorplan and slice checks, the equivalence check of the plac
 RTL and the early sign-off run on the placed layout, and then the route, the Vt recovery stage and fill
 with the project's checks of the filled database (SLVT share, outline and utilisation, scan chains,
 spare count, floorplan and slices again, the clock report and the scan shift simulation). The third runs the 1.2 GHz
-grade through global placement with the same checks, equivalence and early run, then the lock, design
-and bench checks of release 3.2's patched bench at both periods. CI took 15 minutes on a clean clone of
+grade through global placement with the same checks, equivalence and early run. CI took 15 minutes on a clean clone of
 commit a76a7fe with an empty HOME, beside two sign-off runs.
 
 Every target builds and checks the grade that `GRADE` names (`boldo_rsel`, the default, or
-`boldo_rsel_1200mhz`) in `build/GRADE`. `make signoff-base` (release 3.1's `make signoff`) rebuilds both grades side by side from a clean
+`boldo_rsel_1200mhz`) in `build/GRADE`. `make signoff` rebuilds both grades side by side from a clean
 checkout to the GDS, its pictures and the hand-off views, rebuilds release 1.0 from its commit for the
 frozen table, runs the whole sign-off command on each (`signoff run signoff/GRADE.toml`, with
 `SIGNOFF_FLAGS=--record` or `--release`; 72 minutes on three jobs a grade, both grades at once, in the
@@ -121,11 +121,7 @@ report at SS, TT and FF, the scan shift simulation and its self-test, the spare 
 netlist against the RTL, the four-state reset simulation, the lane's and the SRAMs' clock-gate benches
 with their self-tests, the count of every clock gate's pulses on the workload with its self-test, the
 view check with its self-test, the slice check on the final database and the slice stage's overflow
-self-test. `make signoff-grade GRADE=...` runs one grade. `make signoff` builds the same bases, then for
-each grade applies release 3.2's change, writes its GDS, pictures and views, runs the sign-off command on
-`signoff/GRADE_metal_eco.toml` and the project's checks of the changed database (routed checks with the
-spare count, clock report, scan shift simulation and its self-test, view check, four-state reset
-simulation of the patched RTL) and the three proofs (`make metal-eco-proofs`). Only a `SIGNOFF PASS` of the command is
+self-test. `make signoff-grade GRADE=...` runs one grade. Only a `SIGNOFF PASS` of the command is
 signed off. The project's checks cover what the command does not measure. Other targets: `make synth`,
 `make place`, `make route`, `make eco` (the ECO stage on the routed database), `make vt-recovery`,
 `make gds`, `make views` (LEF, Liberty at SS and FF, SDC), `make view-check`,
@@ -134,7 +130,7 @@ signed off. The project's checks cover what the command does not measure. Other 
 on a damaged copy), `make power-breakdown POWER_RUN=...` (a sign-off run's power by class, unit, SRAM
 and flavour), `make leakage-report` (the router's leakage at SS and TT), `make gate-candidates`
 (register groups ranked by what a clock gate would save), `make gate-pulses-before` (SRAM accesses on
-release 1.1's RTL), `make earlier-release RELEASE=...`, `make metal-eco-picture` (release 3.2's change, drawn from its DEF), `make frozen-pins` (the fixed pin list from
+release 1.1's RTL), `make earlier-release RELEASE=...`, `make change-mutants` (hand-written mutants of release 3.2's change on main's RTL) with `make change-mutants-selftest`, `make frozen-pins` (the fixed pin list from
 release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorplan`, `make pin-table` and
 `make cases` (regenerates the bench's cases from the model).
 
