@@ -30,8 +30,3 @@ proc hook_eco_round_undo {} {
 # on a routed layout whose six ends missed by under 2 ps.
 dict set hook_args eco_hold {-hold_missed_only}
 
-# METAL-ONLY CHANGE
-# The router keeps the changed nets on the change's layers, so that the layers above stay as they are.
-proc hook_metal_eco_layers {} {
-  set_net_routing -layers $::eco_route_layers [get_nets $::eco_nets]
-}
