@@ -47,11 +47,23 @@ endef
 FORCE:
 
 # SYNTHESIS
-SYNTH_DIR ?= $(BUILD_DIR)/synth
+# A configuration that takes another grade's netlist (SYNTH_FROM names that grade) reads it from that
+# grade's folder and is never synthesized on its own: it has no synthesis rule, and stops if the netlist is
+# missing.
 SYNTH_SDC = constraints/boldo_rsel_func.sdc
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl flow/grades.tcl $(wildcard constraints/boldo_rsel_func*.sdc)
 
 .PHONY: synth
+ifdef SYNTH_FROM
+SYNTH_DIR = build/$(SYNTH_FROM)/synth
+
+synth:
+	@echo "SYNTHESIS: $(GRADE) takes the netlist of $(SYNTH_FROM) and is never synthesized on its own"; exit 1
+
+$(SYNTH_DIR)/boldo_rsel.v:
+	@echo "SYNTHESIS: $@ is missing; make synth GRADE=$(SYNTH_FROM) builds it"; exit 1
+else
+SYNTH_DIR ?= $(BUILD_DIR)/synth
 synth: $(SYNTH_DIR)/boldo_rsel.v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -64,6 +76,7 @@ $(SYNTH_DIR)/boldo_rsel.v: $(SYNTH_DIR)/inputs.sha256
 	@! grep -h 'SDC-002' $(SYNTH_DIR)/synth.log || { echo "SYNTHESIS FAIL: a constraint command failed"; rm -f $@; exit 1; }
 	grep -h '\[FLOW-040\]' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/boldo_rsel.units.txt
 	cat $(SYNTH_DIR)/boldo_rsel.units.txt
+endif
 
 # EQUIVALENCE
 # The checker refuses paths through the build link and inputs in its working folder, so each job runs in the
