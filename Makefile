@@ -1,19 +1,29 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
-# SPEED GRADE
-# One RTL, two speed grades on one floorplan: boldo_rsel (1.0625 GHz, the low-power part) and
-# boldo_rsel_1200mhz (1.2 GHz). GRADE names the grade that a target builds and checks; each has its own
-# build folder, design description and sign-off configuration, and flow/grades.tcl holds the settings that
-# differ between them. make signoff and make check run both.
+# SPEED GRADES AND CONFIGURATIONS
+# One RTL, two speed grades on the full-size floorplan: boldo_rsel (1.0625 GHz, the low-power part) and
+# boldo_rsel_1200mhz (1.2 GHz), and the compact derivative boldo_rsel_compact: the 1.0625 GHz grade's
+# netlist, constraints and goals in a smaller outline. GRADE names the configuration that a target builds
+# and checks; each has its own build folder and sign-off configuration, and flow/grades.tcl holds the
+# settings that differ between them. The compact takes the 1.0625 GHz grade's synthesized netlist and
+# design description, and is never synthesized on its own.
 GRADES = boldo_rsel boldo_rsel_1200mhz
+COMPACT = boldo_rsel_compact
+CONFIGS = $(GRADES) $(COMPACT)
 GRADE ?= boldo_rsel
-ifeq ($(filter $(GRADE),$(GRADES)),)
-$(error GRADE=$(GRADE) names no speed grade; give one of $(GRADES))
+ifeq ($(filter $(GRADE),$(CONFIGS)),)
+$(error GRADE=$(GRADE) names no configuration; give one of $(CONFIGS))
 endif
 export GRADE
 BUILD_DIR = build/$(GRADE)
+ifeq ($(GRADE),$(COMPACT))
+SYNTH_FROM = boldo_rsel
+SYNTH_NETLIST = build/$(SYNTH_FROM)/synth/boldo_rsel.v
+DESIGN_JSON = design.json
+else
 DESIGN_JSON = $(if $(filter boldo_rsel,$(GRADE)),design.json,design_$(patsubst boldo_rsel_%,%,$(GRADE)).json)
+endif
 
 include tools/tools.mk
 include flow/flow.mk
@@ -49,26 +59,38 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-# The test command of the README, in three strands side by side. One runs the model's tests, the reset
-# check, the clock-gate benches, then bench, coverage and mutants at the 1.0625 GHz grade's period and the
-# bench alone at the 1.2 GHz grade's. The second runs the 1.0625 GHz grade's flow through global
-# placement with its checks, equivalence of the placed netlist, the early sign-off run on the placed
-# layout, then the route and the project's checks of the routed database, the clock trees and the scan
-# chains. The third runs the 1.2 GHz grade through global placement with the same checks, equivalence and
-# early run. Each strand runs its steps in order.
+# The test command of the README, in three strands side by side, after the 1.0625 GHz grade's synthesis,
+# which the compact takes. One runs the model's tests, the reset check, the clock-gate benches, then bench,
+# coverage and mutants at the 1.0625 GHz grade's period and the bench alone at the 1.2 GHz grade's, and
+# then the compact through global placement with the floorplan, outline and slice checks, the outline
+# check's self-test, equivalence of the placed netlist and the early sign-off run. The second runs the
+# 1.0625 GHz grade's flow through global placement with its checks, equivalence of the placed netlist, the
+# early sign-off run on the placed layout, then the route and the project's checks of the routed database,
+# the clock trees and the scan chains. The third runs the 1.2 GHz grade through global placement with the
+# same checks, equivalence and early run. Each strand runs its steps in order.
 CHECK_BENCHES = model xcheck lane-gate sram-gate sram-gate-selftest bench bench-1200mhz
 CHECK_PLACED = place floorplan-check slice-check equivalence-place early
 CHECK_PLACED_1200MHZ = $(CHECK_PLACED)
+CHECK_PLACED_COMPACT = place floorplan-check outline-check-placed outline-selftest slice-check equivalence-place early
 CHECK_LAYOUT = $(CHECK_PLACED) route routed-checks clock-report scan-sim
 CHECK_JOBS ?= 4
 CHECK_PNR_THREADS ?= 4
 
-.PHONY: check-benches check-layout check-placed bench-1200mhz
-check:
+.PHONY: check-benches check-layout check-placed check-compact check-netlist bench-1200mhz
+check: check-netlist
 	@$(MAKE) --no-print-directory -j 3 check-benches check-layout check-placed
+
+# The 1.0625 GHz grade's netlist, built once before any layout starts
+check-netlist:
+	@$(MAKE) --no-print-directory synth GRADE=boldo_rsel
 
 check-benches:
 	@$(MAKE) --no-print-directory -j 1 $(CHECK_BENCHES) SIGNOFF_JOBS=$(CHECK_JOBS)
+	@$(MAKE) --no-print-directory check-compact
+
+check-compact:
+	@$(MAKE) --no-print-directory -j 1 $(CHECK_PLACED_COMPACT) GRADE=$(COMPACT) SIGNOFF_JOBS=$(CHECK_JOBS) \
+	  PNR_THREADS=$(CHECK_PNR_THREADS) EQ_THREADS=$(CHECK_PNR_THREADS)
 
 bench-1200mhz:
 	signoff run signoff/boldo_rsel_1200mhz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/boldo_rsel_1200mhz/bench
@@ -81,23 +103,37 @@ check-placed:
 	  PNR_THREADS=$(CHECK_PNR_THREADS) SYNTH_THREADS=$(CHECK_PNR_THREADS) EQ_THREADS=$(CHECK_PNR_THREADS)
 
 # FULL SIGN-OFF
-# From a clean checkout, for each grade side by side: synthesis, the layout to GDS and its pictures, the
-# sign-off command, then the project's own checks of the routed design. Every step runs even when one
-# before it fails, and the target fails if any did. make signoff-grade GRADE=... runs one grade.
+# From a clean checkout: release 1.0 for the frozen tables, the 1.0625 GHz grade's synthesis (which the
+# compact takes), then for each configuration the layout to GDS and its pictures, the sign-off command and
+# the project's own checks of the routed design. The two grades run side by side; the compact starts when
+# the 1.0625 GHz grade has finished, so that at most two sign-off runs and two layouts stand on the machine
+# at once. Every step runs even when one before it fails, and the target fails if any did. make
+# signoff-grade GRADE=... runs one configuration.
 SIGNOFF_FULL_JOBS ?= 3
 PROJECT_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest spare-count-selftest equivalence-final xcheck lane-gate lane-gate-selftest \
 	sram-gate sram-gate-selftest gate-pulses gate-pulses-selftest \
 	view-check view-check-selftest slice-check-final slice-overflow-selftest
+# The compact's die is held to its area limit by the outline check, which must fail on a larger die.
+ifeq ($(GRADE),$(COMPACT))
+PROJECT_CHECKS += outline-selftest
+endif
 
-.PHONY: signoff signoff-grade project-checks $(addprefix signoff-,$(GRADES))
+.PHONY: signoff signoff-grade project-checks signoff-boldo_rsel-then-compact $(addprefix signoff-,$(CONFIGS))
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 FROZEN_START_DEF = build/releases/1.0/build/boldo_rsel/final/boldo_rsel.def
 
 signoff: $(FROZEN_START_DEF)
-	@$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-,$(GRADES))
+	@$(MAKE) --no-print-directory synth GRADE=boldo_rsel
+	@$(MAKE) --no-print-directory -k -j 2 signoff-boldo_rsel_1200mhz signoff-boldo_rsel-then-compact
 
-$(addprefix signoff-,$(GRADES)): signoff-%:
+signoff-boldo_rsel-then-compact:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-boldo_rsel || status=1; \
+	$(MAKE) --no-print-directory signoff-$(COMPACT) || status=1; \
+	exit $$status
+
+$(addprefix signoff-,$(CONFIGS)): signoff-%:
 	@$(MAKE) --no-print-directory signoff-grade GRADE=$* > build/signoff-$*.log 2>&1; status=$$?; \
 	  grep -h -E '^(SIGNOFF|make: \*\*\*)' build/signoff-$*.log; echo "grade $*: exit $$status, log build/signoff-$*.log"; exit $$status
 

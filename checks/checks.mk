@@ -17,6 +17,33 @@ scan-check: $(ROUTED_DB)
 	@$(FLOW_ENV) CHECK_DB=$(ROUTED_DB) $(PNR) checks/scan_check.tcl > $(PNR_DIR)/scan_check.log 2>&1; \
 	  status=$$?; grep -h -E '^(PASS|FAIL|SCAN|Error)' $(PNR_DIR)/scan_check.log; exit $$status
 
+# The outline check on the placed database, as CI runs it for the compact before routing; placement
+# legality is left out there, since global placement does not legalise.
+.PHONY: outline-check-placed outline-selftest
+outline-check-placed: $(PLACED_DB)
+	@$(FLOW_ENV) CHECK_DB=$(PLACED_DB) OUTLINE_LEGALITY=skip $(PNR) checks/outline_check.tcl > $(PNR_DIR)/outline_check_placed.log 2>&1; \
+	  status=$$?; grep -h -E '^(PASS|FAIL|SKIP|OUTLINE|UTILISATION|PLACEMENT|Error)' $(PNR_DIR)/outline_check_placed.log; exit $$status
+
+# SELF-TEST
+# A copy of the placed database with a die 40 sites wider at 1.5:1 (about 2.2 um wider, 1.4 um taller and
+# 620 um2 more): for a configuration with a die area limit (the compact), the outline check must fail on its
+# die area there.
+OUTLINE_SELFTEST_DIR = $(BUILD_DIR)/outline_selftest
+
+outline-selftest: $(PLACED_DB)
+	@rm -rf $(OUTLINE_SELFTEST_DIR) && mkdir -p $(OUTLINE_SELFTEST_DIR)
+	@$(FLOW_ENV) CHECK_DB=$(PLACED_DB) STEP_SITES=40 OUT_DB=$(OUTLINE_SELFTEST_DIR)/larger.odb \
+	  $(PNR) tests/outline/larger_die.tcl > $(OUTLINE_SELFTEST_DIR)/larger.log 2>&1 \
+	  || { tail -n 5 $(OUTLINE_SELFTEST_DIR)/larger.log; echo "OUTLINE SELFTEST FAIL: no larger copy"; exit 1; }
+	@grep -h '^OUTLINE SELFTEST' $(OUTLINE_SELFTEST_DIR)/larger.log
+	@if $(FLOW_ENV) CHECK_DB=$(OUTLINE_SELFTEST_DIR)/larger.odb PNR_DIR=$(OUTLINE_SELFTEST_DIR) $(PNR) checks/outline_check.tcl \
+	    > $(OUTLINE_SELFTEST_DIR)/check.log 2>&1; then \
+	  echo "OUTLINE SELFTEST FAIL: the check passed a larger die"; exit 1; \
+	fi
+	@grep -h '^FAIL die area' $(OUTLINE_SELFTEST_DIR)/check.log \
+	  || { echo "OUTLINE SELFTEST FAIL: the check failed, but not on the die area"; tail -n 5 $(OUTLINE_SELFTEST_DIR)/check.log; exit 1; }
+	@echo "OUTLINE SELFTEST PASS: the outline check fails on a larger die"
+
 # Free spares within spare_radius of every control register
 SPARE_COUNT_LOG ?= $(PNR_DIR)/spare_count.log
 

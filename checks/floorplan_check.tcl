@@ -26,6 +26,11 @@ check {abs($ratio - $outline_ratio) < 0.001} "outline [format {%.3f x %.3f} $die
 if {[info exists frozen_die_width]} {
   check {abs($die_width - $frozen_die_width) < 0.001} [format "die width %.3f um, the frozen %.3f um" $die_width $frozen_die_width]
 }
+# The compact's die is held to its limit, so that a larger outline fails here, long before sign-off's goal.
+if {[info exists die_area_limit]} {
+  check {$die_width * $die_height <= $die_area_limit} [format "die area %.1f um2, at most %.1f um2" \
+    [expr {$die_width * $die_height}] $die_area_limit]
+}
 
 # Fillers and decaps of a routed database only take up the space that is left, so they stay out.
 set macro_area 0.0

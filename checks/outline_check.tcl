@@ -30,6 +30,11 @@ check {abs($ratio - $outline_ratio) < 0.001} [format "outline ratio %.4f (%.1f w
 if {[info exists frozen_die_width]} {
   check {abs([microns [$die dx]] - $frozen_die_width) < 0.001} [format "die width %.3f um, the frozen %.3f um" [microns [$die dx]] $frozen_die_width]
 }
+# The compact's die is held to its limit (flow/settings.tcl, section COMPACT FLOORPLAN).
+if {[info exists die_area_limit]} {
+  set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+  check {$die_area <= $die_area_limit} [format "die area %.1f um2, at most %.1f um2" $die_area $die_area_limit]
+}
 
 # UTILISATION
 # Fillers and decaps only take up the space that is left, so they stay out. Taps count, as in the starting
@@ -95,27 +100,33 @@ puts "PLACEMENT [join [lmap {placement count} $status { list $count $placement }
 check {[llength $unplaced] == 0} "every instance placed ([llength $unplaced] not)[expr {[llength $unplaced] ? ": [join [lrange $unplaced 0 9] {, }]" : ""}]"
 check {[llength $loose_spares] == 0} "$spares spare cells placed FIRM ([llength $loose_spares] not)[expr {[llength $loose_spares] ? ": [join [lrange $loose_spares 0 9] {, }]" : ""}]"
 
-# Legality faults by kind
-set report $::env(PNR_DIR)/outline_check_placement.rpt
-file delete $report
-set illegal [catch {check_placement -verbose -report_file_name $report} message]
-set faults {}
-if {[file exists $report]} {
-  set kind ""
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^"(\w+)": \{"description"} $line -> name]} {
-      set kind $name
-    } elseif {$kind ne "" && [string match {\{"shape"*} $line]} {
-      dict incr faults $kind
+# Legality faults by kind. On the global placement's database (OUTLINE_LEGALITY=skip) cells are not yet
+# legalised, so legality is left out there and said so.
+set legality [expr {!([info exists ::env(OUTLINE_LEGALITY)] && $::env(OUTLINE_LEGALITY) eq "skip")}]
+if {!$legality} {
+  puts "SKIP placement legality: the database is global placement's, legalised only by later stages"
+} else {
+  set report $::env(PNR_DIR)/outline_check_placement.rpt
+  file delete $report
+  set illegal [catch {check_placement -verbose -report_file_name $report} message]
+  set faults {}
+  if {[file exists $report]} {
+    set kind ""
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^"(\w+)": \{"description"} $line -> name]} {
+        set kind $name
+      } elseif {$kind ne "" && [string match {\{"shape"*} $line]} {
+        dict incr faults $kind
+      }
     }
+    close $file
   }
-  close $file
+  set fault_text [expr {[dict size $faults] ? [join [lmap {kind count} $faults { list $count $kind }] {, }] : "no faults"}]
+  check {!$illegal && [dict size $faults] == 0} "placement legal ($fault_text)"
 }
-set fault_text [expr {[dict size $faults] ? [join [lmap {kind count} $faults { list $count $kind }] {, }] : "no faults"}]
-check {!$illegal && [dict size $faults] == 0} "placement legal ($fault_text)"
 
 if {[llength $failures]} {
   error "outline check: [llength $failures] of the targets missed"
 }
-puts "OUTLINE CHECK PASS"
+puts "OUTLINE CHECK PASS[expr {$legality ? "" : " (placement legality not checked)"}]"

@@ -57,7 +57,8 @@ set c [expr {4 * $core_margin * $core_margin - $core_area}]
 set die_width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 
 # The outline was fixed at RTL freeze, so the area above now only shows the utilisation it starts at.
-puts [format "FLOORPLAN the cell area asks for a die %.3f um wide, the outline is fixed at %.3f um" $die_width $frozen_die_width]
+puts [format "FLOORPLAN the cell area asks for a die %.3f um wide (%.1f um2 at %.1f:1), the outline is fixed at %.3f um" \
+  $die_width [expr {$die_width * $die_width / $outline_ratio}] $outline_ratio $frozen_die_width]
 set sites [expr {round(($frozen_die_width - 2 * $core_margin) / $site_width)}]
 set die_width [expr {$sites * $site_width + 2 * $core_margin}]
 set die_height [expr {round($die_width / $outline_ratio * 1000) / 1000.0}]
@@ -165,11 +166,60 @@ foreach centre $band_centres {
 # The pins were fixed at RTL freeze. Each signal pin takes its layer and box from the fixed list, which is
 # written from release 1.0's final DEF, so a new netlist keeps the parent's pin map.
 set pin_file [open $frozen_pin_file]
-set pins_placed 0
+set pin_lines {}
 foreach line [split [read $pin_file] \n] {
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
+  if {$line ne "" && [string index $line 0] ne "#"} {
+    lappend pin_lines $line
   }
+}
+close $pin_file
+
+# The compact keeps each pin's edge, layer, order and spacing. West and east pins move down with the macro
+# row, so that they keep their distance below it; south pins move with the die's width, so that their span
+# keeps its share of the edge. Each layer's shift is a whole number of its tracks, so every pin stays on a
+# track, and the east edge's pins keep their distance from the full-size east edge.
+if {[info exists pin_shift] && $pin_shift} {
+  set tech [ord::get_db_tech]
+  set south_min ""
+  set south_max ""
+  foreach line $pin_lines {
+    lassign $line name layer_name x1 y1 x2 y2
+    if {$y1 == 0} {
+      set south_min [expr {$south_min eq "" ? $x1 : min($south_min, $x1)}]
+      set south_max [expr {$south_max eq "" ? $x2 : max($south_max, $x2)}]
+    }
+  }
+  set full_width_dbu [dbu $full_die_width]
+  set full_height_dbu [dbu [expr {round($full_die_width / $outline_ratio * 1000) / 1000.0}]]
+  set die_width_dbu [dbu $die_width]
+  set south_mid [expr {($south_min + $south_max) / 2.0}]
+  set row_shift [expr {[dbu $macro_bottom] - [dbu $full_macro_bottom]}]
+  set shifted {}
+  foreach line $pin_lines {
+    lassign $line name layer_name x1 y1 x2 y2
+    set pitch [[$tech findLayer $layer_name] getPitch]
+    if {$y1 == 0} {
+      set dx [expr {round($south_mid * ($die_width_dbu - $full_width_dbu) / double($full_width_dbu) / $pitch) * $pitch}]
+      lappend shifted [list $name $layer_name [expr {$x1 + $dx}] $y1 [expr {$x2 + $dx}] $y2]
+    } else {
+      set dy [expr {round($row_shift / double($pitch)) * $pitch}]
+      if {$x2 == $full_width_dbu} {
+        set dx [expr {$die_width_dbu - $full_width_dbu}]
+      } elseif {$x1 == 0} {
+        set dx 0
+      } else {
+        error "pin $name of the fixed list is on no west, east or south edge"
+      }
+      lappend shifted [list $name $layer_name [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]
+    }
+  }
+  set pin_lines $shifted
+  puts [format "FLOORPLAN pins shifted: west and east by the macro row's %.3f um, south by %.3f um" \
+    [microns $row_shift] [microns [expr {$south_mid * ($die_width_dbu - $full_width_dbu) / double($full_width_dbu)}]]]
+}
+
+set pins_placed 0
+foreach line $pin_lines {
   lassign $line name layer_name x1 y1 x2 y2
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -183,7 +233,6 @@ foreach line [split [read $pin_file] \n] {
   $bpin setPlacementStatus PLACED
   incr pins_placed
 }
-close $pin_file
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL" && ![llength [$bterm getBPins]]} {
     error "port [$bterm getName] is not on the fixed pin list"

@@ -97,9 +97,35 @@ set height [expr {$region_top - $core_bottom}]
 set band_right [expr {$core_right - ($core_right - $core_left) * [area_of $slice_east] / $total_area}]
 set regions {}
 dict set regions $slice_east [list $band_right $core_bottom $core_right $region_top]
+
+# A band named in slice_table_bands is as tall as its table's strips need: for each instance, a column of
+# the table's bits at its rows a bit and the strip's margins, in whole rows. The other bands share the rest
+# by area.
+set table_height {}
+set band_row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+dict for {band table} $slice_table_bands {
+  set spec [dict get $slice_tables $table]
+  set strips [dict size [lindex [slice_registers $block $spec] 0]]
+  set strip_height [expr {[dict get $spec column_bits] * [dict get $spec rows] * $band_row_height + 2 * $slice_margin}]
+  set strip_height [expr {ceil($strip_height / $band_row_height - 1e-6) * $band_row_height}]
+  dict set table_height $band [expr {$strips * $strip_height}]
+  puts [format "REGION band %s sized from table %s: %d strips of %.2f um, %.2f um" $band $table $strips \
+    $strip_height [expr {$strips * $strip_height}]]
+}
+set shared_height [expr {$height - [tcl::mathop::+ 0.0 {*}[dict values $table_height]]}]
+set shared_area [expr {$total_area - [area_of $slice_east]}]
+dict for {band units} $slice_bands {
+  if {[dict exists $table_height $band]} {
+    set shared_area [expr {$shared_area - [area_of $units]}]
+  }
+}
 set y $core_bottom
 foreach {band units} $slice_bands {
-  set band_top [expr {$y + $height * [area_of $units] / ($total_area - [area_of $slice_east])}]
+  if {[dict exists $table_height $band]} {
+    set band_top [expr {$y + [dict get $table_height $band]}]
+  } else {
+    set band_top [expr {$y + $shared_height * [area_of $units] / $shared_area}]
+  }
   set x $core_left
   foreach unit $units {
     set unit_right [expr {$x + ($band_right - $core_left) * [area_of $unit] / [area_of $units]}]

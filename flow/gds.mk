@@ -51,8 +51,8 @@ $(FINAL_PICTURE) $(ROUTING_PICTURE) &: $(FINAL_PICTURE).sum
 	@echo "pictures $(FINAL_PICTURE) $(ROUTING_PICTURE)"
 
 # README PICTURE
-# Small whole-die picture, committed
-README_PICTURE = doc/images/boldo_rsel_routed.png
+# Small whole-die picture of each configuration, committed
+README_PICTURE = doc/images/$(GRADE)_routed.png
 
 .PHONY: picture-readme
 picture-readme: $(FINAL_DEF) flow/picture_final.tcl
@@ -65,8 +65,8 @@ picture-readme: $(FINAL_DEF) flow/picture_final.tcl
 # The pin table and the picture are generated from the final DEF and committed. The DEF is left out of
 # the prerequisites, because FINAL_DEF may name the DEF of another layout and the route's rules would then
 # start the flow.
-PIN_MAP = doc/pin_map.rst
-FLOORPLAN_PICTURE = doc/images/boldo_rsel_floorplan.png
+PIN_MAP = doc/$(if $(filter boldo_rsel_compact,$(GRADE)),pin_map_compact.rst,pin_map.rst)
+FLOORPLAN_PICTURE = doc/images/$(GRADE)_floorplan.png
 FLOORPLAN_PICTURE_WIDTH ?= 800
 
 .PHONY: frozen-pins

@@ -1,9 +1,11 @@
-# SPEED GRADES
-# One RTL is built as two speed grades on the same floorplan. GRADE (from the environment) names the grade:
-# its design name, its build folder under build/ and its sign-off configuration under signoff/. This file
-# holds every setting that differs between the grades; the constraints, the flow settings and the floorplan
-# scripts read it and are otherwise shared. Periods are in ps; cfg_clk runs at twice the core period,
-# synchronous with it.
+# SPEED GRADES AND CONFIGURATIONS
+# One RTL is built as two speed grades on the full-size floorplan, and the 1.0625 GHz grade also as a
+# compact derivative. GRADE (from the environment) names the configuration: its build folder under build/
+# and its sign-off configuration under signoff/. This file holds every setting that differs between them;
+# the constraints, the flow settings and the floorplan scripts read it and are otherwise shared. Periods
+# are in ps; cfg_clk runs at twice the core period, synchronous with it. floorplan names the outline:
+# full (release 1.0's, fixed at RTL freeze) or compact (flow/settings.tcl, section COMPACT FLOORPLAN). The
+# compact takes the 1.0625 GHz grade's netlist, clocks, margins and Vt steps.
 set grade_settings {
   boldo_rsel {
     clk_period 941
@@ -12,6 +14,7 @@ set grade_settings {
     vt_steps {{SL L} {L R}}
     vt_setup_guard 1.0
     vt_hold_guard 1.0
+    floorplan full
   }
   boldo_rsel_1200mhz {
     clk_period 833
@@ -20,6 +23,16 @@ set grade_settings {
     vt_steps {{SL L} {L R}}
     vt_setup_guard 1.0
     vt_hold_guard 1.0
+    floorplan full
+  }
+  boldo_rsel_compact {
+    clk_period 941
+    setup_margin 5
+    hold_margin 10
+    vt_steps {{SL L} {L R}}
+    vt_setup_guard 1.0
+    vt_hold_guard 1.0
+    floorplan compact
   }
 }
 

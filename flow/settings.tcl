@@ -123,6 +123,23 @@ set crossing_balance_limit 25       ;# ps between the two trees at the crossing 
 # turn, SLVT to LVT first) and guards (ps over the setup and hold margins while swapping) are the grade's.
 source [file join [file dirname [info script]] grades.tcl]
 
+# COMPACT FLOORPLAN
+# The compact derivative of the 1.0625 GHz grade (GRADE boldo_rsel_compact): the full-size outline's method
+# at 62% starting utilisation and 1.5:1 on the grade's netlist, whose width is then fixed as the full-size
+# one was at RTL freeze (floorplan notes, section Compact part). Its die stays at most die_area_limit. Pins
+# keep their edges, layers, order and spacing: west and east pins move with the macro row, south pins with
+# the die's width (pin_shift). The lane strips are sized from the lane table (flow/slices.tcl), and the
+# placed utilisation limit is the compact's own, from its congestion map and placed timing.
+set full_die_width $frozen_die_width
+if {$floorplan eq "compact"} {
+  set core_utilisation 0.62
+  set frozen_die_width 216.972
+  set die_area_limit 31400.0
+  set pin_shift 1
+  set full_macro_bottom 112.440     ;# um, the full-size macro row's south edge (release 1.0's floorplan)
+  set placed_utilisation_limit 0.70
+}
+
 # VT RECOVERY
 set vt_tries 2                      ;# rounds a cell may be swapped in one step
 set vt_take_back_passes 30          ;# retimes of a round that take back least delay

@@ -163,3 +163,16 @@ proc slice_registers {block table} {
   }
   list $slices $missing
 }
+
+# COMPACT FLOORPLAN
+# The compact's lane strip is about 207 um wide and at the density limit holds 89 columns. Each register of
+# the lane table starts a column of its own, so the lanes need 92 columns at 44, 45 or 46 bits a column, and
+# 84 at 48, where each of the seven 48-bit registers takes one column in place of two. A second band or a
+# wider pitch adds no columns at that limit, so only a taller strip helps. The compact's lane strips are
+# therefore sized from the lane table: 48-bit columns at two rows a bit, with the strip's margins, set the
+# south band's height, and the north band keeps the rest.
+set slice_table_bands {}
+if {$::floorplan eq "compact"} {
+  dict set slice_tables lane column_bits 48
+  set slice_table_bands {south lane}
+}
