@@ -370,3 +370,58 @@ These findings concern the spare cells of release 3.1 and the metal-only change 
      - Goals of 0 for ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized``, and a
        bound on ``nets_rerouted`` from the trial.
      - The goals check of both release 3.2 configurations.
+
+Release 4.0 review
+------------------
+
+These findings concern the compact derivative of release 4.0 and the sign-off of three configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - I1
+     - The outline method gives a die above the proposed goal: 62% asks for about 31,369 um2 from release
+       3.1's cells, over a goal of 31,300 um2, and goals are judged only in the full run.
+     - high
+     - The locked goal is 31,400 um2. The project's floorplan and outline checks hold the compact's die
+       to it and to 1.5:1, so CI sees a larger die. Release 4.0's netlist has 103 um2 more cell area than
+       release 3.1's and the method at exactly 62% asks for 31,535 um2; the die is fixed at the largest
+       whole-site 1.5:1 outline under the limit, 216.972 x 144.648 um (31,384.6 um2), starting at 62.21%
+       (floorplan notes, section Compact part).
+     - The floorplan check and ``make outline-check-placed`` in CI's compact strand, ``make
+       outline-selftest`` (fails the check on a die 40 sites wider), the outline check in the routed
+       checks, and sign-off's ``die_area_um2`` goal in the record run.
+   * - I2
+     - The lane slices overflow the compact's strips: strips sized by cell share hold fewer columns than
+       the lanes need, and a second band or a wider pitch adds none at the density limit.
+     - high
+     - The lane strips are sized from the lane table. Each register starts a column of its own, so 45-bit
+       columns still need 92 columns a lane (more than the 89 a strip holds); 48-bit columns need 84 (the
+       seven 48-bit registers take one column each), so the south band is 56.16 um and the north band
+       keeps 38.4 um, enough for the RLS engine's three bands.
+     - The slice stage and ``make slice-check`` on the compact's placed database in CI, the slice check on
+       its final database and the slice stage's overflow self-test in ``make signoff``.
+   * - I3
+     - Three configurations overrun memory and cores: four sign-off runs at once ran the machine out of
+       memory, and three layouts side by side take 21 threads on 15 cores.
+     - medium
+     - ``make signoff`` runs the two grades side by side and the compact after the 1.0625 GHz grade, so at
+       most two sign-off runs and two layouts stand at once; layout keeps 7 threads; the release runs
+       follow the same rule, and CI is not run beside two sign-off runs.
+     - The record and release runs of the three configurations, with each run's peak memory in the run
+       record "Release 4.0".
+   * - I4
+     - A compact synthesized in its own folder is not the signed-off netlist, and two makes sharing the
+       grade's synthesis folder race.
+     - low
+     - The compact takes the 1.0625 GHz grade's netlist from that grade's folder and has no synthesis rule
+       of its own (``make synth GRADE=boldo_rsel_compact`` stops). ``make signoff`` and ``make check``
+       synthesize the grade once before any layout starts.
+     - ``files.synth`` of ``signoff/boldo_rsel_compact.toml`` names the grade's netlist, and the
+       equivalence of the compact's placed (CI) and routed (``make signoff``) netlists against the RTL.

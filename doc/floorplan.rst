@@ -507,3 +507,130 @@ In release 3.0 the take-back by limit keeps the LVT to RVT rounds. The 1.0625 GH
 SLVT and 63.5% RVT, with the cells' leakage at TT down to 29.9% of before (67.1 uW), and the 1.2 GHz
 grade at 12.6% SLVT and 52.4% RVT (144.1 uW, 39.8% of before). The run record "Release 3.0" gives the
 figures of both grades.
+
+Compact part
+------------
+
+Release 4.0 adds ``boldo_rsel_compact``: the 1.0625 GHz grade's synthesized netlist, constraints, port
+budgets and goals on a smaller floorplan, for a parent with less room. It is no third speed grade. It
+takes the grade's netlist from ``build/boldo_rsel/synth``, built once before any layout starts, and has
+no synthesis of its own (the make rules of ``tools/`` give it none). Its settings stand in
+``flow/grades.tcl`` (``floorplan compact``) and ``flow/settings.tcl``, section COMPACT FLOORPLAN; every
+other rule of this document applies to it unchanged. The figures below are those of the compact's build
+from release 4.0's netlist (96,245 standard cells).
+
+Outline
+~~~~~~~
+
+The outline follows the method of the freeze table above, at 62% starting utilisation and 1.5:1:
+
+========================================  ==================================
+Item                                      Value
+========================================  ==================================
+Standard cells, scan flops included       14,676.8 um2
+Macros                                    4,213.4 um2
+Taps, estimated (6,139 x 0.029 um2)       about 179 um2
+Core area at 62%                          30,756 um2
+Die width from the quadratic              217.492 um (31,535.2 um2 at 1.5:1)
+Locked limit of the die                   31,400 um2 (``die_area_um2``)
+Die, on whole sites                       216.972 x 144.648 um (31,384.6 um2), 1.5000:1
+Core                                      214.812 x 142.560 um (30,623.6 um2), 528 rows
+Starting utilisation                      62.21 %
+========================================  ==================================
+
+Release 4.0's netlist has 103 um2 more standard-cell area than release 3.1's (14,573.3 um2), so the
+method at exactly 62% asks for a die of 31,535 um2, 135 um2 over the locked limit. The die is fixed at the
+largest whole-site 1.5:1 outline under the limit: 3,978 sites of core (216.972 um wide; 3,979 sites give
+31,400.1 um2). It starts at 62.21% in place of 62%, and is 14.1% smaller than the full-size die
+(36,532.1 um2). The floorplan script builds that width (``frozen_die_width``) as the full-size one builds
+release 1.0's. The floorplan and outline checks hold the die to at most 31,400 um2 and 1.5:1, and
+``make outline-selftest`` writes a copy of the placed database with a die 40 sites wider (219.132 x
+146.088 um, 32,012.6 um2) and passes only when the outline check fails on its die area there.
+
+Macro row, pins and bands
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro row keeps its order, orientation (MX) and channels. The same packing from the core's west edge
+gives the same x places as on the full-size part (the last state macro at 138.078 um, its east edge at
+154.8 um of a 214.8 um core), and the same search for whole rows puts the row's south edge at 101.640 um
+with every SRAM signal pin on an M4 track (the full-size row stands at 112.440 um).
+
+Every signal pin keeps its edge, layer and place in the order along its edge, and the pins keep their
+spacing: 4 tracks within each group on M4, M5 and M6, as on release 1.0's outline. The west and east
+pins lie in the last 20 um below the macro row, so they move down with the row, by 10.800 um on M4 (225
+tracks) and 10.816 um on M6 (169 tracks). The east edge's pins keep their distance from the east edge.
+The south pins move with the die's width, so that the middle of their span keeps its share of the edge:
+by -8.558 um, a whole number of M5 tracks. ``doc/pin_map_compact.rst`` lists every pin's place (``make
+pin-table GRADE=boldo_rsel_compact``).
+
+========  ==========  ===============  ==================================================
+Edge      Pins        Layers           Span on the compact (full-size)
+========  ==========  ===============  ==================================================
+west      126         M4, M6           79.9 to 99.6 um (90.7 to 110.4 um)
+east      165         M4, M6           11.2 to 99.6 um (22.0 to 110.4 um)
+south     37          M5               78.5 to 138.5 um (87.1 to 147.0 um)
+========  ==========  ===============  ==================================================
+
+The three M7 bands keep their share of the width: each a ninth of it (24.108 um), centred at a quarter,
+a half and three quarters (42.189 to 66.297, 96.432 to 120.540 and 150.675 to 174.783 um). M8 and M9
+carry only the supply, and signals stay on M2 to M7.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the full-size layers, widths and pitches. With the same power in 84% of the core the
+current density rises by a sixth, so the estimate above gives about 3.5 mV (0.5%) away from the bands.
+Each band is 24.1 um wide, so inside it M6 carries the current 12.1 um to the M7 straps (about 3 mV).
+The placed estimate (``make ir-estimate``) reads 6.0 mV (0.86%) on average on VDD, against 6.1 mV
+(0.87%) on the full-size 1.0625 GHz grade from the same netlist, with the worst points of the default
+activity in the multiplier clusters as there (93.5 mV against 90.0 mV). Sign-off's drop analysis on the
+workload decides (run record "Release 4.0").
+
+Slices
+~~~~~~
+
+Sized by cell share, the compact's lane strips would be about 45.2 um for both lanes, 37 bits a column
+at two rows a bit, and the lanes would need more columns than a 207 um strip holds at the density limit
+(89 to 90). Each register of the lane table starts a column of its own, so a taller column helps only
+once it takes a whole register that needed two: at 44 to 46 bits the lanes still need 92 columns, at 48
+bits 84, since each of the seven 48-bit registers then takes one column. The compact therefore sizes the
+south band from the lane table (``slice_table_bands``): two strips of 48 bits at 0.54 um with 1.08 um of
+margin on each side, 28.08 um each and 56.16 um for both. The north band keeps the rest, 38.4 um from
+57.2 to 95.6 um, shared by area as before. The slice stage prints:
+
+================  ===================================  ===============  ==========================
+Table             Region (um)                          Columns          Pitch, bands; strip holds
+================  ===================================  ===============  ==========================
+RLS engine        15.6 to 100.4, 57.2 to 95.6          51 of 44 bits    4.81 um, 3 bands; 56
+Predictor         100.4 to 126.1, 57.2 to 95.6         18 of 30 bits    4.70 um, 4 bands; 21
+Gram rows         126.1 to 210.3, 57.2 to 95.6         40 of 29 bits    5.83 um, 3 bands; 74
+Lane 0, lane 1    1.1 to 210.3, 1.1 to 57.2, halves    84 of 48 bits    2.43 um, 1 band each; 90
+================  ===================================  ===============  ==========================
+
+The RLS engine's three bands of 44 rows fill its strip to within 0.5 um, so the north band has no room
+to spare: a lane table of more than 48 bits a column would leave the RLS engine two bands. The slice
+stage stops on an overflowing table (``make slice-overflow-selftest`` passes on the compact too), and
+the slice check passes on the compact's placed and final databases.
+
+Spares, clock gates and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage runs unchanged on the compact's placement: the same mix of 17 cells a cluster, the same
+rule (32 two-input gates, 8 inverters and 4 buffers within 20 um of every control register) and reserve.
+The core grid of 25 um gives 46 clusters and the control grid 108, 154 clusters and 2,618 cells in all
+(2.39% of the 109,452 placed cells, about 300 um2 or 1.0% of the core), against 179 clusters and 3,043
+cells (2.73%) on the full-size 1.0625 GHz grade from the same netlist. The SRAM clock gates stand beside
+their macros' clock pins as on the full-size part (0.80 um away), and the 16 chains hold 914 to 915 flops
+each, with one lockup latch.
+
+Placed utilisation limit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full-size limit of 62% sits about 5 points above that outline's utilisation after the tree and
+repair (57%). The compact starts at 62.21% and stands at 63.4% after global placement and 66.1% after
+the tree and repair. There its global route uses 23.2% of the tracks with no overflow, its tightest
+2.3 um tile reaches 115% of what detailed routing can fill and 1.7% of the die lies above 100%, against
+20.0%, 117% and 2.2% on the full-size part. Placed timing at SS reads -33.2 ps (278 endpoints) against
+-30.5 ps (119) on the full-size part, and setup and hold are met at global route after repair. The
+compact's limit is therefore 70% (``placed_utilisation_limit``), again about 4 points above what the
+flow reaches, which the floorplan and outline checks hold.
