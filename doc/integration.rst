@@ -77,6 +77,43 @@ decision are unchanged. A parent that sends code 3 and needs release 3.1's answe
 the releases apart. Release 3.2's build is ``build/GRADE/metal_eco``, its views are written by ``make metal-eco-views`` to
 ``build/GRADE/metal_eco/final``, and its sources are the patches in ``eco/`` (``make metal-eco-src``).
 
+Release 4.0 has release 3.2's function in its RTL at every configuration (``ID`` 0x52534C03), rebuilds
+both full-size grades on all layers from it on release 1.0's outline, pins and pin order, and adds the
+compact part below. A parent built around release 1.0's outline takes a full-size grade as before; a
+parent with less room takes the compact part.
+
+Compact part
+------------
+
+``boldo_rsel_compact`` is the 1.0625 GHz grade's netlist, clocks, port budgets, supply scheme, layers and
+goals in a smaller outline. It is not interchangeable with the full-size parts in a parent's floorplan:
+the outline and every pin place differ, while the ports, their edges, layers and their order along each
+edge are those of release 1.0's final DEF (sign-off's ``[frozen]`` check holds ports and pin order).
+
+==========================  ==================================================  ====================================
+Item                        Compact part                                        Full-size parts
+==========================  ==================================================  ====================================
+Die                         216.972 x 144.648 um (31,384.6 um2), 1.5:1          234.090 x 156.060 um (36,532.1 um2)
+Core                        214.812 x 142.560 um, from (1.080, 1.080)           231.930 x 153.360 um
+Core in sites and rows      3,978 sites of 0.054 um, 528 rows of 0.27 um        4,295 sites, 568 rows
+SRAM row                    y 101.640 to 143.640 um, x 5.724 to 154.798 um      y 112.440 to 154.440 um
+West pins (126, M4 and M6)  y 79.9 to 99.6 um                                   y 90.7 to 110.4 um
+East pins (165, M4 and M6)  y 11.2 to 99.6 um                                   y 22.0 to 110.4 um
+South pins (37, M5)         x 78.5 to 138.5 um                                  x 87.1 to 147.0 um
+M7 bands (a ninth each)     42.189 to 66.297, 96.432 to 120.540,                45.518 to 71.528, 104.040 to 130.050,
+                            150.675 to 174.783 um                               162.563 to 188.573 um
+Supply pins                 M9 straps of the same width and pitch               M9 straps
+==========================  ==================================================  ====================================
+
+The west and east pins keep their spacing and their distance below the SRAM row, which moves down with
+the smaller die; the south pins keep their spacing and the middle of their span keeps its share of the
+edge. Every pin's place is in ``doc/pin_map_compact.rst``, generated from the compact's final DEF. The
+hand-off views are those of the full-size parts, written for the compact by ``make views
+GRADE=boldo_rsel_compact`` to ``build/boldo_rsel_compact/final`` (GDS, LEF with the three bands open on
+M7, Liberty at SS and FF, netlist, SPEF and SDC) and held by the same view check. Its timing, power and
+clock figures are those of its sign-off run (run record "Release 4.0"); its port budgets and clocks are
+the 1.0625 GHz grade's, so a parent's constraints for that grade serve it unchanged.
+
 .. image:: images/boldo_rsel_floorplan.png
    :alt: Floorplan of boldo_rsel with cells coloured by unit
 
