@@ -6,9 +6,10 @@
 # are in ps; cfg_clk runs at twice the core period, synchronous with it. floorplan names the outline:
 # full (release 1.0's, fixed at RTL freeze) or compact (flow/settings.tcl, section COMPACT FLOORPLAN). The
 # compact takes the 1.0625 GHz grade's netlist, clocks, margins and Vt steps. The 1.2 GHz grade's Vt
-# recovery stops 9 ps short of its setup margin in place of 1 ps: in release 4.0 the stage's reading of the
-# m_axis_tready paths was 7.2 ps above sign-off's (it takes the port budgets' reference register before it
-# reads its extraction), and sign-off read -1.2 ps there (run record "Release 4.0").
+# recovery stops 15 ps short of its setup margin in place of 1 ps: in release 4.0 the stage read the
+# m_axis_tready paths up to 7.2 ps better than sign-off (it takes the port budgets' reference register
+# before it reads its extraction), sign-off read -1.2 ps there with 1 ps, and a trial with 9 ps left
+# +5.1 ps by the flow's reading with the reference taken after extraction (run record "Release 4.0").
 set grade_settings {
   boldo_rsel {
     clk_period 941
@@ -24,7 +25,7 @@ set grade_settings {
     setup_margin 5
     hold_margin 10
     vt_steps {{SL L} {L R}}
-    vt_setup_guard 9.0
+    vt_setup_guard 15.0
     vt_hold_guard 1.0
     floorplan full
   }
