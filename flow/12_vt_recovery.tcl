@@ -35,6 +35,15 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 run_hook constraints
 read_spef $pnr_dir/11_eco.spef
+# The port budgets count from the register whose clock arrives nearest the mean, chosen as the constraints
+# are read. A grade with vt_reference_after_extraction reads them again here, so that the choice rests on
+# the extraction, as sign-off's does, and not on the wires before it.
+if {$vt_reference_after_extraction} {
+  dict for {mode sdc} $modes {
+    read_sdc -mode $mode $sdc
+  }
+  puts "VT constraints read again after the extraction"
+}
 
 # FLAVOURS
 set flavour_names {SL SLVT L LVT R RVT}
