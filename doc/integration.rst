@@ -117,7 +117,7 @@ the 1.0625 GHz grade's, so a parent's constraints for that grade serve it unchan
 .. image:: images/boldo_rsel_floorplan.png
    :alt: Floorplan of boldo_rsel with cells coloured by unit
 
-The picture is drawn from the DEF of commit bb4d286 by ``make picture-floorplan``. Cells take the colour
+The picture is drawn from the final DEF of release 4.0's 1.0625 GHz record run (commit 89f392c) by ``make picture-floorplan``; the compact's is doc/images/boldo_rsel_compact_floorplan.png. Cells take the colour
 of the unit whose instance begins their name, and the signal pins are drawn as ticks outside their edge.
 
 Outline and orientation

@@ -50,6 +50,15 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-25  2645d35   sign-off (b,d)  +10.7    0.0      +10.6   0         0      16,145     2026-12-24-release-3.2.rst
 2026-12-25  a76a7fe   release (b)     +10.3    0.0      +10.2   0         0      15,864     2026-12-24-release-3.2.rst
 2026-12-25  a76a7fe   release (b,d)   +10.7    0.0      +10.6   0         0      16,145     2026-12-24-release-3.2.rst
+2026-12-25  (trial)   slices (f)      \-       \-       \-      \-        \-     \-         2026-12-25-release-4.0.rst
+2026-12-25  b31833a   placed (f)      -33.2    -2.2     \-      0         \-     \-         2026-12-25-release-4.0.rst
+2026-12-25  b31833a   global rt. (f)  0.0      0.0      0.0     0         \-     \-         2026-12-25-release-4.0.rst
+2026-12-25  (trial)   sign-off (b,f)  +11.0    0.0      +8.9    0         0      15,812     2026-12-25-release-4.0.rst
+2026-12-25  89f392c   sign-off (b)    +10.5    0.0      +9.9    0         0      15,888     2026-12-25-release-4.0.rst
+2026-12-25  89f392c   sign-off (b,d)  -1.2     -0.002   +9.9    0         0      16,157     2026-12-25-release-4.0.rst
+2026-12-25  89f392c   sign-off (b,f)  +11.0    0.0      +8.9    0         0      15,812     2026-12-25-release-4.0.rst
+2026-12-25  (trial)   Vt rec. (d)     +10.6    0.0      +10.6   0         0      \-         2026-12-25-release-4.0.rst
+2026-12-25  d9376bf   sign-off (b,d)  +11.1    0.0      +9.9    0         0      16,157     2026-12-25-release-4.0.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.
@@ -64,6 +73,11 @@ classes, on the windows that it samples), elsewhere the router's count.
 
 (e) release 3.2's change tried on both grades' release 3.1 databases; the flow's setup and hold, the
 same at both grades, before and after the change.
+
+(f) the compact part, ``boldo_rsel_compact``. The first row stopped in the slice stage (lane table at 45
+bits a column); "placed" is global placement with ideal clocks, "global rt." the global route after
+repair (before it -1.2 ps). The (trial) sign-off row is the working tree's run, which passed every check
+but ``record``; the record run of 89f392c gave the same figures on a byte-equal layout.
 
 Rows after the route give hold at FF on extracted wires. The first placement's overflow figure comes
 from a trial global route on the placed database, which ended without overflow.
