@@ -258,7 +258,16 @@ Commit d9376bf differs from 89f392c, the first record run's, in the 1.2 GHz grad
 ``flow/grades.tcl``, the Vt recovery stage's reading of the constraints after extraction (off for the two
 other configurations, so their stages run as before), the tools' README, the floorplan notes, the design
 review and the integration notes. Release 4.0 is the commit that records the three configurations' rows
-in runs/signoff.csv from these runs: the commit after d9376bf that adds them (runs.rst gives its hash).
+in runs/signoff.csv from these runs: 69b3520.
+
+The release runs, ``signoff run signoff/GRADE.toml --release -j 3`` from commit 69b3520 on each
+record run's build with an empty HOME, the compact's and the 1.2 GHz grade's side by side::
+
+      SIGNOFF PASS boldo_rsel_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+      SIGNOFF PASS boldo_rsel_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The 1.0625 GHz grade's release run was not run (see the last section).
 
 Project checks of each configuration's routed database in the same makes, all passing: the routed checks
 (floorplan, slices, scan chains, outline and utilisation, SLVT share with every spare RVT, the spare
@@ -272,14 +281,16 @@ self-test (a die 40 sites wider fails on its 32,012.6 um2).
 
 Peak memory of each sign-off run, the summed resident memory of the run's processes sampled every 10 s:
 
-===================================================  ==============  ===========================
+===================================================  ==============  ==========================================
 Sign-off run                                         Peak            Beside it
-===================================================  ==============  ===========================
+===================================================  ==============  ==========================================
 1.0625 GHz grade, first record run (75 min)          23.0 GB         the 1.2 GHz grade's run
 1.2 GHz grade, first record run (73 min)             21.6 GB         the 1.0625 GHz grade's run
 compact, first record run (61 min)                   22.4 GB         the 1.2 GHz grade's layout, then its run
 1.2 GHz grade, second record run (61 min)            22.0 GB         the compact's run, then none
-===================================================  ==============  ===========================
+compact, release run (53 min)                        21.0 GB         the 1.2 GHz grade's release run
+1.2 GHz grade, release run (57 min)                  19.8 GB         the compact's release run
+===================================================  ==============  ==========================================
 
 No more than two sign-off runs stood on the machine at once. CI (867 s, commit 89f392c) ran beside the
 first record run's layouts; its last early run (the compact's) ended a minute after the 1.0625 GHz
@@ -290,8 +301,8 @@ two layouts at once. A memory watchdog (pausing a run below 5 GB free) stood by 
 Not run or not checked
 ----------------------
 
-- The release runs (``signoff run signoff/GRADE.toml --release`` from release 4.0's commit on the record
-  runs' builds) were not run in this work; the three configurations are recorded, not yet released.
+- The 1.0625 GHz grade's release run (``signoff run signoff/boldo_rsel.toml --release`` from 69b3520 on
+  the first record run's build) was not run; that grade is recorded, not yet released.
 - The 1.0625 GHz grade's and the compact's record run is of commit 89f392c; release 4.0's commit differs
   from it in the 1.2 GHz grade's settings and the Vt recovery stage's reading of the constraints, which is
   off for those two, and in documents. Their layouts were not built again from release 4.0's commit.
