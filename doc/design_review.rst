@@ -47,8 +47,8 @@ First review
      - No single UE boundary. Per-bank TUSER is overwritten when the bank refills while the lanes still
        score the older UE, and a register write changes k or the mask in the middle of a UE.
      - high
-     - A context word is captured at each UE's first beat and travels with it to the result FIFO. A write
-       applies to UEs whose first beat is accepted after its B response.
+     - A context word is captured at each UE's first beat and travels with it to the result FIFO. The
+       edge from which a write applies is given in the interface, section Context capture.
      - Bench run ``test=context``: alternating full and non-coherent UEs back to back, register writes at
        random points in mid-traffic, each UE against the model.
    * - R5

@@ -143,9 +143,9 @@ the UE is still being received. A register write therefore never changes k or th
 Back-pressure
 ~~~~~~~~~~~~~
 
-The intake writes each UE into one of two history banks, in the order 0, 1, 0, 1. A bank stays
-owned from the UE's first beat until the predictor has read the whole UE. A dropped frame leaves its
-bank free and the next UE uses it.
+The intake writes each UE into one of two history banks, in the order 0, 1, 0, 1, starting with
+bank 0 after a core reset. A bank stays owned from the UE's first beat until the predictor has read
+the whole UE. A dropped frame leaves its bank free and the next UE uses it.
 
 ``s_axis_tready`` is a flop output. It falls when the first beat of a UE has been accepted but
 both banks are still owned, and rises again once the waiting beats have been written into a freed
@@ -158,7 +158,7 @@ Result stream
 -------------
 
 One beat leaves for every good UE, in the order in which the UEs were accepted. ``m_axis_tlast`` is
-1 with every beat (it rises in the first cycle after the core reset and stays 1).
+1 with every beat (it is 0 from E0+2 of a core reset and 1 again from F0+3, see `Resets`_).
 
 =========  ========================================================================
 Bits       ``m_axis_tdata`` field
@@ -191,8 +191,9 @@ Configuration port
 The AXI4-Lite slave takes one write and one read at a time. AW and W may come in either order or in
 the same cycle. Each ready is a one-cycle pulse. When a valid is first sampled high at edge s and the
 channel is free, its ready is high in the cycle after edge s+1, and the handshake happens at edge
-s+2. A master must not wait for a ready before raising its valid (the AXI rule), because the slave
-waits for the valid.
+s+2. An AW, W or AR that waits while its channel is busy has its handshake at the second edge after
+the B or R handshake that frees the channel. A master must not wait for a ready before raising its
+valid (the AXI rule), because the slave waits for the valid.
 
 * The write executes two cycles after the later of the AW and W handshakes. BVALID rises at that
   edge and stays high until the B handshake. No new AW or W is accepted until then.
@@ -223,8 +224,8 @@ Address  Name              Access  Reset         Fields
 0x1C     ``STATUS``        RO      0x00000020    see below
 =======  ================  ======  ============  =========================================
 
-Release 1.1 differs from release 1.0 in two registers only, and releases 2.0, 3.0 and 3.1 keep
-release 1.1's registers.
+Release 1.1 differs from release 1.0 in two registers only, and every later release keeps release
+1.1's registers with its own ``ID`` (table below).
 
 =================================  ======================  =====================================
 Register                           Release 1.0             Release 1.1
@@ -263,7 +264,8 @@ Bits   Name               Meaning
 =====  =================  ====================================================================
 0      CORE_RESET         the core domain is in reset
 2:1    BANK_BUSY          history bank b is owned (being filled, waiting or being read)
-3      RESULT_PENDING     a result waits in the result FIFO or on the result port
+3      RESULT_PENDING     a result waits in the result FIFO or on the result port. The bit is
+                          ``m_axis_tvalid`` OR a non-empty FIFO, with no register after it
 5:4    LANES              number of evaluator lanes
 =====  =================  ====================================================================
 
@@ -275,13 +277,15 @@ A counter changes at these ``clk`` edges (its events):
 
 * ``DROP_COUNT`` and ``UE_COUNT``: at the first edge after the handshake of the beat that ends the frame
   (see `Framing`_), while no earlier beat is held in the intake. A beat is held only while the first
-  beat of a UE waits for a free bank.
+  beat of a UE waits for a free bank. When an earlier beat is held, the drop of a frame that ends
+  among the held beats is counted at the edge at which the hold empties. That is the edge at which
+  ``s_axis_tready`` rises again, unless a configuration reset keeps it low.
 * ``RESULT_COUNT``: at the edge of the handshake on the result port.
 
 Counter clear
 ~~~~~~~~~~~~~
 
-Release 1.1 only. A write to ``DROP_COUNT``, ``UE_COUNT`` or ``RESULT_COUNT`` with any ``wstrb`` bit
+From release 1.1 on. A write to ``DROP_COUNT``, ``UE_COUNT`` or ``RESULT_COUNT`` with any ``wstrb`` bit
 set returns OKAY and clears that counter. The write data is ignored. A write with ``wstrb`` = 0 returns
 OKAY and changes nothing, as for the other writable registers.
 
@@ -313,7 +317,10 @@ Read and write of one register                     the read returns the new valu
                                                    or after the edge at which the write's BVALID rises, and
                                                    the old value otherwise
 AW before W, W before AW, or both at once          same result, the write executes after both
-Second AW or W while a write is pending            not accepted (ready stays low) until the B handshake
+Second AW or W while a write is pending            not accepted (ready stays low) until the B handshake,
+                                                   then taken at the second ``cfg_clk`` edge after it
+Second AR while a read is pending                  not accepted (ready stays low) until the R handshake,
+                                                   then taken at the second ``cfg_clk`` edge after it
 BREADY held high                                   one response per write
 BREADY held low                                    BVALID stays high, no further write is accepted
 RREADY held high or low                            as for BREADY, for reads
@@ -369,8 +376,9 @@ Core reset (``rst_n``) alone
 =====================================  =============================================================
 Item                                   Effect (``clk`` edges)
 =====================================  =============================================================
-Ports closed                           ``s_axis_tready`` and ``m_axis_tvalid`` are low from E0+2 on.
-                                       The last transfer on either port can happen at E0+2
+Ports closed                           ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` are
+                                       low from E0+2 on. The last transfer on either port can happen
+                                       at E0+2
 Logic cleared                          every core flop at E0+3 and at each edge up to F0+2: framing,
                                        banks, RLS engine and its state valid map, predictor, Gram
                                        buffers, lanes, selector, result FIFO, the three counters
@@ -378,7 +386,7 @@ Lost                                   every UE not yet sent on the result port,
                                        partly received UE
 Kept by the configuration domain       ``FORGET``, ``MASK_LO``, ``MASK_HI``. The AXI4-Lite port keeps
                                        working throughout
-``STATUS.CORE_RESET``                  1 from E0+1 to F0+2
+``STATUS.CORE_RESET``                  rises at E0+1 and falls at F0+2
 First stream beat accepted             at F0+5
 After release                          every UE starts from the initial RLS state until its index is
                                        written back again
@@ -395,10 +403,12 @@ Ports closed                           every AXI4-Lite ready and valid is low fr
                                        abandoned and gets no response
 Logic cleared                          every configuration flop at E0+3 and at each edge up to F0+2.
                                        ``FORGET`` = 4, ``MASK_LO`` and ``MASK_HI`` all ones
-Intake                                 ``s_axis_tready`` is low from E0+1 plus 2 ``clk`` edges until
-                                       F0+2 plus 2 ``clk`` edges, so no UE starts while the
-                                       configuration is being reset. A UE in progress pauses and
-                                       keeps its context
+Intake                                 ``s_axis_tready`` falls at the second ``clk`` edge after E0+1
+                                       and rises at the second ``clk`` edge after F0+2, so no UE
+                                       starts while the configuration is being reset. A UE in
+                                       progress pauses and keeps its context
+First stream beat accepted             at the third ``clk`` edge after F0+2, unless a first beat
+                                       still waits for a bank
 Kept by the core domain                everything, including UEs in flight, the results and the
                                        three counters
 First AXI4-Lite handshake              at F0+5
@@ -414,7 +424,7 @@ forgetting exponent k              cfg to core     unchanged                   4
 candidate mask                     cfg to core     unchanged                   all ones
 configuration in reset             cfg to core     unchanged (0)               1 during, then 0
 drop, UE and result counts         core to cfg     0                           unchanged
-counter clear toggles (1.1)        cfg to core     unchanged                   0, no clear
+counter clear toggles              cfg to core     unchanged                   0, no clear
 bank busy, result pending          core to cfg     0                           unchanged
 core in reset                      core to cfg     1 during, then 0            unchanged (0)
 =================================  ==============  ==========================  ==========================
@@ -422,7 +432,7 @@ core in reset                      core to cfg     1 during, then 0            u
 Counter clear and the resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 only. E is the ``cfg_clk`` edge at which a counter write's BVALID rises or would rise, and
+From release 1.1 on. E is the ``cfg_clk`` edge at which a counter write's BVALID rises or would rise, and
 E0 and F0 are the edges of the reset that is asserted, as above. Each reset is asserted alone, at its
 minimum length.
 

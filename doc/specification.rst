@@ -80,8 +80,8 @@ Context word
 ------------
 
 Because three UEs are in flight and no single boundary serves all stages, each UE carries a context
-word from its first accepted beat to the result FIFO. A register write applies to UEs whose first beat
-is accepted after the write's B response.
+word from its first accepted beat to the result FIFO. The edge from which a register write applies is
+given in :doc:`interface`, section Context capture.
 
 =======  ============  ===============================================================
 Bits     Field         Meaning
@@ -150,10 +150,11 @@ design nearest 52,000 cells, since the requirements size the block by its planne
 accept one to three lanes. The choice and the counts are recorded in ``runs/``. With two lanes the
 evaluator is the slowest stage, at 1,028 cycles a UE.
 
-The latency from the first beat to the result is about 2,700 cycles. The throughput figure is therefore
-the mean interval between consecutive results in steady state, after the pipeline has filled, with
-back-to-back full-coherence UEs and a consumer that never stalls. The top-level bench prints it as
-``FIGURE cycles_per_decision N``.
+A full-coherence UE takes 2,543 cycles at ``LANES`` = 2 (3,535 at ``LANES`` = 1) from the handshake of
+its first beat to the handshake of its result, when no stage waits for an earlier UE and
+``m_axis_tready`` is high. The throughput figure is therefore the mean interval between consecutive
+results in steady state, after the pipeline has filled, with back-to-back full-coherence UEs and a
+consumer that never stalls. The top-level bench prints it as ``FIGURE cycles_per_decision N``.
 
 Back-pressure runs upstream. A full result FIFO holds the selector, the lanes, the Gram buffer, the
 predictor and the RLS engine in turn, and the intake drops ``s_axis_tready`` only when both banks are

@@ -103,7 +103,8 @@ Result port
 
 ``result_out`` has a two-entry FIFO and the output register. ``res_ready`` is high while the FIFO has a
 free entry. The output register loads when it is empty or ``m_axis_tready`` is high, and then pops
-the FIFO if it is not empty. ``m_axis_tlast`` is a flop that is set with the first load and stays 1.
+the FIFO if it is not empty. ``m_axis_tlast`` is a flop that is set with every load and cleared by the core reset (the early level
+included), so it is 0 from E0+2 and 1 again from F0+3.
 ``RESULT_COUNT`` counts handshakes on the output port.
 
 Configuration registers
@@ -120,7 +121,8 @@ flops and are sampled by the intake's port register on every ``clk`` edge. The c
 bits leave their ``clk`` flops and are sampled by the read data register on ``cfg_clk`` edges. The
 two clocks are related and every such path has one ``clk`` period, so a multi-bit level is always
 sampled whole, and a counter that changes on consecutive ``clk`` cycles is read with every count
-included. No toggle or pulse crosses between the domains.
+included. The only toggles that cross are the counter clears, one for each counter, from the
+configuration domain to the core (section Clocks and resets).
 
 Reset scheme
 ^^^^^^^^^^^^
