@@ -415,8 +415,8 @@ These findings concern the compact derivative of release 4.0 and the sign-off of
        most two sign-off runs and two layouts stand at once; layout keeps 7 threads; the release runs
        follow the same rule, and CI is not run beside two sign-off runs.
      - The record runs of the three configurations, with each run's peak memory (21.6 to 23.0 GB) in the
-       run record "Release 4.0"; the release runs of the compact and the 1.2 GHz grade, side by side; the
-       1.0625 GHz grade's release run is not run yet.
+       run record "Release 4.0"; the release runs of the compact and the 1.2 GHz grade, side by side, and
+       the 1.0625 GHz grade's after them.
    * - I4
      - A compact synthesized in its own folder is not the signed-off netlist, and two makes sharing the
        grade's synthesis folder race.

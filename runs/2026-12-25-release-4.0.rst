@@ -267,7 +267,13 @@ record run's build with an empty HOME, the compact's and the 1.2 GHz grade's sid
 
       SIGNOFF PASS boldo_rsel_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The 1.0625 GHz grade's release run was not run (see the last section).
+The 1.0625 GHz grade's release run was made from commit 69b3520 on a fresh clone with an empty build
+folder and an empty HOME, by ``make earlier-release RELEASE=1.0``, ``make synth GRADE=boldo_rsel`` and
+``make signoff-grade GRADE=boldo_rsel SIGNOFF_FLAGS=--release``. The layout came out byte for byte as
+the first record run's (DEF 8ed3e38c), and the run gave the record's figures (setup +10.5 ps, hold +9.9
+ps, 49.95 mW)::
+
+      SIGNOFF PASS boldo_rsel: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Project checks of each configuration's routed database in the same makes, all passing: the routed checks
 (floorplan, slices, scan chains, outline and utilisation, SLVT share with every spare RVT, the spare
@@ -290,6 +296,7 @@ compact, first record run (61 min)                   22.4 GB         the 1.2 GHz
 1.2 GHz grade, second record run (61 min)            22.0 GB         the compact's run, then none
 compact, release run (53 min)                        21.0 GB         the 1.2 GHz grade's release run
 1.2 GHz grade, release run (57 min)                  19.8 GB         the compact's release run
+1.0625 GHz grade, release run (81 min)               not sampled     trials of the next change's synthesis
 ===================================================  ==============  ==========================================
 
 No more than two sign-off runs stood on the machine at once. CI (867 s, commit 89f392c) ran beside the
@@ -301,11 +308,11 @@ two layouts at once. A memory watchdog (pausing a run below 5 GB free) stood by 
 Not run or not checked
 ----------------------
 
-- The 1.0625 GHz grade's release run (``signoff run signoff/boldo_rsel.toml --release`` from 69b3520 on
-  the first record run's build) was not run; that grade is recorded, not yet released.
-- The 1.0625 GHz grade's and the compact's record run is of commit 89f392c; release 4.0's commit differs
+- The compact's record and release runs are of commit 89f392c's layout; release 4.0's commit differs
   from it in the 1.2 GHz grade's settings and the Vt recovery stage's reading of the constraints, which is
-  off for those two, and in documents. Their layouts were not built again from release 4.0's commit.
+  off for the compact, and in documents. The compact's layout was not built again from release 4.0's
+  commit (the 1.0625 GHz grade's was, byte for byte).
+- The peak memory of the 1.0625 GHz grade's release run was not sampled.
 - The ECO stage, the margins and the port-path tools still choose the port budgets' reference register
   before their extraction; only the 1.2 GHz grade's Vt recovery reads its constraints again after it.
 - The compact's higher ``clk`` skew (55.0 ps at SS) was not traced.

@@ -61,6 +61,7 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-25  d9376bf   sign-off (b,d)  +11.1    0.0      +9.9    0         0      16,157     2026-12-25-release-4.0.rst
 2026-12-25  69b3520   release (b,f)   +11.0    0.0      +8.9    0         0      15,812     2026-12-25-release-4.0.rst
 2026-12-25  69b3520   release (b,d)   +11.1    0.0      +9.9    0         0      16,157     2026-12-25-release-4.0.rst
+2026-12-25  69b3520   release (b)     +10.5    0.0      +9.9    0         0      15,888     2026-12-25-release-4.0.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.

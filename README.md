@@ -18,7 +18,7 @@ doc/images/boldo_rsel_floorplan.png and doc/images/boldo_rsel_compact_floorplan.
 picture-floorplan`), and the full-size grades' routed wires doc/images/boldo_rsel_routed.png and
 doc/images/boldo_rsel_1200mhz_routed.png.
 
-**Status: release 4.0 is commit 69b3520, recorded at all three configurations (`SIGNOFF PASS` with `--record`) and released with `--release` (`SIGNOFF PASS`, 30 checks, record included) for `boldo_rsel_compact` and `boldo_rsel_1200mhz`; the release run of `boldo_rsel` is not yet run.** Release 3.2 (commit a76a7fe) stays the released part of the 1.0625 GHz full-size grade until it is.
+**Status: release 4.0 is commit 69b3520, recorded at all three configurations (`SIGNOFF PASS` with `--record`) and released at all three with `--release` (`SIGNOFF PASS`, 30 checks, record included).**
 
 Release 4.0 has release 3.2's function in its RTL: a UE whose first beat carries the reserved coherence
 code 3 has no allowed candidate (its result beat is its `ue_index` with every other field 0), and `ID`
@@ -48,7 +48,7 @@ The flow's Vt recovery stage had read those paths about 7 ps better than sign-of
 port budgets' reference register before reading its extraction; the 1.2 GHz grade's stage now reads its
 constraints again after it (run record [Release 4.0](runs/2026-12-25-release-4.0.rst), section The 1.2 GHz
 grade's miss and its fix). `make signoff-boldo_rsel_1200mhz SIGNOFF_FLAGS=--record` on a fresh clone of
-d9376bf then gave `SIGNOFF PASS` with 29 checks for the grade, every project check passing. Commit 69b3520 records the three rows in runs/signoff.csv and is release 4.0. `signoff run signoff/GRADE.toml --release` from it on the record runs' builds, two at a time, gave `SIGNOFF PASS` with 30 checks for `boldo_rsel_compact` and `boldo_rsel_1200mhz`; the 1.0625 GHz grade's release run remains to be run. `make earlier-release RELEASE=3.2` rebuilt release 3.2 byte for byte from its commit.
+d9376bf then gave `SIGNOFF PASS` with 29 checks for the grade, every project check passing. Commit 69b3520 records the three rows in runs/signoff.csv and is release 4.0. `signoff run signoff/GRADE.toml --release` from it on the record runs' builds, two at a time, gave `SIGNOFF PASS` with 30 checks for `boldo_rsel_compact` and `boldo_rsel_1200mhz`. The 1.0625 GHz grade's release run was made from 69b3520 on a fresh clone with an empty build folder and an empty HOME (`make signoff-grade GRADE=boldo_rsel SIGNOFF_FLAGS=--release` after release 1.0 and the grade's synthesis), whose layout came out byte for byte as the record's (DEF 8ed3e38c): `SIGNOFF PASS` with 30 checks, every project check passing. `make earlier-release RELEASE=3.2` rebuilt release 3.2 byte for byte from its commit.
 
 Earlier releases are rebuilt from their commits by `make earlier-release RELEASE=1.0` (commit a14af58,
 to its GDS and views), `RELEASE=1.1` (release 1.1 is commit ad9005b; it is rebuilt from e614813, which
