@@ -20,10 +20,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
 
-# SCAN ENABLE
-# In shift mode every scan flop takes its SI pin and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
-
 # BOUNDARY
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -33,13 +29,21 @@ source /opt/signoff/sdc.tcl
 
 # SHIFT CLOCK: CORE PORTS
 set clk_outside [at_mean_arrival clk]
-set clk_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast m_axis_tready scan_en scan_in*}]
+set clk_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast m_axis_tready scan_in*}]
 set clk_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast scan_out*}]
 
 set_input_delay {*}$clk_outside -max 2000 $clk_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_inputs
 set_output_delay {*}$clk_outside -max 2000 $clk_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
+
+# SHIFT CLOCK: SCAN ENABLE
+# The tester holds scan_en at 1 through shift, but the port carries no case analysis, because a port held
+# constant has no arrival and its tree to the SE pins of the scan flops and clock gates would go untimed.
+# Left free, it takes the tester's 2,000 ps like the other ports, and the flops' data inputs are timed at
+# the shift clock beside their scan inputs.
+set_input_delay {*}$clk_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 
 # SHIFT CLOCK: AXI4-LITE PORTS
 set cfg_outside [at_mean_arrival cfg_clk]

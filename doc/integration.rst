@@ -324,20 +324,38 @@ low) holds the last ``clk`` flop's value for the first ``cfg_clk`` flop. No chai
 first stage. The scan check of commit bb4d286 traced all 16 chains in the routed database, and the scan
 shift simulation passed on the routed netlist.
 
-``scan_en`` reaches the SE pins of 14,626 scan flops and 31 clock gates through a tree of 644 buffers and
-inverters in 14 levels (floorplan check of the routed database of commit bb4d286). Its timing is set as
-follows:
+On the routed database of release 4.0's 1.0625 GHz grade, built from commit 69b3520, ``scan_en`` reaches
+the SE pins of the 14,632 scan flops and of every clock gate through a tree of 766 buffers and inverters
+in 16 levels (floorplan check of that database). Its timing is set as follows:
 
 - The shift constraints (``constraints/boldo_rsel_shift.sdc``) give every data, handshake and scan port
-  2,000 ps of the 5,000 ps clock outside the block, ``scan_en`` included.
+  2,000 ps of the 5,000 ps clock outside the block, ``scan_en`` included, with a minimum input delay of
+  0 ps. ``scan_en`` carries no case analysis there, so sign-off times its tree from the port to every SE
+  pin, setup at SS and hold at FF. The tree has the 3,000 ps that the tester leaves, less the 28 ps setup
+  uncertainty and the pin's setup time. The flops' data inputs are timed at the shift clock beside their
+  scan inputs.
 - The functional constraints hold ``scan_en`` at 0 and give ``scan_in`` and ``scan_out`` the intake's
   470 ps.
 - The flow constraints (``constraints/boldo_rsel_flow.sdc``) leave ``scan_en`` free, so that repair also
   fixes hold on the shift paths, and bound it with ``set_max_delay 3470`` from the port, the 470 ps input
-  delay plus the 3,000 ps that shift leaves.
+  delay plus the 3,000 ps that shift leaves. On a routed database this bound and the shift mode give the
+  ``scan_en`` paths the same slack, so placement and repair build the tree for the budget that sign-off
+  holds it to. The ECO and Vt recovery stages time both sign-off modes and judge the tree's cells by that
+  slack.
 
-In shift mode the full sign-off run of commit bb4d286 met setup by +776.4 ps at SS and hold by +8.0 ps
-at FF.
+Sign-off's timing group, run with these constraints on that database, timed all 14,677 SE pins from
+``scan_en`` in shift mode:
+
+============  ===========  ======================================================
+Check         Slack        Worst SE pin
+============  ===========  ======================================================
+Setup at SS   +1,410.7 ps  ``g_lane[1].u_eval_lane.sum_a_q[19]$_DFFE_PP_/SE``
+Hold at FF    +43.5 ps     ``g_lane[0].u_eval_lane.col_scale_q[1]$_DFFE_PP_/SE``
+============  ===========  ======================================================
+
+On the setup path the tree takes 1,442 ps from the port to the pin at SS. In the same run the shift mode
+as a whole met setup by +795.2 ps at SS (the bound on ``rst_n``) and hold by +9.9 ps at FF (a scan
+input).
 
 Port budgets
 ------------

@@ -221,6 +221,7 @@ foreach scene $fast_scenes {
 set least_setup_limit [tcl::mathfunc::min {*}[dict values $setup_limits]]
 
 # PATHS AND CELLS
+# Worst setup slack over the scenes, or empty on no timed path, where the timer gives INF
 proc output_slack {inst} {
   set worst ""
   foreach iterm [$inst getITerms] {
@@ -228,11 +229,29 @@ proc output_slack {inst} {
       continue
     }
     set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
-    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
       set worst $slack
     }
   }
   return $worst
+}
+
+proc drives_load {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # Latest output arrival less latest input arrival
@@ -408,9 +427,12 @@ proc take_back {failing whole} {
 # ROUNDS
 # A round swaps every cell of the step with setup slack over the limit at once, then takes swaps back on
 # the paths that fall short until none does. A cell taken back may try again in a later round.
+# A cell on no timed path joins the batch only if it drives nothing. One that drives a load keeps its
+# flavour, because no check would see it slowed: such a cell points to a hole in the mode constraints.
 proc recovery_round {from to number} {
   array unset ::round_swaps
   set batch {}
+  set untimed 0
   foreach inst $::swappable {
     set name [$inst getName]
     if {[flavour [[$inst getMaster] getName]] ne $from || [info exists ::tries($from,$name)] && $::tries($from,$name) >= $::vt_tries
@@ -418,9 +440,14 @@ proc recovery_round {from to number} {
       continue
     }
     set slack [output_slack $inst]
-    if {$slack eq "" || $slack > $::least_setup_limit} {
+    if {$slack eq "" && [drives_load $inst]} {
+      incr untimed
+    } elseif {$slack eq "" || $slack > $::least_setup_limit} {
       lappend batch $inst
     }
+  }
+  if {$untimed} {
+    puts "VT round [dict get $::flavour_names $from] to [dict get $::flavour_names $to] $number: $untimed cells that drive a load on no timed path keep their flavour"
   }
   foreach inst $batch {
     set name [$inst getName]

@@ -40,7 +40,8 @@ set classes [list \
   "clk to cfg_clk" [list -from [get_clocks clk] -to [get_clocks cfg_clk]] \
   "cfg_clk to clk" [list -from [get_clocks cfg_clk] -to [get_clocks clk]] \
   "scan inputs of flops" [list -to $scan_pins] \
-  "scan ports" [list -from [get_ports {scan_in* scan_en}]] \
+  "scan_in ports" [list -from [get_ports scan_in*]] \
+  "scan_en tree" [list -from [get_ports scan_en]] \
   "scan outputs" [list -to [get_ports scan_out*]]]
 
 foreach {name options} $classes {

@@ -26,7 +26,7 @@ set tag "[file tail $::env(PATH_SDC)] | [file tail $::env(SPEF)]"
 if {$::env(PATH_TO) eq "all_outputs"} {
   set count 0
   foreach port [get_ports -filter "direction == output" *] {
-    set paths [find_timing_paths -path_delay max -to $port]
+    set paths [find_timing_paths -path_delay max -to $port -sort_by_slack]
     if {![llength $paths]} {
       puts "PATH [get_full_name $port] | no timed path | $tag"
       continue
@@ -43,11 +43,11 @@ if {$::env(PATH_TO) eq "all_outputs"} {
   if {![llength $to]} {
     set to [get_pins $::env(PATH_TO)]
   }
-  set paths [find_timing_paths -path_delay max -to $to]
+  set paths [find_timing_paths -path_delay max -to $to -sort_by_slack]
   if {![llength $paths]} {
     error "no timed path ends at $::env(PATH_TO)"
   }
-  report_checks -path_delay max -to $to -format full_clock_expanded -fields {slew cap} \
+  report_checks -path_delay max -to $to -sort_by_slack -format full_clock_expanded -fields {slew cap} \
     -digits [expr {$units eq "ns" ? 4 : 1}]
   puts [format "PATH %s | setup at SS %+.1f ps | %s" $::env(PATH_TO) \
     [expr {[get_property [lindex $paths 0] slack] * $unit_scale}] $tag]
