@@ -75,7 +75,8 @@
       "+test=stress_k3",
       "+test=stress_k7",
       "+test=clear",
-      "+test=reserved"
+      "+test=reserved",
+      "+test=highsnr"
     ],
     "timescale": "1ps/1ps"
   },

@@ -1,4 +1,5 @@
-"""Per-group Gram matrices of the predicted channel, scaled by 1 / sigma2."""
+"""Per-group Gram matrices of the predicted channel, scaled by 1 / sigma2 and by a power of two
+chosen for each group."""
 
 from fixed import round_sat
 
@@ -8,6 +9,8 @@ FIELD_BITS = 24
 ACC_BITS = 29
 SIGMA2_BITS = 21
 RECIP_BITS = 25
+SHIFT_BITS = 4
+SHIFT_MAX = 12
 
 # Numerator of the reciprocal: 2^45 - 1, so that a mantissa of exactly 2^20
 # still gives a 25-bit quotient.
@@ -51,13 +54,32 @@ def reciprocal(s2):
     return RECIP_NUMERATOR // mantissa, shift
 
 
-def scale(value, recip, shift):
-    """One Gram sum times the reciprocal, to Q16.8 with one rounding."""
-    return round_sat(value * recip, 19 + shift, FIELD_BITS)
+def group_shift(sums, shift):
+    """Shift e of one group: the bit length of its largest diagonal sum, less L + 16, at least 0."""
+    diagonals = sums[0] | sums[1] | sums[2] | sums[3]
+    assert diagonals >= 0
+    return max(0, diagonals.bit_length() - shift - 16)
+
+
+def scale(value, recip, shift, e):
+    """One Gram sum times the reciprocal, to Q16.8 of Gs / 2^e with one rounding."""
+    return round_sat(value * recip, 19 + shift + e, FIELD_BITS)
 
 
 def scaled_gram(samples, noise_var, errpow):
-    """Four groups of 16 signed Q16.8 fields in the order of gram_matrix."""
+    """(groups, shifts): four groups of 16 signed fields in the order of gram_matrix, each in
+    Q16.8 of Gs / 2^e, and the four shifts e."""
     recip, shift = reciprocal(sigma2(noise_var, errpow))
-    return [[scale(v, recip, shift) for v in group_sums(samples, g)]
-            for g in range(GROUPS)]
+    groups = []
+    shifts = []
+    for g in range(GROUPS):
+        sums = group_sums(samples, g)
+        e = group_shift(sums, shift)
+        assert 0 <= e <= SHIFT_MAX
+        fields = [scale(v, recip, shift, e) for v in sums]
+
+        # A Gram from a channel never reaches the saturation
+        assert all(abs(field) <= 1 << (FIELD_BITS - 2) for field in fields), (g, e, fields)
+        groups.append(fields)
+        shifts.append(e)
+    return groups, shifts

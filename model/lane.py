@@ -2,6 +2,9 @@ import fixed
 from codebook import CANDIDATES, INVERSE_POWER, padded_column
 
 M_BITS = 24                     # Q20.4 matrix entries
+THRESHOLD_BITS = 6              # thresholds are 2^(6 + e) times finer than M
+THRESHOLD_FRAC = 10             # Q.10 of Gs
+SHIFT_MAX = 12                  # largest group shift e
 STEP_BITS = (25, 26, 27)        # results of elimination steps 0, 1 and 2
 LOG_FRAC = 12                   # fraction bits of L
 TABLE_BITS = 6                  # log table index bits
@@ -73,10 +76,10 @@ def _conj(a):
     return (a[0], -a[1])
 
 
-def form_matrix(group, c):
-    """M = V^H Gs V + s I, rounded to Q20.4 and saturated to 24 bits.
-    Returns a dict keyed by (k, l), k >= l, of (re, im); diagonals have im 0."""
-    scale = INVERSE_POWER[c]
+def form_matrix(group, c, shift):
+    """M = V^H (Gs / 2^e) V + s 2^-e I, formed in units of 2^-10, rounded to Q20.4 and saturated
+    to 24 bits. Returns a dict keyed by (k, l), k >= l, of (re, im); diagonals have im 0."""
+    identity = (INVERSE_POWER[c] // 4) << (THRESHOLD_FRAC + 2 - shift)
     columns = [padded_column(c, layer) for layer in range(4)]
     matrix = {}
     for k in range(4):
@@ -87,13 +90,13 @@ def form_matrix(group, c):
                     weight = _cmul(_conj(columns[k][p]), columns[l][q])
                     term = _cmul(weight, _field(group, p, q))
                     total = (total[0] + term[0], total[1] + term[1])
+            entry = []
+            for part in total:
+                entry.append(fixed.round_sat(4 * part, THRESHOLD_BITS, M_BITS))
             if k == l:
                 assert total[1] == 0
-                value = total[0] + (scale << 8)
-                matrix[(k, l)] = (fixed.round_sat(value, 4, M_BITS), 0)
-            else:
-                matrix[(k, l)] = (fixed.round_sat(total[0], 4, M_BITS),
-                                  fixed.round_sat(total[1], 4, M_BITS))
+                entry[0] = fixed.round_sat(4 * total[0] + identity, THRESHOLD_BITS, M_BITS)
+            matrix[(k, l)] = tuple(entry)
     return matrix
 
 
@@ -101,24 +104,43 @@ def _normalise(numerator, exponent, bits):
     return fixed.round_sat(numerator, exponent, bits)
 
 
-def eliminate(matrix, scale):
-    """Scaled fraction-free elimination of a 4x4 Hermitian matrix held as its
-    lower triangle. Returns the pivots P and thresholds T, four of each.
+def threshold_start(c):
+    """T_0 = sigma 2^12, the same for every e."""
+    return (INVERSE_POWER[c] // 4) << (THRESHOLD_FRAC + 2)
 
-    Each step forms exact numerators and shifts them right by the leading-one
-    position of the pivot, so no reciprocal is needed. T follows the scale
-    that the steps accumulate, so L(P_k) - L(T_k) is the log of pivot k of
+
+def unclamped(diagonal, threshold, shift):
+    """2^(6 + e) S >= T, with S in M's units (Q20.4 of Gs / 2^e) and T in Q.10 of Gs."""
+    return diagonal << (THRESHOLD_BITS + shift) >= threshold
+
+
+def eliminate(matrix, c, shift):
+    """Scaled fraction-free elimination of a 4x4 Hermitian matrix held as its lower triangle.
+    Returns, for each of the four steps, the diagonal S_kk, the pivot P_k and the threshold T_k.
+
+    Each step forms exact numerators and shifts them right by the leading-one position of the
+    pivot, so no reciprocal is needed. T follows the scale that the steps accumulate, in units
+    2^(6 + e) times finer than M, so L(S_kk) + (6 + e) 4096 - L(T_k) is the log of pivot k of
     I + W^H Gs W."""
     current = dict(matrix)
-    threshold = scale << 4
-    pivots = []
-    thresholds = []
+    threshold = threshold_start(c)
+    steps = []
     for step in range(4):
-        pivot = max(current[(step, step)][0], threshold)
-        pivots.append(pivot)
-        thresholds.append(threshold)
+        diagonal = current[(step, step)][0]
+
+        # Clamp at the threshold, rounded up into M's units
+        if unclamped(diagonal, threshold, shift):
+            pivot = diagonal
+        else:
+            pivot = -(-threshold >> (THRESHOLD_BITS + shift))
+        assert 1 << 12 <= threshold <= 1 << (14 + step)
+        assert pivot >= 1
+        steps.append((diagonal, pivot, threshold))
         if step == 3:
             break
+
+        # A pivot of 1 has exponent 0, and the step's numerators are then saturated without
+        # rounding. Pivots of 2 and 3 have exponent 1. Both occur at high e, clamped or not.
         exponent = pivot.bit_length() - 1
         bits = STEP_BITS[step]
         following = {}
@@ -135,27 +157,37 @@ def eliminate(matrix, scale):
                     imag = pivot * m_im - a_im * c_re + a_re * c_im
                     following[(k, l)] = (_normalise(real, exponent, bits),
                                          _normalise(imag, exponent, bits))
-        threshold = _normalise(threshold * pivot, exponent, bits)
+
+        # No saturation, T_k is at most 2^(14 + k)
+        threshold = fixed.round_shift(threshold * pivot, exponent)
         current = following
-    return pivots, thresholds
+    return steps
 
 
-def group_log2det(group_fields, candidate):
-    """log2 det(I + W^H Gs W) of one group in units of 2^-12, for candidate
-    index c and the 16 signed fields of the group in gram_matrix order."""
-    matrix = form_matrix(group_fields, candidate)
-    pivots, thresholds = eliminate(matrix, INVERSE_POWER[candidate])
-    total = 0
-    for pivot, threshold in zip(pivots, thresholds):
-        total += log2_fixed(pivot) - log2_fixed(threshold)
-    return total
+def pivot_terms(steps, rank, shift):
+    """L(S_kk) + (6 + e) 4096 - L(T_k) for a pivot above its threshold within the rank, else 0."""
+    terms = []
+    for k, (diagonal, _pivot, threshold) in enumerate(steps):
+        if k < rank and unclamped(diagonal, threshold, shift):
+            terms.append(log2_fixed(diagonal) + ((THRESHOLD_BITS + shift) << LOG_FRAC)
+                         - log2_fixed(threshold))
+        else:
+            terms.append(0)
+    return terms
 
 
-def group_terms(group_fields, candidate):
-    """The per-pivot terms L(P_k) - L(T_k) of group_log2det."""
-    matrix = form_matrix(group_fields, candidate)
-    pivots, thresholds = eliminate(matrix, INVERSE_POWER[candidate])
-    return [log2_fixed(p) - log2_fixed(t) for p, t in zip(pivots, thresholds)]
+def group_terms(group_fields, candidate, shift):
+    """The four pivot terms of one group, in units of 2^-12, for candidate index c, the 16 signed
+    fields of the group in gram_matrix order and the group's shift e."""
+    assert 0 <= shift <= SHIFT_MAX
+    matrix = form_matrix(group_fields, candidate, shift)
+    steps = eliminate(matrix, candidate, shift)
+    return pivot_terms(steps, rank_of(candidate), shift)
+
+
+def group_log2det(group_fields, candidate, shift):
+    """log2 det(I + W^H Gs W) of one group in units of 2^-12."""
+    return sum(group_terms(group_fields, candidate, shift))
 
 
 def rank_of(c):

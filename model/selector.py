@@ -5,9 +5,11 @@ from lane import group_log2det
 CAPACITY_BITS = 21              # sum over four groups, units of 2^-12
 
 
-def capacity(groups, c):
+def capacity(groups, shifts, c):
     """Exact internal capacity of candidate c: sum of the four group terms."""
-    return sum(group_log2det(groups[g], c) for g in range(4))
+    value = sum(group_log2det(groups[g], c, shifts[g]) for g in range(4))
+    assert 0 <= value < 1 << CAPACITY_BITS, (c, value)
+    return value
 
 
 def beat(ue_index, rank, tpmi, chosen, best_per_rank):
@@ -22,14 +24,14 @@ def beat(ue_index, rank, tpmi, chosen, best_per_rank):
     return word
 
 
-def select(ue_index, cand_mask, groups):
-    """64-bit result beat of one UE. groups: four lists of 16 signed fields."""
+def select(ue_index, cand_mask, groups, shifts):
+    """64-bit result beat of one UE. groups: four lists of 16 signed fields, shifts: their e."""
     best = None
     best_per_rank = [0, 0, 0, 0]
     for c in range(62):
         if not (cand_mask >> c) & 1:
             continue
-        value = capacity(groups, c)
+        value = capacity(groups, shifts, c)
         rank = CANDIDATES[c].rank
         best_per_rank[rank - 1] = max(best_per_rank[rank - 1], value)
         if best is None or value > best[0]:

@@ -2,6 +2,7 @@ import cmath
 import math
 import random
 import unittest
+from unittest import mock
 
 import fixed
 import codebook
@@ -13,26 +14,35 @@ from codebook import CANDIDATES, INVERSE_POWER
 TOLERANCE_WORST = 0.08
 TOLERANCE_MEAN = 0.008
 
+FIELD_BOUND = 1 << 22
+
 
 def gram_fields(channel):
-    """Q16.8 fields of the Gram matrix of a list of 4-port rows."""
+    """(fields, e): the Gram matrix of a list of 4-port rows as Q16.8 fields of Gs / 2^e, with e
+    such that the largest diagonal lies between 2^21 and 2^22 where e > 0."""
     gram = [[sum(row[p].conjugate() * row[q] for row in channel)
              for q in range(4)] for p in range(4)]
+    largest = round(max(gram[p][p].real for p in range(4)) * 256)
+    shift = max(0, largest.bit_length() - 22)
+    assert shift <= lane.SHIFT_MAX
+    scale = 256 / 2 ** shift
     fields = [0] * 16
     for p in range(4):
-        fields[p] = fixed.sat(round(gram[p][p].real * 256), 24)
+        fields[p] = round(gram[p][p].real * scale)
     for (p, q), i in lane.OFF_DIAGONAL_FIELD.items():
-        fields[i] = fixed.sat(round(gram[p][q].real * 256), 24)
-        fields[i + 1] = fixed.sat(round(gram[p][q].imag * 256), 24)
-    return fields
+        fields[i] = round(gram[p][q].real * scale)
+        fields[i + 1] = round(gram[p][q].imag * scale)
+    assert max(abs(value) for value in fields) <= FIELD_BOUND
+    return fields, shift
 
 
-def float_log2det(fields, c):
+def float_log2det(fields, c, shift=0):
     gram = [[0j] * 4 for _ in range(4)]
+    unit = 2 ** shift / 256
     for p in range(4):
-        gram[p][p] = fields[p] / 256
+        gram[p][p] = fields[p] * unit
     for (p, q), i in lane.OFF_DIAGONAL_FIELD.items():
-        gram[p][q] = complex(fields[i], fields[i + 1]) / 256
+        gram[p][q] = complex(fields[i], fields[i + 1]) * unit
         gram[q][p] = gram[p][q].conjugate()
     cand = CANDIDATES[c]
     rank = cand.rank
@@ -56,6 +66,26 @@ def gaussian(rng):
     return complex(rng.gauss(0, 1), rng.gauss(0, 1))
 
 
+class Rounding:
+    """Stands in for fixed.round_sat and notes the widths at which a result saturated."""
+
+    def __init__(self):
+        self.saturated = set()
+
+    def __call__(self, x, n, bits):
+        value = fixed.round_shift(x, n)
+        result = fixed.sat(value, bits)
+        if result != value:
+            self.saturated.add(bits)
+        return result
+
+
+def saturated_widths(fields, c, shift):
+    with mock.patch.object(lane.fixed, "round_sat", Rounding()) as rounding:
+        lane.group_terms(fields, c, shift)
+    return rounding.saturated
+
+
 def random_channel(rng, kind, amplitude):
     """16 rows (4 subbands x 4 rx) of a full-rank, rank-1 or rank-2 channel."""
     if kind == 0:
@@ -67,6 +97,14 @@ def random_channel(rng, kind, amplitude):
         rows.append([(sum(g * path[p] for g, path in zip(gains, paths))
                       + 0.005 * gaussian(rng)) * amplitude for p in range(4)])
     return rows
+
+
+def scaled_channel(rng, kind, largest):
+    """A random channel of the kind, scaled so that the largest diagonal of its Gram is largest."""
+    rows = random_channel(rng, kind, 1.0)
+    diagonal = max(sum(abs(row[p]) ** 2 for row in rows) for p in range(4))
+    factor = math.sqrt(largest / diagonal)
+    return [[value * factor for value in row] for row in rows]
 
 
 class CodebookTest(unittest.TestCase):
@@ -161,92 +199,249 @@ class LogTest(unittest.TestCase):
             self.assertLessEqual(abs(value - exact), 0.5, i)
 
     def test_log_accuracy_and_order(self):
+        # Thresholds reach down to 1 and pivots up to 2^27 - 1
         rng = random.Random(5)
         previous = -1
-        for x in range(64, 70000, 7):
+        for x in list(range(1, 70000, 7)) + list(range((1 << 27) - 3000, 1 << 27)):
             value = lane.log2_fixed(x)
             self.assertGreaterEqual(value, previous)
             previous = value
-        for _ in range(5000):
-            x = rng.randrange(64, 1 << 26)
+        for x in [rng.randrange(64, 1 << 27) for _ in range(5000)] + list(range(1, 64)):
             error = lane.log2_fixed(x) - 4096 * math.log2(x)
             self.assertLess(abs(error), 1.3, x)
+        for e in range(27):
+            self.assertEqual(lane.log2_fixed(1 << e), 4096 * e)
+
+
+def errors_against_float(rng, kind, low, high, trials):
+    """Errors of every candidate's group term against floating point on the same fields, for
+    random channels of the kind whose largest Gram diagonal is log-uniform in [2^low, 2^high]."""
+    errors = []
+    shifts = set()
+    for _ in range(trials):
+        fields, shift = gram_fields(scaled_channel(rng, kind, 2 ** rng.uniform(low, high)))
+        shifts.add(shift)
+        for c in range(62):
+            model = lane.group_log2det(fields, c, shift) / 4096
+            errors.append(abs(model - float_log2det(fields, c, shift)))
+    return errors, shifts
 
 
 class MetricTest(unittest.TestCase):
 
     def test_against_float(self):
+        # Full-rank, rank-1 and rank-2 channels whose fields need no shift
         rng = random.Random(11)
         errors = []
         for trial in range(240):
-            kind = trial % 3
-            amplitude = 10 ** rng.uniform(-1.5, 2.3)
-            fields = gram_fields(random_channel(rng, kind, amplitude))
-            if max(abs(v) for v in fields) >= (1 << 23) - 1:
-                continue
-            for c in range(62):
-                model = lane.group_log2det(fields, c) / 4096
-                errors.append(abs(model - float_log2det(fields, c)))
+            found, shifts = errors_against_float(rng, trial % 3, -4, 14, 1)
+            self.assertEqual(shifts, {0})
+            errors += found
         self.assertLess(max(errors), TOLERANCE_WORST)
         self.assertLess(sum(errors) / len(errors), TOLERANCE_MEAN)
 
+    def test_full_rank_at_every_shift(self):
+        # Full-rank channels with e from 1 to 12, held to the same bounds as without a shift
+        rng = random.Random(12)
+        misses = []
+        for shift in range(1, 13):
+            errors, shifts = errors_against_float(rng, 0, 13 + shift, min(14 + shift, 25), 8)
+            self.assertEqual(shifts, {shift})
+            worst = max(errors)
+            mean = sum(errors) / len(errors)
+            if worst >= TOLERANCE_WORST or mean >= TOLERANCE_MEAN:
+                misses.append("e %d: largest %.4f, mean %.5f" % (shift, worst, mean))
+        self.assertEqual(misses, [])
+
     def test_padded_pivots_are_zero(self):
+        # Every e, with random channels of every kind and the zero Gram
         rng = random.Random(3)
-        for trial in range(30):
-            fields = gram_fields(random_channel(rng, trial % 3,
-                                                10 ** rng.uniform(-1, 2)))
-            for c in range(62):
-                terms = lane.group_terms(fields, c)
-                rank = CANDIDATES[c].rank
-                self.assertTrue(all(t == 0 for t in terms[rank:]), (c, terms))
-                self.assertTrue(all(t >= 0 for t in terms), (c, terms))
+        for shift in range(13):
+            groups = [[0] * 16]
+            for kind in range(3):
+                fields, found = gram_fields(scaled_channel(rng, kind, 2 ** min(13.5 + shift, 25)))
+                self.assertEqual(found, shift)
+                groups.append(fields)
+            for fields in groups:
+                for c in range(62):
+                    terms = lane.group_terms(fields, c, shift)
+                    rank = CANDIDATES[c].rank
+                    self.assertTrue(all(t == 0 for t in terms[rank:]), (shift, c, terms))
+                    self.assertTrue(all(t >= 0 for t in terms), (shift, c, terms))
 
     def test_zero_gram(self):
-        for c in range(62):
-            self.assertEqual(lane.group_log2det([0] * 16, c), 0)
-
-    def test_saturated_and_indefinite(self):
-        top = (1 << 23) - 1
-        cases = [
-            [top] * 4 + [top, 0] * 6,
-            [top] * 4 + [-(1 << 23), -(1 << 23)] * 6,
-            [-(1 << 23)] * 4 + [top, -(1 << 23)] * 6,
-            [0, top, 0, top] + [top, top, -(1 << 23), 0] * 3,
-        ]
-        for fields in cases:
+        # Up to e = 6 the identity s 2^(4 - e) is exact in M and a zero Gram scores 0. Above,
+        # M rounds it, so a layer that rounds up scores log2(round(x) / x) with x = s 2^(4 - e),
+        # at most log2(4 / 3) (s = 12 at e = 7 and 8), and one that rounds down is clamped.
+        for shift in range(13):
             for c in range(62):
-                terms = lane.group_terms(fields, c)
-                self.assertTrue(all(t >= 0 for t in terms), (fields, c))
-                self.assertLess(sum(terms), 74 * 4096)
+                terms = lane.group_terms([0] * 16, c, shift)
+                if shift <= 6:
+                    self.assertEqual(terms, [0] * 4, (shift, c))
+                for term in terms:
+                    self.assertLessEqual(term, round(4096 * math.log2(4 / 3)), (shift, c))
+        self.assertEqual(lane.group_terms([0] * 16, 53, 7), [1700, 1700, 1700, 0])
+
+    def test_identity_and_threshold(self):
+        # T0 = sigma 2^12 at every e, and a zero Gram gives M = s 2^(4 - e) I rounded to Q20.4
+        for shift in range(13):
+            for c in (0, 42, 53, 60):
+                sigma = INVERSE_POWER[c] // 4
+                matrix = lane.form_matrix([0] * 16, c, shift)
+                steps = lane.eliminate(matrix, c, shift)
+                self.assertEqual(steps[0][2], sigma << 12)
+                self.assertEqual(matrix[(0, 0)][0], fixed.round_shift(sigma << (12 - shift), 6))
+
+    def test_clamp(self):
+        # A zero Gram at e = 0 sits exactly on the threshold, 64 S = T, and is not clamped
+        steps = lane.eliminate(lane.form_matrix([0] * 16, 57, 0), 57, 0)
+        self.assertEqual(steps[0], (64, 64, 4096))
+        self.assertEqual(lane.pivot_terms(steps, 4, 0), [0] * 4)
+
+        # One LSB of M below it: clamped to ceil(T / 64) = 64, term 0
+        fields = [-16] + [0] * 15
+        steps = lane.eliminate(lane.form_matrix(fields, 0, 0), 0, 0)
+        self.assertEqual(steps[0], (63, 64, 4096))
+        self.assertEqual(lane.group_terms(fields, 0, 0), [0] * 4)
+
+        # P0 = 2^13 + 3 takes T1 to round(4097.5) = 4098, and the negative S11 is clamped to
+        # ceil(4098 / 64) = 65
+        fields = [16 * (8195 - 64), -(1 << 12)] + [0] * 14
+        steps = lane.eliminate(lane.form_matrix(fields, 57, 0), 57, 0)
+        self.assertEqual(steps[:2], [(8195, 8195, 4096), (-192, 65, 4098)])
+
+        # A negative diagonal is clamped, its term is 0 and the later pivots still count
+        fields = [-(1 << 20), 1 << 12, 0, 0] + [0] * 12
+        terms = lane.group_terms(fields, 28, 0)
+        self.assertEqual(terms[0], 0)
+        self.assertGreater(terms[1], 0)
+        steps = lane.eliminate(lane.form_matrix(fields, 28, 0), 28, 0)
+        self.assertEqual(steps[0][1], 64)
+
+    def test_clamp_with_shift(self):
+        # The clamp compares 2^(6 + e) S with T and rounds T up by 6 + e bits
+        for shift in range(13):
+            for c in (0, 53, 60):
+                steps = lane.eliminate(lane.form_matrix([-(1 << 20)] + [0] * 15, c, shift), c,
+                                       shift)
+                threshold = (INVERSE_POWER[c] // 4) << 12
+                self.assertLess(steps[0][0], 0)
+                self.assertEqual(steps[0][1:], (-(-threshold >> (6 + shift)), threshold))
+
+        # At e = 5 (c = 57, T0 = 4096, 2^(6 + e) = 2^11) S0 = 3 is not clamped and scores
+        # L(3) + 11 x 4096 - L(4096) = log2(1.5). T1 = round(4096 x 3 / 2) = 6144, and
+        # S11 = round((3 x 2 - 1) / 2) = 2 rounds half to even and is clamped to 3
+        fields = [16, 0, 0, 0, 16] + [0] * 11
+        steps = lane.eliminate(lane.form_matrix(fields, 57, 5), 57, 5)
+        self.assertEqual(steps[:2], [(3, 3, 4096), (2, 3, 6144)])
+        self.assertEqual(lane.group_terms(fields, 57, 5)[:2], [lane.log2_fixed(3) - 4096, 0])
+
+        # A zero S0 at e = 5 is clamped to ceil(4096 / 2^11) = 2
+        steps = lane.eliminate(lane.form_matrix([-32] + [0] * 15, 57, 5), 57, 5)
+        self.assertEqual(steps[0], (0, 2, 4096))
+
+        # At e = 7 a zero Gram rounds S to 0 (half to even), so P = ceil(4096 / 2^13) = 1
+        steps = lane.eliminate(lane.form_matrix([0] * 16, 0, 7), 0, 7)
+        self.assertEqual(steps[0], (0, 1, 4096))
+
+        # At e = 12 every pivot of a zero Gram is clamped to 1, and T stays at T0
+        steps = lane.eliminate(lane.form_matrix([0] * 16, 57, 12), 57, 12)
+        self.assertEqual(steps, [(0, 1, 4096)] * 4)
+
+        # A pivot of 1 leaves the numerators exact: S11 = 1 x 100 - 7^2
+        fields = [0, 16 * 100, 0, 0, 16 * 7] + [0] * 11
+        steps = lane.eliminate(lane.form_matrix(fields, 57, 12), 57, 12)
+        self.assertEqual(steps[:2], [(0, 1, 4096), (51, 51, 4096)])
+
+        # Just above the threshold the term is L(S) + (6 + e) x 4096 - L(T)
+        fields = [1] + [0] * 15
+        steps = lane.eliminate(lane.form_matrix(fields, 0, 7), 0, 7)
+        self.assertEqual(steps[0], (1, 1, 4096))
+        self.assertEqual(lane.group_terms(fields, 0, 7)[0], 4096)
+        fields = [16] + [0] * 15
+        steps = lane.eliminate(lane.form_matrix(fields, 0, 12), 0, 12)
+        self.assertEqual(steps[0], (1, 1, 4096))
+        self.assertEqual(lane.group_terms(fields, 0, 12)[0], 6 * 4096)
 
     def test_single_port(self):
-        # Rank 1 TPMI 0 sees only G00: log2(1 + G00 / 4)
-        fields = [0] * 16
-        fields[0] = 12 << 8
-        self.assertEqual(lane.group_log2det(fields, 0), 2 * 4096)
+        # Rank 1 TPMI 0 sees only G00: log2(1 + G00 / 4), exactly 2 bits for Gs00 = 12 at e
+        # from 0 to 4, where the fields hold it exactly
+        for shift in range(5):
+            fields = [0] * 16
+            fields[0] = (12 << 8) >> shift
+            self.assertEqual(lane.group_log2det(fields, 0, shift), 2 * 4096, shift)
+
+    def test_terms_at_most_the_widths_allow(self):
+        # Pivot k is below 2^(23 + k), every threshold is at least 2^12 and e is at most 12, so a
+        # group term is at most (29 + 30 + 31 + 32) x 4096 and four of them stay below 2^21
+        self.assertLess(4 * 122 * 4096, 1 << selector.CAPACITY_BITS)
+        top = 1 << 22
+        extreme = [top, -top, top, -top, top, top, -top, top, -top, -top, top, -top, -top, top,
+                   top, -top]
+        for fields in (extreme, [-value for value in extreme], [top] * 16, [top] * 4 + [0] * 12):
+            for shift in (0, 6, 12):
+                for c in range(62):
+                    terms = lane.group_terms(fields, c, shift)
+                    self.assertTrue(all(t >= 0 for t in terms), (c, shift))
+                    self.assertLessEqual(sum(terms), 122 * 4096)
+
+    def test_extremes_saturate_every_step(self):
+        # Fields at 2^22, the largest the Gram unit gives, saturate the results of all three
+        # steps for some candidate. M cannot saturate there: an entry sums 16 fields with
+        # weights of at most 2 in all, so |M| <= 2^22 + 2^8
+        top = 1 << 22
+        extreme = [top, -top, top, -top, top, top, -top, top, -top, -top, top, -top, -top, top,
+                   top, -top]
+        for fields in (extreme, [-value for value in extreme]):
+            for shift in (0, 12):
+                found = [c for c in range(62)
+                         if saturated_widths(fields, c, shift) == set(lane.STEP_BITS)]
+                self.assertTrue(found, shift)
+                for c in range(62):
+                    for re, im in lane.form_matrix(fields, c, shift).values():
+                        self.assertLessEqual(max(abs(re), abs(im)), top + 256)
+
+    def test_largest_legal_gram(self):
+        # Every sample -2048 - 2048j at the sigma2 floor, a full-scale alternating channel and
+        # random full-scale channels: nothing saturates in M or in any step
+        import gram
+        rng = random.Random(17)
+        channels = [[(-2048, -2048)] * 256,
+                    [(2047, 2047), (-2048, -2048), (2047, 2047), (-2048, -2048)] * 64]
+        for _ in range(2):
+            channels.append([(rng.choice((-2048, 2047)), rng.choice((-2048, 2047)))
+                             for _ in range(256)])
+        for samples in channels:
+            groups, shifts = gram.scaled_gram(samples, 0, 0)
+            self.assertIn(shifts[0], (11, 12))
+            for fields, shift in zip(groups[:2], shifts):
+                for c in range(62):
+                    self.assertEqual(saturated_widths(fields, c, shift), set(), c)
+                    self.assertTrue(all(t >= 0 for t in lane.group_terms(fields, c, shift)), c)
 
 
 class SelectorTest(unittest.TestCase):
 
     def test_empty_set(self):
         groups = [[1000] * 4 + [0] * 12] * 4
-        self.assertEqual(selector.select(0x5A, 0, groups), 0x5A)
+        self.assertEqual(selector.select(0x5A, 0, groups, [0, 3, 7, 12]), 0x5A)
 
     def test_ties_go_to_lower_rank_then_tpmi(self):
         # A zero Gram gives zero for every candidate
         groups = [[0] * 16] * 4
         mask = codebook.coherence_mask(2) & ~0x3
-        result = selector.select(7, mask, groups)
+        result = selector.select(7, mask, groups, [0, 3, 6, 12])
         self.assertEqual((result >> 8) & 7, 1)
         self.assertEqual((result >> 11) & 31, 2)
         only_high_ranks = mask & ~((1 << 28) - 1) & ~(1 << 28)
-        result = selector.select(7, only_high_ranks, groups)
+        result = selector.select(7, only_high_ranks, groups, [12, 0, 5, 0])
         self.assertEqual(((result >> 8) & 7, (result >> 11) & 31), (2, 1))
 
     def test_order_independent(self):
         rng = random.Random(9)
-        groups = [gram_fields(random_channel(rng, 0, 3.0)) for _ in range(4)]
-        values = [(selector.capacity(groups, c), c) for c in range(62)]
+        groups, shifts = zip(*[gram_fields(random_channel(rng, 0, 3.0 * 5 ** g)) for g in range(4)])
+        self.assertEqual(len(set(shifts)), 3)
+        values = [(selector.capacity(groups, shifts, c), c) for c in range(62)]
         values.append((values[40][0], 3))
         reference = max(values, key=lambda v: (v[0], -v[1]))
         for _ in range(20):
@@ -259,10 +454,10 @@ class SelectorTest(unittest.TestCase):
 
     def test_beat_fields(self):
         rng = random.Random(4)
-        groups = [gram_fields(random_channel(rng, 1, 5.0)) for _ in range(4)]
+        groups, shifts = zip(*[gram_fields(random_channel(rng, 1, 3.0 * 5 ** g)) for g in range(4)])
         mask = codebook.coherence_mask(1)
-        result = selector.select(200, mask, groups)
-        values = {c: selector.capacity(groups, c) for c in range(62)
+        result = selector.select(200, mask, groups, shifts)
+        values = {c: selector.capacity(groups, shifts, c) for c in range(62)
                   if (mask >> c) & 1}
         best_c = max(values, key=lambda c: (values[c], -c))
         cand = CANDIDATES[best_c]
@@ -280,7 +475,7 @@ class SelectorTest(unittest.TestCase):
     def test_rank_without_candidates_reports_zero(self):
         groups = [[5000] * 4 + [100, 50] * 6] * 4
         mask = (1 << 28) - 1
-        result = selector.select(1, mask, groups)
+        result = selector.select(1, mask, groups, [0, 0, 2, 2])
         self.assertEqual(result >> 37, 0)
         self.assertNotEqual((result >> 28) & 0x1FF, 0)
 

@@ -2,12 +2,15 @@ import cmath
 import math
 import random
 import unittest
+from unittest import mock
 
 import gram
 import predictor
 
 FIELD_MAX = (1 << 23) - 1
 FIELD_MIN = -(1 << 23)
+# Largest field magnitude that the group shift allows
+FIELD_BOUND = 1 << 22
 THETA = 0.3
 
 # Off-diagonal order of gram_matrix, written out here rather than taken from the model
@@ -70,29 +73,51 @@ def rms(values):
     return math.sqrt(sum(abs(z) ** 2 for z in values) / len(values))
 
 
+def expected_shift(sums, noise_var, errpow):
+    """e from the bit length of the largest diagonal sum and the reciprocal's shift L."""
+    _recip, shift = gram.reciprocal(gram.sigma2(noise_var, errpow))
+    return max(0, max(sums[:4]).bit_length() - shift - 16)
+
+
 class GramAgainstFloat(unittest.TestCase):
-    # Tolerance: one LSB of Q16.8 on every entry that is not saturated
+    # Tolerance: one LSB of the shifted field. A group with e > 0 keeps its largest diagonal
+    # between 2^20 and 2^22, so the shift is never larger than the fields need.
 
     def check(self, samples, noise_var, errpow):
-        fixed = gram.scaled_gram(samples, noise_var, errpow)
+        fields, shifts = gram.scaled_gram(samples, noise_var, errpow)
         reference = float_gram(samples, noise_var, errpow)
         for g in range(4):
+            e = expected_shift(gram.group_sums(samples, g), noise_var, errpow)
+            self.assertEqual(shifts[g], e, g)
             for f in range(16):
-                got = fixed[g][f]
-                want = reference[g][f]
-                if want >= FIELD_MAX + 1:
-                    self.assertEqual(got, FIELD_MAX)
-                elif want <= FIELD_MIN - 1:
-                    self.assertEqual(got, FIELD_MIN)
-                else:
-                    self.assertLessEqual(abs(got - want), 1.0, (g, f, got, want))
+                got = fields[g][f]
+                want = reference[g][f] / 2 ** e
+                self.assertLessEqual(abs(got - want), 1.0, (g, f, e, got, want))
+                self.assertLessEqual(abs(got), FIELD_BOUND, (g, f, e, got))
+            if e > 0:
+                self.assertGreaterEqual(max(fields[g][:4]), 1 << 20, (g, e))
+        return shifts
 
     def test_random_channels(self):
         rng = random.Random(11)
+        shifts = set()
         for amplitude, noise_var, errpow in [(0.1, 1 << 10, 0), (0.5, 300, 2000),
                                              (1.0, 0xFFFF, 0xFFFFF), (0.02, 0, 37),
-                                             (0.9, 5, 0), (0.3, 0, 0)]:
-            self.check(random_samples(rng, amplitude), noise_var, errpow)
+                                             (0.9, 5, 0), (0.3, 0, 0), (1.0, 0, 0),
+                                             (1.0, 1, 3), (0.7, 64, 4), (0.05, 0, 0)]:
+            shifts.update(self.check(random_samples(rng, amplitude), noise_var, errpow))
+        self.assertTrue(0 in shifts and max(shifts) >= 10, shifts)
+
+    def test_every_shift(self):
+        # Full-scale and random samples at sigma2 = 2^k give e = 12 - k down to 0
+        rng = random.Random(13)
+        full_scale = [(-2048, -2048)] * 256
+        seen = set()
+        for k in range(15):
+            for samples in (full_scale, random_samples(rng, 1.0), random_samples(rng, 0.25)):
+                seen.update(self.check(samples, 1 << k, 0))
+            self.assertEqual(gram.scaled_gram(full_scale, 1 << k, 0)[1], [max(12 - k, 0)] * 4)
+        self.assertEqual(seen, set(range(13)))
 
     def test_sums_are_exact(self):
         rng = random.Random(12)
@@ -136,16 +161,21 @@ class Reciprocal(unittest.TestCase):
             self.assertLess(error / float(1 << (25 + shift)), 2.0 ** -24)
 
     def test_scaled_error_over_sigma2(self):
-        # Largest unsaturated entry for each sigma2, error within one LSB
+        # The largest legal sum, sums near the point where e leaves 0, and small sums, each with
+        # the e of a group whose largest diagonal it is. The field is within half an LSB of
+        # G 2^(6 - e) / sigma2 plus the reciprocal's 2^-24 of it, and within 2^22.
         values = list(range(1, 1 << 12)) + list(range(1 << 12, 1 << 21, 97)) + [(1 << 21) - 1]
         for s2 in values:
             recip, shift = gram.reciprocal(s2)
-            for g in [(FIELD_MAX * s2) >> 6, -((FIELD_MAX * s2) >> 6), 1, -1, 12345]:
-                if abs(g) >= 1 << 28:
-                    continue
-                got = gram.scale(g, recip, shift)
-                # |got - g 2^6 / s2| <= 1, in integers
-                self.assertLessEqual(abs(got * s2 - (g << 6)), s2, (s2, g, got))
+            middle = min(s2 << 16, 1 << 27)
+            for g in [1 << 27, -(1 << 27), (1 << 27) - 1, middle, -middle, middle - 1, 1, -1,
+                      12345]:
+                e = max(0, abs(g).bit_length() - shift - 16)
+                got = gram.scale(g, recip, shift, e)
+                self.assertLessEqual(abs(got), FIELD_BOUND, (s2, g, e, got))
+                # 2^18 |got 2^e - g 2^6 / s2| s2 <= 2^(17 + e) s2 + |g|, in integers
+                error = abs((got * s2 << e) - (g << 6)) << 18
+                self.assertLessEqual(error, (s2 << (17 + e)) + abs(g), (s2, g, e, got))
 
     def test_sigma2_floor(self):
         self.assertEqual(gram.sigma2(0, 0), 1)
@@ -153,56 +183,122 @@ class Reciprocal(unittest.TestCase):
         self.assertLess(gram.sigma2(0xFFFF, 0xFFFFF), 1 << gram.SIGMA2_BITS)
 
 
-class Saturation(unittest.TestCase):
+class Extremes(unittest.TestCase):
 
-    def test_full_scale_saturates_high(self):
+    def test_largest_legal_gram(self):
+        # Every sample -2048 - 2048j at the sigma2 floor: G = 2^27 on every diagonal and real
+        # part, e = 12 and every such field at 2^21, with no saturation
         samples = [(-2048, -2048)] * 256
-        for fields in gram.scaled_gram(samples, 0, 0):
-            for f in range(16):
-                expected = 0 if f >= 4 and f % 2 == 1 else FIELD_MAX
-                self.assertEqual(fields[f], expected)
+        self.assertEqual(gram.sigma2(0, 0), 1)
+        groups, shifts = gram.scaled_gram(samples, 0, 0)
+        self.assertEqual(shifts, [12] * 4)
+        for g, fields in enumerate(groups):
+            self.assertEqual(gram.group_sums(samples, g)[0], 1 << 27)
+            self.assertEqual(fields, [1 << 21] * 4 + [1 << 21, 0] * 6)
 
-    def test_negative_saturation(self):
+    def test_negative_extreme(self):
         samples = [(2047, 2047), (-2048, -2048), (2047, 2047), (-2048, -2048)] * 64
-        fields = gram.scaled_gram(samples, 1, 0)[0]
-        self.assertEqual(fields[4], FIELD_MIN)    # Re G01
-        self.assertEqual(fields[6], FIELD_MAX)    # Re G02
-        self.assertEqual(fields[8], FIELD_MIN)    # Re G03
+        groups, shifts = gram.scaled_gram(samples, 1, 0)
+        fields = groups[0]
+        # G00 = 32 x 2047^2 has 28 bits, so e = 12 at sigma2 = 2^-20
+        self.assertEqual(shifts, [12] * 4)
+        self.assertEqual(gram.group_sums(samples, 0)[4], -32 * 2047 * 2048)
+        self.assertEqual(fields[4], -2096128)    # Re G01
+        self.assertEqual(fields[6], 2095104)     # Re G02
+        self.assertEqual(fields[8], -2096128)    # Re G03
+        self.assertEqual(fields[0], 2095104)     # G00
+        self.assertEqual(fields[1], 2097152)     # G11
 
-    def test_rounding_at_limit(self):
-        # recip = 2^25 - 1 at sigma2 = 1, so values near the limit round and clip
+    def test_extreme_samples_never_saturate(self):
+        # Every pair of extreme samples at the sigma2 floor and one step above it
+        extremes = [(-2048, -2048), (2047, -2048), (-2048, 2047), (2047, 2047), (0, -2048)]
+        for a in extremes:
+            for b in extremes:
+                samples = [a, b, a, b] * 64
+                for noise_var in (0, 1, 2):
+                    groups, shifts = gram.scaled_gram(samples, noise_var, 0)
+                    for fields in groups:
+                        self.assertLessEqual(max(abs(value) for value in fields), FIELD_BOUND)
+
+    def test_saturation_stays_defined(self):
+        # recip = 2^25 - 1 at sigma2 = 1. A field is still rounded and saturated to 24 bits,
+        # which only a shift too small for the sum reaches
         recip, shift = gram.reciprocal(1)
         self.assertEqual((recip, shift), ((1 << 25) - 1, 0))
-        self.assertEqual(gram.scale(1 << 17, recip, shift), FIELD_MAX)
-        self.assertEqual(gram.scale(-(1 << 17), recip, shift), FIELD_MIN)
-        self.assertEqual(gram.scale((1 << 17) - 1, recip, shift), FIELD_MAX - 63)
+        self.assertEqual(gram.scale(1 << 27, recip, shift, 12), 1 << 21)
+        self.assertEqual(gram.scale(-(1 << 27), recip, shift, 12), -(1 << 21))
+        self.assertEqual(gram.scale(1 << 27, recip, shift, 9), FIELD_MAX)
+        self.assertEqual(gram.scale(-(1 << 27), recip, shift, 9), FIELD_MIN)
+        self.assertEqual(gram.scale(1 << 17, recip, shift, 0), FIELD_MAX)
+        self.assertEqual(gram.scale((1 << 17) - 1, recip, shift, 0), FIELD_MAX - 63)
+
+    def test_shift_too_small_is_refused(self):
+        # Two bits less shift saturates the full-scale group, and the model's check fires
+        samples = [(-2048, -2048)] * 256
+        real_shift = gram.group_shift
+        with mock.patch.object(gram, "group_shift", lambda sums, shift: real_shift(sums, shift) - 2):
+            with self.assertRaises(AssertionError):
+                gram.scaled_gram(samples, 0, 0)
 
     def test_round_half_to_even(self):
-        # A reciprocal of 2^18 at shift 0 halves the value exactly
-        self.assertEqual(gram.scale(3, 1 << 18, 0), 2)
-        self.assertEqual(gram.scale(5, 1 << 18, 0), 2)
-        self.assertEqual(gram.scale(1, 1 << 18, 0), 0)
-        self.assertEqual(gram.scale(-3, 1 << 18, 0), -2)
-        self.assertEqual(gram.scale(-5, 1 << 18, 0), -2)
-        # sigma2 = 31 gives recip = 17318416, so G = 2^18 scales to 541200.5
-        samples = [(512, 0), (512, 0), (1536, 0), (-512, 0)] + [(0, 0)] * 252
-        fields = gram.scaled_gram(samples, 20, 11)[0]
+        # A reciprocal of 2^18 at shift 0 halves the value exactly, and e divides it further
+        self.assertEqual(gram.scale(3, 1 << 18, 0, 0), 2)
+        self.assertEqual(gram.scale(5, 1 << 18, 0, 0), 2)
+        self.assertEqual(gram.scale(1, 1 << 18, 0, 0), 0)
+        self.assertEqual(gram.scale(-3, 1 << 18, 0, 0), -2)
+        self.assertEqual(gram.scale(-5, 1 << 18, 0, 0), -2)
+        self.assertEqual(gram.scale(3 << 4, 1 << 18, 0, 4), 2)
+        self.assertEqual(gram.scale(-5 << 12, 1 << 18, 0, 12), -2)
+
+        # sigma2 = 31 gives recip = 2^4 x 1082401 and L = 4. G = 2^(18 + e) scales to 541200.5
         self.assertEqual(gram.reciprocal(31), (17318416, 4))
-        self.assertEqual(fields[0], 541200)      # G00, 541200.5
-        self.assertEqual(fields[2], 4870804)     # G22, 4870804.5
-        self.assertEqual(fields[4], 541200)      # Re G01
-        self.assertEqual(fields[6], 1623602)     # Re G02, 1623601.5
-        self.assertEqual(fields[8], -541200)     # Re G03
-        self.assertEqual(fields[14], -1623602)   # Re G23
-        # sigma2 = 9: Re G01 = 898773 lands on a half at bit 19 of the shifted
-        # product, with nonzero bits below it lost by the shift of 3
-        samples = [(439, 140), (2047, 1)] + [(0, 0)] * 254
-        self.assertEqual(gram.group_sums(samples, 0)[4], 898773)
-        self.assertEqual(gram.scaled_gram(samples, 9, 0)[0][4], 6391275)
+        zero = (0, 0)
+        samples = [(512, 0), (512, 0), (-512, 0), zero] + [zero] * 252
+        groups, shifts = gram.scaled_gram(samples, 20, 11)
+        self.assertEqual(shifts[0], 0)
+        self.assertEqual(groups[0][:8], [541200, 541200, 541200, 0, 541200, 0, -541200, 0])
+
+        # At e = 1 (largest diagonal 3 x 2^19) the halves 1623601.5 and 541200.5 round up and
+        # down to even, and their negatives likewise
+        samples = [(1024, 0), (1024, 0), (512, 0), (-1024, 0),
+                   (512, 512), (512, 512), zero, (-512, -512)] + [zero] * 248
+        groups, shifts = gram.scaled_gram(samples, 20, 11)
+        self.assertEqual(shifts[0], 1)
+        self.assertEqual(groups[0], [1623602, 1623602, 270600, 1623602,
+                                     1623602, 0, 541200, 0, -1623602, 0,
+                                     541200, 0, -1623602, 0, -541200, 0])
+
+        # At e = 8 (full scale on port 0): Re G01 = 2^26 and Re G03 = -2^26 are halves
+        samples = [(-2048, -2048), (-1024, -1024), zero, (1024, 1024)] * 16 + [zero] * 192
+        groups, shifts = gram.scaled_gram(samples, 20, 11)
+        self.assertEqual(shifts, [8, 0, 0, 0])
+        self.assertEqual(groups[0][0], 1082401)
+        self.assertEqual(groups[0][4], 541200)
+        self.assertEqual(groups[0][8], -541200)
+
+        # sigma2 = 9 (L = 3): G11 = 2047^2 + 1 gives e = 3, and Re G01 = -2396749 lands on a
+        # half of the rounding with nonzero bits below it lost by the shift of L + e
+        samples = [(-1171, 288), (2047, 1)] + [zero] * 254
+        self.assertEqual(gram.group_sums(samples, 0)[4], -2396749)
+        recip, shift = gram.reciprocal(9)
+        product = -2396749 * recip
+        self.assertEqual((product >> 6) & ((1 << 19) - 1), 1 << 18)
+        self.assertNotEqual(product & 63, 0)
+        groups, shifts = gram.scaled_gram(samples, 9, 0)
+        self.assertEqual(shifts[0], 3)
+        self.assertEqual(groups[0][4], -2130443)
+
+        # The same at sigma2 = 31 and e = 2
+        samples = [(512, 481), (2047, 1)] + [zero] * 254
+        self.assertEqual(gram.group_sums(samples, 0)[4], 1048545)
+        groups, shifts = gram.scaled_gram(samples, 31, 0)
+        self.assertEqual(shifts[0], 2)
+        self.assertEqual(groups[0][4], 541185)
+
         # At sigma2 = 1.0 the reciprocal is 2^25 - 1, just below exact
         recip, shift = gram.reciprocal(1 << 20)
         self.assertEqual((recip, shift), ((1 << 25) - 1, 20))
-        self.assertEqual(gram.scale(3 << 13, recip, shift), 1)
+        self.assertEqual(gram.scale(3 << 13, recip, shift, 0), 1)
 
 
 class Predictor(unittest.TestCase):

@@ -281,6 +281,34 @@ class Results(unittest.TestCase):
         self.assertEqual(block.ue_count, 2)
         self.assertEqual(block.result_count, 2)
 
+    def test_group_shifts_reach_the_evaluator(self):
+        # A strong static UE at a low noise variance: every group needs a shift, and the beat
+        # is the selector's on the Gram unit's fields and shifts, not on the fields alone
+        import gram
+        import predictor
+        import rls
+        import selector
+        elements = []
+        for e in range(256):
+            sample = (((49 * e * e + 11 * e + 5) % 2801) - 1400,
+                      ((91 * e * e + 7 * e + 19) % 2801) - 1400)
+            elements.append((sample, sample, sample))
+        beats = []
+        for h0, h1, h2 in elements:
+            word = 0
+            for n, (i, q) in enumerate((h0, h1, h2)):
+                word |= (field(i) | field(q) << 16) << (32 * n)
+            beats.append(word)
+        block = top.Boldo()
+        block.write(top.REG_FORGET, 3)
+        result = block.send(beats, make_user(100, noise_var=64, restart=1))
+        state = rls.run_ue(rls.initial_state(), elements, 3)
+        groups, shifts = gram.scaled_gram(predictor.predict(state, elements), 64, state["errpow"])
+        self.assertTrue(all(shift > 0 for shift in shifts), shifts)
+        self.assertEqual(result, [selector.select(100, top.MASK_ALL, groups, shifts)])
+        self.assertNotEqual(result, [selector.select(100, top.MASK_ALL, groups, [0] * 4)])
+        self.assertEqual((result[0] >> 8) & 7, 4)
+
     def test_dropped_frame_leaves_state(self):
         beats = make_beats(22)
         reference = top.Boldo()

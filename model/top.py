@@ -73,8 +73,8 @@ def process_ue(store, ctx, beats):
     state = rls.run_ue(state, samples, fields["forget_k"])
     store.store(fields["ue_index"], state)
     predicted = predictor.predict(state, samples)
-    groups = gram.scaled_gram(predicted, fields["noise_var"], state["errpow"])
-    return selector.select(fields["ue_index"], fields["cand_mask"], groups)
+    groups, shifts = gram.scaled_gram(predicted, fields["noise_var"], state["errpow"])
+    return selector.select(fields["ue_index"], fields["cand_mask"], groups, shifts)
 
 
 class Boldo:

@@ -140,6 +140,7 @@ module boldo_rsel #(
   wire          gram_valid;
   wire [89:0]   gram_ctx;
   wire [1535:0] gram_matrix;
+  wire [15:0]   gram_shift;
   wire          gram_release;
 
   // EVALUATOR TO RESULT PORT
@@ -257,6 +258,7 @@ module boldo_rsel #(
     .gram_valid     (gram_valid),
     .gram_ctx       (gram_ctx),
     .gram_matrix    (gram_matrix),
+    .gram_shift     (gram_shift),
     .gram_release   (gram_release)
   );
 
@@ -304,6 +306,7 @@ module boldo_rsel #(
         .issue_matrix (lane_issue_matrix),
         .issue_scale  (lane_issue_scale),
         .gram_matrix  (gram_matrix),
+        .gram_shift   (gram_shift),
         .result_valid (lane_result_valid[lane]),
         .result_cand  (lane_result_cand[6*lane+5:6*lane]),
         .result_value (lane_result_value[21*lane+20:21*lane])

@@ -15,6 +15,7 @@ module gram (
   output wire          gram_valid,
   output wire [89:0]   gram_ctx,
   output wire [1535:0] gram_matrix,
+  output wire [15:0]   gram_shift,
   input  wire          gram_release
 );
 
@@ -32,8 +33,10 @@ module gram (
   wire copy = staging_full & (~output_full | gram_release);
 
   wire        write;
+  wire        write_group_last;
   wire        write_last;
   wire [23:0] write_field;
+  wire [3:0]  write_shift;
 
   assign pred_ready = in_ue | ~(staging_busy | staging_full);
   assign gram_valid = output_full;
@@ -102,36 +105,44 @@ module gram (
     .sums        (group_sums),
     .recip       (recip),
     .recip_shift (recip_shift),
-    .write       (write),
-    .write_last  (write_last),
-    .write_field (write_field)
+    .write            (write),
+    .write_group_last (write_group_last),
+    .write_last       (write_last),
+    .write_field      (write_field),
+    .write_shift      (write_shift)
   );
 
   // BUFFERS
   wire [1535:0] staging_matrix;
+  wire [15:0]   staging_shifts;
   wire [89:0]   staging_ctx;
 
   gram_staging u_staging (
-    .clk     (clk),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .shift   (write),
-    .field   (write_field),
-    .ctx_load(start),
-    .ctx_in  (pred_ctx),
-    .matrix  (staging_matrix),
-    .ctx     (staging_ctx)
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .shift       (write),
+    .field       (write_field),
+    .group_last  (write_group_last),
+    .group_shift (write_shift),
+    .ctx_load    (start),
+    .ctx_in      (pred_ctx),
+    .matrix      (staging_matrix),
+    .shifts      (staging_shifts),
+    .ctx         (staging_ctx)
   );
 
   gram_output u_output (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (scan_en),
-    .load     (copy),
-    .matrix_in(staging_matrix),
-    .ctx_in   (staging_ctx),
-    .matrix   (gram_matrix),
-    .ctx      (gram_ctx)
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .load      (copy),
+    .matrix_in (staging_matrix),
+    .shifts_in (staging_shifts),
+    .ctx_in    (staging_ctx),
+    .matrix    (gram_matrix),
+    .shifts    (gram_shift),
+    .ctx       (gram_ctx)
   );
 
 endmodule

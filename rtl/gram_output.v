@@ -6,9 +6,11 @@ module gram_output (
 
   input  wire          load,
   input  wire [1535:0] matrix_in,
+  input  wire [15:0]   shifts_in,
   input  wire [89:0]   ctx_in,
 
   output reg  [1535:0] matrix,
+  output reg  [15:0]   shifts,
   output reg  [89:0]   ctx
 );
 
@@ -24,6 +26,7 @@ module gram_output (
 
   always @(posedge gated_clk) begin
     matrix <= matrix_in;
+    shifts <= shifts_in;
     ctx <= ctx_in;
   end
 

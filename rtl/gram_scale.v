@@ -1,4 +1,4 @@
-// Scales a group's sixteen Gram sums by the reciprocal into Q16.8, one field a cycle.
+// Scales a group's sixteen Gram sums by the reciprocal and the group's shift into Q16.8, one field a cycle.
 module gram_scale (
   input  wire         clk,
   input  wire         rst,
@@ -10,9 +10,30 @@ module gram_scale (
   input  wire [4:0]   recip_shift,
 
   output wire         write,
+  output wire         write_group_last,
   output wire         write_last,
-  output wire [23:0]  write_field
+  output wire [23:0]  write_field,
+  output wire [3:0]   write_shift
 );
+
+  function [4:0] bit_length;
+    input [28:0] value;
+    integer i;
+    begin
+      bit_length = 5'd0;
+      for (i = 0; i < 29; i = i + 1) begin
+        if (value[i])
+          bit_length = i[4:0] + 5'd1;
+      end
+    end
+  endfunction
+
+  // GROUP SHIFT
+  // e = max(0, b - L - 16), with b the bit length of the largest diagonal sum. The diagonals are never
+  // negative, so the OR of the four has the bit length of the largest.
+  wire [28:0]       diagonals = sums[28:0] | sums[57:29] | sums[86:58] | sums[115:87];
+  wire signed [6:0] excess = $signed({2'd0, bit_length(diagonals)}) - $signed({2'd0, recip_shift}) - 7'sd16;
+  wire [3:0]        group_shift = excess[6] ? 4'd0 : excess[3:0];
 
   // SNAPSHOT
   // Loaded one cycle after a group ends, then shifted out field 0 first.
@@ -20,6 +41,7 @@ module gram_scale (
   reg [4:0]   remaining;
   reg [24:0]  scale_recip;
   reg [4:0]   scale_shift;
+  reg [3:0]   scale_exponent;
   reg         scale_final;
 
   always @(posedge clk) begin
@@ -32,7 +54,8 @@ module gram_scale (
   always @(posedge clk) begin
     if (load) begin
       scale_recip <= recip;
-      scale_shift <= recip_shift;
+      scale_shift <= recip_shift + {1'b0, group_shift};
+      scale_exponent <= group_shift;
       scale_final <= load_final;
     end
   end
@@ -60,6 +83,7 @@ module gram_scale (
   reg signed [35:0] part_1;
   reg signed [35:0] part_0;
   reg               part_valid;
+  reg               part_group_last;
   reg               part_last;
 
   always @(posedge clk) begin
@@ -67,6 +91,7 @@ module gram_scale (
     part_2 <= value * recip_2;
     part_1 <= value * recip_1;
     part_0 <= value * recip_0;
+    part_group_last <= remaining == 5'd1;
     part_last <= scale_final & (remaining == 5'd1);
   end
 
@@ -78,25 +103,29 @@ module gram_scale (
 
   reg signed [54:0] product;
   reg               product_valid;
+  reg               product_group_last;
   reg               product_last;
 
   always @(posedge clk) begin
     product <= (wide_3 <<< 18) + (wide_2 <<< 12) + (wide_1 <<< 6) + wide_0;
+    product_group_last <= part_group_last;
     product_last <= part_last;
   end
 
   // NORMALISATION SHIFT
-  // The bits shifted out by L only matter as a sticky bit for the rounding.
+  // The bits shifted out by L + e only matter as a sticky bit for the rounding.
   wire [54:0] lost_mask = ~({55{1'b1}} << scale_shift);
 
   reg signed [54:0] shifted;
   reg               sticky;
   reg               shifted_valid;
+  reg               shifted_group_last;
   reg               shifted_last;
 
   always @(posedge clk) begin
     shifted <= product >>> scale_shift;
     sticky <= |(product & lost_mask);
+    shifted_group_last <= product_group_last;
     shifted_last <= product_last;
   end
 
@@ -120,6 +149,8 @@ module gram_scale (
   end
 
   assign write = shifted_valid;
+  assign write_group_last = shifted_valid & shifted_group_last;
   assign write_last = shifted_valid & shifted_last;
+  assign write_shift = scale_exponent;
 
 endmodule

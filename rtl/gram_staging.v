@@ -1,4 +1,4 @@
-// Staging buffer for one UE's scaled Gram fields, a clock-gated shift register with its context word.
+// Staging buffer for one UE's scaled Gram fields and shifts, clock-gated shift registers with its context word.
 module gram_staging (
   input  wire          clk,
   input  wire          rst,
@@ -6,10 +6,13 @@ module gram_staging (
 
   input  wire          shift,
   input  wire [23:0]   field,
+  input  wire          group_last,
+  input  wire [3:0]    group_shift,
   input  wire          ctx_load,
   input  wire [89:0]   ctx_in,
 
   output reg  [1535:0] matrix,
+  output reg  [15:0]   shifts,
   output reg  [89:0]   ctx
 );
 
@@ -27,6 +30,13 @@ module gram_staging (
   // follow it, so every field is overwritten before the buffer is copied.
   always @(posedge gated_clk) begin
     matrix <= {field, matrix[1535:24]};
+  end
+
+  // A group's shift enters with its last field, so group g's sits in bits 4 g + 3 : 4 g after the
+  // fourth group.
+  always @(posedge gated_clk) begin
+    if (group_last)
+      shifts <= {group_shift, shifts[15:4]};
   end
 
   always @(posedge gated_clk) begin

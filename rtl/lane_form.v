@@ -5,8 +5,8 @@ module lane_form (
   input  wire [11:0]        x_column,    // entry p in bits 3p+2:3p, {nonzero, quadrant}
   input  wire [11:0]        y_column,
   input  wire               rotate,      // use j*x in place of x
-  input  wire [2:0]         offset,      // added in units of 4, one cycle after the columns
-  output reg  signed [28:0] sum_q
+  input  wire [14:0]        offset,      // LSB 2^-10, one cycle after the columns
+  output reg  signed [30:0] sum_q        // LSB 2^-10
 );
 
   // ENTRY DECODE
@@ -98,12 +98,13 @@ module lane_form (
   end
 
   // SUM
-  // The 16 inverted sign bits add 16 times 2^24, and a further 2^28 takes that back modulo 2^29.
+  // The 16 inverted sign bits add 16 times 2^24, and a further 2^28 takes that back modulo 2^29. The
+  // fields have LSB 2^-8, so the two lowest bits of the offset pass beside the sum.
   reg [28:0] total;
   integer    n;
 
   always @(*) begin
-    total = {1'b1, 15'd0, offset, 10'd0};
+    total = {1'b1, 15'd0, offset[14:2]};
     for (n = 0; n < 16; n = n + 1) begin
       total = total + {4'd0, weighted(coefficients_q[3*n +: 3], group[24*n +: 24])};
       total = total + {28'd0, coefficients_q[3*n+2]};
@@ -111,7 +112,7 @@ module lane_form (
   end
 
   always @(posedge clk) begin
-    sum_q <= total;
+    sum_q <= {total, offset[1:0]};
   end
 
 endmodule

@@ -2,7 +2,8 @@
 module lane_log (
   input  wire        clk,
   input  wire [26:0] value,
-  output wire [16:0] logarithm_base,   // the logarithm is the sum of these three, two cycles after value
+  input  wire [4:0]  scale,            // gives L(2^scale value)
+  output wire [17:0] logarithm_base,   // the logarithm is the sum of these three, two cycles after value
   output wire [6:0]  logarithm_step,
   output wire        logarithm_round
 );
@@ -21,12 +22,12 @@ module lane_log (
     normalised = value << (5'd26 - leading);
   end
 
-  reg [4:0] exponent_q;
+  reg [5:0] exponent_q;
   reg [5:0] index_q;
   reg [9:0] fraction_q;
 
   always @(posedge clk) begin
-    exponent_q <= leading;
+    exponent_q <= {1'b0, leading} + {1'b0, scale};
     index_q <= normalised[25:20];
     fraction_q <= normalised[19:10];
   end
@@ -177,7 +178,7 @@ module lane_log (
   // Only the bits from the half upward are kept of the slope product, with the rest as a sticky bit.
   wire [16:0] product = slope * fraction_q;
 
-  reg [4:0]  exponent_t;
+  reg [5:0]  exponent_t;
   reg [11:0] base_q;
   reg [7:0]  step_q;
   reg        sticky_q;

@@ -456,8 +456,9 @@ def predicted(run, ue_index, elements, restart=0):
     return state, predictor.predict(state, elements)
 
 
-def saturating_sigma2(run, ue_index, elements, restart=0):
-    """Error power of a UE, and the sigma2 at which its largest Gram sum just fills a 24-bit field."""
+def reference_sigma2(run, ue_index, elements, restart=0):
+    """Error power of a UE, and the sigma2 at which its largest Gram sum would scale to 2^23
+    without a group shift."""
     import gram
     state, samples = predicted(run, ue_index, elements, restart)
     largest = max(abs(v) for g in range(4) for v in gram.group_sums(samples, g))
@@ -486,17 +487,18 @@ def rounding_noise(run, ue_index, elements, coherence, noise_range, partial):
         bits = (recip >> offset) & ((1 << PARTIAL_WIDTHS[partial]) - 1)
         groups = None
         for g in range(4):
+            group_shift = gram.group_shift(sums[g], shift)
             for i, value in enumerate(sums[g]):
                 step = -(1 << offset) if (value * bits) & 1 else 1 << offset
-                field = round_sat(value * recip + step, 19 + shift, 24)
-                if field == gram.scale(value, recip, shift):
+                field = round_sat(value * recip + step, 19 + shift + group_shift, gram.FIELD_BITS)
+                if field == gram.scale(value, recip, shift, group_shift):
                     continue
                 if groups is None:
-                    groups = gram.scaled_gram(samples, noise, state["errpow"])
-                    expected = selector.select(ue_index, mask, groups)
+                    groups, shifts = gram.scaled_gram(samples, noise, state["errpow"])
+                    expected = selector.select(ue_index, mask, groups, shifts)
                 changed = [list(fields) for fields in groups]
                 changed[g][i] = field
-                if selector.select(ue_index, mask, changed) != expected:
+                if selector.select(ue_index, mask, changed, shifts) != expected:
                     return noise
     return None
 
@@ -904,12 +906,14 @@ QUARTER_OCTAVES = [1024, 1218, 1448, 1722, 2048, 2435, 2896, 3444]
 
 
 def gram_limits(run):
-    """A strong static UE swept from a saturated Gram down two octaves, and weak UEs at noise
-    variances that leave a Gram product at a rounding half."""
+    """A strong static UE swept over two octaves of sigma2 from the point at which its largest
+    Gram field would reach 2^23 without a shift, or from its error power where that is higher, so
+    that the group shifts step down towards 0, and weak UEs at noise variances that leave a Gram
+    product at a rounding half."""
 
     # Every visit restarts, so only sigma2 changes along the sweep
     channel = run.channel(110, doppler=0.0, paths=3, rms=0.3, noise=0.0)
-    errpow, full = saturating_sigma2(run, 110, channel.frame(0), restart=1)
+    errpow, full = reference_sigma2(run, 110, channel.frame(0), restart=1)
     for step in QUARTER_OCTAVES:
         run.frame(110, noise_var=max(((full * step) >> 10) - errpow, 0), restart=1)
 
@@ -1234,6 +1238,33 @@ def run_reserved():
     run.write_files(watchdog=150000)
 
 
+# HIGH SNR
+def polynomial_elements():
+    """A static channel about 5 dB below full scale, the same at all three occasions. At
+    noise_var 64 its groups take a shift of 2 or 3, and without one their largest field would
+    come near 2^25."""
+    elements = []
+    for element in range(BEATS):
+        sample = (((49 * element * element + 11 * element + 5) % 2801) - 1400,
+                  ((91 * element * element + 7 * element + 19) % 2801) - 1400)
+        elements.append((sample, sample, sample))
+    return elements
+
+
+def run_highsnr():
+    """Two visits of a strong static UE, the first with restart, at a low noise variance and
+    again at a higher one, where rank 4 is the best choice at both."""
+    run = Run("highsnr", 13)
+    run.write(REG_FORGET, 3)
+    elements = polynomial_elements()
+    for noise_var in (64, 1024):
+        run.frame(100, noise_var=noise_var, restart=1, elements=elements)
+        run.frame(100, noise_var=noise_var, elements=elements)
+    run.drain()
+    counters(run)
+    run.write_files(watchdog=20000)
+
+
 RUNS = {
     "workload": run_workload,
     "resets": run_resets,
@@ -1247,6 +1278,7 @@ RUNS = {
     "stress_k7": lambda: run_stress(7, "stress_k7", 10),
     "clear": run_clear,
     "reserved": run_reserved,
+    "highsnr": run_highsnr,
 }
 
 def main():

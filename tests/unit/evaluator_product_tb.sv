@@ -83,11 +83,26 @@ module evaluator_product_tb;
     end
   endfunction
 
+  // Whether the exact sum fits in 2 WIDTH bits, which exponent 1 needs because the unit does not shift it
+  function unshifted_fits(input signed [WIDTH-1:0] a0, input signed [WIDTH-1:0] b0,
+                          input signed [WIDTH-1:0] a1, input signed [WIDTH-1:0] b1,
+                          input signed [WIDTH-1:0] a2, input signed [WIDTH-1:0] b2, input plus);
+    reg signed [63:0] sum;
+    begin
+      sum = 64'sd0 + a0 * b0 - a1 * b1;
+      sum = plus ? sum + a2 * b2 : sum - a2 * b2;
+      unshifted_fits = sum >= -(64'sd1 <<< (2 * WIDTH - 1)) && sum < (64'sd1 <<< (2 * WIDTH - 1));
+    end
+  endfunction
+
   // STIMULUS AND CHECK
   // Operands go in at one falling edge; their result is read, with its limit, three falling edges later.
   reg signed [26:0] expected [0:LATENCY];
   reg [1:0]         limits [0:LATENCY];
   integer           errors = 0;
+  integer           single = 0;         // cases with exponent 1
+  integer           first_kind;
+  integer           last_kind;
   integer           n;
   integer           k;
 
@@ -105,18 +120,31 @@ module evaluator_product_tb;
           $display("ERROR: case %0d result %0d, expected %0d", n - LATENCY, result, expected[LATENCY]);
         errors = errors + 1;
       end
-      x0 = operand($urandom_range(7, 0));
-      y0 = operand($urandom_range(7, 0));
-      x1 = operand($urandom_range(7, 0));
-      y1 = operand($urandom_range(7, 0));
-      x2 = operand($urandom_range(7, 0));
-      y2 = operand($urandom_range(7, 0));
-      add_third = $urandom_range(1, 0);
-      exponent = $urandom_range(31, 2);
+      // The lane gives exponent 1 only with a sum inside 2 WIDTH bits, so such a case draws its operands
+      // again until the sum fits. Half of these take short operands, so that their results are rounded
+      // and not only saturated.
+      exponent = $urandom_range(31, 1);
+      first_kind = (exponent == 5'd1 && $urandom_range(1, 0)) ? 3 : 0;
+      last_kind = (first_kind == 3) ? 4 : 7;
+      do begin
+        x0 = operand($urandom_range(last_kind, first_kind));
+        y0 = operand($urandom_range(last_kind, first_kind));
+        x1 = operand($urandom_range(last_kind, first_kind));
+        y1 = operand($urandom_range(last_kind, first_kind));
+        x2 = operand($urandom_range(last_kind, first_kind));
+        y2 = operand($urandom_range(last_kind, first_kind));
+        add_third = $urandom_range(1, 0);
+      end while (exponent == 5'd1 && !unshifted_fits(x0, y0, x1, y1, x2, y2, add_third));
+      if (n < CASES && exponent == 5'd1)
+        single = single + 1;
       limits[0] = $urandom_range(2, 0);
       expected[0] = reference(x0, y0, x1, y1, x2, y2, add_third, exponent, limits[0]);
     end
-    $display("WIDTH %0d: %0d cases, %0d errors", WIDTH, CASES, errors);
+    $display("WIDTH %0d: %0d cases, %0d with exponent 1, %0d errors", WIDTH, CASES, single, errors);
+    if (single < CASES / 64) begin
+      $display("ERROR: too few cases with exponent 1");
+      errors = errors + 1;
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else

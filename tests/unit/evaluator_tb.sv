@@ -4,7 +4,7 @@ module evaluator_tb;
 
   parameter LANES = 2;
 
-  localparam MAX_UES = 16;
+  localparam MAX_UES = 32;
   localparam ROUNDS = 2;
 
   reg clk = 1'b0;
@@ -13,8 +13,8 @@ module evaluator_tb;
   always #0.4705 clk = ~clk;
 
   // VECTORS
-  // {expected beat, 2'b0, cand_mask, ue_index, gram_matrix}, written by evaluator_vectors.py
-  reg [1679:0] vectors [0:MAX_UES-1];
+  // {expected beat, 2'b0, cand_mask, ue_index, gram_shift, gram_matrix}, written by evaluator_vectors.py
+  reg [1687:0] vectors [0:MAX_UES-1];
   integer      num_ues;
 
   // Capacity of every candidate c in bits 24c+20:24c, from the same script
@@ -24,6 +24,7 @@ module evaluator_tb;
   reg                gram_valid;
   reg  [89:0]        gram_ctx;
   reg  [1535:0]      gram_matrix;
+  reg  [15:0]        gram_shift;
   wire               gram_release;
   wire [LANES-1:0]   issue_valid;
   wire [5:0]         issue_cand;
@@ -71,6 +72,7 @@ module evaluator_tb;
         .issue_matrix (issue_matrix),
         .issue_scale  (issue_scale),
         .gram_matrix  (gram_matrix),
+        .gram_shift   (gram_shift),
         .result_valid (result_valid[lane]),
         .result_cand  (result_cand[6*lane +: 6]),
         .result_value (result_value[21*lane +: 21])
@@ -135,8 +137,9 @@ module evaluator_tb;
         if (presented % 3 == 0 && presented < num_ues * ROUNDS) begin
           gram_valid <= 1'b1;
           gram_matrix <= vectors[presented % num_ues][1535:0];
-          gram_ctx <= {vectors[presented % num_ues][1605:1544], 20'd0, vectors[presented % num_ues][1543:1536]};
-          open_mask[presented] <= vectors[presented % num_ues][1605:1544];
+          gram_shift <= vectors[presented % num_ues][1551:1536];
+          gram_ctx <= {vectors[presented % num_ues][1621:1560], 20'd0, vectors[presented % num_ues][1559:1552]};
+          open_mask[presented] <= vectors[presented % num_ues][1621:1560];
           presented <= presented + 1;
         end
       end
@@ -145,8 +148,9 @@ module evaluator_tb;
     end else if (presented < num_ues * ROUNDS) begin
       gram_valid <= 1'b1;
       gram_matrix <= vectors[presented % num_ues][1535:0];
-      gram_ctx <= {vectors[presented % num_ues][1605:1544], 20'd0, vectors[presented % num_ues][1543:1536]};
-      open_mask[presented] <= vectors[presented % num_ues][1605:1544];
+      gram_shift <= vectors[presented % num_ues][1551:1536];
+      gram_ctx <= {vectors[presented % num_ues][1621:1560], 20'd0, vectors[presented % num_ues][1559:1552]};
+      open_mask[presented] <= vectors[presented % num_ues][1621:1560];
       presented <= presented + 1;
     end
   end
@@ -172,9 +176,9 @@ module evaluator_tb;
 
   always @(posedge clk) begin
     if (!rst && res_valid && res_ready) begin
-      if (res_data !== vectors[checked % num_ues][1671:1608]) begin
+      if (res_data !== vectors[checked % num_ues][1687:1624]) begin
         $display("ERROR: UE %0d result %016h, expected %016h", checked, res_data,
-                 vectors[checked % num_ues][1671:1608]);
+                 vectors[checked % num_ues][1687:1624]);
         errors = errors + 1;
       end
       checked = checked + 1;
@@ -230,12 +234,12 @@ module evaluator_tb;
   // RUN
   initial begin
     for (i = 0; i < MAX_UES; i = i + 1)
-      vectors[i] = {1680{1'b1}};
+      vectors[i] = {1688{1'b1}};
     $readmemh("tests/unit/evaluator_vectors.hex", vectors);
     $readmemh("tests/unit/evaluator_capacities.hex", capacities);
     num_ues = 0;
     for (i = 0; i < MAX_UES; i = i + 1) begin
-      if (vectors[i] !== {1680{1'b1}})
+      if (vectors[i] !== {1688{1'b1}})
         num_ues = i + 1;
     end
     repeat (4) @(posedge clk);

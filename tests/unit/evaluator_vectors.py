@@ -2,85 +2,308 @@
 import os
 import random
 import sys
+from unittest import mock
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 import codebook  # noqa: E402
 import fixed  # noqa: E402
+import gram  # noqa: E402
+import lane  # noqa: E402
+import predictor  # noqa: E402
+import rls  # noqa: E402
 import selector  # noqa: E402
 
 FULL = (1 << 62) - 1
+FIELD_BITS = 24
+SHIFT_BITS = 4
+BOUND = 1 << 22                 # largest field magnitude that the Gram unit gives
+TOP = (1 << 23) - 1
+BOTTOM = -(1 << 23)
+HADAMARD = codebook.candidate_index(4, 3)
+MAX_UES = 32                    # the bench's vector memory
 
 
 def gaussian(rng):
     return complex(rng.gauss(0, 1), rng.gauss(0, 1))
 
 
+def group_fields(matrix, shift):
+    """Q16.8 fields of Gs / 2^e from a 4x4 Gram matrix in units of Gs."""
+    scale = 256.0 / 2 ** shift
+    fields = [round(matrix[p][p].real * scale) for p in range(4)]
+    for p, q in ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)):
+        fields.append(round(matrix[p][q].real * scale))
+        fields.append(round(matrix[p][q].imag * scale))
+    return fields
+
+
+def channel_gram(rng, paths, amplitude, noise=0.005):
+    """Gram matrix of 16 rows (4 subbands x 4 rx), full rank or of a few paths."""
+    if paths == 0:
+        rows = [[gaussian(rng) * amplitude for _ in range(4)] for _ in range(16)]
+    else:
+        directions = [[gaussian(rng) for _ in range(4)] for _ in range(paths)]
+        rows = []
+        for _ in range(16):
+            gains = [gaussian(rng) for _ in range(paths)]
+            rows.append([(sum(g * d[p] for g, d in zip(gains, directions))
+                          + noise * gaussian(rng)) * amplitude for p in range(4)])
+    return [[sum(r[p].conjugate() * r[q] for r in rows) for q in range(4)] for p in range(4)]
+
+
+def shift_for(matrix):
+    """e as the Gram unit chooses it: the largest diagonal field between 2^21 and 2^22 when e > 0."""
+    largest = round(max(matrix[p][p].real for p in range(4)) * 256)
+    return max(0, largest.bit_length() - 22)
+
+
 def channel_groups(rng, paths, amplitude, noise=0.005):
-    """Four groups of Q16.8 fields from 16 rows (4 subbands x 4 rx) per group."""
+    """(groups, shifts) of four channel Gram matrices."""
     groups = []
+    shifts = []
     for _ in range(4):
-        if paths == 0:
-            rows = [[gaussian(rng) * amplitude for _ in range(4)] for _ in range(16)]
-        else:
-            directions = [[gaussian(rng) for _ in range(4)] for _ in range(paths)]
-            rows = []
-            for _ in range(16):
-                gains = [gaussian(rng) for _ in range(paths)]
-                rows.append([(sum(g * d[p] for g, d in zip(gains, directions))
-                              + noise * gaussian(rng)) * amplitude for p in range(4)])
-        gram = [[sum(r[p].conjugate() * r[q] for r in rows) for q in range(4)]
-                for p in range(4)]
-        fields = [fixed.sat(round(gram[p][p].real * 256), 24) for p in range(4)]
-        for p, q in ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)):
-            fields.append(fixed.sat(round(gram[p][q].real * 256), 24))
-            fields.append(fixed.sat(round(gram[p][q].imag * 256), 24))
-        groups.append(fields)
-    return groups
+        matrix = channel_gram(rng, paths, amplitude, noise)
+        shift = shift_for(matrix)
+        assert shift <= gram.SHIFT_MAX
+        groups.append(group_fields(matrix, shift))
+        shifts.append(shift)
+    return groups, shifts
 
 
-def pack(groups):
+def shifted_groups(rng, paths, shifts, noise=0.005):
+    """Four channel groups scaled so that group g has shift shifts[g]."""
+    groups = []
+    for shift in shifts:
+        matrix = channel_gram(rng, paths, 1.0, noise)
+        largest = max(matrix[p][p].real for p in range(4))
+        target = 2.0 ** (13.5 + shift) if shift < gram.SHIFT_MAX else 2.0 ** 25
+        matrix = [[value * target / largest for value in row] for row in matrix]
+        assert shift_for(matrix) == shift
+        groups.append(group_fields(matrix, shift))
+    return groups, list(shifts)
+
+
+def pack(groups, shifts):
     word = 0
     for g, fields in enumerate(groups):
         for i, value in enumerate(fields):
-            word |= fixed.to_field(value, 24) << (384 * g + 24 * i)
+            word |= fixed.to_field(value, FIELD_BITS) << (384 * g + FIELD_BITS * i)
+    for g, shift in enumerate(shifts):
+        assert 0 <= shift <= gram.SHIFT_MAX
+        word |= shift << (1536 + SHIFT_BITS * g)
     return word
 
 
+# WIDTH CHECKS
+class Saturations:
+    """Stands in for fixed.round_sat in the lane and notes the widths that saturated."""
+
+    def __init__(self):
+        self.widths = set()
+
+    def __call__(self, x, n, bits):
+        value = fixed.round_shift(x, n)
+        result = fixed.sat(value, bits)
+        if result != value:
+            self.widths.add(bits)
+        return result
+
+
+def saturated_widths(fields, c, shift):
+    with mock.patch.object(lane.fixed, "round_sat", Saturations()) as saturations:
+        lane.group_terms(fields, c, shift)
+    return saturations.widths
+
+
+def narrower_step_changes_terms(fields, c, shift, step):
+    """True when saturating the results of the step one bit narrower changes a term."""
+    bits = list(lane.STEP_BITS)
+    bits[step] -= 1
+    with mock.patch.object(lane, "STEP_BITS", tuple(bits)):
+        narrower = lane.group_terms(fields, c, shift)
+    return narrower != lane.group_terms(fields, c, shift)
+
+
+# CONSTRUCTED GROUPS
+def eigen_group(c, weights):
+    """Fields of G = sum over k of w_k conj(x_k) x_k^T, x_k column k of candidate c's V, so that M
+    of candidate c is diagonal with entries w_k plus the identity."""
+    columns = [[complex(*codebook.padded_column(c, k)[p]) for p in range(4)] for k in range(4)]
+    matrix = [[sum(w * x[p].conjugate() * x[q] for w, x in zip(weights, columns)) for q in range(4)]
+              for p in range(4)]
+    fields = [int(matrix[p][p].real) for p in range(4)]
+    for p, q in ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)):
+        fields += [int(matrix[p][q].real), int(matrix[p][q].imag)]
+    return fields
+
+
+def precoded_group(c, entries):
+    """Fields of G = V A V^H for a Hermitian A given by its lower triangle {(k, l): value}, so that
+    M of candidate c (orthogonal columns of norm 2) is A plus the identity."""
+    columns = [[complex(*codebook.padded_column(c, k)[p]) for p in range(4)] for k in range(4)]
+    a = [[0j] * 4 for _ in range(4)]
+    for (k, l), value in entries.items():
+        a[k][l] = value
+        a[l][k] = complex(value).conjugate()
+    matrix = [[sum(columns[k][p] * a[k][l] * columns[l][q].conjugate() for k in range(4) for l in range(4))
+               for q in range(4)] for p in range(4)]
+    fields = [int(matrix[p][p].real) for p in range(4)]
+    for p, q in ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)):
+        fields += [int(matrix[p][q].real), int(matrix[p][q].imag)]
+    return fields
+
+
+def small_pivots(mask, groups, shifts):
+    """(step, pivot, clamped) of every pivot of 1 to 3 at e >= 7 in a step whose results feed a
+    counted pivot, over the candidates of the mask."""
+    found = set()
+    for fields, shift in zip(groups, shifts):
+        for c in range(62):
+            if shift < 7 or not (mask >> c) & 1:
+                continue
+            steps = lane.eliminate(lane.form_matrix(fields, c, shift), c, shift)
+            for k, (diagonal, pivot, threshold) in enumerate(steps[:lane.rank_of(c) - 1]):
+                if pivot <= 3:
+                    found.add((k, pivot, not lane.unclamped(diagonal, threshold, shift)))
+    return found
+
+
+def largest_thresholds(mask, groups, shifts):
+    """Steps k at which T_k reaches its bound 2^(14 + k)."""
+    found = set()
+    for fields, shift in zip(groups, shifts):
+        for c in range(62):
+            if (mask >> c) & 1:
+                steps = lane.eliminate(lane.form_matrix(fields, c, shift), c, shift)
+                found.update(k for k, step in enumerate(steps) if step[2] == 1 << (14 + k))
+    return found
+
+
+def fault_groups(noise_var):
+    """The scaled Gram and shifts of the second visit of the high-SNR channel (k = 3)."""
+    elements = []
+    for e in range(256):
+        sample = (((49 * e * e + 11 * e + 5) % 2801) - 1400, ((91 * e * e + 7 * e + 19) % 2801) - 1400)
+        elements.append((sample, sample, sample))
+    state = rls.initial_state()
+    for _ in range(2):
+        state = rls.run_ue(state, elements, 3)
+    return gram.scaled_gram(predictor.predict(state, elements), noise_var, state["errpow"])
+
+
+def deficient_groups(rng, rank, noise_var):
+    """Groups and shifts of a channel whose rows cycle over rank integer port vectors near full
+    scale, one with a port at -2048 - 2048j, so exactly of that rank, with error power 0."""
+    vectors = []
+    for _ in range(rank):
+        vectors.append([(rng.choice((-1, 1)) * rng.randint(1024, 2047),
+                         rng.choice((-1, 1)) * rng.randint(1024, 2047)) for _ in range(4)])
+    vectors[0][rng.randrange(4)] = (-2048, -2048)
+    samples = [sample for row in range(64) for sample in vectors[row % rank]]
+    return gram.scaled_gram(samples, noise_var, 0)
+
+
 def cases(rng):
-    top = (1 << 23) - 1
-    bottom = -(1 << 23)
     yield 0x11, FULL, channel_groups(rng, 0, 2.0)
     yield 0x22, codebook.coherence_mask(1), channel_groups(rng, 1, 4.0)
     yield 0x33, codebook.coherence_mask(0), channel_groups(rng, 2, 1.0)
     # Register mask of fully coherent precoders only, nonCoherent UE
     yield 0x44, codebook.coherence_mask(0) & ~codebook.coherence_mask(1), channel_groups(rng, 0, 1.0)
-    yield 0x55, FULL, [[0] * 16] * 4
+    yield 0x55, FULL, ([[0] * 16] * 4, [0] * 4)
+    yield 0x56, FULL, ([[0] * 16] * 4, [7, 8, 12, 3])
     yield 0x66, rng.getrandbits(62), channel_groups(rng, 0, 0.2)
-    yield 0x77, FULL, [[top] * 4 + [top, bottom] * 6, [bottom] * 16,
-                       [top, 0, top, 0] + [bottom, top, 0, 0] * 3, [top] * 16]
     yield 0x88, 1 << 61, channel_groups(rng, 0, 3.0)
     yield 0x99, 0, channel_groups(rng, 0, 1.0)
     yield 0xAA, 0, channel_groups(rng, 0, 1.0)
     yield 0xBB, FULL, channel_groups(rng, 2, 30.0)
     yield 0xCC, codebook.coherence_mask(2) & rng.getrandbits(62), channel_groups(rng, 1, 0.05)
     yield 0xDD, FULL, channel_groups(rng, 1, 10.0, noise=0.0)
-    # Extreme fields that, for some candidate, saturate every entry and step of the elimination
-    extreme = [top, bottom, top, bottom, top, top, bottom, top, bottom, bottom, top, bottom, bottom, top, top,
-               bottom]
-    inverted = [-1 - field for field in extreme]
-    yield 0xEE, FULL, [extreme, inverted, extreme, inverted]
-    # Groups in which saturating a step-1 or step-2 result one bit wider would change a group term
-    yield 0xF0, FULL, [
-        [-30451, 647131, 689182, -322931, 491252, 523042, -685905, 792562, -595880, -361976, 600855, 505508,
-         1005347, -924530, 919895, -866178],
-        [1884186, 1442114, 1564617, -1527598, -543061, -295400, -1811547, 1504995, 1380236, 878981, 880606,
-         -853861, -596441, -201405, -172313, -1599329],
-        [3802550, -6885464, 6871455, -2698883, 3865162, 3782398, 1353392, -5130399, 6352752, -1434898, 5836877,
-         -1412077, -4576213, -6397504, -6301214, -6534034],
-        [851113, 788332, 848754, -848904, 929478, 474654, 332278, -665963, -21104, 166040, -370380, -294433,
-         414393, 291708, -256862, -609992]]
+
+    # Every shift from 0 to 12 on full-rank and rank-2 channels
+    yield 0xE0, FULL, shifted_groups(rng, 0, (0, 1, 2, 3))
+    yield 0xE1, FULL, shifted_groups(rng, 0, (4, 5, 6, 7))
+    yield 0xE2, FULL, shifted_groups(rng, 0, (8, 9, 10, 11))
+    yield 0xE3, FULL, shifted_groups(rng, 2, (12, 6, 12, 1))
+
+    # Fields at 2^22, the largest the Gram unit gives, saturate the results of every step for some
+    # candidate. An entry of M sums 16 fields with weights of at most 2 in all, so M stays within
+    # 2^22 + 2^8 there and cannot saturate.
+    extreme = [BOUND, -BOUND, BOUND, -BOUND, BOUND, BOUND, -BOUND, BOUND, -BOUND, -BOUND, BOUND, -BOUND,
+               -BOUND, BOUND, BOUND, -BOUND]
+    inverted = [-field for field in extreme]
+    shifts = [0, 12, 6, 3]
+    for fields, shift in zip((extreme, inverted, extreme, inverted), shifts):
+        assert any(saturated_widths(fields, c, shift) == set(lane.STEP_BITS) for c in range(62))
+        assert all(max(abs(v) for entry in lane.form_matrix(fields, c, shift).values() for v in entry)
+                   <= BOUND + 256 for c in range(62))
+    yield 0xEE, FULL, ([extreme, inverted, extreme, inverted], shifts)
+
+    # Beyond the Gram unit's range, fields up to 2^23 - 1 saturate M and every step for some
+    # candidate, and indefinite groups saturate the steps
+    full = [TOP] * 16
+    assert saturated_widths(full, codebook.candidate_index(4, 4), 0) == {lane.M_BITS} | set(lane.STEP_BITS)
+    yield 0x77, FULL, ([[TOP] * 4 + [TOP, BOTTOM] * 6, [BOTTOM] * 16, [TOP, 0, TOP, 0] + [BOTTOM, TOP, 0, 0] * 3,
+                        full], [5, 12, 9, 0])
+
+    # Groups in which saturating the results of step 0 or 1 one bit narrower changes a term of
+    # precoder rank 4 TPMI 3, and at e = 0 also of step 2. M is diagonal, and the pivots before
+    # the last sit at 1.5 and 1.9 times a power of two, so the last diagonal nearly doubles at
+    # each step. That needs fields above 2^22, which no channel gives.
+    narrow = eigen_group(HADAMARD, [12032, 1327940, 349269, 6500000])
+    assert BOUND < max(abs(v) for v in narrow) <= TOP
+    for shift in (0, 3, 7, 12):
+        for step in range(3 if shift == 0 else 2):
+            assert narrower_step_changes_terms(narrow, HADAMARD, shift, step), (shift, step)
+        assert saturated_widths(narrow, HADAMARD, shift) == set()
+    yield 0xF0, FULL, ([narrow, narrow, eigen_group(HADAMARD, [4096, 1 << 20, 1 << 19, 1 << 22]), narrow],
+                       [0, 3, 12, 7])
+
+    # The largest legal Gram (every sample -2048 - 2048j at the sigma2 floor), a full-scale
+    # alternating channel at the floor, then both beside the high-SNR Gram of the fault
+    largest, largest_shifts = gram.scaled_gram([(-2048, -2048)] * 256, 0, 0)
+    assert largest_shifts == [12] * 4 and largest[0] == [1 << 21] * 4 + [1 << 21, 0] * 6
+    alternating, alternating_shifts = gram.scaled_gram(
+        [(2047, 2047), (-2048, -2048), (2047, 2047), (-2048, -2048)] * 64, 0, 0)
+    yield 0xF1, FULL, (largest, largest_shifts)
+    fault, fault_shifts = fault_groups(64)
+    assert min(fault_shifts) > 0
+    yield 0x64, FULL, (fault, fault_shifts)
+    yield 0x65, FULL, fault_groups(1024)
+    yield 0xF2, codebook.coherence_mask(1), ([largest[0], alternating[0], fault[1], alternating[2]],
+                                             [largest_shifts[0], alternating_shifts[0], fault_shifts[1],
+                                              alternating_shifts[2]])
+
+    # High-SNR rank-deficient groups: exactly rank 1, 2 and 3 at noise_var 0 to 64, e from 5 to 12
+    for ue_index, rank, noise_var in ((0xB1, 1, 0), (0xB2, 2, 4), (0xB3, 3, 64), (0xB4, 1, 16)):
+        groups, shifts = deficient_groups(rng, rank, noise_var)
+        assert min(shifts) >= 5
+        yield ue_index, FULL, (groups, shifts)
+
+    # Pivots of 1 to 3 at high e, which the elimination uses with exponents 0 and 1. At e = 7
+    # M = A + 2 I for candidate rank 4 TPMI 3 (T0 = 16384, 2^(6 + e) = 2^13): S0 = 3, then S11 = 2
+    # clamped to 3 at T1 = 24576, and S0 = 1 clamped to 2, then S11 = 0 clamped to 2. At e = 8,
+    # M = A + I: S0 = S11 = 3 and S22 = 0 clamped to 3 at T2 = 36864. At e = 12 candidate rank 4
+    # TPMI 0 sees the fields themselves, and a zero S0 is clamped to 1 beside a coupled layer, so
+    # that S11 = 100 - |7 + 2j|^2 is exact. These groups are indefinite, because the identity
+    # holds the pivots of a positive group above the clamps of 3.
+    pivot_groups = [precoded_group(HADAMARD, {(0, 0): 1, (1, 1): -1, (2, 2): 500, (3, 3): 4000}),
+                    precoded_group(HADAMARD, {(0, 0): -1, (1, 1): -2, (2, 2): 1, (3, 3): 998}),
+                    precoded_group(HADAMARD, {(0, 0): 2, (1, 1): 1, (2, 2): -1, (3, 3): 999}),
+                    [0, 16 * 100, 16 * 50, 16 * 3000, 16 * 7, 16 * 2] + [0] * 10]
+    yield 0xF3, FULL, (pivot_groups, [7, 7, 8, 12])
+
+    # T_k reaches 2^(14 + k) at every step for candidate rank 4 TPMI 3 (s = 16) with pivots just
+    # below powers of two, at e = 0, 4 and 12, beside a positive group at e = 9 whose S22 = 0 is
+    # clamped to 2 at T2 = 36864 (M = A, the identity rounds away)
+    def largest_threshold_group(shift):
+        identity = 256 >> shift
+        return precoded_group(HADAMARD, {(0, 0): 65535 - identity, (1, 0): 181, (1, 1): 65537 - identity,
+                                         (2, 0): 181, (2, 1): 128, (2, 2): 65538 - identity, (3, 3): 5000})
+    yield 0xF4, FULL, ([largest_threshold_group(0), largest_threshold_group(4),
+                        precoded_group(HADAMARD, {(0, 0): 6, (1, 1): 4, (2, 2): 0, (3, 3): 1000}),
+                        largest_threshold_group(12)], [0, 4, 9, 12])
 
 
 def main():
@@ -89,16 +312,29 @@ def main():
     capacity_path = os.path.join(os.path.dirname(path), "evaluator_capacities.hex")
     lines = []
     capacity_lines = []
-    # One hex line per UE: {beat[63:0], 2'b0, cand_mask[61:0], ue_index[7:0], gram_matrix[1535:0]}
-    # and in the second file the capacity of every candidate c in bits 24c+20:24c
-    for ue_index, mask, groups in cases(rng):
-        expected = selector.select(ue_index, mask, groups)
-        word = expected << 1608 | mask << 1544 | ue_index << 1536 | pack(groups)
-        lines.append(f"{word:0420x}")
+    seen_shifts = set()
+    pivots = set()
+    thresholds = set()
+    # One hex line per UE: {beat[63:0], 2'b0, cand_mask[61:0], ue_index[7:0], gram_shift[15:0],
+    # gram_matrix[1535:0]} and in the second file the capacity of every candidate c in bits 24c+20:24c
+    for ue_index, mask, (groups, shifts) in cases(rng):
+        seen_shifts.update(shifts)
+        pivots |= small_pivots(mask, groups, shifts)
+        thresholds |= largest_thresholds(mask, groups, shifts)
+        expected = selector.select(ue_index, mask, groups, shifts)
+        word = expected << 1624 | mask << 1560 | ue_index << 1552 | pack(groups, shifts)
+        lines.append(f"{word:0422x}")
         capacities = 0
         for c in range(62):
-            capacities |= selector.capacity(groups, c) << (24 * c)
+            capacities |= selector.capacity(groups, shifts, c) << (24 * c)
         capacity_lines.append(f"{capacities:0372x}")
+    assert seen_shifts == set(range(gram.SHIFT_MAX + 1))
+    assert len(lines) <= MAX_UES
+
+    # Pivots of 1, 2 and 3 in every step at e >= 7, each also clamped, and T_k at its bound
+    assert {(k, pivot) for k, pivot, _clamped in pivots} == {(k, p) for k in range(3) for p in (1, 2, 3)}, pivots
+    assert {pivot for _k, pivot, clamped in pivots if clamped} == {1, 2, 3}, pivots
+    assert thresholds == {0, 1, 2, 3}, thresholds
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
     with open(capacity_path, "w") as out:

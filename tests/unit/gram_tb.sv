@@ -2,7 +2,7 @@
 
 module gram_tb;
 
-  localparam MAX_UES = 16;
+  localparam MAX_UES = 40;
 
   reg clk = 1'b0;
   reg rst = 1'b1;
@@ -13,6 +13,7 @@ module gram_tb;
   reg [23:0]  samples [0:MAX_UES*256-1];
   reg [109:0] params [0:MAX_UES-1];
   reg [23:0]  expect_fields [0:MAX_UES*64-1];
+  reg [15:0]  expect_shifts [0:MAX_UES-1];
   reg [7:0]   count_file [0:0];
   string      vectors;
   integer     num_ues;
@@ -29,6 +30,7 @@ module gram_tb;
   wire          gram_valid;
   wire [89:0]   gram_ctx;
   wire [1535:0] gram_matrix;
+  wire [15:0]   gram_shift;
   reg           gram_release;
 
   gram dut (
@@ -45,6 +47,7 @@ module gram_tb;
     .gram_valid  (gram_valid),
     .gram_ctx    (gram_ctx),
     .gram_matrix (gram_matrix),
+    .gram_shift  (gram_shift),
     .gram_release(gram_release)
   );
 
@@ -177,6 +180,10 @@ module gram_tb;
         $display("ERROR ue %0d: gram_ctx %h, expected %h", ue, gram_ctx, params[ue][89:0]);
         errors = errors + 1;
       end
+      if (gram_shift !== expect_shifts[ue]) begin
+        $display("ERROR ue %0d: gram_shift %h, expected %h", ue, gram_shift, expect_shifts[ue]);
+        errors = errors + 1;
+      end
       for (f = 0; f < 64; f = f + 1) begin
         got = gram_matrix[24*f +: 24];
         want = expect_fields[ue*64 + f];
@@ -199,8 +206,14 @@ module gram_tb;
     $readmemh({vectors, "/gram_samples.hex"}, samples);
     $readmemh({vectors, "/gram_params.hex"}, params);
     $readmemh({vectors, "/gram_expect.hex"}, expect_fields);
+    $readmemh({vectors, "/gram_shift.hex"}, expect_shifts);
     $readmemh({vectors, "/gram_count.hex"}, count_file);
     num_ues = count_file[0];
+    if ($isunknown(count_file[0]) || num_ues == 0 || num_ues > MAX_UES) begin
+      $display("ERROR %0d UEs in the vectors, the bench holds 1 to %0d", num_ues, MAX_UES);
+      $display("BENCH FAIL");
+      $finish;
+    end
     pred_valid = 1'b0;
     pred_first = 1'b0;
     pred_last = 1'b0;

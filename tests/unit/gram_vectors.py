@@ -8,6 +8,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import gram  # noqa: E402
 from fixed import to_field  # noqa: E402
 
+ZERO = (0, 0)
+
 
 def random_samples(rng, amplitude):
     limit = min(2047, int(amplitude * 2048))
@@ -19,14 +21,36 @@ def random_ctx(rng, noise_var):
     return (ctx & ~(0xFFFF << 9)) | (noise_var << 9)
 
 
+def rounding_case(samples, noise_var, errpow, field, shift, sticky):
+    """Checks that group 0's field lands on a rounding half at the given shift, with nonzero bits
+    below the shift of L + e when sticky, and returns the case."""
+    recip, reciprocal_shift = gram.reciprocal(gram.sigma2(noise_var, errpow))
+    sums = gram.group_sums(samples, 0)
+    shifts = gram.scaled_gram(samples, noise_var, errpow)[1]
+    assert shifts[0] == shift, (shifts, shift)
+    product = sums[field] * recip
+    dropped = reciprocal_shift + shift
+    assert (product >> dropped) & ((1 << 19) - 1) == 1 << 18, field
+    assert (product & ((1 << dropped) - 1) != 0) == sticky, field
+    return samples, noise_var, errpow
+
+
 def cases(rng):
+    # At the sigma2 floor every sample -2048 - 2048j gives the largest legal Gram, e = 12
     full_scale = [(-2048, -2048)] * 256
     alternating = [(2047, 2047), (-2048, -2048), (2047, 2047), (-2048, -2048)] * 64
-    # At sigma2 = 31 these rows give sums that scale to exact halves
-    halves = [(512, 0), (512, 0), (1536, 0), (-512, 0)] + [(0, 0)] * 252
-    # At sigma2 = 9, Re G01 = 898773 is half an LSB plus bits below the rounding
-    sticky = [(439, 140), (2047, 1)] + [(0, 0)] * 254
-    return [
+    opposed = [(2047, -2048), (-2048, 2047), (-2048, -2048), (2047, 2047)] * 64
+    # At sigma2 = 31 (recip = 2^4 x 1082401) these rows give sums that scale to exact halves,
+    # at e = 0, 1 and 8
+    halves = [(512, 0), (512, 0), (-512, 0), ZERO] + [ZERO] * 252
+    halves_e1 = [(1024, 0), (1024, 0), (512, 0), (-1024, 0),
+                 (512, 512), (512, 512), ZERO, (-512, -512)] + [ZERO] * 248
+    halves_e8 = [(-2048, -2048), (-1024, -1024), ZERO, (1024, 1024)] * 16 + [ZERO] * 192
+    # Re G01 on a half of the rounding with nonzero bits below it, at sigma2 = 9 and e = 3 and at
+    # sigma2 = 31 and e = 2
+    sticky_e3 = [(-1171, 288), (2047, 1)] + [ZERO] * 254
+    sticky_e2 = [(512, 481), (2047, 1)] + [ZERO] * 254
+    ues = [
         (random_samples(rng, 0.5), 300, 2000),
         (full_scale, 0, 0),
         (alternating, 1, 0),
@@ -37,9 +61,22 @@ def cases(rng):
         (random_samples(rng, 0.1), 0x8000, 0),
         (random_samples(rng, 0.7), 0, 1),
         (random_samples(rng, 0.05), 0x1234, 0x54321),
-        (halves, 20, 11),
-        (sticky, 9, 0),
+        rounding_case(halves, 20, 11, 4, 0, False),
+        rounding_case(halves_e1, 20, 11, 4, 1, False),
+        rounding_case(halves_e1, 20, 11, 6, 1, False),
+        rounding_case(halves_e8, 20, 11, 4, 8, False),
+        rounding_case(halves_e8, 20, 11, 8, 8, False),
+        rounding_case(sticky_e3, 9, 0, 4, 3, True),
+        rounding_case(sticky_e2, 31, 0, 4, 2, True),
+        (opposed, 0, 0),
+        (random_samples(rng, 1.0), 0, 1),
+        (random_samples(rng, 0.5), 64, 4),
     ]
+    # Full scale at sigma2 = 2^k gives e = 12 - k
+    for k in range(1, 12):
+        ues.append((full_scale, 1 << k, 0))
+    ues.append((random_samples(rng, 1.0), 2, 2))
+    return ues
 
 
 def main():
@@ -49,17 +86,24 @@ def main():
     samples_lines = []
     params_lines = []
     expect_lines = []
+    shift_lines = []
+    seen = set()
     ues = cases(rng)
     for samples, noise_var, errpow in ues:
         ctx = random_ctx(rng, noise_var)
         for i, q in samples:
             samples_lines.append("%06x" % ((to_field(q, 12) << 12) | to_field(i, 12)))
         params_lines.append("%028x" % ((errpow << 90) | ctx))
-        for fields in gram.scaled_gram(samples, noise_var, errpow):
+        groups, shifts = gram.scaled_gram(samples, noise_var, errpow)
+        for fields in groups:
             for f in fields:
-                expect_lines.append("%06x" % to_field(f, 24))
+                expect_lines.append("%06x" % to_field(f, gram.FIELD_BITS))
+        shift_lines.append("%04x" % sum(shift << (gram.SHIFT_BITS * g) for g, shift in enumerate(shifts)))
+        seen.update(shifts)
+    assert seen == set(range(gram.SHIFT_MAX + 1)), seen
     files = {"gram_samples.hex": samples_lines, "gram_params.hex": params_lines,
-             "gram_expect.hex": expect_lines, "gram_count.hex": ["%02x" % len(ues)]}
+             "gram_expect.hex": expect_lines, "gram_shift.hex": shift_lines,
+             "gram_count.hex": ["%02x" % len(ues)]}
     for name, lines in files.items():
         with open(os.path.join(out, name), "w") as f:
             f.write("\n".join(lines) + "\n")

@@ -19,6 +19,7 @@ module lane_gate_tb;
   reg  [47:0]   issue_matrix = 48'd0;
   reg  [1:0]    issue_scale = 2'd0;
   reg  [1535:0] gram_matrix;
+  reg  [15:0]   gram_shift = 16'h3c60;     // e of 0, 6, 12 and 3 for groups 0 to 3
   wire          result_valid;
   wire [5:0]    result_cand;
   wire [20:0]   result_value;
@@ -33,6 +34,7 @@ module lane_gate_tb;
     .issue_matrix (issue_matrix),
     .issue_scale  (issue_scale),
     .gram_matrix  (gram_matrix),
+    .gram_shift   (gram_shift),
     .result_valid (result_valid),
     .result_cand  (result_cand),
     .result_value (result_value)
