@@ -486,7 +486,9 @@ Repair makes cells SLVT wherever it needs speed, and after routing many of them 
 stage of its own (``flow/12_vt_recovery.tcl``) runs on the ECO stage's routed database with its
 extraction, both modes at SS and FF, and swaps cells to a slower flavour of the same footprint: SLVT to
 LVT first, then LVT to RVT. The flavours share their layouts, so no cell moves and no wire changes. Clock
-cells, clock gates, macros, taps and the lockup latch keep their flavour.
+cells, clock gates, macros, taps and the lockup latch keep their flavour. A cell on no timed path
+joins a batch only if it drives nothing; one that drives a load keeps its flavour, because no check
+would see it slowed, and the stage prints how many there are.
 
 Each step swaps every cell whose worst slack is above the margin plus 1 ps of guard in one batch, times
 again, and takes swaps back on each path that falls short, first those that cost most delay for their

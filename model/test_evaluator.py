@@ -10,8 +10,9 @@ import lane
 import selector
 from codebook import CANDIDATES, INVERSE_POWER
 
-# Per-group error against the float reference, in bits
-TOLERANCE_WORST = 0.08
+# Per-group error against the float reference, in bits. The largest is held to the bound at
+# e = 0 for rank 4 at s = 4, the loosest of any candidate
+TOLERANCE_WORST = 0.212
 TOLERANCE_MEAN = 0.008
 
 FIELD_BOUND = 1 << 22

@@ -142,9 +142,13 @@ with the value j^quadrant when nonzero. Layers beyond the rank are zero.
 Metric
 ^^^^^^
 
-For one group with scaled Gram Gs (fields in Q16.8) and candidate c, a lane computes
+For one group with scaled Gram Gs and candidate c, a lane computes
 
     C = log2 det(I + W^H Gs W) = log2 det(M) - rank log2(s),   M = V^H Gs V + s I
+
+The lane is given the group's fields in Q16.8 of Gs / 2^e and the group's shift e (0 to 12, see
+:ref:`predictor-gram`, section Scaling). It works on M / 2^e, whose identity part is s 2^-e, and carries
+the same factor in the thresholds, so each pivot term is still a log of a pivot of I + W^H Gs W.
 
 as a sum of pivot terms in units of 2^-12. Working on M avoids the constant 1/12 entirely. Every
 candidate is treated as a 4x4 problem, because the zero columns of V beyond the rank give M the
@@ -154,9 +158,10 @@ named, and every rounding is half to even.
 **Form.** Each entry of A = V^H Gs V is a signed sum of the 16 fields with coefficients from -2 to 2
 (diagonal field p takes Re(conj(x_p) y_p), and the pair p < q with Gs_pq = a + jb takes Re(u) + Re(w)
 on a and Im(w) - Im(u) on b, where u = conj(x_p) y_q, w = conj(x_q) y_p and x, y are the two columns).
-The sum is exact in 29 bits (LSB 2^-8). The diagonal adds 256 s before the rounding. The entry is
-rounded by 4 bits and saturated to 24 bits, so M is Q20.4 (LSB 2^-4) and its diagonals lie between
-16 s and 2^23 - 1 for a positive semi-definite Gram.
+The sum is exact in 29 bits (LSB 2^-8) and is taken in units of 2^-10, where the diagonal adds the
+identity (s / 4) 2^(12 - e), which is exact for every e. The entry is rounded by 6 bits and saturated
+to 24 bits, so M / 2^e is Q20.4 (LSB 2^-4). Fields of a Gram from a channel are at most 2^22 in
+magnitude, so no entry saturates.
 
 **Elimination.** We reduce M by scaled fraction-free elimination. Step k (k = 0, 1, 2) uses the pivot
 P_k of the current matrix S (S = M at step 0) and its exponent e_k, the position of the leading one of
@@ -169,17 +174,20 @@ P_k. For every remaining pair k < j, i <= j (lower triangle) it forms the exact 
 [1, 2), so no reciprocal is needed, and the only rounding is one at the LSB of the result.
 Cancellation, which is what makes a near-singular M hard, happens inside the exact numerator.
 
-**Thresholds and clamp.** The threshold chain follows the accumulated factor of the pivots:
+**Thresholds and clamp.** The threshold chain follows the accumulated factor of the pivots. It is kept
+in units 2^(6 + e) times finer than M's LSB, which makes its start the same at every shift:
 
-    T_0 = 16 s,   T_(k+1) = round(T_k P_k / 2^e_k)
+    T_0 = (s / 4) 2^12 = 1024 s,   T_(k+1) = round(T_k P_k / 2^e_k)
 
-with the same rounding as the numerators. Pivot k is P_k = max(S_kk, T_k), taken as signed numbers.
-This is the clamp of the pivots of I + W^H Gs W at 1, so a Gram that saturation made indefinite still
-gives positive pivots and terms of at least 0. For a padded layer the diagonal and the threshold are
-formed by the same products and roundings, so P_k = T_k and the term is 0 (the model test checks this
-for all 62 candidates). T_k stays below 2^(9+k). It never falls, because P_k / 2^e_k is at least 1, so
-every threshold and pivot is at least T_0 = 16 s >= 64 and every exponent e_k is at least 6. A zero
-Gram with s = 4 reaches this floor (P_0 = P_1 = 64).
+with the same rounding as the numerators and no saturation (T_k <= 2^(14 + k)). With S = S_kk the
+current diagonal, taken as a signed number, pivot k is unclamped when 2^(6 + e) S >= T_k. Then P_k = S
+and the pivot's term is L(S) + (6 + e) 4096 - L(T_k), the log of pivot k of I + W^H Gs W. Otherwise
+P_k = ceil(T_k / 2^(6 + e)) and the term is 0. This is the clamp of the pivots of I + W^H Gs W at 1, so
+a Gram that rounding made slightly indefinite still gives positive pivots and terms of at least 0. P_k
+is the pivot of the elimination and of the threshold chain in both cases. It is at least 1, and a pivot
+of 1 has exponent 0, at which the step's results are exact. A layer beyond the candidate's rank
+(k >= rank) gives a term of 0 whatever its pivot, because its diagonal is rounded to M's LSB and its
+threshold to a finer one. The thresholds never fall, because P_k / 2^e_k is at least 1.
 
 **Logarithm.** L(x) for an integer x from 64 to 2^27 - 1 is
 
@@ -193,16 +201,99 @@ constants. L is monotonic and within 1.3 LSB of 4096 log2 x.
 
 **Group term.** The term of one group is
 
-    C_g = sum over k of L(P_k) - L(T_k)
+    C_g = sum over k of the pivot terms
 
-in units of 2^-12, between 0 and 74 x 4096. The capacity of a candidate is the exact sum of its four
+in units of 2^-12, at least 0, and for a Gram from a channel at most 4 log2(1 + 2^25) bits (about
+100 x 4096). The capacity of a candidate is the exact sum of its four
 group terms, 21 bits unsigned. This is what the selector compares.
 
-**Accuracy.** On 166 random Gram buffers (full-rank, rank-1 and rank-2 channels from 0.03 to 200 in
-amplitude, saturated cases left out) and all 62 candidates, the model test measures a largest error
-of 0.061 and a mean of 0.0039 against log2 det(I + W^H Gs W) in floating point on the same fields. The
-test holds them to 0.08 and 0.008. Most of the error is the rounding of M to 2^-4. Keeping 6
-fraction bits would cut the largest error to 0.014, at two more bits through every multiplier.
+**Accuracy.** We bound the error of a group term C_g against log2 det(I + W^H Gs W) in floating point on
+the same fields and shift, so Gs is the Gram as the lane receives it. Let N = I + W^H Gs W, of size r
+(the rank), and u = 2^e / (16 s), which is one LSB of M against the identity. The bound is the sum of
+these parts.
+
+- M and the steps. Each rounding of M or of a step result puts at most u / 2 (grown by
+  (1 + 1 / (2048 s))^k after step k) into a real or imaginary part of an error matrix F on N. Because
+  log det is concave, the lane's log det(N + F) differs from log det N by at most about
+  kappa / (1 - eta), where kappa is the largest sum of the positive eigenvalues of F over the corners
+  of this box (0.5 u, 1.5 u, 3.84 u and 7.18 u for rank 1 to 4).
+- Fields. Gs is rounded to 2^(e - 8) and can be slightly indefinite, so N >= (1 - eta) I with
+  eta = 2^(e - 9) lambda / s, where lambda is the largest eigenvalue of V^H E V over the Hermitian E
+  whose real and imaginary parts are +1 or -1. At e = 0, eta is at most 2^-7.
+- Thresholds. T_0 is 1024 s at every shift, so each rounding of the chain is a relative error of at
+  most 1 / (2048 s), r (r - 1) / (4096 s) in all.
+- Clamp. A clamp can only raise C_g. On the upper side a clamped term is 0 against a reference of at
+  least log(1 - eta), and the clamped pivot, at most a fraction u above its threshold, reaches the later
+  layers only through their coupling to it, which adds about eta per layer.
+- Logarithm. Each of the 2 r values of L is within 1.3 LSB.
+
+The sum holds while the spectral norm of F stays below 1 - eta, and this sets the largest shift with a
+bound. ``tests/unit/lane_accuracy_search.py`` evaluates the bound for every candidate and shift, and
+the table gives it in bits. Against the Gram before its rounding to 2^-8, a term at e = 0 can move by at
+most 0.016 bits more.
+
+====  ==  ========  ==============  ====================  ==========================
+rank  s   TPMI      bound at e = 0  largest e with bound  largest error found, e = 0
+                                    (bound there)
+====  ==  ========  ==============  ====================  ==========================
+1     4   0 to 27   0.025           5 (1.99)              0.011
+2     4   0 to 13   0.052           3 (1.73)              0.032
+2     8   14 to 21  0.033           4 (2.89)              0.016
+3     4   0 to 2    0.115           2 (1.95)              0.065
+3     12  3 to 6    0.046           3 (0.60)              0.021
+4     4   0         0.212           1 (0.73)              0.094
+4     8   1, 2      0.104           2 (0.80)              0.044
+4     16  3, 4      0.059           3 (0.97)              0.020
+====  ==  ========  ==============  ====================  ==========================
+
+The search program runs the lane's arithmetic in C. In every run it checks each pivot term bit for bit
+against ``model/lane.py`` on about 1,000 random legal groups at every shift, on the zero Gram and on
+fields at 2^22 at every shift for all 62 candidates, and on the worst terms found. Its random Grams are
+rank 1 to 4 channels with and without a noise floor, channels whose paths lie along layers of the
+codebook, and random spectra with zeros. Their largest diagonal is log-uniform up to the legal 2^25,
+and each takes a shift that the Gram unit can give it. From the terms of each row nearest their bound,
+local searches move the Gram in ways that keep it positive semi-definite and its shift legal. At e = 0,
+
+    python3 tests/unit/lane_accuracy_search.py --seed 7 --largest-shift 0 --groups 1048576 \
+        --climbs 64 --steps 1000
+
+scored 65,011,712 random and 4,096,000 searched terms in 231 s on 4 cores with 0 mismatches in 6,158
+terms and logs. The largest errors are in the table. For rank 4 TPMI 0 the largest is 0.066 bits among
+the random terms and 0.094 after the search, 0.44 of its bound. The mean error is 0.0025 bits, and
+nothing saturates. With ``--largest-shift 0`` alone the program scores 4,063,232 random and 204,800
+searched terms in 30 s. It exits 1 when a term differs from the model, when a legal term saturates an
+entry of M or a step result, or when an error exceeds its bound or ``--bound`` (with
+``--largest-shift 0 --bound 0.05`` it fails on rank 3 TPMI 2 and rank 4 TPMI 0).
+
+Above the shifts in the table there is no bound, and on rank-deficient groups the error grows with e to
+many bits. The Gram rounds at 2^(e - 8) and M at 2^(e - 4) in Gs units against an identity of s, so at
+high SNR the null directions of a rank-deficient group keep pivots of a few LSBs of M that are mostly
+rounding. They score spurious terms of log2(1 + error). When one comes first in the elimination, its
+rounding can also make the minor with a strong direction negative, and the strong direction is then
+clamped and its term (up to about 25 bits) is lost. With a clamped pivot of 1 the same cancellation
+saturates step results from e = 7. Over every shift,
+
+    python3 tests/unit/lane_accuracy_search.py --seed 7 --groups 1048576 --climbs 64 --steps 500
+
+scored 65,011,712 random terms (626,130 groups at e = 0 and 32,000 to 58,000 at each other e) and
+2,048,000 searched terms in 159 s. It found the largest errors below, with much the same figures
+against the Gram before its rounding, and exits 1 on the saturated terms. Every saturated step result
+reaches a pivot within the rank. The local searches start only from terms with a bound, so the figures
+from e = 6 up come from the random terms. No term exceeds its bound at a shift that has one.
+
+=========================  ====  ====  ====  ====  ===  ==  ==  ==  ===  ===  ===  ===
+e                          1     2     3     4     5    6   7   8   9    10   11   12
+=========================  ====  ====  ====  ====  ===  ==  ==  ==  ===  ===  ===  ===
+largest error (bits)       0.13  0.27  0.49  0.94  2.3  14  35  36  41   53   61   63
+terms saturating a step    0     0     0     0     0    0   5   45  192  284  684  521
+=========================  ====  ====  ====  ====  ===  ==  ==  ==  ===  ===  ===  ===
+
+``model/test_rank_deficient.py`` measures the same fault on whole UEs (channels of rank 1 to 3 near full
+scale through the Gram unit and the evaluator), with group terms more than 1 bit off from e = 5, and is
+an expected failure. Full-rank groups whose weakest direction stays far above the rounding keep the
+accuracy of e = 0 at every shift. ``model/test_evaluator.py`` holds its random channels at e = 0, and
+full-rank channels at every e from 1 to 12, to a largest error of 0.212 bits (the bound of rank 4 at
+s = 4) and a mean of 0.008.
 
 Lane
 ^^^^
@@ -221,15 +312,22 @@ unit b, logarithms), which keeps the fan-out of a phase bit to a few selects of 
 The lane has two form units (x and y), two product units and one log unit.
 
 - A form unit registers at phase p the 16 coefficients of Re(x^H Gs y) for two columns x, y of V, each
-  as {negative, two, one}, and the 29-bit sum at p + 1. Unit y can use j x in place of x, which gives
-  the imaginary part of the same entry. The s I of a diagonal comes from one 3-bit register that both
-  units read with their sums.
+  as {negative, two, one}, and the 31-bit sum (LSB 2^-10) at p + 1. Unit y can use j x in place of x,
+  which gives the imaginary part of the same entry. The s 2^-e I of a diagonal comes from one 15-bit
+  register that both units read with their sums.
 - A product unit computes x0 y0 - x1 y1 -+ x2 y2 from operands chosen at phase p. Its stages are the
   operand registers (p), which hold x and the radix-4 digits of y with the signs of the second and
   third products already applied, the three full products (p + 1), their sum shifted right by e - 1
   with its sticky bit (p + 2), and the rounding and saturation, which the lane writes into the
   destination at p + 3. The saturation limit is chosen by the phase of that last cycle. Unit a is 24
-  bits wide, unit b 26 bits.
+  bits wide, unit b 26 bits. A unit shifts by e - 1, so it takes exponents from 1 up. A clamped pivot
+  of 1 (exponent 0) is given to it as an exact halving at exponent 1: in unit a the lowest bit of y0 is
+  taken off and put back on the result, which is then saturated again, and in unit b x0 becomes 2 and
+  x1 and x2 are doubled. Pivots of 2 and 3 take exponent 1 as they are, and before a pivot below 4 the
+  26-bit operands of the step-2 diagonal are saturated to 25 bits, which changes no result.
+- The clamped pivots ceil(T_k / 2^(6 + e)) come from one shared divider by a power of two, which writes
+  them into ``quotient0_q`` to ``quotient3_q`` ahead of each pivot's cycle, so a pivot is a compare of S
+  against its register and a select.
 - The log unit normalises at p, and at p + 1 looks up the table, multiplies the slope and keeps the
   product from its half bit up with a sticky bit for the rest. At p + 2 the lane adds or subtracts L,
   given as the table part, the truncated step and its rounding bit, in one adder that the three
@@ -243,14 +341,14 @@ are chosen, and its result is written at the end of the third cycle after it.
 t          Operation
 =========  ================================================================================
 -1         issue strobe: V, s, candidate and group registered
-0          group fields loaded from ``gram_matrix``
+0          group fields and shift loaded from ``gram_matrix`` and ``gram_shift``
 0 to 7     form pairs: (A00, A11), A21, (A22, A33), A10, A31, A20, A30, A32, one per phase
 2 to 9     M entries written in the same order
-7          P0 = max(m00, T0) and e0
+7          P0 (m00 or its clamped pivot) and e0
 8, 9       T1 = round(T0 P0 / 2^e0)
 8 to 15    unit a, step 0: S11, S22, S21 (re, im), S31 (re, im), S32 (re, im)
 12         unit b: S33 of step 0
-12         P1 = max(S11, T1) and e1
+12         P1 (S11 or its clamped pivot) and e1
 14         unit b: T2
 15, 17     unit b: step 1 diagonals S22, S33
 18, 19     unit b: step 1 S32 (re, im)
@@ -386,6 +484,7 @@ Port                     Width      Dir    Meaning
 ``issue_matrix``         48         in     V word
 ``issue_scale``          2          in     scale code
 ``gram_matrix``          1536       in     the scaled Gram buffer
+``gram_shift``           16         in     the groups' shifts, group g in bits 4 g + 3 : 4 g
 ``result_valid``         1          out    one-cycle pulse after group 3 of a candidate
 ``result_cand``          6          out    candidate index of the result
 ``result_value``         21         out    capacity, sum over the four groups, LSB 2^-12
@@ -419,8 +518,8 @@ Register                                                  Width       Content
 ``group_q``                                               384         group fields, field i in bits 24 i + 23 : 24 i
 ``matrix_q``                                              48          V word
 ``u_form_x.coefficients_q``, ``u_form_y.coefficients_q``  48          {negative, two, one} of field i in 3 i + 2 : 3 i
-``offset_q``                                              3           s / 4 for a diagonal, else 0
-``u_form_x.sum_q``, ``u_form_y.sum_q``                    29          form sums, LSB 2^-8
+``offset_q``                                              15          (s / 4) 2^(12 - e) for a diagonal, else 0
+``u_form_x.sum_q``, ``u_form_y.sum_q``                    31          form sums, LSB 2^-10
 ``m00_q``, ``m11_q``, ``m22_q``, ``m33_q``                24          diagonals of M, Q20.4
 ``m10_re_q`` to ``m32_im_q`` (12 registers)               24          lower triangle of M, Q20.4
 ``col_pivot_q``                                           24          P0
@@ -437,7 +536,8 @@ Register                                                  Width       Content
 ``s2_22_q``, ``s2_33_q``, ``s2_32_re_q``, ``s2_32_im_q``  26          step 1 results
 ``s3_33_q``                                               27          step 2 result
 ``p1_q``, ``p2_q``, ``p3_q``                              25, 26, 27  pivots
-``t1_q``, ``t2_q``, ``t3_q``                              10, 11, 12  thresholds
+``t1_q``, ``t2_q``, ``t3_q``                              16, 17, 18  thresholds, Q.10
+``quotient0_q`` to ``quotient3_q``                        9 to 12     ceil(T_k / 2^(6 + e)), the clamped pivots
 ``u_log.index_q``, ``u_log.fraction_q``                   6, 10       normalised log input
 ``u_log.base_q``, ``u_log.step_q``                        12, 8       table value, slope product from its half bit up
 ``sum_a_q``, ``sum_b_q``, ``sum_c_q``                     20          partial sums of L, signed
@@ -450,13 +550,21 @@ Verification
 ^^^^^^^^^^^^
 
 - ``python3 -m unittest discover -s model -p 'test_*.py'`` runs ``model/test_evaluator.py``: codebook
-  size, structure and masks, the log table and L, the metric against floating point, zero padded terms,
-  saturated and indefinite Grams, the tie rule, the empty set and the beat fields.
+  size, structure and masks, the log table and L, the metric against floating point at e = 0 and for
+  full-rank channels at every shift, zero padded terms and the zero Gram at every shift, the identity,
+  the threshold chain and the clamp (pivots of 1, 2 and 3), the largest legal Gram, indefinite Grams,
+  the tie rule, the empty set and the beat fields. ``model/test_capacity.py`` holds whole UEs to the
+  floating-point metric over every ``noise_var`` (static full-rank UEs at -3 and -6 dBFS, ``noise_var``
+  1 to 65,535, and the channel of the ``highsnr`` case): the chosen precoder within 1 bit/s/Hz of the
+  best, and every capacity field within 1 bit/s/Hz. ``model/test_rank_deficient.py`` measures rank 1 to
+  3 channels at high SNR and is an expected failure (see Accuracy).
 - ``tests/unit/evaluator_vectors.py`` writes ``tests/unit/evaluator_vectors.hex`` and
-  ``tests/unit/evaluator_capacities.hex`` (the capacity of every candidate) from the model, for 15 UEs:
-  full, partial, non-coherent, empty, zero, saturated, single-candidate and random masks, extreme
-  fields that saturate every entry and step of the elimination for some candidate, and groups in which
-  saturating a step 1 or step 2 result one bit wider would change a group term.
+  ``tests/unit/evaluator_capacities.hex`` (the capacity of every candidate) from the model, for 30 UEs:
+  full, partial, non-coherent, empty, zero, single-candidate and random masks, every shift from 0 to 12,
+  the largest legal Gram, rank-deficient groups at high shifts, the ``highsnr`` channel, clamped pivots
+  of 1, 2 and 3 at every step, thresholds at their bound, extreme fields that saturate every entry and
+  step of the elimination for some candidate, and groups in which saturating a step result one bit
+  narrower would change a group term. The generator asserts each of these.
 - ``tests/unit/evaluator_tb.sv`` runs codebook, ``LANES`` lanes and selector on those vectors twice,
   the second time with random and long stalls of ``res_ready``, and checks every beat bit for bit and
   every lane result against the capacity of its candidate. It also checks that lanes never deliver in
@@ -465,7 +573,8 @@ Verification
   last lane too. It runs in the simulator with ``-G LANES=1``, 2 and 3, and builds in Verilator.
 - ``tests/unit/evaluator_product_tb.sv`` checks a product unit against round((x0 y0 - x1 y1 -+ x2 y2) /
   2^e), half to even and saturated to 25, 26 or 27 bits, on 200,000 random operand sets with extremes,
-  exponents from 2 to 31 and the limit given three cycles after the operands. It runs with
+  exponents from 1 to 31 (at exponent 1 with sums that fit 2 WIDTH bits, as the lane gives them) and the
+  limit given three cycles after the operands. It runs with
   ``-G WIDTH=24`` and 26 in the simulator and in Verilator.
 - ``tests/unit/lane_gate_tb.sv`` runs one lane on 600 random and 14 directed candidates with idle gaps of
   8 to 155 cycles and a reset inside a job. In every cycle it checks the enable of the clock gate against

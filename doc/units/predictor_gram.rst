@@ -131,19 +131,31 @@ stays valid while the next one is formed.
 Scaling
 ^^^^^^^
 
-A Gram sum G (LSB 2^-22) divided by sigma2 (LSB 2^-20) in Q16.8 (LSB 2^-8) is G x 2^6 / sigma2. With
-the reciprocal this is
+A Gram sum G (LSB 2^-22) divided by sigma2 (LSB 2^-20) is G x 2^-2 / sigma2. Legal inputs take this
+from 0 to 2^25 (a diagonal of 32 over sigma2 at its floor of 2^-20), which is ten bits more than a
+24-bit field at LSB 2^-8 can hold. Each group is therefore scaled by its own power of two. With b the
+bit length of the group's largest diagonal sum (0 to 28, taken from the OR of the four diagonals, which
+are never negative), the group's shift is
 
-    field = sat24(round_half_even(G x R x 2^-(19 + L)))
+    e = max(0, b - L - 16),   0 <= e <= 12
 
-The product G x R is formed in full (29 x 25 bits, as four partial products with 7, 6, 6 and 6 bits of
-R, summed in the next stage), is shifted right by L with the shifted-out bits kept as a sticky bit, and
-is rounded by the remaining 19 bits. Saturation gives 2^23 - 1 or -2^23.
+and its fields, in Q16.8 of Gs / 2^e, are
 
-Before rounding the value is within a relative 2^-24 of G x 2^6 / sigma2, so an unsaturated field is
-within one LSB (2^-8) of the exact quotient. That is the tolerance of the model test against a float
-reference. The reciprocal and its shift are copied into the scaler when a snapshot is taken, and the
-scaler uses only that copy.
+    field = round_half_even(G x R x 2^-(19 + L + e))
+
+Because every |G| of the group is below 2^b and R is below 2^25, every field is at most 2^22 in
+magnitude, so no field saturates. The product G x R is formed in full (29 x 25 bits, as four partial
+products with 7, 6, 6 and 6 bits of R, summed in the next stage), is shifted right by L + e (at most 20)
+with the shifted-out bits kept as a sticky bit, and is rounded by the remaining 19 bits. The saturation
+to 24 bits stays in the hardware and in the model, which asserts that a Gram from a channel never
+reaches it. The evaluator scores each group on its own fields and shift (:ref:`evaluator`, section
+Metric). The shift carries the scale exactly, but it coarsens the fields and the lane's matrix in Gs
+units, which the evaluator's Accuracy paragraph bounds.
+
+Before rounding the value is within a relative 2^-24 of G x 2^(6 - e) / sigma2, so a field is within
+one LSB of the exact quotient. In Gs that LSB is 2^(e - 8), which is 2^-8 up to e = 0 and a relative
+2^-22 or less of the group's largest diagonal above it. The reciprocal, its shift and the group's e are
+copied into the scaler when a snapshot is taken, and the scaler uses only that copy.
 
 Double buffer
 ^^^^^^^^^^^^^
@@ -152,8 +164,8 @@ The scaled fields enter a staging buffer, which is a shift register of 64 fields
 shifts the whole buffer down by one field and puts the new field on top, so after the 64th write
 (group 0 field 0 first, group 3 field 15 last) field i of group g sits in bits 384 g + 24 i + 23 :
 384 g + 24 i. Once the staging buffer is complete and the output buffer is free, it is copied whole into
-the output buffer in one cycle, and the output buffer drives ``gram_matrix`` and ``gram_ctx``
-directly. With two buffers the evaluator reads UE n from the output buffer while UE n+1 is written into
+the output buffer in one cycle, and the output buffer drives ``gram_matrix``, ``gram_shift`` and
+``gram_ctx`` directly. Each group's shift is written into the staging buffer with the group's last field. With two buffers the evaluator reads UE n from the output buffer while UE n+1 is written into
 the staging buffer, and no multiplexer sits between the buffers and the lanes.
 
 Each buffer has a separate ``clock_gate`` with ``test_enable`` from ``scan_en``. The staging gate opens
@@ -232,6 +244,7 @@ Port                     Dir    Width  Meaning
 ``gram_ctx``             out    90     its context word (register)
 ``gram_matrix``          out    1536   four groups of 16 signed Q16.8 fields, group g in bits
                                        384 g + 383 : 384 g, field i in 24 i + 23 : 24 i (register)
+``gram_shift``           out    16     shift e of each group, group g in bits 4 g + 3 : 4 g (register)
 ``gram_release``         in     1      one-cycle pulse, the evaluator is done with the buffer
 ``pred_ready``           out    1      from registers through two gates
 =======================  =====  =====  =========================================================
