@@ -75,8 +75,7 @@
       "+test=stress_k3",
       "+test=stress_k7",
       "+test=clear",
-      "+test=reserved",
-      "+test=highsnr"
+      "+test=reserved"
     ],
     "timescale": "1ps/1ps"
   },

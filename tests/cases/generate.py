@@ -944,9 +944,11 @@ def run_stress(k, name, seed, limits=False):
         run.frame(101, noise_var=400)
     if limits:
         gram_limits(run)
+        run.drain()
+        high_snr_visits(run)
     run.drain()
     counters(run)
-    run.write_files(watchdog=120000)
+    run.write_files(watchdog=140000)
 
 
 # COUNTER CLEAR
@@ -1251,15 +1253,21 @@ def polynomial_elements():
     return elements
 
 
-def run_highsnr():
+def high_snr_visits(run):
     """Two visits of a strong static UE, the first with restart, at a low noise variance and
-    again at a higher one, where rank 4 is the best choice at both."""
-    run = Run("highsnr", 13)
-    run.write(REG_FORGET, 3)
+    again at a higher one, where rank 4 is the best choice at both. FORGET must be 3."""
     elements = polynomial_elements()
     for noise_var in (64, 1024):
         run.frame(100, noise_var=noise_var, restart=1, elements=elements)
         run.frame(100, noise_var=noise_var, elements=elements)
+
+
+def run_highsnr():
+    """The high-SNR visits alone. The bench takes twelve runs at most, so sign-off runs the same
+    visits at the end of stress_k3, and this case runs by hand (+test=highsnr)."""
+    run = Run("highsnr", 13)
+    run.write(REG_FORGET, 3)
+    high_snr_visits(run)
     run.drain()
     counters(run)
     run.write_files(watchdog=20000)
