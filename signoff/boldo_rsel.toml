@@ -30,14 +30,14 @@ name = "fakeram_256x64"
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pin of the core domain, into its own two-stage sync_cell"
+modes = ["func", "shift"]
+reason = "asynchronous reset pin of the core domain, into its own two-stage sync_cell, in shift too, where scan_en is not held"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["cfg_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pin of the configuration domain, into its own two-stage sync_cell"
+modes = ["func", "shift"]
+reason = "asynchronous reset pin of the configuration domain, into its own two-stage sync_cell, in shift too, where scan_en is not held"
 
 # SCAN
 [[inserted]]
