@@ -324,9 +324,9 @@ low) holds the last ``clk`` flop's value for the first ``cfg_clk`` flop. No chai
 first stage. The scan check of commit bb4d286 traced all 16 chains in the routed database, and the scan
 shift simulation passed on the routed netlist.
 
-On the routed database of release 4.0's 1.0625 GHz grade, built from commit 69b3520, ``scan_en`` reaches
-the SE pins of the 14,632 scan flops and of every clock gate through a tree of 766 buffers and inverters
-in 16 levels (floorplan check of that database). Its timing is set as follows:
+On the routed database of release 4.1's 1.0625 GHz grade (record run of commit a35a13a), ``scan_en``
+reaches the SE pins of the 14,911 scan flops and the 45 clock gates through a tree of 755 buffers and
+inverters in 16 levels (floorplan check of that database). Its timing is set as follows:
 
 - The shift constraints (``constraints/boldo_rsel_shift.sdc``) give every data, handshake and scan port
   2,000 ps of the 5,000 ps clock outside the block, ``scan_en`` included, with a minimum input delay of
@@ -343,19 +343,21 @@ in 16 levels (floorplan check of that database). Its timing is set as follows:
   holds it to. The ECO and Vt recovery stages time both sign-off modes and judge the tree's cells by that
   slack.
 
-Sign-off's timing group, run with these constraints on that database, timed all 14,677 SE pins from
-``scan_en`` in shift mode:
+Sign-off times every path from ``scan_en`` in shift mode. Its own timing scripts of that record run, run
+again with a report of the paths from the port, give:
 
-============  ===========  ======================================================
+============  ===========  =============================================================
 Check         Slack        Worst SE pin
-============  ===========  ======================================================
-Setup at SS   +1,410.7 ps  ``g_lane[1].u_eval_lane.sum_a_q[19]$_DFFE_PP_/SE``
-Hold at FF    +43.5 ps     ``g_lane[0].u_eval_lane.col_scale_q[1]$_DFFE_PP_/SE``
-============  ===========  ======================================================
+============  ===========  =============================================================
+Setup at SS   +1,352.6 ps  ``u_selector.in_value_q[4]$_DFF_P_/SE``
+Hold at FF    +100.1 ps    ``u_gram.u_output.matrix[1249]$_DFF_P_/SE``
+============  ===========  =============================================================
 
-On the setup path the tree takes 1,442 ps from the port to the pin at SS. In the same run the shift mode
-as a whole met setup by +795.2 ps at SS (the bound on ``rst_n``) and hold by +9.9 ps at FF (a scan
-input).
+The setup path arrives at 3,813 ps of the 5,000 ps shift clock, counted from the edge with the port's
+2,000 ps input delay and the launching clock's latency in it. In the same record run the shift mode as a whole met setup and
+hold, and the run as a whole gave ``SIGNOFF PASS``. On release 4.0's rebuilt database the same check
+failed, as it should, with an input delay of 3,600 ps that the tree cannot meet (-189.3 ps at SS; run
+record Release 4.1, section scan_en in shift).
 
 Port budgets
 ------------

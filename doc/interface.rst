@@ -242,12 +242,15 @@ Release                ``ID``        Note
 =====================  ============  ====================================================
 1.0                    0x52534C01
 1.1, 2.0, 3.0, 3.1     0x52534C02    the same function at every port and register
-3.2, 4.0               0x52534C03    coherence code 3 allows no candidate, see `Release 3.2`_;
-                                     release 4.0 has it in the RTL, at every configuration
+3.2, 4.0, 4.1          0x52534C03    coherence code 3 allows no candidate, see `Release 3.2`_;
+                                     release 4.0 has it in the RTL, at every configuration, and
+                                     release 4.1 scores high-SNR UEs, see `Release 4.1`_
 =====================  ============  ====================================================
 
 A driver tells the releases apart by ``ID`` bits 7:0, the revision. Bits 31:8 read 0x52534C ("RSL") in
-every release.
+every release. Releases 3.2, 4.0 and 4.1 read the same revision, because their ports and registers
+behave alike. Release 4.1 differs in the results of UEs that saturated the earlier releases' Gram, and
+in near-ties of the others.
 
 Unused bits read 0 and ignore writes.
 
@@ -497,3 +500,14 @@ Release 4.0 has release 3.2's function in its RTL: every configuration (the full
 release 3.2 part, ``ID`` 0x52534C03 included, so software sees one function whether a part was changed in
 metal or built from the new RTL. Latency and throughput are those of release 3.1. The compact part has
 the same ports, pin order and edges in a smaller outline (see the integration notes).
+
+Release 4.1
+-----------
+
+Release 4.1 scores UEs whose Gram the earlier releases saturated. Each group of the Gram is scaled by its
+own power of two (:doc:`specification`, Predictor and Gram, section Scaling), so a UE at any
+``noise_var`` and signal level is scored by the metric instead of by a clipped Gram. A UE that the
+earlier releases did not saturate keeps its rank, its TPMI and its capacity fields except for near-ties
+and single LSBs, which a finer threshold chain in the lanes decides differently. Rank-deficient channels
+at high SNR are still scored with large errors (see the evaluator's Accuracy paragraph). Ports,
+registers, ``ID`` (0x52534C03), latency and throughput are those of release 4.0.

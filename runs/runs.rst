@@ -62,6 +62,13 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-25  69b3520   release (b,f)   +11.0    0.0      +8.9    0         0      15,812     2026-12-25-release-4.0.rst
 2026-12-25  69b3520   release (b,d)   +11.1    0.0      +9.9    0         0      16,157     2026-12-25-release-4.0.rst
 2026-12-25  69b3520   release (b)     +10.5    0.0      +9.9    0         0      15,888     2026-12-25-release-4.0.rst
+2026-12-25  d00746c   floorplan       \-       \-       \-      \-        \-     20,116     2026-12-25-release-4.1.rst
+2026-12-25  (trial)   global place    -60.0    -11.9    \-      0         \-     \-         2026-12-25-release-4.1.rst
+2026-12-25  (trial)   Vt rec.         +6.0     0.0      +10.1   0         \-     \-         2026-12-25-release-4.1.rst
+2026-12-25  (trial)   Vt rec. (d)     +9.4     0.0      +10.1   0         \-     \-         2026-12-25-release-4.1.rst
+2026-12-25  (trial)   Vt rec. (f)     +6.0     0.0      +10.2   0         \-     \-         2026-12-25-release-4.1.rst
+2026-12-25  a35a13a   sign-off (b)    +11.5    0.0      +10.0   0         0      16,026     2026-12-25-release-4.1.rst
+2026-12-25  a35a13a   sign-off (b,d)  +8.7     0.0      +11.0   0         0      16,437     2026-12-25-release-4.1.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.
