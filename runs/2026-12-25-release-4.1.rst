@@ -9,7 +9,7 @@ The fault
 ---------
 
 The scaled Gram was narrowed to Q16.8, whose largest value is 32,768. A diagonal is the sum of 16 rows
-of |h|^2, so it saturated once the element power exceeded about 2,048 sigma2 (33 dB per element), while
+of \|h\|^2, so it saturated once the element power exceeded about 2,048 sigma2 (33 dB per element), while
 legal inputs reach G / sigma2 = 2^25. Saturated diagonals with larger off-diagonals left the Gram
 indefinite, the lanes clamped the pivots, and the rank 3 and 4 terms collapsed. A static channel at
 about -4.5 dBFS with ``noise_var`` 64 (the run ``highsnr``, two visits of UE 100 with FORGET 3) showed
@@ -183,37 +183,55 @@ shift mode::
 
 With ``scan_en`` no longer held at 1 in shift, each reset pin reaches its synchroniser's first stage in
 that mode as well, so the two reset synchronisers are now listed for both modes. The 1.0625 GHz and 1.2
-GHz grades were then signed off from commit a35a13a on the same layouts, side by side:
+GHz grades were then signed off from commit a35a13a on the same layouts, side by side, and the compact
+after them::
 
       SIGNOFF PASS boldo_rsel: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
       SIGNOFF PASS boldo_rsel_1200mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Every project check of both routed databases passed (``make signoff-grade`` exit 0): the routed checks,
+      SIGNOFF PASS boldo_rsel_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every project check of the three routed databases passed (``make signoff-grade`` exit 0): the routed checks,
 the clock report, the scan shift simulation and its self-test, the spare count and its self-test,
 equivalence of the routed netlist, the reset simulation, the clock-gate benches and pulse count with
-their self-tests, the view check with its self-test and the slice checks.
+their self-tests, the view check with its self-test and the slice checks, and for the compact the
+outline check's self-test.
 
-=================================  ======================  ======================  ======================
-Figure                             1.0625 GHz, 4.0 / 4.1   1.2 GHz, 4.0 / 4.1      Compact, 4.0 / 4.1
-=================================  ======================  ======================  ======================
-setup at SS (``func``)             +10.5 / +11.5 ps        +11.1 / +8.7 ps
-hold at FF                         +9.9 / +10.0 ps         +9.9 / +11.0 ps
-power (goal)                       49.95 / 51.28 mW (56)   55.57 / 57.24 mW (57.5)
-leakage (goal)                     1.261 / 1.274 mW        1.420 / 1.407 mW
-                                   (1.3058)                (none)
-``clk`` skew at SS                 36.0 / 43.6 ps          43.4 / 50.7 ps
-IR drop                            0.59 / 0.59 %           0.61 / 0.62 %
-utilisation                        57.01 / 57.40 %         57.77 / 58.56 %
-SLVT share                         4.69 / 5.84 %           16.04 / 15.04 %
-spare cells (clusters)             3,043 (179) /           2,856 (168) /
-                                   3,213 (189)             3,094 (182)
-synthesized cells                  97,055 / 97,488         94,813 / 96,564
-timed endpoints                    59,726 / 75,798         59,726 / 75,798
-DEF, GDS (SHA-256, first 8)        66d67994, a6baa4fa      f8c5558e, 3d469062
-=================================  ======================  ======================  ======================
+=================================  ==========================  ==========================  ==========================
+Figure                             1.0625 GHz, 4.0 / 4.1       1.2 GHz, 4.0 / 4.1          Compact, 4.0 / 4.1
+=================================  ==========================  ==========================  ==========================
+setup at SS (``func``)             +10.5 / +11.5 ps            +11.1 / +8.7 ps             +11.0 / +12.1 ps
+hold at FF                         +9.9 / +10.0 ps             +9.9 / +11.0 ps             +8.9 / +9.9 ps
+power (goal)                       49.95 / 51.28 mW (56)       55.57 / 57.24 mW (57.5)     49.99 / 50.62 mW (56)
+leakage (goal)                     1.261 / 1.274 mW            1.420 / 1.407 mW            1.256 / 1.259 mW
+                                   (1.3058)                    (none)                      (1.3058)
+``clk`` skew at SS                 36.0 / 43.6 ps              43.4 / 50.7 ps              55.0 / 45.3 ps
+IR drop                            0.59 / 0.59 %               0.61 / 0.62 %               0.51 / 0.51 %
+utilisation                        57.01 / 57.40 %             57.77 / 58.56 %             65.92 / 66.44 %
+SLVT share                         4.69 / 5.84 %               16.04 / 15.04 %             4.19 / 4.32 %
+spare cells (clusters)             3,043 (179) /               2,856 (168) /               2,618 (154) /
+                                   3,213 (189)                 3,094 (182)                 2,856 (168)
+synthesized cells                  97,055 / 97,488             94,813 / 96,564             the 1.0625 GHz grade's
+timed endpoints                    59,726 / 75,798             59,726 / 75,798             59,726 / 75,798
+DEF, GDS (SHA-256, first 8)        66d67994, a6baa4fa          f8c5558e, 3d469062          1db6d0f7, 8354c1a4
+=================================  ==========================  ==========================  ==========================
 
 Coverage (98.06 % of lines, 96.42 % of branches) and mutants (27 of 30, 20 of 20 control) stay above
 their bars. The timed endpoints grew by 16,072, most of them the SE pins that ``scan_en`` now reaches
 in shift (14,677 on release 4.0's layout). The 1.2 GHz grade's power rose by 1.67 mW to 0.26 mW under its goal, and the
-1.0625 GHz grade's by 1.33 mW; the power breakdown by unit was not run.
+1.0625 GHz grade's by 1.33 mW and the compact's by 0.63 mW; the power breakdown by unit was not run.
+The compact's ``clk`` skew fell from 55.0 to 45.3 ps.
+
+Not run or not checked
+----------------------
+
+- The release runs (``--release``) of the three configurations.
+- The power breakdown by unit of the new layouts, and peak memory of the record runs (two ran at once,
+  and the compact's overlapped their last minutes under a watchdog that paused nothing).
+- The one-off measurements behind the documents (the latency of 2,543 cycles on release 4.1's RTL, the
+  ``scan_en`` report from sign-off's own timing scripts) are not project checks.
+- The timing of ``log_scale_q`` from ``phase_q`` relies on the codebook's issue rhythm, which the
+  benches check in simulation; it is not proved.
+- The product bench takes exponent 1 only with sums that fit 2 WIDTH bits, as the lane gives them.
+

@@ -18,7 +18,28 @@ doc/images/boldo_rsel_floorplan.png and doc/images/boldo_rsel_compact_floorplan.
 picture-floorplan`), and the full-size grades' routed wires doc/images/boldo_rsel_routed.png and
 doc/images/boldo_rsel_1200mhz_routed.png.
 
-**Status: release 4.0 is commit 69b3520, recorded at all three configurations (`SIGNOFF PASS` with `--record`) and released at all three with `--release` (`SIGNOFF PASS`, 30 checks, record included).**
+**Status: release 4.1 is recorded at all three configurations (`SIGNOFF PASS` with `--record`, 29 checks each, from commit a35a13a); its release runs (`--release`) are not yet run, and one target is open (rank-deficient channels at high SNR, below). Release 4.0, commit 69b3520, stays the released part (`SIGNOFF PASS` with `--record` and with `--release`, 30 checks, at all three configurations).**
+
+Release 4.1 mends two faults of release 4.0 ([run record Release 4.1](runs/2026-12-25-release-4.1.rst)).
+The scaled Gram saturated above about 33 dB per element, so a strong UE was scored on a clipped,
+indefinite Gram and could get the wrong rank (rank 3 at 38.75 where rank 4 is worth 56.1). Each group of
+the Gram now carries its own power-of-two shift, which the lanes take into the identity and the threshold
+chain, so no legal UE saturates it and full-rank UEs are scored by the metric at every `noise_var` and
+signal level ([specification](doc/specification.rst), Predictor and Gram, section Scaling; Evaluator,
+section Metric). Rank-deficient channels at high SNR are still scored with large errors, an open item
+below. Second, the shift constraints held `scan_en` constant, so sign-off never timed its tree; it is now
+timed from the port to every SE pin at SS and FF ([integration notes](doc/integration.rst), section Scan).
+Ports, registers, `ID`, latency (2,543 cycles from a UE's first beat to its result at `LANES` = 2) and
+throughput (1,028 cycles per decision) are release 4.0's.
+
+Each configuration of release 4.1 was built and signed off with `--record` on a fresh clone of commit
+a35a13a with an empty build folder and an empty HOME (`make earlier-release RELEASE=1.0`, synthesis, the
+layout to GDS, pictures and views, then `make signoff-grade GRADE=... SIGNOFF_FLAGS=--record`): `SIGNOFF
+PASS` with 29 checks for `boldo_rsel`, `boldo_rsel_1200mhz` and `boldo_rsel_compact`, frozen tables and
+goals included, and every project check passing. A first attempt from commit 062872a was stopped when the
+crossings check found the reset pins' synchronisers unlisted in shift, now that `scan_en` is timed there.
+CI passed on a clean clone of a35a13a in 857 s with an empty HOME. The routed pictures are
+doc/images/boldo_rsel_routed.png, doc/images/boldo_rsel_1200mhz_routed.png and the compact's above.
 
 Release 4.0 has release 3.2's function in its RTL: a UE whose first beat carries the reserved coherence
 code 3 has no allowed candidate (its result beat is its `ue_index` with every other field 0), and `ID`
@@ -69,36 +90,37 @@ each configuration's clocks, views and figures.
 
 ## Targets and results
 
-Each configuration of release 4.0 against its record run, with release 3.2 (the full-size grades'
-metal-only change, record run on a fresh clone of 2645d35) beside them. The targets are the same for
-all three but for the clocks, the power goal and the outline.
+Each configuration of release 4.1 against its record run (commit a35a13a, fresh clones), with release
+4.0 beside them. The targets are the same for all three but for the clocks, the power goal and the
+outline.
 
-| Target | Limit | 1.0625 GHz, `boldo_rsel` | 1.2 GHz, `boldo_rsel_1200mhz` | Compact, `boldo_rsel_compact` | Release 3.2, 1.0625 / 1.2 GHz |
+| Target | Limit | 1.0625 GHz, `boldo_rsel` | 1.2 GHz, `boldo_rsel_1200mhz` | Compact, `boldo_rsel_compact` | Release 4.0, 1.0625 / 1.2 GHz / compact |
 |---|---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 29 checks, frozen table and goals included; project checks pass | SIGNOFF PASS, 29 checks, frozen and goals included (second record run); project checks pass | SIGNOFF PASS, 29 checks, frozen and goals included; project checks pass | SIGNOFF PASS, 29 (30 with `--release`) each |
-| Function | code 3 allows no candidate; `ID` 0x52534C03 | bench passes at 941 ps; change mutants 10 of 10 killed | bench passes at 833 ps | as 1.0625 GHz | the same, by the change in metal |
-| Core clock | 941 ps or 833 ps at SS with 5% OCV, 28 ps setup uncertainty | setup slack +10.5 ps (`func`, SS) | +11.1 ps | +11.0 ps | +10.3 / +10.7 ps |
-| Hold at FF | 8 ps hold uncertainty, both modes | +9.9 ps | +9.9 ps | +8.9 ps | +10.2 / +10.6 ps |
-| Clock trees | skew at most 60 ps, clock pin slew at most 60 ps at TT | clock report at SS: `clk` skew 36.0 ps, `cfg_clk` 3.2 ps; clocks check passes | 43.4 ps, 6.6 ps | 55.0 ps, 5.2 ps | 42.9 / 49.5 ps, 3.6 / 4.4 ps |
-| Power | goal `power_mw` at most 56.0 mW (1.0625 GHz, compact) or 57.5 mW (1.2 GHz) on the workload at TT | 49.95 mW | 55.57 mW | 49.99 mW | 50.25 / 56.16 mW |
-| Leakage | goal `leakage_power_mw` at most 1.3058 mW at 1.0625 GHz and compact | 1.261 mW | 1.420 mW (no goal) | 1.256 mW | 1.246 / 1.383 mW |
-| IR drop | at most 2% per rail, static | 0.59 % (4.15 mV) | 0.61 % (4.30 mV) | 0.51 % (3.56 mV) | sign-off's `ir` check passed |
-| Outline and pins | full size: goal `die_area_um2` at most 36,532.1 um2, frozen ports, pins, pin order, outline; compact: at most 31,400 um2 at 1.5:1, frozen ports and pin order | die 234.090 x 156.060 um, pins as release 1.0's, frozen 4 of 4; 57.01 % | the same; 57.77 % | die 216.972 x 144.648 um (31,384.6 um2), 1.5:1; frozen 2 of 2; 65.92 % (limit 70 %) | release 1.0's |
-| Spare cells | at least 32 two-input gates, 8 inverters and 4 buffers within 20 um of every control register | 3,043 cells in 179 clusters; worst register 56, 16, 8 | 2,856 in 168; worst 60, 14, 7 | 2,618 in 154; worst 67, 14, 7 | 2,941 / 3,009; 22 taken by the change |
+| Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 29 checks, frozen table and goals included; project checks pass | SIGNOFF PASS, 29 checks; project checks pass | SIGNOFF PASS, 29 checks, frozen and goals included; project checks pass | SIGNOFF PASS, 29 (30 with `--release`) each |
+| Function | the metric for every legal UE; code 3 allows no candidate; `ID` 0x52534C03 | bench passes at 941 ps; full-rank UEs within 1 bit/s/Hz of the metric at every `noise_var`; rank-deficient UEs at high SNR miss (open item) | bench passes at 833 ps | as 1.0625 GHz | saturates above about 33 dB per element |
+| Core clock | 941 ps or 833 ps at SS with 5% OCV, 28 ps setup uncertainty | setup slack +11.5 ps (`func`, SS) | +8.7 ps | +12.1 ps | +10.5 / +11.1 / +11.0 ps |
+| Hold at FF | 8 ps hold uncertainty, both modes | +10.0 ps | +11.0 ps | +9.9 ps | +9.9 / +9.9 / +8.9 ps |
+| Scan enable | timed in shift at SS and FF | setup +1,352.6 ps, hold +100.1 ps (755-cell tree) | timed by the same run | timed by the same run | not timed |
+| Clock trees | skew at most 60 ps, clock pin slew at most 60 ps at TT | clock report at SS: `clk` skew 43.6 ps, `cfg_clk` 1.7 ps; clocks check passes | 50.7 ps, 3.0 ps | 45.3 ps, 3.2 ps | 36.0 / 43.4 / 55.0 ps |
+| Power | goal `power_mw` at most 56.0 mW (1.0625 GHz, compact) or 57.5 mW (1.2 GHz) on the workload at TT | 51.28 mW | 57.24 mW | 50.62 mW | 49.95 / 55.57 / 49.99 mW |
+| Leakage | goal `leakage_power_mw` at most 1.3058 mW at 1.0625 GHz and compact | 1.274 mW | 1.407 mW (no goal) | 1.259 mW | 1.261 / 1.420 / 1.256 mW |
+| IR drop | at most 2% per rail, static | 0.59 % (4.14 mV) | 0.62 % (4.31 mV) | 0.51 % (3.57 mV) | 0.59 / 0.61 / 0.51 % |
+| Outline and pins | full size: goal `die_area_um2` at most 36,532.1 um2, frozen ports, pins, pin order, outline; compact: at most 31,400 um2 at 1.5:1, frozen ports and pin order | die 234.090 x 156.060 um, pins as release 1.0's, frozen 4 of 4; 57.40 % | the same; 58.56 % | die 216.972 x 144.648 um (31,384.6 um2), 1.5:1; frozen 2 of 2; 66.44 % (limit 70 %) | the same; 57.01 / 57.77 / 65.92 % |
+| Spare cells | at least 32 two-input gates, 8 inverters and 4 buffers within 20 um of every control register | 3,213 cells in 189 clusters | 3,094 in 182 | 2,856 in 168 | 3,043 / 2,856 / 2,618 |
 | Throughput | one decision per 1,120 cycles (plan 1,060) | 1,028 cycles per decision (`test=workload` at 941 ps) | 1,028 at 833 ps | 1,028 | 1,028 |
-| Planned size | about 52,000 cells; limit `cells` = 104,000, synthesis up to 1.5 times that | 97,055 cells synthesized (sign-off's count), 111,349 placed at the spare stage | 94,813 synthesized, 109,246 placed | the grade's netlist; 109,452 placed | 96,267 / 96,714 |
-| Scan | 16 chains within 10% | 16 chains of 914 to 915 flops, one lockup latch; shift simulation passes | the same | the same | the same |
-| Layers | signals M1 to M7, three M7 bands free | M2 to M7 signals, bands free, the abstract's M7 open over them (view check) | the same | the same, bands a ninth of the compact's width | M2 to M7 |
-| SLVT share | at most 35% of cells | 4.69 % (spares left out) | 16.04 % | 4.19 % | 3.51 / 13.25 % |
+| Planned size | about 52,000 cells; limit `cells` = 104,000, synthesis up to 1.5 times that | 97,488 cells synthesized (sign-off's count) | 96,564 | the grade's netlist | 97,055 / 94,813 |
+| Scan | 16 chains within 10% | 16 chains, one lockup latch; shift simulation passes | the same | the same | the same |
+| Layers | signals M1 to M7, three M7 bands free | M2 to M7 signals, bands free (view check) | the same | the same | the same |
+| SLVT share | at most 35% of cells | 5.84 % | 15.04 % | 4.32 % | 4.69 / 16.04 / 4.19 % |
 | DRC, LVS | no marker beyond a stock block's | 0 violations (sampled windows); LVS clean | the same | the same | the same |
-| Coverage | 90% of lines and branches | 98.17 % of lines, 96.61 % of branches | the same bench | the same bench | the same |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | the same | the same | the same |
-| Equivalence | routed netlist against the RTL | proved (project's checker and sign-off's `equiv`) | proved | proved | three proofs each |
+| Coverage | 90% of lines and branches | 98.06 % of lines, 96.42 % of branches | the same bench | the same bench | 98.17 / 96.61 % |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | the same | the same | 27 of 30, 20 of 20 |
+| Equivalence | routed netlist against the RTL | proved (project's checker and sign-off's `equiv`) | proved | proved | proved |
 | Hand-off views | Liberty and abstract agree with the flat block | view check passes at SS and FF; GDS matches the LEF | the same | the same | the same |
 
-The release 4.0 runs are recorded in runs/ under [Release 4.0](runs/2026-12-25-release-4.0.rst), the
-earlier ones under Release 3.2, Release 3.1, Release 3.0, Release 2.0, Release 1.1, Release 1.0, and ECO
-stage and the rebuilt layout.
+The release 4.1 runs are recorded in runs/ under [Release 4.1](runs/2026-12-25-release-4.1.rst), the
+earlier ones under Release 4.0, Release 3.2, Release 3.1, Release 3.0, Release 2.0, Release 1.1,
+Release 1.0, and ECO stage and the rebuilt layout.
 
 ## Building and testing
 
@@ -119,8 +141,8 @@ placement with the floorplan and slice checks, the equivalence check of the plac
 RTL and the early sign-off run on the placed layout, and then the route, the Vt recovery stage and fill
 with the project's checks of the filled database (SLVT share, outline and utilisation, scan chains,
 spare count, floorplan and slices again, the clock report and the scan shift simulation). The third runs the 1.2 GHz
-grade through global placement with the same checks, equivalence and early run. CI took 11 minutes
-(664 s) on a clean clone of commit 69b3520 with an empty HOME.
+grade through global placement with the same checks, equivalence and early run. CI took 14 minutes
+(857 s) on a clean clone of commit a35a13a with an empty HOME.
 
 Every target builds and checks the configuration that `GRADE` names (`boldo_rsel`, the default,
 `boldo_rsel_1200mhz` or `boldo_rsel_compact`) in `build/GRADE`. `make signoff` rebuilds release 1.0 from
@@ -174,8 +196,18 @@ release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorpla
 
 ## Open items
 
-- Size. The synthesized design has 97,055 cells at 1.0625 GHz (94,813 at 1.2 GHz; sign-off's count)
-  against the planned 52,000, with two lanes of about 22,600 cells each. ``LANES`` = 2 is the nearer of
+- High SNR on rank-deficient channels. Block scaling keeps the lanes' widths, so in Gs units a group's
+  fields round at 2^(e-8) and its matrix M at 2^(e-4) against an identity of s. Full-rank groups keep
+  their accuracy at every shift, but rank 1 to 3 channels at high SNR miss the metric by more than 1
+  bit/s/Hz from a group shift of 5 to 7 (up to 5.5 bit/s/Hz on a capacity field and 1.5 below the best
+  precoder in `model/test_rank_deficient.py`, an expected failure), and the lane accuracy search finds
+  terms off by up to 63 bits and step results that saturate at shifts of 7 and more (specification,
+  Evaluator, section Metric, Accuracy). Widening every width to hold the range exactly took 136,632 cells,
+  68.9% of the full-size core and missed 941 ps in synthesis (branch `wide-gram`, commit d00746c), so the
+  item stays open in signoff/pending with its three attempts in the run record
+  [Release 4.1](runs/2026-12-25-release-4.1.rst).
+- Size. The synthesized design has 97,497 cells at 1.0625 GHz (sign-off's count) against the planned
+  52,000, with two lanes of about 23,000 cells each. ``LANES`` = 2 is the nearer of
   the two choices that meet the throughput target (run record
   [First synthesis and the choice of LANES](runs/2026-12-22-first-synthesis.rst)). Placement and routing
   add clock, hold and scan buffers and the spares.
@@ -217,8 +249,9 @@ release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorpla
 - The bench places each reset at an exact edge, so the case in which the first edge after the reset pin
   changes may sample either value is not simulated, and a core reset just before a clear is tried at 4
   offsets for two of the counters. It cannot see a clock gate held open, which the gate benches and the
-  pulse count cover. It uses all 12 runs that design.json allows, so a further case must join an existing
-  run.
+  pulse count cover. It uses all 12 runs that sign-off allows, so the `highsnr` visits join the end of
+  `stress_k3` (the `highsnr` case itself runs by hand with `+test=highsnr`), and a further case must join
+  an existing run too.
 - Three mutants survive the mutation check (27 of 30), as in the earlier releases. The lane's
   clock-gate enable is killed by the lane's unit bench, which the check cannot count, and the other two
   are out of reach by range arguments worked by hand, not proved (run record
