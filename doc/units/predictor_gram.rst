@@ -143,8 +143,8 @@ and its fields, in Q16.8 of Gs / 2^e, are
 
     field = round_half_even(G x R x 2^-(19 + L + e))
 
-Because every sum G of the group lies within plus or minus 2^b and R is below 2^25, every field is at most 2^22 in
-magnitude, so no field saturates. The product G x R is formed in full (29 x 25 bits, as four partial
+No sum G of the group exceeds 2^b in magnitude and R is below 2^25, so every field is at most 2^22 in
+magnitude and no field saturates. The product G x R is formed in full (29 x 25 bits, as four partial
 products with 7, 6, 6 and 6 bits of R, summed in the next stage), is shifted right by L + e (at most 20)
 with the shifted-out bits kept as a sticky bit, and is rounded by the remaining 19 bits. The saturation
 to 24 bits stays in the hardware and in the model, which asserts that a Gram from a channel never
