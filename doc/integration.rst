@@ -7,10 +7,37 @@ enters at the west edge, the result stream and the AXI4-Lite port leave at the e
 resets and scan ports come in at the south edge. The supply pins are M9 straps over the whole block, and
 three M7 bands stay free for the parent's vertical buses.
 
-Every figure here belongs to the signed-off layout of commit bb4d286, whose routed database passed
-through the ECO stage (run record "ECO stage and the rebuilt layout"), and names the run or file that
-gives it. We refresh them with each layout that is signed off. The ports, registers and reset behaviour
-are specified in :doc:`interface`.
+Every figure here names the run or file that gives it. The timing, power, clock and scan figures are
+those of release 4.1's record runs of commit a35a13a, one for each configuration (run record "Release
+4.1", section Record runs). The layouts are the same, byte for byte, at commit 63654b4. The outline,
+pins, pin order, bands and supply pins of the full-size parts are frozen to release 1.0's final DEF,
+which is the layout of commit bb4d286, so the figures that describe them come from that layout and hold
+for every release. We refresh the rest with each layout that is signed off. The ports, registers and
+reset behaviour are specified in :doc:`interface`.
+
+Release 4.1 comes in three configurations with the same RTL, ports, registers and port budgets:
+
+==========================  ======================  ======================  ======================
+Item                        1.0625 GHz grade        1.2 GHz grade           Compact part
+==========================  ======================  ======================  ======================
+name, sign-off              ``boldo_rsel``          ``boldo_rsel_1200mhz``  ``boldo_rsel_compact``
+``clk``, ``cfg_clk``        941 ps, 1,882 ps        833 ps, 1,666 ps        941 ps, 1,882 ps
+die (um)                    234.090 x 156.060       234.090 x 156.060       216.972 x 144.648
+setup at SS, hold at FF     +11.5 ps, +10.0 ps      +8.7 ps, +11.0 ps       +12.1 ps, +9.9 ps
+power on the workload, TT   51.28 mW                57.24 mW                50.62 mW
+leakage, TT                 1.274 mW                1.407 mW                1.259 mW
+utilisation of the core     57.40 %                 58.56 %                 66.44 %
+SLVT cells                  5.84 %                  15.04 %                 4.32 %
+==========================  ======================  ======================  ======================
+
+The table holds sign-off's figures of each configuration's record run, and the SLVT share that the
+threshold voltage check of the same run counted. The outside budgets are the same absolute figures in
+every configuration (intake 470 ps, result 380 ps, AXI4-Lite 850 ps), so the 1.2 GHz grade leaves the
+block 108 ps less of each period inside. Each configuration's views are written by ``make views
+GRADE=name`` to ``build/name/final``, one corner a session and without the constraints' driving cells,
+which the timing model would otherwise count into every arc. The two full-size grades share the
+floorplan, pins, pin order, outline, bands, macro places and supply pins, and either fits the slot of the
+other. The compact part has its own outline and pin places (section Compact part).
 
 Release 1.1 is the same block with a clear of each counter by a write and ``ID`` revision 0x02, made as
 an ECO on release 1.0's routed database. Its ports, pins, pin order, outline and the place of every cell
@@ -40,30 +67,6 @@ no change of function, ports, pins, pin order, outline, bands or supply pins, so
 without a change in the parent. The spares are tied inside the block and drive nothing, so they are
 invisible at the ports and in the timing views.
 
-==========================  =================================  =================================
-Item                        1.0625 GHz grade                   1.2 GHz grade
-==========================  =================================  =================================
-name, sign-off              ``boldo_rsel``                     ``boldo_rsel_1200mhz``
-``clk``, ``cfg_clk``        941 ps, 1,882 ps                   833 ps, 1,666 ps
-build and views             ``build/boldo_rsel/final``         ``build/boldo_rsel_1200mhz/final``
-setup at SS, hold at FF     +10.3 ps, +10.2 ps                 +10.6 ps, +10.6 ps
-power on the workload, TT   50.25 mW (leakage 1.246 mW)        56.16 mW (leakage 1.383 mW)
-SLVT cells                  3.5 %                              13.3 %
-``clk`` mean at SS, TT, FF  325.5, 239.1, 191.0 ps             305.6, 221.6, 175.5 ps
-``cfg_clk`` mean            337.7, 248.0, 196.4 ps             318.0, 232.9, 184.0 ps
-==========================  =================================  =================================
-
-The figures are those of each grade's release 3.1 sign-off run (run record "Release 3.1"). Release 3.2's
-record runs read the same within 0.1 ps and 0.001 mW: setup +10.3 and +10.7 ps, hold +10.2 and +10.6 ps,
-50.25 and 56.16 mW (run record "Release 3.2"). The clock
-means are sign-off's mean arrival at the port registers, from which the port budgets count. The outside budgets are
-the same absolute figures at both grades (intake 470 ps, result 380 ps, AXI4-Lite 850 ps), so the
-1.2 GHz grade leaves the block 108 ps less of each period inside. Each grade's views are written by
-``make views GRADE=boldo_rsel`` or ``GRADE=boldo_rsel_1200mhz``, one corner a session and without the
-constraints' driving cells, which the timing model would otherwise count into every arc. The
-figures below, written for release 1.0, keep their floorplan, pin and supply values for both grades;
-timing and power are the table's.
-
 Release 3.2 changes release 3.1's function in metal only, at both grades: a UE whose first beat carries
 the reserved coherence code 3 (``s_axis_tuser[25:24]`` = 3) has no allowed candidate, and its result beat
 is its ``ue_index`` with every other field 0, as for an all-zero candidate mask. ``ID`` reads
@@ -81,6 +84,12 @@ Release 4.0 has release 3.2's function in its RTL at every configuration (``ID``
 both full-size grades on all layers from it on release 1.0's outline, pins and pin order, and adds the
 compact part below. A parent built around release 1.0's outline takes a full-size grade as before; a
 parent with less room takes the compact part.
+
+Release 4.1 scales each group of the Gram by its own power of two, so that no legal UE saturates it,
+and its shift constraints time ``scan_en`` (see :doc:`interface`, section Release 4.1, and section Scan
+below). All three configurations were laid out again from its RTL and constraints on release 4.0's
+outlines, pins and pin order. Ports, registers, ``ID`` (0x52534C03), latency and throughput are those
+of release 4.0, so release 4.1 replaces it without a change in the parent.
 
 Compact part
 ------------
@@ -111,8 +120,9 @@ edge. Every pin's place is in ``doc/pin_map_compact.rst``, generated from the co
 hand-off views are those of the full-size parts, written for the compact by ``make views
 GRADE=boldo_rsel_compact`` to ``build/boldo_rsel_compact/final`` (GDS, LEF with the three bands open on
 M7, Liberty at SS and FF, netlist, SPEF and SDC) and held by the same view check. Its timing, power and
-clock figures are those of its sign-off run (run record "Release 4.0"); its port budgets and clocks are
-the 1.0625 GHz grade's, so a parent's constraints for that grade serve it unchanged.
+clock figures are given beside the full-size grades' in this document, from its record run of commit
+a35a13a. Its port budgets and clocks are the 1.0625 GHz grade's, so a parent's constraints for that
+grade serve it unchanged.
 
 .. image:: images/boldo_rsel_floorplan.png
    :alt: Floorplan of boldo_rsel with cells coloured by unit
@@ -129,7 +139,6 @@ Item                        Value                                               
 Die                         234.090 x 156.060 um (36,532.1 um2)                 DEF of commit bb4d286
 Core                        231.930 x 153.360 um, from (1.080, 1.080)           DEF of commit bb4d286
 Die in sites and rows       4,335 sites of 0.054 um, 578 rows of 0.27 um        DEF of commit bb4d286
-Utilisation of the core     55.46 %                                             full sign-off run of commit bb4d286
 SRAM row                    y 112.440 to 154.440 um, x 5.724 to 154.798 um      floorplan stage log of commit bb4d286
 ==========================  ==================================================  ====================================
 
@@ -146,8 +155,8 @@ Keep-outs and blockages
 ==========================  ==================================================  ====================================
 Item                        Rule                                                Source
 ==========================  ==================================================  ====================================
-M7 bands                    no M7 metal of the block, full height               floorplan check of commit bb4d286
-M8 and M9                   supply straps only, no signal or clock wire         full sign-off run of commit bb4d286
+M7 bands                    no M7 metal of the block, full height               floorplan check, record runs
+M8 and M9                   supply straps only, no signal or clock wire         sign-off routing check, record runs
 Pin corner keep-out         no pin within 2.0 um of a die corner                flow settings
 Side pins                   y 1.080 to 110.440 um (core bottom to 2 um below    flow settings
                             the SRAM row)
@@ -166,11 +175,11 @@ Middle      104.040 to 130.050       117.045
 East        162.563 to 188.573       175.568
 ==========  =======================  ==================
 
-The floorplan check of the ECO stage's database of commit bb4d286 found no M7 shape of the block inside
-the bands, and the sign-off routing check found no net above M7. The abstract LEF cuts its M7
-obstruction at the three bands and covers M1 to M6, M8 and M9 over the whole outline, so a parent's
-router can use the bands on M7 and nothing else over the block. The view check fails a LEF that leaves
-any of the three bands closed.
+In each record run of commit a35a13a the floorplan check found no M7 shape of the block inside the bands,
+both on the Vt recovery stage's database and on the finished one, and sign-off's routing check found no
+net above M7. The abstract LEF cuts its M7 obstruction at the three bands and covers M1 to M6, M8 and M9
+over the whole outline, so a parent's router can use the bands on M7 and nothing else over the block. The
+view check fails a LEF that leaves any of the three bands closed.
 
 Pin map
 -------
@@ -204,19 +213,24 @@ M9        straps, pins    1.600        10.8         the parent
 
 (a pitch holds one ``VDD`` and one ``VSS`` strap)
 
-The full sign-off run of commit bb4d286 took the static drop at the typical corner with the workload's
-activity:
+The record runs of commit a35a13a took the static drop at the typical corner with the workload's
+activity, against a limit of 14 mV (2 %) on each rail:
 
-=======  ==================  ==============================================================  ===========
-Rail     Drop                Worst point                                                     Limit
-=======  ==================  ==============================================================  ===========
-VDD      8.01 mV (1.14 %)    ``u_history_buffer.u_sram_b1_o1.u_macro`` at (61.96, 133.272)   14 mV (2 %)
-VSS      7.40 mV (1.06 %)    the same SRAM at (61.96, 133.656)                               14 mV (2 %)
-=======  ==================  ==============================================================  ===========
+================  ====  ================  ===============================================================
+Configuration     Rail  Drop              Worst point
+================  ====  ================  ===============================================================
+1.0625 GHz grade  VDD   4.14 mV (0.59 %)  ``u_history_buffer.u_sram_b1_o1.u_macro`` at (61.96, 133.272)
+\                 VSS   3.81 mV (0.54 %)  the same SRAM at (61.96, 133.656)
+1.2 GHz grade     VDD   4.31 mV (0.62 %)  ``u_history_buffer.u_sram_b1_o1.u_macro`` at (61.96, 133.272)
+\                 VSS   3.97 mV (0.57 %)  the same SRAM at (61.96, 133.656)
+Compact part      VDD   3.57 mV (0.51 %)  ``u_history_buffer.u_sram_b1_o0.u_macro`` at (48.946, 122.472)
+\                 VSS   3.45 mV (0.49 %)  the same SRAM at (48.946, 122.856)
+================  ====  ================  ===============================================================
 
-Both figures take ideal supplies at the M9 pins. The drop in the parent from its bumps to those pins
-adds to them, and 6.0 mV on ``VDD`` and 6.6 mV on ``VSS`` remain below the 2 % limit. The same run gives
-74.7 mW on the workload at TT, 43.5 mW of it in the SRAMs.
+The figures take ideal supplies at the M9 pins. The drop in the parent from its bumps to those pins adds
+to them, and 9.69 mV or more of the limit remains on either rail in every configuration. Of the
+workload's power in the table of release 4.1, the SRAMs take 21.57 mW in the 1.0625 GHz grade and the
+compact part and 22.10 mW in the 1.2 GHz grade.
 
 Clocks
 ------
@@ -231,36 +245,45 @@ Clock           Layer   Period        x (um)       Relation
 The two clocks are timed as related clocks, and a path between them has one ``clk`` period. The parent
 must drive both from one source so that every rising edge of ``cfg_clk`` falls on a rising edge of
 ``clk``, with both waveforms rising at 0 as the constraints declare them. Any offset between the two pins
-adds directly to the skew of the paths between the domains. Inside the block the two trees reach the
-crossing registers within 11.8 ps of each other at SS (6.7 ps at TT, 2.0 ps at FF), as the clock report of
-commit bb4d286 gives them.
+adds directly to the skew of the paths between the domains. The 1.2 GHz grade runs the two clocks at
+833 and 1,666 ps. The compact part runs them at the 1.0625 GHz grade's periods, and its clock pins stand
+at x 81.612 um (``clk``) and 138.444 um (``cfg_clk``).
 
 Insertion delay from the pin to the register and SRAM clock pins, as the late arrival with the 5 %
-derate on extracted wires (clock report of commit bb4d286):
+derate on extracted wires, from the earliest to the latest pin with the skew in parentheses (clock
+report of each record run of commit a35a13a, in ps):
 
-==============  ======  ======================  ===========  ===========
-Clock           Corner  Latency (ps)            Mean (ps)    Skew (ps)
-==============  ======  ======================  ===========  ===========
-``clk``         SS      284.9 to 337.3          306.7        52.4
-``clk``         TT      211.9 to 246.8          223.5        34.9
-``clk``         FF      168.4 to 195.7          177.3        27.3
-``cfg_clk``     SS      302.9 to 306.5          305.6        3.7
-``cfg_clk``     TT      223.8 to 225.8          224.9        2.1
-``cfg_clk``     FF      176.9 to 179.3          178.2        2.3
-==============  ======  ======================  ===========  ===========
+==============  ======  ======================  ======================  ======================
+Clock           Corner  1.0625 GHz grade        1.2 GHz grade           Compact part
+==============  ======  ======================  ======================  ======================
+``clk``         SS      303.2 to 346.8 (43.6)   309.7 to 360.3 (50.7)   296.0 to 341.3 (45.3)
+``clk``         TT      222.2 to 255.2 (33.0)   228.2 to 264.1 (35.9)   215.8 to 252.3 (36.5)
+``clk``         FF      177.0 to 203.7 (26.7)   180.4 to 210.1 (29.7)   171.3 to 202.8 (31.5)
+``cfg_clk``     SS      312.2 to 313.9 (1.7)    334.0 to 337.0 (3.0)    320.1 to 323.3 (3.2)
+``cfg_clk``     TT      227.8 to 229.3 (1.5)    243.5 to 245.9 (2.5)    235.4 to 238.7 (3.3)
+``cfg_clk``     FF      179.2 to 180.8 (1.7)    191.5 to 194.1 (2.6)    186.8 to 190.2 (3.4)
+==============  ======  ======================  ======================  ======================
+
+The same reports compare the two trees at the registers at either end of a path between the domains.
+The mean ``cfg_clk`` arrival there less the mean ``clk`` arrival is -2.2, -3.4 and -4.8 ps at SS, TT
+and FF in the 1.0625 GHz grade, +14.5, +8.3 and +4.2 ps in the 1.2 GHz grade and +10.3, +7.5 and
++4.7 ps in the compact part.
 
 The port budgets count from the clock at the block's registers, not at its pins. Each port delay takes as
 its reference the register clock pin nearest the mean arrival of its clock, midway between early and late
 and without the SRAMs. The parent's registers at the other end of a port therefore have to see the clock
-edge as late as the block's registers do. The full sign-off run of commit bb4d286 measured that mean as
-follows:
+edge as late as the block's registers do. Sign-off measured that mean in each record run as follows:
 
-==============  ===========  ===========  ===========  ======================================
-Clock           SS (ps)      TT (ps)      FF (ps)      Port registers off the mean at SS
-==============  ===========  ===========  ===========  ======================================
-``clk``         285.3        208.9        166.5        13.5 ps at most, over 242 registers
-``cfg_clk``     285.5        210.2        166.7        0.8 ps at most, over 93 registers
-==============  ===========  ===========  ===========  ======================================
+================  ===========  =======  =======  =======  ====================================
+Configuration     Clock        SS (ps)  TT (ps)  FF (ps)  Port registers off the mean at SS
+================  ===========  =======  =======  =======  ====================================
+1.0625 GHz grade  ``clk``      297.8    217.8    173.3    11.1 ps at most, over 242 registers
+\                 ``cfg_clk``  293.8    214.7    169.5    0.6 ps at most, over 92 registers
+1.2 GHz grade     ``clk``      307.3    223.9    177.5    13.0 ps at most, over 242 registers
+\                 ``cfg_clk``  317.1    231.4    182.6    1.2 ps at most, over 93 registers
+Compact part      ``clk``      290.6    212.7    169.5    9.6 ps at most, over 242 registers
+\                 ``cfg_clk``  302.4    223.5    178.2    1.4 ps at most, over 93 registers
+================  ===========  =======  =======  =======  ====================================
 
 Resets
 ------
@@ -289,14 +312,16 @@ Either domain may be reset alone:
 
 Only levels cross between the domains, so the parent may apply the resets in either order, together, or
 overlapping. The bench's reset run drives each reset alone and both overlapping with either one first,
-at the minimum lengths, and it passed on the RTL and on the routed netlist in the full sign-off run of
-commit bb4d286. At power-up both clocks must run while the resets are held low, for the same minimum
-lengths.
+at the minimum lengths, and it passed on the RTL and on the routed netlist of every configuration in
+the record runs of commit a35a13a. At power-up both clocks must run while the resets are held low, for
+the same minimum lengths.
 
-Each reset pin is timed by a bound of 941 ps from the pin to its synchroniser's first stage, with the
-clock latency left out and no hold check. The finish stage report of commit bb4d286 gives 115.7 ps for
-``rst_n`` and 110.9 ps for ``cfg_rst_n`` against that bound, with the flow constraints on extracted
-wires.
+Each reset pin is timed by a bound of one ``clk`` period (941 ps, or 833 ps in the 1.2 GHz grade) from
+the pin to its synchroniser's first stage, with the clock latency left out and no hold check. The
+functional and the shift constraints both hold it. Against that bound the finish stage reports of the
+record runs give 97.1 ps for ``rst_n`` and 98.2 ps for ``cfg_rst_n`` in the 1.0625 GHz grade, 107.5 and
+94.3 ps in the 1.2 GHz grade and 101.9 and 93.1 ps in the compact part, with the flow constraints on
+extracted wires.
 
 Scan
 ----
@@ -305,28 +330,33 @@ The block has 16 chains of SDFH flops, stitched by location after placement. Shi
 both clock pins carrying the same 5,000 ps clock in phase and ``scan_en`` at 1. In functional mode
 ``scan_en`` must be held at 0, because the functional constraints time the block with that value.
 
-=========  =======  =======================================================================
-Chain      Flops    Contents and output
-=========  =======  =======================================================================
-0, 1       915      ``clk`` flops, the input comes back inverted
-2 to 14    914      ``clk`` flops, the input comes back as it went in
-15         914      707 ``clk`` flops, the lockup latch and the 207 ``cfg_clk`` flops, the input
-                    comes back as it went in
-=========  =======  =======================================================================
+==========  ==================  =====  ====================================================
+Parts       Chain               Flops  Contents and output
+==========  ==================  =====  ====================================================
+full-size   0 to 14             932    ``clk`` flops, the input comes back as it went in
+full-size   15                  931    721 ``clk`` flops, the lockup latch and the 210
+                                       ``cfg_clk`` flops, the input comes back inverted
+compact     0 to 9, 11 to 14    932    ``clk`` flops, the input comes back as it went in
+compact     10                  932    722 ``clk`` flops, the lockup latch and the 210
+                                       ``cfg_clk`` flops, the input comes back as it went in
+compact     15                  931    ``clk`` flops, the input comes back inverted
+==========  ==================  =====  ====================================================
 
-The lengths are those of the stitch stage log of commit bb4d286. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``, and the stitch stage writes the order of every chain to ``6_scan_stitch.chains`` beside
-its database.
+The chains are those that the stitch stage listed in the record runs of commit a35a13a, the same at both
+full-size grades, and the scan check of each run found the same lengths and domains in the routed
+database. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the stitch stage writes the order of
+every chain to ``6_scan_stitch.chains`` beside its database.
 
 SDFH has only an inverted output, so a chain of N flops returns its input N shifts later, inverted when N
-is odd. The lockup latch of chain 15 (``scan_lockup_15``, a ``DLLx1`` on ``clk``, open while ``clk`` is
-low) holds the last ``clk`` flop's value for the first ``cfg_clk`` flop. No chain ends on a synchroniser's
-first stage. The scan check of commit bb4d286 traced all 16 chains in the routed database, and the scan
-shift simulation passed on the routed netlist.
+is odd. The lockup latch (``scan_lockup_15`` in the full-size grades, ``scan_lockup_10`` in the compact
+part, a DLL latch on ``clk``, open while ``clk`` is low) holds the last ``clk`` flop's value for the
+first ``cfg_clk`` flop. No chain ends on a synchroniser's first stage. In each record run the scan check
+traced all 16 chains in the routed database, and the scan shift simulation passed on the routed netlist.
 
 On the routed database of release 4.1's 1.0625 GHz grade (record run of commit a35a13a), ``scan_en``
 reaches the SE pins of the 14,911 scan flops and the 45 clock gates through a tree of 755 buffers and
-inverters in 16 levels (floorplan check of that database). Its timing is set as follows:
+inverters in 16 levels (floorplan check of that database). The 1.2 GHz grade's tree has 750 cells in
+14 levels and the compact part's 697 in 17. The tree's timing is set as follows:
 
 - The shift constraints (``constraints/boldo_rsel_shift.sdc``) give every data, handshake and scan port
   2,000 ps of the 5,000 ps clock outside the block, ``scan_en`` included, with a minimum input delay of
@@ -357,7 +387,8 @@ The setup path arrives at 3,813 ps of the 5,000 ps shift clock, counted from the
 2,000 ps input delay and the launching clock's latency in it. In the same record run the shift mode as a whole met setup and
 hold, and the run as a whole gave ``SIGNOFF PASS``. On release 4.0's rebuilt database the same check
 failed, as it should, with an input delay of 3,600 ps that the tree cannot meet (-189.3 ps at SS; run
-record Release 4.1, section scan_en in shift).
+record Release 4.1, section scan_en in shift). This report was not made for the 1.2 GHz grade and the
+compact part, whose shift modes also met setup and hold in their record runs.
 
 Port budgets
 ------------
@@ -380,15 +411,23 @@ The outside figure is the maximum input or output delay, and the minimum delay i
 The inside figure is the period less the outside budget and the 28 ps setup uncertainty, before the 5 %
 derates. The budgets are in ``constraints/boldo_rsel_func_ports.sdc``, which
 ``constraints/boldo_rsel_func.sdc`` reads after the clocks. That file chooses each reference register
-when it is read, so the SDC view holds the register it chose for each clock
-(``u_gram.u_staging.matrix[0]$_DFF_P_/CLK`` for ``clk``, ``u_cfg_regs.cfg_cand_mask[10]$_SDFFE_PP1P_/CLK``
-for ``cfg_clk``).
+when it is read, so the SDC view of each configuration holds the register it chose for each clock. In
+the 1.0625 GHz grade of release 4.1 these are ``u_gram.u_staging.matrix[100]$_DFF_P_/CLK`` for ``clk``
+and ``cfg_rst$_DFF_P_/CLK`` for ``cfg_clk``.
 
-In the full sign-off run of commit bb4d286 every port met its budget at SS, TT and FF. The worst output
-setup slack was +104.3 ps at SS (``scan_out[5]``) and the worst output hold slack +51.4 ps at FF
-(``m_axis_tlast``). The design's worst hold slack, +8.0 ps at FF, is at an SRAM data input
-(``wd_in[15]`` of ``u_history_buffer.u_sram_b0_o0``), which is an estimate, and the worst input port
-registers have about 11 ps (``make margins``, run record "ECO stage and the rebuilt layout").
+In the record runs of commit a35a13a every port met its budget at SS, TT and FF in every configuration.
+Sign-off's worst slacks at the ports were:
+
+================  ============================  ===============================  ==========================
+Configuration     Output setup at SS            Output hold at FF                Input register hold at FF
+================  ============================  ===============================  ==========================
+1.0625 GHz grade  +84.5 ps (``scan_out[5]``)    +52.5 ps (``s_axil_rdata[26]``)  +11.0 ps (``s_axil_wdata``)
+1.2 GHz grade     +50.8 ps (``scan_out[6]``)    +50.6 ps (``s_axil_rdata[23]``)  +12.9 ps (``s_axil_awaddr``)
+Compact part      +124.9 ps (``scan_out[10]``)  +50.0 ps (``s_axil_rdata[23]``)  +11.6 ps (``s_axil_wdata``)
+================  ============================  ===============================  ==========================
+
+The worst hold slack of each configuration as a whole, +10.0, +11.0 and +9.9 ps at FF, is between two
+scan flops inside the block, at the SI pin of the second.
 
 Electrical limits
 -----------------
@@ -418,10 +457,10 @@ Clock pin slew          60 ps at TT                                        ``clo
 Views
 -----
 
-The views are written to the final folder of each grade's build (``build/boldo_rsel/final`` and
-``build/boldo_rsel_1200mhz/final``). The finish stage
-fills the ECO stage's database and writes the DEF, the netlist and the SPEF. ``make gds`` writes the GDS,
-and ``make views`` the LEF, both Liberty files and the SDC.
+The views are written to the final folder of each configuration's build (``build/boldo_rsel/final``,
+``build/boldo_rsel_1200mhz/final`` and ``build/boldo_rsel_compact/final``), under the same file names.
+The finish stage fills the Vt recovery stage's database and writes the DEF, the netlist and the SPEF.
+``make gds`` writes the GDS, and ``make views`` the LEF, both Liberty files and the SDC.
 
 ================  ========================  ==================  ===============================  =========================
 View              File                      Corner              Contents                         Checked by
@@ -457,13 +496,15 @@ Some figures rest on estimates:
 - The SRAMs have typical timing views only. Every analysis at SS and FF, the sign-off run and both
   Liberty views included, times them at typical with twice the cells' derate (0.90 early, 1.10 late), so
   each path to or from an SRAM is an estimate.
-- Sign-off takes the SRAMs' power from their Liberty (43.5 mW of the 74.7 mW), and with it the static
-  drop. The specification plans 1.5 mW for each 256x32 and 2.5 mW for each 256x64 SRAM. Neither figure
-  comes from a real memory.
+- Sign-off takes each SRAM's power from its Liberty and adds the specification's plan of 1.5 mW for
+  each 256x32 and 2.5 mW for each 256x64 SRAM (16.5 mW for the nine), and the static drop takes the
+  same figures. In the 1.0625 GHz grade's record run the SRAMs take 21.57 mW of the 51.28 mW, 5.07 mW
+  of it from their Liberty. Neither figure comes from a real memory.
 - The SRAMs have no layout. The GDS holds them as empty cells (``fakeram7_256x32`` and
   ``fakeram_256x64``), and sign-off's DRC and LVS take them as black boxes with the pins of their LEF.
 - One set of RC rules serves every corner, in the SPEF and in sign-off.
-- Sign-off's DRC deck ran on 77 of the die's 384 windows.
+- Sign-off's DRC deck ran on 77 of the die's 384 windows in each full-size grade's record run and on
+  66 of 330 in the compact part's.
 
 Bit-slice placement and its check
 ---------------------------------
@@ -482,9 +523,10 @@ on its DEF or GDS:
 
     make slice-check CHECK_DB=path/to/database.odb
 
-``PNR_DIR`` names the folder for its log. The flow runs it on the ECO stage's database before finish
-starts, and ``make routed-checks`` runs it again on the finished database, from which the signed-off
-DEF and GDS are written. On the ECO stage's database of commit bb4d286 it printed:
+``PNR_DIR`` names the folder for its log. The flow runs it on the Vt recovery stage's database before
+finish starts, and ``make routed-checks`` runs it again on the finished database, from which the
+signed-off DEF and GDS are written. On the Vt recovery stage's database of the 1.0625 GHz grade's record run of
+commit a35a13a it printed:
 
 ::
 
@@ -493,6 +535,6 @@ DEF and GDS are written. On the ECO stage's database of commit bb4d286 it printe
     SLICE u_gram/u_rows: 40 registers checked
     SLICE g_lane[0]/u_eval_lane: 73 registers checked
     SLICE g_lane[1]/u_eval_lane: 73 registers checked
-    SLICE CHECK PASS: 7323 bits of 4 tables in their slices and order
+    SLICE CHECK PASS: 7391 bits of 4 tables in their slices and order
 
 A register out of place prints a ``FAIL`` line naming it and ends the check with an error.
