@@ -220,15 +220,42 @@ DEF, GDS (SHA-256, first 8)        66d67994, a6baa4fa          f8c5558e, 3d46906
 Coverage (98.06 % of lines, 96.42 % of branches) and mutants (27 of 30, 20 of 20 control) stay above
 their bars. The timed endpoints grew by 16,072, most of them the SE pins that ``scan_en`` now reaches
 in shift (14,677 on release 4.0's layout). The 1.2 GHz grade's power rose by 1.67 mW to 0.26 mW under its goal, and the
-1.0625 GHz grade's by 1.33 mW and the compact's by 0.63 mW; the power breakdown by unit was not run.
+1.0625 GHz grade's by 1.33 mW and the compact's by 0.63 mW. ``make power-breakdown`` on the three
+record runs, and on release 4.0's 1.0625 GHz release run for comparison, puts the 1.0625 GHz grade's rise
+in the lanes (+0.73 mW, 23,314 and 23,383 cells against 22,581 and 22,474: the group shifts and their
+registers) and the clock tree (+0.68 mW on 299 more flops, 15,290 against 14,991), less 0.12 mW in the
+RLS engine. Of the 1.2 GHz grade's 57.24 mW, the two lanes take 12.91 mW, the clock tree 6.95 mW and the
+repair buffers 2.90 mW (10,163 cells, against 5,759 at 1.0625 GHz) and the SRAMs 22.10 mW (the
+specification's planned 16.5 mW and 5.60 mW from their Liberty, against 21.57 mW at 1.0625 GHz).
 The compact's ``clk`` skew fell from 55.0 to 45.3 ps.
+
+Release runs
+------------
+
+Commit 1cfe8f6 recorded the three runs' rows in runs/signoff.csv, and only documents changed after it.
+The release runs were made from commit 63654b4 on each record run's build with an empty HOME, by
+``make signoff-grade GRADE=... SIGNOFF_FLAGS=--release``, the 1.0625 and 1.2 GHz grades side by side
+(77 and 79 min) and the compact after them (67 min). Make found the layout, the GDS and the pictures
+up to date and wrote only the views again from the same routed database, and each run read the record
+run's DEF and GDS, with the same figures::
+
+      SIGNOFF PASS boldo_rsel: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+      SIGNOFF PASS boldo_rsel_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+      SIGNOFF PASS boldo_rsel_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every project check passed again in the same makes (exit 0). The row ``rank-deficient-high-snr`` in
+signoff/pending has a key of the project's own, which the command leaves to the project and does not
+print, so it did not stop the release verdicts. The item stays open (section What it misses), and
+release 4.1 is not signed off. The compact's run peaked at 19.9 GB of summed resident memory, sampled
+every 10 s from its third minute. The two grades' runs were not sampled.
 
 Not run or not checked
 ----------------------
 
-- The release runs (``--release``) of the three configurations.
-- The power breakdown by unit of the new layouts, and peak memory of the record runs (two ran at once,
-  and the compact's overlapped their last minutes under a watchdog that paused nothing).
+- Peak memory of the record runs (two ran at once, and the compact's overlapped their last minutes under
+  a watchdog that paused nothing).
 - The one-off measurements behind the documents (the latency of 2,543 cycles on release 4.1's RTL, the
   ``scan_en`` report from sign-off's own timing scripts) are not project checks.
 - The timing of ``log_scale_q`` from ``phase_q`` relies on the codebook's issue rhythm, which the

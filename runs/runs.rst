@@ -70,6 +70,9 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-25  a35a13a   sign-off (b)    +11.5    0.0      +10.0   0         0      16,026     2026-12-25-release-4.1.rst
 2026-12-25  a35a13a   sign-off (b,d)  +8.7     0.0      +11.0   0         0      16,437     2026-12-25-release-4.1.rst
 2026-12-25  a35a13a   sign-off (b,f)  +12.1    0.0      +9.9    0         0      15,970     2026-12-25-release-4.1.rst
+2026-12-25  63654b4   release (b)     +11.5    0.0      +10.0   0         0      16,026     2026-12-25-release-4.1.rst
+2026-12-25  63654b4   release (b,d)   +8.7     0.0      +11.0   0         0      16,437     2026-12-25-release-4.1.rst
+2026-12-25  63654b4   release (b,f)   +12.1    0.0      +9.9    0         0      15,970     2026-12-25-release-4.1.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.

@@ -18,7 +18,7 @@ doc/images/boldo_rsel_floorplan.png and doc/images/boldo_rsel_compact_floorplan.
 picture-floorplan`), and the full-size grades' routed wires doc/images/boldo_rsel_routed.png and
 doc/images/boldo_rsel_1200mhz_routed.png.
 
-**Status: release 4.1 is recorded at all three configurations (`SIGNOFF PASS` with `--record`, 29 checks each, from commit a35a13a); its release runs (`--release`) are not yet run, and one target is open (rank-deficient channels at high SNR, below). Release 4.0, commit 69b3520, stays the released part (`SIGNOFF PASS` with `--record` and with `--release`, 30 checks, at all three configurations).**
+**Status: release 4.1 (commit 63654b4) is the released part, and it is not signed off. All three configurations give `SIGNOFF PASS` with `--record` (29 checks, commit a35a13a) and with `--release` (30 checks, commit 63654b4), and every project check passes, but one target is still missed after three attempts: rank-deficient channels at high SNR (open items below, and signoff/pending). Release 4.0 is commit 69b3520.**
 
 Release 4.1 mends two faults of release 4.0 ([run record Release 4.1](runs/2026-12-25-release-4.1.rst)).
 The scaled Gram saturated above about 33 dB per element, so a strong UE was scored on a clipped,
@@ -38,7 +38,11 @@ layout to GDS, pictures and views, then `make signoff-grade GRADE=... SIGNOFF_FL
 PASS` with 29 checks for `boldo_rsel`, `boldo_rsel_1200mhz` and `boldo_rsel_compact`, frozen tables and
 goals included, and every project check passing. A first attempt from commit 062872a was stopped when the
 crossings check found the reset pins' synchronisers unlisted in shift, now that `scan_en` is timed there.
-CI passed on a clean clone of a35a13a in 857 s with an empty HOME. The routed pictures are
+The release runs, `make signoff-grade GRADE=... SIGNOFF_FLAGS=--release` from commit 63654b4 on each
+record run's build with an empty HOME, rebuilt no layout and gave `SIGNOFF PASS` with 30 checks at all three
+configurations, with the record runs' layouts (DEF 66d67994, f8c5558e and 1db6d0f7) and figures, and every
+project check passed again. Between a35a13a and 63654b4 only documents, pictures and runs/signoff.csv
+changed. CI passed on a clean clone of a35a13a in 857 s with an empty HOME. The routed pictures are
 doc/images/boldo_rsel_routed.png, doc/images/boldo_rsel_1200mhz_routed.png and the compact's above.
 
 Release 4.0 has release 3.2's function in its RTL: a UE whose first beat carries the reserved coherence
@@ -90,13 +94,13 @@ each configuration's clocks, views and figures.
 
 ## Targets and results
 
-Each configuration of release 4.1 against its record run (commit a35a13a, fresh clones), with release
-4.0 beside them. The targets are the same for all three but for the clocks, the power goal and the
+Each configuration of release 4.1 against its record run (commit a35a13a, fresh clones) and release
+run (commit 63654b4, the same builds), with release 4.0 beside them. The targets are the same for all three but for the clocks, the power goal and the
 outline.
 
 | Target | Limit | 1.0625 GHz, `boldo_rsel` | 1.2 GHz, `boldo_rsel_1200mhz` | Compact, `boldo_rsel_compact` | Release 4.0, 1.0625 / 1.2 GHz / compact |
 |---|---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 29 checks, frozen table and goals included; project checks pass | SIGNOFF PASS, 29 checks; project checks pass | SIGNOFF PASS, 29 checks, frozen and goals included; project checks pass | SIGNOFF PASS, 29 (30 with `--release`) each |
+| Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 29 checks (30 with `--release`), frozen table and goals included; project checks pass | SIGNOFF PASS, 29 checks (30 with `--release`); project checks pass | SIGNOFF PASS, 29 checks (30 with `--release`), frozen and goals included; project checks pass | SIGNOFF PASS, 29 (30 with `--release`) each |
 | Function | the metric for every legal UE; code 3 allows no candidate; `ID` 0x52534C03 | bench passes at 941 ps; full-rank UEs within 1 bit/s/Hz of the metric at every `noise_var`; rank-deficient UEs at high SNR miss (open item) | bench passes at 833 ps | as 1.0625 GHz | saturates above about 33 dB per element |
 | Core clock | 941 ps or 833 ps at SS with 5% OCV, 28 ps setup uncertainty | setup slack +11.5 ps (`func`, SS) | +8.7 ps | +12.1 ps | +10.5 / +11.1 / +11.0 ps |
 | Hold at FF | 8 ps hold uncertainty, both modes | +10.0 ps | +11.0 ps | +9.9 ps | +9.9 / +9.9 / +8.9 ps |
@@ -205,8 +209,10 @@ release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorpla
   Evaluator, section Metric, Accuracy). Widening every width to hold the range exactly took 136,632 cells,
   68.9% of the full-size core and missed 941 ps in synthesis (branch `wide-gram`, commit d00746c), so the
   item stays open in signoff/pending with its three attempts in the run record
-  [Release 4.1](runs/2026-12-25-release-4.1.rst).
-- Size. The synthesized design has 97,497 cells at 1.0625 GHz (sign-off's count) against the planned
+  [Release 4.1](runs/2026-12-25-release-4.1.rst), and release 4.1 is not signed off. The row's key
+  is the project's own, which the sign-off command leaves to the project, so its verdict is `SIGNOFF
+  PASS`.
+- Size. The synthesized design has 97,488 cells at 1.0625 GHz (sign-off's count) against the planned
   52,000, with two lanes of about 23,000 cells each. ``LANES`` = 2 is the nearer of
   the two choices that meet the throughput target (run record
   [First synthesis and the choice of LANES](runs/2026-12-22-first-synthesis.rst)). Placement and routing
