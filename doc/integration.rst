@@ -127,8 +127,10 @@ grade serve it unchanged.
 .. image:: images/boldo_rsel_floorplan.png
    :alt: Floorplan of boldo_rsel with cells coloured by unit
 
-The picture is drawn from the final DEF of release 4.0's 1.0625 GHz record run (commit 89f392c) by ``make picture-floorplan``; the compact's is doc/images/boldo_rsel_compact_floorplan.png. Cells take the colour
-of the unit whose instance begins their name, and the signal pins are drawn as ticks outside their edge.
+The picture is drawn from the final DEF of release 4.1's 1.0625 GHz record run (commit a35a13a) by
+``make picture-floorplan``, and the compact's from its own record run is
+doc/images/boldo_rsel_compact_floorplan.png. Cells take the colour of the unit whose instance begins
+their name, and the signal pins are drawn as ticks outside their edge.
 
 Outline and orientation
 -----------------------
