@@ -150,9 +150,9 @@ design nearest 52,000 cells, since the requirements size the block by its planne
 accept one to three lanes. The choice and the counts are recorded in ``runs/``. With two lanes the
 evaluator is the slowest stage, at 1,028 cycles a UE.
 
-A full-coherence UE takes 2,543 cycles at ``LANES`` = 2 (3,535 at ``LANES`` = 1) from the handshake of
-its first beat to the handshake of its result, when no stage waits for an earlier UE and
-``m_axis_tready`` is high. The throughput figure is therefore the mean interval between consecutive
+A full-coherence UE takes 2,543 cycles at ``LANES`` = 2 (3,535 at ``LANES`` = 1 and 2,223 at
+``LANES`` = 3) from the handshake of its first beat to the handshake of its result, when no stage waits
+for an earlier UE and ``m_axis_tready`` is high. The throughput figure is therefore the mean interval between consecutive
 results in steady state, after the pipeline has filled, with back-to-back full-coherence UEs and a
 consumer that never stalls. The top-level bench prints it as ``FIGURE cycles_per_decision N``.
 

@@ -189,7 +189,7 @@ of 1 has exponent 0, at which the step's results are exact. A layer beyond the c
 (k >= rank) gives a term of 0 whatever its pivot, because its diagonal is rounded to M's LSB and its
 threshold to a finer one. The thresholds never fall, because P_k / 2^e_k is at least 1.
 
-**Logarithm.** L(x) for an integer x from 64 to 2^27 - 1 is
+**Logarithm.** L(x) for an integer x from 1 to 2^27 - 1 is
 
     e = floor(log2 x),   f = x 2^(26-e) - 2^26,   i = f[25:20],   r = f[19:10]
 
