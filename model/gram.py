@@ -5,12 +5,12 @@ from fixed import round_sat
 
 GROUPS = 4
 FIELDS = 16
-FIELD_BITS = 24
+FIELD_BITS = 35
 ACC_BITS = 29
 SIGMA2_BITS = 21
 RECIP_BITS = 25
-SHIFT_BITS = 4
-SHIFT_MAX = 12
+SHIFT_BITS = 1
+SHIFT_MAX = 1
 
 # Numerator of the reciprocal: 2^45 - 1, so that a mantissa of exactly 2^20
 # still gives a 25-bit quotient.
@@ -55,20 +55,20 @@ def reciprocal(s2):
 
 
 def group_shift(sums, shift):
-    """Shift e of one group: the bit length of its largest diagonal sum, less L + 16, at least 0."""
+    """Shift e of one group: the bit length of its largest diagonal sum, less L + 27, at least 0."""
     diagonals = sums[0] | sums[1] | sums[2] | sums[3]
     assert diagonals >= 0
-    return max(0, diagonals.bit_length() - shift - 16)
+    return max(0, diagonals.bit_length() - shift - 27)
 
 
 def scale(value, recip, shift, e):
-    """One Gram sum times the reciprocal, to Q16.8 of Gs / 2^e with one rounding."""
+    """One Gram sum times the reciprocal, to Q27.8 of Gs / 2^e with one rounding."""
     return round_sat(value * recip, 19 + shift + e, FIELD_BITS)
 
 
 def scaled_gram(samples, noise_var, errpow):
     """(groups, shifts): four groups of 16 signed fields in the order of gram_matrix, each in
-    Q16.8 of Gs / 2^e, and the four shifts e."""
+    Q27.8 of Gs / 2^e, and the four shifts e."""
     recip, shift = reciprocal(sigma2(noise_var, errpow))
     groups = []
     shifts = []

@@ -1,11 +1,11 @@
 import fixed
 from codebook import CANDIDATES, INVERSE_POWER, padded_column
 
-M_BITS = 24                     # Q20.4 matrix entries
+M_BITS = 35                     # Q31.4 matrix entries
 THRESHOLD_BITS = 6              # thresholds are 2^(6 + e) times finer than M
 THRESHOLD_FRAC = 10             # Q.10 of Gs
-SHIFT_MAX = 12                  # largest group shift e
-STEP_BITS = (25, 26, 27)        # results of elimination steps 0, 1 and 2
+SHIFT_MAX = 1                   # largest group shift e
+STEP_BITS = (36, 37, 38)        # results of elimination steps 0, 1 and 2
 LOG_FRAC = 12                   # fraction bits of L
 TABLE_BITS = 6                  # log table index bits
 SLOPE_BITS = 10                 # interpolation fraction bits
@@ -47,9 +47,9 @@ LOG_TABLE = _build_table()
 
 def log2_fixed(x):
     """L(x): log2 of a positive integer in units of 2^-12."""
-    assert 0 < x < 1 << 27
+    assert 0 < x < 1 << 38
     exponent = x.bit_length() - 1
-    mantissa = (x << (26 - exponent)) - (1 << 26)
+    mantissa = ((x << 26) >> exponent) - (1 << 26)
     index = mantissa >> 20
     fraction = (mantissa >> 10) & ((1 << SLOPE_BITS) - 1)
     slope = LOG_TABLE[index + 1] - LOG_TABLE[index]
@@ -77,8 +77,8 @@ def _conj(a):
 
 
 def form_matrix(group, c, shift):
-    """M = V^H (Gs / 2^e) V + s 2^-e I, formed in units of 2^-10, rounded to Q20.4 and saturated
-    to 24 bits. Returns a dict keyed by (k, l), k >= l, of (re, im); diagonals have im 0."""
+    """M = V^H (Gs / 2^e) V + s 2^-e I, formed in units of 2^-10, rounded to Q31.4 and saturated
+    to 35 bits. Returns a dict keyed by (k, l), k >= l, of (re, im); diagonals have im 0."""
     identity = (INVERSE_POWER[c] // 4) << (THRESHOLD_FRAC + 2 - shift)
     columns = [padded_column(c, layer) for layer in range(4)]
     matrix = {}
@@ -110,7 +110,7 @@ def threshold_start(c):
 
 
 def unclamped(diagonal, threshold, shift):
-    """2^(6 + e) S >= T, with S in M's units (Q20.4 of Gs / 2^e) and T in Q.10 of Gs."""
+    """2^(6 + e) S >= T, with S in M's units (Q31.4 of Gs / 2^e) and T in Q.10 of Gs."""
     return diagonal << (THRESHOLD_BITS + shift) >= threshold
 
 
