@@ -139,8 +139,8 @@ module boldo_rsel #(
   // GRAM TO EVALUATOR
   wire          gram_valid;
   wire [89:0]   gram_ctx;
-  wire [1535:0] gram_matrix;
-  wire [15:0]   gram_shift;
+  wire [2239:0] gram_matrix;
+  wire [3:0]    gram_shift;
   wire          gram_release;
 
   // EVALUATOR TO RESULT PORT

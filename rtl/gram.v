@@ -14,8 +14,8 @@ module gram (
 
   output wire          gram_valid,
   output wire [89:0]   gram_ctx,
-  output wire [1535:0] gram_matrix,
-  output wire [15:0]   gram_shift,
+  output wire [2239:0] gram_matrix,
+  output wire [3:0]    gram_shift,
   input  wire          gram_release
 );
 
@@ -35,8 +35,8 @@ module gram (
   wire        write;
   wire        write_group_last;
   wire        write_last;
-  wire [23:0] write_field;
-  wire [3:0]  write_shift;
+  wire [34:0] write_field;
+  wire        write_shift;
 
   assign pred_ready = in_ue | ~(staging_busy | staging_full);
   assign gram_valid = output_full;
@@ -113,8 +113,8 @@ module gram (
   );
 
   // BUFFERS
-  wire [1535:0] staging_matrix;
-  wire [15:0]   staging_shifts;
+  wire [2239:0] staging_matrix;
+  wire [3:0]    staging_shifts;
   wire [89:0]   staging_ctx;
 
   gram_staging u_staging (

@@ -5,12 +5,12 @@ module gram_output (
   input  wire          scan_en,
 
   input  wire          load,
-  input  wire [1535:0] matrix_in,
-  input  wire [15:0]   shifts_in,
+  input  wire [2239:0] matrix_in,
+  input  wire [3:0]    shifts_in,
   input  wire [89:0]   ctx_in,
 
-  output reg  [1535:0] matrix,
-  output reg  [15:0]   shifts,
+  output reg  [2239:0] matrix,
+  output reg  [3:0]    shifts,
   output reg  [89:0]   ctx
 );
 

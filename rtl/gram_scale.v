@@ -1,4 +1,4 @@
-// Scales a group's sixteen Gram sums by the reciprocal and the group's shift into Q16.8, one field a cycle.
+// Scales a group's sixteen Gram sums by the reciprocal and the group's shift into Q27.8, one field a cycle.
 module gram_scale (
   input  wire         clk,
   input  wire         rst,
@@ -12,8 +12,8 @@ module gram_scale (
   output wire         write,
   output wire         write_group_last,
   output wire         write_last,
-  output wire [23:0]  write_field,
-  output wire [3:0]   write_shift
+  output wire [34:0]  write_field,
+  output wire         write_shift
 );
 
   function [4:0] bit_length;
@@ -29,11 +29,12 @@ module gram_scale (
   endfunction
 
   // GROUP SHIFT
-  // e = max(0, b - L - 16), with b the bit length of the largest diagonal sum. The diagonals are never
-  // negative, so the OR of the four has the bit length of the largest.
+  // e = max(0, b - L - 27), with b the bit length of the largest diagonal sum. The diagonals are never
+  // negative, so the OR of the four has the bit length of the largest. A diagonal sum is below 2^28, so
+  // b - L - 27 is at most 1 and e needs one bit.
   wire [28:0]       diagonals = sums[28:0] | sums[57:29] | sums[86:58] | sums[115:87];
-  wire signed [6:0] excess = $signed({2'd0, bit_length(diagonals)}) - $signed({2'd0, recip_shift}) - 7'sd16;
-  wire [3:0]        group_shift = excess[6] ? 4'd0 : excess[3:0];
+  wire signed [6:0] excess = $signed({2'd0, bit_length(diagonals)}) - $signed({2'd0, recip_shift}) - 7'sd27;
+  wire              group_shift = ~excess[6] & (excess != 7'sd0);
 
   // SNAPSHOT
   // Loaded one cycle after a group ends, then shifted out field 0 first.
@@ -41,7 +42,7 @@ module gram_scale (
   reg [4:0]   remaining;
   reg [24:0]  scale_recip;
   reg [4:0]   scale_shift;
-  reg [3:0]   scale_exponent;
+  reg         scale_exponent;
   reg         scale_final;
 
   always @(posedge clk) begin
@@ -54,7 +55,7 @@ module gram_scale (
   always @(posedge clk) begin
     if (load) begin
       scale_recip <= recip;
-      scale_shift <= recip_shift + {1'b0, group_shift};
+      scale_shift <= recip_shift + {4'd0, group_shift};
       scale_exponent <= group_shift;
       scale_final <= load_final;
     end
@@ -132,9 +133,9 @@ module gram_scale (
   // ROUNDING BY 19 BITS AND SATURATION
   wire        round_up = shifted[18] & ((|shifted[17:0]) | sticky | shifted[19]);
   wire [35:0] rounded = shifted[54:19] + {35'd0, round_up};
-  wire        fits = (rounded[35:23] == 13'd0) | (rounded[35:23] == {13{1'b1}});
+  wire        fits = rounded[35] == rounded[34];
 
-  assign write_field = fits ? rounded[23:0] : rounded[35] ? 24'h800000 : 24'h7fffff;
+  assign write_field = fits ? rounded[34:0] : {rounded[35], {34{~rounded[35]}}};
 
   always @(posedge clk) begin
     if (rst) begin

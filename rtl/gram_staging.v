@@ -5,14 +5,14 @@ module gram_staging (
   input  wire          scan_en,
 
   input  wire          shift,
-  input  wire [23:0]   field,
+  input  wire [34:0]   field,
   input  wire          group_last,
-  input  wire [3:0]    group_shift,
+  input  wire          group_shift,
   input  wire          ctx_load,
   input  wire [89:0]   ctx_in,
 
-  output reg  [1535:0] matrix,
-  output reg  [15:0]   shifts,
+  output reg  [2239:0] matrix,
+  output reg  [3:0]    shifts,
   output reg  [89:0]   ctx
 );
 
@@ -29,14 +29,13 @@ module gram_staging (
   // The context load also shifts the fields once. The UE's 64 field writes
   // follow it, so every field is overwritten before the buffer is copied.
   always @(posedge gated_clk) begin
-    matrix <= {field, matrix[1535:24]};
+    matrix <= {field, matrix[2239:35]};
   end
 
-  // A group's shift enters with its last field, so group g's sits in bits 4 g + 3 : 4 g after the
-  // fourth group.
+  // A group's shift enters with its last field, so group g's sits in bit g after the fourth group.
   always @(posedge gated_clk) begin
     if (group_last)
-      shifts <= {group_shift, shifts[15:4]};
+      shifts <= {group_shift, shifts[3:1]};
   end
 
   always @(posedge gated_clk) begin
