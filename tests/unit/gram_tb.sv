@@ -12,8 +12,8 @@ module gram_tb;
   // VECTORS
   reg [23:0]  samples [0:MAX_UES*256-1];
   reg [109:0] params [0:MAX_UES-1];
-  reg [23:0]  expect_fields [0:MAX_UES*64-1];
-  reg [15:0]  expect_shifts [0:MAX_UES-1];
+  reg [34:0]  expect_fields [0:MAX_UES*64-1];
+  reg [3:0]   expect_shifts [0:MAX_UES-1];
   reg [7:0]   count_file [0:0];
   string      vectors;
   integer     num_ues;
@@ -29,8 +29,8 @@ module gram_tb;
   reg  [19:0]   pred_errpow;
   wire          gram_valid;
   wire [89:0]   gram_ctx;
-  wire [1535:0] gram_matrix;
-  wire [15:0]   gram_shift;
+  wire [2239:0] gram_matrix;
+  wire [3:0]    gram_shift;
   reg           gram_release;
 
   gram dut (
@@ -169,8 +169,8 @@ module gram_tb;
   // change while the evaluator reads is caught too.
   task automatic check_buffer(input integer ue);
     integer f;
-    reg [23:0] got;
-    reg [23:0] want;
+    reg [34:0] got;
+    reg [34:0] want;
     begin
       if (ue >= num_ues) begin
         $display("ERROR gram_valid with no UE left to check");
@@ -185,7 +185,7 @@ module gram_tb;
         errors = errors + 1;
       end
       for (f = 0; f < 64; f = f + 1) begin
-        got = gram_matrix[24*f +: 24];
+        got = gram_matrix[35*f +: 35];
         want = expect_fields[ue*64 + f];
         if (got !== want) begin
           $display("ERROR ue %0d group %0d field %0d: %h, expected %h", ue, f / 16, f % 16,

@@ -59,6 +59,54 @@ lane-gate-selftest:
 	if [ -n "$$missed" ]; then echo "LANE GATE SELFTEST FAIL, not caught:$$missed"; exit 1; fi; \
 	echo "LANE GATE SELFTEST PASS, the fault was caught in both runs"
 
+# GRAM UNIT BENCH
+# make gram-bench [GRAM_BENCH_RTL=folder with the unit's RTL] [GRAM_BENCH_DIR=folder for vectors and logs]
+# [GRAM_BENCH_SEED=N]. The vectors are written from the model into the bench's folder on every run.
+GRAM_BENCH_RTL ?= rtl
+GRAM_BENCH_DIR ?= $(BUILD_DIR)/unit/gram
+GRAM_BENCH_SEED ?= 1
+GRAM_BENCH_MODULES = gram gram_rows gram_recip gram_scale gram_staging gram_output clock_gate
+
+gram_bench_files = tests/unit/gram_tb.sv $(foreach module,$(GRAM_BENCH_MODULES),$(1)/$(module).v) \
+	tb/models/ICGx1_ASAP7_75t_R.v
+
+# $(call gram_bench_sim,RTL,DIR): one run of the bench on the vectors in $(GRAM_BENCH_DIR)/vectors, which
+# passes only with exit 0 and BENCH PASS, since the bench reports a mismatch without failing the simulator
+gram_bench_sim = mkdir -p $(2) && start=$$(date +%s); \
+	$(call simulate,$(call gram_bench_files,$(1)),gram_tb) +vectors=$(GRAM_BENCH_DIR)/vectors \
+		+seed=$(GRAM_BENCH_SEED) > $(2)/sim.log 2>&1; status=$$?; \
+	grep -h '^gram_tb\|^BENCH' $(2)/sim.log || tail -20 $(2)/sim.log; \
+	echo "gram bench, simulator: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(2)/sim.log
+
+.PHONY: gram-bench gram-vectors gram-bench-selftest
+
+gram-vectors:
+	@rm -rf $(GRAM_BENCH_DIR)/vectors
+	@python3 tests/unit/gram_vectors.py $(GRAM_BENCH_DIR)/vectors
+
+gram-bench: gram-vectors
+	@$(call gram_bench_sim,$(GRAM_BENCH_RTL),$(GRAM_BENCH_DIR))
+
+# GRAM BENCH SELF-TEST
+# A copy of the RTL whose scaler rounds without the sticky bit must end in BENCH FAIL.
+GRAM_BENCH_FAULT_DIR = $(GRAM_BENCH_DIR)/selftest
+
+gram-bench-selftest: gram-vectors
+	@rm -rf $(GRAM_BENCH_FAULT_DIR)
+	@mkdir -p $(GRAM_BENCH_FAULT_DIR)
+	@cp -r $(GRAM_BENCH_RTL) $(GRAM_BENCH_FAULT_DIR)/rtl
+	@sed -i 's/ | sticky | / | /' $(GRAM_BENCH_FAULT_DIR)/rtl/gram_scale.v
+	@! cmp -s $(GRAM_BENCH_RTL)/gram_scale.v $(GRAM_BENCH_FAULT_DIR)/rtl/gram_scale.v \
+		|| { echo "GRAM BENCH SELFTEST FAIL, the copy is unchanged"; exit 1; }
+	@echo "faulty copy, simulator:"; \
+	if ( $(call gram_bench_sim,$(GRAM_BENCH_FAULT_DIR)/rtl,$(GRAM_BENCH_FAULT_DIR)) ); then \
+	  echo "GRAM BENCH SELFTEST FAIL, rounding without the sticky bit passed"; exit 1; \
+	elif ! grep -q '^BENCH FAIL' $(GRAM_BENCH_FAULT_DIR)/sim.log; then \
+	  echo "GRAM BENCH SELFTEST FAIL, no verdict"; exit 1; \
+	fi; \
+	echo "GRAM BENCH SELFTEST PASS, the fault was caught"
+
 # SRAM CLOCK GATES
 # make sram-gate [SRAM_GATE_RTL=folder with the wrappers' RTL] [SRAM_GATE_DIR=folder for logs and builds]
 SRAM_GATE_RTL ?= rtl
