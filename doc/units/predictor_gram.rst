@@ -145,9 +145,9 @@ and its fields, in Q16.8 of Gs / 2^e, are
 
 No sum G of the group exceeds 2^b in magnitude and R is below 2^25, so every field is at most 2^22 in
 magnitude and no field saturates. The product G x R is formed in full (29 x 25 bits, as four partial
-products with 7, 6, 6 and 6 bits of R, summed in the next stage), is shifted right by L + e (at most 20)
+products with 7, 6, 6 and 6 bits of R, summed in the next stage), is shifted right by L + e (at most 21)
 with the shifted-out bits kept as a sticky bit, and is rounded by the remaining 19 bits. The saturation
-to 24 bits stays in the hardware and in the model, which asserts that a Gram from a channel never
+to 35 bits stays in the hardware and in the model, which asserts that a Gram from a channel never
 reaches it. The evaluator scores each group on its own fields and shift (:ref:`evaluator`, section
 Metric). The shift carries the scale exactly, but it coarsens the fields and the lane's matrix in Gs
 units, which the evaluator's Accuracy paragraph bounds.
@@ -160,13 +160,15 @@ copied into the scaler when a snapshot is taken, and the scaler uses only that c
 Double buffer
 ^^^^^^^^^^^^^
 
-The scaled fields enter a staging buffer, which is a shift register of 64 fields of 24 bits. Every write
-shifts the whole buffer down by one field and puts the new field on top, so after the 64th write
-(group 0 field 0 first, group 3 field 15 last) field i of group g sits in bits 384 g + 24 i + 23 :
-384 g + 24 i. Once the staging buffer is complete and the output buffer is free, it is copied whole into
-the output buffer in one cycle, and the output buffer drives ``gram_matrix``, ``gram_shift`` and
-``gram_ctx`` directly. Each group's shift is written into the staging buffer with the group's last field. With two buffers the evaluator reads UE n from the output buffer while UE n+1 is written into
-the staging buffer, and no multiplexer sits between the buffers and the lanes.
+The scaled fields enter a staging buffer, which is a shift register of 64 fields of 35 bits (2,240 bits).
+Every write shifts the whole buffer down by one field and puts the new field on top, so after the 64th
+write (group 0 field 0 first, group 3 field 15 last) field i of group g sits in bits 560 g + 35 i + 34 :
+560 g + 35 i. Each group's shift e (one bit) enters a 4-bit shift register of its own with the group's
+last field, so group g's shift ends in bit g. Once the staging buffer is complete and the output buffer
+is free, it is copied whole into the output buffer in one cycle, and the output buffer drives
+``gram_matrix``, ``gram_shift`` and ``gram_ctx`` directly. With two buffers the evaluator reads
+UE n from the output buffer while UE n+1 is written into the staging buffer, and no multiplexer sits
+between the buffers and the lanes.
 
 Each buffer has a separate ``clock_gate`` with ``test_enable`` from ``scan_en``. The staging gate opens
 for a field write or for the load of its context word at the UE's first element, and the output gate
