@@ -98,19 +98,23 @@ set band_right [expr {$core_right - ($core_right - $core_left) * [area_of $slice
 set regions {}
 dict set regions $slice_east [list $band_right $core_bottom $core_right $region_top]
 
-# A band named in slice_table_bands is as tall as its table's strips need: for each instance, a column of
-# the table's bits at its rows a bit and the strip's margins, in whole rows. The other bands share the rest
+# A band named in slice_table_bands is as tall as its tables' strips need: for each instance, a column of
+# its table's bits at its rows a bit and the strip's margins, in whole rows. The other bands share the rest
 # by area.
 set table_height {}
 set band_row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-dict for {band table} $slice_table_bands {
-  set spec [dict get $slice_tables $table]
-  set strips [dict size [lindex [slice_registers $block $spec] 0]]
-  set strip_height [expr {[dict get $spec column_bits] * [dict get $spec rows] * $band_row_height + 2 * $slice_margin}]
-  set strip_height [expr {ceil($strip_height / $band_row_height - 1e-6) * $band_row_height}]
-  dict set table_height $band [expr {$strips * $strip_height}]
-  puts [format "REGION band %s sized from table %s: %d strips of %.2f um, %.2f um" $band $table $strips \
-    $strip_height [expr {$strips * $strip_height}]]
+dict for {band tables} $slice_table_bands {
+  set height 0.0
+  foreach table $tables {
+    set spec [dict get $slice_tables $table]
+    set strips [dict size [lindex [slice_registers $block $spec] 0]]
+    set strip_height [expr {[dict get $spec column_bits] * [dict get $spec rows] * $band_row_height + 2 * $slice_margin}]
+    set strip_height [expr {ceil($strip_height / $band_row_height - 1e-6) * $band_row_height}]
+    set height [expr {$height + $strips * $strip_height}]
+    puts [format "REGION band %s sized from table %s: %d strips of %.2f um, %.2f um" $band $table $strips \
+      $strip_height [expr {$strips * $strip_height}]]
+  }
+  dict set table_height $band $height
 }
 set shared_height [expr {$height - [tcl::mathop::+ 0.0 {*}[dict values $table_height]]}]
 set shared_area [expr {$total_area - [area_of $slice_east]}]
@@ -176,20 +180,38 @@ proc clear_of_taps {x width} {
 # leave the logic room between the columns. Each band is centred in its share of the strip, so that its
 # logic has room above and below and the lowest band keeps clear of the unit underneath. A column moves
 # east off any tap in its way.
+#
+# Tables of one unit share its region, one strip an instance in table order, each as tall as its share of
+# the region by its table's column height (bits a column times rows a bit).
+set strip_weights {}
+dict for {table spec} $slice_tables {
+  set weight [expr {[dict get $spec column_bits] * [dict get $spec rows]}]
+  foreach instance [dict keys [lindex [slice_registers $block $spec] 0]] {
+    dict lappend strip_weights [dict get $spec unit] $table/$instance $weight
+  }
+}
+
 set placed 0
 set missing {}
 dict for {table spec} $slice_tables {
   lassign [slice_registers $block $spec] slices table_missing
   set missing [concat $missing $table_missing]
   lassign [dict get $regions [dict get $spec unit]] left bottom right top
-  set strips [dict size $slices]
-  set strip 0
+  set weights [dict get $strip_weights [dict get $spec unit]]
+  set total_weight [tcl::mathop::+ {*}[dict values $weights]]
   set pitch [expr {[dict get $spec rows] * $row_height}]
   dict for {instance registers} $slices {
+    set below 0
+    foreach {key weight} $weights {
+      if {$key eq "$table/$instance"} {
+        break
+      }
+      incr below $weight
+    }
     set strip_left [expr {$left + $slice_margin}]
     set strip_right [expr {$right - $slice_margin}]
-    set strip_bottom [expr {$bottom + ($top - $bottom) * $strip / $strips + $slice_margin}]
-    set strip_top [expr {$bottom + ($top - $bottom) * ($strip + 1) / $strips - $slice_margin}]
+    set strip_bottom [expr {$bottom + ($top - $bottom) * $below / $total_weight + $slice_margin}]
+    set strip_top [expr {$bottom + ($top - $bottom) * ($below + $weight) / $total_weight - $slice_margin}]
     set strip_bottom [expr {$core_bottom + ceil(($strip_bottom - $core_bottom) / $row_height - 1e-6) * $row_height}]
     set column_bits [expr {min([dict get $spec column_bits], int(($strip_top - $strip_bottom) / $pitch))}]
 
@@ -262,7 +284,6 @@ dict for {table spec} $slice_tables {
     set columns_held [expr {int(max(1, $bands_held) * $strip_width * $slice_density_limit * [dict get $spec rows] / $widest)}]
     puts [format "SLICES %s: %d registers, %d columns of %d bits, %.2f um apart, in %d bands each raised %.2f um; the strip holds %d columns" \
       $instance [dict size $registers] $columns $column_bits $column_pitch $bands $band_offset $columns_held]
-    incr strip
   }
 }
 

@@ -174,5 +174,5 @@ proc slice_registers {block table} {
 set slice_table_bands {}
 if {$::floorplan eq "compact"} {
   dict set slice_tables lane column_bits 48
-  set slice_table_bands {south lane}
+  set slice_table_bands {south {lane}}
 }
