@@ -934,7 +934,7 @@ def gram_limits(run):
 
 def run_stress(k, name, seed, limits=False):
     """A static and a constant-Doppler UE, alternating over twenty visits each at one k, then the
-    Gram scaling at its limits where asked."""
+    Gram scaling at its limits, the high-SNR visits and the rank-deficient pairs where asked."""
     run = Run(name, seed)
     run.write(REG_FORGET, k)
     run.channel(100, doppler=0.0, paths=2)
@@ -946,6 +946,7 @@ def run_stress(k, name, seed, limits=False):
         gram_limits(run)
         run.drain()
         high_snr_visits(run)
+        rank_deficient_pairs(run)
     run.drain()
     counters(run)
     run.write_files(watchdog=140000)
@@ -1260,6 +1261,33 @@ def high_snr_visits(run):
     for noise_var in (64, 1024):
         run.frame(100, noise_var=noise_var, restart=1, elements=elements)
         run.frame(100, noise_var=noise_var, elements=elements)
+
+
+# RANK-DEFICIENT PAIRS
+RANK_ONE_ROW = ((-2048, -2048), (1500, -1200), (-1800, 1300), (1100, 2000))
+SECOND_ROW = ((1900, 1024), (-1300, -1700), (1200, -2000), (-1600, 1400))
+
+
+def row_elements(even_row, odd_row):
+    """Row n = 4 subband + rx carries even_row or odd_row by the parity of n, as (I, Q) of ports 0
+    to 3, the same at all three occasions."""
+    elements = []
+    for element in range(BEATS):
+        sample = (odd_row if (element >> 2) & 1 else even_row)[element & 3]
+        elements.append((sample, sample, sample))
+    return elements
+
+
+def rank_deficient_pairs(run):
+    """Two visits of UE 157 at a time, the first with restart and the second straight after its
+    last beat: every row the same vector at noise_var 1 and 0, then rows alternating between two
+    vectors at noise_var 4. Every pair starts on a drained pipeline, so that both banks are free
+    and each UE enters on 256 consecutive cycles. FORGET must be 3 and the masks at reset."""
+    for noise_var, odd_row in ((1, RANK_ONE_ROW), (0, RANK_ONE_ROW), (4, SECOND_ROW)):
+        elements = row_elements(RANK_ONE_ROW, odd_row)
+        run.drain()
+        run.frame(157, noise_var=noise_var, restart=1, elements=elements)
+        run.frame(157, noise_var=noise_var, elements=elements)
 
 
 def run_highsnr():
