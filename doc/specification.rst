@@ -124,9 +124,10 @@ at most 17 cycles, so at most 64 x 17 = 1,088 cycles a UE. The state of the next
 current one drains, which leaves 32 cycles of the 1,120-cycle budget for hand-over. The engine as built
 closes the loop in 15 cycles, so a UE takes 963 cycles from one bank take to the next.
 
-The evaluator takes 32 ceil(n / LANES) + 36 cycles for a UE with n allowed candidates, because each lane
-scores one candidate over the four groups in 32 cycles and the selector waits out the lane latency
-before it closes the UE.
+The evaluator takes 32 max(ceil(n / LANES), h) + 36 cycles for a UE with n allowed candidates, of which
+h have rank 3 or 4. Each lane scores one candidate over the four groups in 32 cycles, only lane 0 scores
+ranks 3 and 4, and the selector waits out the lane latency before it closes the UE. At full coherence h is
+12, so the rank-3 and rank-4 candidates never set the figure at one to three lanes.
 
 =========================  =============================================  ===============
 Stage                      Cycles a UE (full coherence)                   Share of 1,120

@@ -7,6 +7,9 @@ The evaluator scores every allowed precoder of the four-port uplink codebook on 
 matrices of one UE and picks the best. It has three parts. The codebook unit holds the 62 precoders
 and schedules (candidate, group) jobs onto the lanes. Each of ``LANES`` lanes (1 to 3, default 2)
 computes log2 det(I + W^H Gs W) for one job every 8 cycles and sums the four groups of a candidate.
+Lane 0 (``eval_lane``) scores candidates of every rank. Lanes 1 and 2 are pair lanes
+(``eval_lane_pair``), which score only ranks 1 and 2 and so need only the first two pivots and one
+multiplier.
 The selector keeps the best capacity per rank and overall and builds the result beat. The reference
 model is ``model/codebook.py``, ``model/lane.py`` and ``model/selector.py``, and the RTL matches it bit
 for bit.
