@@ -169,3 +169,5 @@ gate-pulses-selftest:
 	  echo "GATE PULSES SELFTEST FAIL, no verdict"; exit 1; \
 	fi; \
 	echo "GATE PULSES SELFTEST PASS, the open SRAM gates were caught"
+
+include tests/unit/pair.mk
