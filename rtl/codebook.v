@@ -113,7 +113,18 @@ module codebook #(
   reg [LANES-1:0]   lane_loaded_q;
   reg [5:0]         drain_count;
 
-  wire [61:0] lowest = remaining & (~remaining + 62'd1);
+  // A slot past the last lane issues nothing, and its index is folded to lane 0 so that the held
+  // candidate and flag are read inside their arrays whatever LANES is.
+  wire             lane_slot = (state == RUN) & ({29'd0, phase} < LANES);
+  wire [1:0]       slot_lane = lane_slot ? phase[1:0] : 2'd0;
+  wire             pick = lane_slot & (group == 2'd0);
+
+  // Lane 0 is the full lane and takes the candidates of rank 3 and 4 (c = 50 to 61) first. The pair lanes
+  // take only ranks 1 and 2, and one with none left gets no candidate in the round.
+  wire        full_first = (slot_lane == 2'd0) & (|remaining[61:50]);
+  wire [61:0] eligible = full_first ? {remaining[61:50], 50'd0} : {12'd0, remaining[49:0]};
+  wire [61:0] lowest = eligible & (~eligible + 62'd1);
+  wire        picked_valid = |eligible;
   reg  [5:0]  next_cand;
   integer     c;
 
@@ -125,12 +136,6 @@ module codebook #(
     end
   end
 
-  // A slot past the last lane issues nothing, and its index is folded to lane 0 so that the held
-  // candidate and flag are read inside their arrays whatever LANES is.
-  wire             lane_slot = (state == RUN) & ({29'd0, phase} < LANES);
-  wire [1:0]       slot_lane = lane_slot ? phase[1:0] : 2'd0;
-  wire             pick = lane_slot & (group == 2'd0);
-  wire             picked_valid = |remaining;
   reg  [5:0]       held_cand;
   reg              held_valid;
   wire [5:0]       issue_cand = pick ? next_cand : held_cand;
