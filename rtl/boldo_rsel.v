@@ -293,24 +293,45 @@ module boldo_rsel #(
     .sel_ue_index      (sel_ue_index)
   );
 
+  // Lane 0 is the full lane and the others are pair lanes, which take only ranks 1 and 2. A conditional
+  // generate block always opens a scope, so the lanes are g_lane[0].g_full.u_eval_lane and
+  // g_lane[i].g_pair.u_eval_lane.
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-      eval_lane u_eval_lane (
-        .clk          (clk),
-        .rst          (core_rst),
-        .scan_en      (scan_en),
-        .issue_valid  (lane_issue_valid[lane]),
-        .issue_cand   (lane_issue_cand),
-        .issue_group  (lane_issue_group),
-        .issue_matrix (lane_issue_matrix),
-        .issue_scale  (lane_issue_scale),
-        .gram_matrix  (gram_matrix),
-        .gram_shift   (gram_shift),
-        .result_valid (lane_result_valid[lane]),
-        .result_cand  (lane_result_cand[6*lane+5:6*lane]),
-        .result_value (lane_result_value[21*lane+20:21*lane])
-      );
+      if (lane == 0) begin : g_full
+        eval_lane u_eval_lane (
+          .clk          (clk),
+          .rst          (core_rst),
+          .scan_en      (scan_en),
+          .issue_valid  (lane_issue_valid[lane]),
+          .issue_cand   (lane_issue_cand),
+          .issue_group  (lane_issue_group),
+          .issue_matrix (lane_issue_matrix),
+          .issue_scale  (lane_issue_scale),
+          .gram_matrix  (gram_matrix),
+          .gram_shift   (gram_shift),
+          .result_valid (lane_result_valid[lane]),
+          .result_cand  (lane_result_cand[6*lane+5:6*lane]),
+          .result_value (lane_result_value[21*lane+20:21*lane])
+        );
+      end else begin : g_pair
+        eval_lane_pair u_eval_lane (
+          .clk          (clk),
+          .rst          (core_rst),
+          .scan_en      (scan_en),
+          .issue_valid  (lane_issue_valid[lane]),
+          .issue_cand   (lane_issue_cand),
+          .issue_group  (lane_issue_group),
+          .issue_matrix (lane_issue_matrix),
+          .issue_scale  (lane_issue_scale),
+          .gram_matrix  (gram_matrix),
+          .gram_shift   (gram_shift),
+          .result_valid (lane_result_valid[lane]),
+          .result_cand  (lane_result_cand[6*lane+5:6*lane]),
+          .result_value (lane_result_value[21*lane+20:21*lane])
+        );
+      end
     end
   endgenerate
 
