@@ -387,6 +387,117 @@ scheduler leaves at least 44 cycles from one strobe to the next. A strobe less t
 one before, at a spacing that is not a multiple of 8, would restart the phase of the jobs in flight. One
 34 to 39 cycles after would find the last tag still valid at its phase 1 and give a second result.
 
+Pair lane
+^^^^^^^^^
+
+Lanes 1 to ``LANES`` - 1 are pair lanes (``eval_lane_pair``), which score only candidates of rank 1 and
+2 (c < 50). Lane 0 stays a full lane. A candidate of rank 1 or 2 needs only pivots 0 and 1, and these
+depend only on the leading 2x2 of M, so a pair lane forms m00, m10 and m11, takes P0, T1 and S11,
+decides the clamp of P1, and gives the same group terms as the model bit for bit (terms of layers beyond
+the rank are 0). Of the elimination it computes one value,
+
+    S11 = round((P0 m11 - m10_re^2 - m10_im^2) / 2^e0), saturated to 36 bits
+
+which takes one wide multiplier in place of the full lane's two product units.
+
+A pair lane has the ports of the full lane (section Ports) and behaves alike at them. It takes an issue
+every 8 cycles, gives ``result_valid`` with the candidate and its four-group sum 35 cycles after the
+strobe of group 3, loads the group and its shift at t = 0, and gates its clock by the same enable with the
+same 41-cycle window. Its phase registers, tag valid bits and ``result_valid`` are reset. Inside, the lane
+differs from the full lane as follows.
+
+- One form unit (``u_form_x``) gives A00, Re A10, Im A10 and A11 at phases 0 to 3, the imaginary part
+  with ``rotate`` set. Only layers 0 and 1 of V are kept.
+- T0 = (s / 4) 2^12 is a multiple of 2^(6 + e) for e of 0 and 1, so the clamped pivot
+  ceil(T0 / 2^(6 + e)) = (s / 4) 2^(6 - e) is exact and 2^(6 + e) P0 = T0 when P0 is clamped. The term of
+  layer 0 is therefore L(2^(6 + e) P0) - L(T0) whether P0 is clamped or not, and L(T0) is a constant of s
+  (49,152, 53,248, 55,644 and 57,344 for s = 4, 8, 12 and 16).
+- One multiplier (``u_step_a``, module ``lane_product_serial``) takes x times half of y in each pass,
+  9 radix-4 digits of y against a 36-bit x, and so needs six passes for the three products of S11. Its
+  stages are the operand registers (p), the ten rows of the pass reduced to a sum and a carry row (p + 1),
+  the 71-bit sum, where a high half is added 18 bits up (p + 2), the shift by e0 with its guard and sticky
+  bits and the saturation to 36 bits (p + 3), and the rounding half to even, which the lane writes into
+  ``s1_11_q`` at p + 4. Each row has its sign bit inverted, which keeps every row non-negative and adds a
+  known constant per pass. The six passes of a sum add 2^72 - 2^36 in all, so the sum starts from 2^36
+  modulo 2^71.
+- The lane does no step 1, so the clamped value of P1 is never used. Layer 1 counts where
+  2^(6 + e) S11 >= T1 and c >= 28, which is registered as ``p1_count_q``.
+- Three logs a job, of P0, T1 and S11, go into one partial sum. It starts from -L(T0) with the log of P0
+  and takes -L(T1) and L(2^(6 + e) S11) only where layer 1 counts. It passes to ``sum_b_q`` at phase 2,
+  where the candidate sum reads it at t = 33.
+
+A pair lane given a candidate of rank 3 or 4 returns the terms of its first two layers, which is not its
+capacity. The scheduler never gives it one.
+
+The job schedule is below, with t as in the full lane's table.
+
+=========  ================================================================================
+t          Operation
+=========  ================================================================================
+-1         issue strobe: layers 0 and 1 of V, s, candidate and group registered
+0          group fields and shift loaded from ``gram_matrix`` and ``gram_shift``
+0 to 3     form: A00, Re A10, Im A10, A11, one per phase
+2 to 5     M entries written in the same order
+5 to 10    multiplier passes: m10_re^2 (low, high), m10_im^2 (low, high), P0 m11 (low, high)
+8          P0 (m00 or its clamped pivot)
+9          e0, and P0 s / 4
+10         T1 = round(T0 P0 / 2^e0)
+11         ceil(T1 / 2^(6 + e)), the clamped P1
+14         S11 written
+16         layer 1 counts or not
+16 to 18   logs of P0, T1 and S11
+18 to 20   L added into the partial sum
+26         partial sum passed to ``sum_b_q``
+33         group term added to the candidate sum, result at group 3
+34         ``result_valid`` with the candidate and its capacity
+=========  ================================================================================
+
+Each phase of the multiplier and the log unit is used at most once per job. The entries of M are read
+before they are written again (m10_re at t = 6, m10_im at t = 8, m11 at t = 10, m00 at t = 8), and P0
+is held from t = 9 to t = 16, which covers the multiplier, T1 and its log.
+
+The pair lane's registers are below. The lane sits at ``g_lane[i].g_pair.u_eval_lane`` and the full lane
+at ``g_lane[0].g_full.u_eval_lane``, and registers of the same function have the same names in both.
+
+========================================================  ==========  ==============================================
+Register                                                  Width       Content
+========================================================  ==========  ==============================================
+``group_q``                                               560         group fields, field i in bits 35 i + 34 : 35 i
+``matrix_q``                                              24          layers 0 and 1 of V
+``u_form_x.coefficients_q``                               48          {negative, two, one} of field i in 3 i + 2 : 3 i
+``offset_q``                                              15          (s / 4) 2^(12 - e) for a diagonal, else 0
+``u_form_x.sum_q``                                        42          form sum, LSB 2^-10
+``m00_q``, ``m11_q``, ``m10_re_q``, ``m10_im_q``          35          leading 2x2 of M, Q31.4
+``col_pivot_q``                                           34          P0
+``t1_product_q``                                          36          P0 s / 4
+``t1_q``                                                  16          T1, Q.10
+``quotient1_q``                                           10          ceil(T1 / 2^(6 + e)), the clamped P1
+``u_step_a.x_q``                                          36          x of the pass
+``u_step_a.digits_q``                                     27          9 digits of half of y, {negative, two, one}
+``u_step_a.product_sum_q``, ``u_step_a.product_carry_q``  54          the pass in carry-save form
+``u_step_a.total_q``                                      71          sum of the passes
+``u_step_a.guarded_q``                                    37          shifted and saturated sum with its guard bit
+``s1_11_q``                                               36          S11
+``u_log.index_q``, ``u_log.fraction_q``                   6, 10       normalised log input
+``u_log.base_q``, ``u_log.step_q``                        12, 8       table value, slope product from its half bit up
+``sum_a_q``, ``sum_b_q``                                  20          partial sums of L, signed
+``capacity_q``                                            21          candidate sum
+========================================================  ==========  ==============================================
+
+``make pair-lane`` checks a pair lane in the simulator and in Verilator against the model. The vectors
+(``tests/unit/pair_vectors.py``) hold every candidate of rank 1 and 2 on the zero Gram at both shifts, on
+the largest legal fields, on fields at the bounds of 35 bits and on small indefinite groups, then 3,000
+candidates on random legal groups, with one reset inside a job. The generator stops unless they hold
+each of these at least once: both ranks and shifts, a saturated entry of M, P0 clamped and at its
+quotient, P1 counted, clamped, at its quotient and one below, a negative and a saturated S11, a tie in
+the rounding of S11 each way and T1 rounded up to (s / 4) 2^13. S11 cannot saturate upward, because
+P0 < 2^(e0 + 1) and m11 < 2^34. The bench (``tests/unit/pair_lane_tb.sv``) drives a pair lane and a full
+lane with the same strobes, with the Gram buffer and issue fields unknown outside the cycles in which they
+are read. It checks every ``result_value`` bit for bit and, in every cycle, ``result_valid`` and
+``result_cand`` against the strobe of group 3 35 cycles before and against the full lane, and the enable
+of both clock gates against the 41-cycle window. ``make pair-lane-selftest`` shows both runs failing on a
+copy of the RTL whose S11 rounds half up.
+
 Scheduler
 ^^^^^^^^^
 
@@ -394,11 +505,13 @@ The codebook unit runs one UE at a time.
 
 - **Idle.** When ``gram_valid`` is high it captures ``ue_index`` and the candidate mask and, with a
   non-empty mask, starts the first round in the next cycle with its phase at 0.
-- **Rounds.** A round is four groups of 8 cycles. At phase i of group 0, lane i (i < LANES) takes the
-  lowest remaining candidate, which is cleared from the mask. At phase i of group g the unit issues lane
-  i's candidate with group g (strobe, c, g, V and s registered, seen by the lane in the next cycle). A
-  lane without a candidate in a round gets no strobe. Candidates are issued in increasing c, spread over
-  the lanes, and each lane takes all four groups of its candidate.
+- **Rounds.** A round is four groups of 8 cycles. At phase i of group 0, lane i (i < LANES) takes a
+  candidate, which is cleared from the mask. Lane 0 takes the lowest remaining candidate of rank 3 or 4
+  (c = 50 to 61) while one remains, else the lowest remaining candidate. A pair lane (i >= 1) takes the
+  lowest remaining candidate of rank 1 or 2, and none if none remains. At phase i of group g the unit
+  issues lane i's candidate with group g (strobe, c, g, V and s registered, seen by the lane in the next
+  cycle). A lane without a candidate in a round gets no strobe. Each lane takes all four groups of its
+  candidate, and rounds go on until the mask is empty.
 - **Release.** At the end of the round in which the mask became empty, ``gram_release`` pulses in the
   next cycle. The last group load was at least three cycles earlier.
 - **Drain.** 34 cycles after the end of the last round the unit raises ``sel_ue_valid`` with
@@ -407,9 +520,12 @@ The codebook unit runs one UE at a time.
 - **Empty set.** With an empty mask the unit pulses ``gram_release`` and raises ``sel_ue_valid`` in the
   cycle after the capture, with no job issued.
 
-The marker is held until ``sel_ue_ready``, after which the unit is idle again. A UE with n allowed
-candidates takes 32 ceil(n / LANES) + 36 cycles from capture to the next capture when the result
-register is free, and an empty UE takes 2.
+The marker is held until ``sel_ue_ready``, after which the unit is idle again. Lane 0 is busy with
+candidates of rank 3 and 4 for their first h rounds, while the pair lanes take those of rank 1 and 2. A UE
+with n allowed candidates, h of them of rank 3 or 4, therefore takes 32 max(ceil(n / LANES), h) + 36
+cycles from capture to the next capture when the result register is free, and an empty UE takes 2. With
+all candidates of a coherence code allowed, h is at most ceil(n / LANES) for LANES up to 3, and the
+figures below are those of 32 ceil(n / LANES) + 36.
 
 ==========  =================  ====================================
 LANES       rounds (n = 62)    cycles per full-coherence UE
