@@ -300,10 +300,12 @@ module eval_lane_pair (
   // sum starts two cycles later from -L(T0), a constant of sigma, and takes the two of layer 1 only
   // where that layer counts. A clamped P0 gives L(T0) and so a term of 0. The exponent added to a log is
   // registered in the cycle before its value.
-  reg [2:0] log_scale_q;
+  reg       log_scaled_q;
+  reg       log_shift_q;
 
   always @(posedge lane_clk) begin
-    log_scale_q <= phase_q[7] ? {2'b11, shift1} : phase_q[1] ? {2'b11, shift2} : 3'd0;
+    log_scaled_q <= phase_q[7] | phase_q[1];
+    log_shift_q <= (phase_q[7] & shift1) | (phase_q[1] & shift2);
   end
 
   wire [37:0] log_value = ({38{phase_log_q[0]}} & {4'd0, col_pivot_q}) |
@@ -316,7 +318,7 @@ module eval_lane_pair (
   lane_log u_log (
     .clk             (lane_clk),
     .value           (log_value),
-    .scale           ({2'd0, log_scale_q}),
+    .scale           ({2'd0, log_scaled_q, log_scaled_q, log_shift_q}),
     .logarithm_base  (logarithm_base),
     .logarithm_step  (logarithm_step),
     .logarithm_round (logarithm_round)

@@ -81,14 +81,14 @@ module lane_product_serial (
   // product stage starts from registered digit selects.
   wire [WIDTH-1:0] y_wide = {y[34], y};
 
-  reg signed [WIDTH-1:0]    x_q;
+  reg signed [34:0]         x_q;
   reg        [3*DIGITS-1:0] digits_q;
   reg                       high_q;
   reg                       first_q;
   reg        [5:0]          shift_q;
 
   always @(posedge clk) begin
-    x_q <= {x[34], x};
+    x_q <= x;
     digits_q <= recode(high ? y_wide[WIDTH-1:2*DIGITS-1] : {y_wide[2*DIGITS-1:0], 1'b0}, subtract);
     high_q <= high;
     first_q <= first;
@@ -97,10 +97,12 @@ module lane_product_serial (
 
   // PRODUCT
   // The ten rows are reduced to a sum and a carry row in five levels, and the carry-propagate addition is
-  // left to the next stage. Both rows stay below 2^54, because they are non-negative and so is their sum.
-  wire [2*PRODUCT-1:0] level1_a = compress(row(x_q, digits_q, 0), row(x_q, digits_q, 1), row(x_q, digits_q, 2));
-  wire [2*PRODUCT-1:0] level1_b = compress(row(x_q, digits_q, 3), row(x_q, digits_q, 4), row(x_q, digits_q, 5));
-  wire [2*PRODUCT-1:0] level1_c = compress(row(x_q, digits_q, 6), row(x_q, digits_q, 7), row(x_q, digits_q, 8));
+  // left to the next stage. The rows are non-negative and sum to less than K + 2^51 < 2^53, so bit 53 of
+  // both is 0 and is not kept, nor is bit 0 of the carry row.
+  wire [WIDTH-1:0]     x_wide = {x_q[34], x_q};
+  wire [2*PRODUCT-1:0] level1_a = compress(row(x_wide, digits_q, 0), row(x_wide, digits_q, 1), row(x_wide, digits_q, 2));
+  wire [2*PRODUCT-1:0] level1_b = compress(row(x_wide, digits_q, 3), row(x_wide, digits_q, 4), row(x_wide, digits_q, 5));
+  wire [2*PRODUCT-1:0] level1_c = compress(row(x_wide, digits_q, 6), row(x_wide, digits_q, 7), row(x_wide, digits_q, 8));
   wire [2*PRODUCT-1:0] level2_a = compress(level1_a[PRODUCT-1:0], level1_a[2*PRODUCT-1:PRODUCT], level1_b[PRODUCT-1:0]);
   wire [2*PRODUCT-1:0] level2_b = compress(level1_b[2*PRODUCT-1:PRODUCT], level1_c[PRODUCT-1:0],
                                            level1_c[2*PRODUCT-1:PRODUCT]);
@@ -110,15 +112,15 @@ module lane_product_serial (
   wire [2*PRODUCT-1:0] level5 = compress(level4[PRODUCT-1:0], level4[2*PRODUCT-1:PRODUCT],
                                          level2_b[2*PRODUCT-1:PRODUCT]);
 
-  reg [PRODUCT-1:0] product_sum_q;
-  reg [PRODUCT-1:0] product_carry_q;
+  reg [PRODUCT-2:0] product_sum_q;
+  reg [PRODUCT-2:1] product_carry_q;
   reg               high_p;
   reg               first_p;
   reg [5:0]         shift_p;
 
   always @(posedge clk) begin
-    product_sum_q <= level5[PRODUCT-1:0];
-    product_carry_q <= level5[2*PRODUCT-1:PRODUCT];
+    product_sum_q <= level5[PRODUCT-2:0];
+    product_carry_q <= level5[2*PRODUCT-2:PRODUCT+1];
     high_p <= high_q;
     first_p <= first_q;
     shift_p <= shift_q;
@@ -130,8 +132,8 @@ module lane_product_serial (
   reg signed [TOTAL-1:0] total_q;
   reg        [5:0]       shift_t;
 
-  wire [TOTAL-1:0] sum_row = high_p ? {product_sum_q[TOTAL-19:0], 18'd0} : {17'd0, product_sum_q};
-  wire [TOTAL-1:0] carry_row = high_p ? {product_carry_q[TOTAL-19:0], 18'd0} : {17'd0, product_carry_q};
+  wire [TOTAL-1:0] sum_row = high_p ? {product_sum_q, 18'd0} : {18'd0, product_sum_q};
+  wire [TOTAL-1:0] carry_row = high_p ? {product_carry_q, 19'd0} : {18'd0, product_carry_q, 1'b0};
   wire [TOTAL-1:0] sum_start = first_p ? {{(TOTAL-37){1'b0}}, 1'b1, 36'd0} : total_q;
 
   always @(posedge clk) begin

@@ -472,9 +472,9 @@ Register                                                  Width       Content
 ``t1_product_q``                                          36          P0 s / 4
 ``t1_q``                                                  16          T1, Q.10
 ``quotient1_q``                                           10          ceil(T1 / 2^(6 + e)), the clamped P1
-``u_step_a.x_q``                                          36          x of the pass
+``u_step_a.x_q``                                          35          x of the pass
 ``u_step_a.digits_q``                                     27          9 digits of half of y, {negative, two, one}
-``u_step_a.product_sum_q``, ``u_step_a.product_carry_q``  54          the pass in carry-save form
+``u_step_a.product_sum_q``, ``u_step_a.product_carry_q``  53, 52      the pass in carry-save form, carry from bit 1
 ``u_step_a.total_q``                                      71          sum of the passes
 ``u_step_a.guarded_q``                                    37          shifted and saturated sum with its guard bit
 ``s1_11_q``                                               36          S11
