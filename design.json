@@ -6,6 +6,7 @@
     "rtl/clock_gate.v",
     "rtl/codebook.v",
     "rtl/eval_lane.v",
+    "rtl/eval_lane_pair.v",
     "rtl/gram.v",
     "rtl/gram_output.v",
     "rtl/gram_recip.v",
@@ -17,6 +18,7 @@
     "rtl/lane_form.v",
     "rtl/lane_log.v",
     "rtl/lane_product.v",
+    "rtl/lane_product_serial.v",
     "rtl/predictor.v",
     "rtl/result_out.v",
     "rtl/rls_engine.v",

@@ -15,11 +15,11 @@ source $platform_dir/setRC.tcl
 set families_shown [expr {[info exists ::env(FAMILIES)] ? $::env(FAMILIES) : 30}]
 
 proc unit_of {name} {
-  if {[regexp {^(g_lane\[[0-9]+\]\.u_eval_lane|u_[A-Za-z0-9_]+)[./](u_[A-Za-z0-9_]+)[./]} $name -> unit sub]} {
+  if {[regexp {^(g_lane\[[0-9]+\]\.g_(?:full|pair)\.u_eval_lane|u_[A-Za-z0-9_]+)[./](u_[A-Za-z0-9_]+)[./]} $name -> unit sub]} {
     if {[string match g_lane* $unit]} { set unit lanes }
     return "$unit/$sub"
   }
-  if {[regexp {^(g_lane\[[0-9]+\]\.u_eval_lane|u_[A-Za-z0-9_]+)[./]} $name -> unit]} {
+  if {[regexp {^(g_lane\[[0-9]+\]\.g_(?:full|pair)\.u_eval_lane|u_[A-Za-z0-9_]+)[./]} $name -> unit]} {
     if {[string match g_lane* $unit]} { set unit lanes }
     return $unit
   }
@@ -29,7 +29,7 @@ proc unit_of {name} {
 proc family_of {name} {
   regsub {\$_[A-Z_]+_*$} $name {} name
   regsub -all {\[[0-9]+\]$} $name {} name
-  regsub {\[[0-9]+\]\.u_eval_lane} $name {[*].u_eval_lane} name
+  regsub {\[[0-9]+\]\.(g_(?:full|pair))\.u_eval_lane} $name {[*].\1.u_eval_lane} name
   return $name
 }
 

@@ -68,8 +68,13 @@ module gate_pulse_monitor;
   `GATE_TAP(NEW_GATES + 24, u_rls_engine.u_gate_step9)
   `GATE_TAP(NEW_GATES + 25, u_rls_engine.u_gate_step10)
   `GATE_TAP(NEW_GATES + 26, u_rls_engine.u_gate_step11)
+`ifdef WITHOUT_NEW_GATES
   `GATE_TAP(NEW_GATES + 27, g_lane[0].u_eval_lane.u_clock_gate)
   `GATE_TAP(NEW_GATES + 28, g_lane[1].u_eval_lane.u_clock_gate)
+`else
+  `GATE_TAP(NEW_GATES + 27, g_lane[0].g_full.u_eval_lane.u_clock_gate)
+  `GATE_TAP(NEW_GATES + 28, g_lane[1].g_pair.u_eval_lane.u_clock_gate)
+`endif
   `GATE_TAP(NEW_GATES + 29, u_gram.u_staging.u_gate)
   `GATE_TAP(NEW_GATES + 30, u_gram.u_output.u_gate)
 
