@@ -28,7 +28,7 @@ set_design_rules -same_polarity
 
 # UNITS
 # Units stay as modules while they are built, so that every cell name starts with its unit's path.
-set units {intake history_buffer rls_engine state_store predictor gram codebook eval_lane selector result_out cfg_regs}
+set units {intake history_buffer rls_engine state_store predictor gram codebook eval_lane eval_lane_pair selector result_out cfg_regs}
 set kept {}
 foreach file $rtl_files {
     set module [file rootname [file tail $file]]
