@@ -15,17 +15,20 @@ from codebook import CANDIDATES, INVERSE_POWER
 TOLERANCE_WORST = 0.212
 TOLERANCE_MEAN = 0.008
 
-FIELD_BOUND = 1 << 22
+FIELD_BOUND = 1 << 33
 
 
-def gram_fields(channel):
-    """(fields, e): the Gram matrix of a list of 4-port rows as Q16.8 fields of Gs / 2^e, with e
-    such that the largest diagonal lies between 2^21 and 2^22 where e > 0."""
+def gram_fields(channel, shift=None):
+    """(fields, e): the Gram matrix of a list of 4-port rows as Q27.8 fields of Gs / 2^e. Unless it
+    is given, e is 1 where the largest diagonal of Gs is 2^24 or more, so that its field lies
+    between 2^31 and 2^32, and 0 below. The Gram unit gives e = 1 at the top of that range only,
+    but either shift is legal there."""
     gram = [[sum(row[p].conjugate() * row[q] for row in channel)
              for q in range(4)] for p in range(4)]
     largest = round(max(gram[p][p].real for p in range(4)) * 256)
-    shift = max(0, largest.bit_length() - 22)
-    assert shift <= lane.SHIFT_MAX
+    if shift is None:
+        shift = int(largest >= 1 << 32)
+    assert 0 <= shift <= lane.SHIFT_MAX
     scale = 256 / 2 ** shift
     fields = [0] * 16
     for p in range(4):
@@ -81,10 +84,15 @@ class Rounding:
         return result
 
 
-def saturated_widths(fields, c, shift):
+def terms_and_saturations(fields, c, shift):
+    """The group terms of candidate c and the widths at which a result saturated on the way."""
     with mock.patch.object(lane.fixed, "round_sat", Rounding()) as rounding:
-        lane.group_terms(fields, c, shift)
-    return rounding.saturated
+        terms = lane.group_terms(fields, c, shift)
+    return terms, rounding.saturated
+
+
+def saturated_widths(fields, c, shift):
+    return terms_and_saturations(fields, c, shift)[1]
 
 
 def random_channel(rng, kind, amplitude):
@@ -200,69 +208,80 @@ class LogTest(unittest.TestCase):
             self.assertLessEqual(abs(value - exact), 0.5, i)
 
     def test_log_accuracy_and_order(self):
-        # Thresholds reach down to 1 and pivots up to 2^27 - 1
+        # Inputs from 1 to 2^38 - 1, the widest step result
         rng = random.Random(5)
         previous = -1
-        for x in list(range(1, 70000, 7)) + list(range((1 << 27) - 3000, 1 << 27)):
+        for x in (list(range(1, 70000, 7)) + list(range((1 << 27) - 3000, (1 << 27) + 3000))
+                  + list(range((1 << 38) - 3000, 1 << 38))):
             value = lane.log2_fixed(x)
             self.assertGreaterEqual(value, previous)
             previous = value
-        for x in [rng.randrange(64, 1 << 27) for _ in range(5000)] + list(range(1, 64)):
+        for x in [rng.randrange(64, 1 << 38) for _ in range(5000)] + list(range(1, 64)):
             error = lane.log2_fixed(x) - 4096 * math.log2(x)
             self.assertLess(abs(error), 1.3, x)
-        for e in range(27):
+        for e in range(38):
             self.assertEqual(lane.log2_fixed(1 << e), 4096 * e)
+        # The largest input rounds up to L = 38 x 4096, which fits 18 bits
+        self.assertEqual(lane.log2_fixed((1 << 38) - 1), 38 * 4096)
+        self.assertLess(38 * 4096, 1 << 18)
+        with self.assertRaises(AssertionError):
+            lane.log2_fixed(1 << 38)
+
+    def test_log_drops_bits_below_the_fraction(self):
+        # Only f[25:10] counts, the 16 bits of x below its leading one, so the bits below them
+        # change nothing, whether f drops them (above 2^27) or not
+        rng = random.Random(6)
+        for _ in range(2000):
+            e = rng.randrange(17, 38)
+            x = rng.randrange(1 << e, 1 << (e + 1))
+            kept = x >> (e - 16) << (e - 16)
+            self.assertEqual(lane.log2_fixed(x), lane.log2_fixed(kept), x)
 
 
-def errors_against_float(rng, kind, low, high, trials):
+def errors_against_float(rng, kind, low, high, trials, shift=None):
     """Errors of every candidate's group term against floating point on the same fields, for
     random channels of the kind whose largest Gram diagonal is log-uniform in [2^low, 2^high]."""
     errors = []
     shifts = set()
     for _ in range(trials):
-        fields, shift = gram_fields(scaled_channel(rng, kind, 2 ** rng.uniform(low, high)))
-        shifts.add(shift)
+        fields, e = gram_fields(scaled_channel(rng, kind, 2 ** rng.uniform(low, high)), shift)
+        shifts.add(e)
         for c in range(62):
-            model = lane.group_log2det(fields, c, shift) / 4096
-            errors.append(abs(model - float_log2det(fields, c, shift)))
+            model = lane.group_log2det(fields, c, e) / 4096
+            errors.append(abs(model - float_log2det(fields, c, e)))
     return errors, shifts
 
 
 class MetricTest(unittest.TestCase):
 
     def test_against_float(self):
-        # Full-rank, rank-1 and rank-2 channels whose fields need no shift
+        # Full-rank, rank-1 and rank-2 channels at e = 0, up to the largest diagonal 2^25
         rng = random.Random(11)
         errors = []
         for trial in range(240):
-            found, shifts = errors_against_float(rng, trial % 3, -4, 14, 1)
+            found, shifts = errors_against_float(rng, trial % 3, -4, 25, 1, shift=0)
             self.assertEqual(shifts, {0})
             errors += found
         self.assertLess(max(errors), TOLERANCE_WORST)
         self.assertLess(sum(errors) / len(errors), TOLERANCE_MEAN)
 
     def test_full_rank_at_every_shift(self):
-        # Full-rank channels with e from 1 to 12, held to the same bounds as without a shift
+        # Full-rank channels at e = 1, held to the same bounds as at e = 0
         rng = random.Random(12)
-        misses = []
-        for shift in range(1, 13):
-            errors, shifts = errors_against_float(rng, 0, 13 + shift, min(14 + shift, 25), 8)
-            self.assertEqual(shifts, {shift})
-            worst = max(errors)
-            mean = sum(errors) / len(errors)
-            if worst >= TOLERANCE_WORST or mean >= TOLERANCE_MEAN:
-                misses.append("e %d: largest %.4f, mean %.5f" % (shift, worst, mean))
-        self.assertEqual(misses, [])
+        errors, shifts = errors_against_float(rng, 0, 24, 25, 96)
+        self.assertEqual(shifts, {1})
+        self.assertLess(max(errors), TOLERANCE_WORST)
+        self.assertLess(sum(errors) / len(errors), TOLERANCE_MEAN)
 
     def test_padded_pivots_are_zero(self):
         # Every e, with random channels of every kind and the zero Gram
         rng = random.Random(3)
-        for shift in range(13):
+        for shift in range(lane.SHIFT_MAX + 1):
             groups = [[0] * 16]
             for kind in range(3):
-                fields, found = gram_fields(scaled_channel(rng, kind, 2 ** min(13.5 + shift, 25)))
-                self.assertEqual(found, shift)
-                groups.append(fields)
+                for largest in (23.5 + shift, 25):
+                    fields, found = gram_fields(scaled_channel(rng, kind, 2 ** largest), shift)
+                    groups.append(fields)
             for fields in groups:
                 for c in range(62):
                     terms = lane.group_terms(fields, c, shift)
@@ -271,27 +290,20 @@ class MetricTest(unittest.TestCase):
                     self.assertTrue(all(t >= 0 for t in terms), (shift, c, terms))
 
     def test_zero_gram(self):
-        # Up to e = 6 the identity s 2^(4 - e) is exact in M and a zero Gram scores 0. Above,
-        # M rounds it, so a layer that rounds up scores log2(round(x) / x) with x = s 2^(4 - e),
-        # at most log2(4 / 3) (s = 12 at e = 7 and 8), and one that rounds down is clamped.
-        for shift in range(13):
+        # At e = 0 and 1 the identity s 2^(4 - e) is exact in M and a zero Gram scores 0
+        for shift in range(lane.SHIFT_MAX + 1):
             for c in range(62):
-                terms = lane.group_terms([0] * 16, c, shift)
-                if shift <= 6:
-                    self.assertEqual(terms, [0] * 4, (shift, c))
-                for term in terms:
-                    self.assertLessEqual(term, round(4096 * math.log2(4 / 3)), (shift, c))
-        self.assertEqual(lane.group_terms([0] * 16, 53, 7), [1700, 1700, 1700, 0])
+                self.assertEqual(lane.group_terms([0] * 16, c, shift), [0] * 4, (shift, c))
 
     def test_identity_and_threshold(self):
-        # T0 = sigma 2^12 at every e, and a zero Gram gives M = s 2^(4 - e) I rounded to Q20.4
-        for shift in range(13):
+        # T0 = sigma 2^12 at every e, and a zero Gram gives M = s 2^(4 - e) I in Q31.4
+        for shift in range(lane.SHIFT_MAX + 1):
             for c in (0, 42, 53, 60):
                 sigma = INVERSE_POWER[c] // 4
                 matrix = lane.form_matrix([0] * 16, c, shift)
                 steps = lane.eliminate(matrix, c, shift)
                 self.assertEqual(steps[0][2], sigma << 12)
-                self.assertEqual(matrix[(0, 0)][0], fixed.round_shift(sigma << (12 - shift), 6))
+                self.assertEqual(matrix[(0, 0)][0], sigma << (6 - shift))
 
     def test_clamp(self):
         # A zero Gram at e = 0 sits exactly on the threshold, 64 S = T, and is not clamped
@@ -320,81 +332,75 @@ class MetricTest(unittest.TestCase):
         self.assertEqual(steps[0][1], 64)
 
     def test_clamp_with_shift(self):
-        # The clamp compares 2^(6 + e) S with T and rounds T up by 6 + e bits
-        for shift in range(13):
+        # The clamp compares 2^(6 + e) S with T and rounds T up by 6 + e bits. A pivot is
+        # therefore at least 2^(6 - e), so its exponent is at least 5
+        for shift in range(lane.SHIFT_MAX + 1):
             for c in (0, 53, 60):
                 steps = lane.eliminate(lane.form_matrix([-(1 << 20)] + [0] * 15, c, shift), c,
                                        shift)
                 threshold = (INVERSE_POWER[c] // 4) << 12
                 self.assertLess(steps[0][0], 0)
                 self.assertEqual(steps[0][1:], (-(-threshold >> (6 + shift)), threshold))
+                self.assertTrue(all(pivot >= 1 << (6 - shift) for _s, pivot, _t in steps))
 
-        # At e = 5 (c = 57, T0 = 4096, 2^(6 + e) = 2^11) S0 = 3 is not clamped and scores
-        # L(3) + 11 x 4096 - L(4096) = log2(1.5). T1 = round(4096 x 3 / 2) = 6144, and
-        # S11 = round((3 x 2 - 1) / 2) = 2 rounds half to even and is clamped to 3
-        fields = [16, 0, 0, 0, 16] + [0] * 11
-        steps = lane.eliminate(lane.form_matrix(fields, 57, 5), 57, 5)
-        self.assertEqual(steps[:2], [(3, 3, 4096), (2, 3, 6144)])
-        self.assertEqual(lane.group_terms(fields, 57, 5)[:2], [lane.log2_fixed(3) - 4096, 0])
+        # A zero Gram at e = 1 (c = 57, T0 = 4096, 2^(6 + e) = 2^7) gives S = 32, on the threshold
+        steps = lane.eliminate(lane.form_matrix([0] * 16, 57, 1), 57, 1)
+        self.assertEqual(steps, [(32, 32, 4096)] * 4)
 
-        # A zero S0 at e = 5 is clamped to ceil(4096 / 2^11) = 2
-        steps = lane.eliminate(lane.form_matrix([-32] + [0] * 15, 57, 5), 57, 5)
-        self.assertEqual(steps[0], (0, 2, 4096))
+        # One LSB of M below it is clamped to ceil(4096 / 2^7) = 32, and so is a zero S0
+        steps = lane.eliminate(lane.form_matrix([-16] + [0] * 15, 57, 1), 57, 1)
+        self.assertEqual(steps[0], (31, 32, 4096))
+        steps = lane.eliminate(lane.form_matrix([-16 * 32] + [0] * 15, 57, 1), 57, 1)
+        self.assertEqual(steps[0], (0, 32, 4096))
 
-        # At e = 7 a zero Gram rounds S to 0 (half to even), so P = ceil(4096 / 2^13) = 1
-        steps = lane.eliminate(lane.form_matrix([0] * 16, 0, 7), 0, 7)
-        self.assertEqual(steps[0], (0, 1, 4096))
+        # S0 = 33 is not clamped and scores L(33) + 7 x 4096 - L(4096) = log2(33 / 32).
+        # T1 = round(4096 x 33 / 32) = 4224, and S11 = round((33 x 32 - 4^2) / 32) = 32 rounds
+        # half to even and is clamped to 33
+        fields = [16, 0, 0, 0, 64] + [0] * 11
+        steps = lane.eliminate(lane.form_matrix(fields, 57, 1), 57, 1)
+        self.assertEqual(steps[:2], [(33, 33, 4096), (32, 33, 4224)])
+        self.assertEqual(lane.group_terms(fields, 57, 1)[:2], [lane.log2_fixed(33) - 5 * 4096, 0])
 
-        # At e = 12 every pivot of a zero Gram is clamped to 1, and T stays at T0
-        steps = lane.eliminate(lane.form_matrix([0] * 16, 57, 12), 57, 12)
-        self.assertEqual(steps, [(0, 1, 4096)] * 4)
-
-        # A pivot of 1 leaves the numerators exact: S11 = 1 x 100 - 7^2
-        fields = [0, 16 * 100, 0, 0, 16 * 7] + [0] * 11
-        steps = lane.eliminate(lane.form_matrix(fields, 57, 12), 57, 12)
-        self.assertEqual(steps[:2], [(0, 1, 4096), (51, 51, 4096)])
-
-        # Just above the threshold the term is L(S) + (6 + e) x 4096 - L(T)
-        fields = [1] + [0] * 15
-        steps = lane.eliminate(lane.form_matrix(fields, 0, 7), 0, 7)
-        self.assertEqual(steps[0], (1, 1, 4096))
-        self.assertEqual(lane.group_terms(fields, 0, 7)[0], 4096)
-        fields = [16] + [0] * 15
-        steps = lane.eliminate(lane.form_matrix(fields, 0, 12), 0, 12)
-        self.assertEqual(steps[0], (1, 1, 4096))
-        self.assertEqual(lane.group_terms(fields, 0, 12)[0], 6 * 4096)
+        # Gs00 = 4 at e = 1 scores exactly 1 bit, L(64) + 7 x 4096 - L(4096)
+        fields = [16 * 32] + [0] * 15
+        steps = lane.eliminate(lane.form_matrix(fields, 0, 1), 0, 1)
+        self.assertEqual(steps[0], (64, 64, 4096))
+        self.assertEqual(lane.group_terms(fields, 0, 1)[0], 4096)
 
     def test_single_port(self):
-        # Rank 1 TPMI 0 sees only G00: log2(1 + G00 / 4), exactly 2 bits for Gs00 = 12 at e
-        # from 0 to 4, where the fields hold it exactly
-        for shift in range(5):
+        # Rank 1 TPMI 0 sees only G00: log2(1 + G00 / 4), exactly 2 bits for Gs00 = 12 at both
+        # shifts, and 23 bits for Gs00 = 4 (2^23 - 1), near the largest legal diagonal
+        for shift in range(lane.SHIFT_MAX + 1):
             fields = [0] * 16
             fields[0] = (12 << 8) >> shift
             self.assertEqual(lane.group_log2det(fields, 0, shift), 2 * 4096, shift)
+            fields[0] = ((1 << 23) - 1) << (10 - shift)
+            self.assertLessEqual(fields[0], FIELD_BOUND)
+            self.assertEqual(lane.group_log2det(fields, 0, shift), 23 * 4096, shift)
 
     def test_terms_at_most_the_widths_allow(self):
-        # Pivot k is below 2^(23 + k), every threshold is at least 2^12 and e is at most 12, so a
+        # Pivot k is below 2^(34 + k), every threshold is at least 2^12 and e is at most 1, so a
         # group term is at most (29 + 30 + 31 + 32) x 4096 and four of them stay below 2^21
         self.assertLess(4 * 122 * 4096, 1 << selector.CAPACITY_BITS)
-        top = 1 << 22
+        top = FIELD_BOUND
         extreme = [top, -top, top, -top, top, top, -top, top, -top, -top, top, -top, -top, top,
                    top, -top]
         for fields in (extreme, [-value for value in extreme], [top] * 16, [top] * 4 + [0] * 12):
-            for shift in (0, 6, 12):
+            for shift in range(lane.SHIFT_MAX + 1):
                 for c in range(62):
                     terms = lane.group_terms(fields, c, shift)
                     self.assertTrue(all(t >= 0 for t in terms), (c, shift))
                     self.assertLessEqual(sum(terms), 122 * 4096)
 
     def test_extremes_saturate_every_step(self):
-        # Fields at 2^22, the largest the Gram unit gives, saturate the results of all three
-        # steps for some candidate. M cannot saturate there: an entry sums 16 fields with
-        # weights of at most 2 in all, so |M| <= 2^22 + 2^8
-        top = 1 << 22
+        # Fields at 2^33, the largest the Gram unit gives, saturate the results of all three
+        # steps for some candidate. M cannot saturate there: an entry sums the 16 fields with
+        # weights whose real and imaginary parts come to at most 16 in all, so |M| <= 2^33 + 2^8
+        top = FIELD_BOUND
         extreme = [top, -top, top, -top, top, top, -top, top, -top, -top, top, -top, -top, top,
                    top, -top]
         for fields in (extreme, [-value for value in extreme]):
-            for shift in (0, 12):
+            for shift in range(lane.SHIFT_MAX + 1):
                 found = [c for c in range(62)
                          if saturated_widths(fields, c, shift) == set(lane.STEP_BITS)]
                 self.assertTrue(found, shift)
@@ -403,45 +409,56 @@ class MetricTest(unittest.TestCase):
                         self.assertLessEqual(max(abs(re), abs(im)), top + 256)
 
     def test_largest_legal_gram(self):
-        # Every sample -2048 - 2048j at the sigma2 floor, a full-scale alternating channel and
-        # random full-scale channels: nothing saturates in M or in any step
+        # Full-scale channels (every sample -2048 - 2048j, an alternating one, random signs, and
+        # rank 1 and 2 with one port at -2048 - 2048j on every row) at the sigma2 floor, next to
+        # it and at the largest noise_var and error power: no field, entry of M or step result
+        # saturates, and every term is at least 0
         import gram
         rng = random.Random(17)
+        corner = [(-2048, -2048), (2047, -2048), (-2048, 2047), (1500, 2047)]
+        other = [(-2048, -2048), (-2048, 2047), (2047, 2047), (-1700, -2048)]
         channels = [[(-2048, -2048)] * 256,
-                    [(2047, 2047), (-2048, -2048), (2047, 2047), (-2048, -2048)] * 64]
+                    [(2047, 2047), (-2048, -2048), (2047, 2047), (-2048, -2048)] * 64,
+                    corner * 64, (corner + other) * 32]
         for _ in range(2):
             channels.append([(rng.choice((-2048, 2047)), rng.choice((-2048, 2047)))
                              for _ in range(256)])
+        seen = set()
         for samples in channels:
-            groups, shifts = gram.scaled_gram(samples, 0, 0)
-            self.assertIn(shifts[0], (11, 12))
-            for fields, shift in zip(groups[:2], shifts):
-                for c in range(62):
-                    self.assertEqual(saturated_widths(fields, c, shift), set(), c)
-                    self.assertTrue(all(t >= 0 for t in lane.group_terms(fields, c, shift)), c)
+            for noise_var, errpow in ((0, 0), (1, 0), (0, 1), (3, 0), (0xFFFF, (1 << 20) - 1)):
+                groups, shifts = gram.scaled_gram(samples, noise_var, errpow)
+                seen.update(shifts)
+                for fields, shift in zip(groups, shifts):
+                    self.assertLessEqual(max(abs(value) for value in fields), FIELD_BOUND)
+                    for c in range(62):
+                        terms, widths = terms_and_saturations(fields, c, shift)
+                        self.assertEqual(widths, set(), (c, noise_var, errpow))
+                        self.assertTrue(all(t >= 0 for t in terms), c)
+        self.assertEqual(seen, {0, 1})
 
 
 class SelectorTest(unittest.TestCase):
 
     def test_empty_set(self):
         groups = [[1000] * 4 + [0] * 12] * 4
-        self.assertEqual(selector.select(0x5A, 0, groups, [0, 3, 7, 12]), 0x5A)
+        self.assertEqual(selector.select(0x5A, 0, groups, [0, 1, 1, 0]), 0x5A)
 
     def test_ties_go_to_lower_rank_then_tpmi(self):
         # A zero Gram gives zero for every candidate
         groups = [[0] * 16] * 4
         mask = codebook.coherence_mask(2) & ~0x3
-        result = selector.select(7, mask, groups, [0, 3, 6, 12])
+        result = selector.select(7, mask, groups, [0, 1, 1, 0])
         self.assertEqual((result >> 8) & 7, 1)
         self.assertEqual((result >> 11) & 31, 2)
         only_high_ranks = mask & ~((1 << 28) - 1) & ~(1 << 28)
-        result = selector.select(7, only_high_ranks, groups, [12, 0, 5, 0])
+        result = selector.select(7, only_high_ranks, groups, [1, 0, 1, 0])
         self.assertEqual(((result >> 8) & 7, (result >> 11) & 31), (2, 1))
 
     def test_order_independent(self):
         rng = random.Random(9)
-        groups, shifts = zip(*[gram_fields(random_channel(rng, 0, 3.0 * 5 ** g)) for g in range(4)])
-        self.assertEqual(len(set(shifts)), 3)
+        groups, shifts = zip(*[gram_fields(scaled_channel(rng, 0, 2.0 ** (3 + 7.2 * g)))
+                               for g in range(4)])
+        self.assertEqual(shifts, (0, 0, 0, 1))
         values = [(selector.capacity(groups, shifts, c), c) for c in range(62)]
         values.append((values[40][0], 3))
         reference = max(values, key=lambda v: (v[0], -v[1]))
@@ -455,7 +472,9 @@ class SelectorTest(unittest.TestCase):
 
     def test_beat_fields(self):
         rng = random.Random(4)
-        groups, shifts = zip(*[gram_fields(random_channel(rng, 1, 3.0 * 5 ** g)) for g in range(4)])
+        groups, shifts = zip(*[gram_fields(scaled_channel(rng, 1, 2.0 ** (3 + 7.2 * g)))
+                               for g in range(4)])
+        self.assertEqual(shifts, (0, 0, 0, 1))
         mask = codebook.coherence_mask(1)
         result = selector.select(200, mask, groups, shifts)
         values = {c: selector.capacity(groups, shifts, c) for c in range(62)
@@ -476,7 +495,7 @@ class SelectorTest(unittest.TestCase):
     def test_rank_without_candidates_reports_zero(self):
         groups = [[5000] * 4 + [100, 50] * 6] * 4
         mask = (1 << 28) - 1
-        result = selector.select(1, mask, groups, [0, 0, 2, 2])
+        result = selector.select(1, mask, groups, [0, 0, 1, 1])
         self.assertEqual(result >> 37, 0)
         self.assertNotEqual((result >> 28) & 0x1FF, 0)
 
