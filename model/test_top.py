@@ -281,33 +281,41 @@ class Results(unittest.TestCase):
         self.assertEqual(block.ue_count, 2)
         self.assertEqual(block.result_count, 2)
 
-    def test_group_shifts_reach_the_evaluator(self):
-        # A strong static UE at a low noise variance: every group needs a shift, and the beat
-        # is the selector's on the Gram unit's fields and shifts, not on the fields alone
+    def test_scaled_gram_reaches_the_evaluator(self):
+        # A strong static UE at a low noise variance and a full-scale one at noise_var 0: the beat
+        # is the selector's on the Gram unit's fields and shifts. The error power starts at 2^18
+        # and never falls below 2^(k - 1), so sigma2 is at least 4 and every group takes e = 0,
+        # although the full-scale channel would take e = 1 at sigma2 = 1
         import gram
         import predictor
         import rls
         import selector
-        elements = []
+        polynomial = []
         for e in range(256):
             sample = (((49 * e * e + 11 * e + 5) % 2801) - 1400,
                       ((91 * e * e + 7 * e + 19) % 2801) - 1400)
-            elements.append((sample, sample, sample))
-        beats = []
-        for h0, h1, h2 in elements:
-            word = 0
-            for n, (i, q) in enumerate((h0, h1, h2)):
-                word |= (field(i) | field(q) << 16) << (32 * n)
-            beats.append(word)
-        block = top.Boldo()
-        block.write(top.REG_FORGET, 3)
-        result = block.send(beats, make_user(100, noise_var=64, restart=1))
-        state = rls.run_ue(rls.initial_state(), elements, 3)
-        groups, shifts = gram.scaled_gram(predictor.predict(state, elements), 64, state["errpow"])
-        self.assertTrue(all(shift > 0 for shift in shifts), shifts)
-        self.assertEqual(result, [selector.select(100, top.MASK_ALL, groups, shifts)])
-        self.assertNotEqual(result, [selector.select(100, top.MASK_ALL, groups, [0] * 4)])
-        self.assertEqual((result[0] >> 8) & 7, 4)
+            polynomial.append((sample, sample, sample))
+        full_scale = [((-2048, -2048),) * 3] * 256
+        for elements, noise_var, rank in ((polynomial, 64, 4), (full_scale, 0, 1)):
+            beats = []
+            for occasions in elements:
+                word = 0
+                for n, (i, q) in enumerate(occasions):
+                    word |= (field(i) | field(q) << 16) << (32 * n)
+                beats.append(word)
+            block = top.Boldo()
+            block.write(top.REG_FORGET, 3)
+            state = rls.initial_state()
+            for restart in (1, 0):
+                result = block.send(beats, make_user(100, noise_var=noise_var, restart=restart))
+                state = rls.run_ue(state, elements, 3)
+                predicted = predictor.predict(state, elements)
+                groups, shifts = gram.scaled_gram(predicted, noise_var, state["errpow"])
+                self.assertGreaterEqual(state["errpow"], 4)
+                self.assertEqual(shifts, [0] * 4)
+                self.assertEqual(result, [selector.select(100, top.MASK_ALL, groups, shifts)])
+                self.assertEqual((result[0] >> 8) & 7, rank)
+        self.assertEqual(gram.scaled_gram([sample[2] for sample in full_scale], 0, 0)[1], [1] * 4)
 
     def test_dropped_frame_leaves_state(self):
         beats = make_beats(22)
