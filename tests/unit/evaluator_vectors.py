@@ -16,11 +16,13 @@ import rls  # noqa: E402
 import selector  # noqa: E402
 
 FULL = (1 << 62) - 1
-FIELD_BITS = 24
-SHIFT_BITS = 4
-BOUND = 1 << 22                 # largest field magnitude that the Gram unit gives
-TOP = (1 << 23) - 1
-BOTTOM = -(1 << 23)
+FIELD_BITS = 35
+SHIFT_BITS = 1
+GROUP_BITS = 16 * FIELD_BITS
+MATRIX_BITS = 4 * GROUP_BITS
+BOUND = 1 << 33                 # largest field magnitude that the Gram unit gives
+TOP = (1 << 34) - 1
+BOTTOM = -(1 << 34)
 HADAMARD = codebook.candidate_index(4, 3)
 MAX_UES = 32                    # the bench's vector memory
 
@@ -30,7 +32,7 @@ def gaussian(rng):
 
 
 def group_fields(matrix, shift):
-    """Q16.8 fields of Gs / 2^e from a 4x4 Gram matrix in units of Gs."""
+    """Q27.8 fields of Gs / 2^e from a 4x4 Gram matrix in units of Gs."""
     scale = 256.0 / 2 ** shift
     fields = [round(matrix[p][p].real * scale) for p in range(4)]
     for p, q in ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)):
@@ -54,9 +56,10 @@ def channel_gram(rng, paths, amplitude, noise=0.005):
 
 
 def shift_for(matrix):
-    """e as the Gram unit chooses it: the largest diagonal field between 2^21 and 2^22 when e > 0."""
+    """e as the Gram unit can give it: 1 where the largest diagonal field is 2^32 or more, else 0."""
     largest = round(max(matrix[p][p].real for p in range(4)) * 256)
-    return max(0, largest.bit_length() - 22)
+    assert largest <= BOUND
+    return int(largest >= 1 << 32)
 
 
 def channel_groups(rng, paths, amplitude, noise=0.005):
@@ -73,15 +76,18 @@ def channel_groups(rng, paths, amplitude, noise=0.005):
 
 
 def shifted_groups(rng, paths, shifts, noise=0.005):
-    """Four channel groups scaled so that group g has shift shifts[g]."""
+    """Four channel groups at the largest diagonal that the Gram unit gives with shift
+    shifts[g]: 2^25 (1 - 2^-10) at e = 0, so that the fields come just below 2^33, and 2^25 at
+    e = 1."""
     groups = []
     for shift in shifts:
         matrix = channel_gram(rng, paths, 1.0, noise)
         largest = max(matrix[p][p].real for p in range(4))
-        target = 2.0 ** (13.5 + shift) if shift < gram.SHIFT_MAX else 2.0 ** 25
+        target = 2.0 ** 25 * (1 - 2.0 ** -10) if shift == 0 else 2.0 ** 25
         matrix = [[value * target / largest for value in row] for row in matrix]
-        assert shift_for(matrix) == shift
-        groups.append(group_fields(matrix, shift))
+        fields = group_fields(matrix, shift)
+        assert max(abs(value) for value in fields) <= BOUND
+        groups.append(fields)
     return groups, list(shifts)
 
 
@@ -89,10 +95,10 @@ def pack(groups, shifts):
     word = 0
     for g, fields in enumerate(groups):
         for i, value in enumerate(fields):
-            word |= fixed.to_field(value, FIELD_BITS) << (384 * g + FIELD_BITS * i)
+            word |= fixed.to_field(value, FIELD_BITS) << (GROUP_BITS * g + FIELD_BITS * i)
     for g, shift in enumerate(shifts):
         assert 0 <= shift <= gram.SHIFT_MAX
-        word |= shift << (1536 + SHIFT_BITS * g)
+        word |= shift << (MATRIX_BITS + SHIFT_BITS * g)
     return word
 
 
@@ -155,18 +161,19 @@ def precoded_group(c, entries):
     return fields
 
 
-def small_pivots(mask, groups, shifts):
-    """(step, pivot, clamped) of every pivot of 1 to 3 at e >= 7 in a step whose results feed a
-    counted pivot, over the candidates of the mask."""
+def clamped_pivots(mask, groups, shifts):
+    """(step, e, rounded up) of every clamped pivot in a step whose results feed a counted pivot,
+    over the candidates of the mask. The clamp rounds up where T_k is not a multiple of
+    2^(6 + e)."""
     found = set()
     for fields, shift in zip(groups, shifts):
         for c in range(62):
-            if shift < 7 or not (mask >> c) & 1:
+            if not (mask >> c) & 1:
                 continue
             steps = lane.eliminate(lane.form_matrix(fields, c, shift), c, shift)
             for k, (diagonal, pivot, threshold) in enumerate(steps[:lane.rank_of(c) - 1]):
-                if pivot <= 3:
-                    found.add((k, pivot, not lane.unclamped(diagonal, threshold, shift)))
+                if not lane.unclamped(diagonal, threshold, shift):
+                    found.add((k, shift, threshold % (1 << (6 + shift)) != 0))
     return found
 
 
@@ -212,7 +219,7 @@ def cases(rng):
     # Register mask of fully coherent precoders only, nonCoherent UE
     yield 0x44, codebook.coherence_mask(0) & ~codebook.coherence_mask(1), channel_groups(rng, 0, 1.0)
     yield 0x55, FULL, ([[0] * 16] * 4, [0] * 4)
-    yield 0x56, FULL, ([[0] * 16] * 4, [7, 8, 12, 3])
+    yield 0x56, FULL, ([[0] * 16] * 4, [1, 0, 1, 1])
     yield 0x66, rng.getrandbits(62), channel_groups(rng, 0, 0.2)
     yield 0x88, 1 << 61, channel_groups(rng, 0, 3.0)
     yield 0x99, 0, channel_groups(rng, 0, 1.0)
@@ -221,89 +228,88 @@ def cases(rng):
     yield 0xCC, codebook.coherence_mask(2) & rng.getrandbits(62), channel_groups(rng, 1, 0.05)
     yield 0xDD, FULL, channel_groups(rng, 1, 10.0, noise=0.0)
 
-    # Every shift from 0 to 12 on full-rank and rank-2 channels
-    yield 0xE0, FULL, shifted_groups(rng, 0, (0, 1, 2, 3))
-    yield 0xE1, FULL, shifted_groups(rng, 0, (4, 5, 6, 7))
-    yield 0xE2, FULL, shifted_groups(rng, 0, (8, 9, 10, 11))
-    yield 0xE3, FULL, shifted_groups(rng, 2, (12, 6, 12, 1))
+    # Both shifts on full-rank, rank-1 and rank-2 channels at the largest diagonal of each
+    yield 0xE0, FULL, shifted_groups(rng, 0, (0, 1, 0, 1))
+    yield 0xE1, FULL, shifted_groups(rng, 2, (1, 0, 1, 1))
+    yield 0xE2, FULL, shifted_groups(rng, 1, (0, 0, 1, 0), noise=0.0)
 
-    # Fields at 2^22, the largest the Gram unit gives, saturate the results of every step for some
-    # candidate. An entry of M sums 16 fields with weights of at most 2 in all, so M stays within
-    # 2^22 + 2^8 there and cannot saturate.
+    # Fields at 2^33, the largest the Gram unit gives, saturate the results of every step for some
+    # candidate. An entry of M sums the 16 fields with weights whose real and imaginary parts come
+    # to at most 16 in all, so M stays within 2^33 + 2^8 there and cannot saturate.
     extreme = [BOUND, -BOUND, BOUND, -BOUND, BOUND, BOUND, -BOUND, BOUND, -BOUND, -BOUND, BOUND, -BOUND,
                -BOUND, BOUND, BOUND, -BOUND]
     inverted = [-field for field in extreme]
-    shifts = [0, 12, 6, 3]
+    shifts = [0, 1, 1, 0]
     for fields, shift in zip((extreme, inverted, extreme, inverted), shifts):
         assert any(saturated_widths(fields, c, shift) == set(lane.STEP_BITS) for c in range(62))
         assert all(max(abs(v) for entry in lane.form_matrix(fields, c, shift).values() for v in entry)
                    <= BOUND + 256 for c in range(62))
     yield 0xEE, FULL, ([extreme, inverted, extreme, inverted], shifts)
 
-    # Beyond the Gram unit's range, fields up to 2^23 - 1 saturate M and every step for some
+    # Beyond the Gram unit's range, fields up to 2^34 - 1 saturate M and every step for some
     # candidate, and indefinite groups saturate the steps
     full = [TOP] * 16
     assert saturated_widths(full, codebook.candidate_index(4, 4), 0) == {lane.M_BITS} | set(lane.STEP_BITS)
     yield 0x77, FULL, ([[TOP] * 4 + [TOP, BOTTOM] * 6, [BOTTOM] * 16, [TOP, 0, TOP, 0] + [BOTTOM, TOP, 0, 0] * 3,
-                        full], [5, 12, 9, 0])
+                        full], [1, 1, 0, 0])
 
-    # Groups in which saturating the results of step 0 or 1 one bit narrower changes a term of
-    # precoder rank 4 TPMI 3, and at e = 0 also of step 2. M is diagonal, and the pivots before
-    # the last sit at 1.5 and 1.9 times a power of two, so the last diagonal nearly doubles at
-    # each step. That needs fields above 2^22, which no channel gives.
-    narrow = eigen_group(HADAMARD, [12032, 1327940, 349269, 6500000])
-    assert BOUND < max(abs(v) for v in narrow) <= TOP
-    for shift in (0, 3, 7, 12):
-        for step in range(3 if shift == 0 else 2):
-            assert narrower_step_changes_terms(narrow, HADAMARD, shift, step), (shift, step)
-        assert saturated_widths(narrow, HADAMARD, shift) == set()
-    yield 0xF0, FULL, ([narrow, narrow, eigen_group(HADAMARD, [4096, 1 << 20, 1 << 19, 1 << 22]), narrow],
-                       [0, 3, 12, 7])
+    # Groups in which saturating the results of any one step one bit narrower changes the last
+    # term of precoder rank 4 TPMI 3. M is diagonal with a last entry just below 2^34, and the
+    # pivots before it sit just below twice a power of two, so the last diagonal nearly doubles
+    # at each step. That needs fields above 2^33, which no channel gives.
+    def narrow_group(shift):
+        identity = 256 >> shift
+        weights = [(512 >> shift) - 1 - identity, (472 >> shift) - identity, (472 >> shift) - identity]
+        return eigen_group(HADAMARD, weights + [TOP - sum(weights) - identity - 64])
+    narrow = [narrow_group(shift) for shift in (0, 1)]
+    for fields, shift in zip(narrow, (0, 1)):
+        assert BOUND < max(abs(v) for v in fields) <= TOP
+        for step in range(3):
+            assert narrower_step_changes_terms(fields, HADAMARD, shift, step), (shift, step)
+        assert saturated_widths(fields, HADAMARD, shift) == set()
+    yield 0xF0, FULL, ([narrow[0], narrow[1], eigen_group(HADAMARD, [4096, 1 << 20, 1 << 19, 1 << 32]), narrow[0]],
+                       [0, 1, 1, 0])
 
-    # The largest legal Gram (every sample -2048 - 2048j at the sigma2 floor), a full-scale
+    # The largest legal Gram (every sample -2048 - 2048j at the sigma2 floor, e = 1), a full-scale
     # alternating channel at the floor, then both beside the high-SNR Gram of the fault
     largest, largest_shifts = gram.scaled_gram([(-2048, -2048)] * 256, 0, 0)
-    assert largest_shifts == [12] * 4 and largest[0] == [1 << 21] * 4 + [1 << 21, 0] * 6
+    assert largest_shifts == [1] * 4 and largest[0] == [(1 << 32) - (1 << 7)] * 4 + [(1 << 32) - (1 << 7), 0] * 6
     alternating, alternating_shifts = gram.scaled_gram(
         [(2047, 2047), (-2048, -2048), (2047, 2047), (-2048, -2048)] * 64, 0, 0)
     yield 0xF1, FULL, (largest, largest_shifts)
     fault, fault_shifts = fault_groups(64)
-    assert min(fault_shifts) > 0
+    assert fault_shifts == [0] * 4
     yield 0x64, FULL, (fault, fault_shifts)
     yield 0x65, FULL, fault_groups(1024)
     yield 0xF2, codebook.coherence_mask(1), ([largest[0], alternating[0], fault[1], alternating[2]],
                                              [largest_shifts[0], alternating_shifts[0], fault_shifts[1],
                                               alternating_shifts[2]])
 
-    # High-SNR rank-deficient groups: exactly rank 1, 2 and 3 at noise_var 0 to 64, e from 5 to 12
-    for ue_index, rank, noise_var in ((0xB1, 1, 0), (0xB2, 2, 4), (0xB3, 3, 64), (0xB4, 1, 16)):
+    # High-SNR rank-deficient groups: exactly rank 1, 2 and 3 at noise_var 0 to 64. Rank 1 at
+    # noise_var 0 has a port at full scale on every row and takes e = 1
+    for ue_index, rank, noise_var, shift in ((0xB1, 1, 0, 1), (0xB2, 2, 4, 0), (0xB3, 3, 64, 0), (0xB4, 1, 16, 0)):
         groups, shifts = deficient_groups(rng, rank, noise_var)
-        assert min(shifts) >= 5
+        assert shifts == [shift] * 4
         yield ue_index, FULL, (groups, shifts)
 
-    # Pivots of 1 to 3 at high e, which the elimination uses with exponents 0 and 1. At e = 7
-    # M = A + 2 I for candidate rank 4 TPMI 3 (T0 = 16384, 2^(6 + e) = 2^13): S0 = 3, then S11 = 2
-    # clamped to 3 at T1 = 24576, and S0 = 1 clamped to 2, then S11 = 0 clamped to 2. At e = 8,
-    # M = A + I: S0 = S11 = 3 and S22 = 0 clamped to 3 at T2 = 36864. At e = 12 candidate rank 4
-    # TPMI 0 sees the fields themselves, and a zero S0 is clamped to 1 beside a coupled layer, so
-    # that S11 = 100 - |7 + 2j|^2 is exact. These groups are indefinite, because the identity
-    # holds the pivots of a positive group above the clamps of 3.
-    pivot_groups = [precoded_group(HADAMARD, {(0, 0): 1, (1, 1): -1, (2, 2): 500, (3, 3): 4000}),
-                    precoded_group(HADAMARD, {(0, 0): -1, (1, 1): -2, (2, 2): 1, (3, 3): 998}),
-                    precoded_group(HADAMARD, {(0, 0): 2, (1, 1): 1, (2, 2): -1, (3, 3): 999}),
-                    [0, 16 * 100, 16 * 50, 16 * 3000, 16 * 7, 16 * 2] + [0] * 10]
-    yield 0xF3, FULL, (pivot_groups, [7, 7, 8, 12])
+    # Clamped pivots in every step at both shifts, with T_k rounded up by the clamp where it is not
+    # a multiple of 2^(6 + e). M = A + s 2^(4 - e) I for candidate rank 4 TPMI 3, and these
+    # groups are indefinite, because the identity holds the pivots of a positive group above
+    # their clamps.
+    clamp_groups = [precoded_group(HADAMARD, {(0, 0): -300, (1, 1): 1000, (2, 2): -200, (3, 3): 4000}),
+                    precoded_group(HADAMARD, {(0, 0): 70, (1, 1): -100, (2, 2): 300, (3, 3): 4000}),
+                    precoded_group(HADAMARD, {(0, 0): 6, (1, 1): 4, (2, 2): -128, (3, 3): 1000}),
+                    precoded_group(HADAMARD, {(0, 0): 300, (1, 1): -40, (2, 2): -90, (3, 3): 999})]
+    yield 0xF3, FULL, (clamp_groups, [0, 0, 1, 1])
 
     # T_k reaches 2^(14 + k) at every step for candidate rank 4 TPMI 3 (s = 16) with pivots just
-    # below powers of two, at e = 0, 4 and 12, beside a positive group at e = 9 whose S22 = 0 is
-    # clamped to 2 at T2 = 36864 (M = A, the identity rounds away)
+    # below powers of two, at both shifts
     def largest_threshold_group(shift):
         identity = 256 >> shift
         return precoded_group(HADAMARD, {(0, 0): 65535 - identity, (1, 0): 181, (1, 1): 65537 - identity,
                                          (2, 0): 181, (2, 1): 128, (2, 2): 65538 - identity, (3, 3): 5000})
-    yield 0xF4, FULL, ([largest_threshold_group(0), largest_threshold_group(4),
-                        precoded_group(HADAMARD, {(0, 0): 6, (1, 1): 4, (2, 2): 0, (3, 3): 1000}),
-                        largest_threshold_group(12)], [0, 4, 9, 12])
+    yield 0xF4, FULL, ([largest_threshold_group(0), largest_threshold_group(1),
+                        largest_threshold_group(1), largest_threshold_group(0)], [0, 1, 1, 0])
 
 
 def main():
@@ -313,17 +319,18 @@ def main():
     lines = []
     capacity_lines = []
     seen_shifts = set()
-    pivots = set()
+    clamps = set()
     thresholds = set()
-    # One hex line per UE: {beat[63:0], 2'b0, cand_mask[61:0], ue_index[7:0], gram_shift[15:0],
-    # gram_matrix[1535:0]} and in the second file the capacity of every candidate c in bits 24c+20:24c
+    # One hex line per UE: {beat[63:0], 2'b0, cand_mask[61:0], ue_index[7:0], gram_shift[3:0],
+    # gram_matrix[2239:0]} and in the second file the capacity of every candidate c in bits 24c+20:24c
     for ue_index, mask, (groups, shifts) in cases(rng):
         seen_shifts.update(shifts)
-        pivots |= small_pivots(mask, groups, shifts)
+        clamps |= clamped_pivots(mask, groups, shifts)
         thresholds |= largest_thresholds(mask, groups, shifts)
         expected = selector.select(ue_index, mask, groups, shifts)
-        word = expected << 1624 | mask << 1560 | ue_index << 1552 | pack(groups, shifts)
-        lines.append(f"{word:0422x}")
+        low = MATRIX_BITS + 4 * SHIFT_BITS
+        word = expected << (low + 72) | mask << (low + 8) | ue_index << low | pack(groups, shifts)
+        lines.append(f"{word:0{(low + 136) // 4}x}")
         capacities = 0
         for c in range(62):
             capacities |= selector.capacity(groups, shifts, c) << (24 * c)
@@ -331,9 +338,10 @@ def main():
     assert seen_shifts == set(range(gram.SHIFT_MAX + 1))
     assert len(lines) <= MAX_UES
 
-    # Pivots of 1, 2 and 3 in every step at e >= 7, each also clamped, and T_k at its bound
-    assert {(k, pivot) for k, pivot, _clamped in pivots} == {(k, p) for k in range(3) for p in (1, 2, 3)}, pivots
-    assert {pivot for _k, pivot, clamped in pivots if clamped} == {1, 2, 3}, pivots
+    # Clamped pivots in every step at both shifts, rounded up in steps 1 and 2 (T_0 is a multiple
+    # of 2^(6 + e) for every s), and T_k at its bound
+    assert {(k, shift) for k, shift, _up in clamps} == {(k, e) for k in range(3) for e in (0, 1)}, clamps
+    assert {(k, shift) for k, shift, up in clamps if up} == {(k, e) for k in (1, 2) for e in (0, 1)}, clamps
     assert thresholds == {0, 1, 2, 3}, thresholds
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
