@@ -61,12 +61,12 @@ static int bit_length(wide x)
 
 int64_t lane_log2(int64_t x, int *flags)
 {
-    if (x <= 0 || x >= ((int64_t)1 << 27)) {
+    if (x <= 0 || x >= ((int64_t)1 << 38)) {
         *flags |= 2;
         return 0;
     }
     int exponent = bit_length(x) - 1;
-    int64_t mantissa = (x << (26 - exponent)) - ((int64_t)1 << 26);
+    int64_t mantissa = (int64_t)(((wide)x << 26) >> exponent) - ((int64_t)1 << 26);
     int index = (int)(mantissa >> 20);
     int64_t fraction = (mantissa >> 10) & 1023;
     int64_t slope = table[index + 1] - table[index];

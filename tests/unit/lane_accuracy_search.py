@@ -22,9 +22,9 @@ from codebook import CANDIDATES, INVERSE_POWER, padded_column  # noqa: E402
 
 KERNEL_SOURCE = os.path.join(HERE, "lane_accuracy_search.c")
 
-# Legal inputs: G / sigma2 up to 2^25, fields of Gs / 2^e at most 2^22
+# Legal inputs: G / sigma2 up to 2^25, fields of Gs / 2^e at most 2^33
 DIAGONAL_LIMIT = 2.0 ** 25
-FIELD_BOUND = 1 << 22
+FIELD_BOUND = 1 << 33
 SHIFTS = range(lane.SHIFT_MAX + 1)
 
 CHUNK = 2048
@@ -120,10 +120,11 @@ def lane_terms(library, fields, shifts, groups, candidates):
 # FIELDS AND FLOATING-POINT REFERENCES
 def legal_shifts(top):
     """Shifts e that the Gram unit can give a group whose largest diagonal of
-    G / sigma2 is top: the largest field of Gs / 2^e lies in [2^20, 2^22) when
-    e > 0, and below 2^22 when e = 0."""
+    G / sigma2 is top: the largest field of Gs / 2^e lies in [2^31, 2^33) when
+    e > 0, and below 2^33 when e = 0. This takes in every sigma2, so it allows
+    e = 1 from 2^24 on, where the Gram unit gives it at 2^25 only."""
     field = top * 256.0
-    return [e for e in SHIFTS if field < 2.0 ** (22 + e) and (e == 0 or field >= 2.0 ** (20 + e))]
+    return [e for e in SHIFTS if field < 2.0 ** (33 + e) and (e == 0 or field >= 2.0 ** (31 + e))]
 
 
 def to_fields(gram, shifts):
@@ -170,10 +171,10 @@ def gaussian(rng, *shape):
     return rng.standard_normal(shape) + 1j * rng.standard_normal(shape)
 
 
-def random_gram(rng, largest_shift=lane.SHIFT_MAX):
+def random_gram(rng, largest_shift=lane.SHIFT_MAX, smallest_shift=0):
     """One positive semi-definite Gram of one of three kinds, its largest
     diagonal log-uniform up to the legal limit or up to what the largest shift
-    allows, and a shift e for it."""
+    allows, from where the smallest shift is legal, and a shift e for it."""
     kind = int(rng.integers(len(KINDS)))
     rank = int(rng.integers(1, 5))
     if kind == 0:
@@ -198,20 +199,21 @@ def random_gram(rng, largest_shift=lane.SHIFT_MAX):
         spectrum[0] = 1
         gram = (unitary * spectrum) @ unitary.conj().T
     gram = (gram + gram.conj().T) / 2
-    limit = min(DIAGONAL_LIMIT, 2.0 ** (14 + largest_shift)) * (1 - 2.0 ** -30)
-    top = limit if rng.random() < 0.05 else min(2.0 ** rng.uniform(-6, 25), limit)
-    shifts = [e for e in legal_shifts(top) if e <= largest_shift]
+    limit = min(DIAGONAL_LIMIT, 2.0 ** (25 + largest_shift)) * (1 - 2.0 ** -30)
+    lowest = -6 if smallest_shift == 0 else 23 + smallest_shift
+    top = limit if rng.random() < 0.05 else min(2.0 ** rng.uniform(lowest, 25), limit)
+    shifts = [e for e in legal_shifts(top) if smallest_shift <= e <= largest_shift]
     return kind, gram * (top / np.max(gram.diagonal().real)), shifts[int(rng.integers(len(shifts)))]
 
 
 # RANDOM PHASE
-def search_chunk(library, seed, chunk, keep, bounds, largest_shift):
+def search_chunk(library, seed, chunk, keep, bounds, largest_shift, smallest_shift):
     rng = np.random.default_rng([seed, chunk])
     kinds = np.zeros(CHUNK, np.int32)
     shifts = np.zeros(CHUNK, np.int32)
     grams = np.zeros((CHUNK, 4, 4), complex)
     for n in range(CHUNK):
-        kinds[n], grams[n], shifts[n] = random_gram(rng, largest_shift)
+        kinds[n], grams[n], shifts[n] = random_gram(rng, largest_shift, smallest_shift)
     fields = to_fields(grams, shifts)
     groups = np.repeat(np.arange(CHUNK), 62)
     candidates = np.tile(np.arange(62, dtype=np.int32), CHUNK)
@@ -408,8 +410,9 @@ def model_value(function, *args):
 
 
 def edge_groups():
-    """Fields that the random Grams rarely give: the zero Gram, which is clamped at
-    high e, and fields at the limit 2^22, which saturate step results."""
+    """Fields that the random Grams rarely give: the zero Gram, whose pivots sit
+    on their thresholds, and fields at the limit 2^33, which saturate step
+    results."""
     top = FIELD_BOUND
     signs = (1, -1, 1, -1, 1, 1, -1, 1, -1, -1, 1, -1, -1, 1, 1, -1)
     return [np.zeros(16, np.int64), np.array(signs) * top, np.array(signs) * -top,
@@ -421,8 +424,8 @@ def check_against_model(library, rng, count, extra):
     legal fields at every shift, on the edge fields at every shift for every
     candidate and on the worst terms found."""
     mismatches = 0
-    for _ in range(count):
-        _, gram, e = random_gram(rng)
+    for n in range(count):
+        _, gram, e = random_gram(rng, smallest_shift=n % 2)
         fields = to_fields(gram[None], [e])[0]
         extra.append((fields, e, int(rng.integers(62))))
     extra += [(fields, e, c) for fields in edge_groups() for e in SHIFTS for c in range(62)]
@@ -436,13 +439,14 @@ def check_against_model(library, rng, count, extra):
                   % (c, e, " ".join(map(str, fields)), found, total[0], expected))
     flag = ctypes.c_int(0)
     lib = kernel(library)
-    for _ in range(count):
-        x = max(int(rng.integers(1, 1 << 27)) >> int(rng.integers(0, 27)), 1)
+    logs = [max(int(rng.integers(1, 1 << 38)) >> int(rng.integers(0, 38)), 1)
+            for _ in range(count)]
+    for x in logs + [1, (1 << 27) - 1, 1 << 27, (1 << 38) - 1]:
         expected = model_value(lane.log2_fixed, x)
         if expected is None or lib.lane_log2(x, ctypes.byref(flag)) != expected:
             mismatches += 1
             print("MISMATCH log2 of %d: model %s" % (x, expected))
-    return mismatches, len(extra) + count
+    return mismatches, len(extra) + len(logs) + 4
 
 
 def main():
@@ -460,6 +464,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--largest-shift", type=int, default=lane.SHIFT_MAX,
                         help="draw only Grams whose shift e is at most this")
+    parser.add_argument("--smallest-shift", type=int, default=0,
+                        help="draw only Grams whose shift e is at least this")
     parser.add_argument("--model", default=MODEL, help="folder of the reference model")
     parser.add_argument("--bound", type=float,
                         help="one bound in bits for every term, in place of the analytic bound")
@@ -485,7 +491,7 @@ def main():
         keep = max(1, -(-args.climbs // (2 * len(CLASSES))))
         with ProcessPoolExecutor(jobs) as pool:
             futures = [pool.submit(search_chunk, library, args.seed, n, keep, bounds,
-                                   args.largest_shift)
+                                   args.largest_shift, args.smallest_shift)
                        for n in range(chunks)]
             for future in futures:
                 result = future.result()
@@ -524,13 +530,23 @@ def main():
              totals["saturated"], totals["log_range"], totals["undefined"]))
     if totals["unshifted"]:
         print("mean |error| at e = 0: %.5f bits" % (totals["sum_error"] / totals["unshifted"]))
-    print("e = 0: rank  s  candidates  largest |error| random, searched  bound (bits)")
+    print("largest |error| (bits) by row, random and after the search, and the bound")
+    print("rank   s  TPMI    " + "".join("  e = %d: random  searched  (at TPMI)     bound" % e
+                                          for e in SHIFTS))
     for key in CLASSES:
         members = MEMBERS[key]
-        top = max(members, key=lambda c: largest[0, c])
-        print("       %4d  %2d  %10d  %15.4f  %8.4f  %12.4f  worst at TPMI %d"
-              % (key[0], key[1], len(members), random_largest[0, members].max(), largest[0, top],
-                 bounds[0, members].max(), CANDIDATES[top].tpmi))
+        tpmis = [CANDIDATES[c].tpmi for c in members]
+        line = "%4d  %2d  %-8s" % (key[0], key[1], "%d to %d" % (tpmis[0], tpmis[-1])
+                                   if len(tpmis) > 1 else str(tpmis[0]))
+        for e in SHIFTS:
+            top = max(members, key=lambda c: largest[e, c])
+            if counts[e]:
+                line += "  %14.4f  %8.4f  %9s" % (random_largest[e, members].max(),
+                                                 largest[e, top], "(%d)" % CANDIDATES[top].tpmi)
+            else:
+                line += "  %14s  %8s  %9s" % ("-", "-", "")
+            line += "  %8.4f" % bounds[e, members].max()
+        print(line)
     print(" e     groups  largest |error|  its bound  at                              "
           "exact Gram  saturated  in rank")
     for e in SHIFTS:
@@ -562,6 +578,10 @@ def main():
         failures.append("%d legal terms took a log out of range" % totals["log_range"])
     if mismatches:
         failures.append("%d terms differ from the model" % mismatches)
+    unbounded = [(e, c) for e in SHIFTS for c in range(62) if not np.isfinite(bounds[e, c])]
+    if unbounded:
+        failures.append("no bound for %s" % ", ".join(
+            "%s at e = %d" % (describe(c), e) for e, c in unbounded[:8]))
     over = [(e, c) for e in SHIFTS for c in range(62) if largest[e, c] > bounds[e, c]]
     if over:
         failures.append("error above the bound for %s" % ", ".join(
