@@ -69,7 +69,7 @@ predicted samples          Q1.11, 12 bits               saturated
 RLS coefficients ``w``     Q2.14, 16 bits               each of I and Q
 RLS state                  20 bits a field              P and error power, see :ref:`rls-engine`
 noise variance             unsigned 16 bits, LSB 2^-20  from TUSER
-scaled Gram entries        Q16.8 of Gs / 2^e, 24 bits   e from 0 to 12 for each group, see :ref:`predictor-gram`
+scaled Gram entries        Q27.8 of Gs / 2^e, 35 bits   e is 0 or 1 for each group, see :ref:`predictor-gram`
 capacity (result beat)     unsigned, LSB 2^-5 and 2^-2  mean over the four groups
 =========================  ===========================  ===========================================
 

@@ -146,11 +146,10 @@ For one group with scaled Gram Gs and candidate c, a lane computes
 
     C = log2 det(I + W^H Gs W) = log2 det(M) - rank log2(s),   M = V^H Gs V + s I
 
-The lane is given the group's fields in Q16.8 of Gs / 2^e and the group's shift e (0 to 12, see
+The lane is given the group's fields in Q27.8 of Gs / 2^e and the group's shift e (0 or 1, see
 :ref:`predictor-gram`, section Scaling). It works on M / 2^e, whose identity part is s 2^-e, and carries
-the same factor in the thresholds, so each pivot term is still a log of a pivot of I + W^H Gs W.
-
-as a sum of pivot terms in units of 2^-12. Working on M avoids the constant 1/12 entirely. Every
+the same factor in the thresholds, so each pivot term is still a log of a pivot of I + W^H Gs W. C is
+formed as a sum of pivot terms in units of 2^-12. Working on M avoids the constant 1/12 entirely. Every
 candidate is treated as a 4x4 problem, because the zero columns of V beyond the rank give M the
 diagonal s and no coupling there. All arithmetic below is integer and exact unless a rounding is
 named, and every rounding is half to even.
@@ -158,21 +157,23 @@ named, and every rounding is half to even.
 **Form.** Each entry of A = V^H Gs V is a signed sum of the 16 fields with coefficients from -2 to 2
 (diagonal field p takes Re(conj(x_p) y_p), and the pair p < q with Gs_pq = a + jb takes Re(u) + Re(w)
 on a and Im(w) - Im(u) on b, where u = conj(x_p) y_q, w = conj(x_q) y_p and x, y are the two columns).
-The sum is exact in 29 bits (LSB 2^-8) and is taken in units of 2^-10, where the diagonal adds the
-identity (s / 4) 2^(12 - e), which is exact for every e. The entry is rounded by 6 bits and saturated
-to 24 bits, so M / 2^e is Q20.4 (LSB 2^-4). Fields of a Gram from a channel are at most 2^22 in
-magnitude, so no entry saturates.
+The sum is exact in 40 bits (LSB 2^-8) and is taken in units of 2^-10 (42 bits), where the diagonal
+adds the identity (s / 4) 2^(12 - e), which is exact at both shifts. The entry is rounded by 6 bits
+and saturated to 35 bits, so M / 2^e is Q31.4 (LSB 2^-4). Fields of a Gram from a channel are at most
+2^33 in magnitude, and an entry then stays within 2^33 + 2^8, so no entry saturates.
 
 **Elimination.** We reduce M by scaled fraction-free elimination. Step k (k = 0, 1, 2) uses the pivot
 P_k of the current matrix S (S = M at step 0) and its exponent e_k, the position of the leading one of
-P_k. For every remaining pair k < j, i <= j (lower triangle) it forms the exact numerator
+P_k (5 to 35). For every remaining pair k < j, i <= j (lower triangle) it forms the exact numerator
 
     N_ji = P_k S_ji - S_jk conj(S_ik)
 
-(for a diagonal, P_k S_jj - S_jk conj(S_jk)) and keeps round(N_ji / 2^e_k), saturated to 25, 26 and
-27 bits after steps 0, 1 and 2. The result equals the Schur complement times P_k / 2^e_k, a factor in
+(for a diagonal, P_k S_jj - S_jk conj(S_jk)) and keeps round(N_ji / 2^e_k), saturated to 36, 37 and
+38 bits after steps 0, 1 and 2. The result equals the Schur complement times P_k / 2^e_k, a factor in
 [1, 2), so no reciprocal is needed, and the only rounding is one at the LSB of the result.
-Cancellation, which is what makes a near-singular M hard, happens inside the exact numerator.
+Cancellation, which is what makes a near-singular M hard, happens inside the exact numerator. For a
+Gram from a channel S stays positive semi-definite up to rounding, so each step at most doubles its
+largest entry, and with M within 2^33 + 2^8 no result saturates.
 
 **Thresholds and clamp.** The threshold chain follows the accumulated factor of the pivots. It is kept
 in units 2^(6 + e) times finer than M's LSB, which makes its start the same at every shift:
@@ -184,28 +185,29 @@ current diagonal, taken as a signed number, pivot k is unclamped when 2^(6 + e) 
 and the pivot's term is L(S) + (6 + e) 4096 - L(T_k), the log of pivot k of I + W^H Gs W. Otherwise
 P_k = ceil(T_k / 2^(6 + e)) and the term is 0. This is the clamp of the pivots of I + W^H Gs W at 1, so
 a Gram that rounding made slightly indefinite still gives positive pivots and terms of at least 0. P_k
-is the pivot of the elimination and of the threshold chain in both cases. It is at least 1, and a pivot
-of 1 has exponent 0, at which the step's results are exact. A layer beyond the candidate's rank
-(k >= rank) gives a term of 0 whatever its pivot, because its diagonal is rounded to M's LSB and its
-threshold to a finer one. The thresholds never fall, because P_k / 2^e_k is at least 1.
+is the pivot of the elimination and of the threshold chain in both cases. Because T_k is at least 2^12,
+P_k is at least 2^(6 - e), so e_k is at least 5. A layer beyond the candidate's rank (k >= rank) gives
+a term of 0 whatever its pivot, because its diagonal is rounded to M's LSB and its threshold to a finer
+one. The thresholds never fall, because P_k / 2^e_k is at least 1.
 
-**Logarithm.** L(x) for an integer x from 1 to 2^27 - 1 is
+**Logarithm.** L(x) for an integer x from 1 to 2^38 - 1 is
 
-    e = floor(log2 x),   f = x 2^(26-e) - 2^26,   i = f[25:20],   r = f[19:10]
+    e = floor(log2 x),   f = floor(x 2^(26-e)) - 2^26,   i = f[25:20],   r = f[19:10]
 
     L(x) = 4096 e + B[i] + round((B[i+1] - B[i]) r / 2^10)
 
-with the table B[i] = round(4096 log2(1 + i / 64)) for i = 0 to 64 (B[0] = 0, B[64] = 4096). The model
-builds B with integer arithmetic, and the RTL holds B[i] and the slope B[i+1] - B[i] (7 bits) as
-constants. L is monotonic and within 1.3 LSB of 4096 log2 x.
+with the table B[i] = round(4096 log2(1 + i / 64)) for i = 0 to 64 (B[0] = 0, B[64] = 4096). For
+e > 26 the bits of x below e - 26 are dropped, which changes nothing because only f[25:10] is used. The
+model builds B with integer arithmetic, and the RTL holds B[i] and the slope B[i+1] - B[i] (7 bits) as
+constants. L fits 18 bits, is monotonic and is within 1.3 LSB of 4096 log2 x.
 
 **Group term.** The term of one group is
 
     C_g = sum over k of the pivot terms
 
 in units of 2^-12, at least 0, and for a Gram from a channel at most 4 log2(1 + 2^25) bits (about
-100 x 4096). The capacity of a candidate is the exact sum of its four
-group terms, 21 bits unsigned. This is what the selector compares.
+100 x 4096). The capacity of a candidate is the exact sum of its four group terms, 21 bits unsigned.
+This is what the selector compares.
 
 **Accuracy.** We bound the error of a group term C_g against log2 det(I + W^H Gs W) in floating point on
 the same fields and shift, so Gs is the Gram as the lane receives it. Let N = I + W^H Gs W, of size r
@@ -227,73 +229,66 @@ these parts.
   layers only through their coupling to it, which adds about eta per layer.
 - Logarithm. Each of the 2 r values of L is within 1.3 LSB.
 
-The sum holds while the spectral norm of F stays below 1 - eta, and this sets the largest shift with a
-bound. ``tests/unit/lane_accuracy_search.py`` evaluates the bound for every candidate and shift, and
-the table gives it in bits. Against the Gram before its rounding to 2^-8, a term at e = 0 can move by at
-most 0.016 bits more.
+The sum holds while the spectral norm of F stays below 1 - eta, which it does at both shifts for every
+candidate. None of the parts depends on the size of Gs, so the bound holds for a rank-deficient group at
+high SNR as for any other. ``tests/unit/lane_accuracy_search.py`` evaluates the bound for every
+candidate at both shifts, and the table gives it in bits with the largest errors found. Against the
+Gram before its rounding to 2^-8, a term at e = 0 can move by at most 0.016 bits more.
 
-====  ==  ========  ==============  ====================  ==========================
-rank  s   TPMI      bound at e = 0  largest e with bound  largest error found, e = 0
-                                    (bound there)
-====  ==  ========  ==============  ====================  ==========================
-1     4   0 to 27   0.025           5 (1.99)              0.011
-2     4   0 to 13   0.052           3 (1.73)              0.032
-2     8   14 to 21  0.033           4 (2.89)              0.016
-3     4   0 to 2    0.115           2 (1.95)              0.065
-3     12  3 to 6    0.046           3 (0.60)              0.021
-4     4   0         0.212           1 (0.73)              0.094
-4     8   1, 2      0.104           2 (0.80)              0.044
-4     16  3, 4      0.059           3 (0.97)              0.020
-====  ==  ========  ==============  ====================  ==========================
+====  ==  ========  ==============  ==============  ====================  ====================
+rank  s   TPMI      bound at e = 0  bound at e = 1  largest error found,  largest error found,
+                                                    e = 0                 e = 1
+====  ==  ========  ==============  ==============  ====================  ====================
+1     4   0 to 27   0.025           0.050           0.011                 0.022
+2     4   0 to 13   0.052           0.112           0.032                 0.064
+2     8   14 to 21  0.033           0.067           0.016                 0.029
+3     4   0 to 2    0.115           0.276           0.062                 0.115
+3     12  3 to 6    0.046           0.093           0.021                 0.035
+4     4   0         0.212           0.729           0.096                 0.168
+4     8   1, 2      0.104           0.228           0.044                 0.079
+4     16  3, 4      0.059           0.119           0.024                 0.042
+====  ==  ========  ==============  ==============  ====================  ====================
 
-The search program runs the lane's arithmetic in C. In every run it checks each pivot term bit for bit
-against ``model/lane.py`` on about 1,000 random legal groups at every shift, on the zero Gram and on
-fields at 2^22 at every shift for all 62 candidates, and on the worst terms found. Its random Grams are
-rank 1 to 4 channels with and without a noise floor, channels whose paths lie along layers of the
-codebook, and random spectra with zeros. Their largest diagonal is log-uniform up to the legal 2^25,
-and each takes a shift that the Gram unit can give it. From the terms of each row nearest their bound,
-local searches move the Gram in ways that keep it positive semi-definite and its shift legal. At e = 0,
+The search program runs the lane's arithmetic in C, with 128-bit products. In every run it checks each
+pivot term bit for bit against ``model/lane.py`` on about 1,000 random legal groups, half of them at
+e = 1, on the zero Gram and on fields at 2^33 at both shifts for all 62 candidates, and on the worst
+terms found, and L on random inputs up to 2^38 - 1. Its random Grams are rank 1 to 4 channels with and
+without a noise floor, channels whose paths lie along layers of the codebook, and random spectra with
+zeros. Their largest diagonal is log-uniform up to the legal 2^25, and each takes a legal shift: e = 0
+at any size, and e = 1 from a largest diagonal of 2^24 on, which takes in more than the Gram unit gives
+(e = 1 at 2^25 only). From the terms of each row nearest their bound, local searches move the Gram in
+ways that keep it positive semi-definite and its shift legal. At e = 0,
 
     python3 tests/unit/lane_accuracy_search.py --seed 7 --largest-shift 0 --groups 1048576 \
-        --climbs 64 --steps 1000
+        --climbs 64 --steps 1000 --jobs 3
 
-scored 65,011,712 random and 4,096,000 searched terms in 231 s on 4 cores with 0 mismatches in 6,158
-terms and logs. The largest errors are in the table. For rank 4 TPMI 0 the largest is 0.066 bits among
-the random terms and 0.094 after the search, 0.44 of its bound. The mean error is 0.0025 bits, and
-nothing saturates. With ``--largest-shift 0`` alone the program scores 4,063,232 random and 204,800
-searched terms in 30 s. It exits 1 when a term differs from the model, when a legal term saturates an
-entry of M or a step result, or when an error exceeds its bound or ``--bound`` (with
-``--largest-shift 0 --bound 0.05`` it fails on rank 3 TPMI 2 and rank 4 TPMI 0).
+scored 65,011,712 random and 4,096,000 searched terms in 196 s with 0 mismatches in 2,752 terms and
+logs. At e = 1,
 
-Above the shifts in the table there is no bound, and on rank-deficient groups the error grows with e to
-many bits. The Gram rounds at 2^(e - 8) and M at 2^(e - 4) in Gs units against an identity of s, so at
-high SNR the null directions of a rank-deficient group keep pivots of a few LSBs of M that are mostly
-rounding. They score spurious terms of log2(1 + error). When one comes first in the elimination, its
-rounding can also make the minor with a strong direction negative, and the strong direction is then
-clamped and its term (up to about 25 bits) is lost. With a clamped pivot of 1 the same cancellation
-saturates step results from e = 7. Over every shift,
+    python3 tests/unit/lane_accuracy_search.py --seed 7 --smallest-shift 1 --groups 262144 \
+        --climbs 64 --steps 500 --jobs 3
 
-    python3 tests/unit/lane_accuracy_search.py --seed 7 --groups 1048576 --climbs 64 --steps 500
+scored 16,252,928 random and 2,048,000 searched terms in 88 s, and over both shifts
 
-scored 65,011,712 random terms (626,130 groups at e = 0 and 32,000 to 58,000 at each other e) and
-2,048,000 searched terms in 159 s. It found the largest errors below, with much the same figures
-against the Gram before its rounding, and exits 1 on the saturated terms. Every saturated step result
-reaches a pivot within the rank. The local searches start only from terms with a bound, so the figures
-from e = 6 up come from the random terms. No term exceeds its bound at a shift that has one.
+    python3 tests/unit/lane_accuracy_search.py --seed 7 --groups 1048576 --climbs 64 --steps 500 \
+        --jobs 3
 
-=========================  ====  ====  ====  ====  ===  ==  ==  ==  ===  ===  ===  ===
-e                          1     2     3     4     5    6   7   8   9    10   11   12
-=========================  ====  ====  ====  ====  ===  ==  ==  ==  ===  ===  ===  ===
-largest error (bits)       0.13  0.27  0.49  0.94  2.3  14  35  36  41   53   61   63
-terms saturating a step    0     0     0     0     0    0   5   45  192  284  684  521
-=========================  ====  ====  ====  ====  ===  ==  ==  ==  ===  ===  ===  ===
+scored 65,011,712 random terms (1,006,346 groups at e = 0 and 42,230 at e = 1) and 2,048,000 searched
+terms in 131 s. The table gives the largest errors of these runs and of the short run below. For rank 4
+TPMI 0 the largest is 0.096 bits at e = 0 and 0.168 bits at e = 1, 0.45 and 0.23 of its bounds. The
+mean error at e = 0 is 0.0025 bits, and no term saturates an entry of M or a step result. With
+``--largest-shift 0 --jobs 3`` alone the program scores 4,063,232 random and 204,800 searched terms in
+16 s. It exits 1 when a term differs from the model, when a legal term saturates an entry of M or a
+step result, when a candidate has no bound at a shift, or when an error exceeds its bound or
+``--bound`` (with ``--largest-shift 0 --bound 0.05`` it fails on rank 3 TPMI 2 and rank 4 TPMI 0).
 
-``model/test_rank_deficient.py`` measures the same fault on whole UEs (channels of rank 1 to 3 near full
-scale through the Gram unit and the evaluator), with group terms more than 1 bit off from e = 5, and is
-an expected failure. Full-rank groups whose weakest direction stays far above the rounding keep the
-accuracy of e = 0 at every shift. ``model/test_evaluator.py`` holds its random channels at e = 0, and
-full-rank channels at every e from 1 to 12, to a largest error of 0.212 bits (the bound of rank 4 at
-s = 4) and a mean of 0.008.
+``model/test_rank_deficient.py`` holds channels of rank 1 to 3 near full scale, at ``noise_var`` 0 to
+65,535 and error powers from 0 to 2^20 - 1, on whole UEs to within 1 bit/s/Hz of floating point on the
+exact Gram sums. Its largest group term error is 0.055 bits, and the chosen precoder is the best in
+every case.
+``model/test_evaluator.py`` holds its random channels at e = 0 up to the largest diagonal, and full-rank
+channels at e = 1, to a largest error of 0.212 bits (the bound of rank 4 at s = 4 at e = 0) and a mean
+of 0.008.
 
 Lane
 ^^^^

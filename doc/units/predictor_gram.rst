@@ -132,30 +132,38 @@ Scaling
 ^^^^^^^
 
 A Gram sum G (LSB 2^-22) divided by sigma2 (LSB 2^-20) is G x 2^-2 / sigma2. Legal inputs take this
-from 0 to 2^25 (a diagonal of 32 over sigma2 at its floor of 2^-20), which is ten bits more than a
-24-bit field at LSB 2^-8 can hold. Each group is therefore scaled by its own power of two. With b the
-bit length of the group's largest diagonal sum (0 to 28, taken from the OR of the four diagonals, which
-are never negative), the group's shift is
+from 0 to 2^25 (a diagonal of 32 over sigma2 at its floor of 2^-20), which a 35-bit field at LSB 2^-8
+holds. Each group also carries a shift of one bit. With b the bit length of the group's largest
+diagonal sum (0 to 28, taken from the OR of the four diagonals, which are never negative), the group's
+shift is
 
-    e = max(0, b - L - 16),   0 <= e <= 12
+    e = max(0, b - L - 27),   0 <= e <= 1
 
-and its fields, in Q16.8 of Gs / 2^e, are
+and its fields, in Q27.8 of Gs / 2^e, are
 
     field = round_half_even(G x R x 2^-(19 + L + e))
 
-No sum G of the group exceeds 2^b in magnitude and R is below 2^25, so every field is at most 2^22 in
+No sum G of the group exceeds 2^b in magnitude and R is below 2^25, so every field is at most 2^33 in
 magnitude and no field saturates. The product G x R is formed in full (29 x 25 bits, as four partial
 products with 7, 6, 6 and 6 bits of R, summed in the next stage), is shifted right by L + e (at most 20)
 with the shifted-out bits kept as a sticky bit, and is rounded by the remaining 19 bits. The saturation
-to 24 bits stays in the hardware and in the model, which asserts that a Gram from a channel never
-reaches it. The evaluator scores each group on its own fields and shift (:ref:`evaluator`, section
-Metric). The shift carries the scale exactly, but it coarsens the fields and the lane's matrix in Gs
-units, which the evaluator's Accuracy paragraph bounds.
+to 35 bits stays in the hardware and in the model, which asserts that a Gram from a channel never
+reaches it. No 29-bit sum reaches it, even at e = 0. The evaluator scores each group on its own fields
+and shift (:ref:`evaluator`, section Metric).
 
-Before rounding the value is within a relative 2^-24 of G x 2^(6 - e) / sigma2, so a field is within
-one LSB of the exact quotient. In Gs that LSB is 2^(e - 8), which is 2^-8 up to e = 0 and a relative
-2^-22 or less of the group's largest diagonal above it. The reciprocal, its shift and the group's e are
-copied into the scaler when a snapshot is taken, and the scaler uses only that copy.
+A group takes e = 1 only when b = 28 and L = 0, that is at sigma2 = 2^-20 with a diagonal sum of 2^27,
+which is a port at -2048 - 2048j on all 16 rows of the group. Its fields are then at most 2^32. In the
+block this does not occur, because the RLS error power starts at 2^18 and never falls below 2^(k - 1)
+(the half-to-even rounding of its update keeps it there), so sigma2 is at least 4 and every group takes
+e = 0. The Gram testbench reaches e = 1 through ``pred_errpow``.
+
+Before rounding the value is G x 2^(6 - e) / sigma2 times R sigma2 / 2^(25 + L), a factor less than 1
+by under 2^-24 and the same for every field of the UE. A field is thus within half an LSB of the
+quotient times that factor, and within half an LSB plus a relative 2^-24 of the exact quotient, which at
+the largest fields is up to 2^9 LSBs. The common factor moves log2 det(I + W^H Gs W) by less than
+2^-21 bits, so only the half LSB of each field matters to the evaluator. In Gs that LSB is 2^(e - 8).
+The reciprocal, its shift and the group's e are copied into the scaler when a snapshot is taken, and the
+scaler uses only that copy.
 
 Double buffer
 ^^^^^^^^^^^^^
