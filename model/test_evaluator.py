@@ -280,7 +280,7 @@ class MetricTest(unittest.TestCase):
             groups = [[0] * 16]
             for kind in range(3):
                 for largest in (23.5 + shift, 25):
-                    fields, found = gram_fields(scaled_channel(rng, kind, 2 ** largest), shift)
+                    fields, _shift = gram_fields(scaled_channel(rng, kind, 2 ** largest), shift)
                     groups.append(fields)
             for fields in groups:
                 for c in range(62):
