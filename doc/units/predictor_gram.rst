@@ -145,7 +145,7 @@ and its fields, in Q27.8 of Gs / 2^e, are
 
 No sum G of the group exceeds 2^b in magnitude and R is below 2^25, so every field is at most 2^33 in
 magnitude and no field saturates. The product G x R is formed in full (29 x 25 bits, as four partial
-products with 7, 6, 6 and 6 bits of R, summed in the next stage), is shifted right by L + e (at most 20)
+products with 7, 6, 6 and 6 bits of R, summed in the next stage), is shifted right by L + e (at most 21)
 with the shifted-out bits kept as a sticky bit, and is rounded by the remaining 19 bits. The saturation
 to 35 bits stays in the hardware and in the model, which asserts that a Gram from a channel never
 reaches it. No 29-bit sum reaches it, even at e = 0. The evaluator scores each group on its own fields
@@ -168,13 +168,15 @@ scaler uses only that copy.
 Double buffer
 ^^^^^^^^^^^^^
 
-The scaled fields enter a staging buffer, which is a shift register of 64 fields of 24 bits. Every write
-shifts the whole buffer down by one field and puts the new field on top, so after the 64th write
-(group 0 field 0 first, group 3 field 15 last) field i of group g sits in bits 384 g + 24 i + 23 :
-384 g + 24 i. Once the staging buffer is complete and the output buffer is free, it is copied whole into
-the output buffer in one cycle, and the output buffer drives ``gram_matrix``, ``gram_shift`` and
-``gram_ctx`` directly. Each group's shift is written into the staging buffer with the group's last field. With two buffers the evaluator reads UE n from the output buffer while UE n+1 is written into
-the staging buffer, and no multiplexer sits between the buffers and the lanes.
+The scaled fields enter a staging buffer, which is a shift register of 64 fields of 35 bits (2,240 bits).
+Every write shifts the whole buffer down by one field and puts the new field on top, so after the 64th
+write (group 0 field 0 first, group 3 field 15 last) field i of group g sits in bits 560 g + 35 i + 34 :
+560 g + 35 i. Each group's shift e (one bit) enters a 4-bit shift register of its own with the group's
+last field, so group g's shift ends in bit g. Once the staging buffer is complete and the output buffer
+is free, it is copied whole into the output buffer in one cycle, and the output buffer drives
+``gram_matrix``, ``gram_shift`` and ``gram_ctx`` directly. With two buffers the evaluator reads
+UE n from the output buffer while UE n+1 is written into the staging buffer, and no multiplexer sits
+between the buffers and the lanes.
 
 Each buffer has a separate ``clock_gate`` with ``test_enable`` from ``scan_en``. The staging gate opens
 for a field write or for the load of its context word at the UE's first element, and the output gate
@@ -250,9 +252,9 @@ Port                     Dir    Width  Meaning
 ``scan_en``              in     1      test enable of the two buffer clock gates
 ``gram_valid``           out    1      the output buffer is full (register)
 ``gram_ctx``             out    90     its context word (register)
-``gram_matrix``          out    1536   four groups of 16 signed Q16.8 fields, group g in bits
-                                       384 g + 383 : 384 g, field i in 24 i + 23 : 24 i (register)
-``gram_shift``           out    16     shift e of each group, group g in bits 4 g + 3 : 4 g (register)
+``gram_matrix``          out    2240   four groups of 16 signed Q27.8 fields, group g in bits
+                                       560 g + 559 : 560 g, field i in 35 i + 34 : 35 i (register)
+``gram_shift``           out    4      shift e of each group, group g in bit g (register)
 ``gram_release``         in     1      one-cycle pulse, the evaluator is done with the buffer
 ``pred_ready``           out    1      from registers through two gates
 =======================  =====  =====  =========================================================
