@@ -134,13 +134,11 @@ def eliminate(matrix, c, shift):
         else:
             pivot = -(-threshold >> (THRESHOLD_BITS + shift))
         assert 1 << 12 <= threshold <= 1 << (14 + step)
-        assert pivot >= 1
+        assert pivot >= 1 << (6 - shift)
         steps.append((diagonal, pivot, threshold))
         if step == 3:
             break
 
-        # A pivot of 1 has exponent 0, and the step's numerators are then saturated without
-        # rounding. Pivots of 2 and 3 have exponent 1. Both occur at high e, clamped or not.
         exponent = pivot.bit_length() - 1
         bits = STEP_BITS[step]
         following = {}
