@@ -9,8 +9,8 @@ module eval_lane (
   input  wire [1:0]    issue_group,
   input  wire [47:0]   issue_matrix,
   input  wire [1:0]    issue_scale,
-  input  wire [1535:0] gram_matrix,
-  input  wire [15:0]   gram_shift,
+  input  wire [2239:0] gram_matrix,
+  input  wire [3:0]    gram_shift,
 
   output reg           result_valid,
   output reg  [5:0]    result_cand,
@@ -30,65 +30,52 @@ module eval_lane (
     .gated_clk   (lane_clk)
   );
 
-  function [4:0] leading_one;
-    input [26:0] value;
+  function [5:0] leading_one;
+    input [37:0] value;
     integer i;
     begin
-      leading_one = 5'd0;
-      for (i = 0; i < 27; i = i + 1) begin
+      leading_one = 6'd0;
+      for (i = 0; i < 38; i = i + 1) begin
         if (value[i])
-          leading_one = i[4:0];
+          leading_one = i[5:0];
       end
     end
   endfunction
 
-  // Sum with LSB 2^-10 to Q20.4, half to even, saturated to 24 bits
-  function signed [23:0] to_entry;
-    input signed [30:0] sum;
-    reg signed [24:0] truncated;
+  // Sum with LSB 2^-10 to Q31.4, half to even, saturated to 35 bits
+  function signed [34:0] to_entry;
+    input signed [41:0] sum;
+    reg signed [35:0] truncated;
     reg               round_up;
-    reg signed [25:0] rounded;
+    reg signed [36:0] rounded;
     begin
-      truncated = sum[30:6];
+      truncated = sum[41:6];
       round_up = sum[5] & ((|sum[4:0]) | sum[6]);
-      rounded = {truncated[24], truncated} + {25'd0, round_up};
-      if (rounded > 26'sd8388607)
-        to_entry = 24'sd8388607;
-      else if (rounded < -26'sd8388608)
-        to_entry = -24'sd8388608;
+      rounded = {truncated[35], truncated} + {36'd0, round_up};
+      if (rounded > 37'sh03_ffff_ffff)
+        to_entry = 35'sh3_ffff_ffff;
+      else if (rounded < -37'sh04_0000_0000)
+        to_entry = -35'sh4_0000_0000;
       else
-        to_entry = rounded[23:0];
+        to_entry = rounded[34:0];
     end
   endfunction
 
   // One of eight values by a one-hot phase
-  function [26:0] by_phase;
+  function [37:0] by_phase;
     input [7:0]  hot;
-    input [26:0] value0;
-    input [26:0] value1;
-    input [26:0] value2;
-    input [26:0] value3;
-    input [26:0] value4;
-    input [26:0] value5;
-    input [26:0] value6;
-    input [26:0] value7;
+    input [37:0] value0;
+    input [37:0] value1;
+    input [37:0] value2;
+    input [37:0] value3;
+    input [37:0] value4;
+    input [37:0] value5;
+    input [37:0] value6;
+    input [37:0] value7;
     begin
-      by_phase = ({27{hot[0]}} & value0) | ({27{hot[1]}} & value1) | ({27{hot[2]}} & value2) |
-                 ({27{hot[3]}} & value3) | ({27{hot[4]}} & value4) | ({27{hot[5]}} & value5) |
-                 ({27{hot[6]}} & value6) | ({27{hot[7]}} & value7);
-    end
-  endfunction
-
-  // A 26-bit value outside 25 bits to +-(2^24 - 1)
-  function [25:0] saturate25;
-    input [25:0] value;
-    begin
-      if (value[25] == value[24])
-        saturate25 = value;
-      else if (value[25])
-        saturate25 = 26'h3000001;
-      else
-        saturate25 = 26'h0ffffff;
+      by_phase = ({38{hot[0]}} & value0) | ({38{hot[1]}} & value1) | ({38{hot[2]}} & value2) |
+                 ({38{hot[3]}} & value3) | ({38{hot[4]}} & value4) | ({38{hot[5]}} & value5) |
+                 ({38{hot[6]}} & value6) | ({38{hot[7]}} & value7);
     end
   endfunction
 
@@ -151,8 +138,8 @@ module eval_lane (
   // JOB INPUT
   // The group and its shift are loaded one cycle after the issue, because the last form sum of the job
   // before reads the group in that cycle.
-  reg [383:0] group_q;
-  reg [3:0]   group_shift_q;
+  reg [559:0] group_q;
+  reg         group_shift_q;
   reg [47:0]  matrix_q;
   reg [1:0]   scale_q;
   reg         group_load_q;
@@ -173,21 +160,21 @@ module eval_lane (
       group_load_q <= issue_valid;
   end
 
-  wire [3:0] load_shift = gram_shift[4*group_select_q +: 4];
+  wire load_shift = gram_shift[group_select_q];
 
   always @(posedge lane_clk) begin
     if (group_load_q) begin
-      group_q <= gram_matrix[384*group_select_q +: 384];
+      group_q <= gram_matrix[560*group_select_q +: 560];
       group_shift_q <= load_shift;
     end
   end
 
   // The shift follows its job through tags 1 to 3, for the pivots and logarithms taken there.
-  reg [11:0] tag_shift_q;
+  reg [2:0] tag_shift_q;
 
   always @(posedge lane_clk) begin
     if (phase_q[7])
-      tag_shift_q <= {tag_shift_q[7:0], group_shift_q};
+      tag_shift_q <= {tag_shift_q[1:0], group_shift_q};
   end
 
   // FORM
@@ -199,16 +186,16 @@ module eval_lane (
   wire [11:0] column2 = matrix_q[35:24];
   wire [11:0] column3 = matrix_q[47:36];
   wire [2:0]  job_sigma = {1'b0, scale_q} + 3'd1;
-  wire [3:0]  job_shift = group_load_q ? load_shift : group_shift_q;
+  wire        job_shift = group_load_q ? load_shift : group_shift_q;
 
-  wire [26:0] x_row = by_phase(phase_form_q, {15'd0, column0}, {15'd0, column2}, {15'd0, column2}, {15'd0, column1},
-                               {15'd0, column3}, {15'd0, column2}, {15'd0, column3}, {15'd0, column3});
-  wire [26:0] x_col = by_phase(phase_form_q, {15'd0, column0}, {15'd0, column1}, {15'd0, column2}, {15'd0, column0},
-                               {15'd0, column1}, {15'd0, column0}, {15'd0, column0}, {15'd0, column2});
-  wire [26:0] y_row = by_phase(phase_form_q, {15'd0, column1}, {15'd0, column2}, {15'd0, column3}, {15'd0, column1},
-                               {15'd0, column3}, {15'd0, column2}, {15'd0, column3}, {15'd0, column3});
-  wire [26:0] y_col = by_phase(phase_form_q, {15'd0, column1}, {15'd0, column1}, {15'd0, column3}, {15'd0, column0},
-                               {15'd0, column1}, {15'd0, column0}, {15'd0, column0}, {15'd0, column2});
+  wire [37:0] x_row = by_phase(phase_form_q, {26'd0, column0}, {26'd0, column2}, {26'd0, column2}, {26'd0, column1},
+                               {26'd0, column3}, {26'd0, column2}, {26'd0, column3}, {26'd0, column3});
+  wire [37:0] x_col = by_phase(phase_form_q, {26'd0, column0}, {26'd0, column1}, {26'd0, column2}, {26'd0, column0},
+                               {26'd0, column1}, {26'd0, column0}, {26'd0, column0}, {26'd0, column2});
+  wire [37:0] y_row = by_phase(phase_form_q, {26'd0, column1}, {26'd0, column2}, {26'd0, column3}, {26'd0, column1},
+                               {26'd0, column3}, {26'd0, column2}, {26'd0, column3}, {26'd0, column3});
+  wire [37:0] y_col = by_phase(phase_form_q, {26'd0, column1}, {26'd0, column1}, {26'd0, column3}, {26'd0, column0},
+                               {26'd0, column1}, {26'd0, column0}, {26'd0, column0}, {26'd0, column2});
   wire        diagonal = phase_form_q[0] | phase_form_q[2];
 
   // Both form units add s I on a diagonal from one register, which is read with their sums. In units of
@@ -216,11 +203,11 @@ module eval_lane (
   reg [14:0] offset_q;
 
   always @(posedge lane_clk) begin
-    offset_q <= diagonal ? {12'd0, job_sigma} << (4'd12 - job_shift) : 15'd0;
+    offset_q <= diagonal ? {12'd0, job_sigma} << (4'd12 - {3'd0, job_shift}) : 15'd0;
   end
 
-  wire signed [30:0] form_x_sum;
-  wire signed [30:0] form_y_sum;
+  wire signed [41:0] form_x_sum;
+  wire signed [41:0] form_y_sum;
 
   lane_form u_form_x (
     .clk      (lane_clk),
@@ -245,25 +232,25 @@ module eval_lane (
   // MATRIX ENTRIES
   // Entry (k, l) of M, k >= l, is written two cycles after its form phase and held for 8 cycles. The
   // order puts the entries of column 0 late enough that step 1 reads them before they are written again.
-  wire signed [23:0] entry_x = to_entry(form_x_sum);
-  wire signed [23:0] entry_y = to_entry(form_y_sum);
+  wire signed [34:0] entry_x = to_entry(form_x_sum);
+  wire signed [34:0] entry_y = to_entry(form_y_sum);
 
-  reg signed [23:0] m00_q;
-  reg signed [23:0] m11_q;
-  reg signed [23:0] m22_q;
-  reg signed [23:0] m33_q;
-  reg signed [23:0] m10_re_q;
-  reg signed [23:0] m10_im_q;
-  reg signed [23:0] m20_re_q;
-  reg signed [23:0] m20_im_q;
-  reg signed [23:0] m30_re_q;
-  reg signed [23:0] m30_im_q;
-  reg signed [23:0] m21_re_q;
-  reg signed [23:0] m21_im_q;
-  reg signed [23:0] m31_re_q;
-  reg signed [23:0] m31_im_q;
-  reg signed [23:0] m32_re_q;
-  reg signed [23:0] m32_im_q;
+  reg signed [34:0] m00_q;
+  reg signed [34:0] m11_q;
+  reg signed [34:0] m22_q;
+  reg signed [34:0] m33_q;
+  reg signed [34:0] m10_re_q;
+  reg signed [34:0] m10_im_q;
+  reg signed [34:0] m20_re_q;
+  reg signed [34:0] m20_im_q;
+  reg signed [34:0] m30_re_q;
+  reg signed [34:0] m30_im_q;
+  reg signed [34:0] m21_re_q;
+  reg signed [34:0] m21_im_q;
+  reg signed [34:0] m31_re_q;
+  reg signed [34:0] m31_im_q;
+  reg signed [34:0] m32_re_q;
+  reg signed [34:0] m32_im_q;
 
   always @(posedge lane_clk) begin
     if (phase_entry_q[2]) begin
@@ -309,13 +296,12 @@ module eval_lane (
   reg  [16:0] t2_q;
   reg  [17:0] t3_q;
 
-  wire [26:0] quotient_threshold = by_phase(phase_q, 27'd0, {9'd0, t3_q}, {10'd0, t2_q}, {11'd0, t1_q},
-                                            {12'd0, job_sigma, 12'd0}, 27'd0, 27'd0, 27'd0);
-  wire [26:0] quotient_shift = by_phase(phase_q, 27'd0, {23'd0, tag_shift_q[11:8]}, {23'd0, tag_shift_q[7:4]},
-                                        {23'd0, tag_shift_q[3:0]}, {23'd0, group_shift_q}, 27'd0, 27'd0, 27'd0);
-  wire [11:0] quotient_floor = quotient_threshold[17:6] >> quotient_shift[3:0];
-  wire [11:0] quotient_below = ~({12{1'b1}} << quotient_shift[3:0]);
-  wire        quotient_rest = (|quotient_threshold[5:0]) | (|(quotient_threshold[17:6] & quotient_below));
+  wire [37:0] quotient_threshold = by_phase(phase_q, 38'd0, {20'd0, t3_q}, {21'd0, t2_q}, {22'd0, t1_q},
+                                            {23'd0, job_sigma, 12'd0}, 38'd0, 38'd0, 38'd0);
+  wire        quotient_shift = (phase_q[1] & tag_shift_q[2]) | (phase_q[2] & tag_shift_q[1]) |
+                               (phase_q[3] & tag_shift_q[0]) | (phase_q[4] & group_shift_q);
+  wire [11:0] quotient_floor = quotient_threshold[17:6] >> quotient_shift;
+  wire        quotient_rest = (|quotient_threshold[5:0]) | (quotient_shift & quotient_threshold[6]);
   wire [11:0] quotient = quotient_floor + {11'd0, quotient_rest};
 
   reg [8:0]  quotient0_q;
@@ -336,11 +322,11 @@ module eval_lane (
 
   // FIRST PIVOT
   // P0 is taken at phase 7, because step 1 reads it for the whole of the next 8 cycles.
-  wire        above0 = ~m00_q[23] & ((|m00_q[22:9]) | (m00_q[8:0] >= quotient0_q));
-  wire [23:0] pivot0 = above0 ? m00_q : {15'd0, quotient0_q};
+  wire        above0 = ~m00_q[34] & ((|m00_q[33:9]) | (m00_q[8:0] >= quotient0_q));
+  wire [34:0] pivot0 = above0 ? m00_q : {26'd0, quotient0_q};
 
-  reg [23:0] col_pivot_q;
-  reg [4:0]  col_exponent_q;
+  reg [34:0] col_pivot_q;
+  reg [5:0]  col_exponent_q;
   reg [2:0]  col_sigma_q;
 
   always @(posedge lane_clk) begin
@@ -354,14 +340,14 @@ module eval_lane (
   // THRESHOLD 1
   // T1 = round(T0 P0 / 2^e0) = round(sigma P0 2^(12 - e0)) is at most 2^15. The product shifted up by 13
   // bits and right by e0 leaves the half bit at bit 0.
-  reg  [26:0] t1_product_q;
-  reg  [4:0]  t1_shift_q;
+  reg  [37:0] t1_product_q;
+  reg  [5:0]  t1_shift_q;
 
-  wire [39:0] t1_wide = {t1_product_q, 13'd0};
-  wire [39:0] t1_guarded = t1_wide >> t1_shift_q;
-  wire [39:0] t1_below = ~({40{1'b1}} << t1_shift_q);
+  wire [50:0] t1_wide = {t1_product_q, 13'd0};
+  wire [50:0] t1_guarded = t1_wide >> t1_shift_q;
+  wire [50:0] t1_below = ~({51{1'b1}} << t1_shift_q);
   wire        t1_sticky = |(t1_wide & t1_below);
-  wire [39:0] t1_truncated = t1_guarded >> 1;
+  wire [50:0] t1_truncated = t1_guarded >> 1;
   wire        t1_round_up = t1_guarded[0] & (t1_sticky | t1_truncated[0]);
   wire [15:0] t1_rounded = t1_truncated[15:0] + {15'd0, t1_round_up};
 
@@ -376,66 +362,51 @@ module eval_lane (
 
   // STEP 1, UNIT A
   // Eight numerators P0 m_kl - m_k0 conj(m_l0) of the 3x3 Schur complement, one per phase.
-  wire [26:0] a_y0 = by_phase(phase_a_q, {3'd0, m11_q}, {3'd0, m22_q}, {3'd0, m21_re_q}, {3'd0, m21_im_q},
+  wire [37:0] a_y0 = by_phase(phase_a_q, {3'd0, m11_q}, {3'd0, m22_q}, {3'd0, m21_re_q}, {3'd0, m21_im_q},
                               {3'd0, m31_re_q}, {3'd0, m31_im_q}, {3'd0, m32_re_q}, {3'd0, m32_im_q});
-  wire [26:0] a_x1 = by_phase(phase_a_q, {3'd0, m10_re_q}, {3'd0, m20_re_q}, {3'd0, m20_re_q},
+  wire [37:0] a_x1 = by_phase(phase_a_q, {3'd0, m10_re_q}, {3'd0, m20_re_q}, {3'd0, m20_re_q},
                               {3'd0, m20_im_q}, {3'd0, m30_re_q}, {3'd0, m30_im_q},
                               {3'd0, m30_re_q}, {3'd0, m30_im_q});
-  wire [26:0] a_y1 = by_phase(phase_a_q, {3'd0, m10_re_q}, {3'd0, m20_re_q}, {3'd0, m10_re_q},
+  wire [37:0] a_y1 = by_phase(phase_a_q, {3'd0, m10_re_q}, {3'd0, m20_re_q}, {3'd0, m10_re_q},
                               {3'd0, m10_re_q}, {3'd0, m10_re_q}, {3'd0, m10_re_q},
                               {3'd0, m20_re_q}, {3'd0, m20_re_q});
-  wire [26:0] a_x2 = by_phase(phase_a_q, {3'd0, m10_im_q}, {3'd0, m20_im_q}, {3'd0, m20_im_q},
+  wire [37:0] a_x2 = by_phase(phase_a_q, {3'd0, m10_im_q}, {3'd0, m20_im_q}, {3'd0, m20_im_q},
                               {3'd0, m20_re_q}, {3'd0, m30_im_q}, {3'd0, m30_re_q},
                               {3'd0, m30_im_q}, {3'd0, m30_re_q});
-  wire [26:0] a_y2 = by_phase(phase_a_q, {3'd0, m10_im_q}, {3'd0, m20_im_q}, {3'd0, m10_im_q},
+  wire [37:0] a_y2 = by_phase(phase_a_q, {3'd0, m10_im_q}, {3'd0, m20_im_q}, {3'd0, m10_im_q},
                               {3'd0, m10_im_q}, {3'd0, m10_im_q}, {3'd0, m10_im_q},
                               {3'd0, m20_im_q}, {3'd0, m20_im_q});
 
-  // The unit shifts right by at least 1. For P0 = 1 (e0 = 0) it is given the numerator less its LSB with
-  // exponent 1, and the LSB is put back on its result. With exponent 1 the numerator must fit the unit's
-  // shifted sum, which holds while no entry of M is -2^23. Only saturation gives that value, and fields of
-  // at most 2^22 never reach it.
-  wire        col_single = col_exponent_q == 5'd0;
-  wire        a_odd = a_y0[0] ^ (a_x1[0] & a_y1[0]) ^ (a_x2[0] & a_y2[0]);
-  wire [23:0] a_y0_even = a_y0[23:0] - {23'd0, col_single & a_odd};
-  reg  [2:0]  a_single_q;                   // by the cycles after the operands
-  reg  [2:0]  a_odd_q;
-
-  always @(posedge lane_clk) begin
-    a_single_q <= {a_single_q[1:0], col_single};
-    a_odd_q <= {a_odd_q[1:0], a_odd};
-  end
-
-  wire signed [26:0] a_result;
+  // Every pivot is at least 32, because the thresholds start at 4096 and never fall and 2^(6 + e) is at
+  // most 128. The units therefore shift by 5 or more, and no pivot needs a special case.
+  wire signed [37:0] a_result;
 
   lane_product #(
-    .WIDTH (24)
+    .WIDTH (36)
   ) u_step_a (
     .clk       (lane_clk),
-    .x0        ($signed(col_pivot_q)),
-    .y0        (a_y0_even),
-    .x1        (a_x1[23:0]),
-    .y1        (a_y1[23:0]),
-    .x2        (a_x2[23:0]),
-    .y2        (a_y2[23:0]),
+    .x0        ({1'b0, col_pivot_q}),
+    .y0        ({a_y0[34], a_y0[34:0]}),
+    .x1        ({a_x1[34], a_x1[34:0]}),
+    .y1        ({a_y1[34], a_y1[34:0]}),
+    .x2        ({a_x2[34], a_x2[34:0]}),
+    .y2        ({a_y2[34], a_y2[34:0]}),
     .add_third (phase_a_q[3] | phase_a_q[5] | phase_a_q[7]),
-    .exponent  ({col_exponent_q[4:1], col_exponent_q[0] | col_single}),
+    .exponent  (col_exponent_q),
     .limit     (2'd0),
     .result    (a_result)
   );
 
-  wire        a_in_range = a_result[24] == a_result[23];
-  wire [24:0] a_value = ~a_single_q[2] ? a_result[24:0] :
-                        a_in_range ? {a_result[23:0], a_odd_q[2]} : {a_result[24], {24{~a_result[24]}}};
+  wire [35:0] a_value = a_result[35:0];
 
-  reg signed [24:0] s1_11_q;
-  reg signed [24:0] s1_22_q;
-  reg signed [24:0] s1_21_re_q;
-  reg signed [24:0] s1_21_im_q;
-  reg signed [24:0] s1_31_re_q;
-  reg signed [24:0] s1_31_im_q;
-  reg signed [24:0] s1_32_re_q;
-  reg signed [24:0] s1_32_im_q;
+  reg signed [35:0] s1_11_q;
+  reg signed [35:0] s1_22_q;
+  reg signed [35:0] s1_21_re_q;
+  reg signed [35:0] s1_21_im_q;
+  reg signed [35:0] s1_31_re_q;
+  reg signed [35:0] s1_31_im_q;
+  reg signed [35:0] s1_32_re_q;
+  reg signed [35:0] s1_32_im_q;
 
   always @(posedge lane_clk) begin
     if (phase_a_q[3])
@@ -459,25 +430,25 @@ module eval_lane (
   // PIVOTS
   // A pivot counts only where the diagonal reaches its quotient and the layer is within the candidate's rank
   // (c >= 28 for layer 1, c >= 50 for layer 2, c >= 57 for layer 3).
-  reg [24:0] p1_q;
-  reg [4:0]  p1_exponent_q;
-  reg [25:0] p2_q;
-  reg [4:0]  p2_exponent_q;
-  reg [26:0] p3_q;
+  reg [35:0] p1_q;
+  reg [5:0]  p1_exponent_q;
+  reg [36:0] p2_q;
+  reg [5:0]  p2_exponent_q;
+  reg [37:0] p3_q;
   reg        p3_count_q;
-  reg signed [24:0] s1_33_q;
-  reg signed [25:0] s2_22_q;
-  reg signed [25:0] s2_33_q;
-  reg signed [25:0] s2_32_re_q;
-  reg signed [25:0] s2_32_im_q;
-  reg signed [26:0] s3_33_q;
+  reg signed [35:0] s1_33_q;
+  reg signed [36:0] s2_22_q;
+  reg signed [36:0] s2_33_q;
+  reg signed [36:0] s2_32_re_q;
+  reg signed [36:0] s2_32_im_q;
+  reg signed [37:0] s3_33_q;
 
-  wire        above1 = ~s1_11_q[24] & ((|s1_11_q[23:10]) | (s1_11_q[9:0] >= quotient1_q));
-  wire        above2 = ~s2_22_q[25] & ((|s2_22_q[24:11]) | (s2_22_q[10:0] >= quotient2_q));
-  wire        above3 = ~s3_33_q[26] & ((|s3_33_q[25:12]) | (s3_33_q[11:0] >= quotient3_q));
-  wire [24:0] pivot1 = above1 ? s1_11_q : {15'd0, quotient1_q};
-  wire [25:0] pivot2 = above2 ? s2_22_q : {15'd0, quotient2_q};
-  wire [26:0] pivot3 = above3 ? s3_33_q : {15'd0, quotient3_q};
+  wire        above1 = ~s1_11_q[35] & ((|s1_11_q[34:10]) | (s1_11_q[9:0] >= quotient1_q));
+  wire        above2 = ~s2_22_q[36] & ((|s2_22_q[35:11]) | (s2_22_q[10:0] >= quotient2_q));
+  wire        above3 = ~s3_33_q[37] & ((|s3_33_q[36:12]) | (s3_33_q[11:0] >= quotient3_q));
+  wire [35:0] pivot1 = above1 ? s1_11_q : {26'd0, quotient1_q};
+  wire [36:0] pivot2 = above2 ? s2_22_q : {26'd0, quotient2_q};
+  wire [37:0] pivot3 = above3 ? s3_33_q : {26'd0, quotient3_q};
 
   wire [5:0]  cand1 = tag_cand_q[11:6];
   wire [5:0]  cand2 = tag_cand_q[17:12];
@@ -502,74 +473,64 @@ module eval_lane (
   // STEPS 2 AND 3, UNIT B
   // The last step-1 entry, the 2x2 and 1x1 numerators and the thresholds T2 and T3. The saturation limit
   // is chosen by the phase in which the result leaves the unit, three cycles after its operands.
-  // The unit shifts right by at least 1. For a pivot of 1 it is given 2 in place of P_k and x1 and x2
-  // doubled, with exponent 1, and for a pivot of 2 or 3 exponent 1 with the operands as they are. Only
-  // the step 2 diagonal reads operands wider than 25 bits. With a pivot below 4 its x1 and x2 are
-  // saturated to 25 bits, which keeps the doubled operands and the shifted sum in range and leaves the
-  // result as it is, because a larger operand saturates it in any case.
-  wire        p2_small = p2_exponent_q[4:1] == 4'd0;
-  wire [25:0] step2_x1 = p2_small ? saturate25(s2_32_re_q) : s2_32_re_q;
-  wire [25:0] step2_x2 = p2_small ? saturate25(s2_32_im_q) : s2_32_im_q;
-
-  wire [26:0] b_x0 = by_phase(phase_b_q, {1'd0, p2_q}, {2'd0, p1_q}, {2'd0, p1_q}, {2'd0, p1_q},
+  wire [37:0] b_x0 = by_phase(phase_b_q, {1'd0, p2_q}, {2'd0, p1_q}, {2'd0, p1_q}, {2'd0, p1_q},
                               {3'd0, col_pivot_q}, {1'd0, p2_q}, {2'd0, p1_q}, {2'd0, p1_q});
-  wire [26:0] b_y0 = by_phase(phase_b_q, {1'd0, s2_33_q}, {{2{s1_33_q[24]}}, s1_33_q},
-                              {{2{s1_32_re_q[24]}}, s1_32_re_q}, {{2{s1_32_im_q[24]}}, s1_32_im_q},
-                              {{3{m33_q[23]}}, m33_q}, {10'd0, t2_q}, {11'd0, t1_q},
-                              {{2{s1_22_q[24]}}, s1_22_q});
-  wire [26:0] b_x1 = by_phase(phase_b_q, {1'd0, step2_x1}, {{2{s1_31_re_q[24]}}, s1_31_re_q},
-                              {{2{s1_31_re_q[24]}}, s1_31_re_q}, {{2{s1_31_im_q[24]}}, s1_31_im_q},
-                              {{3{m30_re_q[23]}}, m30_re_q}, 27'd0, 27'd0,
-                              {{2{s1_21_re_q[24]}}, s1_21_re_q});
-  wire [26:0] b_y1 = by_phase(phase_b_q, {1'd0, s2_32_re_q}, {{2{s1_31_re_q[24]}}, s1_31_re_q},
-                              {{2{s1_21_re_q[24]}}, s1_21_re_q}, {{2{s1_21_re_q[24]}}, s1_21_re_q},
-                              {{3{m30_re_q[23]}}, m30_re_q}, 27'd0, 27'd0,
-                              {{2{s1_21_re_q[24]}}, s1_21_re_q});
-  wire [26:0] b_x2 = by_phase(phase_b_q, {1'd0, step2_x2}, {{2{s1_31_im_q[24]}}, s1_31_im_q},
-                              {{2{s1_31_im_q[24]}}, s1_31_im_q}, {{2{s1_31_re_q[24]}}, s1_31_re_q},
-                              {{3{m30_im_q[23]}}, m30_im_q}, 27'd0, 27'd0,
-                              {{2{s1_21_im_q[24]}}, s1_21_im_q});
-  wire [26:0] b_y2 = by_phase(phase_b_q, {1'd0, s2_32_im_q}, {{2{s1_31_im_q[24]}}, s1_31_im_q},
-                              {{2{s1_21_im_q[24]}}, s1_21_im_q}, {{2{s1_21_im_q[24]}}, s1_21_im_q},
-                              {{3{m30_im_q[23]}}, m30_im_q}, 27'd0, 27'd0,
-                              {{2{s1_21_im_q[24]}}, s1_21_im_q});
-  wire [26:0] b_exponent = by_phase(phase_b_q, {22'd0, p2_exponent_q}, {22'd0, p1_exponent_q},
-                                    {22'd0, p1_exponent_q}, {22'd0, p1_exponent_q}, {22'd0, col_exponent_q},
-                                    {22'd0, p2_exponent_q}, {22'd0, p1_exponent_q}, {22'd0, p1_exponent_q});
+  wire [37:0] b_y0 = by_phase(phase_b_q, {s2_33_q[36], s2_33_q}, {{2{s1_33_q[35]}}, s1_33_q},
+                              {{2{s1_32_re_q[35]}}, s1_32_re_q}, {{2{s1_32_im_q[35]}}, s1_32_im_q},
+                              {{3{m33_q[34]}}, m33_q}, {21'd0, t2_q}, {22'd0, t1_q},
+                              {{2{s1_22_q[35]}}, s1_22_q});
+  wire [37:0] b_x1 = by_phase(phase_b_q, {s2_32_re_q[36], s2_32_re_q}, {{2{s1_31_re_q[35]}}, s1_31_re_q},
+                              {{2{s1_31_re_q[35]}}, s1_31_re_q}, {{2{s1_31_im_q[35]}}, s1_31_im_q},
+                              {{3{m30_re_q[34]}}, m30_re_q}, 38'd0, 38'd0,
+                              {{2{s1_21_re_q[35]}}, s1_21_re_q});
+  wire [37:0] b_y1 = by_phase(phase_b_q, {s2_32_re_q[36], s2_32_re_q}, {{2{s1_31_re_q[35]}}, s1_31_re_q},
+                              {{2{s1_21_re_q[35]}}, s1_21_re_q}, {{2{s1_21_re_q[35]}}, s1_21_re_q},
+                              {{3{m30_re_q[34]}}, m30_re_q}, 38'd0, 38'd0,
+                              {{2{s1_21_re_q[35]}}, s1_21_re_q});
+  wire [37:0] b_x2 = by_phase(phase_b_q, {s2_32_im_q[36], s2_32_im_q}, {{2{s1_31_im_q[35]}}, s1_31_im_q},
+                              {{2{s1_31_im_q[35]}}, s1_31_im_q}, {{2{s1_31_re_q[35]}}, s1_31_re_q},
+                              {{3{m30_im_q[34]}}, m30_im_q}, 38'd0, 38'd0,
+                              {{2{s1_21_im_q[35]}}, s1_21_im_q});
+  wire [37:0] b_y2 = by_phase(phase_b_q, {s2_32_im_q[36], s2_32_im_q}, {{2{s1_31_im_q[35]}}, s1_31_im_q},
+                              {{2{s1_21_im_q[35]}}, s1_21_im_q}, {{2{s1_21_im_q[35]}}, s1_21_im_q},
+                              {{3{m30_im_q[34]}}, m30_im_q}, 38'd0, 38'd0,
+                              {{2{s1_21_im_q[35]}}, s1_21_im_q});
+  wire [37:0] b_exponent = by_phase(phase_b_q, {32'd0, p2_exponent_q}, {32'd0, p1_exponent_q},
+                                    {32'd0, p1_exponent_q}, {32'd0, p1_exponent_q}, {32'd0, col_exponent_q},
+                                    {32'd0, p2_exponent_q}, {32'd0, p1_exponent_q}, {32'd0, p1_exponent_q});
   wire [1:0]  b_limit = {phase_b_q[0] | phase_b_q[1] | phase_b_q[3], phase_b_q[2] | phase_b_q[4] | phase_b_q[5] | phase_b_q[6]};
-  wire        b_single = b_exponent[4:0] == 5'd0;
 
-  wire signed [26:0] b_result;
+  wire signed [37:0] b_result;
 
   lane_product #(
-    .WIDTH (26)
+    .WIDTH (38)
   ) u_step_b (
     .clk       (lane_clk),
-    .x0        (b_single ? 26'd2 : b_x0[25:0]),
-    .y0        (b_y0[25:0]),
-    .x1        (b_single ? {b_x1[24:0], 1'b0} : b_x1[25:0]),
-    .y1        (b_y1[25:0]),
-    .x2        (b_single ? {b_x2[24:0], 1'b0} : b_x2[25:0]),
-    .y2        (b_y2[25:0]),
+    .x0        (b_x0),
+    .y0        (b_y0),
+    .x1        (b_x1),
+    .y1        (b_y1),
+    .x2        (b_x2),
+    .y2        (b_y2),
     .add_third (phase_b_q[3]),
-    .exponent  ({b_exponent[4:1], b_exponent[0] | b_single}),
+    .exponent  (b_exponent[5:0]),
     .limit     (b_limit),
     .result    (b_result)
   );
 
   always @(posedge lane_clk) begin
     if (phase_b_q[7])
-      s1_33_q <= b_result[24:0];
+      s1_33_q <= b_result[35:0];
     if (phase_b_q[1])
       t2_q <= b_result[16:0];
     if (phase_b_q[2])
-      s2_22_q <= b_result[25:0];
+      s2_22_q <= b_result[36:0];
     if (phase_b_q[4])
-      s2_33_q <= b_result[25:0];
+      s2_33_q <= b_result[36:0];
     if (phase_b_q[5])
-      s2_32_re_q <= b_result[25:0];
+      s2_32_re_q <= b_result[36:0];
     if (phase_b_q[6])
-      s2_32_im_q <= b_result[25:0];
+      s2_32_im_q <= b_result[36:0];
     if (phase_b_q[0])
       t3_q <= b_result[17:0];
     if (phase_b_q[3])
@@ -585,15 +546,15 @@ module eval_lane (
   // the phase is. The exponent follows phase_q without the issue, to keep the issue's fan-out small. The two
   // differ only at an issue out of the 8-cycle rhythm, which comes only once the lane has drained.
   reg [7:0] log_pick_q;
-  reg [4:0] log_scale_q;
+  reg [2:0] log_scale_q;
 
-  wire       log_counted = (phase_q[7] & above0) | (phase_q[4] & count1) | (phase_q[3] & count2) |
-                           (phase_q[5] & p3_count_q);
-  wire [3:0] log_shift = ({4{phase_q[7]}} & group_shift_q) | ({4{phase_q[4]}} & tag_shift_q[3:0]) |
-                         ({4{phase_q[3]}} & tag_shift_q[7:4]) | ({4{phase_q[5]}} & tag_shift_q[11:8]);
+  wire log_counted = (phase_q[7] & above0) | (phase_q[4] & count1) | (phase_q[3] & count2) |
+                     (phase_q[5] & p3_count_q);
+  wire log_shift = (phase_q[7] & group_shift_q) | (phase_q[4] & tag_shift_q[0]) |
+                   (phase_q[3] & tag_shift_q[1]) | (phase_q[5] & tag_shift_q[2]);
 
   always @(posedge lane_clk) begin
-    log_scale_q <= log_counted ? {1'b0, log_shift} + 5'd6 : 5'd0;
+    log_scale_q <= log_counted ? {2'b11, log_shift} : 3'd0;
   end
 
   always @(posedge lane_clk) begin
@@ -607,9 +568,9 @@ module eval_lane (
     log_pick_q[1] <= phase_next[1] | (phase_next[6] & ~p3_count_q);
   end
 
-  wire [26:0] log_value = by_phase(log_pick_q, {3'd0, col_pivot_q}, {9'd0, t3_q}, {10'd0, t2_q},
-                                   {11'd0, t1_q}, {1'd0, p2_q}, {2'd0, p1_q}, p3_q,
-                                   {12'd0, col_sigma_q, 12'd0});
+  wire [37:0] log_value = by_phase(log_pick_q, {3'd0, col_pivot_q}, {20'd0, t3_q}, {21'd0, t2_q},
+                                   {22'd0, t1_q}, {1'd0, p2_q}, {2'd0, p1_q}, p3_q,
+                                   {23'd0, col_sigma_q, 12'd0});
   wire [17:0] logarithm_base;
   wire [6:0]  logarithm_step;
   wire        logarithm_round;
@@ -631,8 +592,8 @@ module eval_lane (
   reg signed [19:0] sum_c_q;
 
   wire        log_subtract = phase_log_q[1] | phase_log_q[3] | phase_log_q[4] | phase_log_q[5];
-  wire [26:0] log_sum_in = by_phase(phase_log_q, {7'd0, sum_c_q}, {7'd0, sum_a_q}, 27'd0, {7'd0, sum_c_q},
-                                    {7'd0, sum_b_q}, {7'd0, sum_a_q}, {7'd0, sum_b_q}, {7'd0, sum_a_q});
+  wire [37:0] log_sum_in = by_phase(phase_log_q, {18'd0, sum_c_q}, {18'd0, sum_a_q}, 38'd0, {18'd0, sum_c_q},
+                                    {18'd0, sum_b_q}, {18'd0, sum_a_q}, {18'd0, sum_b_q}, {18'd0, sum_a_q});
   wire [19:0] log_base = {2'd0, logarithm_base} ^ {20{log_subtract}};
   wire [19:0] log_step = {13'd0, logarithm_step} ^ {20{log_subtract}};
   wire [19:0] log_carry = {19'd0, logarithm_round ^ log_subtract} + {19'd0, log_subtract};

@@ -1,12 +1,12 @@
 // Two-stage Re(x^H Gs y) + offset for codebook columns x, y with entries in {0, 1, j, -1, -j}.
 module lane_form (
   input  wire               clk,
-  input  wire [383:0]       group,       // 16 fields of 24 bits, one cycle after the columns
+  input  wire [559:0]       group,       // 16 fields of 35 bits, one cycle after the columns
   input  wire [11:0]        x_column,    // entry p in bits 3p+2:3p, {nonzero, quadrant}
   input  wire [11:0]        y_column,
   input  wire               rotate,      // use j*x in place of x
   input  wire [14:0]        offset,      // LSB 2^-10, one cycle after the columns
-  output reg  signed [30:0] sum_q        // LSB 2^-10
+  output reg  signed [41:0] sum_q        // LSB 2^-10
 );
 
   // ENTRY DECODE
@@ -45,19 +45,19 @@ module lane_form (
 
   // Field times a coefficient {negative, two, one}, inverted when negative, and with its sign bit inverted
   // so that the row needs no sign extension. The sum adds the +1 of each negative row.
-  function [24:0] weighted;
+  function [35:0] weighted;
     input [2:0]  coefficient;
-    input [23:0] field;
-    reg   [24:0] row;
+    input [34:0] field;
+    reg   [35:0] row;
     begin
       if (coefficient[1])
         row = {field, 1'b0};
       else if (coefficient[0])
-        row = {field[23], field};
+        row = {field[34], field};
       else
-        row = 25'd0;
-      row = row ^ {25{coefficient[2]}};
-      weighted = {~row[24], row[23:0]};
+        row = 36'd0;
+      row = row ^ {36{coefficient[2]}};
+      weighted = {~row[35], row[34:0]};
     end
   endfunction
 
@@ -98,16 +98,16 @@ module lane_form (
   end
 
   // SUM
-  // The 16 inverted sign bits add 16 times 2^24, and a further 2^28 takes that back modulo 2^29. The
+  // The 16 inverted sign bits add 16 times 2^35, and a further 2^39 takes that back modulo 2^40. The
   // fields have LSB 2^-8, so the two lowest bits of the offset pass beside the sum.
-  reg [28:0] total;
+  reg [39:0] total;
   integer    n;
 
   always @(*) begin
-    total = {1'b1, 15'd0, offset[14:2]};
+    total = {1'b1, 26'd0, offset[14:2]};
     for (n = 0; n < 16; n = n + 1) begin
-      total = total + {4'd0, weighted(coefficients_q[3*n +: 3], group[24*n +: 24])};
-      total = total + {28'd0, coefficients_q[3*n+2]};
+      total = total + {4'd0, weighted(coefficients_q[3*n +: 3], group[35*n +: 35])};
+      total = total + {39'd0, coefficients_q[3*n+2]};
     end
   end
 

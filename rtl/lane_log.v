@@ -1,25 +1,27 @@
 // Two-stage log2 of a positive integer by leading-one normalisation and an interpolated table.
 module lane_log (
   input  wire        clk,
-  input  wire [26:0] value,
-  input  wire [4:0]  scale,            // gives L(2^scale value)
+  input  wire [37:0] value,
+  input  wire [2:0]  scale,            // gives L(2^scale value)
   output wire [17:0] logarithm_base,   // the logarithm is the sum of these three, two cycles after value
   output wire [6:0]  logarithm_step,
   output wire        logarithm_round
 );
 
   // NORMALISE
-  reg [4:0]  leading;
-  reg [26:0] normalised;
+  // Only the 16 bits below the leading one are read, so the lower bits of a value above 2^26 drop out as
+  // L defines.
+  reg [5:0]  leading;
+  reg [37:0] normalised;
   integer    i;
 
   always @(*) begin
-    leading = 5'd0;
-    for (i = 0; i < 27; i = i + 1) begin
+    leading = 6'd0;
+    for (i = 0; i < 38; i = i + 1) begin
       if (value[i])
-        leading = i[4:0];
+        leading = i[5:0];
     end
-    normalised = value << (5'd26 - leading);
+    normalised = value << (6'd37 - leading);
   end
 
   reg [5:0] exponent_q;
@@ -27,9 +29,9 @@ module lane_log (
   reg [9:0] fraction_q;
 
   always @(posedge clk) begin
-    exponent_q <= {1'b0, leading} + {1'b0, scale};
-    index_q <= normalised[25:20];
-    fraction_q <= normalised[19:10];
+    exponent_q <= leading + {3'd0, scale};
+    index_q <= normalised[36:31];
+    fraction_q <= normalised[30:21];
   end
 
   // TABLE

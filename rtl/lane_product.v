@@ -1,6 +1,6 @@
 // Pipelined sum of three products, rounded by a pivot exponent and saturated.
 module lane_product #(
-  parameter WIDTH = 24                       // even
+  parameter WIDTH = 36                       // even
 ) (
   input  wire                    clk,
   input  wire signed [WIDTH-1:0] x0,
@@ -10,9 +10,9 @@ module lane_product #(
   input  wire signed [WIDTH-1:0] x2,
   input  wire signed [WIDTH-1:0] y2,
   input  wire                    add_third,  // 1: + x2*y2, 0: - x2*y2
-  input  wire [4:0]              exponent,   // right shift, from 2 to 31
-  input  wire [1:0]              limit,      // for the result of this cycle: 25, 26 or 27 bits
-  output reg  signed [26:0]      result
+  input  wire [5:0]              exponent,   // right shift, from 2 to 37
+  input  wire [1:0]              limit,      // for the result of this cycle: 36, 37 or 38 bits
+  output reg  signed [37:0]      result
 );
 
   localparam DIGITS = WIDTH / 2;
@@ -75,7 +75,7 @@ module lane_product #(
   reg        [3*DIGITS-1:0] digits0_q;
   reg        [3*DIGITS-1:0] digits1_q;
   reg        [3*DIGITS-1:0] digits2_q;
-  reg        [4:0]          shift_q;
+  reg        [5:0]          shift_q;
 
   always @(posedge clk) begin
     x0_q <= x0;
@@ -84,14 +84,14 @@ module lane_product #(
     digits0_q <= recode(y0, 1'b0);
     digits1_q <= recode(y1, 1'b1);
     digits2_q <= recode(y2, ~add_third);
-    shift_q <= exponent - 5'd1;
+    shift_q <= exponent - 6'd1;
   end
 
   // PRODUCTS
   reg signed [PRODUCT-1:0] product0_q;
   reg signed [PRODUCT-1:0] product1_q;
   reg signed [PRODUCT-1:0] product2_q;
-  reg        [4:0]         shift_p;
+  reg        [5:0]         shift_p;
 
   always @(posedge clk) begin
     product0_q <= multiply(x0_q, digits0_q);
@@ -122,33 +122,33 @@ module lane_product #(
   wire signed [PRODUCT-2:0] truncated = guarded_q[PRODUCT-1:1];
   wire                      round_up = guarded_q[0] & (sticky_q | truncated[0]);
   wire                      negative = truncated[PRODUCT-2];
-  wire [PRODUCT-26:0]       above25 = truncated[PRODUCT-2:24];
-  wire [PRODUCT-27:0]       above26 = truncated[PRODUCT-2:25];
-  wire [PRODUCT-28:0]       above27 = truncated[PRODUCT-2:26];
+  wire [PRODUCT-37:0]       above36 = truncated[PRODUCT-2:35];
+  wire [PRODUCT-38:0]       above37 = truncated[PRODUCT-2:36];
+  wire [PRODUCT-39:0]       above38 = truncated[PRODUCT-2:37];
   reg                       in_range;
-  reg  signed [26:0]        upper;
+  reg  signed [37:0]        upper;
 
   always @(*) begin
     case (limit)
       2'd0: begin
-        in_range = (above25 == {(PRODUCT-25){1'b0}}) | (above25 == {(PRODUCT-25){1'b1}});
-        upper = 27'sd16777215;
+        in_range = (above36 == {(PRODUCT-36){1'b0}}) | (above36 == {(PRODUCT-36){1'b1}});
+        upper = 38'sh07_ffff_ffff;
       end
       2'd1: begin
-        in_range = (above26 == {(PRODUCT-26){1'b0}}) | (above26 == {(PRODUCT-26){1'b1}});
-        upper = 27'sd33554431;
+        in_range = (above37 == {(PRODUCT-37){1'b0}}) | (above37 == {(PRODUCT-37){1'b1}});
+        upper = 38'sh0f_ffff_ffff;
       end
       default: begin
-        in_range = (above27 == {(PRODUCT-27){1'b0}}) | (above27 == {(PRODUCT-27){1'b1}});
-        upper = 27'sd67108863;
+        in_range = (above38 == {(PRODUCT-38){1'b0}}) | (above38 == {(PRODUCT-38){1'b1}});
+        upper = 38'sh1f_ffff_ffff;
       end
     endcase
     if (!in_range)
-      result = negative ? -upper - 27'sd1 : upper;
-    else if (round_up && truncated[26:0] != upper)
-      result = truncated[26:0] + 27'sd1;
+      result = negative ? -upper - 38'sd1 : upper;
+    else if (round_up && truncated[37:0] != upper)
+      result = truncated[37:0] + 38'sd1;
     else
-      result = truncated[26:0];
+      result = truncated[37:0];
   end
 
 endmodule

@@ -2,7 +2,7 @@
 
 module evaluator_product_tb;
 
-  parameter WIDTH = 24;
+  parameter WIDTH = 36;
 
   localparam CASES = 200000;
   localparam LATENCY = 3;
@@ -19,9 +19,9 @@ module evaluator_product_tb;
   reg  signed [WIDTH-1:0] x2;
   reg  signed [WIDTH-1:0] y2;
   reg                     add_third;
-  reg  [4:0]              exponent;
+  reg  [5:0]              exponent;
   reg  [1:0]              limit;
-  wire signed [26:0]      result;
+  wire signed [37:0]      result;
 
   lane_product #(
     .WIDTH (WIDTH)
@@ -40,30 +40,30 @@ module evaluator_product_tb;
   );
 
   // REFERENCE
-  // round((x0 y0 - x1 y1 +- x2 y2) / 2^exponent), half to even, saturated to 25 + limit bits
-  function signed [26:0] reference(input signed [WIDTH-1:0] a0, input signed [WIDTH-1:0] b0,
+  // round((x0 y0 - x1 y1 +- x2 y2) / 2^exponent), half to even, saturated to 36 + limit bits
+  function signed [37:0] reference(input signed [WIDTH-1:0] a0, input signed [WIDTH-1:0] b0,
                                    input signed [WIDTH-1:0] a1, input signed [WIDTH-1:0] b1,
                                    input signed [WIDTH-1:0] a2, input signed [WIDTH-1:0] b2,
-                                   input plus, input [4:0] shift, input [1:0] bits);
-    reg signed [63:0] sum;
-    reg signed [63:0] quotient;
-    reg signed [63:0] remainder;
-    reg signed [63:0] half;
-    reg signed [63:0] upper;
+                                   input plus, input [5:0] shift, input [1:0] bits);
+    reg signed [127:0] sum;
+    reg signed [127:0] quotient;
+    reg signed [127:0] remainder;
+    reg signed [127:0] half;
+    reg signed [127:0] upper;
     begin
-      sum = 64'sd0 + a0 * b0 - a1 * b1;
+      sum = 128'sd0 + a0 * b0 - a1 * b1;
       sum = plus ? sum + a2 * b2 : sum - a2 * b2;
       quotient = sum >>> shift;
       remainder = sum - (quotient <<< shift);
-      half = 64'sd1 <<< (shift - 1);
+      half = 128'sd1 <<< (shift - 1);
       if (remainder > half || (remainder == half && quotient[0]))
-        quotient = quotient + 64'sd1;
-      upper = (64'sd1 <<< (24 + bits)) - 64'sd1;
+        quotient = quotient + 128'sd1;
+      upper = (128'sd1 <<< (35 + bits)) - 128'sd1;
       if (quotient > upper)
         quotient = upper;
-      else if (quotient < -upper - 64'sd1)
-        quotient = -upper - 64'sd1;
-      reference = quotient[26:0];
+      else if (quotient < -upper - 128'sd1)
+        quotient = -upper - 128'sd1;
+      reference = quotient[37:0];
     end
   endfunction
 
@@ -87,17 +87,17 @@ module evaluator_product_tb;
   function unshifted_fits(input signed [WIDTH-1:0] a0, input signed [WIDTH-1:0] b0,
                           input signed [WIDTH-1:0] a1, input signed [WIDTH-1:0] b1,
                           input signed [WIDTH-1:0] a2, input signed [WIDTH-1:0] b2, input plus);
-    reg signed [63:0] sum;
+    reg signed [127:0] sum;
     begin
-      sum = 64'sd0 + a0 * b0 - a1 * b1;
+      sum = 128'sd0 + a0 * b0 - a1 * b1;
       sum = plus ? sum + a2 * b2 : sum - a2 * b2;
-      unshifted_fits = sum >= -(64'sd1 <<< (2 * WIDTH - 1)) && sum < (64'sd1 <<< (2 * WIDTH - 1));
+      unshifted_fits = sum >= -(128'sd1 <<< (2 * WIDTH - 1)) && sum < (128'sd1 <<< (2 * WIDTH - 1));
     end
   endfunction
 
   // STIMULUS AND CHECK
   // Operands go in at one falling edge; their result is read, with its limit, three falling edges later.
-  reg signed [26:0] expected [0:LATENCY];
+  reg signed [37:0] expected [0:LATENCY];
   reg [1:0]         limits [0:LATENCY];
   integer           errors = 0;
   integer           single = 0;         // cases with exponent 1
@@ -123,8 +123,8 @@ module evaluator_product_tb;
       // The lane gives exponent 1 only with a sum inside 2 WIDTH bits, so such a case draws its operands
       // again until the sum fits. Half of these take short operands, so that their results are rounded
       // and not only saturated.
-      exponent = $urandom_range(31, 1);
-      first_kind = (exponent == 5'd1 && $urandom_range(1, 0)) ? 3 : 0;
+      exponent = $urandom_range(37, 1);
+      first_kind = (exponent == 6'd1 && $urandom_range(1, 0)) ? 3 : 0;
       last_kind = (first_kind == 3) ? 4 : 7;
       do begin
         x0 = operand($urandom_range(last_kind, first_kind));
@@ -134,8 +134,8 @@ module evaluator_product_tb;
         x2 = operand($urandom_range(last_kind, first_kind));
         y2 = operand($urandom_range(last_kind, first_kind));
         add_third = $urandom_range(1, 0);
-      end while (exponent == 5'd1 && !unshifted_fits(x0, y0, x1, y1, x2, y2, add_third));
-      if (n < CASES && exponent == 5'd1)
+      end while (exponent == 6'd1 && !unshifted_fits(x0, y0, x1, y1, x2, y2, add_third));
+      if (n < CASES && exponent == 6'd1)
         single = single + 1;
       limits[0] = $urandom_range(2, 0);
       expected[0] = reference(x0, y0, x1, y1, x2, y2, add_third, exponent, limits[0]);

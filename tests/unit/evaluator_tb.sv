@@ -14,7 +14,7 @@ module evaluator_tb;
 
   // VECTORS
   // {expected beat, 2'b0, cand_mask, ue_index, gram_shift, gram_matrix}, written by evaluator_vectors.py
-  reg [1687:0] vectors [0:MAX_UES-1];
+  reg [2379:0] vectors [0:MAX_UES-1];
   integer      num_ues;
 
   // Capacity of every candidate c in bits 24c+20:24c, from the same script
@@ -23,8 +23,8 @@ module evaluator_tb;
   // CLUSTER
   reg                gram_valid;
   reg  [89:0]        gram_ctx;
-  reg  [1535:0]      gram_matrix;
-  reg  [15:0]        gram_shift;
+  reg  [2239:0]      gram_matrix;
+  reg  [3:0]         gram_shift;
   wire               gram_release;
   wire [LANES-1:0]   issue_valid;
   wire [5:0]         issue_cand;
@@ -103,6 +103,7 @@ module evaluator_tb;
   integer checked = 0;
   integer gap = 0;
   integer lane_results = 0;
+  integer all_results = 0;
   integer finished = 0;
   integer stall = 0;
   integer last_finish = 0;
@@ -136,10 +137,10 @@ module evaluator_tb;
         gap <= (presented % 3 == 0) ? 0 : $urandom_range(12, 1);
         if (presented % 3 == 0 && presented < num_ues * ROUNDS) begin
           gram_valid <= 1'b1;
-          gram_matrix <= vectors[presented % num_ues][1535:0];
-          gram_shift <= vectors[presented % num_ues][1551:1536];
-          gram_ctx <= {vectors[presented % num_ues][1621:1560], 20'd0, vectors[presented % num_ues][1559:1552]};
-          open_mask[presented] <= vectors[presented % num_ues][1621:1560];
+          gram_matrix <= vectors[presented % num_ues][2239:0];
+          gram_shift <= vectors[presented % num_ues][2243:2240];
+          gram_ctx <= {vectors[presented % num_ues][2313:2252], 20'd0, vectors[presented % num_ues][2251:2244]};
+          open_mask[presented] <= vectors[presented % num_ues][2313:2252];
           presented <= presented + 1;
         end
       end
@@ -147,10 +148,10 @@ module evaluator_tb;
       gap <= gap - 1;
     end else if (presented < num_ues * ROUNDS) begin
       gram_valid <= 1'b1;
-      gram_matrix <= vectors[presented % num_ues][1535:0];
-      gram_shift <= vectors[presented % num_ues][1551:1536];
-      gram_ctx <= {vectors[presented % num_ues][1621:1560], 20'd0, vectors[presented % num_ues][1559:1552]};
-      open_mask[presented] <= vectors[presented % num_ues][1621:1560];
+      gram_matrix <= vectors[presented % num_ues][2239:0];
+      gram_shift <= vectors[presented % num_ues][2243:2240];
+      gram_ctx <= {vectors[presented % num_ues][2313:2252], 20'd0, vectors[presented % num_ues][2251:2244]};
+      open_mask[presented] <= vectors[presented % num_ues][2313:2252];
       presented <= presented + 1;
     end
   end
@@ -176,9 +177,9 @@ module evaluator_tb;
 
   always @(posedge clk) begin
     if (!rst && res_valid && res_ready) begin
-      if (res_data !== vectors[checked % num_ues][1687:1624]) begin
+      if (res_data !== vectors[checked % num_ues][2379:2316]) begin
         $display("ERROR: UE %0d result %016h, expected %016h", checked, res_data,
-                 vectors[checked % num_ues][1687:1624]);
+                 vectors[checked % num_ues][2379:2316]);
         errors = errors + 1;
       end
       checked = checked + 1;
@@ -207,6 +208,7 @@ module evaluator_tb;
         errors = errors + 1;
       end
       lane_results = lane_results + $countones(result_valid);
+      all_results = all_results + $countones(result_valid);
       if (sel_ue_valid && sel_ue_ready) begin
         if (lane_results != popcount(open_mask[finished])) begin
           $display("ERROR: UE %0d closed after %0d lane results, expected %0d", finished, lane_results,
@@ -232,15 +234,24 @@ module evaluator_tb;
   end
 
   // RUN
+  // +vectors=FOLDER reads both files from FOLDER in place of tests/unit.
+  reg [8*256-1:0] folder;
+
   initial begin
     for (i = 0; i < MAX_UES; i = i + 1)
-      vectors[i] = {1688{1'b1}};
-    $readmemh("tests/unit/evaluator_vectors.hex", vectors);
-    $readmemh("tests/unit/evaluator_capacities.hex", capacities);
+      vectors[i] = {2380{1'b1}};
+    if (!$value$plusargs("vectors=%s", folder))
+      folder = "tests/unit";
+    $readmemh($sformatf("%0s/evaluator_vectors.hex", folder), vectors);
+    $readmemh($sformatf("%0s/evaluator_capacities.hex", folder), capacities);
     num_ues = 0;
     for (i = 0; i < MAX_UES; i = i + 1) begin
-      if (vectors[i] !== {1688{1'b1}})
+      if (vectors[i] !== {2380{1'b1}})
         num_ues = i + 1;
+    end
+    if (num_ues == 0) begin
+      $display("ERROR: no vectors in %0s", folder);
+      errors = errors + 1;
     end
     repeat (4) @(posedge clk);
     rst <= 1'b0;
@@ -251,8 +262,13 @@ module evaluator_tb;
       $display("ERROR: %0d stray lane results, source valid %0b", lane_results, gram_valid);
       errors = errors + 1;
     end
-    $display("LANES %0d: %0d UEs checked of %0d, %0d cycles, %0d cycles to UE 10 (full mask, after an empty UE)", LANES,
-             checked, num_ues * ROUNDS, cycle, full_cycles);
+    // A vector file written for other widths reads as empty masks, which would pass without a lane result
+    if (all_results == 0) begin
+      $display("ERROR: no lane result in the run");
+      errors = errors + 1;
+    end
+    $display("LANES %0d: %0d UEs checked of %0d, %0d lane results, %0d cycles, %0d cycles to UE 10 (full mask, after an empty UE)",
+             LANES, checked, num_ues * ROUNDS, all_results, cycle, full_cycles);
     if (errors == 0 && checked == num_ues * ROUNDS)
       $display("BENCH PASS");
     else

@@ -18,8 +18,8 @@ module lane_gate_tb;
   reg  [1:0]    issue_group = 2'd0;
   reg  [47:0]   issue_matrix = 48'd0;
   reg  [1:0]    issue_scale = 2'd0;
-  reg  [1535:0] gram_matrix;
-  reg  [15:0]   gram_shift = 16'h3c60;     // e of 0, 6, 12 and 3 for groups 0 to 3
+  reg  [2239:0] gram_matrix;
+  reg  [3:0]    gram_shift = 4'b1010;      // e of 0, 1, 0 and 1 for groups 0 to 3
   wire          result_valid;
   wire [5:0]    result_cand;
   wire [20:0]   result_value;
@@ -170,7 +170,7 @@ module lane_gate_tb;
   integer gap;
 
   initial begin
-    for (index = 0; index < 48; index = index + 1)
+    for (index = 0; index < 70; index = index + 1)
       gram_matrix[32*index +: 32] = $urandom;
 
     idle(4);
