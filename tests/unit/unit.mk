@@ -59,6 +59,63 @@ lane-gate-selftest:
 	if [ -n "$$missed" ]; then echo "LANE GATE SELFTEST FAIL, not caught:$$missed"; exit 1; fi; \
 	echo "LANE GATE SELFTEST PASS, the fault was caught in both runs"
 
+# EVALUATOR AND PRODUCT UNIT
+# make evaluator-bench [EVALUATOR_RTL=folder with the RTL] [EVALUATOR_VECTORS=folder with the two vector files]
+# [EVALUATOR_DIR=folder for logs and builds] runs the evaluator bench at LANES = 1, 2 and 3 in the simulator
+# and at LANES = 2 in Verilator; make product-bench runs the product bench at both unit widths in each.
+EVALUATOR_RTL ?= rtl
+EVALUATOR_VECTORS ?= tests/unit
+EVALUATOR_DIR ?= $(BUILD_DIR)/unit/evaluator
+EVALUATOR_MODULES = codebook eval_lane lane_form lane_log lane_product selector clock_gate
+PRODUCT_WIDTHS = 36 38
+
+evaluator_files = tests/unit/evaluator_tb.sv $(foreach module,$(EVALUATOR_MODULES),$(1)/$(module).v) \
+	tb/models/ICGx1_ASAP7_75t_R.v
+
+# $(call unit_bench_sim,FILES,TOP,OPTIONS,LOG) and $(call unit_bench_verilator,FILES,TOP,OPTIONS,RUN OPTIONS,DIR,LOG):
+# one run, which passes only with exit 0 and the BENCH PASS line
+unit_bench_sim = mkdir -p $(dir $(4)) && start=$$(date +%s); \
+	$(call simulate,$(1) $(3),$(2)) > $(4) 2>&1; status=$$?; \
+	grep -h '^WIDTH\|^LANES\|^BENCH' $(4) || tail -20 $(4); \
+	echo "$(2) $(3), simulator: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(4)
+
+unit_bench_verilator = rm -rf $(5) && mkdir -p $(5) && start=$$(date +%s); \
+	$(VERILATOR) --binary --timing -j $(VERILATOR_JOBS) -Wno-fatal --top-module $(2) $(3) --Mdir $(5) \
+		$(1) > $(5)/build.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then $(5)/V$(2) $(4) > $(6) 2>&1; status=$$?; \
+	else tail -20 $(5)/build.log; echo "BENCH BUILD STOPPED" > $(6); fi; \
+	grep -h '^WIDTH\|^LANES\|^BENCH' $(6) || tail -20 $(6); \
+	echo "$(2) $(3), Verilator: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && grep -q '^BENCH PASS' $(6)
+
+.PHONY: evaluator-bench product-bench
+
+EVALUATOR_FILES = $(call evaluator_files,$(EVALUATOR_RTL))
+PRODUCT_FILES = tests/unit/evaluator_product_tb.sv $(EVALUATOR_RTL)/lane_product.v
+
+evaluator-bench:
+	@failed=""; \
+	for lanes in 1 2 3; do \
+	  ( $(call unit_bench_sim,$(EVALUATOR_FILES),evaluator_tb,-G LANES=$$lanes +vectors=$(EVALUATOR_VECTORS),$(EVALUATOR_DIR)/sim_$$lanes.log) ) \
+	    || failed="$$failed sim-$$lanes"; \
+	done; \
+	( $(call unit_bench_verilator,$(EVALUATOR_FILES),evaluator_tb,-GLANES=2,+vectors=$(EVALUATOR_VECTORS),$(EVALUATOR_DIR)/verilator,$(EVALUATOR_DIR)/verilator.log) ) \
+	  || failed="$$failed verilator"; \
+	if [ -n "$$failed" ]; then echo "EVALUATOR BENCH FAIL:$$failed"; exit 1; fi; \
+	echo "EVALUATOR BENCH PASS"
+
+product-bench:
+	@failed=""; \
+	for width in $(PRODUCT_WIDTHS); do \
+	  ( $(call unit_bench_sim,$(PRODUCT_FILES),evaluator_product_tb,-G WIDTH=$$width,$(EVALUATOR_DIR)/product_sim_$$width.log) ) \
+	    || failed="$$failed sim-$$width"; \
+	  ( $(call unit_bench_verilator,$(PRODUCT_FILES),evaluator_product_tb,-GWIDTH=$$width,,$(EVALUATOR_DIR)/product_$$width,$(EVALUATOR_DIR)/product_verilator_$$width.log) ) \
+	    || failed="$$failed verilator-$$width"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "PRODUCT BENCH FAIL:$$failed"; exit 1; fi; \
+	echo "PRODUCT BENCH PASS"
+
 # SRAM CLOCK GATES
 # make sram-gate [SRAM_GATE_RTL=folder with the wrappers' RTL] [SRAM_GATE_DIR=folder for logs and builds]
 SRAM_GATE_RTL ?= rtl
