@@ -307,31 +307,29 @@ an issue every 8 cycles while it is loaded, and lane results never meet in one c
 The phase is held one-hot in registers. Every wide select is an AND-OR of phase bits registered in the
 cycle before, so no select is decoded from a counter in the cycle that uses it. Each group of selects and
 enables has a separate copy of the phase register (tags and pivots, form columns, matrix entries, unit a,
-unit b, logarithms), which keeps the fan-out of a phase bit to a few selects of 24 to 48 bits.
+unit b, logarithms), which keeps the fan-out of a phase bit to a few selects of 35 to 48 bits.
 
 The lane has two form units (x and y), two product units and one log unit.
 
 - A form unit registers at phase p the 16 coefficients of Re(x^H Gs y) for two columns x, y of V, each
-  as {negative, two, one}, and the 31-bit sum (LSB 2^-10) at p + 1. Unit y can use j x in place of x,
+  as {negative, two, one}, and the 42-bit sum (LSB 2^-10) at p + 1. Unit y can use j x in place of x,
   which gives the imaginary part of the same entry. The s 2^-e I of a diagonal comes from one 15-bit
   register that both units read with their sums.
 - A product unit computes x0 y0 - x1 y1 -+ x2 y2 from operands chosen at phase p. Its stages are the
   operand registers (p), which hold x and the radix-4 digits of y with the signs of the second and
   third products already applied, the three full products (p + 1), their sum shifted right by e - 1
   with its sticky bit (p + 2), and the rounding and saturation, which the lane writes into the
-  destination at p + 3. The saturation limit is chosen by the phase of that last cycle. Unit a is 24
-  bits wide, unit b 26 bits. A unit shifts by e - 1, so it takes exponents from 1 up. A clamped pivot
-  of 1 (exponent 0) is given to it as an exact halving at exponent 1: in unit a the lowest bit of y0 is
-  taken off and put back on the result, which is then saturated again, and in unit b x0 becomes 2 and
-  x1 and x2 are doubled. Pivots of 2 and 3 take exponent 1 as they are, and before a pivot below 4 the
-  26-bit operands of the step-2 diagonal are saturated to 25 bits, which changes no result.
+  destination at p + 3. The saturation limit (36, 37 or 38 bits) is chosen by the phase of that last
+  cycle. Unit a is 36 bits wide and unit b 38 bits, and both take 6-bit exponents. Every pivot is at
+  least 32, because the thresholds start at 4096 and never fall and 2^(6 + e) is at most 128, so a unit
+  always shifts by 5 or more and no pivot needs a special case.
 - The clamped pivots ceil(T_k / 2^(6 + e)) come from one shared divider by a power of two, which writes
   them into ``quotient0_q`` to ``quotient3_q`` ahead of each pivot's cycle, so a pivot is a compare of S
   against its register and a select.
-- The log unit normalises at p, and at p + 1 looks up the table, multiplies the slope and keeps the
-  product from its half bit up with a sticky bit for the rest. At p + 2 the lane adds or subtracts L,
-  given as the table part, the truncated step and its rounding bit, in one adder that the three
-  partial sums share.
+- The log unit normalises its input of up to 38 bits at p, and at p + 1 looks up the table, multiplies
+  the slope and keeps the product from its half bit up with a sticky bit for the rest. At p + 2 the
+  lane adds or subtracts L, given as the table part, the truncated step and its rounding bit, in one
+  adder that the three partial sums share.
 
 The job schedule is below. Here t counts from the job's phase 0, and a value written at the end of
 cycle t can be read from t + 1 for 8 cycles. A unit row gives the cycle in which the unit's operands
