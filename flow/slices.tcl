@@ -83,7 +83,7 @@ set slice_tables {
   }
   lane {
     unit lanes
-    instances g_lane*/u_eval_lane
+    instances g_lane*/g_full/u_eval_lane
     column_bits 44
     rows 2
     flow west
@@ -110,6 +110,28 @@ set slice_tables {
       t1_q t2_q t3_q
       u_log/index_q u_log/fraction_q u_log/base_q u_log/step_q
       sum_a_q sum_b_q sum_c_q
+      capacity_q
+    }
+  }
+  pair {
+    unit lanes
+    instances g_lane*/g_pair/u_eval_lane
+    column_bits 54
+    rows 1
+    flow west
+    registers {
+      group_q matrix_q
+      u_form_x/coefficients_q offset_q u_form_x/sum_q
+      m00_q m11_q m10_re_q m10_im_q
+      col_pivot_q
+      t1_product_q
+      u_step_a/x_q u_step_a/digits_q
+      u_step_a/product_sum_q u_step_a/product_carry_q u_step_a/total_q
+      u_step_a/guarded_q
+      s1_11_q
+      t1_q
+      u_log/index_q u_log/fraction_q u_log/base_q u_log/step_q
+      sum_a_q sum_b_q
       capacity_q
     }
   }
@@ -174,5 +196,5 @@ proc slice_registers {block table} {
 set slice_table_bands {}
 if {$::floorplan eq "compact"} {
   dict set slice_tables lane column_bits 48
-  set slice_table_bands {south {lane}}
+  set slice_table_bands {south {lane pair}}
 }
