@@ -39,30 +39,74 @@ module lane_product #(
     end
   endfunction
 
-  // x times the digits. Each row has its sign bit inverted, and the constant start value takes back the
-  // 2^WIDTH that this adds to every row, so no row needs sign extension.
-  function [PRODUCT-1:0] multiply;
+  // Rows of x times the digits, modulo 2^SUM. Each row has its sign bit inverted and constant ones above
+  // it, which stand for the sign extension of every row, so no row needs it. The +1 of a negative row goes
+  // into a free bit of the row after it. That of the last digit has no free bit and is added with the sum.
+  function [DIGITS*SUM-1:0] partials;
     input [WIDTH-1:0]    x;
     input [3*DIGITS-1:0] digits;
     reg   [WIDTH:0]      row;
-    reg                  negative;
+    reg   [SUM-1:0]      placed;
     integer              i;
     begin
-      multiply = {PRODUCT{1'b0}};
-      for (i = 0; i < DIGITS; i = i + 1)
-        multiply = multiply - ({{(PRODUCT-1){1'b0}}, 1'b1} << (WIDTH + 2 * i));
       for (i = 0; i < DIGITS; i = i + 1) begin
-        negative = digits[3*i+2];
         if (digits[3*i+1])
           row = {x, 1'b0};
         else if (digits[3*i])
           row = {x[WIDTH-1], x};
         else
           row = {(WIDTH+1){1'b0}};
-        row = row ^ {(WIDTH+1){negative}};
-        multiply = multiply + ({{(PRODUCT-WIDTH-1){1'b0}}, ~row[WIDTH], row[WIDTH-1:0]} << (2 * i));
-        multiply = multiply + ({{(PRODUCT-1){1'b0}}, negative} << (2 * i));
+        row = row ^ {(WIDTH+1){digits[3*i+2]}};
+        if (i == 0)
+          placed = {{(SUM-WIDTH-3){1'b0}}, ~row[WIDTH], row[WIDTH], row[WIDTH], row[WIDTH-1:0]};
+        else if (i < DIGITS - 1)
+          placed = {{(SUM-WIDTH-2){1'b0}}, 1'b1, ~row[WIDTH], row[WIDTH-1:0]} << (2 * i);
+        else
+          placed = {{(SUM-WIDTH-3){1'b0}}, 2'b11, ~row[WIDTH], row[WIDTH-1:0]} << (2 * i);
+        if (i > 0)
+          placed[2*i-2] = digits[3*i-1];
+        partials[SUM*i +: SUM] = placed;
       end
+    end
+  endfunction
+
+  // Rows to a sum and a carry row by layers of 3:2 counters on whole rows, three rows at a time
+  function [2*SUM-1:0] compress;
+    input [DIGITS*SUM-1:0] rows;
+    reg   [DIGITS*SUM-1:0] layer;
+    reg   [DIGITS*SUM-1:0] next;
+    reg   [SUM-1:0]        a;
+    reg   [SUM-1:0]        b;
+    reg   [SUM-1:0]        c;
+    integer                count;
+    integer                kept;
+    integer                i;
+    integer                n;
+    begin
+      layer = rows;
+      count = DIGITS;
+      for (n = 0; n < DIGITS; n = n + 1) begin
+        if (count > 2) begin
+          next = {(DIGITS*SUM){1'b0}};
+          kept = 0;
+          for (i = 0; i < DIGITS; i = i + 1) begin
+            if (i % 3 == 0 && i + 2 < count) begin
+              a = layer[SUM*i +: SUM];
+              b = layer[SUM*(i+1) +: SUM];
+              c = layer[SUM*(i+2) +: SUM];
+              next[SUM*kept +: SUM] = a ^ b ^ c;
+              next[SUM*(kept+1) +: SUM] = ((a & b) | (a & c) | (b & c)) << 1;
+              kept = kept + 2;
+            end else if (i >= count - count % 3 && i < count) begin
+              next[SUM*kept +: SUM] = layer[SUM*i +: SUM];
+              kept = kept + 1;
+            end
+          end
+          layer = next;
+          count = kept;
+        end
+      end
+      compress = layer[2*SUM-1:0];
     end
   endfunction
 
@@ -88,39 +132,48 @@ module lane_product #(
   end
 
   // PRODUCTS
-  reg signed [PRODUCT-1:0] product0_q;
-  reg signed [PRODUCT-1:0] product1_q;
-  reg signed [PRODUCT-1:0] product2_q;
-  reg        [5:0]         shift_p;
+  // Each product is left as a sum and a carry row, with no carry propagation in this stage. A few low bits
+  // of the carry rows (and at WIDTH 38 the top bit of the sum rows) are constant, and they stay as
+  // registers, because synthesis keeps every register of the RTL.
+  reg [SUM-1:0] product0_sum_q;
+  reg [SUM-1:0] product0_carry_q;
+  reg [SUM-1:0] product1_sum_q;
+  reg [SUM-1:0] product1_carry_q;
+  reg [SUM-1:0] product2_sum_q;
+  reg [SUM-1:0] product2_carry_q;
+  reg [2:0]     negative_p;                  // the last digits' +1, at bit WIDTH - 2
+  reg [5:0]     shift_p;
 
   always @(posedge clk) begin
-    product0_q <= multiply(x0_q, digits0_q);
-    product1_q <= multiply(x1_q, digits1_q);
-    product2_q <= multiply(x2_q, digits2_q);
+    {product0_carry_q, product0_sum_q} <= compress(partials(x0_q, digits0_q));
+    {product1_carry_q, product1_sum_q} <= compress(partials(x1_q, digits1_q));
+    {product2_carry_q, product2_sum_q} <= compress(partials(x2_q, digits2_q));
+    negative_p <= {digits2_q[3*DIGITS-1], digits1_q[3*DIGITS-1], digits0_q[3*DIGITS-1]};
     shift_p <= shift_q;
   end
 
-  // SUM AND SHIFT
-  // The sum is shifted right by exponent - 1 here, leaving the guard bit at bit 0, and the bits below it
-  // give the sticky bit. The shift is at least 1, so the shifted sum fits in PRODUCT bits.
-  wire signed [SUM-1:0] sum = product0_q + product1_q + product2_q;
-  wire signed [SUM-1:0] guarded = sum >>> shift_p;
-  wire        [SUM-1:0] below = ~({SUM{1'b1}} << shift_p);
-  wire                  sticky = |(sum & below);
-
-  reg signed [PRODUCT-1:0] guarded_q;
-  reg                      sticky_q;
+  // SUM
+  wire [1:0]           negatives = {1'b0, negative_p[0]} + {1'b0, negative_p[1]} + {1'b0, negative_p[2]};
+  reg signed [SUM-1:0] sum_q;
+  reg        [5:0]     shift_s;
 
   always @(posedge clk) begin
-    guarded_q <= guarded[PRODUCT-1:0];
-    sticky_q <= sticky;
+    sum_q <= product0_sum_q + product0_carry_q + product1_sum_q + product1_carry_q + product2_sum_q +
+             product2_carry_q + ({{(SUM-2){1'b0}}, negatives} << (WIDTH - 2));
+    shift_s <= shift_p;
   end
 
-  // ROUND AND SATURATE
+  // SHIFT, ROUND AND SATURATE
+  // The sum is shifted right by exponent - 1, leaving the guard bit at bit 0, and the bits below it give
+  // the sticky bit. The shift is at least 1, so the shifted sum fits in PRODUCT bits.
+  wire signed [SUM-1:0]     guarded = sum_q >>> shift_s;
+  wire        [SUM-1:0]     below = ~({SUM{1'b1}} << shift_s);
+  wire                      sticky = |(sum_q & below);
+
   // The value is in range when every bit above the limit equals the sign; a round-up at the upper
   // bound is dropped, because it would leave the range.
-  wire signed [PRODUCT-2:0] truncated = guarded_q[PRODUCT-1:1];
-  wire                      round_up = guarded_q[0] & (sticky_q | truncated[0]);
+  wire signed [PRODUCT-2:0] truncated = guarded[PRODUCT-1:1];
+  wire                      round_up = guarded[0] & (sticky | truncated[0]);
   wire                      negative = truncated[PRODUCT-2];
   wire [PRODUCT-37:0]       above36 = truncated[PRODUCT-2:35];
   wire [PRODUCT-38:0]       above37 = truncated[PRODUCT-2:36];
