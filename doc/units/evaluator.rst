@@ -317,12 +317,14 @@ The lane has two form units (x and y), two product units and one log unit.
   register that both units read with their sums.
 - A product unit computes x0 y0 - x1 y1 -+ x2 y2 from operands chosen at phase p. Its stages are the
   operand registers (p), which hold x and the radix-4 digits of y with the signs of the second and
-  third products already applied, the three full products (p + 1), their sum shifted right by e - 1
-  with its sticky bit (p + 2), and the rounding and saturation, which the lane writes into the
-  destination at p + 3. The saturation limit (36, 37 or 38 bits) is chosen by the phase of that last
-  cycle. Unit a is 36 bits wide and unit b 38 bits, and both take 6-bit exponents. Every pivot is at
-  least 32, because the thresholds start at 4096 and never fall and 2^(6 + e) is at most 128, so a unit
-  always shifts by 5 or more and no pivot needs a special case.
+  third products already applied, the three products in carry-save form, a sum and a carry row each
+  with no carry propagation (p + 1), the sum of the six rows (p + 2), and the shift right by e - 1 with
+  its sticky bit, the rounding and the saturation, which the lane writes into the destination at
+  p + 3. The shift is left to the last stage, so that the carry-propagate sum has p + 2 to itself and
+  the two stages take about the same time. The saturation limit (36, 37 or 38 bits) is chosen by the
+  phase of that last cycle. Unit a is 36 bits wide and unit b 38 bits, and both take 6-bit exponents.
+  Every pivot is at least 32, because the thresholds start at 4096 and never fall and 2^(6 + e) is at
+  most 128, so a unit always shifts by 5 or more and no pivot needs a special case.
 - The clamped pivots ceil(T_k / 2^(6 + e)) come from one shared divider by a power of two, which writes
   them into ``quotient0_q`` to ``quotient3_q`` ahead of each pivot's cycle, so a pivot is a compare of S
   against its register and a select.
