@@ -120,9 +120,9 @@ module evaluator_product_tb;
           $display("ERROR: case %0d result %0d, expected %0d", n - LATENCY, result, expected[LATENCY]);
         errors = errors + 1;
       end
-      // The lane gives exponent 1 only with a sum inside 2 WIDTH bits, so such a case draws its operands
+      // The unit takes exponent 1 only with a sum inside 2 WIDTH bits, so such a case draws its operands
       // again until the sum fits. Half of these take short operands, so that their results are rounded
-      // and not only saturated.
+      // and not only saturated. The lane gives exponents from 5 up.
       exponent = $urandom_range(37, 1);
       first_kind = (exponent == 6'd1 && $urandom_range(1, 0)) ? 3 : 0;
       last_kind = (first_kind == 3) ? 4 : 7;
