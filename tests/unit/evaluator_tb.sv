@@ -62,21 +62,39 @@ module evaluator_tb;
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-      eval_lane u_eval_lane (
-        .clk          (clk),
-        .rst          (rst),
-        .scan_en      (1'b0),
-        .issue_valid  (issue_valid[lane]),
-        .issue_cand   (issue_cand),
-        .issue_group  (issue_group),
-        .issue_matrix (issue_matrix),
-        .issue_scale  (issue_scale),
-        .gram_matrix  (gram_matrix),
-        .gram_shift   (gram_shift),
-        .result_valid (result_valid[lane]),
-        .result_cand  (result_cand[6*lane +: 6]),
-        .result_value (result_value[21*lane +: 21])
-      );
+      if (lane == 0) begin : g_full
+        eval_lane u_eval_lane (
+          .clk          (clk),
+          .rst          (rst),
+          .scan_en      (1'b0),
+          .issue_valid  (issue_valid[lane]),
+          .issue_cand   (issue_cand),
+          .issue_group  (issue_group),
+          .issue_matrix (issue_matrix),
+          .issue_scale  (issue_scale),
+          .gram_matrix  (gram_matrix),
+          .gram_shift   (gram_shift),
+          .result_valid (result_valid[lane]),
+          .result_cand  (result_cand[6*lane +: 6]),
+          .result_value (result_value[21*lane +: 21])
+        );
+      end else begin : g_pair
+        eval_lane_pair u_eval_lane (
+          .clk          (clk),
+          .rst          (rst),
+          .scan_en      (1'b0),
+          .issue_valid  (issue_valid[lane]),
+          .issue_cand   (issue_cand),
+          .issue_group  (issue_group),
+          .issue_matrix (issue_matrix),
+          .issue_scale  (issue_scale),
+          .gram_matrix  (gram_matrix),
+          .gram_shift   (gram_shift),
+          .result_valid (result_valid[lane]),
+          .result_cand  (result_cand[6*lane +: 6]),
+          .result_value (result_value[21*lane +: 21])
+        );
+      end
     end
   endgenerate
 

@@ -114,7 +114,7 @@ gram-bench-selftest: gram-vectors
 EVALUATOR_RTL ?= rtl
 EVALUATOR_VECTORS ?= tests/unit
 EVALUATOR_DIR ?= $(BUILD_DIR)/unit/evaluator
-EVALUATOR_MODULES = codebook eval_lane lane_form lane_log lane_product selector clock_gate
+EVALUATOR_MODULES = codebook eval_lane eval_lane_pair lane_form lane_log lane_product lane_product_serial selector clock_gate
 PRODUCT_WIDTHS = 36 38
 
 evaluator_files = tests/unit/evaluator_tb.sv $(foreach module,$(EVALUATOR_MODULES),$(1)/$(module).v) \
