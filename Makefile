@@ -60,15 +60,16 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # The test command of the README, in three strands side by side, after the 1.0625 GHz grade's synthesis,
-# which the compact takes. One runs the model's tests, the reset check, the clock-gate benches, then bench,
-# coverage and mutants at the 1.0625 GHz grade's period and the bench alone at the 1.2 GHz grade's, and
-# then the compact through global placement with the floorplan, outline and slice checks, the outline
+# which the compact takes. One runs the model's tests, the reset check, the clock-gate benches, the Gram,
+# evaluator, product and pair-lane benches, then bench, coverage and mutants at the 1.0625 GHz grade's
+# period and the bench alone at the 1.2 GHz grade's, and then the compact through global placement with the floorplan, outline and slice checks, the outline
 # check's self-test, equivalence of the placed netlist and the early sign-off run. The second runs the
 # 1.0625 GHz grade's flow through global placement with its checks, equivalence of the placed netlist, the
 # early sign-off run on the placed layout, then the route and the project's checks of the routed database,
 # the clock trees and the scan chains. The third runs the 1.2 GHz grade through global placement with the
 # same checks, equivalence and early run. Each strand runs its steps in order.
-CHECK_BENCHES = model xcheck lane-gate sram-gate sram-gate-selftest bench bench-1200mhz
+CHECK_BENCHES = model xcheck lane-gate sram-gate sram-gate-selftest gram-bench gram-bench-selftest evaluator-bench \
+	product-bench pair-lane pair-lane-selftest bench bench-1200mhz
 CHECK_PLACED = place floorplan-check slice-check equivalence-place early
 CHECK_PLACED_1200MHZ = $(CHECK_PLACED)
 CHECK_PLACED_COMPACT = place floorplan-check outline-check-placed outline-selftest slice-check equivalence-place early
@@ -111,7 +112,8 @@ check-placed:
 # signoff-grade GRADE=... runs one configuration.
 SIGNOFF_FULL_JOBS ?= 3
 PROJECT_CHECKS = routed-checks clock-report scan-sim scan-sim-selftest spare-count-selftest equivalence-final xcheck lane-gate lane-gate-selftest \
-	sram-gate sram-gate-selftest gate-pulses gate-pulses-selftest \
+	sram-gate sram-gate-selftest gate-pulses gate-pulses-selftest gram-bench gram-bench-selftest evaluator-bench product-bench \
+	pair-lane pair-lane-selftest \
 	view-check view-check-selftest slice-check-final slice-overflow-selftest
 # The compact's die is held to its area limit by the outline check, which must fail on a larger die.
 ifeq ($(GRADE),$(COMPACT))
