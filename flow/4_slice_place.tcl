@@ -182,10 +182,10 @@ proc clear_of_taps {x width} {
 # east off any tap in its way.
 #
 # Tables of one unit share its region, one strip an instance in table order, each as tall as its share of
-# the region by its table's column height (bits a column times rows a bit).
+# the region by its table's column height with the strip's margins, in whole rows.
 set strip_weights {}
 dict for {table spec} $slice_tables {
-  set weight [expr {[dict get $spec column_bits] * [dict get $spec rows]}]
+  set weight [expr {int(ceil(([dict get $spec column_bits] * [dict get $spec rows] * $band_row_height + 2 * $slice_margin) / $band_row_height - 1e-6))}]
   foreach instance [dict keys [lindex [slice_registers $block $spec] 0]] {
     dict lappend strip_weights [dict get $spec unit] $table/$instance $weight
   }

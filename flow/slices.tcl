@@ -25,8 +25,8 @@ set slice_margin 1.08             ;# kept free inside each unit strip
 # BIT-SLICE REGISTERS
 # One table for each sliced unit, its registers in placement order. Every instance that matches gets a
 # strip of the unit's region, stacked from the south. A column holds the table's widest register, except
-# in the lanes, whose strips are low. There a column holds 44 bits at two rows a bit, so the group
-# register and the widest step registers run over several columns.
+# in the lanes, whose strips are low. There a column holds 77 bits of the full lane or 19 of a pair lane at
+# two rows a bit, so the group registers and a pair lane's wider registers run over several columns.
 set slice_tables {
   rls {
     unit rls
@@ -84,7 +84,7 @@ set slice_tables {
   lane {
     unit lanes
     instances g_lane*/g_full/u_eval_lane
-    column_bits 44
+    column_bits 77
     rows 2
     flow west
     registers {
@@ -97,12 +97,14 @@ set slice_tables {
       t1_product_q
       u_step_a/x0_q u_step_a/x1_q u_step_a/x2_q
       u_step_a/digits0_q u_step_a/digits1_q u_step_a/digits2_q
-      u_step_a/product0_q u_step_a/product1_q u_step_a/product2_q
-      u_step_a/guarded_q
+      u_step_a/product0_sum_q u_step_a/product0_carry_q u_step_a/product1_sum_q u_step_a/product1_carry_q
+      u_step_a/product2_sum_q u_step_a/product2_carry_q
+      u_step_a/sum_q
       u_step_b/x0_q u_step_b/x1_q u_step_b/x2_q
       u_step_b/digits0_q u_step_b/digits1_q u_step_b/digits2_q
-      u_step_b/product0_q u_step_b/product1_q u_step_b/product2_q
-      u_step_b/guarded_q
+      u_step_b/product0_sum_q u_step_b/product0_carry_q u_step_b/product1_sum_q u_step_b/product1_carry_q
+      u_step_b/product2_sum_q u_step_b/product2_carry_q
+      u_step_b/sum_q
       s1_11_q s1_21_re_q s1_21_im_q s1_22_q s1_31_re_q s1_31_im_q s1_32_re_q s1_32_im_q s1_33_q
       s2_22_q s2_33_q s2_32_re_q s2_32_im_q
       s3_33_q
@@ -116,8 +118,8 @@ set slice_tables {
   pair {
     unit lanes
     instances g_lane*/g_pair/u_eval_lane
-    column_bits 54
-    rows 1
+    column_bits 19
+    rows 2
     flow west
     registers {
       group_q matrix_q
@@ -186,15 +188,9 @@ proc slice_registers {block table} {
   list $slices $missing
 }
 
-# COMPACT FLOORPLAN
-# The compact's lane strip is about 207 um wide and at the density limit holds 89 columns. Each register of
-# the lane table starts a column of its own, so the lanes need 92 columns at 44, 45 or 46 bits a column, and
-# 84 at 48, where each of the seven 48-bit registers takes one column in place of two. A second band or a
-# wider pitch adds no columns at that limit, so only a taller strip helps. The compact's lane strips are
-# therefore sized from the lane table: 48-bit columns at two rows a bit, with the strip's margins, set the
-# south band's height, and the north band keeps the rest.
-set slice_table_bands {}
-if {$::floorplan eq "compact"} {
-  dict set slice_tables lane column_bits 48
-  set slice_table_bands {south {lane pair}}
-}
+# LANE BAND
+# A lane strip at the density limit holds 98 columns (89 in the compact's 207 um strip), and each register
+# of a table starts a column of its own. The full lane needs 86 columns of 77 bits and a pair lane 80 of
+# 19 bits, so their strips (43.74 and 12.42 um with the margins) set the south band's height in both
+# outlines, and the north band keeps the rest (49.1 um of the full-size core, 38.1 um of the compact's).
+set slice_table_bands {south {lane pair}}
