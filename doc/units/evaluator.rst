@@ -597,8 +597,8 @@ Port                     Width      Dir    Meaning
 ``issue_group``          2          in     group
 ``issue_matrix``         48         in     V word
 ``issue_scale``          2          in     scale code
-``gram_matrix``          1536       in     the scaled Gram buffer
-``gram_shift``           16         in     the groups' shifts, group g in bits 4 g + 3 : 4 g
+``gram_matrix``          2240       in     the scaled Gram buffer
+``gram_shift``           4          in     the groups' shifts, group g in bit g
 ``result_valid``         1          out    one-cycle pulse after group 3 of a candidate
 ``result_cand``          6          out    candidate index of the result
 ``result_value``         21         out    capacity, sum over the four groups, LSB 2^-12
@@ -623,33 +623,34 @@ Port                     Width      Dir    Meaning
 Bit-slice registers
 ^^^^^^^^^^^^^^^^^^^
 
-The pipeline registers of each lane, below ``g_lane[i].u_eval_lane``. Bit 0 of every register is its
-LSB and the bits go up in order. Fields of a packed register are listed from bit 0.
+The pipeline registers of the full lane, below ``g_lane[0].g_full.u_eval_lane`` (the pair lane's are in
+section Pair lane). Bit 0 of every register is its LSB and the bits go up in order. Fields of a packed
+register are listed from bit 0.
 
 ========================================================  ==========  ==============================================
 Register                                                  Width       Content
 ========================================================  ==========  ==============================================
-``group_q``                                               384         group fields, field i in bits 24 i + 23 : 24 i
+``group_q``                                               560         group fields, field i in bits 35 i + 34 : 35 i
 ``matrix_q``                                              48          V word
 ``u_form_x.coefficients_q``, ``u_form_y.coefficients_q``  48          {negative, two, one} of field i in 3 i + 2 : 3 i
 ``offset_q``                                              15          (s / 4) 2^(12 - e) for a diagonal, else 0
-``u_form_x.sum_q``, ``u_form_y.sum_q``                    31          form sums, LSB 2^-10
-``m00_q``, ``m11_q``, ``m22_q``, ``m33_q``                24          diagonals of M, Q20.4
-``m10_re_q`` to ``m32_im_q`` (12 registers)               24          lower triangle of M, Q20.4
-``col_pivot_q``                                           24          P0
-``t1_product_q``                                          27          P0 s / 4
-``u_step_a.x0_q`` to ``u_step_a.x2_q`` (3)                24          unit a x operands
-``u_step_a.digits0_q`` to ``u_step_a.digits2_q`` (3)      36          digit i of y in 3 i + 2 : 3 i, {negative, two, one}
-``u_step_a.product0_q`` to ``u_step_a.product2_q`` (3)    48          signed products
-``u_step_a.guarded_q``                                    48          shifted sum with its guard bit
-``u_step_b.x0_q`` to ``u_step_b.x2_q`` (3)                26          unit b x operands
-``u_step_b.digits0_q`` to ``u_step_b.digits2_q`` (3)      39          as in unit a
-``u_step_b.product0_q`` to ``u_step_b.product2_q`` (3)    52          as in unit a
-``u_step_b.guarded_q``                                    52          as in unit a
-``s1_11_q`` to ``s1_33_q`` (9)                            25          step 0 results
-``s2_22_q``, ``s2_33_q``, ``s2_32_re_q``, ``s2_32_im_q``  26          step 1 results
-``s3_33_q``                                               27          step 2 result
-``p1_q``, ``p2_q``, ``p3_q``                              25, 26, 27  pivots
+``u_form_x.sum_q``, ``u_form_y.sum_q``                    42          form sums, LSB 2^-10
+``m00_q``, ``m11_q``, ``m22_q``, ``m33_q``                35          diagonals of M, Q31.4
+``m10_re_q`` to ``m32_im_q`` (12 registers)               35          lower triangle of M, Q31.4
+``col_pivot_q``                                           35          P0
+``t1_product_q``                                          38          P0 s / 4
+``u_step_a.x0_q`` to ``u_step_a.x2_q`` (3)                36          unit a x operands
+``u_step_a.digits0_q`` to ``u_step_a.digits2_q`` (3)      54          digit i of y in 3 i + 2 : 3 i, {negative, two, one}
+``u_step_a.product0_sum_q`` to ``product2_carry_q`` (6)   73          each product as a sum and a carry row
+``u_step_a.sum_q``                                        73          sum of the three products
+``u_step_b.x0_q`` to ``u_step_b.x2_q`` (3)                38          unit b x operands
+``u_step_b.digits0_q`` to ``u_step_b.digits2_q`` (3)      57          as in unit a
+``u_step_b.product0_sum_q`` to ``product2_carry_q`` (6)   77          as in unit a
+``u_step_b.sum_q``                                        77          as in unit a
+``s1_11_q`` to ``s1_33_q`` (9)                            36          step 0 results
+``s2_22_q``, ``s2_33_q``, ``s2_32_re_q``, ``s2_32_im_q``  37          step 1 results
+``s3_33_q``                                               38          step 2 result
+``p1_q``, ``p2_q``, ``p3_q``                              36, 37, 38  pivots
 ``t1_q``, ``t2_q``, ``t3_q``                              16, 17, 18  thresholds, Q.10
 ``quotient0_q`` to ``quotient3_q``                        9 to 12     ceil(T_k / 2^(6 + e)), the clamped pivots
 ``u_log.index_q``, ``u_log.fraction_q``                   6, 10       normalised log input
@@ -664,21 +665,24 @@ Verification
 ^^^^^^^^^^^^
 
 - ``python3 -m unittest discover -s model -p 'test_*.py'`` runs ``model/test_evaluator.py``: codebook
-  size, structure and masks, the log table and L, the metric against floating point at e = 0 and for
-  full-rank channels at every shift, zero padded terms and the zero Gram at every shift, the identity,
-  the threshold chain and the clamp (pivots of 1, 2 and 3), the largest legal Gram, indefinite Grams,
+  size, structure and masks, the log table and L, the metric against floating point at e = 0 up to the
+  largest diagonal of 2^25 and for full-rank channels at e = 1, zero padded terms and the zero Gram at
+  both shifts, the identity, the threshold chain and the clamp, the largest legal Gram, indefinite Grams,
   the tie rule, the empty set and the beat fields. ``model/test_capacity.py`` holds whole UEs to the
   floating-point metric over every ``noise_var`` (static full-rank UEs at -3 and -6 dBFS, ``noise_var``
   1 to 65,535, and the channel of the ``highsnr`` case): the chosen precoder within 1 bit/s/Hz of the
-  best, and every capacity field within 1 bit/s/Hz. ``model/test_rank_deficient.py`` measures rank 1 to
-  3 channels at high SNR and is an expected failure (see Accuracy).
+  best, and every capacity field within 1 bit/s/Hz. ``model/test_rank_deficient.py`` holds channels of
+  rank 1 to 3 near full scale (repeated vectors, Gaussian-integer combinations, Gaussian paths with noise
+  60 dB down and plane waves) at ``noise_var`` 0 to 65,535, with error powers of 0 and up to 2^20 - 1, to
+  the same tolerance, and runs the three rank-deficient UE pairs of the ``stress_k3`` run through the
+  block's model against floating point on the predicted channel.
 - ``tests/unit/evaluator_vectors.py`` writes ``tests/unit/evaluator_vectors.hex`` and
-  ``tests/unit/evaluator_capacities.hex`` (the capacity of every candidate) from the model, for 30 UEs:
-  full, partial, non-coherent, empty, zero, single-candidate and random masks, every shift from 0 to 12,
-  the largest legal Gram, rank-deficient groups at high shifts, the ``highsnr`` channel, clamped pivots
-  of 1, 2 and 3 at every step, thresholds at their bound, extreme fields that saturate every entry and
-  step of the elimination for some candidate, and groups in which saturating a step result one bit
-  narrower would change a group term. The generator asserts each of these.
+  ``tests/unit/evaluator_capacities.hex`` (the capacity of every candidate) from the model: full,
+  partial, non-coherent, empty, zero, single-candidate and random masks, both shifts, the largest legal
+  Gram, rank-deficient groups, the ``highsnr`` channel, clamped pivots at every step, thresholds at their
+  bound, extreme fields that saturate M and every step of the elimination for some candidate, and groups
+  in which saturating a step result one bit narrower would change a group term. The generator asserts
+  each of these.
 - ``tests/unit/evaluator_tb.sv`` runs codebook, ``LANES`` lanes and selector on those vectors twice,
   the second time with random and long stalls of ``res_ready``, and checks every beat bit for bit and
   every lane result against the capacity of its candidate. It also checks that lanes never deliver in
@@ -686,10 +690,11 @@ Verification
   after reset and that the scheduler's issue select stays known through a round, in the slots past the
   last lane too. It runs in the simulator with ``-G LANES=1``, 2 and 3, and builds in Verilator.
 - ``tests/unit/evaluator_product_tb.sv`` checks a product unit against round((x0 y0 - x1 y1 -+ x2 y2) /
-  2^e), half to even and saturated to 25, 26 or 27 bits, on 200,000 random operand sets with extremes,
-  exponents from 1 to 31 (at exponent 1 with sums that fit 2 WIDTH bits, as the lane gives them) and the
-  limit given three cycles after the operands. It runs with
-  ``-G WIDTH=24`` and 26 in the simulator and in Verilator.
+  2^e), half to even and saturated to 36, 37 or 38 bits, on 200,000 random operand sets with extremes,
+  exponents from 1 to 37 (at exponent 1 only with sums that fit 2 WIDTH bits, the unit's own limit, while
+  the lane gives exponents from 5 up) and the limit given three cycles after the operands. It runs with
+  ``-G WIDTH=36`` and 38 in the simulator and in Verilator (``make product-bench``), and ``make
+  evaluator-bench`` runs the evaluator bench.
 - ``tests/unit/lane_gate_tb.sv`` runs one lane on 600 random and 14 directed candidates with idle gaps of
   8 to 155 cycles and a reset inside a job. In every cycle it checks the enable of the clock gate against
   the 41-cycle window above, the gated clock against that enable, and ``result_valid`` and
