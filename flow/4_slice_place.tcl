@@ -104,17 +104,17 @@ dict set regions $slice_east [list $band_right $core_bottom $core_right $region_
 set table_height {}
 set band_row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 dict for {band tables} $slice_table_bands {
-  set height 0.0
+  set sized 0.0
   foreach table $tables {
     set spec [dict get $slice_tables $table]
     set strips [dict size [lindex [slice_registers $block $spec] 0]]
     set strip_height [expr {[dict get $spec column_bits] * [dict get $spec rows] * $band_row_height + 2 * $slice_margin}]
     set strip_height [expr {ceil($strip_height / $band_row_height - 1e-6) * $band_row_height}]
-    set height [expr {$height + $strips * $strip_height}]
+    set sized [expr {$sized + $strips * $strip_height}]
     puts [format "REGION band %s sized from table %s: %d strips of %.2f um, %.2f um" $band $table $strips \
       $strip_height [expr {$strips * $strip_height}]]
   }
-  dict set table_height $band $height
+  dict set table_height $band $sized
 }
 set shared_height [expr {$height - [tcl::mathop::+ 0.0 {*}[dict values $table_height]]}]
 set shared_area [expr {$total_area - [area_of $slice_east]}]
