@@ -99,8 +99,8 @@ set regions {}
 dict set regions $slice_east [list $band_right $core_bottom $core_right $region_top]
 
 # A band named in slice_table_bands is as tall as its tables' strips need: for each instance, a column of
-# its table's bits at its rows a bit and the strip's margins, in whole rows. The other bands share the rest
-# by area.
+# its table's bits at its rows a bit and the strip's margins, in whole rows, and one row more because a
+# strip's foot is raised onto the row grid. The other bands share the rest by area.
 set table_height {}
 set band_row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 dict for {band tables} $slice_table_bands {
@@ -109,7 +109,7 @@ dict for {band tables} $slice_table_bands {
     set spec [dict get $slice_tables $table]
     set strips [dict size [lindex [slice_registers $block $spec] 0]]
     set strip_height [expr {[dict get $spec column_bits] * [dict get $spec rows] * $band_row_height + 2 * $slice_margin}]
-    set strip_height [expr {ceil($strip_height / $band_row_height - 1e-6) * $band_row_height}]
+    set strip_height [expr {(ceil($strip_height / $band_row_height - 1e-6) + 1) * $band_row_height}]
     set sized [expr {$sized + $strips * $strip_height}]
     puts [format "REGION band %s sized from table %s: %d strips of %.2f um, %.2f um" $band $table $strips \
       $strip_height [expr {$strips * $strip_height}]]
@@ -182,10 +182,10 @@ proc clear_of_taps {x width} {
 # east off any tap in its way.
 #
 # Tables of one unit share its region, one strip an instance in table order, each as tall as its share of
-# the region by its table's column height with the strip's margins, in whole rows.
+# the region by its table's column height with the strip's margins, in whole rows and one row more.
 set strip_weights {}
 dict for {table spec} $slice_tables {
-  set weight [expr {int(ceil(([dict get $spec column_bits] * [dict get $spec rows] * $band_row_height + 2 * $slice_margin) / $band_row_height - 1e-6))}]
+  set weight [expr {int(ceil(([dict get $spec column_bits] * [dict get $spec rows] * $band_row_height + 2 * $slice_margin) / $band_row_height - 1e-6)) + 1}]
   foreach instance [dict keys [lindex [slice_registers $block $spec] 0]] {
     dict lappend strip_weights [dict get $spec unit] $table/$instance $weight
   }

@@ -25,7 +25,7 @@ set slice_margin 1.08             ;# kept free inside each unit strip
 # BIT-SLICE REGISTERS
 # One table for each sliced unit, its registers in placement order. Every instance that matches gets a
 # strip of the unit's region, stacked from the south. A column holds the table's widest register, except
-# in the lanes, whose strips are low. There a column holds 77 bits of the full lane or 19 of a pair lane at
+# in the lanes, whose strips are low. There a column holds 77 bits of the full lane or 18 of a pair lane at
 # two rows a bit, so the group registers and a pair lane's wider registers run over several columns.
 set slice_tables {
   rls {
@@ -118,7 +118,7 @@ set slice_tables {
   pair {
     unit lanes
     instances g_lane*/g_pair/u_eval_lane
-    column_bits 19
+    column_bits 18
     rows 2
     flow west
     registers {
@@ -190,7 +190,7 @@ proc slice_registers {block table} {
 
 # LANE BAND
 # A lane strip at the density limit holds 98 columns (89 in the compact's 207 um strip), and each register
-# of a table starts a column of its own. The full lane needs 86 columns of 77 bits and a pair lane 80 of
-# 19 bits, so their strips (43.74 and 12.42 um with the margins) set the south band's height in both
-# outlines, and the north band keeps the rest (49.1 um of the full-size core, 38.1 um of the compact's).
+# of a table starts a column of its own. The full lane needs 86 columns of 77 bits and a pair lane 83 of
+# 18 bits, so their strips (44.01 and 12.15 um with the margins and a row for the grid) set the south
+# band's height in both outlines, and the north band keeps the rest.
 set slice_table_bands {south {lane pair}}
