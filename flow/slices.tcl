@@ -2,14 +2,15 @@
 # Below the macro row the data flow folds once. The north band runs from the intake at the west pins
 # under the history macros, through the RLS engine under the state macros, to the predictor and the
 # Gram unit. The lanes lie in the south band, one horizontal strip each, and feed the output units in
-# a strip along the east pins. Regions are sized by their units' share of the cell area. Instance
-# names match with '/' between levels.
+# a strip along the east pins. Regions are sized by their units' share of the cell area. The Gram's output
+# buffer counts with the lanes, which read it, so the Gram's 35-bit fields do not narrow the RLS engine's
+# region. Instance names match with '/' between levels.
 set slice_units {
   intake    {u_intake u_history_buffer}
   rls       {u_rls_engine}
   predictor {u_predictor}
   gram      {u_gram}
-  lanes     {g_lane u_codebook}
+  lanes     {g_lane u_codebook u_gram/u_output}
   output    {u_selector u_result_out u_cfg_regs}
 }
 set slice_bands {
