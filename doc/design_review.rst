@@ -426,3 +426,110 @@ These findings concern the compact derivative of release 4.0 and the sign-off of
        synthesize the grade once before any layout starts.
      - ``files.synth`` of ``signoff/boldo_rsel_compact.toml`` names the grade's netlist, and the
        equivalence of the compact's placed (CI) and routed (``make signoff``) netlists against the RTL.
+
+Release 5.0 review
+------------------
+
+Release 5.0 mends the scoring of rank-deficient channels at high SNR. The mend changes the evaluator's
+architecture, so it is reviewed here against the requirements and the plan before the RTL changes.
+
+The fault is one of precision, not of method. Release 4.1 gives each group a shift e of 0 to 12 and keeps
+24-bit fields, so in Gs units a field rounds at 2^(e - 8) and the lane's M at 2^(e - 4), against an identity
+of s (4 to 16). The null directions of a rank-deficient group need pivots of exactly the identity, and their
+Schur complements are the difference of terms up to 2^25 times larger, so they come out as rounding. No
+arithmetic inside the lane recovers what the fields have lost, and an LDL of the Gram needs an absolute
+precision of a fraction of the identity at every entry. ``tests/unit/width_probe.py`` runs the model's
+rank-deficient probe (45 UEs of rank 1 to 3 near full scale, ``noise_var`` 0 to 64, 180 groups) with the
+fields, M and the step results all widened by w bits and the shift reduced to max(0, b - L - 16 - w):
+
+==  =============  ==================  ========================================
+w   largest shift  largest term error  groups and UEs off by more than 1 bit
+==  =============  ==================  ========================================
+0   12             7.256               122 (release 4.1)
+4   8              9.569               30
+6   6              1.012               2
+8   4              0.288               0
+10  2              0.127               0
+11  1              0.055               0
+==  =============  ==================  ========================================
+
+(errors in bits, ``python3 tests/unit/width_probe.py 0 4 6 8 10 11``). Eight bits remove the probe's
+misses, but the Accuracy paragraph's bound exists for every candidate only up to the precision of e = 1 at
+release 4.1's widths (rank 4 TPMI 0 has none from e = 2), so release 5.0 widens by 11 bits. Fields are
+Q27.8 of Gs / 2^e (35 bits) with e = max(0, b - L - 27), which is 0 or 1, M is Q31.4 (35 bits), and the
+step results are 36, 37 and 38 bits wide.
+
+Widened alike, two full lanes do not fit. The widening trial recorded in the run record "Release 4.1" gave
+136,632 cells and 68.9% of the full-size core against the project's 62%, and missed 941 ps by 118 ps. Most
+of the growth is in the lanes' six multipliers each, whose area goes with the square of their width. Only
+candidates of rank 3 and 4 use more than one of a lane's sixteen product operations a job, though: rank 1
+uses none, rank 2 one (S11, with the narrow T1), rank 3 five and rank 4 fourteen. At full coherence the 62
+candidates need 508 wide operations a UE over four groups, against the 3,968 that two full lanes provide.
+Release 5.0 therefore keeps lane 0 as the full lane and makes lanes 1 to ``LANES`` - 1 pair lanes
+(``eval_lane_pair``), which score only ranks 1 and 2, compute pivots 0 and 1, and use one wide multiplier
+serially. The codebook unit gives lane 0 the remaining candidate of rank 3 or 4 first, so a UE with n allowed
+candidates of which h have rank 3 or 4 takes 32 max(ceil(n / ``LANES``), h) + 36 cycles. At full
+coherence h is 12, so the figures stay 1,028 cycles a decision and 2,543 cycles from first beat to result
+at ``LANES`` = 2. Each lane still takes 8 cycles a candidate and group, as the requirements ask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - A rank-1 UE at ``noise_var`` 1 (every row the same port vector, FORGET 3, two visits) is reported
+       at rank 2 TPMI 13 and 25.00 bit/s/Hz, where the metric gives rank 1 TPMI 20 at 22.80, and its rank
+       fields are up to 3.18 too high.
+     - high
+     - Fields, M and step results widened by 11 bits, so the group shift is 0 or 1 and M's LSB stays a
+       sixty-fourth of the identity at e = 0.
+     - ``model/test_rank_deficient.py`` (rank 1 to 3 near full scale, ``noise_var`` 0 to 65,535, against
+       floating point), the lane accuracy search's bound at e = 0 and 1, and the bench run that carries
+       this UE and two more of the same kind bit for bit.
+   * - W2
+     - Two widened full lanes overflow the full-size core (68.9% against 62%) and the compact's die.
+     - high
+     - Lane 0 full, lanes 1 to ``LANES`` - 1 pair lanes with one serial multiplier.
+     - The floorplan check's starting utilisation in CI at both outlines, and the compact's outline
+       check.
+   * - W3
+     - Lane 0 scores every candidate of rank 3 and 4, so a register mask that allows many of them and few
+       others takes longer: the twelve alone take 420 cycles, where release 4.1 took 228.
+     - low
+     - None needed. The throughput target is set on full-coherence UEs, whose figure is unchanged, and
+       the longest UE of any mask (2,020 cycles, 62 candidates on one lane) is unchanged.
+     - The bench's ``FIGURE cycles_per_decision`` on the workload, and the bench runs with register masks
+       against the model.
+   * - W4
+     - Lane 0 returns its rank 3 and 4 candidates while lane 1 returns rank 1 and 2, so results reach the
+       selector out of candidate order, and a selector that kept the first of equal capacities would pick
+       the higher index.
+     - medium
+     - The selector replaces its best on a higher capacity or on an equal one with a lower candidate
+       index, whatever the order of arrival, and the rank fields are maxima.
+     - Bench runs whose UEs have equal capacities (all-zero channels, where candidate 0 must win).
+   * - W5
+     - A pair lane whose result leaves at another cycle than lane 0's makes the codebook unit close the UE
+       before the last result, or two results meet at the selector.
+     - high
+     - Both lane kinds raise ``result_valid`` 35 cycles after the strobe of the candidate's group 3 job,
+       and the pair lane's later pivots only move its internal schedule.
+     - The pair lane's unit bench, which checks the cycle of every result, and the top-level bench.
+   * - W6
+     - Product units of 36 and 38 bits built as today (full products at p + 1) miss 833 ps by far more
+       than the 118 ps that the trial missed 941 ps by.
+     - high
+     - Each product leaves p + 1 in carry-save form, and p + 2 reduces the six rows, adds and shifts.
+       The unit's latency stays three cycles, because the lane's latency sets the UE figures.
+     - Synthesis's timing of the lane at 833 ps, the placed timing in CI's early runs, and sign-off.
+   * - W7
+     - The lane table of the slice stage lists the full lane's registers, so a pair lane lacks most of
+       them, and the widened registers need more columns than a strip holds.
+     - medium
+     - Each lane kind has its own table, and the strips are sized from them.
+     - The slice stage and ``make slice-check`` in CI at both outlines.
