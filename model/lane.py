@@ -134,7 +134,7 @@ def eliminate(matrix, c, shift):
         else:
             pivot = -(-threshold >> (THRESHOLD_BITS + shift))
         assert 1 << 12 <= threshold <= 1 << (14 + step)
-        assert pivot >= 1 << (6 - shift)
+        assert pivot << shift >= 1 << 6
         steps.append((diagonal, pivot, threshold))
         if step == 3:
             break
