@@ -242,15 +242,16 @@ Release                ``ID``        Note
 =====================  ============  ====================================================
 1.0                    0x52534C01
 1.1, 2.0, 3.0, 3.1     0x52534C02    the same function at every port and register
-3.2, 4.0, 4.1          0x52534C03    coherence code 3 allows no candidate, see `Release 3.2`_;
-                                     release 4.0 has it in the RTL, at every configuration, and
-                                     release 4.1 scores high-SNR UEs, see `Release 4.1`_
+3.2, 4.0, 4.1, 5.0     0x52534C03    coherence code 3 allows no candidate, see `Release 3.2`_;
+                                     release 4.0 has it in the RTL, at every configuration,
+                                     release 4.1 scores high-SNR UEs, see `Release 4.1`_, and
+                                     release 5.0 rank-deficient ones, see `Release 5.0`_
 =====================  ============  ====================================================
 
 A driver tells the releases apart by ``ID`` bits 7:0, the revision. Bits 31:8 read 0x52534C ("RSL") in
-every release. Releases 3.2, 4.0 and 4.1 read the same revision, because their ports and registers
+every release. Releases 3.2, 4.0, 4.1 and 5.0 read the same revision, because their ports and registers
 behave alike. Release 4.1 differs in the results of UEs that saturated the earlier releases' Gram, and
-in near-ties of the others.
+in near-ties of the others, and release 5.0 in the results of rank-deficient UEs at high SNR.
 
 Unused bits read 0 and ignore writes.
 
@@ -509,5 +510,17 @@ own power of two (:doc:`specification`, Predictor and Gram, section Scaling), so
 ``noise_var`` and signal level is scored by the metric instead of by a clipped Gram. A UE that the
 earlier releases did not saturate keeps its rank, its TPMI and its capacity fields except for near-ties
 and single LSBs, which a finer threshold chain in the lanes decides differently. Rank-deficient channels
-at high SNR are still scored with large errors (see the evaluator's Accuracy paragraph). Ports,
-registers, ``ID`` (0x52534C03), latency and throughput are those of release 4.0.
+at high SNR are still scored with errors of several bits, which release 5.0 mends. Ports, registers,
+``ID`` (0x52534C03), latency and throughput are those of release 4.0.
+
+Release 5.0
+-----------
+
+Release 5.0 scores rank-deficient UEs at high SNR by the metric. The Gram fields, the lanes' matrix and
+the elimination carry 11 bits more (:doc:`specification`, Predictor and Gram, section Scaling, and
+Evaluator, section Metric), so the null directions of a channel of rank 1 to 3 no longer score rounding
+as capacity. Such a UE at low ``noise_var`` now gets its true rank and precoder, where release 4.1 could
+report a higher rank with capacity fields up to about 3 bit/s/Hz too high. Other UEs keep their results
+except for near-ties between precoders of one rank and single LSBs of a capacity field. Ports, registers,
+``ID`` (0x52534C03), the latency of 2,543 cycles and the throughput of 1,028 cycles a decision at
+full coherence are those of release 4.1.
