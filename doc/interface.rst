@@ -520,7 +520,8 @@ Release 5.0 scores rank-deficient UEs at high SNR by the metric. The Gram fields
 the elimination carry 11 bits more (:doc:`specification`, Predictor and Gram, section Scaling, and
 Evaluator, section Metric), so the null directions of a channel of rank 1 to 3 no longer score rounding
 as capacity. Such a UE at low ``noise_var`` now gets its true rank and precoder, where release 4.1 could
-report a higher rank with capacity fields up to about 3 bit/s/Hz too high. Other UEs keep their results
-except for near-ties between precoders of one rank and single LSBs of a capacity field. Ports, registers,
+report a higher rank with capacity fields up to about 3 bit/s/Hz too high. A UE whose groups all took a
+shift of 0 in release 4.1 gets the same beat. Other strong UEs are scored more finely, which can move a
+near-tie between precoders of one rank or one LSB of a capacity field. Ports, registers,
 ``ID`` (0x52534C03), the latency of 2,543 cycles and the throughput of 1,028 cycles a decision at
 full coherence are those of release 4.1.
