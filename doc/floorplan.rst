@@ -258,9 +258,29 @@ Lane 0            92 of 43 bits, 2.43 um, 1 band     93 of 42 bits, 2.38 um, 1 b
 Lane 1            93 of 42 bits, 2.38 um, 1 band     93 of 42 bits, 2.38 um, 1 band     98
 ================  =================================  =================================  ============
 
-The lane strip's height (42 or 43 bits at two rows a bit) follows the regions, which follow the units'
-share of the cell area, so it moves by a bit with the netlist. ``make slice-overflow-selftest`` runs the
-stage on the lane table at 30 bits a column (102 columns) and passes only when the stage stops on it.
+Release 5.0 has two lane tables, the full lane's (lane 0) and the pair lane's (lanes 1 and 2), and
+the lanes' south band is sized from them in both outlines (``slice_table_bands``) instead of by cell
+share. Each register starts a column of its own, and the full lane's widest registers, the product
+units' carry-save rows, are 73 and 77 bits, so its table takes 77-bit columns (86 columns, 41.58 um at
+two rows a bit). A pair lane's table takes 18-bit columns (83 columns, 9.72 um). With 1.08 um of margin
+on each side and one row for the strip's foot on the row grid, the strips are 44.01 and 12.15 um, and the
+south band 56.16 um. The regions of a band's tables are stacked in table order, each as tall as its
+share by the same heights. The Gram's output buffer, which the lanes read, counts with the lanes, so the
+wider Gram fields do not narrow the north units' regions. The slice stage prints, on the 1.0625 GHz
+grade's netlist of release 5.0 (101,715 cells):
+
+================  ===================================  ===============  ==========================
+Table             Region (um)                          Columns          Pitch, bands; strip holds
+================  ===================================  ===============  ==========================
+RLS engine        17.9 to 109.0, 57.2 to 106.4         51 of 44 bits    5.18 um, 3 bands; 60
+Predictor         109.0 to 138.5, 57.2 to 106.4        18 of 30 bits    5.45 um, 4 bands; 29
+Gram rows         138.5 to 227.4, 57.2 to 106.4        40 of 29 bits    6.16 um, 3 bands; 118
+Lane 0 (full)     1.1 to 227.4, 1.1 to 45.1            86 of 77 bits    2.59 um, 1 band; 98
+Lane 1 (pair)     1.1 to 227.4, 45.1 to 57.2           83 of 18 bits    2.70 um, 1 band; 102
+================  ===================================  ===============  ==========================
+
+``make slice-overflow-selftest`` runs the stage on the full lane's table at 30 bits a column and passes
+only when the stage stops on it.
 
 Each column moves east off any tap in its way. The strip, bit pitch, column height and band layout
 with the raise go into the database as a property, where ``checks/slice_check.tcl`` can read them at

@@ -20,17 +20,22 @@ doc/images/boldo_rsel_1200mhz_routed.png.
 
 **Status: release 4.1 (commit 63654b4) is the released part, and it is not signed off. All three configurations give `SIGNOFF PASS` with `--record` (29 checks, commit a35a13a) and with `--release` (30 checks, commit 63654b4), and every project check passes, but one target is still missed after three attempts: rank-deficient channels at high SNR (open items below, and signoff/pending). Release 4.0 is commit 69b3520.**
 
-Release 4.1 mends two faults of release 4.0 ([run record Release 4.1](runs/2026-12-25-release-4.1.rst)).
-The scaled Gram saturated above about 33 dB per element, so a strong UE was scored on a clipped,
-indefinite Gram and could get the wrong rank (rank 3 at 38.75 where rank 4 is worth 56.1). Each group of
-the Gram now carries its own power-of-two shift, which the lanes take into the identity and the threshold
-chain, so no legal UE saturates it and full-rank UEs are scored by the metric at every `noise_var` and
-signal level ([specification](doc/specification.rst), Predictor and Gram, section Scaling; Evaluator,
-section Metric). Rank-deficient channels at high SNR are still scored with large errors, an open item
-below. Second, the shift constraints held `scan_en` constant, so sign-off never timed its tree; it is now
-timed from the port to every SE pin at SS and FF ([integration notes](doc/integration.rst), section Scan).
-Ports, registers, `ID`, latency (2,543 cycles from a UE's first beat to its result at `LANES` = 2) and
-throughput (1,028 cycles per decision) are release 4.0's.
+Release 5.0 scores rank-deficient UEs at high SNR by the metric ([run record Release
+5.0](runs/2026-12-26-release-5.0.rst)). Release 4.1 kept 24-bit Gram fields with a shift of up to 12
+bits a group, so in Gs units the fields and the lanes' matrix rounded far above the identity, and the null
+directions of a channel of rank 1 to 3 scored rounding as capacity: a rank-1 UE at `noise_var` 1 came out
+at rank 2 with 25.00 bit/s/Hz where the metric gives rank 1 at 22.80. The fields, the lanes' matrix and the
+elimination now carry 11 bits more, so the shift is 0 or 1 and the lanes' accuracy bound holds at both
+([specification](doc/specification.rst), Predictor and Gram, section Scaling; Evaluator, section Metric).
+Lane 0 stays a full lane and lane 1 is a pair lane that scores ranks 1 and 2 with one multiplier, which
+keeps the lanes' area near release 4.1's ([design review](doc/design_review.rst), section Release 5.0
+review). Ports, registers, `ID`, latency (2,543 cycles from a UE's first beat to its result at `LANES` =
+2) and throughput (1,028 cycles per decision) are release 4.1's.
+
+Release 4.1 mended two faults of release 4.0 ([run record Release 4.1](runs/2026-12-25-release-4.1.rst)).
+The scaled Gram saturated above about 33 dB per element, so each group of the Gram got its own
+power-of-two shift, and the shift constraints held `scan_en` constant, so sign-off never timed its tree
+([integration notes](doc/integration.rst), section Scan).
 
 Each configuration of release 4.1 was built and signed off with `--record` on a fresh clone of commit
 a35a13a with an empty build folder and an empty HOME (`make earlier-release RELEASE=1.0`, synthesis, the
@@ -200,23 +205,17 @@ release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorpla
 
 ## Open items
 
-- High SNR on rank-deficient channels. Block scaling keeps the lanes' widths, so in Gs units a group's
-  fields round at 2^(e-8) and its matrix M at 2^(e-4) against an identity of s. Full-rank groups keep
-  their accuracy at every shift, but rank 1 to 3 channels at high SNR miss the metric by more than 1
-  bit/s/Hz from a group shift of 5 to 7 (up to 5.5 bit/s/Hz on a capacity field and 1.5 below the best
-  precoder in `model/test_rank_deficient.py`, an expected failure), and the lane accuracy search finds
-  terms off by up to 63 bits and step results that saturate at shifts of 7 and more (specification,
-  Evaluator, section Metric, Accuracy). Widening every width to hold the range exactly took 136,632 cells,
-  68.9% of the full-size core and missed 941 ps in synthesis (branch `wide-gram`, commit d00746c), so the
-  item stays open in signoff/pending with its three attempts in the run record
-  [Release 4.1](runs/2026-12-25-release-4.1.rst), and release 4.1 is not signed off. The row's key
-  is the project's own, which the sign-off command leaves to the project, so its verdict is `SIGNOFF
-  PASS`.
-- Size. The synthesized design has 97,488 cells at 1.0625 GHz (sign-off's count) against the planned
-  52,000, with two lanes of about 23,000 cells each. ``LANES`` = 2 is the nearer of
+- Size. The synthesized design has 101,715 cells at 1.0625 GHz (`make synth`) against the planned
+  52,000, with a full lane of 37,854 cells and a pair lane of 11,521. ``LANES`` = 2 is the nearer of
   the two choices that meet the throughput target (run record
   [First synthesis and the choice of LANES](runs/2026-12-22-first-synthesis.rst)). Placement and routing
   add clock, hold and scan buffers and the spares.
+- A group takes the shift e = 1 only at sigma2 = 1 with a port at full scale on all 16 rows, and in the
+  block sigma2 is at least 4 (the RLS error power never falls below 2^(k - 1)), so the lanes' path for
+  e = 1 is reached only by the Gram and evaluator unit benches, not by the top-level bench.
+- 92 flops hold constants (72 in the full lane, mostly low bits of the product units' carry rows and the
+  top bit of unit b's sum rows, 19 in the pair lane and one in the RLS engine). Synthesis keeps every
+  register, so they stay, and their mutants cannot be killed.
 - The SRAMs have typical timing views and a power model that charges every clock edge, so the SRAM
   power, hold at the SRAM inputs and the macros' SS leakage are estimates. The static drop is taken with
   ideal supplies at the block's M9 pins, and the drop in the parent's bumps and package adds to it.
@@ -243,7 +242,8 @@ release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorpla
   The rest was not traced inside the sign-off command.
 - No pipeline stage was added for 1.2 GHz. The Gram rows', the predictor's and the lanes' products are
   the deepest stages at 833 ps (run record Release 3.0) and the first candidates if a faster grade is
-  asked for. The full-size lane slices hold 98 columns and use 92 to 93; the compact's hold 90 and use 84.
+  asked for. The full lane's slice uses 86 of the 98 columns its strip holds and a pair lane's 83 of 102
+  on the full-size parts.
 - 34 register groups that would save about 1 mW between them are not gated.
 - The sign-off run samples the DRC deck on part of the die's windows, and its RTL check rests about
   1,620 of 44,496 compare points on random cycles; the project's equivalence proof of the routed netlist
