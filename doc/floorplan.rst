@@ -630,18 +630,38 @@ Lane 0, lane 1    1.1 to 210.3, 1.1 to 57.2, halves    84 of 48 bits    2.43 um,
 ================  ===================================  ===============  ==========================
 
 The RLS engine's three bands of 44 rows fill its strip to within 0.5 um, so the north band has no room
-to spare: a lane table of more than 48 bits a column would leave the RLS engine two bands. The slice
-stage stops on an overflowing table (``make slice-overflow-selftest`` passes on the compact too), and
-the slice check passes on the compact's placed and final databases.
+to spare. The slice stage stops on an overflowing table (``make slice-overflow-selftest`` passes on the
+compact too), and the slice check passes on the compact's placed and final databases.
+
+Release 5.0's two lane tables set the same south band of 56.16 um (section Bit-slice placement), so the
+north band keeps its 38.4 um. With the Gram's output buffer counted with the lanes, the RLS engine's
+region is 84.3 um wide, where the wider Gram fields would have left it 75.2 um, too narrow for its 51
+columns in three bands. On release 5.0's netlist the slice stage prints:
+
+================  ===================================  ===============  ==========================
+Table             Region (um)                          Columns          Pitch, bands; strip holds
+================  ===================================  ===============  ==========================
+RLS engine        16.7 to 101.0, 57.2 to 95.6          51 of 44 bits    4.81 um, 3 bands; 56
+Predictor         101.0 to 128.3, 57.2 to 95.6         18 of 30 bits    5.02 um, 4 bands; 22
+Gram rows         128.3 to 210.7, 57.2 to 95.6         40 of 29 bits    5.72 um, 3 bands; 73
+Lane 0 (full)     1.1 to 210.7, 1.1 to 45.1            86 of 77 bits    2.38 um, 1 band; 91
+Lane 1 (pair)     1.1 to 210.7, 45.1 to 57.2           83 of 18 bits    2.48 um, 1 band; 94
+================  ===================================  ===============  ==========================
+
 
 Spares, clock gates and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare stage runs unchanged on the compact's placement: the same mix of 17 cells a cluster, the same
-rule (32 two-input gates, 8 inverters and 4 buffers within 20 um of every control register) and reserve.
-The core grid of 25 um gives 46 clusters and the control grid 108, 154 clusters and 2,618 cells in all
-(2.39% of the 109,452 placed cells, about 300 um2 or 1.0% of the core), against 179 clusters and 3,043
-cells (2.73%) on the full-size 1.0625 GHz grade from the same netlist. The SRAM clock gates stand beside
+The spare stage runs on the compact's placement with the same mix of 17 cells a cluster and the same
+rule (32 two-input gates, 8 inverters and 4 buffers within 20 um of every control register). On release
+4.1's netlist it kept the full reserve too: the core grid of 25 um gave 46 clusters and the control grid
+108, 154 clusters and 2,618 cells in all (2.39% of the 109,452 placed cells, about 300 um2 or 1.0% of the
+core), against 179 clusters and 3,043 cells (2.73%) on the full-size 1.0625 GHz grade from the same
+netlist. Release 5.0's netlist is 867 um2 larger, and with the full reserve (140 clusters, 2,380 cells)
+the compact stood at 70.27% after Vt recovery, over its limit of 70%. The compact therefore keeps half
+the reserve (12 two-input gates, one inverter and one buffer on top of the rule), which gives 121
+clusters and 2,057 cells (1.78% of 115,376 placed cells) and 69.91%. A change on the compact can take
+the rule's spares and half a change's reserve before the rule stops holding near a control register. The SRAM clock gates stand beside
 their macros' clock pins as on the full-size part (0.80 um away), and the 16 chains hold 914 to 915 flops
 each, with one lockup latch.
 

@@ -128,8 +128,10 @@ source [file join [file dirname [info script]] grades.tcl]
 # at 62% starting utilisation and 1.5:1 on the grade's netlist, whose width is then fixed as the full-size
 # one was at RTL freeze (floorplan notes, section Compact part). Its die stays at most die_area_limit. Pins
 # keep their edges, layers, order and spacing: west and east pins move with the macro row, south pins with
-# the die's width (pin_shift). The lane strips are sized from the lane table (flow/slices.tcl), and the
-# placed utilisation limit is the compact's own, from its congestion map and placed timing.
+# the die's width (pin_shift). The lane strips are sized from the lane tables (flow/slices.tcl), and the
+# placed utilisation limit is the compact's own, from its congestion map and placed timing. The spares keep
+# the rule and half the reserve, since release 5.0's netlist stands 0.27 points over the limit with all
+# of it (floorplan notes, section Compact part).
 set full_die_width $frozen_die_width
 if {$floorplan eq "compact"} {
   set core_utilisation 0.62
@@ -138,6 +140,7 @@ if {$floorplan eq "compact"} {
   set pin_shift 1
   set full_macro_bottom 112.440     ;# um, the full-size macro row's south edge (release 1.0's floorplan)
   set placed_utilisation_limit 0.70
+  set spare_reserve {two_input 12 inverter 1 buffer 1}  ;# half the full size's, for the placed limit
 }
 
 # VT RECOVERY
