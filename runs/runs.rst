@@ -73,6 +73,11 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-25  63654b4   release (b)     +11.5    0.0      +10.0   0         0      16,026     2026-12-25-release-4.1.rst
 2026-12-25  63654b4   release (b,d)   +8.7     0.0      +11.0   0         0      16,437     2026-12-25-release-4.1.rst
 2026-12-25  63654b4   release (b,f)   +12.1    0.0      +9.9    0         0      15,970     2026-12-25-release-4.1.rst
+2026-12-26  (trial)   synthesis       -5 (a)   \-       \-      \-        \-     14,565     2026-12-26-release-5.0.rst
+2026-12-26  (trial)   global place    -60.4    -4.5     \-      0         \-     \-         2026-12-26-release-5.0.rst
+2026-12-26  (trial)   Vt rec.         +6.0     0.0      +10.1   0         0      \-         2026-12-26-release-5.0.rst
+2026-12-26  (trial)   Vt rec. (d)     +8.4     0.0      +10.7   0         0      \-         2026-12-26-release-5.0.rst
+2026-12-26  (trial)   Vt rec. (f)     +6.0     0.0      +10.6   0         0      \-         2026-12-26-release-5.0.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.

@@ -1,0 +1,120 @@
+Release 5.0: rank-deficient UEs scored by the metric, with one full lane and pair lanes
+=======================================================================================
+
+Release 5.0 mends the scoring of rank-deficient channels at high SNR, which release 4.1 left open. The
+Gram fields, the lanes' matrix M and the elimination's results are 11 bits wider, so the group shift is
+0 or 1, and lane 0 stays a full lane while lanes 1 and 2 become pair lanes that score only ranks 1 and 2.
+The change was reviewed before the RTL changed (design review, section Release 5.0 review). All three
+configurations were laid out again from the new RTL.
+
+The fault
+---------
+
+Release 4.1 gave each group a shift e of 0 to 12 and kept 24-bit fields (Q16.8 of Gs / 2^e), and the
+lane rounded M to Q20.4 of M / 2^e. In Gs units a field's LSB was 2^(e - 8) and M's 2^(e - 4), against an
+identity of s (4 to 16). The null directions of a rank-deficient group came out as rounding and scored
+spurious terms. A rank-1 UE (every row the port vector (-2048 - 2048j, 1500 - 1200j, -1800 + 1300j,
+1100 + 2000j), ``noise_var`` 1, FORGET 3, two visits of UE 157) gave on its second visit the beat
+0x32180c85b3206a9d: rank 2, TPMI 13, 25.00 bit/s/Hz, where floating point on the block's own predicted
+channel gives rank 1 TPMI 20 at 22.80. The same UE at ``noise_var`` 0 gave rank 3 TPMI 5, and a rank-2
+channel of two alternating vectors at ``noise_var`` 4 gave rank 3 TPMI 2, 1.64 below the best.
+
+Widths
+------
+
+The probe ``tests/unit/width_probe.py`` runs 45 rank-deficient UEs (180 groups) through the model with
+the fields, M and the step results widened by w bits and the shift cut to max(0, b - L - 16 - w). It
+found 122 groups and UEs off by more than 1 bit/s/Hz at w = 0, 30 at 4, 2 at 6 and none from 8, with the
+largest group term error 7.256, 9.569, 1.012, 0.288, 0.127 and 0.055 bits at w = 0, 4, 6, 8, 10 and 11.
+The Accuracy paragraph's bound exists for every candidate only up to the LSBs of e = 1, so the mend
+widens by 11: fields Q27.8 (35 bits) with e = max(0, b - L - 27), M Q31.4 (35 bits), step results of
+36, 37 and 38 bits, and a log input of up to 38 bits. The model's tests hold the new arithmetic:
+
+- ``model/test_rank_deficient.py`` is an ordinary test now. Over 300 UEs and 1,200 groups of rank 1 to 3
+  (repeated vectors, Gaussian-integer combinations, Gaussian paths with noise 60 dB down and plane
+  waves), ``noise_var`` 0 to 65,535 and error powers up to 2^20 - 1, the largest group term error is
+  0.044 bits at e = 0 and 0.055 at e = 1, the chosen field is off by at most 0.016 bit/s/Hz and the rank
+  fields by 0.129, and the chosen precoder is the best in every case. On the model before the mend the
+  same test fails, with group terms off by up to 10.5 bits.
+- The three UEs above now give 0x2b964b45b2daa19d (rank 1 TPMI 20, 22.81, rank fields 22.75, 22.50,
+  22.25, 21.75), 0x2c168b65c2e2a19d (rank 1 TPMI 20, 23.06) and 0x4fa854a5952b6a9d (rank 2 TPMI 13,
+  41.34), against 22.80, 23.07 and 41.33 by floating point.
+- ``tests/unit/lane_accuracy_search.py`` finds a bound for every candidate at both shifts (0.212 bits at
+  e = 0 and 0.729 at e = 1 for rank 4 TPMI 0, the largest), and no term above it: with ``--seed 7
+  --largest-shift 0 --groups 1048576 --climbs 64 --steps 1000``, 65.0 million random and 4.1 million
+  searched terms in 196 s on 3 jobs, and with ``--smallest-shift 1 --groups 262144 --climbs 64 --steps
+  500``, 16.3 million and 2.0 million in 88 s, 0 mismatches against the model and no saturation.
+
+A group takes e = 1 only at sigma2 = 1 with a port at full scale on all 16 rows. In the block sigma2 is at
+least 4, because the RLS error power never falls below 2^(k - 1), so every group of a UE takes e = 0. The
+Gram and evaluator unit benches reach e = 1 through their vectors.
+
+The new arithmetic moves five beats of ``stress_k3`` (the first five sweep visits of UE 110 keep rank 4
+and every rank field but choose another rank-4 TPMI, one with the chosen field one LSB higher). No other
+case's beats change. The three UE pairs above end the run ``stress_k3``, which fails on release 4.1's
+RTL.
+
+Lanes
+-----
+
+Release 4.1's trial of the widening on both lanes took 136,632 cells and 68.9% of the full-size core. Only
+rank 3 and rank 4 candidates use more than one of a lane's product operations a job, so release 5.0 keeps
+lane 0 as the full lane (``eval_lane``) and makes lanes 1 and 2 pair lanes (``eval_lane_pair``), which
+compute P0, T1, S11 and P1 with one multiplier used in six passes. The codebook unit gives lane 0 the
+remaining rank-3 or rank-4 candidate first. A full-coherence UE still takes 1,028 cycles a decision and
+2,543 cycles from first beat to result at ``LANES`` = 2. The full lane's product units are 36 and 38 bits
+wide and leave each product in carry-save form at p + 1, so the six rows are added at p + 2 and shifted
+and rounded at p + 3, with the unit's latency of three cycles unchanged.
+
+Synthesis by ``make synth`` on the mend's RTL, against release 4.1's:
+
+=====================================  ==========================  ==========================
+Figure                                 1.0625 GHz, 4.1 / 5.0       1.2 GHz, 4.1 / 5.0
+=====================================  ==========================  ==========================
+cells (registers)                      97,488 (14,911) /           96,573 (14,911) /
+                                       101,715 (16,518)            102,585 (16,518)
+standard-cell area                     13,697.5 / 14,564.9 um2     not read / 14,726.9 um2
+lane 0 (cells, area)                   23,455, 3,267.8 um2 /       37,640, 5,423.2 um2
+                                       37,854, 5,416.4 um2         (5.0)
+lane 1                                 23,507, 3,272.8 um2 /       11,641, 1,632.3 um2
+                                       11,521, 1,609.4 um2         (5.0)
+Gram unit                              17,096, 2,646.5 um2 /       not read
+                                       19,916, 3,109.6 um2
+clock by synthesis's layout estimate   missed by 9 / 5 ps          missed by 115 / 91 ps
+=====================================  ==========================  ==========================
+
+The two lanes together grow by 485 um2 and the Gram unit by 463 um2, most of it the 1,381 more flops of
+its buffers. The estimate's worst paths at both grades are in the RLS engine and the predictor, which
+did not change.
+
+Layout
+------
+
+The lane slices have a table for each lane kind: the full lane in 86 columns of 77 bits and a pair lane
+in 83 columns of 18 bits, at two rows a bit. Both tables now set the south band's height (56.16 um) in
+both outlines. The Gram's wider output buffer counts with the lanes, which read it, because with it the
+Gram unit's share of the north band left the compact's RLS region too narrow for its three bands (75.2
+against the 77.5 um they need at the density limit).
+
+Trial layouts
+-------------
+
+Each configuration was laid out on the mend's working tree before the record runs, read by the flow
+(extracted, flow constraints):
+
+=========================================  ===============  ===============  ===============
+Trial                                      1.0625 GHz       1.2 GHz          Compact
+=========================================  ===============  ===============  ===============
+starting utilisation                       56.66 %          not read         65.75 %
+placed setup (estimated wires)             -60.4 ps         -125.7 ps        -71.1 ps
+setup at SS after ECO / after Vt recovery  +50.1 / +6.0 ps  +8.3 / +8.4 ps   +18.0 / +6.0 ps
+hold at FF after Vt recovery               +10.1 ps         +10.7 ps         +10.6 ps
+utilisation after Vt recovery              61 %             62 %             69.91 %
+detailed route                             0 violations     0 violations     0 violations
+=========================================  ===============  ===============  ===============
+
+The compact's figures are those with half the spare reserve. With the full reserve (140 clusters, 2,380
+cells) its first trial stood at 70.27% after Vt recovery, over the compact's placed limit of 70%, and
+the floorplan check stopped the flow before fill. Half the reserve (121 clusters, 2,057 cells) gives
+69.91% at 3 and at 7 threads alike (floorplan notes, section Compact part). The 1.0625 GHz grade's
+placed netlist was proved equal to the RTL by ``make equivalence-final`` in 49 s.
