@@ -141,7 +141,9 @@ the GDS, Verilator and Python 3. The test command, which CI runs through `.ci/ru
 
 It first synthesizes the 1.0625 GHz grade, whose netlist the compact part takes, and then runs three
 strands side by side. One runs the model's unit tests, the four-state reset simulation, the lane's
-clock-gate bench, the SRAM clock-gate bench and its self-test, the sign-off command's lock, design,
+clock-gate bench, the SRAM clock-gate bench and its self-test, the Gram unit's bench and its self-test,
+the evaluator bench at one to three lanes, the product units' bench, the pair lane's bench and its
+self-test, the sign-off command's lock, design,
 bench, coverage and mutation checks at the 1.0625 GHz grade and its lock, design and bench checks at the
 1.2 GHz grade, and then the compact part through global placement with the floorplan, outline (die area
 at most 31,400 um2 at 1.5:1) and slice checks, the outline check's self-test on a larger die, the
@@ -164,7 +166,8 @@ runs at once take most of the machine's 47 GB) and then every project
 check of each routed design: the routed checks with the spare count, the clock
 report at SS, TT and FF, the scan shift simulation and its self-test, the spare count's self-test, the equivalence of the routed
 netlist against the RTL, the four-state reset simulation, the lane's and the SRAMs' clock-gate benches
-with their self-tests, the count of every clock gate's pulses on the workload with its self-test, the
+with their self-tests, the Gram, evaluator, product and pair-lane benches with the Gram's and the pair
+lane's self-tests, the count of every clock gate's pulses on the workload with its self-test, the
 view check with its self-test, the slice check on the final database and the slice stage's overflow
 self-test, and for the compact part the outline check's self-test. `make signoff-grade GRADE=...` runs
 one configuration. `make synth GRADE=boldo_rsel_compact` stops: the compact part is never synthesized on
