@@ -512,7 +512,8 @@ at ``LANES`` = 2. Each lane still takes 8 cycles a candidate and group, as the r
      - medium
      - The selector replaces its best on a higher capacity or on an equal one with a lower candidate
        index, whatever the order of arrival, and the rank fields are maxima.
-     - Bench runs whose UEs have equal capacities (all-zero channels, where candidate 0 must win).
+     - The evaluator bench's zero-Gram UEs at ``LANES`` = 2 and 3 (every capacity 0, so candidate 0
+       must win while lane 0 returns candidate 50 first), and the top-level bench.
    * - W5
      - A pair lane whose result leaves at another cycle than lane 0's makes the codebook unit close the UE
        before the last result, or two results meet at the selector.
