@@ -137,11 +137,26 @@ module eval_lane_pair (
 
   wire load_shift = gram_shift[group_select_q];
 
-  always @(posedge lane_clk) begin
-    if (group_load_q) begin
+  // The group register loads once a job, so it has a gate of its own to spare its clock in the other
+  // seven cycles.
+  wire group_clk;
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_load_q),
+    .test_enable (scan_en),
+    .rst         (rst),
+    .gated_clk   (group_clk)
+  );
+
+  always @(posedge group_clk) begin
+    if (group_load_q)
       group_q <= gram_matrix[560*group_select_q +: 560];
+  end
+
+  always @(posedge lane_clk) begin
+    if (group_load_q)
       group_shift_q <= load_shift;
-    end
   end
 
   // The shift and the scale code follow their job through tags 1 and 2.

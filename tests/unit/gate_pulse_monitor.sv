@@ -9,7 +9,12 @@ module gate_pulse_monitor;
 `else
   localparam NEW_GATES = 14;
 `endif
-  localparam GATES = NEW_GATES + 31;
+`ifdef WITHOUT_NEW_GATES
+  localparam GROUP_GATES = 0;
+`else
+  localparam GROUP_GATES = 2;
+`endif
+  localparam GATES = NEW_GATES + GROUP_GATES + 31;
   localparam SRAMS = 9;
 
   wire clk = boldo_rsel_tb.dut.clk;
@@ -74,6 +79,8 @@ module gate_pulse_monitor;
 `else
   `GATE_TAP(NEW_GATES + 27, g_lane[0].g_full.u_eval_lane.u_clock_gate)
   `GATE_TAP(NEW_GATES + 28, g_lane[1].g_pair.u_eval_lane.u_clock_gate)
+  `GATE_TAP(NEW_GATES + 31, g_lane[0].g_full.u_eval_lane.u_group_gate)
+  `GATE_TAP(NEW_GATES + 32, g_lane[1].g_pair.u_eval_lane.u_group_gate)
 `endif
   `GATE_TAP(NEW_GATES + 29, u_gram.u_staging.u_gate)
   `GATE_TAP(NEW_GATES + 30, u_gram.u_output.u_gate)
