@@ -371,7 +371,9 @@ The pipeline clock of a lane passes a ``clock_gate`` whose enable is the issue s
 tag OR ``result_valid``, with ``scan_en`` as its test enable. The job tags (valid, candidate, group) move
 on at phase 7, and the phase registers, the tag valid bits and ``result_valid`` are reset. Every datapath
 register is written in its phase of the schedule whether or not a job is there, and only the tags qualify
-it.
+it. The group register (``group_q``, 560 bits) loads once a job, at t = 0, so it takes its clock from a
+second ``clock_gate`` (``u_group_gate``) whose enable is the load and whose test enable is ``scan_en``.
+Clocked in every cycle of a job, it would cost about 0.8 mW a lane at 1.2 GHz.
 
 The power intent of the lane is that the enable of its clock gate is high in every cycle in which a job
 is in the pipeline, and low once the lane has been idle for the pipeline's length of 40 cycles. A job is
@@ -400,9 +402,9 @@ which takes one wide multiplier in place of the full lane's two product units.
 
 A pair lane has the ports of the full lane (section Ports) and behaves alike at them. It takes an issue
 every 8 cycles, gives ``result_valid`` with the candidate and its four-group sum 35 cycles after the
-strobe of group 3, loads the group and its shift at t = 0, and gates its clock by the same enable with the
-same 41-cycle window. Its phase registers, tag valid bits and ``result_valid`` are reset. Inside, the lane
-differs from the full lane as follows.
+strobe of group 3, loads the group and its shift at t = 0 (the group through its own gate, as in the
+full lane), and gates its clock by the same enable with the same 41-cycle window. Its phase registers,
+tag valid bits and ``result_valid`` are reset. Inside, the lane differs from the full lane as follows.
 
 - One form unit (``u_form_x``) gives A00, Re A10, Im A10 and A11 at phases 0 to 3, the imaginary part
   with ``rotate`` set. Only layers 0 and 1 of V are kept.
