@@ -118,3 +118,41 @@ cells) its first trial stood at 70.27% after Vt recovery, over the compact's pla
 the floorplan check stopped the flow before fill. Half the reserve (121 clusters, 2,057 cells) gives
 69.91% at 3 and at 7 threads alike (floorplan notes, section Compact part). The 1.0625 GHz grade's
 placed netlist was proved equal to the RTL by ``make equivalence-final`` in 49 s.
+
+Record runs
+-----------
+
+Each configuration was built and signed off with ``--record`` on a fresh clone with an empty build folder
+and an empty HOME: release 1.0 for the frozen tables, the 1.0625 GHz grade's synthesis (and the 1.2 GHz
+grade's own), the layout to GDS, pictures and views, and ``make signoff-grade GRADE=...
+SIGNOFF_FLAGS=--record``. The two grades ran side by side from commit c0930f7::
+
+      SIGNOFF PASS boldo_rsel: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+      SIGNOFF FAIL boldo_rsel_1200mhz (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+              fail power_mw: 58.295 (at most 57.5)
+
+Every project check of both routed databases passed. The 1.2 GHz grade met timing (setup +10.5 ps at SS,
+hold +10.3 ps at FF) but drew 58.30 mW against its goal of 57.5 mW, 1.06 mW more than release 4.1's
+57.24 mW. ``make power-breakdown`` on the run puts the two lanes at 12.97 mW (12.91 in release 4.1), the
+clock tree at 7.24 mW (6.95), the repair buffers at 3.54 mW on 11,488 cells (2.90 mW on 10,163) and the
+Gram unit at 3.58 mW. The lanes' flops take 6.07 and 2.16 mW of clock power, 1.42 and 1.40 uW a flop,
+and the 560-bit group register of each lane loads once in eight cycles but was clocked in every cycle of
+a job. Each lane's group register now has a clock gate of its own, opened by the load (evaluator notes,
+section Lane).
+
+=================================  ==========================  ==========================
+Figure                             1.0625 GHz, 4.1 / 5.0       1.2 GHz, 4.1 / 5.0
+=================================  ==========================  ==========================
+setup at SS (``func``)             +11.5 / +9.0 ps             +8.7 / +10.5 ps
+hold at FF                         +10.0 / +9.6 ps             +11.0 / +10.3 ps
+power (goal)                       51.28 / 51.24 mW (56)       57.24 / 58.30 mW (57.5)
+leakage                            1.274 / 1.247 mW            1.407 / 1.385 mW
+``clk`` skew at SS                 43.6 / 31.6 ps              50.7 / 35.7 ps
+IR drop                            0.59 / 0.59 %               0.62 / 0.62 %
+utilisation                        57.40 / 60.52 %             58.56 / 61.84 %
+synthesized cells                  97,488 / 101,715            96,564 / 102,585
+timed endpoints                    75,798 / 83,683             75,798 / 83,683
+mutants                            27 / 26 of 30               27 / 26 of 30
+DEF, GDS (SHA-256, first 8)        de209f1b, b661cc9e          76146d95, b6dc81cf
+=================================  ==========================  ==========================
