@@ -12,8 +12,9 @@ those of release 4.1's record runs of commit a35a13a, one for each configuration
 4.1", section Record runs). The layouts are the same, byte for byte, at commit 63654b4. The outline,
 pins, pin order, bands and supply pins of the full-size parts are frozen to release 1.0's final DEF,
 which is the layout of commit bb4d286, so the figures that describe them come from that layout and hold
-for every release. We refresh the rest with each layout that is signed off. The ports, registers and
-reset behaviour are specified in :doc:`interface`.
+for every release. We refresh the rest with each layout that is signed off, so they stay release 4.1's
+until release 5.0 (:doc:`interface`, section Release 5.0) is signed off. The ports, registers and reset
+behaviour are specified in :doc:`interface`.
 
 Release 4.1 comes in three configurations with the same RTL, ports, registers and port budgets:
 
