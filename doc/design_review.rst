@@ -534,3 +534,10 @@ at ``LANES`` = 2. Each lane still takes 8 cycles a candidate and group, as the r
      - medium
      - Each lane kind has its own table, and the strips are sized from them.
      - The slice stage and ``make slice-check`` in CI at both outlines.
+   * - W8
+     - The 1.2 GHz grade draws 58.30 mW on the workload against its goal of 57.5 mW (record run of commit
+       c0930f7): each lane's 560-bit group register loads once a job but is clocked in every cycle of one.
+     - high
+     - Each lane's group register takes a clock gate of its own, opened by the load.
+     - Sign-off's power goal at each grade, and ``make gate-pulses``, which counts the new gates' pulses
+       against their enables on the workload.
