@@ -156,3 +156,20 @@ timed endpoints                    75,798 / 83,683             75,798 / 83,683
 mutants                            27 / 26 of 30               27 / 26 of 30
 DEF, GDS (SHA-256, first 8)        de209f1b, b661cc9e          76146d95, b6dc81cf
 =================================  ==========================  ==========================
+
+Group register gates
+--------------------
+
+With a clock gate on each lane's group register (commit c72dbcf), the 1.2 GHz grade was laid out again
+on the working tree and its power taken by sign-off's power group alone (``signoff run
+signoff/boldo_rsel_1200mhz.toml --only power``) on that layout: 55.39 mW against the record run's 58.30
+mW, 2.1 mW under the goal. ``make power-breakdown`` on it puts the clock tree at 5.75 mW (7.24), the
+full lane at 9.18 mW (9.77) and the pair lane at 2.56 mW (3.20), the lanes' flops at 5.38 and 1.54 mW of
+clock power (6.07 and 2.16), and the repair buffers at 3.44 mW on 12,390 cells. The two new gates open in
+3,008 of the workload's 26,458 cycles (11.4%) where the lane gates open in 24,632 (``make gate-pulses``,
+47 gates, every pulse as due). The flow read setup +2.8 ps after the ECO stage and Vt recovery and hold
++10.7 ps, against +8.3 and +10.6 ps on the record layout; sign-off's timing was not run on this trial.
+The evaluator, pair-lane and lane clock-gate benches and the top-level bench pass on the gated RTL.
+
+The record runs above are of the RTL before the gates, so all three configurations are to be laid out
+and signed off again from it.
