@@ -78,6 +78,9 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-26  (trial)   Vt rec.         +6.0     0.0      +10.1   0         0      \-         2026-12-26-release-5.0.rst
 2026-12-26  (trial)   Vt rec. (d)     +8.4     0.0      +10.7   0         0      \-         2026-12-26-release-5.0.rst
 2026-12-26  (trial)   Vt rec. (f)     +6.0     0.0      +10.6   0         0      \-         2026-12-26-release-5.0.rst
+2026-12-26  c0930f7   sign-off (b)    +9.0     0.0      +9.6    0         0      17,134     2026-12-26-release-5.0.rst
+2026-12-26  c0930f7   sign-off (b,g)  +10.5    0.0      +10.3   0         0      17,607     2026-12-26-release-5.0.rst
+2026-12-26  (trial)   Vt rec. (d)     +2.8     0.0      +10.7   0         0      \-         2026-12-26-release-5.0.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.
@@ -97,6 +100,9 @@ same at both grades, before and after the change.
 bits a column); "placed" is global placement with ideal clocks, "global rt." the global route after
 repair (before it -1.2 ps). The (trial) sign-off row is the working tree's run, which passed every check
 but ``record``; the record run of 89f392c gave the same figures on a byte-equal layout.
+
+(g) the 1.2 GHz grade's record run of release 5.0 before the lanes' group register gates: every check
+passed but the power goal (58.30 mW against 57.5 mW), so the run is ``SIGNOFF FAIL``.
 
 Rows after the route give hold at FF on extracted wires. The first placement's overflow figure comes
 from a trial global route on the placed database, which ended without overflow.
