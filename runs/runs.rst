@@ -101,8 +101,8 @@ bits a column); "placed" is global placement with ideal clocks, "global rt." the
 repair (before it -1.2 ps). The (trial) sign-off row is the working tree's run, which passed every check
 but ``record``; the record run of 89f392c gave the same figures on a byte-equal layout.
 
-(g) the 1.2 GHz grade's record run of release 5.0 (833 ps) before the lanes' group register gates: every check
-passed but the power goal (58.30 mW against 57.5 mW), so the run is ``SIGNOFF FAIL``.
+(g) the 1.2 GHz grade's record run of release 5.0 (833 ps) before the lanes' group register gates:
+every check passed but the power goal (58.30 mW against 57.5 mW), so the run is ``SIGNOFF FAIL``.
 
 Rows after the route give hold at FF on extracted wires. The first placement's overflow figure comes
 from a trial global route on the placed database, which ended without overflow.
