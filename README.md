@@ -18,7 +18,7 @@ doc/images/boldo_rsel_floorplan.png and doc/images/boldo_rsel_compact_floorplan.
 picture-floorplan`), and the full-size grades' routed wires doc/images/boldo_rsel_routed.png and
 doc/images/boldo_rsel_1200mhz_routed.png.
 
-**Status: release 4.1 (commit 63654b4) is the released part, and it is not signed off. All three configurations give `SIGNOFF PASS` with `--record` (29 checks, commit a35a13a) and with `--release` (30 checks, commit 63654b4), and every project check passes, but one target is still missed after three attempts: rank-deficient channels at high SNR (open items below, and signoff/pending). Release 4.0 is commit 69b3520.**
+**Status: release 4.1 (commit 63654b4) is the released part, and it is not signed off, because rank-deficient channels at high SNR miss the metric there. Main holds release 5.0, which mends that miss (below) and is not yet signed off. Its record runs of commit c0930f7 gave `SIGNOFF PASS` with 29 checks at 1.0625 GHz and `SIGNOFF FAIL` at 1.2 GHz on the power goal alone (58.30 mW against 57.5 mW), and the compact's of commit 1fa307b gave COMPACT_RESULT. Main then gives each lane's group register a clock gate of its own, which brought the 1.2 GHz grade to 55.39 mW on a trial layout by sign-off's power group, so all three configurations are to be laid out and signed off again from main before release 5.0's release runs ([run record Release 5.0](runs/2026-12-26-release-5.0.rst)). Release 4.0 is commit 69b3520.**
 
 Release 5.0 scores rank-deficient UEs at high SNR by the metric ([run record Release
 5.0](runs/2026-12-26-release-5.0.rst)). Release 4.1 kept 24-bit Gram fields with a shift of up to 12
@@ -29,8 +29,9 @@ elimination now carry 11 bits more, so the shift is 0 or 1 and the lanes' accura
 ([specification](doc/specification.rst), Predictor and Gram, section Scaling; Evaluator, section Metric).
 Lane 0 stays a full lane and lane 1 is a pair lane that scores ranks 1 and 2 with one multiplier, which
 keeps the lanes' area near release 4.1's ([design review](doc/design_review.rst), section Release 5.0
-review). Ports, registers, `ID`, latency (2,543 cycles from a UE's first beat to its result at `LANES` =
-2) and throughput (1,028 cycles per decision) are release 4.1's.
+review), and each lane's 560-bit group register has a clock gate of its own. Ports, registers, `ID`,
+latency (2,543 cycles from a UE's first beat to its result at `LANES` = 2) and throughput (1,028 cycles
+per decision) are release 4.1's.
 
 Release 4.1 mended two faults of release 4.0 ([run record Release 4.1](runs/2026-12-25-release-4.1.rst)).
 The scaled Gram saturated above about 33 dB per element, so each group of the Gram got its own
@@ -100,7 +101,8 @@ each configuration's clocks, views and figures.
 ## Targets and results
 
 Each configuration of release 4.1 against its record run (commit a35a13a, fresh clones) and release
-run (commit 63654b4, the same builds), with release 4.0 beside them. The targets are the same for all three but for the clocks, the power goal and the
+run (commit 63654b4, the same builds), with release 4.0 beside them. Release 5.0's record-run figures
+are in its run record until its configurations are signed off. The targets are the same for all three but for the clocks, the power goal and the
 outline.
 
 | Target | Limit | 1.0625 GHz, `boldo_rsel` | 1.2 GHz, `boldo_rsel_1200mhz` | Compact, `boldo_rsel_compact` | Release 4.0, 1.0625 / 1.2 GHz / compact |
