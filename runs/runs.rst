@@ -80,6 +80,7 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-26  (trial)   Vt rec. (f)     +6.0     0.0      +10.6   0         0      \-         2026-12-26-release-5.0.rst
 2026-12-26  c0930f7   sign-off (b)    +9.0     0.0      +9.6    0         0      17,134     2026-12-26-release-5.0.rst
 2026-12-26  c0930f7   sign-off (b,g)  +10.5    0.0      +10.3   0         0      17,607     2026-12-26-release-5.0.rst
+2026-12-26  1fa307b   sign-off (b,f)  +10.2    0.0      +10.1   0         0      17,033     2026-12-26-release-5.0.rst
 2026-12-26  (trial)   Vt rec. (d)     +2.8     0.0      +10.7   0         0      \-         2026-12-26-release-5.0.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 

@@ -18,7 +18,7 @@ doc/images/boldo_rsel_floorplan.png and doc/images/boldo_rsel_compact_floorplan.
 picture-floorplan`), and the full-size grades' routed wires doc/images/boldo_rsel_routed.png and
 doc/images/boldo_rsel_1200mhz_routed.png.
 
-**Status: release 4.1 (commit 63654b4) is the released part, and it is not signed off, because rank-deficient channels at high SNR miss the metric there. Main holds release 5.0, which mends that miss (below) and is not yet signed off. Its record runs of commit c0930f7 gave `SIGNOFF PASS` with 29 checks at 1.0625 GHz and `SIGNOFF FAIL` at 1.2 GHz on the power goal alone (58.30 mW against 57.5 mW), and the compact's of commit 1fa307b gave COMPACT_RESULT. Main then gives each lane's group register a clock gate of its own, which brought the 1.2 GHz grade to 55.39 mW on a trial layout by sign-off's power group, so all three configurations are to be laid out and signed off again from main before release 5.0's release runs ([run record Release 5.0](runs/2026-12-26-release-5.0.rst)). Release 4.0 is commit 69b3520.**
+**Status: release 4.1 (commit 63654b4) is the released part, and it is not signed off, because rank-deficient channels at high SNR miss the metric there. Main holds release 5.0, which mends that miss (below) and is not yet signed off. Its record runs of commit c0930f7 gave `SIGNOFF PASS` with 29 checks at 1.0625 GHz and `SIGNOFF FAIL` at 1.2 GHz on the power goal alone (58.30 mW against 57.5 mW), and the compact's of commit 1fa307b gave `SIGNOFF PASS` with 29 checks at 69.91% of its core (limit 70%, with half the spare reserve). Main then gives each lane's group register a clock gate of its own, which brought the 1.2 GHz grade to 55.39 mW on a trial layout by sign-off's power group, so all three configurations are to be laid out and signed off again from main before release 5.0's release runs ([run record Release 5.0](runs/2026-12-26-release-5.0.rst)). Release 4.0 is commit 69b3520.**
 
 Release 5.0 scores rank-deficient UEs at high SNR by the metric ([run record Release
 5.0](runs/2026-12-26-release-5.0.rst)). Release 4.1 kept 24-bit Gram fields with a shift of up to 12
