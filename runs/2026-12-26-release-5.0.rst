@@ -180,5 +180,12 @@ clock power (6.07 and 2.16), and the repair buffers at 3.44 mW on 12,390 cells. 
 +10.7 ps, against +8.3 and +10.6 ps on the record layout; sign-off's timing was not run on this trial.
 The evaluator, pair-lane and lane clock-gate benches and the top-level bench pass on the gated RTL.
 
+The 1.0625 GHz grade laid out from the gated netlist read setup +37.9 ps after the ECO stage, +6.0 ps
+after Vt recovery and hold +10.1 ps, at 61.15% utilisation. The compact laid out from the same netlist
+stood at 70.24% after Vt recovery, over its limit, because its spare stage placed 144 clusters (2,448
+cells) where the record layout had 121: the clusters follow the control registers, which the new
+placement spread further. The compact's margin under its limit is therefore within the spread of its
+spare count.
+
 The record runs above are of the RTL before the gates, so all three configurations are to be laid out
 and signed off again from it.

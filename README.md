@@ -232,6 +232,10 @@ release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorpla
   extraction (`vt_reference_after_extraction`); the 1.0625 GHz grade and the compact keep their first
   layouts, which sign-off passed, and the other stages (ECO, margins, port paths) still choose before
   extraction (run record [Release 4.0](runs/2026-12-25-release-4.0.rst)).
+- The compact part stands close to its placed utilisation limit of 70%. Its release 5.0 record layout
+  reached 69.91% with half the spare reserve, and a trial of main's RTL (with the group register gates)
+  70.24%, because its spare stage placed 144 clusters in place of 121 (run record Release 5.0, section
+  Group register gates).
 - The compact part starts at 62.21% in place of the method's 62%: release 4.0's netlist asks for 31,535
   um2 at 62%, over the locked 31,400 um2, so its die is the largest whole-site 1.5:1 outline under the
   limit. Its north band keeps only about 0.5 um over the RLS engine's three bands, and its `clk` skew at
