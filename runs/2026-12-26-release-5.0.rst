@@ -141,7 +141,7 @@ with setup +10.2 ps at SS, hold +10.1 ps at FF, 51.36 mW (goal 56 mW), leakage 1
 34.5 ps, IR drop 0.51 %, 69.91 % of its core, 26 of 30 mutants and DEF and GDS 1c6258d0 and 561a1b0f
 (release 4.1: +12.1 ps, +9.9 ps, 50.62 mW, 66.44 %).
 
-Every project check of the two grades' routed databases passed. The 1.2 GHz grade met timing (setup
+Every project check of the three routed databases passed. The 1.2 GHz grade met timing (setup
 +10.5 ps at SS, hold +10.3 ps at FF) but drew 58.30 mW against its goal of 57.5 mW, 1.06 mW more than
 release 4.1's 57.24 mW. ``make power-breakdown`` on the run puts the two lanes at 12.97 mW (12.91 in release 4.1), the
 clock tree at 7.24 mW (6.95), the repair buffers at 3.54 mW on 11,488 cells (2.90 mW on 10,163) and the
