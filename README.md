@@ -108,7 +108,7 @@ outline.
 | Target | Limit | 1.0625 GHz, `boldo_rsel` | 1.2 GHz, `boldo_rsel_1200mhz` | Compact, `boldo_rsel_compact` | Release 4.0, 1.0625 / 1.2 GHz / compact |
 |---|---|---|---|---|---|
 | Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 29 checks (30 with `--release`), frozen table and goals included; project checks pass | SIGNOFF PASS, 29 checks (30 with `--release`); project checks pass | SIGNOFF PASS, 29 checks (30 with `--release`), frozen and goals included; project checks pass | SIGNOFF PASS, 29 (30 with `--release`) each |
-| Function | the metric for every legal UE; code 3 allows no candidate; `ID` 0x52534C03 | bench passes at 941 ps; full-rank UEs within 1 bit/s/Hz of the metric at every `noise_var`; rank-deficient UEs at high SNR miss (open item) | bench passes at 833 ps | as 1.0625 GHz | saturates above about 33 dB per element |
+| Function | the metric for every legal UE; code 3 allows no candidate; `ID` 0x52534C03 | bench passes at 941 ps; full-rank UEs within 1 bit/s/Hz of the metric at every `noise_var`; rank-deficient UEs at high SNR miss (mended in release 5.0) | bench passes at 833 ps | as 1.0625 GHz | saturates above about 33 dB per element |
 | Core clock | 941 ps or 833 ps at SS with 5% OCV, 28 ps setup uncertainty | setup slack +11.5 ps (`func`, SS) | +8.7 ps | +12.1 ps | +10.5 / +11.1 / +11.0 ps |
 | Hold at FF | 8 ps hold uncertainty, both modes | +10.0 ps | +11.0 ps | +9.9 ps | +9.9 / +9.9 / +8.9 ps |
 | Scan enable | timed in shift at SS and FF | setup +1,352.6 ps, hold +100.1 ps (755-cell tree) | timed by the same run | timed by the same run | not timed |
