@@ -411,6 +411,94 @@ while {[dict size $short]} {
 }
 puts "SPARES control grid of $spare_control_grid um: $fine clusters for [llength $registers] registers of $spare_control_units"
 
+# REDUNDANT CLUSTERS
+# The greedy cover above leaves clusters that later ones made redundant. Each control-grid cluster, the
+# last placed first, is taken out again when every control register still has the rule and the reserve
+# of each kind within the planning radius without it. The core grid's clusters stay.
+proc kind_of_cell {cell} {
+  set family [regsub {_[0-9]+$} $cell ""]
+  dict for {kind families} $::kinds {
+    if {$family in $families} {
+      return $kind
+    }
+  }
+  return ""
+}
+proc reached_by {register cells} {
+  lassign $register name rx ry
+  set counts {}
+  dict for {cell centre} $cells {
+    lassign $centre cx cy
+    set kind [kind_of_cell $cell]
+    if {$kind ne "" && hypot($cx - $rx, $cy - $ry) <= $::radius} {
+      dict incr counts $kind
+    }
+  }
+  return $counts
+}
+set have {}
+foreach register $registers {
+  set counts {}
+  dict for {cluster cells} $clusters {
+    dict for {kind count} [reached_by $register $cells] {
+      dict incr counts $kind $count
+    }
+  }
+  dict set have [lindex $register 0] $counts
+}
+set need {}
+dict for {kind rule} $spare_rule {
+  dict set need $kind [expr {$rule + [dict get $spare_reserve $kind]}]
+}
+set removed 0
+foreach cluster [lreverse [lrange [dict keys $clusters] $coarse end]] {
+  set cells [dict get $clusters $cluster]
+  set loss {}
+  set keep 0
+  foreach register $registers {
+    set counts [reached_by $register $cells]
+    if {![dict size $counts]} {
+      continue
+    }
+    set name [lindex $register 0]
+    dict for {kind count} $counts {
+      set left [expr {[dict get $have $name $kind] - $count}]
+      if {[dict exists $need $kind] && $left < [dict get $need $kind]} {
+        set keep 1
+        break
+      }
+    }
+    if {$keep} {
+      break
+    }
+    dict set loss $name $counts
+  }
+  if {$keep} {
+    continue
+  }
+  dict for {name counts} $loss {
+    dict for {kind count} $counts {
+      dict set have $name $kind [expr {[dict get $have $name $kind] - $count}]
+    }
+  }
+  set ties [lmap tie {lo hi} { $block findNet spare_${cluster}_$tie }]
+  foreach net $ties {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    if {[string match spare_${cluster}_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net $ties {
+    odb::dbNet_destroy $net
+  }
+  dict unset clusters $cluster
+  incr removed
+}
+puts "SPARES $removed control-grid clusters taken out again, each redundant to every control register"
+
 # LEGALISE
 # The spares stand fixed, and the design's cells make room around them.
 global_connect
