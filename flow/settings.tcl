@@ -97,6 +97,11 @@ set spare_reserve {two_input 24 inverter 2 buffer 1}  ;# kept on top of the rule
 set spare_plan_margin 3
 set spare_strap_layer M5
 
+# REPAIR PRICE
+# repair_spends_area lets repair buy speed with more cell area than the router's default price. The
+# full-size outline has room for it; the compact, bound by its placed utilisation limit, sets it to 0 below.
+set repair_spends_area 1
+
 # PORTS AFTER STITCHING
 set port_buffer BUFx4_ASAP7_75t_R
 
@@ -141,6 +146,7 @@ if {$floorplan eq "compact"} {
   set full_macro_bottom 112.440     ;# um, the full-size macro row's south edge (release 1.0's floorplan)
   set placed_utilisation_limit 0.70
   set spare_reserve {two_input 12 inverter 1 buffer 1}  ;# half the full size's, for the placed limit
+  set repair_spends_area 0
 }
 
 # VT RECOVERY
