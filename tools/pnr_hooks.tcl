@@ -4,10 +4,13 @@ set hook_args [dict create \
   cts {-max_skew 30}]
 
 # REPAIR PRICE
-# Repair may spend more area on speed than by default: at the first full layout this took extracted setup
-# from -29 to -24 ps for 1.2 % more cell area.
+# Repair may spend more area on speed than by default where the flow settings' repair_spends_area is 1: at the
+# first full layout this took extracted setup from -29 to -24 ps for 1.2 % more cell area. With 0 (the
+# compact) repair keeps laypnr's default price of area.
 proc hook_repair {} {
-  set_opt_config -area_per_period 10
+  if {$::repair_spends_area} {
+    set_opt_config -area_per_period 10
+  }
 }
 
 # ECO ROUNDS
