@@ -240,7 +240,7 @@ proc fix_class {class} {
       repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap {*}[hook_args eco_setup]
     }
     hold {
-      repair_timing -hold -hold_margin $::hold_margin {*}[hook_args eco_hold]
+      repair_hold {*}[hook_args eco_hold]
     }
   }
 }

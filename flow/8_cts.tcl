@@ -197,7 +197,7 @@ run_hook after_tree
 
 repair_design {*}[hook_args repair_design]
 repair_timing -setup -setup_margin $setup_margin {*}[hook_args repair_setup]
-repair_timing -hold -hold_margin $hold_margin {*}[hook_args repair_hold]
+repair_hold {*}[hook_args repair_hold]
 detailed_placement
 check_placement -verbose
 

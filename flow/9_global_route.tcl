@@ -17,7 +17,7 @@ puts "ROUTED global, before repair: setup [string trim $wns], hold [string trim 
 global_route -start_incremental
 repair_design {*}[hook_args repair_design]
 repair_timing -setup -setup_margin $setup_margin {*}[hook_args repair_setup]
-repair_timing -hold -hold_margin $hold_margin {*}[hook_args repair_hold]
+repair_hold {*}[hook_args repair_hold]
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

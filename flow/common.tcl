@@ -78,6 +78,19 @@ proc load_stage {odb {timing 1} {corners slow}} {
   }
 }
 
+# HOLD REPAIR
+# Hold repair may take the cells of hold_cells (flow/settings.tcl), which the dont-use list bars from every
+# other step.
+proc repair_hold {args} {
+  if {[llength $::hold_cells]} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+  }
+  repair_timing -hold -hold_margin $::hold_margin {*}$args
+  if {[llength $::hold_cells]} {
+    set_dont_use [get_lib_cells $::hold_cells]
+  }
+}
+
 proc save_stage {name} {
   write_db $::pnr_dir/$name.odb
 }

@@ -29,6 +29,9 @@ set slvt_slow_libs [lmap lib [lrange $slow_libs 0 4] { string map {_LVT_ _SLVT_}
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# The kit's hold buffers, which the *xp* pattern bars, give hold repair more delay for their area than
+# buffers do.
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set top_module boldo_rsel
 
 # FLOORPLAN
