@@ -372,6 +372,10 @@ buffers). Rows end at the macro halos, so the halos are avoided as well. Two gri
   rule's 20 um less 3 um for a register's drift in later legalisation, and the 10 um pitch leaves at
   least four clusters in the half circle of a register at the die edge.
 
+The greedy cover leaves clusters that later clusters have made redundant. Each control-grid cluster, the
+last placed first, is taken out again when every control register still has the rule and the reserve
+within 17 um without it.
+
 The reserve comes from the trial of release 3.2's change on release 3.1, which took up to 19 two-input
 gates within 20 um of one control register and no inverter or buffer. With it, the rule still holds
 for the free spares after that change. The control units are not compact (the intake's 909 registers
@@ -464,7 +468,13 @@ SLVT cells against the cap of 35%, checked by ``checks/vt_share.tcl``.
 The resize stage buffers every input port that reaches gates or a synchroniser (the buffers are
 ``dont_touch``, since repair would otherwise remove a lone buffer before a flop), then repairs slew,
 capacitance and fanout and legalises. Global routing runs on M2 to M7 with repair on the routed
-estimates, and detailed routing runs to no violation. Plain fillers (no decap cells, which after
+estimates, and detailed routing runs to no violation. Hold repair, after the tree, on global routes and
+in the ECO stage, may take the kit's hold buffers (HB1xp67 to HB4xp67, ``hold_cells``), which the
+dont-use list's ``*xp*`` pattern bars from every other step: they give more delay for their area than
+BUFx2 and BUFx4, and most hold buffers pad scan links, whose shift paths are short. On the full-size
+outline repair buys speed at a higher price of area than the router's default
+(``repair_spends_area``); the compact, bound by its placed utilisation limit, keeps the default (run
+record "Release 5.0", section The compact's margin). Plain fillers (no decap cells, which after
 routing can come too close to wires) fill every row. The final stage writes the database, the DEF, the
 netlist and an extracted SPEF. ``flow/gds_merge.py`` streams the DEF with the cells' layouts into the
 GDS, with the SRAMs as empty cells that sign-off takes as black boxes.
@@ -657,11 +667,15 @@ rule (32 two-input gates, 8 inverters and 4 buffers within 20 um of every contro
 4.1's netlist it kept the full reserve too: the core grid of 25 um gave 46 clusters and the control grid
 108, 154 clusters and 2,618 cells in all (2.39% of the 109,452 placed cells, about 300 um2 or 1.0% of the
 core), against 179 clusters and 3,043 cells (2.73%) on the full-size 1.0625 GHz grade from the same
-netlist. Release 5.0's netlist is 867 um2 larger, and with the full reserve (140 clusters, 2,380 cells)
-the compact stood at 70.27% after Vt recovery, over its limit of 70%. The compact therefore keeps half
-the reserve (12 two-input gates, one inverter and one buffer on top of the rule), which gives 121
-clusters and 2,057 cells (1.78% of 115,376 placed cells) and 69.91%. A change on the compact can take
-the rule's spares and half a change's reserve before the rule stops holding near a control register. The SRAM clock gates stand beside
+netlist. Release 5.0's netlist is 867 um2 larger, and with the full reserve the compact stood at 70.27%
+after Vt recovery, over its limit of 70%. The compact therefore keeps half the reserve (12 two-input
+gates, one inverter and one buffer on top of the rule). A change on the compact can take the rule's
+spares and half a change's reserve before the rule stops holding near a control register. On release
+5.0's netlist with the lanes' group register gates the control grid places 98 clusters and takes 4 out
+again as redundant, 140 clusters and 2,380 cells in all (2.06% of 115,548 placed cells), against 166
+(2,822 cells) on the full-size 1.0625 GHz grade and 155 (2,635) on the 1.2 GHz grade. With the kit's
+hold buffers and the router's default price of area in repair (section Repair, routing and fill) the
+compact stands at 69.73% after Vt recovery. The SRAM clock gates stand beside
 their macros' clock pins as on the full-size part (0.80 um away), and the 16 chains hold 914 to 915 flops
 each, with one lockup latch.
 

@@ -189,3 +189,44 @@ spare count.
 
 The record runs above are of the RTL before the gates, so all three configurations are to be laid out
 and signed off again from it.
+
+The compact's margin
+--------------------
+
+Sorted by kind after Vt recovery, the compact laid out from the gated netlist held 15,674 um2 of the
+netlist's own cells (upsized by repair where repair sized them), 665 um2 of repair buffers, 347 um2 of
+hold buffers (4,401 cells, 3,027 of them ending at a scan input and 774 feeding another hold buffer),
+281 um2 of spares (144 clusters of 17 cells and 1.95 um2), 168 um2 of clock tree and 162 um2 of taps.
+Its setup repair on global routes had added 275 um2, against 161 um2 on the record layout. Three
+attempts followed, each from the gated trial's stitched placement (the spare stage onward) at 7
+threads, with the utilisation read by the floorplan check after Vt recovery:
+
+================================================  ==========  ==========  ===========  ==========
+Attempt                                           Spares      Area after  Setup after  Utilisation
+                                                  (clusters)  global rt.  ECO / Vt     after Vt
+================================================  ==========  ==========  ===========  ==========
+gated trial (record layout's flow)                144         21,511      +25.0 / 6.0  70.24 %
+1: redundant clusters out, default repair price   140         21,441      +29.6 / 6.0  70.02 %
+2: as 1, repair giving back slack past its aim    140         21,436      +18.8 / \-   not read
+3: as 1, hold repair on the kit's hold buffers    140         21,354      +23.4 / 6.0  69.73 %
+================================================  ==========  ==========  ===========  ==========
+
+Area is the router's design area in um2, macros included; setup is the flow's reading at SS (extracted
+wires, flow constraints), in ps.
+
+1. The spare stage's greedy cover left clusters that later clusters had made redundant. The stage now
+   takes each control-grid cluster out again, the last placed first, when every control register keeps
+   the rule and the reserve within the planning radius without it (4 of 98 here). On the compact,
+   which is bound by its placed utilisation limit, repair now buys speed at the router's default price
+   of area (``repair_spends_area`` 0); the full-size outline keeps the higher price, and the compact's
+   setup after the ECO stage rose to +29.6 ps. Hold buffers rose to 418 um2 (4,986 cells) while the
+   netlist's own cells fell to 15,521 um2: 70.02 %, still over.
+2. The router's option to give slack beyond the repair's aim back for area saved 5 um2 more and cost
+   11 ps of setup after the ECO stage. It was not taken, and its Vt recovery was not read.
+3. The dont-use list's ``*xp*`` pattern also barred the kit's hold buffers (HB1xp67 to HB4xp67), which
+   give more delay for their area than BUFx2 and BUFx4. Hold repair now frees them for itself alone and
+   bars them again after. Hold cells came to 341 um2 (5,678 cells, 5,282 of them HB1xp67) and the
+   compact to 69.73 %, with hold +10.8 ps at FF and no slew, capacitance or fanout miss. This applies
+   to all three configurations.
+
+The first and third changes are in the flow of every configuration from commit 3fae824.
