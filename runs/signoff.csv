@@ -28,16 +28,16 @@ boldo_rsel_1200mhz,synth_cells,102589
 boldo_rsel_1200mhz,timed_endpoints,83689
 boldo_rsel_1200mhz,wire_length_um,777631
 boldo_rsel_compact,bench_cycles_per_decision,1028
-boldo_rsel_compact,cell_area_um2,15969.9
+boldo_rsel_compact,cell_area_um2,16979
 boldo_rsel_compact,core_area_um2,30623.6
 boldo_rsel_compact,die_area_um2,31384.6
 boldo_rsel_compact,excepted_endpoints,8
 boldo_rsel_compact,exceptions,9
-boldo_rsel_compact,hold_slack_ns,0.009937
+boldo_rsel_compact,hold_slack_ns,0.009911
 boldo_rsel_compact,max_delays_ns,0.941
 boldo_rsel_compact,period_ns,0.941
-boldo_rsel_compact,power_mw,50.6162
-boldo_rsel_compact,setup_slack_ns,0.012072
-boldo_rsel_compact,synth_cells,97488
-boldo_rsel_compact,timed_endpoints,75798
-boldo_rsel_compact,wire_length_um,685858
+boldo_rsel_compact,power_mw,49.9468
+boldo_rsel_compact,setup_slack_ns,0.010885
+boldo_rsel_compact,synth_cells,101420
+boldo_rsel_compact,timed_endpoints,83689
+boldo_rsel_compact,wire_length_um,770975
