@@ -119,8 +119,8 @@ the floorplan check stopped the flow before fill. Half the reserve (121 clusters
 69.91% at 3 and at 7 threads alike (floorplan notes, section Compact part). The 1.0625 GHz grade's
 placed netlist was proved equal to the RTL by ``make equivalence-final`` in 49 s.
 
-Record runs
------------
+First record runs
+-----------------
 
 Each configuration was built and signed off with ``--record`` on a fresh clone with an empty build folder
 and an empty HOME: release 1.0 for the frozen tables, the 1.0625 GHz grade's synthesis (and the 1.2 GHz
@@ -229,4 +229,93 @@ wires, flow constraints), in ps.
    compact to 69.73 %, with hold +10.8 ps at FF and no slew, capacitance or fanout miss. This applies
    to all three configurations.
 
-The first and third changes are in the flow of every configuration from commit 3fae824.
+The cluster removal and the hold buffers apply to every configuration and the default price to the
+compact alone, all from commit 3fae824.
+
+Record runs
+-----------
+
+Each configuration was built and signed off with ``--record`` on a fresh clone of commit 3fae824 with an
+empty build folder and an empty HOME, as above, the two grades side by side and the compact after them::
+
+      SIGNOFF PASS boldo_rsel: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+      SIGNOFF PASS boldo_rsel_1200mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+      SIGNOFF PASS boldo_rsel_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every project check passed in the same makes (exit 0; the FAIL lines in their logs are the self-tests'
+planted faults). The compact's layout came out as the third attempt above, figure for figure. Sign-off's
+figures, with the first record runs' (before the gates and the flow changes) beside them:
+
+=================================  ===================  ===================  ===================
+Figure                             1.0625 GHz           1.2 GHz              Compact
+=================================  ===================  ===================  ===================
+setup at SS (``func``)             +11.9 ps (+9.0)      +11.7 ps (+10.5)     +10.9 ps (+10.2)
+hold at FF                         +9.5 ps (+9.6)       +10.3 ps (+10.3)     +9.9 ps (+10.1)
+power on the workload (goal)       51.13 mW (56)        55.96 mW (57.5)      49.95 mW (56)
+                                   (51.24)              (58.30)              (51.36)
+leakage                            1.262 mW             1.405 mW             1.257 mW
+clock power                        6.18 mW              6.40 mW              5.35 mW
+``clk`` skew (sign-off)            36.9 ps              24.5 ps              28.0 ps
+IR drop                            0.59 % (4.14 mV)     0.62 % (4.32 mV)     0.51 % (3.56 mV)
+utilisation of the core            60.96 %              61.71 %              69.73 % (69.91)
+SLVT share (project check)         3.99 %               13.90 %              4.03 %
+spares                             2,822 in 166         2,635 in 155         2,380 in 140
+synthesized cells                  101,420              102,589              101,420
+timed endpoints                    83,689               83,689               83,689
+mutants                            26 of 30             26 of 30             26 of 30
+DEF, GDS (SHA-256, first 8)        8ee7c2c3, 1c4483a1   bc121320, 4d7df416   3f2b2b6c, 68393bdf
+=================================  ===================  ===================  ===================
+
+The 1.2 GHz grade now meets its power goal with 1.54 mW to spare. The project's clock report reads
+``clk`` skew at SS of 43.6, 45.3 and 33.1 ps and ``cfg_clk`` skew of 2.8, 3.5 and 2.7 ps, and the
+``scan_en`` trees hold 826, 828 and 867 buffers and inverters. In shift, sign-off's timing of the 16,565
+``scan_en`` endpoints reads setup +1,463.2, +1,222.3 and +1,474.8 ps at SS and hold +45.6, +82.7 and
++77.2 ps at FF. Commits 2ba5e46 and d8bf97a record the three rows in runs/signoff.csv.
+
+Two runs of the two grades' record makes stood at once, each peaking at 22.5 and 26.2 GB of summed
+resident memory (sampled every 10 s); the compact's run was not sampled.
+
+Mutation check
+--------------
+
+Each record run's mutation check caught 26 of the 30 mutants that it drew on release 5.0's netlist (86.7 %
+against the bar of 85 %) and 20 of 20 in control logic. The four survivors:
+
+- 9: ``rtl/eval_lane.v``, the group-shift term of ``log_shift`` stuck at 0 in the full lane. It acts only
+  at a group shift of 1, which the block never produces (sigma2 is at least 4). The evaluator's unit bench
+  reaches a shift of 1 through its vectors: ``make evaluator-bench`` on a copy of the RTL with this change
+  failed at ``LANES`` = 1, 2 and 3 with 1,446, 734 and 506 errors. Sign-off counts the top-level bench
+  alone.
+- 11: ``rtl/rls_round.v``, a saturation arm of the RLS rounding stuck at 1, the survivor of the earlier
+  releases, out of reach by the bound of the RLS state (run record "Mutation check and the codebook's
+  lane slots").
+- 31: ``rtl/intake.v``, the enable of ``skid1_forget`` inverted, so that the field loads on a push at a
+  count of 0 in place of 1. A forget value reaches the context only with a frame's first beat, and the
+  second skid entry never holds one: the queue fills only while a first beat that is not the last waits
+  for a free bank, so the entry pushed behind it is that frame's next beat. A k-induction proof on an
+  intake-level miter of the two designs (SymbiYosys, depth 4, Yices, every input free, reset and both
+  copies from the same power-up state, the skid's clock gate taken as a clock enable) found every output
+  equal in 14 s. The same proof fails on a change that does reach the output (``skid0_forget`` not
+  loaded on a push at a count of 0). The proof's files are not in the repository.
+- 32: ``rtl/rls_engine.v``, bit 2 of ``fsm_q`` stuck at 0 in the ``fsm_q == DONE`` term of
+  ``same_index``. This changes the path only when a bank is taken in DONE before any UE is known after a
+  core reset, at the end of the first UE. The engine then reads the state store in place of forwarding its
+  registers, and the words were written the cycle before without loss. The two paths differ only if that
+  UE's last iteration clamped the cross term, which the first UE after a reset, starting from P = 4 I
+  with inputs of at most 4 in squared magnitude, does not reach: about 4,000 directed UEs and a search of
+  200,000 UEs through the model found no clamp, the nearest 237 LSBs of ``p12`` away. This is an argument
+  and a search, not a proof. The ``priority`` run makes four such takes and the change survives them.
+
+The full bench was run on hand-made copies of the RTL with mutants 31 and 32 and passed all 12 runs, as
+in sign-off, and passed on the clean RTL. No further test was added, since neither change reaches the
+ports. Two weaknesses came out of this reading:
+
+- When a UE follows a UE of the same index, the engine forwards the state and its LOAD cycle applies the
+  cross-term clamp a second time, on the previous iteration's products, where the model passes the state
+  through unchanged. This differs only after a last iteration that clamped, which no channel input reached
+  in the search above. The RLS unit bench starts from written states and could reach it; it was not
+  examined for this case.
+- ``skid1_user`` and ``skid1_mask`` never reach an output either, by the argument of mutant 31 (about 92
+  flops); only ``skid1_forget`` was proved.

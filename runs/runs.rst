@@ -82,6 +82,12 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-26  c0930f7   sign-off (b,g)  +10.5    0.0      +10.3   0         0      17,607     2026-12-26-release-5.0.rst
 2026-12-26  1fa307b   sign-off (b,f)  +10.2    0.0      +10.1   0         0      17,033     2026-12-26-release-5.0.rst
 2026-12-26  (trial)   Vt rec. (d)     +2.8     0.0      +10.7   0         0      \-         2026-12-26-release-5.0.rst
+2026-12-26  (trial)   Vt rec. (f)     +6.0     0.0      +11.4   0         0      \-         2026-12-26-release-5.0.rst
+2026-12-26  (trial)   ECO (f)         +18.8    0.0      +10.5   0         0      \-         2026-12-26-release-5.0.rst
+2026-12-26  (trial)   Vt rec. (f)     +6.0     0.0      +10.8   0         0      \-         2026-12-26-release-5.0.rst
+2026-12-26  3fae824   sign-off (b)    +11.9    0.0      +9.5    0         0      17,292     2026-12-26-release-5.0.rst
+2026-12-26  3fae824   sign-off (b,d)  +11.7    0.0      +10.3   0         0      17,558     2026-12-26-release-5.0.rst
+2026-12-26  3fae824   sign-off (b,f)  +10.9    0.0      +9.9    0         0      16,979     2026-12-26-release-5.0.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.
