@@ -8,15 +8,13 @@ resets and scan ports come in at the south edge. The supply pins are M9 straps o
 three M7 bands stay free for the parent's vertical buses.
 
 Every figure here names the run or file that gives it. The timing, power, clock and scan figures are
-those of release 4.1's record runs of commit a35a13a, one for each configuration (run record "Release
-4.1", section Record runs). The layouts are the same, byte for byte, at commit 63654b4. The outline,
-pins, pin order, bands and supply pins of the full-size parts are frozen to release 1.0's final DEF,
-which is the layout of commit bb4d286, so the figures that describe them come from that layout and hold
-for every release. We refresh the rest with each layout that is signed off, so they stay release 4.1's
-until release 5.0 (:doc:`interface`, section Release 5.0) is signed off. The ports, registers and reset
-behaviour are specified in :doc:`interface`.
+those of release 5.0's record runs of commit 3fae824, one for each configuration (run record "Release
+5.0", section Record runs). The outline, pins, pin order, bands and supply pins of the full-size parts
+are frozen to release 1.0's final DEF, which is the layout of commit bb4d286, so the figures that
+describe them come from that layout and hold for every release. We refresh the rest with each layout
+that is signed off. The ports, registers and reset behaviour are specified in :doc:`interface`.
 
-Release 4.1 comes in three configurations with the same RTL, ports, registers and port budgets:
+Release 5.0 comes in three configurations with the same RTL, ports, registers and port budgets:
 
 ==========================  ======================  ======================  ======================
 Item                        1.0625 GHz grade        1.2 GHz grade           Compact part
@@ -24,11 +22,11 @@ Item                        1.0625 GHz grade        1.2 GHz grade           Comp
 name, sign-off              ``boldo_rsel``          ``boldo_rsel_1200mhz``  ``boldo_rsel_compact``
 ``clk``, ``cfg_clk``        941 ps, 1,882 ps        833 ps, 1,666 ps        941 ps, 1,882 ps
 die (um)                    234.090 x 156.060       234.090 x 156.060       216.972 x 144.648
-setup at SS, hold at FF     +11.5 ps, +10.0 ps      +8.7 ps, +11.0 ps       +12.1 ps, +9.9 ps
-power on the workload, TT   51.28 mW                57.24 mW                50.62 mW
-leakage, TT                 1.274 mW                1.407 mW                1.259 mW
-utilisation of the core     57.40 %                 58.56 %                 66.44 %
-SLVT cells                  5.84 %                  15.04 %                 4.32 %
+setup at SS, hold at FF     +11.9 ps, +9.5 ps       +11.7 ps, +10.3 ps      +10.9 ps, +9.9 ps
+power on the workload, TT   51.13 mW                55.96 mW                49.95 mW
+leakage, TT                 1.262 mW                1.405 mW                1.257 mW
+utilisation of the core     60.96 %                 61.71 %                 69.73 %
+SLVT cells                  3.99 %                  13.90 %                 4.03 %
 ==========================  ======================  ======================  ======================
 
 The table holds sign-off's figures of each configuration's record run, and the SLVT share that the
@@ -92,6 +90,13 @@ below). All three configurations were laid out again from its RTL and constraint
 outlines, pins and pin order. Ports, registers, ``ID`` (0x52534C03), latency and throughput are those
 of release 4.0, so release 4.1 replaces it without a change in the parent.
 
+Release 5.0 scores rank-deficient UEs at high SNR by the metric (see :doc:`interface`, section Release
+5.0). Its Gram fields and the lanes' arithmetic are 11 bits wider, lane 0 is a full lane and lane 1 a
+pair lane that scores only ranks 1 and 2, and each lane's group register has a clock gate of its own.
+All three configurations were laid out again from its RTL on release 4.1's outlines, pins and pin order.
+Ports, registers, ``ID`` (0x52534C03), latency and throughput are those of release 4.1, so release 5.0
+replaces it without a change in the parent.
+
 Compact part
 ------------
 
@@ -122,16 +127,16 @@ hand-off views are those of the full-size parts, written for the compact by ``ma
 GRADE=boldo_rsel_compact`` to ``build/boldo_rsel_compact/final`` (GDS, LEF with the three bands open on
 M7, Liberty at SS and FF, netlist, SPEF and SDC) and held by the same view check. Its timing, power and
 clock figures are given beside the full-size grades' in this document, from its record run of commit
-a35a13a. Its port budgets and clocks are the 1.0625 GHz grade's, so a parent's constraints for that
+3fae824. Its port budgets and clocks are the 1.0625 GHz grade's, so a parent's constraints for that
 grade serve it unchanged.
 
 .. image:: images/boldo_rsel_floorplan.png
    :alt: Floorplan of boldo_rsel with cells coloured by unit
 
-The picture is drawn from the final DEF of release 4.1's 1.0625 GHz record run (commit a35a13a) by
-``make picture-floorplan``, and the compact's from its own record run is
-doc/images/boldo_rsel_compact_floorplan.png. Cells take the colour of the unit whose instance begins
-their name, and the signal pins are drawn as ticks outside their edge.
+The picture is drawn from the final DEF of release 5.0's 1.0625 GHz record run (commit 3fae824) by
+``make picture-floorplan``, and the compact's, doc/images/boldo_rsel_compact_floorplan.png, from its
+record run's DEF in the same way. Cells take the colour of the unit whose instance begins their name,
+and the signal pins are drawn as ticks outside their edge.
 
 Outline and orientation
 -----------------------
@@ -178,7 +183,7 @@ Middle      104.040 to 130.050       117.045
 East        162.563 to 188.573       175.568
 ==========  =======================  ==================
 
-In each record run of commit a35a13a the floorplan check found no M7 shape of the block inside the bands,
+In each record run of commit 3fae824 the floorplan check found no M7 shape of the block inside the bands,
 both on the Vt recovery stage's database and on the finished one, and sign-off's routing check found no
 net above M7. The abstract LEF cuts its M7 obstruction at the three bands and covers M1 to M6, M8 and M9
 over the whole outline, so a parent's router can use the bands on M7 and nothing else over the block. The
@@ -216,7 +221,7 @@ M9        straps, pins    1.600        10.8         the parent
 
 (a pitch holds one ``VDD`` and one ``VSS`` strap)
 
-The record runs of commit a35a13a took the static drop at the typical corner with the workload's
+The record runs of commit 3fae824 took the static drop at the typical corner with the workload's
 activity, against a limit of 14 mV (2 %) on each rail:
 
 ================  ====  ================  ===============================================================
@@ -224,16 +229,16 @@ Configuration     Rail  Drop              Worst point
 ================  ====  ================  ===============================================================
 1.0625 GHz grade  VDD   4.14 mV (0.59 %)  ``u_history_buffer.u_sram_b1_o1.u_macro`` at (61.96, 133.272)
 \                 VSS   3.81 mV (0.54 %)  the same SRAM at (61.96, 133.656)
-1.2 GHz grade     VDD   4.31 mV (0.62 %)  ``u_history_buffer.u_sram_b1_o1.u_macro`` at (61.96, 133.272)
-\                 VSS   3.97 mV (0.57 %)  the same SRAM at (61.96, 133.656)
-Compact part      VDD   3.57 mV (0.51 %)  ``u_history_buffer.u_sram_b1_o0.u_macro`` at (48.946, 122.472)
+1.2 GHz grade     VDD   4.32 mV (0.62 %)  ``u_history_buffer.u_sram_b1_o1.u_macro`` at (61.96, 133.272)
+\                 VSS   3.98 mV (0.57 %)  the same SRAM at (61.96, 133.656)
+Compact part      VDD   3.56 mV (0.51 %)  ``u_history_buffer.u_sram_b1_o0.u_macro`` at (48.946, 122.472)
 \                 VSS   3.45 mV (0.49 %)  the same SRAM at (48.946, 122.856)
 ================  ====  ================  ===============================================================
 
 The figures take ideal supplies at the M9 pins. The drop in the parent from its bumps to those pins adds
-to them, and 9.69 mV or more of the limit remains on either rail in every configuration. Of the
-workload's power in the table of release 4.1, the SRAMs take 21.57 mW in the 1.0625 GHz grade and the
-compact part and 22.10 mW in the 1.2 GHz grade.
+to them, and 9.68 mV or more of the limit remains on either rail in every configuration. Of the
+workload's power in the table of release 5.0, the SRAMs take 21.58 mW in the 1.0625 GHz grade, 22.10 mW
+in the 1.2 GHz grade and 21.57 mW in the compact part.
 
 Clocks
 ------
@@ -254,23 +259,23 @@ at x 81.612 um (``clk``) and 138.444 um (``cfg_clk``).
 
 Insertion delay from the pin to the register and SRAM clock pins, as the late arrival with the 5 %
 derate on extracted wires, from the earliest to the latest pin with the skew in parentheses (clock
-report of each record run of commit a35a13a, in ps):
+report of each record run of commit 3fae824, in ps):
 
 ==============  ======  ======================  ======================  ======================
 Clock           Corner  1.0625 GHz grade        1.2 GHz grade           Compact part
 ==============  ======  ======================  ======================  ======================
-``clk``         SS      303.2 to 346.8 (43.6)   309.7 to 360.3 (50.7)   296.0 to 341.3 (45.3)
-``clk``         TT      222.2 to 255.2 (33.0)   228.2 to 264.1 (35.9)   215.8 to 252.3 (36.5)
-``clk``         FF      177.0 to 203.7 (26.7)   180.4 to 210.1 (29.7)   171.3 to 202.8 (31.5)
-``cfg_clk``     SS      312.2 to 313.9 (1.7)    334.0 to 337.0 (3.0)    320.1 to 323.3 (3.2)
-``cfg_clk``     TT      227.8 to 229.3 (1.5)    243.5 to 245.9 (2.5)    235.4 to 238.7 (3.3)
-``cfg_clk``     FF      179.2 to 180.8 (1.7)    191.5 to 194.1 (2.6)    186.8 to 190.2 (3.4)
+``clk``         SS      315.7 to 359.4 (43.6)   344.7 to 390.0 (45.3)   329.7 to 362.8 (33.1)
+``clk``         TT      232.3 to 263.9 (31.6)   252.1 to 284.5 (32.3)   241.1 to 266.2 (25.1)
+``clk``         FF      184.1 to 210.9 (26.8)   200.2 to 225.5 (25.2)   188.4 to 212.5 (24.1)
+``cfg_clk``     SS      331.1 to 333.9 (2.8)    369.9 to 373.4 (3.5)    347.4 to 350.0 (2.7)
+``cfg_clk``     TT      243.7 to 245.8 (2.1)    270.9 to 272.9 (2.0)    254.2 to 256.4 (2.2)
+``cfg_clk``     FF      193.4 to 195.4 (1.9)    213.3 to 215.2 (1.9)    200.6 to 202.6 (2.0)
 ==============  ======  ======================  ======================  ======================
 
 The same reports compare the two trees at the registers at either end of a path between the domains.
-The mean ``cfg_clk`` arrival there less the mean ``clk`` arrival is -2.2, -3.4 and -4.8 ps at SS, TT
-and FF in the 1.0625 GHz grade, +14.5, +8.3 and +4.2 ps in the 1.2 GHz grade and +10.3, +7.5 and
-+4.7 ps in the compact part.
+The mean ``cfg_clk`` arrival there less the mean ``clk`` arrival is +0.4, +1.0 and +0.2 ps at SS, TT
+and FF in the 1.0625 GHz grade, +18.9, +12.4 and +7.7 ps in the 1.2 GHz grade and +12.3, +6.2 and
++1.0 ps in the compact part.
 
 The port budgets count from the clock at the block's registers, not at its pins. Each port delay takes as
 its reference the register clock pin nearest the mean arrival of its clock, midway between early and late
@@ -280,12 +285,12 @@ edge as late as the block's registers do. Sign-off measured that mean in each re
 ================  ===========  =======  =======  =======  ====================================
 Configuration     Clock        SS (ps)  TT (ps)  FF (ps)  Port registers off the mean at SS
 ================  ===========  =======  =======  =======  ====================================
-1.0625 GHz grade  ``clk``      297.8    217.8    173.3    11.1 ps at most, over 242 registers
-\                 ``cfg_clk``  293.8    214.7    169.5    0.6 ps at most, over 92 registers
-1.2 GHz grade     ``clk``      307.3    223.9    177.5    13.0 ps at most, over 242 registers
-\                 ``cfg_clk``  317.1    231.4    182.6    1.2 ps at most, over 93 registers
-Compact part      ``clk``      290.6    212.7    169.5    9.6 ps at most, over 242 registers
-\                 ``cfg_clk``  302.4    223.5    178.2    1.4 ps at most, over 93 registers
+1.0625 GHz grade  ``clk``      309.9    226.5    180.5    19.5 ps at most, over 242 registers
+\                 ``cfg_clk``  312.1    230.1    183.0    0.8 ps at most, over 93 registers
+1.2 GHz grade     ``clk``      336.1    245.1    194.1    11.0 ps at most, over 242 registers
+\                 ``cfg_clk``  348.6    255.2    201.4    0.6 ps at most, over 92 registers
+Compact part      ``clk``      318.4    232.7    185.0    13.6 ps at most, over 242 registers
+\                 ``cfg_clk``  327.8    240.4    190.1    1.0 ps at most, over 93 registers
 ================  ===========  =======  =======  =======  ====================================
 
 Resets
@@ -316,14 +321,14 @@ Either domain may be reset alone:
 Only levels cross between the domains, so the parent may apply the resets in either order, together, or
 overlapping. The bench's reset run drives each reset alone and both overlapping with either one first,
 at the minimum lengths, and it passed on the RTL and on the routed netlist of every configuration in
-the record runs of commit a35a13a. At power-up both clocks must run while the resets are held low, for
+the record runs of commit 3fae824. At power-up both clocks must run while the resets are held low, for
 the same minimum lengths.
 
 Each reset pin is timed by a bound of one ``clk`` period (941 ps, or 833 ps in the 1.2 GHz grade) from
 the pin to its synchroniser's first stage, with the clock latency left out and no hold check. The
 functional and the shift constraints both hold it. Against that bound the finish stage reports of the
-record runs give 97.1 ps for ``rst_n`` and 98.2 ps for ``cfg_rst_n`` in the 1.0625 GHz grade, 107.5 and
-94.3 ps in the 1.2 GHz grade and 101.9 and 93.1 ps in the compact part, with the flow constraints on
+record runs give 108.7 ps for ``rst_n`` and 109.5 ps for ``cfg_rst_n`` in the 1.0625 GHz grade, 110.3
+and 97.1 ps in the 1.2 GHz grade and 109.4 and 142.4 ps in the compact part, with the flow constraints on
 extracted wires.
 
 Scan
@@ -333,33 +338,38 @@ The block has 16 chains of SDFH flops, stitched by location after placement. Shi
 both clock pins carrying the same 5,000 ps clock in phase and ``scan_en`` at 1. In functional mode
 ``scan_en`` must be held at 0, because the functional constraints time the block with that value.
 
-==========  ==================  =====  ====================================================
-Parts       Chain               Flops  Contents and output
-==========  ==================  =====  ====================================================
-full-size   0 to 14             932    ``clk`` flops, the input comes back as it went in
-full-size   15                  931    721 ``clk`` flops, the lockup latch and the 210
-                                       ``cfg_clk`` flops, the input comes back inverted
-compact     0 to 9, 11 to 14    932    ``clk`` flops, the input comes back as it went in
-compact     10                  932    722 ``clk`` flops, the lockup latch and the 210
-                                       ``cfg_clk`` flops, the input comes back as it went in
-compact     15                  931    ``clk`` flops, the input comes back inverted
-==========  ==================  =====  ====================================================
+================  ==================  =====  ====================================================
+Configuration     Chain               Flops  Contents and output
+================  ==================  =====  ====================================================
+all three         0 to 5              1033   ``clk`` flops, the input comes back inverted
+1.0625 GHz grade  6 to 13, 15         1032   ``clk`` flops, the input comes back as it went in
+1.0625 GHz grade  14                  1032   822 ``clk`` flops, the lockup latch and the 210
+                                             ``cfg_clk`` flops, the input comes back as it went in
+1.2 GHz grade     6 to 14             1032   ``clk`` flops, the input comes back as it went in
+1.2 GHz grade     15                  1032   822 ``clk`` flops, the lockup latch and the 210
+                                             ``cfg_clk`` flops, the input comes back as it went in
+Compact part      6 to 12, 14, 15     1032   ``clk`` flops, the input comes back as it went in
+Compact part      13                  1032   822 ``clk`` flops, the lockup latch and the 210
+                                             ``cfg_clk`` flops, the input comes back as it went in
+================  ==================  =====  ====================================================
 
-The chains are those that the stitch stage listed in the record runs of commit a35a13a, the same at both
-full-size grades, and the scan check of each run found the same lengths and domains in the routed
-database. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the stitch stage writes the order of
-every chain to ``6_scan_stitch.chains`` beside its database.
+The chains are those that the stitch stage listed in the record runs of commit 3fae824, and the scan
+check of each run found the same lengths and domains in the routed database. The lengths are the same in
+every configuration, but the chain that carries the ``cfg_clk`` flops is not. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``, and the stitch stage writes the order of every chain to
+``6_scan_stitch.chains`` beside its database.
 
 SDFH has only an inverted output, so a chain of N flops returns its input N shifts later, inverted when N
-is odd. The lockup latch (``scan_lockup_15`` in the full-size grades, ``scan_lockup_10`` in the compact
-part, a DLL latch on ``clk``, open while ``clk`` is low) holds the last ``clk`` flop's value for the
-first ``cfg_clk`` flop. No chain ends on a synchroniser's first stage. In each record run the scan check
-traced all 16 chains in the routed database, and the scan shift simulation passed on the routed netlist.
+is odd. The lockup latch (``scan_lockup_14`` in the 1.0625 GHz grade, ``scan_lockup_15`` in the 1.2 GHz
+grade and ``scan_lockup_13`` in the compact part, a DLL latch on ``clk``, open while ``clk`` is low)
+holds the last ``clk`` flop's value for the first ``cfg_clk`` flop. No chain ends on a synchroniser's
+first stage. In each record run the scan check traced all 16 chains in the routed database, and the scan
+shift simulation passed on the routed netlist.
 
-On the routed database of release 4.1's 1.0625 GHz grade (record run of commit a35a13a), ``scan_en``
-reaches the SE pins of the 14,911 scan flops and the 45 clock gates through a tree of 755 buffers and
-inverters in 16 levels (floorplan check of that database). The 1.2 GHz grade's tree has 750 cells in
-14 levels and the compact part's 697 in 17. The tree's timing is set as follows:
+On the routed database of each record run of commit 3fae824, ``scan_en`` reaches the SE pins of the
+16,518 scan flops and the 47 clock gates (scan check) through a tree of buffers and inverters, which the
+floorplan check counted as 826 cells in 16 levels in the 1.0625 GHz grade, 828 in 19 in the 1.2 GHz
+grade and 867 in 14 in the compact part. The tree's timing is set as follows:
 
 - The shift constraints (``constraints/boldo_rsel_shift.sdc``) give every data, handshake and scan port
   2,000 ps of the 5,000 ps clock outside the block, ``scan_en`` included, with a minimum input delay of
@@ -376,22 +386,23 @@ inverters in 16 levels (floorplan check of that database). The 1.2 GHz grade's t
   holds it to. The ECO and Vt recovery stages time both sign-off modes and judge the tree's cells by that
   slack.
 
-Sign-off times every path from ``scan_en`` in shift mode. Its own timing scripts of that record run, run
-again with a report of the paths from the port, give:
+Sign-off times every path from ``scan_en`` in shift mode, and its timing tables of each record run give
+the slack at all 16,565 SE pins. The worst are:
 
-============  ===========  =============================================================
-Check         Slack        Worst SE pin
-============  ===========  =============================================================
-Setup at SS   +1,352.6 ps  ``u_selector.in_value_q[4]$_DFF_P_/SE``
-Hold at FF    +100.1 ps    ``u_gram.u_output.matrix[1249]$_DFF_P_/SE``
-============  ===========  =============================================================
+================  ============  ===========  ======================================================================
+Configuration     Check         Slack        Worst SE pin
+================  ============  ===========  ======================================================================
+1.0625 GHz grade  Setup at SS   +1,463.2 ps  ``g_lane[1].g_pair.u_eval_lane.u_step_a.total_q[26]$_DFF_P_/SE``
+\                 Hold at FF    +45.6 ps     ``g_lane[0].g_full.u_eval_lane.u_step_a.digits0_q[53]$_DFF_P_/SE``
+1.2 GHz grade     Setup at SS   +1,222.3 ps  ``g_lane[1].g_pair.u_eval_lane.sum_b_q[19]$_DFFE_PP_/SE``
+\                 Hold at FF    +82.7 ps     ``g_lane[0].g_full.u_eval_lane.u_step_a.product0_sum_q[50]$_DFF_P_/SE``
+Compact part      Setup at SS   +1,474.8 ps  ``g_lane[0].g_full.u_eval_lane.s1_21_re_q[23]$_DFFE_PP_/SE``
+\                 Hold at FF    +77.2 ps     ``u_rls_engine.rls_out_w[44]$_DFFE_PP_/SE``
+================  ============  ===========  ======================================================================
 
-The setup path arrives at 3,813 ps of the 5,000 ps shift clock, counted from the edge with the port's
-2,000 ps input delay and the launching clock's latency in it. In the same record run the shift mode as a whole met setup and
-hold, and the run as a whole gave ``SIGNOFF PASS``. On release 4.0's rebuilt database the same check
-failed, as it should, with an input delay of 3,600 ps that the tree cannot meet (-189.3 ps at SS; run
-record Release 4.1, section scan_en in shift). This report was not made for the 1.2 GHz grade and the
-compact part, whose shift modes also met setup and hold in their record runs.
+In the same record runs the shift mode as a whole met setup and hold, and each run gave ``SIGNOFF
+PASS``. On release 4.0's rebuilt database the same check failed, as it should, with an input delay of
+3,600 ps that the tree cannot meet (-189.3 ps at SS; run record Release 4.1, section scan_en in shift).
 
 Port budgets
 ------------
@@ -415,22 +426,23 @@ The inside figure is the period less the outside budget and the 28 ps setup unce
 derates. The budgets are in ``constraints/boldo_rsel_func_ports.sdc``, which
 ``constraints/boldo_rsel_func.sdc`` reads after the clocks. That file chooses each reference register
 when it is read, so the SDC view of each configuration holds the register it chose for each clock. In
-the 1.0625 GHz grade of release 4.1 these are ``u_gram.u_staging.matrix[100]$_DFF_P_/CLK`` for ``clk``
-and ``cfg_rst$_DFF_P_/CLK`` for ``cfg_clk``.
+the 1.0625 GHz grade of release 5.0 these are ``u_rls_engine.xprod3_q[10]$_DFF_P_/CLK`` for ``clk``
+and ``u_cfg_regs.cfg_cand_mask[3]$_SDFFE_PP1P_/CLK`` for ``cfg_clk``.
 
-In the record runs of commit a35a13a every port met its budget at SS, TT and FF in every configuration.
+In the record runs of commit 3fae824 every port met its budget at SS, TT and FF in every configuration.
 Sign-off's worst slacks at the ports were:
 
-================  ============================  ===============================  ==========================
-Configuration     Output setup at SS            Output hold at FF                Input register hold at FF
-================  ============================  ===============================  ==========================
-1.0625 GHz grade  +84.5 ps (``scan_out[5]``)    +52.5 ps (``s_axil_rdata[26]``)  +11.0 ps (``s_axil_wdata``)
-1.2 GHz grade     +50.8 ps (``scan_out[6]``)    +50.6 ps (``s_axil_rdata[23]``)  +12.9 ps (``s_axil_awaddr``)
-Compact part      +124.9 ps (``scan_out[10]``)  +50.0 ps (``s_axil_rdata[23]``)  +11.6 ps (``s_axil_wdata``)
-================  ============================  ===============================  ==========================
+================  ==============================  ===============================  ============================
+Configuration     Output setup at SS              Output hold at FF                Input register hold at FF
+================  ==============================  ===============================  ============================
+1.0625 GHz grade  +127.7 ps (``scan_out[14]``)    +51.1 ps (``s_axil_rdata[17]``)  +9.5 ps (``scan_in[7]``)
+1.2 GHz grade     +56.8 ps (``scan_out[8]``)      +52.2 ps (``s_axil_rdata[27]``)  +11.0 ps (``s_axil_rready``)
+Compact part      +79.9 ps (``s_axis_tready``)    +52.5 ps (``s_axil_rresp[1]``)   +11.6 ps (``s_axil_bready``)
+================  ==============================  ===============================  ============================
 
-The worst hold slack of each configuration as a whole, +10.0, +11.0 and +9.9 ps at FF, is between two
-scan flops inside the block, at the SI pin of the second.
+The worst hold slack of each configuration as a whole, +9.5, +10.3 and +9.9 ps at FF, is at the SI pin
+of a scan flop. In the 1.0625 GHz grade that flop is the first of chain 7, fed from ``scan_in[7]``, and
+in the other two the path runs between two scan flops inside the block.
 
 Electrical limits
 -----------------
@@ -501,7 +513,7 @@ Some figures rest on estimates:
   each path to or from an SRAM is an estimate.
 - Sign-off takes each SRAM's power from its Liberty and adds the specification's plan of 1.5 mW for
   each 256x32 and 2.5 mW for each 256x64 SRAM (16.5 mW for the nine), and the static drop takes the
-  same figures. In the 1.0625 GHz grade's record run the SRAMs take 21.57 mW of the 51.28 mW, 5.07 mW
+  same figures. In the 1.0625 GHz grade's record run the SRAMs take 21.58 mW of the 51.13 mW, 5.08 mW
   of it from their Liberty. Neither figure comes from a real memory.
 - The SRAMs have no layout. The GDS holds them as empty cells (``fakeram7_256x32`` and
   ``fakeram_256x64``), and sign-off's DRC and LVS take them as black boxes with the pins of their LEF.
@@ -528,16 +540,16 @@ on its DEF or GDS:
 
 ``PNR_DIR`` names the folder for its log. The flow runs it on the Vt recovery stage's database before
 finish starts, and ``make routed-checks`` runs it again on the finished database, from which the
-signed-off DEF and GDS are written. On the Vt recovery stage's database of the 1.0625 GHz grade's record run of
-commit a35a13a it printed:
+signed-off DEF and GDS are written. On the finished database of the 1.0625 GHz grade's record run of
+commit 3fae824 it printed:
 
 ::
 
     SLICE u_rls_engine: 51 registers checked
     SLICE u_predictor: 18 registers checked
     SLICE u_gram/u_rows: 40 registers checked
-    SLICE g_lane[0]/u_eval_lane: 73 registers checked
-    SLICE g_lane[1]/u_eval_lane: 73 registers checked
-    SLICE CHECK PASS: 7391 bits of 4 tables in their slices and order
+    SLICE g_lane[0]/g_full/u_eval_lane: 79 registers checked
+    SLICE g_lane[1]/g_pair/u_eval_lane: 26 registers checked
+    SLICE CHECK PASS: 7710 bits of 5 tables in their slices and order
 
 A register out of place prints a ``FAIL`` line naming it and ends the check with an error.
