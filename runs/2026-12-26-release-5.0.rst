@@ -277,6 +277,26 @@ The 1.2 GHz grade now meets its power goal with 1.54 mW to spare. The project's 
 Two runs of the two grades' record makes stood at once, each peaking at 22.5 and 26.2 GB of summed
 resident memory (sampled every 10 s); the compact's run was not sampled.
 
+Release runs
+------------
+
+Commits 2ba5e46 and d8bf97a recorded the rows, and only documents, pictures and runs/signoff.csv changed
+after 3fae824. The release runs were made on each record run's build with a fresh empty HOME, by ``make
+signoff-grade GRADE=... SIGNOFF_FLAGS=--release``: the 1.0625 GHz grade's from 2ba5e46 beside the
+compact's record run, and the 1.2 GHz grade's and the compact's from d8bf97a side by side. Make found the
+layouts, GDS and pictures up to date and wrote only the views again from the same routed databases, and
+each run read the record run's DEF and GDS::
+
+      SIGNOFF PASS boldo_rsel: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+      SIGNOFF PASS boldo_rsel_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+      SIGNOFF PASS boldo_rsel_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of each release run equals its record run's, but for the RTL simulation's run time, and the
+record check passed on every row. Every project check passed again in the same makes (exit 0). Release 5.0
+is commit d8bf97a.
+
 Mutation check
 --------------
 
@@ -319,3 +339,15 @@ ports. Two weaknesses came out of this reading:
   examined for this case.
 - ``skid1_user`` and ``skid1_mask`` never reach an output either, by the argument of mutant 31 (about 92
   flops); only ``skid1_forget`` was proved.
+
+Not run or not checked
+----------------------
+
+- The compact's trials were read by the flow and the floorplan check only; sign-off ran on the record
+  layout, which came out as the third attempt.
+- The second attempt's Vt recovery was not read.
+- The peak memory of the compact's record run and of the release runs was not sampled.
+- Mutant 32's reason is an argument and a search of the model, not a proof; mutant 31's proof is of the
+  intake alone, with its limits above, and its files are not in the repository.
+- The RLS engine's second clamp on forwarding and the intake's ``skid1_user`` and ``skid1_mask`` were
+  found by reading and were not simulated.

@@ -88,6 +88,9 @@ Date        Commit    Stage reached   WNS      TNS      Hold    Overflow  DRC   
 2026-12-26  3fae824   sign-off (b)    +11.9    0.0      +9.5    0         0      17,292     2026-12-26-release-5.0.rst
 2026-12-26  3fae824   sign-off (b,d)  +11.7    0.0      +10.3   0         0      17,558     2026-12-26-release-5.0.rst
 2026-12-26  3fae824   sign-off (b,f)  +10.9    0.0      +9.9    0         0      16,979     2026-12-26-release-5.0.rst
+2026-12-26  2ba5e46   release (b)     +11.9    0.0      +9.5    0         0      17,292     2026-12-26-release-5.0.rst
+2026-12-26  d8bf97a   release (b,d)   +11.7    0.0      +10.3   0         0      17,558     2026-12-26-release-5.0.rst
+2026-12-26  d8bf97a   release (b,f)   +10.9    0.0      +9.9    0         0      16,979     2026-12-26-release-5.0.rst
 ==========  ========  ==============  =======  =======  ======  ========  =====  =========  ================================
 
 (a) the synthesis tool's own layout estimate, not a timing report.

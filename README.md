@@ -18,7 +18,7 @@ doc/images/boldo_rsel_floorplan.png and doc/images/boldo_rsel_compact_floorplan.
 picture-floorplan`), and the full-size grades' routed wires doc/images/boldo_rsel_routed.png and
 doc/images/boldo_rsel_1200mhz_routed.png.
 
-**Status: release 4.1 (commit 63654b4) is the released part, and it is not signed off, because rank-deficient channels at high SNR miss the metric there. Main holds release 5.0, which mends that miss (below) and is not yet signed off. Its record runs of commit c0930f7 gave `SIGNOFF PASS` with 29 checks at 1.0625 GHz and `SIGNOFF FAIL` at 1.2 GHz on the power goal alone (58.30 mW against 57.5 mW), and the compact's of commit 1fa307b gave `SIGNOFF PASS` with 29 checks at 69.91% of its core (limit 70%, with half the spare reserve). Main then gives each lane's group register a clock gate of its own, which brought the 1.2 GHz grade to 55.39 mW on a trial layout by sign-off's power group, so all three configurations are to be laid out and signed off again from main before release 5.0's release runs ([run record Release 5.0](runs/2026-12-26-release-5.0.rst)). Release 4.0 is commit 69b3520.**
+**Status: release 5.0 (commit d8bf97a) is the released part, signed off at all three configurations: `SIGNOFF PASS` with 29 checks in each record run and 30 in each release run, every project check passing ([run record Release 5.0](runs/2026-12-26-release-5.0.rst)). Release 4.1 is commit 63654b4 and release 4.0 commit 69b3520.**
 
 Release 5.0 scores rank-deficient UEs at high SNR by the metric ([run record Release
 5.0](runs/2026-12-26-release-5.0.rst)). Release 4.1 kept 24-bit Gram fields with a shift of up to 12
@@ -31,25 +31,28 @@ Lane 0 stays a full lane and lane 1 is a pair lane that scores ranks 1 and 2 wit
 keeps the lanes' area near release 4.1's ([design review](doc/design_review.rst), section Release 5.0
 review), and each lane's 560-bit group register has a clock gate of its own. Ports, registers, `ID`,
 latency (2,543 cycles from a UE's first beat to its result at `LANES` = 2) and throughput (1,028 cycles
-per decision) are release 4.1's.
+per decision) are release 4.1's. In the layout, hold repair pads with the kit's hold buffers, and the spare
+stage takes out clusters that later ones made redundant. The compact, which is bound by its placed
+utilisation limit, repairs at the router's default price of area; these took it from 70.24% to 69.73% of
+its core (run record Release 5.0, section The compact's margin).
+
+Each configuration of release 5.0 was built and signed off with `--record` on a fresh clone of commit
+3fae824 with an empty build folder and an empty HOME (`make earlier-release RELEASE=1.0`, synthesis, the
+layout to GDS, pictures and views, then `make signoff-grade GRADE=... SIGNOFF_FLAGS=--record`): `SIGNOFF
+PASS` with 29 checks for `boldo_rsel`, `boldo_rsel_1200mhz` and `boldo_rsel_compact`, frozen tables and
+goals included, and every project check passing. The release runs, `make signoff-grade GRADE=...
+SIGNOFF_FLAGS=--release` on each record run's build with an empty HOME, from commit 2ba5e46 for
+`boldo_rsel` and from commit d8bf97a for the other two, rebuilt no layout and gave `SIGNOFF PASS` with 30
+checks at all three configurations, with the record runs' layouts (DEF 8ee7c2c3, bc121320 and 3f2b2b6c)
+and figures, and every project check passed again. Between 3fae824 and d8bf97a only documents, pictures
+and runs/signoff.csv changed. The routed pictures are doc/images/boldo_rsel_routed.png,
+doc/images/boldo_rsel_1200mhz_routed.png and the compact's above. Release 4.1's record and release runs
+are in its run record.
 
 Release 4.1 mended two faults of release 4.0 ([run record Release 4.1](runs/2026-12-25-release-4.1.rst)).
 The scaled Gram saturated above about 33 dB per element, so each group of the Gram got its own
 power-of-two shift, and the shift constraints held `scan_en` constant, so sign-off never timed its tree
 ([integration notes](doc/integration.rst), section Scan).
-
-Each configuration of release 4.1 was built and signed off with `--record` on a fresh clone of commit
-a35a13a with an empty build folder and an empty HOME (`make earlier-release RELEASE=1.0`, synthesis, the
-layout to GDS, pictures and views, then `make signoff-grade GRADE=... SIGNOFF_FLAGS=--record`): `SIGNOFF
-PASS` with 29 checks for `boldo_rsel`, `boldo_rsel_1200mhz` and `boldo_rsel_compact`, frozen tables and
-goals included, and every project check passing. A first attempt from commit 062872a was stopped when the
-crossings check found the reset pins' synchronisers unlisted in shift, now that `scan_en` is timed there.
-The release runs, `make signoff-grade GRADE=... SIGNOFF_FLAGS=--release` from commit 63654b4 on each
-record run's build with an empty HOME, rebuilt no layout and gave `SIGNOFF PASS` with 30 checks at all three
-configurations, with the record runs' layouts (DEF 66d67994, f8c5558e and 1db6d0f7) and figures, and every
-project check passed again. Between a35a13a and 63654b4 only documents, pictures and runs/signoff.csv
-changed. CI passed on a clean clone of a35a13a in 857 s with an empty HOME. The routed pictures are
-doc/images/boldo_rsel_routed.png, doc/images/boldo_rsel_1200mhz_routed.png and the compact's above.
 
 Release 4.0 has release 3.2's function in its RTL: a UE whose first beat carries the reserved coherence
 code 3 has no allowed candidate (its result beat is its `ue_index` with every other field 0), and `ID`
@@ -100,38 +103,37 @@ each configuration's clocks, views and figures.
 
 ## Targets and results
 
-Each configuration of release 4.1 against its record run (commit a35a13a, fresh clones) and release
-run (commit 63654b4, the same builds), with release 4.0 beside them. Release 5.0's record-run figures
-are in its run record until its configurations are signed off. The targets are the same for all three but for the clocks, the power goal and the
-outline.
+Each configuration of release 5.0 against its record run (commit 3fae824, fresh clones) and release run
+(the same builds), with release 4.1 beside them. The targets are the same for all three but for the
+clocks, the power goal and the outline.
 
-| Target | Limit | 1.0625 GHz, `boldo_rsel` | 1.2 GHz, `boldo_rsel_1200mhz` | Compact, `boldo_rsel_compact` | Release 4.0, 1.0625 / 1.2 GHz / compact |
+| Target | Limit | 1.0625 GHz, `boldo_rsel` | 1.2 GHz, `boldo_rsel_1200mhz` | Compact, `boldo_rsel_compact` | Release 4.1, 1.0625 / 1.2 GHz / compact |
 |---|---|---|---|---|---|
 | Sign-off | `SIGNOFF PASS` of the whole run, both modes, SS, TT and FF | SIGNOFF PASS, 29 checks (30 with `--release`), frozen table and goals included; project checks pass | SIGNOFF PASS, 29 checks (30 with `--release`); project checks pass | SIGNOFF PASS, 29 checks (30 with `--release`), frozen and goals included; project checks pass | SIGNOFF PASS, 29 (30 with `--release`) each |
-| Function | the metric for every legal UE; code 3 allows no candidate; `ID` 0x52534C03 | bench passes at 941 ps; full-rank UEs within 1 bit/s/Hz of the metric at every `noise_var`; rank-deficient UEs at high SNR miss (mended in release 5.0) | bench passes at 833 ps | as 1.0625 GHz | saturates above about 33 dB per element |
-| Core clock | 941 ps or 833 ps at SS with 5% OCV, 28 ps setup uncertainty | setup slack +11.5 ps (`func`, SS) | +8.7 ps | +12.1 ps | +10.5 / +11.1 / +11.0 ps |
-| Hold at FF | 8 ps hold uncertainty, both modes | +10.0 ps | +11.0 ps | +9.9 ps | +9.9 / +9.9 / +8.9 ps |
-| Scan enable | timed in shift at SS and FF | setup +1,352.6 ps, hold +100.1 ps (755-cell tree) | timed by the same run | timed by the same run | not timed |
-| Clock trees | skew at most 60 ps, clock pin slew at most 60 ps at TT | clock report at SS: `clk` skew 43.6 ps, `cfg_clk` 1.7 ps; clocks check passes | 50.7 ps, 3.0 ps | 45.3 ps, 3.2 ps | 36.0 / 43.4 / 55.0 ps |
-| Power | goal `power_mw` at most 56.0 mW (1.0625 GHz, compact) or 57.5 mW (1.2 GHz) on the workload at TT | 51.28 mW | 57.24 mW | 50.62 mW | 49.95 / 55.57 / 49.99 mW |
-| Leakage | goal `leakage_power_mw` at most 1.3058 mW at 1.0625 GHz and compact | 1.274 mW | 1.407 mW (no goal) | 1.259 mW | 1.261 / 1.420 / 1.256 mW |
-| IR drop | at most 2% per rail, static | 0.59 % (4.14 mV) | 0.62 % (4.31 mV) | 0.51 % (3.57 mV) | 0.59 / 0.61 / 0.51 % |
-| Outline and pins | full size: goal `die_area_um2` at most 36,532.1 um2, frozen ports, pins, pin order, outline; compact: at most 31,400 um2 at 1.5:1, frozen ports and pin order | die 234.090 x 156.060 um, pins as release 1.0's, frozen 4 of 4; 57.40 % | the same; 58.56 % | die 216.972 x 144.648 um (31,384.6 um2), 1.5:1; frozen 2 of 2; 66.44 % (limit 70 %) | the same; 57.01 / 57.77 / 65.92 % |
-| Spare cells | at least 32 two-input gates, 8 inverters and 4 buffers within 20 um of every control register | 3,213 cells in 189 clusters | 3,094 in 182 | 2,856 in 168 | 3,043 / 2,856 / 2,618 |
+| Function | the metric for every legal UE; code 3 allows no candidate; `ID` 0x52534C03 | bench passes at 941 ps; UEs of rank 1 to 4 scored within 1 bit/s/Hz of the metric at every `noise_var` (model test over 300 rank-deficient UEs, largest group term error 0.055 bits) | bench passes at 833 ps | as 1.0625 GHz | rank-deficient UEs at high SNR off by up to 3.2 bit/s/Hz |
+| Core clock | 941 ps or 833 ps at SS with 5% OCV, 28 ps setup uncertainty | setup slack +11.9 ps (`func`, SS) | +11.7 ps | +10.9 ps | +11.5 / +8.7 / +12.1 ps |
+| Hold at FF | 8 ps hold uncertainty, both modes | +9.5 ps | +10.3 ps | +9.9 ps | +10.0 / +11.0 / +9.9 ps |
+| Scan enable | timed in shift at SS and FF | setup +1,463.2 ps, hold +45.6 ps (826-cell tree) | +1,222.3 ps, +82.7 ps (828 cells) | +1,474.8 ps, +77.2 ps (867 cells) | +1,352.6 / +100.1 ps at 1.0625 GHz |
+| Clock trees | skew at most 60 ps, clock pin slew at most 60 ps at TT | clock report at SS: `clk` skew 43.6 ps, `cfg_clk` 2.8 ps; clocks check passes | 45.3 ps, 3.5 ps | 33.1 ps, 2.7 ps | 43.6 / 50.7 / 45.3 ps |
+| Power | goal `power_mw` at most 56.0 mW (1.0625 GHz, compact) or 57.5 mW (1.2 GHz) on the workload at TT | 51.13 mW | 55.96 mW | 49.95 mW | 51.28 / 57.24 / 50.62 mW |
+| Leakage | goal `leakage_power_mw` at most 1.3058 mW at 1.0625 GHz and compact | 1.262 mW | 1.405 mW (no goal) | 1.257 mW | 1.274 / 1.407 / 1.259 mW |
+| IR drop | at most 2% per rail, static | 0.59 % (4.14 mV) | 0.62 % (4.32 mV) | 0.51 % (3.56 mV) | 0.59 / 0.62 / 0.51 % |
+| Outline and pins | full size: goal `die_area_um2` at most 36,532.1 um2, frozen ports, pins, pin order, outline; compact: at most 31,400 um2 at 1.5:1, frozen ports and pin order | die 234.090 x 156.060 um, pins as release 1.0's, frozen 4 of 4; 60.96 % | the same; 61.71 % | die 216.972 x 144.648 um (31,384.6 um2), 1.5:1; frozen 2 of 2; 69.73 % (limit 70 %) | the same; 57.40 / 58.56 / 66.44 % |
+| Spare cells | at least 32 two-input gates, 8 inverters and 4 buffers within 20 um of every control register | 2,822 cells in 166 clusters | 2,635 in 155 | 2,380 in 140 | 3,213 / 3,094 / 2,856 |
 | Throughput | one decision per 1,120 cycles (plan 1,060) | 1,028 cycles per decision (`test=workload` at 941 ps) | 1,028 at 833 ps | 1,028 | 1,028 |
-| Planned size | about 52,000 cells; limit `cells` = 104,000, synthesis up to 1.5 times that | 97,488 cells synthesized (sign-off's count) | 96,564 | the grade's netlist | 97,055 / 94,813 |
+| Planned size | about 52,000 cells; limit `cells` = 104,000, synthesis up to 1.5 times that | 101,420 cells synthesized (sign-off's count) | 102,589 | the grade's netlist | 97,488 / 96,564 |
 | Scan | 16 chains within 10% | 16 chains, one lockup latch; shift simulation passes | the same | the same | the same |
 | Layers | signals M1 to M7, three M7 bands free | M2 to M7 signals, bands free (view check) | the same | the same | the same |
-| SLVT share | at most 35% of cells | 5.84 % | 15.04 % | 4.32 % | 4.69 / 16.04 / 4.19 % |
+| SLVT share | at most 35% of cells | 3.99 % | 13.90 % | 4.03 % | 5.84 / 15.04 / 4.32 % |
 | DRC, LVS | no marker beyond a stock block's | 0 violations (sampled windows); LVS clean | the same | the same | the same |
-| Coverage | 90% of lines and branches | 98.06 % of lines, 96.42 % of branches | the same bench | the same bench | 98.17 / 96.61 % |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 20 of 20 | the same | the same | 27 of 30, 20 of 20 |
+| Coverage | 90% of lines and branches | 98.16 % of lines, 96.53 % of branches | the same bench | the same bench | 98.06 / 96.42 % |
+| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 20 of 20 | the same | the same | 27 of 30, 20 of 20 |
 | Equivalence | routed netlist against the RTL | proved (project's checker and sign-off's `equiv`) | proved | proved | proved |
 | Hand-off views | Liberty and abstract agree with the flat block | view check passes at SS and FF; GDS matches the LEF | the same | the same | the same |
 
-The release 4.1 runs are recorded in runs/ under [Release 4.1](runs/2026-12-25-release-4.1.rst), the
-earlier ones under Release 4.0, Release 3.2, Release 3.1, Release 3.0, Release 2.0, Release 1.1,
-Release 1.0, and ECO stage and the rebuilt layout.
+The release 5.0 runs are recorded in runs/ under [Release 5.0](runs/2026-12-26-release-5.0.rst), the
+earlier ones under Release 4.1, Release 4.0, Release 3.2, Release 3.1, Release 3.0, Release 2.0,
+Release 1.1, Release 1.0, and ECO stage and the rebuilt layout.
 
 ## Building and testing
 
@@ -210,8 +212,9 @@ release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorpla
 
 ## Open items
 
-- Size. The synthesized design has 101,715 cells at 1.0625 GHz (`make synth`) against the planned
-  52,000, with a full lane of 37,854 cells and a pair lane of 11,521. ``LANES`` = 2 is the nearer of
+- Size. The synthesized design has 101,420 cells at 1.0625 GHz (`make synth`, the netlist that the
+  record runs signed off) against the planned 52,000, with a full lane of 37,466 cells and a pair lane of
+  11,603. ``LANES`` = 2 is the nearer of
   the two choices that meet the throughput target (run record
   [First synthesis and the choice of LANES](runs/2026-12-22-first-synthesis.rst)). Placement and routing
   add clock, hold and scan buffers and the spares.
@@ -220,7 +223,15 @@ release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorpla
   e = 1 is reached only by the Gram and evaluator unit benches, not by the top-level bench.
 - 92 flops hold constants (72 in the full lane, mostly low bits of the product units' carry rows and the
   top bit of unit b's sum rows, 19 in the pair lane and one in the RLS engine). Synthesis keeps every
-  register, so they stay, and their mutants cannot be killed.
+  register, so they stay, and their mutants cannot be killed. The intake's second skid entry
+  (`skid1_user`, `skid1_mask`, `skid1_forget`, about 92 flops) never holds a frame's first beat, so its
+  forget, user and mask fields never reach an output; this was proved for `skid1_forget` alone (run record
+  Release 5.0, section Mutation check).
+- When a UE follows a UE of the same index, the RLS engine forwards its state, and the LOAD cycle applies
+  the cross-term clamp a second time on the previous iteration's products, where the model passes the
+  state through unchanged. The two differ only after a last iteration that clamped, which no channel input
+  reached in a search of 200,000 UEs through the model. The RLS unit bench, which starts from written
+  states, was not examined for this case.
 - The SRAMs have typical timing views and a power model that charges every clock edge, so the SRAM
   power, hold at the SRAM inputs and the macros' SS leakage are estimates. The static drop is taken with
   ideal supplies at the block's M9 pins, and the drop in the parent's bumps and package adds to it.
@@ -232,17 +243,17 @@ release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorpla
   extraction (`vt_reference_after_extraction`); the 1.0625 GHz grade and the compact keep their first
   layouts, which sign-off passed, and the other stages (ECO, margins, port paths) still choose before
   extraction (run record [Release 4.0](runs/2026-12-25-release-4.0.rst)).
-- The compact part stands close to its placed utilisation limit of 70%. Its release 5.0 record layout
-  reached 69.91% with half the spare reserve, and a trial of main's RTL (with the group register gates)
-  70.24%, because its spare stage placed 144 clusters in place of 121 (run record Release 5.0, section
-  Group register gates).
+- The compact part stands at 69.73% of its core against its placed utilisation limit of 70%, with half
+  the spare reserve, repair at the router's default price of area and the kit's hold buffers. A trial of
+  the same netlist with the full-size flow's repair price and plain hold buffers stood at 70.24% (run
+  record Release 5.0, section The compact's margin).
 - The compact part starts at 62.21% in place of the method's 62%: release 4.0's netlist asks for 31,535
   um2 at 62%, over the locked 31,400 um2, so its die is the largest whole-site 1.5:1 outline under the
   limit. Its north band keeps only about 0.5 um over the RLS engine's three bands, and its `clk` skew at
-  SS is 55.0 ps of the 60 ps that the project's clock check allows (36.0 ps on the full-size 1.0625 GHz
+  SS is 33.1 ps of the 60 ps that the project's clock check allows (43.6 ps on the full-size 1.0625 GHz
   grade).
-- The spare cells are 2.7% of the placed cells on the full-size parts and 2.4% on the compact part, about
-  twice the plan's 1.3%, because the control units' registers spread over much of the die and the plan
+- The spare cells are 2.4% and 2.2% of the placed cells on the full-size grades and 2.1% on the compact
+  part, about twice the plan's 1.3%, because the control units' registers spread over much of the die and the plan
   keeps a reserve for one change on top of the rule (floorplan notes, sections Spare cells and Compact
   part).
 - The router's timer reads every output port of both full-size grades 0 to 52 ps lower than sign-off's
@@ -255,7 +266,7 @@ release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorpla
   on the full-size parts.
 - 34 register groups that would save about 1 mW between them are not gated.
 - The sign-off run samples the DRC deck on part of the die's windows, and its RTL check rests about
-  1,620 of 44,496 compare points on random cycles; the project's equivalence proof of the routed netlist
+  1,272 of 50,154 compare points on random cycles; the project's equivalence proof of the routed netlist
   against the RTL is complete at every configuration.
 - The block is checked in R0 only, with one set of RC rules for every corner.
 - The specification's minimum reset lengths were raised to four periods of each domain's clock after
@@ -267,9 +278,11 @@ release 1.0's DEF), `make picture`, `make picture-final`, `make picture-floorpla
   pulse count cover. It uses all 12 runs that sign-off allows, so the `highsnr` visits join the end of
   `stress_k3` (the `highsnr` case itself runs by hand with `+test=highsnr`), and a further case must join
   an existing run too.
-- Three mutants survive the mutation check (27 of 30), as in the earlier releases. The lane's
-  clock-gate enable is killed by the lane's unit bench, which the check cannot count, and the other two
-  are out of reach by range arguments worked by hand, not proved (run record
+- Four mutants survive the mutation check (26 of 30). The full lane's group-shift term acts only at a
+  shift of 1, which the block never produces, and the evaluator's unit bench, which the check cannot count,
+  fails on it. The intake's `skid1_forget` enable is out of reach by a proof on the intake alone, the RLS
+  engine's `same_index` term by an argument and a search of the model, not a proof, and the RLS rounding's
+  saturation arm by a range argument worked by hand (run record Release 5.0, section Mutation check, and
   [Mutation check and the codebook's lane slots](runs/2026-12-23-mutants.rst)).
 - The view check compares port slacks within 5 ps, and the written SDC view is not read back by any
   check ([integration notes](doc/integration.rst), section Views).
