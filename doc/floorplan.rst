@@ -462,8 +462,9 @@ Repair, routing and fill
 ------------------------
 
 Synthesis maps to LVT and RVT cells. From the resize stage on, repair may also use SLVT cells, whose
-LEF is read from the floorplan on so that placement does not change. The signed-off layout holds 18.95%
-SLVT cells against the cap of 35%, checked by ``checks/vt_share.tcl``.
+LEF is read from the floorplan on so that placement does not change. Release 5.0's record layouts hold
+3.99%, 13.90% and 4.03% SLVT cells (1.0625 GHz, 1.2 GHz, compact) against the cap of 35%, checked by
+``checks/vt_share.tcl``.
 
 The resize stage buffers every input port that reaches gates or a synchroniser (the buffers are
 ``dont_touch``, since repair would otherwise remove a lone buffer before a flop), then repairs slew,

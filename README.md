@@ -45,7 +45,7 @@ SIGNOFF_FLAGS=--release` on each record run's build with an empty HOME, from com
 `boldo_rsel` and from commit d8bf97a for the other two, rebuilt no layout and gave `SIGNOFF PASS` with 30
 checks at all three configurations, with the record runs' layouts (DEF 8ee7c2c3, bc121320 and 3f2b2b6c)
 and figures, and every project check passed again. Between 3fae824 and d8bf97a only documents, pictures
-and runs/signoff.csv changed. The routed pictures are doc/images/boldo_rsel_routed.png,
+and runs/signoff.csv changed. CI passed on a clean clone of 832dc81 in 957 s with an empty HOME. The routed pictures are doc/images/boldo_rsel_routed.png,
 doc/images/boldo_rsel_1200mhz_routed.png and the compact's above. Release 4.1's record and release runs
 are in its run record.
 
